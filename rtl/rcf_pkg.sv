@@ -22,7 +22,9 @@ package rcf_pkg;
   // CONFIGURATION PACKET
   localparam int PKT_BITS = 30;
   localparam int PKT_NIBBLES = 10;
+  localparam int PKT_TARGETS = 5;        // four slices and the top registers
   localparam logic [2:0] TARGET_TOP = 3'd4;
+  localparam logic [9:0] ADDR_MASK_COMMIT = 10'h007;
 
   // FAIL RECORD TYPES
   localparam logic [3:0] REC_NONE = 4'd0;
@@ -32,6 +34,25 @@ package rcf_pkg;
   // HOST REQUEST TARGETS
   localparam logic [2:0] HOST_TARGET_TOP = 3'd4;
   localparam logic [2:0] HOST_TARGET_LOG = 3'd5;
+
+  // RECORD QUEUES
+  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_POINTER_BITS = 3;
+  localparam int SOURCES = SLICES + 1;    // slice queues, then the underrun queue
+  localparam int SOURCE_BITS = 3;
+
+  // FAIL LOG
+  localparam int LOG_ADDR_BITS = 9;
+
+  // TOP REGISTER ADDRESSES
+  localparam logic [9:0] TOP_ID = 10'h000;
+  localparam logic [9:0] TOP_CTRL = 10'h001;
+  localparam logic [9:0] TOP_STATUS = 10'h002;
+  localparam logic [9:0] TOP_PATTERN_COUNT = 10'h003;
+  localparam logic [9:0] TOP_DROP_COUNT = 10'h004;
+  localparam logic [9:0] TOP_PKT_COUNT = 10'h005;
+  localparam logic [9:0] TOP_LOG_LEVEL = 10'h006;
+  localparam logic [15:0] TOP_ID_VALUE = 16'hBEC1;
 
   // HOST RESPONSE STATUS
   localparam logic [1:0] HOST_OK = 2'b00;
