@@ -1,0 +1,196 @@
+// Builds fail and underrun records, queues them and takes one a cycle into the log.
+module rcf_record_arbiter
+  import rcf_pkg::*;
+(
+  input  logic              cclk,
+  input  logic              rst_n,
+  input  logic              host_down,       // host reset seen on cclk: records are lost
+  input  logic              record_enable,
+
+  // numbering of the half in the split register, cycle m
+  input  logic [15:0]       half_pattern,
+  input  logic [15:0]       half_cell,
+
+  // elbow registers, cycle m+3
+  input  logic [PINS-1:0]   elbow_fail,
+  input  logic [2*PINS-1:0] elbow_rsp,
+
+  // underrun, cycle m
+  input  logic              underrun,
+  input  logic [15:0]       underrun_pattern,
+  input  logic [15:0]       underrun_cell,
+
+  // fail log write side
+  input  logic              log_full,
+  output logic              log_push,
+  output logic [63:0]       log_record,
+
+  // drops
+  output logic [2:0]        drop_count,
+  output logic [SLICES-1:0] record_drop,
+  output logic              log_overflow
+);
+
+  localparam int ENTRY_BITS = 56;  // pattern, cell, fail mask, comparator bits
+
+  logic [15:0] pattern_delay [3];
+  logic [15:0] cell_delay [3];
+
+  logic [ENTRY_BITS-1:0] queue [SLICES][QUEUE_DEPTH];
+  logic [QUEUE_POINTER_BITS-1:0] write_pointer [SLICES];
+  logic [QUEUE_POINTER_BITS-1:0] read_pointer [SLICES];
+  logic [QUEUE_POINTER_BITS:0] fill [SLICES];
+  logic [SLICES-1:0] queue_push;
+  logic [SLICES-1:0] queue_drop;
+  logic [ENTRY_BITS-1:0] queue_head [SLICES];
+
+  logic underrun_full;
+  logic [31:0] underrun_entry;
+  logic underrun_drop;
+
+  logic [SOURCES-1:0] pending;
+  logic [SOURCES-1:0] grant;
+  logic [SOURCE_BITS-1:0] last_grant;
+  logic [SOURCE_BITS-1:0] grant_index;
+  logic grant_valid;
+  logic log_drop;
+
+  // HALF NUMBERING TO THE ELBOW STAGE
+  always_ff @(posedge cclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < 3; stage++) begin
+        pattern_delay[stage] <= '0;
+        cell_delay[stage] <= '0;
+      end
+    end else begin
+      pattern_delay[0] <= half_pattern;
+      cell_delay[0] <= half_cell;
+      for (int stage = 1; stage < 3; stage++) begin
+        pattern_delay[stage] <= pattern_delay[stage-1];
+        cell_delay[stage] <= cell_delay[stage-1];
+      end
+    end
+  end
+
+  // SLICE QUEUES
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_queue
+    logic produced;
+    logic pop;
+
+    assign produced = record_enable && (elbow_fail[8*slice+7:8*slice] != 8'd0);
+    assign queue_push[slice] = produced && (fill[slice] != (QUEUE_POINTER_BITS+1)'(QUEUE_DEPTH));
+    assign queue_drop[slice] = produced && (fill[slice] == (QUEUE_POINTER_BITS+1)'(QUEUE_DEPTH));
+    assign pop = grant[slice];
+    assign queue_head[slice] = queue[slice][read_pointer[slice]];
+
+    always_ff @(posedge cclk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+          queue[slice][entry] <= '0;
+        end
+      end else if (queue_push[slice]) begin
+        queue[slice][write_pointer[slice]] <= {pattern_delay[2], cell_delay[2],
+                                               elbow_fail[8*slice+7:8*slice],
+                                               elbow_rsp[16*slice+15:16*slice]};
+      end
+    end
+
+    always_ff @(posedge cclk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_pointer[slice] <= '0;
+        read_pointer[slice] <= '0;
+        fill[slice] <= '0;
+      end else begin
+        if (queue_push[slice]) begin
+          write_pointer[slice] <= write_pointer[slice] + 1'b1;
+        end
+        if (pop) begin
+          read_pointer[slice] <= read_pointer[slice] + 1'b1;
+        end
+        if (queue_push[slice] && !pop) begin
+          fill[slice] <= fill[slice] + 1'b1;
+        end else if (pop && !queue_push[slice]) begin
+          fill[slice] <= fill[slice] - 1'b1;
+        end
+      end
+    end
+
+    assign pending[slice] = (fill[slice] != '0);
+  end
+
+  // UNDERRUN QUEUE
+  assign underrun_drop = underrun && underrun_full && !grant[SLICES];
+
+  always_ff @(posedge cclk or negedge rst_n) begin
+    if (!rst_n) begin
+      underrun_full <= 1'b0;
+      underrun_entry <= '0;
+    end else begin
+      if (underrun && !underrun_drop) begin
+        underrun_full <= 1'b1;
+        underrun_entry <= {underrun_pattern, underrun_cell};
+      end else if (grant[SLICES]) begin
+        underrun_full <= 1'b0;
+      end
+    end
+  end
+
+  assign pending[SLICES] = underrun_full;
+
+  // ROUND ROBIN
+  // The search starts at the source after the last grant.
+  always_comb begin
+    grant_valid = 1'b0;
+    grant_index = '0;
+    for (int step = 1; step <= SOURCES; step++) begin
+      int source;
+      source = (int'(last_grant) + step) % SOURCES;
+      if (!grant_valid && pending[source]) begin
+        grant_valid = 1'b1;
+        grant_index = (SOURCE_BITS)'(source);
+      end
+    end
+  end
+
+  always_comb begin
+    grant = '0;
+    grant[grant_index] = grant_valid;
+  end
+
+  always_ff @(posedge cclk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_grant <= (SOURCE_BITS)'(SOURCES - 1);
+    end else if (grant_valid) begin
+      last_grant <= grant_index;
+    end
+  end
+
+  // RECORD TO THE LOG
+  // While the host reset is being cleared on cclk the records are taken and
+  // lost without counting.
+  always_comb begin
+    if (grant_index == (SOURCE_BITS)'(SLICES)) begin
+      log_record = {REC_UNDERRUN, 2'd0, 2'd0, underrun_entry, 24'd0};
+    end else begin
+      log_record = {REC_FAIL, grant_index[1:0], 2'd0, queue_head[grant_index[1:0]]};
+    end
+  end
+
+  assign log_push = grant_valid && !log_full && !host_down;
+  assign log_drop = grant_valid && log_full && !host_down;
+
+  // DROPS
+  always_ff @(posedge cclk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_count <= '0;
+      record_drop <= '0;
+      log_overflow <= 1'b0;
+    end else begin
+      drop_count <= 3'(queue_drop[0]) + 3'(queue_drop[1]) + 3'(queue_drop[2]) + 3'(queue_drop[3])
+                  + 3'(underrun_drop) + 3'(log_drop);
+      record_drop <= queue_drop;
+      log_overflow <= log_drop;
+    end
+  end
+
+endmodule
