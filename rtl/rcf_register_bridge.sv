@@ -1,0 +1,211 @@
+// Carries host register accesses from hclk onto the cclk register buses.
+module rcf_register_bridge
+  import rcf_pkg::*;
+(
+  // hclk side
+  input  logic                         hclk,
+  input  logic                         hclk_rst_n,
+  input  logic                         core_down,      // core reset seen on hclk
+  input  logic                         start,
+  input  logic                         start_write,
+  input  logic [2:0]                   start_target,
+  input  logic [9:0]                   start_addr,
+  input  logic [15:0]                  start_wdata,
+  output logic                         idle,
+  output logic                         done,
+  output logic [1:0]                   done_status,
+  output logic [15:0]                  done_rdata,
+
+  // cclk side
+  input  logic                         cclk,
+  input  logic                         cclk_rst_n,
+  input  logic                         host_down,      // host reset seen on cclk
+  input  logic [PKT_TARGETS-1:0]       inband_valid,
+  input  logic [9:0]                   inband_addr,
+  input  logic [15:0]                  inband_data,
+  output logic [PKT_TARGETS-1:0]       bus_valid,
+  output logic [PKT_TARGETS-1:0]       bus_write,
+  output logic [PKT_TARGETS-1:0][9:0]  bus_addr,
+  output logic [PKT_TARGETS-1:0][15:0] bus_wdata,
+  output logic [SLICES-1:0]            bus_cancel,
+  input  logic [PKT_TARGETS-1:0][15:0] bus_rdata,
+  input  logic [PKT_TARGETS-1:0]       bus_rvalid
+);
+
+  typedef enum logic [1:0] {
+    BUS_IDLE,
+    BUS_PENDING,
+    BUS_READ_WAIT,
+    BUS_DONE
+  } bus_state_t;
+
+  // The request and acknowledge synchronizers are one stage deeper than the
+  // reset flush synchronizers, so an edge caused by the other side's reset
+  // is never acted on before the flush blocks it.
+  localparam int HANDSHAKE_STAGES = 3;
+
+  logic        request;          // hclk, level of the four-phase handshake
+  logic        held_write;       // hclk, stable while request is high
+  logic [2:0]  held_target;
+  logic [9:0]  held_addr;
+  logic [15:0] held_wdata;
+  logic        acknowledge_seen;
+  logic        cclk_ready_seen;
+
+  bus_state_t  bus_state;
+  logic        request_seen;
+  logic        acknowledge;      // cclk
+  logic        cclk_ready;
+  logic [15:0] read_value;       // cclk, stable while acknowledge is high
+  logic [PKT_TARGETS-1:0] host_issue;
+  logic        issue;
+
+  // HCLK SIDE
+  rcf_sync #(
+    .STAGES(HANDSHAKE_STAGES)
+  ) u_acknowledge_sync (
+    .clk  (hclk),
+    .rst_n(hclk_rst_n),
+    .d    (acknowledge),
+    .q    (acknowledge_seen)
+  );
+
+  rcf_sync u_cclk_ready_sync (
+    .clk  (hclk),
+    .rst_n(hclk_rst_n),
+    .d    (cclk_ready),
+    .q    (cclk_ready_seen)
+  );
+
+  assign idle = !request && !acknowledge_seen && cclk_ready_seen && !core_down;
+
+  always_ff @(posedge hclk or negedge hclk_rst_n) begin
+    if (!hclk_rst_n) begin
+      request <= 1'b0;
+      done <= 1'b0;
+      done_status <= HOST_OK;
+      done_rdata <= '0;
+    end else begin
+      done <= 1'b0;
+      if (start) begin
+        request <= 1'b1;
+      end else if (request && core_down) begin
+        request <= 1'b0;
+        done <= 1'b1;
+        done_status <= HOST_ABORTED;
+        done_rdata <= '0;
+      end else if (request && acknowledge_seen) begin
+        request <= 1'b0;
+        done <= 1'b1;
+        done_status <= HOST_OK;
+        done_rdata <= held_write ? 16'd0 : read_value;
+      end
+    end
+  end
+
+  // The held request has no reset: a host reset must not change it while
+  // the cclk side may still be copying it onto a bus.
+  always_ff @(posedge hclk) begin
+    if (start) begin
+      held_write <= start_write;
+      held_target <= start_target;
+      held_addr <= start_addr;
+      held_wdata <= start_wdata;
+    end
+  end
+
+  // CCLK SIDE
+  rcf_sync #(
+    .STAGES(HANDSHAKE_STAGES)
+  ) u_request_sync (
+    .clk  (cclk),
+    .rst_n(cclk_rst_n),
+    .d    (request),
+    .q    (request_seen)
+  );
+
+  // In-band writes win, and a host access waits for a cycle without one to
+  // its own target.
+  assign issue = (bus_state == BUS_PENDING) && !host_down && !inband_valid[held_target];
+
+  always_comb begin
+    for (int target = 0; target < PKT_TARGETS; target++) begin
+      host_issue[target] = issue && (held_target == 3'(target));
+    end
+  end
+
+  always_ff @(posedge cclk or negedge cclk_rst_n) begin
+    if (!cclk_rst_n) begin
+      bus_state <= BUS_IDLE;
+      acknowledge <= 1'b0;
+      cclk_ready <= 1'b0;
+      bus_cancel <= '0;
+    end else begin
+      cclk_ready <= !host_down;
+      bus_cancel <= '0;
+      if (host_down) begin
+        bus_state <= BUS_IDLE;
+        acknowledge <= 1'b0;
+        if (bus_state == BUS_READ_WAIT && held_target != TARGET_TOP) begin
+          bus_cancel[held_target[1:0]] <= 1'b1;
+        end
+      end else begin
+        case (bus_state)
+          BUS_IDLE: begin
+            if (request_seen) begin
+              bus_state <= BUS_PENDING;
+            end
+          end
+          BUS_PENDING: begin
+            if (issue) begin
+              bus_state <= held_write ? BUS_DONE : BUS_READ_WAIT;
+              acknowledge <= held_write;
+            end
+          end
+          BUS_READ_WAIT: begin
+            if (bus_rvalid[held_target]) begin
+              bus_state <= BUS_DONE;
+              acknowledge <= 1'b1;
+            end
+          end
+          default: begin
+            if (!request_seen) begin
+              bus_state <= BUS_IDLE;
+              acknowledge <= 1'b0;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge cclk) begin
+    if (bus_state == BUS_READ_WAIT && bus_rvalid[held_target]) begin
+      read_value <= bus_rdata[held_target];
+    end
+  end
+
+  // BUS REGISTERS
+  always_ff @(posedge cclk or negedge cclk_rst_n) begin
+    if (!cclk_rst_n) begin
+      bus_valid <= '0;
+      bus_write <= '0;
+      bus_addr <= '0;
+      bus_wdata <= '0;
+    end else begin
+      for (int target = 0; target < PKT_TARGETS; target++) begin
+        bus_valid[target] <= inband_valid[target] || host_issue[target];
+        if (inband_valid[target]) begin
+          bus_write[target] <= 1'b1;
+          bus_addr[target] <= inband_addr;
+          bus_wdata[target] <= inband_data;
+        end else if (host_issue[target]) begin
+          bus_write[target] <= held_write;
+          bus_addr[target] <= held_addr;
+          bus_wdata[target] <= held_wdata;
+        end
+      end
+    end
+  end
+
+endmodule
