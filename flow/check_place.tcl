@@ -1,0 +1,79 @@
+set from 5_scan_stitch
+source [file join [file dirname [info script]] open.tcl]
+set block [ord::get_db_block]
+set failures {}
+
+# CONSTRAINTS
+foreach line $unmatched_queries {
+  lappend failures "constraint matches nothing: $line"
+}
+set setup_report $build_dir/reports/check_setup.rpt
+file mkdir [file dirname $setup_report]
+check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $setup_report
+set file [open $setup_report]
+set findings [string trim [read $file]]
+close $file
+if {$findings ne ""} {
+  lappend failures "constraint gaps, see $setup_report"
+}
+
+# MACROS
+# Every block is fixed, inside the core, on the manufacturing grid and
+# clear of every other block.
+set core [$block getCoreArea]
+set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend failures "macro $name is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "macro $name leaves the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend failures "macro $name is off the manufacturing grid"
+  }
+  foreach other $macros {
+    lassign $other other_name other_box
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend failures "macros $name and $other_name overlap"
+    }
+  }
+  lappend macros [list $name $box]
+}
+
+# SUPPLIES
+# Every supply pin of every instance is on a supply net of its kind, and
+# the grid of each supply net reaches every block pin without a break. The
+# cells are not legal yet, so their rails are checked after legalization.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} && [catch {check_power_grid -net [$net getName] -floorplanning}]} {
+    lappend failures "supply net [$net getName] is broken"
+  }
+}
+
+foreach failure $failures {
+  puts "FAIL: $failure"
+}
+if {[llength $failures]} {
+  error "placement check failed: [llength $failures] findings"
+}
+puts "placement check passed: [llength $macros] macros"

@@ -1,0 +1,34 @@
+set from 5_scan_stitch
+source [file join [file dirname [info script]] open.tcl]
+set_routing_layers -signal $min_layer-$max_layer
+foreach layer [array names layer_adjustment] {
+  set_global_routing_layer_adjustment $layer $layer_adjustment($layer)
+}
+
+# PORT BUFFERS AND ELECTRICAL REPAIR
+estimate_parasitics -placement
+buffer_ports -buffer_cell $port_buffer
+repair_design
+
+# LEGALIZATION
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+
+write_db $build_dir/6_detail_place.odb
+write_def $build_dir/6_detail_place.def
+
+# REPORTS
+set report_dir $build_dir/reports
+file mkdir $report_dir
+estimate_parasitics -placement
+report_worst_slack -max > $report_dir/6_detail_place_slack.rpt
+report_tns >> $report_dir/6_detail_place_slack.rpt
+report_worst_slack -min >> $report_dir/6_detail_place_slack.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} \
+  > $report_dir/6_detail_place_setup.rpt
+report_design_area > $report_dir/6_detail_place_area.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_detail_place_electrical.rpt

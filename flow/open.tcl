@@ -1,0 +1,69 @@
+set flow_dir [file normalize [file dirname [info script]]]
+set level $::env(LEVEL)
+set build_dir [file normalize build/$level]
+source $flow_dir/settings.tcl
+source $flow_dir/$level/settings.tcl
+file mkdir $build_dir
+set netlist $build_dir/synth.v
+if {[info exists ::env(NETLIST)]} {
+  set netlist $::env(NETLIST)
+}
+set sdc constraints/${level}_func.sdc
+if {[info exists ::env(SDC)]} {
+  set sdc $::env(SDC)
+}
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
+
+# PHYSICAL VIEWS
+if {$from eq "synth"} {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $block_lefs {
+    read_lef $lef
+  }
+} else {
+  read_db $build_dir/$from.odb
+}
+
+# TIMING VIEWS
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix($corner).lib
+  read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${sram_master}_$sram_corner_suffix($corner).lib
+  foreach lib $block_libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+if {$from eq "synth"} {
+  read_verilog $netlist
+  link_design $level
+}
+
+# CONSTRAINTS
+# Every query that the constraints make is recorded when it matches
+# nothing, so that a stage can refuse a stale constraint file.
+set unmatched_queries {}
+foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+  rename $query sdc_$query
+  proc $query {args} [string map [list QUERY $query] {
+    set found [sdc_QUERY {*}$args]
+    if {[llength $found] == 0 && [lsearch -exact $args -quiet] < 0} {
+      lappend ::unmatched_queries "QUERY $args"
+    }
+    return $found
+  }]
+}
+read_sdc $sdc
+foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+  rename $query {}
+  rename sdc_$query $query
+}
+foreach line $unmatched_queries {
+  puts "constraint matches nothing: $line"
+}
+
+source $rc_script
+set_dont_use $dont_use

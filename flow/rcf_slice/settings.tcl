@@ -1,0 +1,42 @@
+# VIEWS
+set block_lefs [list $sram_lef]
+set block_libs(slow) {}
+set block_libs(fast) {}
+
+# FLOORPLAN
+set die_width 1630.08                  ;# 3396 sites
+set die_height 729.54                  ;# 193 rows
+set core_space {3.78 3.78 4.8 4.8}     ;# bottom top left right
+set sram_orient MX                     ;# pin edge faces north
+set sram_halo 5.0
+
+# PINS
+# The pitch is a whole number of tracks across and up (7 x 0.48, 8 x 0.42),
+# so the pins stay on the top's grid when the slice is transposed.
+set pin_pitch 3.36
+set pin_layer(east) Metal3
+set pin_layer(south) Metal2
+set pin_start(east) 705.6              ;# 210 pitches, about 24 um below the north corner
+
+# POWER GRID
+# Straps are 10 um wide with 31.5 um between rails, which also meets the
+# wide-line spacing of TopMetal2 that the top lays on them. The pitch divides
+# the slice width plus the channel between slices, 1660 um, into 20.
+set rail_width 0.44
+set strap_width 10.0
+set strap_pitch 83.0
+set strap_offset 20.0
+set sram_stripe_width 2.0
+set sram_stripe_pitch 20.0
+set sram_stripe_offset 6.0
+
+# SCAN
+set scan_chains 2
+set sync_first_stage {*.stage\[0\]*}
+
+# PLACEMENT
+set place_density 0.60
+
+# ROUTING
+set min_layer Metal2
+set max_layer Metal5

@@ -1,0 +1,185 @@
+set from 4_global_place
+source [file join [file dirname [info script]] open.tcl]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK TREE OF EACH FLOP
+# A flop's tree is the net where its clock starts, traced back through
+# buffers, inverters and clock gates, and the number of inversions on the
+# way. A clock mux output starts a tree of its own.
+proc clock_tree {net} {
+  set inversions 0
+  while {1} {
+    if {[llength [$net getBTerms]] > 0} {
+      break
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      incr inversions
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_*gcp_* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return [list [$net getName] [expr {$inversions % 2}]]
+}
+
+set trees {}
+foreach inst [$block getInsts] {
+  set scan_in [$inst findITerm SCD]
+  if {$scan_in eq "NULL"} {
+    continue
+  }
+  set tree [clock_tree [[$inst findITerm CLK] getNet]]
+  dict lappend trees $tree $inst
+  set root_net([lindex $tree 0]) [$block findNet [lindex $tree 0]]
+}
+
+# ORDER
+# Trees that launch on the falling edge of their root go first, each tree
+# stays in one piece, and flops of one tree follow a serpentine through the
+# rows so that the scan wires stay short.
+proc serpentine {insts} {
+  set band [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+set tree_order [lsort -index {0 1} -decreasing -stride 2 $trees]
+set sequence {}
+foreach {tree insts} $tree_order {
+  foreach inst [serpentine $insts] {
+    lappend sequence [list $tree $inst]
+  }
+}
+
+# CHAINS
+# The flops are cut into chains of equal length. A chain must not end on the
+# first stage of a synchronizer, so such a flop swaps places with the one
+# before it.
+proc is_sync_first_stage {inst} {
+  return [string match $::sync_first_stage [string map {\\ {}} [$inst getName]]]
+}
+
+set total [llength $sequence]
+set chain_length [expr {($total + $scan_chains - 1) / $scan_chains}]
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set members [lrange $sequence [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+  set last [expr {[llength $members] - 1}]
+  while {$last > 0 && [is_sync_first_stage [lindex $members $last 1]]} {
+    set members [lreplace $members $last-1 $last [lindex $members $last] [lindex $members $last-1]]
+    incr last -1
+  }
+  if {[is_sync_first_stage [lindex $members end 1]]} {
+    error "chain $chain can only end on a synchronizer's first stage"
+  }
+  lappend chains $members
+}
+
+# STITCH
+# Where a chain passes from one tree to another, a lockup latch clocked by
+# the root of the launching tree holds the data for half a period, so the
+# skew between the trees is not a hold risk in shift.
+set lockup [$db findMaster $lockup_master]
+set tie [$db findMaster [lindex $tie_high 0]]
+set latches 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set out_bterm [$block findBTerm "scan_out\[$chain\]"]
+
+  # Free the scan output of the constant that the netlist gives it.
+  set out_net [$out_bterm getNet]
+  foreach iterm [$out_net getITerms] {
+    set inst [$iterm getInst]
+    $iterm disconnect
+    foreach input [$inst getITerms] {
+      set source [$input getNet]
+      if {[$input isInputSignal] && $source ne "NULL"} {
+        $input disconnect
+        if {[llength [$source getITerms]] == 1 && [llength [$source getBTerms]] == 0} {
+          set tie_inst [[lindex [$source getITerms] 0] getInst]
+          odb::dbInst_destroy $tie_inst
+          odb::dbNet_destroy $source
+        }
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+
+  set previous_net $in_net
+  set previous_tree {}
+  set position 0
+  foreach member [lindex $chains $chain] {
+    lassign $member tree inst
+    if {$previous_tree ne "" && $tree ne $previous_tree} {
+      set name "scan_lockup_${chain}_$position"
+      set latch [odb::dbInst_create $block $lockup $name]
+      set high [odb::dbInst_create $block $tie "${name}_tie"]
+      set high_net [odb::dbNet_create $block "${name}_high"]
+      set latch_net [odb::dbNet_create $block "${name}_q"]
+      [$high findITerm [lindex $tie_high 1]] connect $high_net
+      [$latch findITerm RESET_B] connect $high_net
+      [$latch findITerm GATE_N] connect $root_net([lindex $previous_tree 0])
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm Q] connect $latch_net
+      lassign [$inst getLocation] x y
+      $latch setLocation $x $y
+      $high setLocation $x $y
+      $latch setPlacementStatus PLACED
+      $high setPlacementStatus PLACED
+      set previous_net $latch_net
+      incr latches
+    }
+    [$inst findITerm SCD] connect $previous_net
+    set previous_net [[$inst findITerm Q] getNet]
+    if {$previous_net eq "NULL"} {
+      set previous_net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+      [$inst findITerm Q] connect $previous_net
+    }
+    set previous_tree $tree
+    incr position
+  }
+
+  # The last flop drives the scan output through a buffer, so that the port
+  # keeps its own net and loads no functional net.
+  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm X] connect $out_net
+  lassign [[lindex $chains $chain end 1] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "scan chain $chain: $position flops, from [[lindex $chains $chain 0 1] getName] to [[lindex $chains $chain end 1] getName]"
+}
+puts "lockup latches: $latches"
+
+global_connect
+
+write_db $build_dir/5_scan_stitch.odb
+write_def $build_dir/place.def
+write_verilog $build_dir/place.v
