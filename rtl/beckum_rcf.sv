@@ -372,6 +372,7 @@ module beckum_rcf
   rcf_record_arbiter u_record_arbiter (
     .cclk            (cclk_int),
     .rst_n           (cclk_rst_n),
+    .scan_en         (scan_en),
     .host_down       (host_down),
     .record_enable   (record_enable),
     .half_pattern    (half_pattern),

@@ -26,13 +26,18 @@ module rcf_expect_in (
   end
 
   // WORD AND TOGGLE
+  // The word is loaded in every cycle and only the toggle marks a transfer.
+  // The splitter reads half 1 on the edge that loads the next word, where it
+  // still sees the old one.
   always_ff @(posedge c2clk or negedge rst_n) begin
     if (!rst_n) begin
       word <= '0;
       word_toggle <= 1'b0;
-    end else if (accept) begin
+    end else begin
       word <= exp_data;
-      word_toggle <= !word_toggle;
+      if (accept) begin
+        word_toggle <= !word_toggle;
+      end
     end
   end
 

@@ -81,8 +81,6 @@ module rcf_fail_log
       write_pointer <= '0;
       write_gray <= '0;
       write_enable <= 1'b0;
-      write_addr <= '0;
-      write_data <= '0;
     end else if (host_down) begin
       write_pointer <= '0;
       write_gray <= '0;
@@ -92,9 +90,18 @@ module rcf_fail_log
       write_enable <= push;
       if (push) begin
         write_pointer <= write_pointer + 1'b1;
-        write_addr <= write_pointer[LOG_ADDR_BITS-1:0];
-        write_data <= record;
       end
+    end
+  end
+
+  // Address and data are loaded in every cycle and used only with write_enable.
+  always_ff @(posedge cclk or negedge cclk_rst_n) begin
+    if (!cclk_rst_n) begin
+      write_addr <= '0;
+      write_data <= '0;
+    end else begin
+      write_addr <= write_pointer[LOG_ADDR_BITS-1:0];
+      write_data <= record;
     end
   end
 

@@ -4,6 +4,7 @@ module rcf_record_arbiter
 (
   input  logic              cclk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              host_down,       // host reset seen on cclk: records are lost
   input  logic              record_enable,
 
@@ -50,6 +51,8 @@ module rcf_record_arbiter
 
   logic [SOURCES-1:0] pending;
   logic [SOURCES-1:0] grant;
+  logic [SOURCES-1:0] after_last;
+  logic [SOURCES-1:0] candidates;
   logic [SOURCE_BITS-1:0] last_grant;
   logic [SOURCE_BITS-1:0] grant_index;
   logic grant_valid;
@@ -76,23 +79,41 @@ module rcf_record_arbiter
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_queue
     logic produced;
     logic pop;
+    logic [ENTRY_BITS-1:0] entry_data;
 
     assign produced = record_enable && (elbow_fail[8*slice+7:8*slice] != 8'd0);
     assign queue_push[slice] = produced && (fill[slice] != (QUEUE_POINTER_BITS+1)'(QUEUE_DEPTH));
     assign queue_drop[slice] = produced && (fill[slice] == (QUEUE_POINTER_BITS+1)'(QUEUE_DEPTH));
     assign pop = grant[slice];
     assign queue_head[slice] = queue[slice][read_pointer[slice]];
+    assign entry_data = {pattern_delay[2], cell_delay[2], elbow_fail[8*slice+7:8*slice],
+                         elbow_rsp[16*slice+15:16*slice]};
 
-    always_ff @(posedge cclk or negedge rst_n) begin
-      if (!rst_n) begin
-        for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-          queue[slice][entry] <= '0;
+    // Each entry has its own clock gate, so the 56 bits of a record are
+    // written without a hold multiplexer in front of every flop.
+    for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+      logic entry_enable;
+      logic entry_clk;
+      logic [ENTRY_BITS-1:0] stored;
+
+      assign entry_enable = queue_push[slice] && (write_pointer[slice] == QUEUE_POINTER_BITS'(entry));
+
+      rcf_clock_gate u_entry_gate (
+        .clk        (cclk),
+        .enable     (entry_enable),
+        .test_enable(scan_en),
+        .gclk       (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          stored <= '0;
+        end else begin
+          stored <= entry_data;
         end
-      end else if (queue_push[slice]) begin
-        queue[slice][write_pointer[slice]] <= {pattern_delay[2], cell_delay[2],
-                                               elbow_fail[8*slice+7:8*slice],
-                                               elbow_rsp[16*slice+15:16*slice]};
       end
+
+      assign queue[slice][entry] = stored;
     end
 
     always_ff @(posedge cclk or negedge rst_n) begin
@@ -138,23 +159,25 @@ module rcf_record_arbiter
   assign pending[SLICES] = underrun_full;
 
   // ROUND ROBIN
-  // The search starts at the source after the last grant.
+  // The lowest pending source after the last grant wins, else the lowest one.
   always_comb begin
-    grant_valid = 1'b0;
+    for (int source = 0; source < SOURCES; source++) begin
+      after_last[source] = pending[source] && (source > int'(last_grant));
+    end
+    candidates = (after_last != '0) ? after_last : pending;
+    grant_valid = (pending != '0);
     grant_index = '0;
-    for (int step = 1; step <= SOURCES; step++) begin
-      int source;
-      source = (int'(last_grant) + step) % SOURCES;
-      if (!grant_valid && pending[source]) begin
-        grant_valid = 1'b1;
+    for (int source = SOURCES - 1; source >= 0; source--) begin
+      if (candidates[source]) begin
         grant_index = (SOURCE_BITS)'(source);
       end
     end
   end
 
   always_comb begin
-    grant = '0;
-    grant[grant_index] = grant_valid;
+    for (int source = 0; source < SOURCES; source++) begin
+      grant[source] = grant_valid && (grant_index == (SOURCE_BITS)'(source));
+    end
   end
 
   always_ff @(posedge cclk or negedge rst_n) begin
