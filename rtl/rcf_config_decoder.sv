@@ -27,7 +27,7 @@ module rcf_config_decoder
   logic [3:0] narrow_count;
   logic narrow_done;
   logic wide_done;
-  logic [PKT_BITS-1:0] packet;
+  logic [PKT_BITS-2:0] packet;  // bit 29 is reserved and not kept
   logic packet_valid;
   logic [2:0] packet_target;
   logic [9:0] packet_addr;
@@ -78,9 +78,9 @@ module rcf_config_decoder
       packet_valid <= narrow_done || wide_done;
       start_delayed <= start;
       if (wide_done) begin
-        packet <= half[PKT_BITS-1:0];
+        packet <= half[PKT_BITS-2:0];
       end else if (narrow_done) begin
-        packet <= {narrow_bits, narrow_shift};
+        packet <= {narrow_bits[1:0], narrow_shift};
       end
     end
   end

@@ -59,6 +59,9 @@ module rcf_register_bridge
   logic [15:0] read_value;       // cclk, stable while acknowledge is high
   logic [PKT_TARGETS-1:0] host_issue;
   logic        issue;
+  logic        target_inband;
+  logic        target_rvalid;
+  logic [15:0] target_rdata;
 
   // HCLK SIDE
   rcf_sync #(
@@ -87,9 +90,7 @@ module rcf_register_bridge
       done_rdata <= '0;
     end else begin
       done <= 1'b0;
-      if (start) begin
-        request <= 1'b1;
-      end else if (request && core_down) begin
+      if (request && core_down) begin
         request <= 1'b0;
         done <= 1'b1;
         done_status <= HOST_ABORTED;
@@ -99,6 +100,8 @@ module rcf_register_bridge
         done <= 1'b1;
         done_status <= HOST_OK;
         done_rdata <= held_write ? 16'd0 : read_value;
+      end else if (start) begin
+        request <= 1'b1;
       end
     end
   end
@@ -126,7 +129,21 @@ module rcf_register_bridge
 
   // In-band writes win, and a host access waits for a cycle without one to
   // its own target.
-  assign issue = (bus_state == BUS_PENDING) && !host_down && !inband_valid[held_target];
+  assign issue = (bus_state == BUS_PENDING) && !host_down && !target_inband;
+
+  // Only targets 0 to 4 reach the bridge, so the other codes select nothing.
+  always_comb begin
+    target_inband = 1'b0;
+    target_rvalid = 1'b0;
+    target_rdata = '0;
+    for (int target = 0; target < PKT_TARGETS; target++) begin
+      if (held_target == 3'(target)) begin
+        target_inband = inband_valid[target];
+        target_rvalid = bus_rvalid[target];
+        target_rdata = bus_rdata[target];
+      end
+    end
+  end
 
   always_comb begin
     for (int target = 0; target < PKT_TARGETS; target++) begin
@@ -163,7 +180,7 @@ module rcf_register_bridge
             end
           end
           BUS_READ_WAIT: begin
-            if (bus_rvalid[held_target]) begin
+            if (target_rvalid) begin
               bus_state <= BUS_DONE;
               acknowledge <= 1'b1;
             end
@@ -180,8 +197,8 @@ module rcf_register_bridge
   end
 
   always_ff @(posedge cclk) begin
-    if (bus_state == BUS_READ_WAIT && bus_rvalid[held_target]) begin
-      read_value <= bus_rdata[held_target];
+    if (bus_state == BUS_READ_WAIT && target_rvalid) begin
+      read_value <= target_rdata;
     end
   end
 

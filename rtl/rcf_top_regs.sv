@@ -41,7 +41,6 @@ module rcf_top_regs
   logic [15:0] packets;
   logic [16:0] dropped_sum;
   logic clear_status;
-  logic [15:0] clear_bits;
 
   assign write = reg_valid && reg_write;
 
@@ -57,7 +56,6 @@ module rcf_top_regs
   // STATUS
   // A new event in the cycle of a write-one-to-clear keeps its bit set.
   assign clear_status = write && (reg_addr == TOP_STATUS);
-  assign clear_bits = clear_status ? reg_wdata : 16'd0;
 
   always_ff @(posedge cclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -67,11 +65,11 @@ module rcf_top_regs
       status_mask_late <= '0;
       status_record_drop <= '0;
     end else begin
-      status_underrun <= underrun || (status_underrun && !clear_bits[0]);
-      status_packet_error <= packet_error || (status_packet_error && !clear_bits[1]);
-      status_log_overflow <= log_overflow || (status_log_overflow && !clear_bits[2]);
-      status_mask_late <= mask_late | (status_mask_late & ~clear_bits[7:4]);
-      status_record_drop <= record_drop | (status_record_drop & ~clear_bits[11:8]);
+      status_underrun <= underrun || (status_underrun && !(clear_status && reg_wdata[0]));
+      status_packet_error <= packet_error || (status_packet_error && !(clear_status && reg_wdata[1]));
+      status_log_overflow <= log_overflow || (status_log_overflow && !(clear_status && reg_wdata[2]));
+      status_mask_late <= mask_late | (status_mask_late & ~({SLICES{clear_status}} & reg_wdata[7:4]));
+      status_record_drop <= record_drop | (status_record_drop & ~({SLICES{clear_status}} & reg_wdata[11:8]));
     end
   end
 
