@@ -1,0 +1,87 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+LEVELS := rcf_slice beckum_rcf
+DESIGNS ?= designs
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB_SLOW := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# DESIGN SOURCES
+# Each level's design file lists its RTL in compile order.
+design_files = $(shell test -f $(DESIGNS)/$(1).json && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGNS)/$(1).json)
+
+# CONTENT STAMPS
+# A stage depends on a stamp that holds the hashes of its inputs. The stamp
+# is rewritten only when a hash changes, so a stage reruns on new content and
+# not on a file's new date.
+define stamp_recipe
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+.PRECIOUS: build/%/synth.stamp
+
+build/%/synth.stamp: $$(call design_files,$$*) $(DESIGNS)/%.json constraints/%_func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(stamp_recipe)
+
+# LAYOUT OUTPUTS USED HERE
+SLICE_PLACED_DEF ?= build/rcf_slice/place.def
+SLICE_PLACED_NETLIST ?= build/rcf_slice/place.v
+
+include $(wildcard tools/*.mk)
+include $(wildcard mk/*.mk)
+
+# SYNTHESIS
+.PHONY: synth
+synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
+
+# EQUIVALENCE
+.PHONY: equiv equiv-placed
+equiv: $(foreach level,$(LEVELS),build/eq/$(level)-synth/pass)
+equiv-placed: build/eq/rcf_slice-placed/pass
+
+# SIGN-OFF
+# Each run writes to a folder of its own. The early runs judge constraints
+# only: the slice on its placed layout, the top on its synthesized netlist.
+RUNS := build/signoff-runs
+
+.PHONY: bench early early-rcf_slice early-beckum_rcf signoff
+bench:
+	signoff run signoff/beckum_rcf.toml --only lock,design,bench --out $(RUNS)/beckum_rcf-bench
+
+early: early-rcf_slice early-beckum_rcf
+
+early-rcf_slice: $(SLICE_PLACED_DEF)
+	signoff run signoff/rcf_slice.toml --early $(SLICE_PLACED_DEF) --out $(RUNS)/rcf_slice-early
+
+early-beckum_rcf: build/beckum_rcf/synth.v
+	signoff run signoff/beckum_rcf.toml --early build/beckum_rcf/synth.v --out $(RUNS)/beckum_rcf-early
+
+signoff:
+	signoff run signoff/rcf_slice.toml --out $(RUNS)/rcf_slice
+	signoff run signoff/beckum_rcf.toml --out $(RUNS)/beckum_rcf
+
+# CONTINUOUS INTEGRATION
+# Bench, the slice through global placement with its own checks, the proof
+# of that netlist, and the early runs of both levels, in that order.
+.PHONY: ci
+ci:
+	$(MAKE) RUNS=build/ci bench
+	$(MAKE) place-slice
+	$(MAKE) equiv-placed
+	$(MAKE) RUNS=build/ci early
+
+.PHONY: clean
+clean:
+	rm -rf $(foreach level,$(LEVELS),build/$(level)/synth*) build/eq $(RUNS) build/ci

@@ -1,0 +1,73 @@
+include = "signoff/beckum_rcf.limits.toml"
+design = "designs/beckum_rcf.json"
+related_clocks = [["cclk", "c2clk"]]
+
+[vars]
+slice_views = "build/rcf_slice/views"
+
+[files]
+synth = "build/beckum_rcf/synth.v"
+def = "build/beckum_rcf/final.def"
+gds = "build/beckum_rcf/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/beckum_rcf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/beckum_rcf_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "rcf_slice"
+lef = "$slice_views/rcf_slice.lef"
+gds = "build/rcf_slice/final.gds"
+lib = { slow = "$slice_views/rcf_slice_slow.lib", typical = "$slice_views/rcf_slice_typ.lib", fast = "$slice_views/rcf_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "host_rst_n"]
+to = ["u_core_reset_sync.stage*", "u_host_reset_sync.stage*"]
+modes = ["func"]
+reason = "the log and the register bridge see the other domain's reset port through a synchronizer on their own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "host_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fail_log.write_gray*", "u_fail_log.read_gray*"]
+reason = "Gray-coded fail log pointers, of which one bit changes at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.request", "u_register_bridge.acknowledge", "u_register_bridge.cclk_ready"]
+reason = "levels of the register bridge's four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.held_*", "u_register_bridge.read_value*"]
+reason = "request fields are held while the request is high and read data while the acknowledge is high"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 5.0]

@@ -1,0 +1,37 @@
+include = "signoff/rcf_slice.limits.toml"
+design = "designs/rcf_slice.json"
+
+[files]
+synth = "build/rcf_slice/synth.v"
+def = "build/rcf_slice/final.def"
+gds = "build/rcf_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rcf_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rcf_slice_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "rsp*"
+modes = ["func"]
+input_ns = [1.0, 3.0]
+against = "pin"
