@@ -235,10 +235,10 @@ module beckum_rcf
   // HOST LINK AND REGISTER BRIDGE
   logic bridge_idle;
   logic bridge_start;
-  logic bridge_write;
-  logic [2:0] bridge_target;
-  logic [9:0] bridge_addr;
-  logic [15:0] bridge_wdata;
+  logic request_write;
+  logic [2:0] request_target;
+  logic [9:0] request_addr;
+  logic [15:0] request_wdata;
   logic bridge_done;
   logic [1:0] bridge_status;
   logic [15:0] bridge_rdata;
@@ -265,10 +265,10 @@ module beckum_rcf
     .host_rsp_ready(host_rsp_ready),
     .bridge_idle   (bridge_idle),
     .bridge_start  (bridge_start),
-    .bridge_write  (bridge_write),
-    .bridge_target (bridge_target),
-    .bridge_addr   (bridge_addr),
-    .bridge_wdata  (bridge_wdata),
+    .request_write (request_write),
+    .request_target(request_target),
+    .request_addr  (request_addr),
+    .request_wdata (request_wdata),
     .bridge_done   (bridge_done),
     .bridge_status (bridge_status),
     .bridge_rdata  (bridge_rdata),
@@ -282,10 +282,10 @@ module beckum_rcf
     .hclk_rst_n  (hclk_rst_n),
     .core_down   (core_down),
     .start       (bridge_start),
-    .start_write (bridge_write),
-    .start_target(bridge_target),
-    .start_addr  (bridge_addr),
-    .start_wdata (bridge_wdata),
+    .held_write  (request_write),
+    .held_target (request_target),
+    .held_addr   (request_addr),
+    .held_wdata  (request_wdata),
     .idle        (bridge_idle),
     .done        (bridge_done),
     .done_status (bridge_status),

@@ -69,7 +69,16 @@ module rcf_fail_log
     .q    (read_gray_synced)
   );
 
-  assign read_seen = from_gray(read_gray_synced);
+  // The decoded read pointer is registered to keep the Gray decode out of the
+  // arbiter's path. Seeing the reader a cycle late only makes full last longer.
+  always_ff @(posedge cclk or negedge cclk_rst_n) begin
+    if (!cclk_rst_n) begin
+      read_seen <= '0;
+    end else begin
+      read_seen <= from_gray(read_gray_synced);
+    end
+  end
+
   assign level = write_pointer - read_seen;
   assign full = (write_pointer[POINTER_BITS-1] != read_seen[POINTER_BITS-1])
              && (write_pointer[LOG_ADDR_BITS-1:0] == read_seen[LOG_ADDR_BITS-1:0]);

@@ -16,10 +16,10 @@ module rcf_host_link
   // register bridge
   input  logic        bridge_idle,
   output logic        bridge_start,
-  output logic        bridge_write,
-  output logic [2:0]  bridge_target,
-  output logic [9:0]  bridge_addr,
-  output logic [15:0] bridge_wdata,
+  output logic        request_write,    // held from acceptance to the next one
+  output logic [2:0]  request_target,
+  output logic [9:0]  request_addr,
+  output logic [15:0] request_wdata,
   input  logic        bridge_done,
   input  logic [1:0]  bridge_status,
   input  logic [15:0] bridge_rdata,
@@ -30,8 +30,9 @@ module rcf_host_link
   input  logic [63:0] log_record    // held until the next read
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     LINK_IDLE,
+    LINK_DECODE,
     LINK_BRIDGE,
     LINK_LOG,
     LINK_RESPOND
@@ -40,36 +41,45 @@ module rcf_host_link
   link_state_t state;
   link_state_t state_next;
   logic accept;
-  logic request_write;
-  logic [2:0] request_target;
+  logic answer_now;          // log writes and targets 6 and 7
   logic upper_pending;       // the second word of a log record follows
   logic response_taken;
 
-  // REQUEST DECODE
   assign accept = host_req_valid && host_req_ready;
-  assign request_write = host_req_data[31];
-  assign request_target = host_req_data[30:28];
-
-  assign bridge_start = accept && (request_target <= HOST_TARGET_TOP);
-  assign bridge_write = request_write;
-  assign bridge_target = request_target;
-  assign bridge_addr = host_req_data[25:16];
-  assign bridge_wdata = host_req_data[15:0];
-
-  assign log_read = accept && (request_target == HOST_TARGET_LOG) && !request_write;
-
   assign response_taken = host_rsp_valid && host_rsp_ready;
+
+  // REQUEST REGISTER
+  // It has no reset: the cclk side of the bridge may still be copying it onto
+  // a register bus when a host reset arrives, and must see it unchanged.
+  always_ff @(posedge hclk) begin
+    if (accept) begin
+      request_write <= host_req_data[31];
+      request_target <= host_req_data[30:28];
+      request_addr <= host_req_data[25:16];
+      request_wdata <= host_req_data[15:0];
+    end
+  end
+
+  // DECODE
+  assign bridge_start = (state == LINK_DECODE) && (request_target <= HOST_TARGET_TOP);
+  assign log_read = (state == LINK_DECODE) && (request_target == HOST_TARGET_LOG) && !request_write;
+  assign answer_now = (state == LINK_DECODE) && !bridge_start && !log_read;
 
   // STATE
   always_comb begin
     state_next = state;
     case (state)
       LINK_IDLE: begin
+        if (accept) begin
+          state_next = LINK_DECODE;
+        end
+      end
+      LINK_DECODE: begin
         if (bridge_start) begin
           state_next = LINK_BRIDGE;
         end else if (log_read) begin
           state_next = LINK_LOG;
-        end else if (accept) begin
+        end else begin
           state_next = LINK_RESPOND;
         end
       end
@@ -102,16 +112,15 @@ module rcf_host_link
   end
 
   // RESPONSE
-  // Log writes and targets 6 and 7 are answered at once with status done.
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
       host_rsp_valid <= 1'b0;
       host_rsp_data <= '0;
       upper_pending <= 1'b0;
     end else begin
-      if (state == LINK_IDLE && accept && !bridge_start && !log_read) begin
+      if (answer_now) begin
         host_rsp_valid <= 1'b1;
-        host_rsp_data <= '0;
+        host_rsp_data <= {HOST_OK, 30'd0};
       end else if (state == LINK_BRIDGE && bridge_done) begin
         host_rsp_valid <= 1'b1;
         host_rsp_data <= {bridge_status, 14'd0, bridge_rdata};

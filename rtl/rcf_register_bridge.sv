@@ -7,10 +7,10 @@ module rcf_register_bridge
   input  logic                         hclk_rst_n,
   input  logic                         core_down,      // core reset seen on hclk
   input  logic                         start,
-  input  logic                         start_write,
-  input  logic [2:0]                   start_target,
-  input  logic [9:0]                   start_addr,
-  input  logic [15:0]                  start_wdata,
+  input  logic                         held_write,     // stable until idle
+  input  logic [2:0]                   held_target,
+  input  logic [9:0]                   held_addr,
+  input  logic [15:0]                  held_wdata,
   output logic                         idle,
   output logic                         done,
   output logic [1:0]                   done_status,
@@ -45,10 +45,6 @@ module rcf_register_bridge
   localparam int HANDSHAKE_STAGES = 3;
 
   logic        request;          // hclk, level of the four-phase handshake
-  logic        held_write;       // hclk, stable while request is high
-  logic [2:0]  held_target;
-  logic [9:0]  held_addr;
-  logic [15:0] held_wdata;
   logic        acknowledge_seen;
   logic        cclk_ready_seen;
 
@@ -103,17 +99,6 @@ module rcf_register_bridge
       end else if (start) begin
         request <= 1'b1;
       end
-    end
-  end
-
-  // The held request has no reset: a host reset must not change it while
-  // the cclk side may still be copying it onto a bus.
-  always_ff @(posedge hclk) begin
-    if (start) begin
-      held_write <= start_write;
-      held_target <= start_target;
-      held_addr <= start_addr;
-      held_wdata <= start_wdata;
     end
   end
 
