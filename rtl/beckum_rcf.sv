@@ -1,4 +1,4 @@
-// Response compare and fail capture block: four slices and the shared top logic.
+// Response compare and fail capture block with four slices and the shared top logic.
 module beckum_rcf
   import rcf_pkg::*;
 (

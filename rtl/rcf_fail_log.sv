@@ -1,4 +1,4 @@
-// Fail log: 512 records of 64 bits, written on cclk and read on hclk.
+// Fail log of 512 records of 64 bits, written on cclk and read on hclk.
 module rcf_fail_log
   import rcf_pkg::*;
 (

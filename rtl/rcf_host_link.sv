@@ -49,8 +49,8 @@ module rcf_host_link
   assign response_taken = host_rsp_valid && host_rsp_ready;
 
   // REQUEST REGISTER
-  // It has no reset: the cclk side of the bridge may still be copying it onto
-  // a register bus when a host reset arrives, and must see it unchanged.
+  // It has no reset, because the cclk side of the bridge may still be copying
+  // it onto a register bus when a host reset arrives.
   always_ff @(posedge hclk) begin
     if (accept) begin
       request_write <= host_req_data[31];

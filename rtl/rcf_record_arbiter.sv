@@ -5,7 +5,7 @@ module rcf_record_arbiter
   input  logic              cclk,
   input  logic              rst_n,
   input  logic              scan_en,
-  input  logic              host_down,       // host reset seen on cclk: records are lost
+  input  logic              host_down,       // host reset seen on cclk
   input  logic              record_enable,
 
   // numbering of the half in the split register, cycle m
