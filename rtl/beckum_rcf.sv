@@ -186,6 +186,7 @@ module beckum_rcf
   logic pat_active;
   logic [15:0] half_pattern;
   logic [15:0] half_cell;
+  logic underrun_seen;
   logic underrun;
   logic [15:0] underrun_pattern;
   logic [15:0] underrun_cell;
@@ -204,6 +205,7 @@ module beckum_rcf
     .pat_active      (pat_active),
     .half_pattern    (half_pattern),
     .half_cell       (half_cell),
+    .underrun_seen   (underrun_seen),
     .underrun        (underrun),
     .underrun_pattern(underrun_pattern),
     .underrun_cell   (underrun_cell),
@@ -257,6 +259,7 @@ module beckum_rcf
   rcf_host_link u_host_link (
     .hclk          (hclk_int),
     .rst_n         (hclk_rst_n),
+    .core_down     (core_down),
     .host_req_data (host_req_data),
     .host_req_valid(host_req_valid),
     .host_req_ready(host_req_ready),
@@ -416,7 +419,7 @@ module beckum_rcf
     .reg_wdata     (bus_wdata[SLICES]),
     .reg_rdata     (bus_rdata[SLICES]),
     .reg_rvalid    (bus_rvalid[SLICES]),
-    .underrun      (underrun),
+    .underrun      (underrun_seen),
     .packet_seen   (packet_seen),
     .packet_error  (packet_error),
     .log_overflow  (log_overflow),

@@ -4,6 +4,7 @@ module rcf_host_link
 (
   input  logic        hclk,
   input  logic        rst_n,
+  input  logic        core_down,        // core reset seen on hclk
 
   // ports
   input  logic [31:0] host_req_data,
@@ -40,11 +41,16 @@ module rcf_host_link
 
   link_state_t state;
   link_state_t state_next;
+  logic ready;
   logic accept;
   logic answer_now;          // log writes and targets 6 and 7
   logic upper_pending;       // the second word of a log record follows
   logic response_taken;
 
+  // READY
+  // The synchronized core reset also blocks the port directly, so that
+  // host_req_ready falls on the hclk edge that first sees it.
+  assign host_req_ready = ready && !core_down;
   assign accept = host_req_valid && host_req_ready;
   assign response_taken = host_rsp_valid && host_rsp_ready;
 
@@ -104,10 +110,10 @@ module rcf_host_link
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
       state <= LINK_IDLE;
-      host_req_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       state <= state_next;
-      host_req_ready <= (state_next == LINK_IDLE) && bridge_idle;
+      ready <= (state_next == LINK_IDLE) && bridge_idle;
     end
   end
 

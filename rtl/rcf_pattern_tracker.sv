@@ -19,7 +19,8 @@ module rcf_pattern_tracker
   output logic [15:0]          half_cell,
 
   // underrun, with the position of the first missing half
-  output logic                 underrun,
+  output logic                 underrun_seen,     // any slot missed in a pattern
+  output logic                 underrun,          // the first one, which is logged
   output logic [15:0]          underrun_pattern,
   output logic [15:0]          underrun_cell,
 
@@ -52,9 +53,10 @@ module rcf_pattern_tracker
   assign half_cell = start ? 16'd0 : position;
 
   // UNDERRUN
-  // Only the first missing slot of a pattern is reported, because the compare
-  // stays off until the next start.
-  assign underrun = slot_missed && in_pattern && !suppressed;
+  // Every missing slot in a pattern sets the status, but only the first one
+  // is logged, because the compare stays off until the next start.
+  assign underrun_seen = slot_missed && in_pattern;
+  assign underrun = underrun_seen && !suppressed;
   assign underrun_pattern = pattern_current;
   assign underrun_cell = position;
 

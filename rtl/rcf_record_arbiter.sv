@@ -46,6 +46,7 @@ module rcf_record_arbiter
   logic [ENTRY_BITS-1:0] queue_head [SLICES];
 
   logic underrun_full;
+  logic underrun_take;
   logic [31:0] underrun_entry;
   logic underrun_drop;
 
@@ -81,7 +82,7 @@ module rcf_record_arbiter
     logic pop;
     logic [ENTRY_BITS-1:0] entry_data;
 
-    assign produced = record_enable && (elbow_fail[8*slice+7:8*slice] != 8'd0);
+    assign produced = record_enable && !host_down && (elbow_fail[8*slice+7:8*slice] != 8'd0);
     assign queue_push[slice] = produced && (fill[slice] != (QUEUE_POINTER_BITS+1)'(QUEUE_DEPTH));
     assign queue_drop[slice] = produced && (fill[slice] == (QUEUE_POINTER_BITS+1)'(QUEUE_DEPTH));
     assign pop = grant[slice];
@@ -121,6 +122,9 @@ module rcf_record_arbiter
         write_pointer[slice] <= '0;
         read_pointer[slice] <= '0;
         fill[slice] <= '0;
+      end else if (host_down) begin
+        read_pointer[slice] <= write_pointer[slice];
+        fill[slice] <= '0;
       end else begin
         if (queue_push[slice]) begin
           write_pointer[slice] <= write_pointer[slice] + 1'b1;
@@ -140,14 +144,17 @@ module rcf_record_arbiter
   end
 
   // UNDERRUN QUEUE
-  assign underrun_drop = underrun && underrun_full && !grant[SLICES];
+  assign underrun_take = underrun && !host_down;
+  assign underrun_drop = underrun_take && underrun_full && !grant[SLICES];
 
   always_ff @(posedge cclk or negedge rst_n) begin
     if (!rst_n) begin
       underrun_full <= 1'b0;
       underrun_entry <= '0;
+    end else if (host_down) begin
+      underrun_full <= 1'b0;
     end else begin
-      if (underrun && !underrun_drop) begin
+      if (underrun_take && !underrun_drop) begin
         underrun_full <= 1'b1;
         underrun_entry <= {underrun_pattern, underrun_cell};
       end else if (grant[SLICES]) begin
@@ -189,8 +196,8 @@ module rcf_record_arbiter
   end
 
   // RECORD TO THE LOG
-  // While the host reset is being cleared on cclk the records are taken and
-  // lost without counting.
+  // While the host reset is being cleared on cclk the queues are emptied and
+  // new records are lost without counting, so the log starts empty.
   always_comb begin
     if (grant_index == (SOURCE_BITS)'(SLICES)) begin
       log_record = {REC_UNDERRUN, 2'd0, 2'd0, underrun_entry, 24'd0};
