@@ -43,6 +43,7 @@ module rcf_record_arbiter
   logic [QUEUE_POINTER_BITS:0] fill [SLICES];
   logic [SLICES-1:0] queue_push;
   logic [SLICES-1:0] queue_drop;
+  logic [SLICES-1:0] queue_pending;
   logic [ENTRY_BITS-1:0] queue_head [SLICES];
 
   logic underrun_full;
@@ -80,6 +81,7 @@ module rcf_record_arbiter
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_queue
     logic produced;
     logic pop;
+    logic [QUEUE_POINTER_BITS:0] fill_next;
     logic [ENTRY_BITS-1:0] entry_data;
 
     assign produced = record_enable && !host_down && (elbow_fail[8*slice+7:8*slice] != 8'd0);
@@ -117,30 +119,40 @@ module rcf_record_arbiter
       assign queue[slice][entry] = stored;
     end
 
+    always_comb begin
+      fill_next = fill[slice];
+      if (host_down) begin
+        fill_next = '0;
+      end else if (queue_push[slice] && !pop) begin
+        fill_next = fill[slice] + 1'b1;
+      end else if (pop && !queue_push[slice]) begin
+        fill_next = fill[slice] - 1'b1;
+      end
+    end
+
+    // The not-empty flag is kept as a register of its own, so the round robin
+    // starts from flops rather than from a compare of the fill.
     always_ff @(posedge cclk or negedge rst_n) begin
       if (!rst_n) begin
         write_pointer[slice] <= '0;
         read_pointer[slice] <= '0;
         fill[slice] <= '0;
-      end else if (host_down) begin
-        read_pointer[slice] <= write_pointer[slice];
-        fill[slice] <= '0;
+        queue_pending[slice] <= 1'b0;
       end else begin
-        if (queue_push[slice]) begin
-          write_pointer[slice] <= write_pointer[slice] + 1'b1;
-        end
-        if (pop) begin
-          read_pointer[slice] <= read_pointer[slice] + 1'b1;
-        end
-        if (queue_push[slice] && !pop) begin
-          fill[slice] <= fill[slice] + 1'b1;
-        end else if (pop && !queue_push[slice]) begin
-          fill[slice] <= fill[slice] - 1'b1;
+        fill[slice] <= fill_next;
+        queue_pending[slice] <= (fill_next != '0);
+        if (host_down) begin
+          read_pointer[slice] <= write_pointer[slice];
+        end else begin
+          if (queue_push[slice]) begin
+            write_pointer[slice] <= write_pointer[slice] + 1'b1;
+          end
+          if (pop) begin
+            read_pointer[slice] <= read_pointer[slice] + 1'b1;
+          end
         end
       end
     end
-
-    assign pending[slice] = (fill[slice] != '0);
   end
 
   // UNDERRUN QUEUE
@@ -163,7 +175,7 @@ module rcf_record_arbiter
     end
   end
 
-  assign pending[SLICES] = underrun_full;
+  assign pending = {underrun_full, queue_pending};
 
   // ROUND ROBIN
   // The lowest pending source after the last grant wins, else the lowest one.
