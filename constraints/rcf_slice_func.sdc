@@ -28,8 +28,11 @@ set_input_delay {*}[at_mean_arrival cclk] -min 0.0 $core_inputs
 set_output_delay {*}[at_mean_arrival cclk] -max 5.0 $core_outputs
 set_output_delay {*}[at_mean_arrival cclk] -min 0.0 $core_outputs
 
-# The rclk reset comes from the top's synchronizer on the same arm clock.
-set_input_delay {*}[at_mean_arrival rclk] -max 5.0 [get_ports rclk_rst_n]
+# The rclk reset leaves the top's synchronizer on a rising edge and releases
+# the write side of the elastic buffer, which runs on the falling edge. Of
+# that half period the top takes 2.0 ns, so its rclk synchronizers must sit
+# near the arm's clock entry.
+set_input_delay {*}[at_mean_arrival rclk] -max 2.0 [get_ports rclk_rst_n]
 set_input_delay {*}[at_mean_arrival rclk] -min 0.0 [get_ports rclk_rst_n]
 
 # RESPONSES
@@ -40,14 +43,11 @@ set_input_delay -clock rclk -min 1.0 [get_ports rsp*]
 
 # CROSSINGS
 # rclk comes from cclk's source at an unknown phase. The elastic buffer
-# crosses by Gray pointers and storage that is read only after the pointer
-# has passed its synchronizer, so each direction is bounded below one cclk
-# period and has no hold check.
+# crosses by a Gray write pointer and by entries that are read only after
+# that pointer has passed its synchronizer, so the crossing is bounded below
+# one cclk period and has no hold check. Nothing crosses back.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks cclk]
 set_false_path -hold -from [get_clocks rclk] -to [get_clocks cclk]
-# Read pointer and read-side settings back into the rclk side, as above.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks cclk] -to [get_clocks rclk]
-set_false_path -hold -from [get_clocks cclk] -to [get_clocks rclk]
 
 # SCAN
 # With scan_en low the chains carry nothing here. The scan inputs still take

@@ -27,8 +27,53 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "exp_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "pat_active"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "pf_fail*"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "fail_rsp*"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "rclk_rst_n"
+modes = ["func"]
+input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = "rsp*"
