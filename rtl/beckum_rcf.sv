@@ -184,8 +184,8 @@ module beckum_rcf
   logic exp_compare;
   logic exp_first;
   logic pat_active;
-  logic [15:0] half_pattern;
   logic [15:0] half_cell;
+  logic [15:0] left_pattern;
   logic underrun_seen;
   logic underrun;
   logic [15:0] underrun_pattern;
@@ -203,8 +203,8 @@ module beckum_rcf
     .exp_compare     (exp_compare),
     .exp_first       (exp_first),
     .pat_active      (pat_active),
-    .half_pattern    (half_pattern),
     .half_cell       (half_cell),
+    .left_pattern    (left_pattern),
     .underrun_seen   (underrun_seen),
     .underrun        (underrun),
     .underrun_pattern(underrun_pattern),
@@ -378,7 +378,7 @@ module beckum_rcf
     .scan_en         (scan_en),
     .host_down       (host_down),
     .record_enable   (record_enable),
-    .half_pattern    (half_pattern),
+    .left_pattern    (left_pattern),
     .half_cell       (half_cell),
     .elbow_fail      (elbow_fail),
     .elbow_rsp       (elbow_rsp),

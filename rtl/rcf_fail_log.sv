@@ -33,7 +33,7 @@ module rcf_fail_log
   logic [POINTER_BITS-1:0] read_seen;
   logic                    write_enable;
   logic [LOG_ADDR_BITS-1:0] write_addr;
-  logic [63:0]             write_data;
+  logic [59:0]             write_data;     // record less its constant bits
 
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] read_gray;
@@ -104,13 +104,14 @@ module rcf_fail_log
   end
 
   // Address and data are loaded in every cycle and used only with write_enable.
+  // Record bits 63:62 and 57:56 are always 0, so they are not registered.
   always_ff @(posedge cclk or negedge cclk_rst_n) begin
     if (!cclk_rst_n) begin
       write_addr <= '0;
       write_data <= '0;
     end else begin
       write_addr <= write_pointer[LOG_ADDR_BITS-1:0];
-      write_data <= record;
+      write_data <= {record[61:58], record[55:0]};
     end
   end
 
@@ -130,7 +131,7 @@ module rcf_fail_log
     .write_clk (cclk),
     .write_en  (write_enable),
     .write_addr(write_addr),
-    .write_data(write_data[63:32]),
+    .write_data({2'b00, write_data[59:56], 2'b00, write_data[55:32]}),
     .read_clk  (hclk),
     .read_en   (read_enable),
     .read_addr (read_addr),

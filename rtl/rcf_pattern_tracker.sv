@@ -14,9 +14,9 @@ module rcf_pattern_tracker
   output logic                 exp_first,
   output logic                 pat_active,
 
-  // numbering of the half in the split register
-  output logic [15:0]          half_pattern,
-  output logic [15:0]          half_cell,
+  // numbering of the halves
+  output logic [15:0]          half_cell,         // cycle m
+  output logic [15:0]          left_pattern,      // the half that left the split register, cycle m+1
 
   // underrun, with the position of the first missing half
   output logic                 underrun_seen,     // any slot missed in a pattern
@@ -49,7 +49,6 @@ module rcf_pattern_tracker
   assign pat_active = start || in_pattern;
   assign exp_compare = (kind == KIND_COMPARE) && (start || (in_pattern && !suppressed));
 
-  assign half_pattern = start ? pattern_next : pattern_current;
   assign half_cell = start ? 16'd0 : position;
 
   // UNDERRUN
@@ -95,6 +94,7 @@ module rcf_pattern_tracker
     end
   end
 
+  assign left_pattern = pattern_current;
   assign pattern_active = in_pattern;
   assign pattern_count = pattern_next;
 

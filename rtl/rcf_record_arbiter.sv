@@ -8,9 +8,9 @@ module rcf_record_arbiter
   input  logic              host_down,       // host reset seen on cclk
   input  logic              record_enable,
 
-  // numbering of the half in the split register, cycle m
-  input  logic [15:0]       half_pattern,
-  input  logic [15:0]       half_cell,
+  // numbering of the half in the split register
+  input  logic [15:0]       left_pattern,    // cycle m+1
+  input  logic [15:0]       half_cell,       // cycle m
 
   // elbow registers, cycle m+3
   input  logic [PINS-1:0]   elbow_fail,
@@ -34,7 +34,7 @@ module rcf_record_arbiter
 
   localparam int ENTRY_BITS = 56;  // pattern, cell, fail mask, comparator bits
 
-  logic [15:0] pattern_delay [3];
+  logic [15:0] pattern_delay [2];
   logic [15:0] cell_delay [3];
 
   logic [ENTRY_BITS-1:0] queue [SLICES][QUEUE_DEPTH];
@@ -63,17 +63,17 @@ module rcf_record_arbiter
   // HALF NUMBERING TO THE ELBOW STAGE
   always_ff @(posedge cclk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < 3; stage++) begin
-        pattern_delay[stage] <= '0;
-        cell_delay[stage] <= '0;
-      end
+      pattern_delay[0] <= '0;
+      pattern_delay[1] <= '0;
+      cell_delay[0] <= '0;
+      cell_delay[1] <= '0;
+      cell_delay[2] <= '0;
     end else begin
-      pattern_delay[0] <= half_pattern;
+      pattern_delay[0] <= left_pattern;
+      pattern_delay[1] <= pattern_delay[0];
       cell_delay[0] <= half_cell;
-      for (int stage = 1; stage < 3; stage++) begin
-        pattern_delay[stage] <= pattern_delay[stage-1];
-        cell_delay[stage] <= cell_delay[stage-1];
-      end
+      cell_delay[1] <= cell_delay[0];
+      cell_delay[2] <= cell_delay[1];
     end
   end
 
@@ -89,7 +89,7 @@ module rcf_record_arbiter
     assign queue_drop[slice] = produced && (fill[slice] == (QUEUE_POINTER_BITS+1)'(QUEUE_DEPTH));
     assign pop = grant[slice];
     assign queue_head[slice] = queue[slice][read_pointer[slice]];
-    assign entry_data = {pattern_delay[2], cell_delay[2], elbow_fail[8*slice+7:8*slice],
+    assign entry_data = {pattern_delay[1], cell_delay[2], elbow_fail[8*slice+7:8*slice],
                          elbow_rsp[16*slice+15:16*slice]};
 
     // Each entry has its own clock gate, so the 56 bits of a record are

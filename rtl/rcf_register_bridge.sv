@@ -45,6 +45,7 @@ module rcf_register_bridge
   localparam int HANDSHAKE_STAGES = 3;
 
   logic        request;          // hclk, level of the four-phase handshake
+  logic        done_aborted;
   logic        acknowledge_seen;
   logic        cclk_ready_seen;
 
@@ -76,25 +77,27 @@ module rcf_register_bridge
     .q    (cclk_ready_seen)
   );
 
+  assign done_status = done_aborted ? HOST_ABORTED : HOST_OK;
+
   assign idle = !request && !acknowledge_seen && cclk_ready_seen && !core_down;
 
   always_ff @(posedge hclk or negedge hclk_rst_n) begin
     if (!hclk_rst_n) begin
       request <= 1'b0;
       done <= 1'b0;
-      done_status <= HOST_OK;
+      done_aborted <= 1'b0;
       done_rdata <= '0;
     end else begin
       done <= 1'b0;
       if (request && core_down) begin
         request <= 1'b0;
         done <= 1'b1;
-        done_status <= HOST_ABORTED;
+        done_aborted <= 1'b1;
         done_rdata <= '0;
       end else if (request && acknowledge_seen) begin
         request <= 1'b0;
         done <= 1'b1;
-        done_status <= HOST_OK;
+        done_aborted <= 1'b0;
         done_rdata <= held_write ? 16'd0 : read_value;
       end else if (start) begin
         request <= 1'b1;
