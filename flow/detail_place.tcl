@@ -6,6 +6,24 @@ foreach layer [array names layer_adjustment] {
 }
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
+# A port wired straight to a block pin gets no buffer: the block buffers
+# its own pin, and no row lies between the two.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set block_pins 0
+  set cell_pins 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      incr block_pins
+    } else {
+      incr cell_pins
+    }
+  }
+  if {$block_pins > 0 && $cell_pins == 0} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 repair_design

@@ -8,7 +8,9 @@ foreach layer [array names layer_adjustment] {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
+# The placer makes no repairs of its own: on the reset nets they came out as
+# long strings of buffers, where repair after placement builds trees.
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
 global_connect
 

@@ -3,6 +3,9 @@ set level $::env(LEVEL)
 set build_dir [file normalize build/$level]
 source $flow_dir/settings.tcl
 source $flow_dir/$level/settings.tcl
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
 file mkdir $build_dir
 set netlist $build_dir/synth.v
 if {[info exists ::env(NETLIST)]} {

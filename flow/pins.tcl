@@ -1,5 +1,6 @@
-# Reads a pin order table: one group of ports a line, led by its edge.
-# A bus is written name[msb:lsb] and expands in that order.
+# Reads a pin order table: one group of ports a line, led by its edge and
+# by where on that edge the group goes. A bus is written name[msb:lsb] and
+# expands in that order.
 proc read_pin_table {path} {
   set groups {}
   set file [open $path]
@@ -8,9 +9,9 @@ proc read_pin_table {path} {
     if {$line eq "" || [string index $line 0] eq "#"} {
       continue
     }
-    set edge [lindex $line 0]
+    lassign $line edge place
     set ports {}
-    foreach word [lrange $line 1 end] {
+    foreach word [lrange $line 2 end] {
       if {[regexp {^(.+)\[(\d+):(\d+)\]$} $word -> name msb lsb]} {
         set step [expr {$msb >= $lsb ? -1 : 1}]
         for {set bit $msb} {$bit != $lsb + $step} {incr bit $step} {
@@ -20,7 +21,7 @@ proc read_pin_table {path} {
         lappend ports $word
       }
     }
-    lappend groups [list $edge $ports]
+    lappend groups [list $edge $place $ports]
   }
   close $file
   return $groups

@@ -102,6 +102,35 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chains $members
 }
 
+# CHAIN STARTS
+# At a level without blocks, chain k starts at scan_in[k]. Where hardened
+# blocks hold the chains, chain k starts at the k-th scan output of the
+# blocks in name order, in the tree of the block's clock pin.
+set starts {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "BLOCK" || [$master findMTerm "scan_out\[0\]"] eq "NULL"} {
+    continue
+  }
+  set block_tree [clock_tree [[$inst findITerm $block_scan_clock] getNet]]
+  set root_net([lindex $block_tree 0]) [$block findNet [lindex $block_tree 0]]
+  for {set bit 0} {[$master findMTerm "scan_out\[$bit\]"] ne "NULL"} {incr bit} {
+    set iterm [$inst findITerm "scan_out\[$bit\]"]
+    if {[$iterm getNet] eq "NULL"} {
+      $iterm connect [odb::dbNet_create $block "[$inst getName]_scan_out_$bit"]
+    }
+    lappend starts [list [$iterm getNet] $block_tree]
+  }
+}
+if {[llength $starts] == 0} {
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend starts [list [[$block findBTerm "scan_in\[$chain\]"] getNet] {}]
+  }
+}
+if {[llength $starts] != $scan_chains} {
+  error "found [llength $starts] chain starts for $scan_chains chains"
+}
+
 # STITCH
 # Where a chain passes from one tree to another, a lockup latch clocked by
 # the root of the launching tree holds the data for half a period, so the
@@ -110,7 +139,7 @@ set lockup [$db findMaster $lockup_master]
 set tie [$db findMaster [lindex $tie_high 0]]
 set latches 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  lassign [lindex $starts $chain] in_net start_tree
   set out_bterm [$block findBTerm "scan_out\[$chain\]"]
 
   # Free the scan output of the constant that the netlist gives it.
@@ -133,7 +162,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 
   set previous_net $in_net
-  set previous_tree {}
+  set previous_tree $start_tree
   set position 0
   foreach member [lindex $chains $chain] {
     lassign $member tree inst

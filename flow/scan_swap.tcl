@@ -12,7 +12,8 @@ set missing {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![info exists scan_twin($master_name)]} {
-    if {[[$inst getMaster] isSequential] && [[$inst getMaster] getType] eq "CORE"} {
+    set master [$inst getMaster]
+    if {[$master isSequential] && [$master getType] eq "CORE" && [$master findMTerm GCLK] eq "NULL"} {
       lappend missing "[$inst getName] ($master_name)"
     }
     continue

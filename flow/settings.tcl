@@ -38,11 +38,3 @@ set scan_twin(sg13g2_dfrbpq_1) sg13g2_sdfrbpq_1
 set scan_twin(sg13g2_dfrbpq_2) sg13g2_sdfrbpq_2
 set lockup_master sg13g2_dllrq_1
 set scan_enable_port scan_en
-
-# GLOBAL ROUTE
-# Metal2 carries most pin access, so it is derated hardest.
-set layer_adjustment(Metal2) 0.65
-set layer_adjustment(Metal3) 0.5
-set layer_adjustment(Metal4) 0.15
-set layer_adjustment(Metal5) 0.15
-set layer_adjustment(TopMetal1) 0.15

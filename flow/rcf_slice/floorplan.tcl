@@ -38,33 +38,36 @@ foreach index {0 1} {
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # PINS
-# East edge pins run down from the north end, one free pitch between groups.
-# South edge pins are centred on the gap between the SRAMs.
+# Interface pins run down from the north end of the east edge and response
+# pins are centred on the gap between the SRAMs, one free pitch between groups.
 set gap_left [expr {$sram_x(0) + $sram_width}]
 set gap_centre [expr {($gap_left + $sram_x(1)) / 2.0}]
 set groups [read_pin_table $flow_dir/rcf_slice/pins.txt]
-set slots(east) -1
-set slots(south) -1
+set slots(north_end) -1
+set slots(gap) -1
 foreach group $groups {
-  lassign $group edge ports
-  incr slots($edge) [expr {[llength $ports] + 1}]
+  lassign $group edge place ports
+  if {![info exists slots($place)]} {
+    error "pin group place $place is not known"
+  }
+  incr slots($place) [expr {[llength $ports] + 1}]
 }
-set next(east) $pin_start(east)
-set next(south) [expr {round(($gap_centre - $slots(south) * $pin_pitch / 2.0) / $pin_pitch) * $pin_pitch}]
+set next(north_end) $pin_start(east)
+set next(gap) [expr {round(($gap_centre - $slots(gap) * $pin_pitch / 2.0) / $pin_pitch) * $pin_pitch}]
 foreach group $groups {
-  lassign $group edge ports
+  lassign $group edge place ports
   foreach port $ports {
-    if {$edge eq "east"} {
-      set location [list $die_width $next(east)]
-      set next(east) [expr {$next(east) - $pin_pitch}]
+    if {$place eq "north_end"} {
+      set location [list $die_width $next(north_end)]
+      set next(north_end) [expr {$next(north_end) - $pin_pitch}]
     } else {
-      set location [list $next(south) 0]
-      set next(south) [expr {$next(south) + $pin_pitch}]
+      set location [list $next(gap) 0]
+      set next(gap) [expr {$next(gap) + $pin_pitch}]
     }
     place_pin -pin_name $port -layer $pin_layer($edge) -location $location -force_to_die_boundary
   }
-  set next(east) [expr {$next(east) - $pin_pitch}]
-  set next(south) [expr {$next(south) + $pin_pitch}]
+  set next(north_end) [expr {$next(north_end) - $pin_pitch}]
+  set next(gap) [expr {$next(gap) + $pin_pitch}]
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {

@@ -19,12 +19,13 @@ set pin_layer(south) Metal2
 set pin_start(east) 705.6              ;# 210 pitches, about 24 um below the north corner
 
 # POWER GRID
-# Straps are 10 um wide with 31.5 um between rails, which also meets the
-# wide-line spacing of TopMetal2 that the top lays on them. The pitch divides
-# the slice width plus the channel between slices, 1660 um, into 20.
+# Straps are 10 um wide with 33.68 um between them, which also meets the
+# wide-line spacing of TopMetal2 that the top lays on them. The pitch is 26
+# pin pitches and divides the slice pitch of an arm, 1659.84 um, into 19, so
+# the straps of both slices of an arm line up with one top grid.
 set rail_width 0.44
 set strap_width 10.0
-set strap_pitch 83.0
+set strap_pitch 87.36
 set strap_offset 20.0
 set sram_stripe_width 2.0
 set sram_stripe_pitch 20.0
@@ -38,5 +39,11 @@ set sync_first_stage {*.stage\[0\]*}
 set place_density 0.60
 
 # ROUTING
+# Metal2 carries most pin access among the dense cells, so it is derated
+# hardest.
 set min_layer Metal2
 set max_layer Metal5
+set layer_adjustment(Metal2) 0.65
+set layer_adjustment(Metal3) 0.5
+set layer_adjustment(Metal4) 0.15
+set layer_adjustment(Metal5) 0.15

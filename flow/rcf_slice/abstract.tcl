@@ -1,0 +1,12 @@
+set from $::env(ABSTRACT_FROM)
+source [file join [file dirname [info script]] .. open.tcl]
+
+# The top routes only in its channels, so every layer that the slice uses
+# is closed over its whole outline, pins aside.
+write_abstract_lef -bloat_occupied_layers $build_dir/rcf_slice.lef
+
+# One corner is loaded a session, since a second one leaks its clock to
+# output delays into the first one's view.
+foreach corner $corners {
+  write_timing_model -corner $corner -library_name rcf_slice_$corner $build_dir/rcf_slice_$corner.lib
+}
