@@ -1,0 +1,237 @@
+set from synth
+source [file join [file dirname [info script]] .. open.tcl]
+source $flow_dir/pins.tcl
+set db [ord::get_db]
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+# OUTLINE
+# The die is an L: the south-west quadrant is left to the pin electronics
+# timing block. The west arm holds slices 0 and 1 side by side, the south
+# arm holds slices 2 and 3 transposed, and the top logic sits at the elbow.
+set slice [$db findMaster $slice_master]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set slice_width [expr {[$slice getWidth] / double($dbu)}]
+set slice_height [expr {[$slice getHeight] / double($dbu)}]
+set slice_pitch [expr {$slice_width + $arm_channel}]
+
+set south_x [snap_up [expr {$edge_space + 2 * $slice_width + $arm_channel + $notch_strip}] $track_pitch_x]
+set notch_x [expr {$edge_space + 2 * $slice_width + $arm_channel}]
+set notch_y [expr {$edge_space + 2 * $slice_width + $arm_channel}]
+set west_y [snap_up [expr {$notch_y + $notch_strip}] $track_pitch_y]
+set die_top [expr {$west_y + $slice_height + $outer_channel}]
+set die_right [expr {$notch_x + $elbow_width}]
+
+set slice_x(0) $edge_space
+set slice_y(0) $west_y
+set slice_x(1) [expr {$edge_space + $slice_pitch}]
+set slice_y(1) $west_y
+set slice_x(2) $south_x
+set slice_y(2) [expr {$edge_space + $slice_pitch}]
+set slice_x(3) $south_x
+set slice_y(3) $edge_space
+foreach index {0 1} {
+  set slice_arm($index) west
+}
+foreach index {2 3} {
+  set slice_arm($index) south
+}
+
+set die [list $notch_x 0 $die_right 0 $die_right $die_top 0 $die_top 0 $notch_y $notch_x $notch_y]
+set space $edge_space
+set core [list [expr {$notch_x + $space}] $space [expr {$die_right - $space}] $space \
+  [expr {$die_right - $space}] [expr {$die_top - $space}] $space [expr {$die_top - $space}] \
+  $space [expr {$notch_y + $space}] [expr {$notch_x + $space}] [expr {$notch_y + $space}]]
+initialize_floorplan -site $site -die_area $die -core_area $core
+source $flow_dir/tracks.tcl
+set block [ord::get_db_block]
+
+# SLICES
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lsort -dictionary -index 0 $found]
+}
+
+set slices [instances_of $slice_master]
+if {[llength $slices] != 4} {
+  error "expected 4 slices, found [llength $slices]"
+}
+foreach index {0 1 2 3} {
+  set inst [lindex $slices $index 1]
+  $inst setOrient $slice_orient($slice_arm($index))
+  $inst setLocation [expr {round($slice_x($index) * $dbu)}] [expr {round($slice_y($index) * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+# FAIL LOG SRAMS
+# Both stand unrotated in the south-west of the elbow, the lower one
+# mirrored, so their pins face each other across the band of log registers.
+set srams [instances_of $sram_master]
+set sram_height [expr {[[$db findMaster $sram_master] getHeight] / double($dbu)}]
+set log_x [snap_up [expr {$notch_x + $log_west_channel}] $track_pitch_x]
+set log_y [snap_up [expr {$notch_y + $log_south_channel}] $track_pitch_y]
+set lower [lindex $srams 1 1]
+set upper [lindex $srams 0 1]
+$lower setOrient MX
+$lower setLocation [expr {round($log_x * $dbu)}] [expr {round($log_y * $dbu)}]
+$upper setOrient R0
+$upper setLocation [expr {round($log_x * $dbu)}] [expr {round(($log_y + $sram_height + $log_band) * $dbu)}]
+foreach inst [list $lower $upper] {
+  $inst setPlacementStatus FIRM
+}
+
+# ROWS
+# Rows stay in the elbow, in the channel between the west slices and east
+# of the south slices, where straps of both nets cross them. The response
+# strips and the channels that run east to west carry only wires.
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+proc clear_rows {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach value {x1 y1 x2 y2} {
+    set $value [expr {round([set $value] * $dbu)}]
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set step [$row getSpacing]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] origin_x origin_y
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x1 - $origin_x) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL $west_sites $step
+    }
+    set east_x [expr {$origin_x + (($x2 - $origin_x + $step - 1) / $step) * $step}]
+    set east_sites [expr {($row_end - $east_x) / $step}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $east_x $origin_y $orient HORIZONTAL $east_sites $step
+    }
+  }
+}
+
+clear_rows 0 $notch_y $notch_x $west_y
+clear_rows $notch_x 0 $south_x $notch_y
+clear_rows 0 [expr {$west_y + $slice_height}] $notch_x $die_top
+clear_rows $south_x [expr {$slice_y(3) + $slice_width}] [expr {$south_x + $slice_height + $sram_halo}] $slice_y(2)
+
+# Far from the elbow the channels take repeaters only, so the logic of the
+# top stays within reach of the elbow.
+set far_south [list [expr {$south_x + $slice_height}] 0 $die_right [expr {$notch_y - $elbow_reach}]]
+set west_channel [list [expr {$edge_space + $slice_width}] $west_y [expr {$edge_space + $slice_pitch}] [expr {$west_y + $slice_height}]]
+foreach area [list $far_south $west_channel] {
+  create_blockage -region $area -max_density $repeater_density
+}
+
+# PINS
+# Responses cross the strip straight from the port to the slice pin on the
+# same net. Each arm clock enters at the middle of its arm. Pins are placed
+# by hand on every edge, since the placer's edge snapping does not know the
+# notch faces.
+set groups [read_pin_table $flow_dir/beckum_rcf/pins.txt]
+set elbow_slots(north) -1
+set elbow_slots(east) -1
+foreach group $groups {
+  lassign $group edge place ports
+  if {$place eq "elbow"} {
+    incr elbow_slots($edge) [expr {[llength $ports] + 1}]
+  }
+}
+set elbow_centre(north) [expr {($notch_x + $die_right) / 2.0}]
+set elbow_centre(east) [expr {($notch_y + $die_top) / 2.0}]
+foreach edge {north east} {
+  set next($edge) [expr {round(($elbow_centre($edge) - $elbow_slots($edge) * $pin_pitch / 2.0) / $pin_pitch) * $pin_pitch}]
+}
+
+proc slice_pin_location {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $::slice_master} {
+      set box [$iterm getBBox]
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+  }
+  error "port $port reaches no slice pin"
+}
+
+foreach group $groups {
+  lassign $group edge place ports
+  foreach port $ports {
+    switch -- $edge,$place {
+      north,elbow {
+        set location [list $next(north) $die_top]
+        set next(north) [expr {$next(north) + $pin_pitch}]
+      }
+      east,elbow {
+        set location [list $die_right $next(east)]
+        set next(east) [expr {$next(east) - $pin_pitch}]
+      }
+      notch_north,slice {
+        set location [list [lindex [slice_pin_location $port] 0] $notch_y]
+      }
+      notch_east,slice {
+        set location [list $notch_x [lindex [slice_pin_location $port] 1]]
+      }
+      notch_north,arm {
+        set location [list [snap_up [expr {$edge_space + $slice_width + $arm_channel / 2.0}] $pin_pitch] $notch_y]
+      }
+      notch_east,arm {
+        set location [list $notch_x [snap_up [expr {$edge_space + $slice_width + $arm_channel / 2.0}] $pin_pitch]]
+      }
+      default {
+        error "pin group $edge $place is not known"
+      }
+    }
+    lassign $location x y
+    set width [expr {[[[ord::get_db_tech] findLayer $pin_layer($edge)] getWidth] / double($dbu)}]
+    switch -- $edge {
+      north {
+        set size [list $width $pin_length]
+        set y [expr {$y - $pin_length / 2.0}]
+      }
+      east {
+        set size [list $pin_length $width]
+        set x [expr {$x - $pin_length / 2.0}]
+      }
+      notch_north {
+        set size [list $width $pin_length]
+        set y [expr {$y + $pin_length / 2.0}]
+      }
+      notch_east {
+        set size [list $pin_length $width]
+        set x [expr {$x + $pin_length / 2.0}]
+      }
+    }
+    place_pin -pin_name $port -layer $pin_layer($edge) -location [list $x $y] -pin_size $size
+  }
+  if {$place eq "elbow"} {
+    set step [expr {$edge eq "north" ? $pin_pitch : -$pin_pitch}]
+    set next($edge) [expr {$next($edge) + $step}]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [$bterm getName] has no place in the pin table"
+  }
+}
+
+# TIE CELLS
+repair_tie_fanout -separation 4.0 [join $tie_low /]
+repair_tie_fanout -separation 4.0 [join $tie_high /]
+
+puts [format "elbow %.2f x %.2f um, notch corner at %.2f %.2f um" $elbow_width [expr {$die_top - $notch_y}] $notch_x $notch_y]
+write_db $build_dir/1_floorplan.odb

@@ -1,0 +1,62 @@
+# VIEWS
+set slice_master rcf_slice
+set block_lefs [list $sram_lef build/rcf_slice/rcf_slice.lef]
+set block_libs(slow) build/rcf_slice/rcf_slice_slow.lib
+set block_libs(fast) build/rcf_slice/rcf_slice_fast.lib
+
+# FLOORPLAN
+# The slice pitch of an arm, 1659.84 um with a 29.76 um channel, is a whole
+# number of pin pitches and of slice strap pitches. Slice origins are put on
+# 0.48 um across and 0.42 um up, so the transposed pins stay on tracks.
+set edge_space 6.72
+set notch_strip 15.0
+set arm_channel 29.76
+set outer_channel 30.0
+set elbow_width 960.0
+set slice_orient(west) R0
+set slice_orient(south) MXR90
+set log_west_channel 50.0              ;# the west arm's lower bus pins pass north of the log
+set log_south_channel 65.0             ;# the near south slice's bus turns east under the log
+set log_band 60.0
+set elbow_reach 600.0                  ;# rows below the elbow that may take top logic
+set repeater_density 10                ;# percent, in the channels beyond that reach
+set sram_halo 5.0
+
+# PINS
+set pin_pitch 3.36
+set pin_length 0.72
+set pin_layer(north) Metal4
+set pin_layer(east) Metal3
+set pin_layer(notch_north) Metal2
+set pin_layer(notch_east) Metal3
+
+# POWER GRID
+# TopMetal2 straps repeat the slice strap pitch and are laid on the
+# straps of the transposed slices, 10 um wide and 33.68 um apart. The top's
+# own TopMetal1 straps are narrow and dense, so that every channel with
+# rows holds straps of both nets.
+set rail_width 0.44
+set strap_width 10.0
+set strap_pitch 87.36
+set local_strap_width 2.0
+set local_strap_pitch 21.84
+set sram_stripe_width 2.0
+set sram_stripe_pitch 20.0
+set sram_stripe_offset 6.0
+
+# SCAN
+set scan_chains 8
+set block_scan_clock cclk
+set sync_first_stage {*.stage\[0\]*}
+
+# PLACEMENT
+set place_density 0.60
+
+# ROUTING
+# The top is mostly wires between few cells, so every layer keeps more of
+# its tracks than in the slice.
+set min_layer Metal2
+set max_layer TopMetal1
+foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+  set layer_adjustment($layer) 0.3
+}
