@@ -158,7 +158,7 @@ module rcf_bitmap_harness
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle_cycles <= '0;
-    end else if (hit_valid || read_request || clear_request || read_waiting || clear_busy) begin
+    end else if (hit_valid || read_request || clear_request || read_waiting || clear_busy || dut.sweep_busy) begin
       idle_cycles <= '0;
     end else if (idle_cycles != 2'd3) begin
       idle_cycles <= idle_cycles + 1'b1;
@@ -238,7 +238,7 @@ module rcf_bitmap_harness
   always_comb begin
     if (rst_n) begin
       cover (read_valid && read_on_tracked && read_data != '0);
-      cover (idle_cycles == 2'd3 && shadow != '0 && !clear_busy);
+      cover (idle_cycles == 2'd3 && shadow != '0 && !dut.sweep_busy);
     end
   end
 

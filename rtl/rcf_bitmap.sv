@@ -30,6 +30,7 @@ module rcf_bitmap
 
   // SWEEP OF A FULL CLEAR
   logic                 sweep_busy;
+  logic                 sweep_requested;
   logic [WORD_BITS-1:0] sweep_word;
   logic                 sweep_issue;
   logic                 sweep_advance;
@@ -138,22 +139,27 @@ module rcf_bitmap
 
   // SWEEP
   // The bitmap is unknown after power-up, so a core reset starts a sweep.
+  // Only a sweep that the host asked for shows as busy, because words ahead
+  // of the sweep already read as empty.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_busy <= 1'b1;
+      sweep_requested <= 1'b0;
       sweep_word <= '0;
     end else if (clear_request && clear_all) begin
       sweep_busy <= 1'b1;
+      sweep_requested <= 1'b1;
       sweep_word <= '0;
     end else if (sweep_busy && sweep_advance) begin
       sweep_word <= sweep_word + 1'b1;
       if (sweep_word == WORD_BITS'(WORDS - 1)) begin
         sweep_busy <= 1'b0;
+        sweep_requested <= 1'b0;
       end
     end
   end
 
-  assign clear_busy = sweep_busy || (host_pending && host_is_clear);
+  assign clear_busy = (sweep_busy && sweep_requested) || (host_pending && host_is_clear);
 
   // STAGE 1 REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
