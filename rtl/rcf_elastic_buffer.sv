@@ -19,7 +19,9 @@ module rcf_elastic_buffer
 
   // WRITE SIDE
   // Every register here runs on the falling edge of rclk, which puts the
-  // capture in the middle of the response eye.
+  // capture in the middle of the response eye. The pins feed one capture
+  // register only, since the eye leaves about 1 ns after the port budget.
+  logic [2*PINS-1:0]      captured;
   logic [2*PINS-1:0]      entry [EB_DEPTH];
   logic [EB_PTR_BITS-1:0] write_ptr;
   logic [EB_PTR_BITS-1:0] write_ptr_next;
@@ -28,7 +30,8 @@ module rcf_elastic_buffer
   assign write_ptr_next = write_ptr + 1'b1;
 
   always_ff @(negedge rclk) begin
-    entry[write_ptr[EB_PTR_BITS-2:0]] <= rsp;
+    captured <= rsp;
+    entry[write_ptr[EB_PTR_BITS-2:0]] <= captured;
   end
 
   always_ff @(negedge rclk or negedge rclk_rst_n) begin

@@ -52,10 +52,16 @@ module rcf_slice_regs
 );
 
   // REQUEST REGISTER AT THE PINS
+  // The address group is decoded here, so the read select in the next
+  // cycle starts from one-hot group flags.
   logic        request_write;
   logic        request_read;
-  logic [9:0]  request_addr;
+  logic [5:0]  request_addr;           // offset within the group
   logic [15:0] request_data;
+  logic        request_low;            // 0x000 to 0x01F
+  logic        request_map;            // 0x040 to 0x07F
+  logic        request_count;          // 0x080 to 0x0BF
+  logic        cancel_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -63,11 +69,19 @@ module rcf_slice_regs
       request_read <= 1'b0;
       request_addr <= '0;
       request_data <= '0;
+      request_low <= 1'b0;
+      request_map <= 1'b0;
+      request_count <= 1'b0;
+      cancel_q <= 1'b0;
     end else begin
       request_write <= reg_valid && reg_write;
       request_read <= reg_valid && !reg_write && !reg_cancel;
-      request_addr <= reg_addr;
+      request_addr <= reg_addr[5:0];
       request_data <= reg_wdata;
+      request_low <= reg_addr[9:5] == 5'd0;
+      request_map <= reg_addr[9:6] == ADDR_MAP[9:6];
+      request_count <= reg_addr[9:6] == ADDR_COUNT[9:6];
+      cancel_q <= reg_cancel;
     end
   end
 
@@ -77,23 +91,21 @@ module rcf_slice_regs
   logic write_bm_addr;
   logic write_bm_clear;
   logic write_cnt_clear;
-  logic in_map;
-  logic in_count;
+  logic low_write;
 
-  assign write_ctrl = request_write && request_addr == ADDR_CTRL;
-  assign write_status = request_write && request_addr == ADDR_STATUS;
-  assign write_bm_addr = request_write && request_addr == ADDR_BM_ADDR;
-  assign write_bm_clear = request_write && request_addr == ADDR_BM_CLEAR;
-  assign write_cnt_clear = request_write && request_addr == ADDR_CNT_CLEAR;
-  assign in_map = request_addr[9:6] == ADDR_MAP[9:6];
-  assign in_count = request_addr[9:6] == ADDR_COUNT[9:6];
+  assign low_write = request_write && request_low;
+  assign write_ctrl = low_write && request_addr[4:0] == ADDR_CTRL[4:0];
+  assign write_status = low_write && request_addr[4:0] == ADDR_STATUS[4:0];
+  assign write_bm_addr = low_write && request_addr[4:0] == ADDR_BM_ADDR[4:0];
+  assign write_bm_clear = low_write && request_addr[4:0] == ADDR_BM_CLEAR[4:0];
+  assign write_cnt_clear = low_write && request_addr[4:0] == ADDR_CNT_CLEAR[4:0];
 
   assign map_pin = request_addr[5:3];
   assign map_candidate = request_addr[2:0];
   assign map_entry = request_data[6:0];
-  assign map_write = request_write && in_map && (32'(map_candidate) < CANDIDATES);
+  assign map_write = request_write && request_map && (32'(map_candidate) < CANDIDATES);
 
-  assign stage_write = request_write && request_addr[9:2] == ADDR_MASK_STAGE[9:2];
+  assign stage_write = low_write && request_addr[4:2] == ADDR_MASK_STAGE[4:2];
   assign stage_word = request_addr[1:0];
   assign stage_data = request_data;
 
@@ -155,6 +167,7 @@ module rcf_slice_regs
 
   // READ SELECT
   logic [15:0] read_value;
+  logic [15:0] low_value;
   logic [15:0] status_value;
   logic [6:0]  map_value;
 
@@ -172,34 +185,30 @@ module rcf_slice_regs
   assign map_value = map_table[(32'(map_pin)*CANDIDATES + 32'(map_candidate))*7 +: 7];
 
   always_comb begin
-    read_value = '0;
-    if (in_map) begin
-      if (32'(map_candidate) < CANDIDATES) begin
-        read_value = {9'd0, map_value};
-      end
-    end else if (in_count) begin
-      read_value = count[request_addr[5:0]];
-    end else begin
-      unique case (request_addr)
-        ADDR_ID:                read_value = ID_VALUE;
-        ADDR_CTRL:              read_value = {8'd0, rsp_delay, 1'b0, fill_level};
-        ADDR_STATUS:            read_value = status_value;
-        ADDR_MASK_STAGE:        read_value = mask_stage[15:0];
-        ADDR_MASK_STAGE + 10'd1: read_value = mask_stage[31:16];
-        ADDR_MASK_STAGE + 10'd2: read_value = mask_stage[47:32];
-        ADDR_MASK_STAGE + 10'd3: read_value = mask_stage[63:48];
-        ADDR_MASK_ACTIVE:       read_value = mask_active[15:0];
-        ADDR_MASK_ACTIVE + 10'd1: read_value = mask_active[31:16];
-        ADDR_MASK_ACTIVE + 10'd2: read_value = mask_active[47:32];
-        ADDR_MASK_ACTIVE + 10'd3: read_value = mask_active[63:48];
-        ADDR_BM_ADDR:           read_value = {7'd0, bm_addr};
-        ADDR_BM_DATA + 10'd1:   read_value = bm_read_data[31:16];
-        ADDR_BM_DATA + 10'd2:   read_value = bm_read_data[47:32];
-        ADDR_BM_DATA + 10'd3:   read_value = bm_read_data[63:48];
-        default:                read_value = '0;
-      endcase
-    end
+    low_value = '0;
+    unique case (request_addr[4:0])
+      ADDR_ID[4:0]:                 low_value = ID_VALUE;
+      ADDR_CTRL[4:0]:               low_value = {8'd0, rsp_delay, 1'b0, fill_level};
+      ADDR_STATUS[4:0]:             low_value = status_value;
+      ADDR_MASK_STAGE[4:0]:         low_value = mask_stage[15:0];
+      ADDR_MASK_STAGE[4:0] + 5'd1:  low_value = mask_stage[31:16];
+      ADDR_MASK_STAGE[4:0] + 5'd2:  low_value = mask_stage[47:32];
+      ADDR_MASK_STAGE[4:0] + 5'd3:  low_value = mask_stage[63:48];
+      ADDR_MASK_ACTIVE[4:0]:        low_value = mask_active[15:0];
+      ADDR_MASK_ACTIVE[4:0] + 5'd1: low_value = mask_active[31:16];
+      ADDR_MASK_ACTIVE[4:0] + 5'd2: low_value = mask_active[47:32];
+      ADDR_MASK_ACTIVE[4:0] + 5'd3: low_value = mask_active[63:48];
+      ADDR_BM_ADDR[4:0]:            low_value = {7'd0, bm_addr};
+      ADDR_BM_DATA[4:0] + 5'd1:     low_value = bm_read_data[31:16];
+      ADDR_BM_DATA[4:0] + 5'd2:     low_value = bm_read_data[47:32];
+      ADDR_BM_DATA[4:0] + 5'd3:     low_value = bm_read_data[63:48];
+      default:                      low_value = '0;
+    endcase
   end
+
+  assign read_value = ({16{request_low}} & low_value)
+                    | ({16{request_map && 32'(map_candidate) < CANDIDATES}} & {9'd0, map_value})
+                    | ({16{request_count}} & count[request_addr[5:0]]);
 
   // READ RESPONSE
   // A read of BM_DATA0 goes through the bitmap pipeline and answers when
@@ -207,10 +216,14 @@ module rcf_slice_regs
   logic bitmap_read;
   logic bitmap_waiting;
 
-  assign bitmap_read = request_read && request_addr == ADDR_BM_DATA;
+  // The bitmap sees the cancel a cycle late, which keeps the pin off its
+  // read data enables. The answer is dropped here at once, so a read that
+  // completes in that cycle is never answered, though it still fills the
+  // BM_DATA words.
+  assign bitmap_read = request_read && request_low && request_addr[4:0] == ADDR_BM_DATA[4:0];
   assign bm_read_request = bitmap_read && !reg_cancel;
   assign bm_read_word = bm_addr;
-  assign bm_read_cancel = reg_cancel;
+  assign bm_read_cancel = cancel_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
