@@ -1,4 +1,4 @@
-set from 5_scan_stitch
+set from 6_detail_place
 source [file join [file dirname [info script]] open.tcl]
 set block [ord::get_db_block]
 set failures {}
@@ -17,9 +17,12 @@ if {$findings ne ""} {
   lappend failures "constraint gaps, see $setup_report"
 }
 
-# MACROS
-# Every block is fixed, inside the core, on the manufacturing grid and
-# clear of every other block.
+# PLACEMENT
+# Every cell is legal, and every block is fixed, inside the core, on the
+# manufacturing grid and clear of every other block.
+if {[catch {check_placement -verbose} message]} {
+  lappend failures "illegal placement: $message"
+}
 set core [$block getCoreArea]
 set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
 set macros {}
@@ -50,8 +53,7 @@ foreach inst [$block getInsts] {
 
 # SUPPLIES
 # Every supply pin of every instance is on a supply net of its kind, and
-# the grid of each supply net reaches every block pin without a break. The
-# cells are not legal yet, so their rails are checked after legalization.
+# each supply net reaches every cell and block pin without a break.
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set type [[$iterm getMTerm] getSigType]
@@ -65,7 +67,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} && [catch {check_power_grid -net [$net getName] -floorplanning}]} {
+  if {[$net getSigType] in {POWER GROUND} && [catch {check_power_grid -net [$net getName]}]} {
     lappend failures "supply net [$net getName] is broken"
   }
 }

@@ -37,7 +37,8 @@ check_placement -verbose
 global_connect
 
 write_db $build_dir/6_detail_place.odb
-write_def $build_dir/6_detail_place.def
+write_def $build_dir/place.def
+write_verilog $build_dir/place.v
 
 # REPORTS
 set report_dir $build_dir/reports

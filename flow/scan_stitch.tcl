@@ -79,18 +79,20 @@ foreach {tree insts} $tree_order {
 }
 
 # CHAINS
-# The flops are cut into chains of equal length. A chain must not end on the
-# first stage of a synchronizer, so such a flop swaps places with the one
-# before it.
+# The flops are cut into chains whose lengths differ by one at most. A chain
+# must not end on the first stage of a synchronizer, so such a flop swaps
+# places with the one before it.
 proc is_sync_first_stage {inst} {
   return [string match $::sync_first_stage [string map {\\ {}} [$inst getName]]]
 }
 
 set total [llength $sequence]
-set chain_length [expr {($total + $scan_chains - 1) / $scan_chains}]
+set first 0
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set members [lrange $sequence [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+  set length [expr {$total / $scan_chains + ($chain < $total % $scan_chains)}]
+  set members [lrange $sequence $first [expr {$first + $length - 1}]]
+  incr first $length
   set last [expr {[llength $members] - 1}]
   while {$last > 0 && [is_sync_first_stage [lindex $members $last 1]]} {
     set members [lreplace $members $last-1 $last [lindex $members $last] [lindex $members $last-1]]
@@ -210,5 +212,3 @@ puts "lockup latches: $latches"
 global_connect
 
 write_db $build_dir/5_scan_stitch.odb
-write_def $build_dir/place.def
-write_verilog $build_dir/place.v

@@ -6,38 +6,57 @@ SLICE_SDC := constraints/rcf_slice_func.sdc
 TOP_SDC := constraints/beckum_rcf_func.sdc
 
 define run_stage
-LEVEL=$(1) THREADS=$(THREADS) $(PNR) $(2) > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+LEVEL=$(1) THREADS=$(THREADS) $(PNR) $(2) > build/$(1)/$(3).log 2>&1 || { tail -20 build/$(1)/$(3).log; exit 1; }
 endef
 
 # SLICE
 build/rcf_slice/1_floorplan.odb: build/rcf_slice/synth.v $(SLICE_SDC) $(FLOW_COMMON) flow/tracks.tcl flow/pins.tcl \
     flow/rcf_slice/settings.tcl flow/rcf_slice/pins.txt flow/rcf_slice/floorplan.tcl
-	$(call run_stage,rcf_slice,flow/rcf_slice/floorplan.tcl)
+	$(call run_stage,rcf_slice,flow/rcf_slice/floorplan.tcl,1_floorplan)
 
 build/rcf_slice/2_scan.odb: build/rcf_slice/1_floorplan.odb flow/scan_swap.tcl
-	$(call run_stage,rcf_slice,flow/scan_swap.tcl)
+	$(call run_stage,rcf_slice,flow/scan_swap.tcl,2_scan)
 
 build/rcf_slice/3_grid.odb: build/rcf_slice/2_scan.odb flow/rcf_slice/grid.tcl
-	$(call run_stage,rcf_slice,flow/rcf_slice/grid.tcl)
+	$(call run_stage,rcf_slice,flow/rcf_slice/grid.tcl,3_grid)
 
 build/rcf_slice/4_global_place.odb: build/rcf_slice/3_grid.odb flow/global_place.tcl
-	$(call run_stage,rcf_slice,flow/global_place.tcl)
+	$(call run_stage,rcf_slice,flow/global_place.tcl,4_global_place)
 
-build/rcf_slice/5_scan_stitch.odb build/rcf_slice/place.def build/rcf_slice/place.v &: build/rcf_slice/4_global_place.odb flow/scan_stitch.tcl
-	$(call run_stage,rcf_slice,flow/scan_stitch.tcl)
+build/rcf_slice/5_scan_stitch.odb: build/rcf_slice/4_global_place.odb flow/scan_stitch.tcl
+	$(call run_stage,rcf_slice,flow/scan_stitch.tcl,5_scan_stitch)
 
-build/rcf_slice/6_detail_place.odb: build/rcf_slice/5_scan_stitch.odb flow/detail_place.tcl
-	$(call run_stage,rcf_slice,flow/detail_place.tcl)
+build/rcf_slice/6_detail_place.odb build/rcf_slice/place.def build/rcf_slice/place.v &: \
+    build/rcf_slice/5_scan_stitch.odb flow/detail_place.tcl
+	$(call run_stage,rcf_slice,flow/detail_place.tcl,6_detail_place)
 
-# The placement that continuous integration runs ends with the scan chains
-# stitched, and fails on a constraint gap, an illegal macro or a loose supply.
-build/rcf_slice/place.pass: build/rcf_slice/5_scan_stitch.odb flow/check_place.tcl
-	$(call run_stage,rcf_slice,flow/check_place.tcl)
+# CHECKS
+# The placement that continuous integration runs goes on to legal places,
+# and fails on a constraint gap, a constraint that matches nothing, an
+# illegal cell or macro, a loose supply, or a miss of the floorplan and
+# scan targets.
+build/%/place.pass: build/%/6_detail_place.odb flow/check_place.tcl
+	$(call run_stage,$*,flow/check_place.tcl,check_place)
 	touch $@
 
-.PHONY: place-slice detail-place-slice
-place-slice: build/rcf_slice/place.pass build/rcf_slice/place.def build/rcf_slice/place.v
-detail-place-slice: build/rcf_slice/6_detail_place.odb
+build/%/floorplan.pass: build/%/6_detail_place.odb scripts/check_floorplan.tcl signoff/%.limits.toml
+	LEVEL=$* STAGE=6_detail_place $(PNR) scripts/check_floorplan.tcl > build/$*/check_floorplan.log 2>&1 || { tail -20 build/$*/check_floorplan.log; exit 1; }
+	grep -h "utilization\|density\|scan chains" build/$*/check_floorplan.log
+	touch $@
+
+.PHONY: place-slice check-floorplan-slice check-floorplan-top
+place-slice: build/rcf_slice/place.pass build/rcf_slice/floorplan.pass
+check-floorplan-slice: build/rcf_slice/floorplan.pass
+check-floorplan-top: build/beckum_rcf/floorplan.pass
+
+# PICTURES
+# Pictures come from the OpenROAD viewer, which reads the placed DEF.
+build/rcf_slice/place.png: build/rcf_slice/place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< WIDTH=1600 IMAGE=$@ openroad -no_init -exit flow/picture.tcl > $(basename $@)_picture.log 2>&1
+
+build/beckum_rcf/place.png: build/beckum_rcf/place.def build/rcf_slice/rcf_slice.lef flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< BLOCK_LEFS=build/rcf_slice/rcf_slice.lef WIDTH=1600 IMAGE=$@ \
+	  openroad -no_init -exit flow/picture.tcl > $(basename $@)_picture.log 2>&1
 
 # SLICE ABSTRACT
 # The top sees the slice as a LEF outline and one timing view a corner,
@@ -65,26 +84,26 @@ TOP_VIEWS := build/rcf_slice/rcf_slice.lef build/rcf_slice/rcf_slice_slow.lib bu
 
 build/beckum_rcf/1_floorplan.odb: build/beckum_rcf/synth.v $(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON) flow/tracks.tcl \
     flow/pins.tcl flow/beckum_rcf/settings.tcl flow/beckum_rcf/pins.txt flow/beckum_rcf/floorplan.tcl
-	$(call run_stage,beckum_rcf,flow/beckum_rcf/floorplan.tcl)
+	$(call run_stage,beckum_rcf,flow/beckum_rcf/floorplan.tcl,1_floorplan)
 
 build/beckum_rcf/2_scan.odb: build/beckum_rcf/1_floorplan.odb flow/scan_swap.tcl
-	$(call run_stage,beckum_rcf,flow/scan_swap.tcl)
+	$(call run_stage,beckum_rcf,flow/scan_swap.tcl,2_scan)
 
 build/beckum_rcf/3_grid.odb: build/beckum_rcf/2_scan.odb flow/beckum_rcf/grid.tcl
-	$(call run_stage,beckum_rcf,flow/beckum_rcf/grid.tcl)
+	$(call run_stage,beckum_rcf,flow/beckum_rcf/grid.tcl,3_grid)
 
 build/beckum_rcf/4_global_place.odb: build/beckum_rcf/3_grid.odb flow/global_place.tcl
-	$(call run_stage,beckum_rcf,flow/global_place.tcl)
+	$(call run_stage,beckum_rcf,flow/global_place.tcl,4_global_place)
 
-build/beckum_rcf/5_scan_stitch.odb build/beckum_rcf/place.def build/beckum_rcf/place.v &: \
-    build/beckum_rcf/4_global_place.odb flow/scan_stitch.tcl
-	$(call run_stage,beckum_rcf,flow/scan_stitch.tcl)
+build/beckum_rcf/5_scan_stitch.odb: build/beckum_rcf/4_global_place.odb flow/scan_stitch.tcl
+	$(call run_stage,beckum_rcf,flow/scan_stitch.tcl,5_scan_stitch)
 
-build/beckum_rcf/6_detail_place.odb: build/beckum_rcf/5_scan_stitch.odb flow/detail_place.tcl
-	$(call run_stage,beckum_rcf,flow/detail_place.tcl)
+build/beckum_rcf/6_detail_place.odb build/beckum_rcf/place.def build/beckum_rcf/place.v &: \
+    build/beckum_rcf/5_scan_stitch.odb flow/detail_place.tcl
+	$(call run_stage,beckum_rcf,flow/detail_place.tcl,6_detail_place)
 
 build/beckum_rcf/7_global_route.odb: build/beckum_rcf/6_detail_place.odb flow/global_route.tcl flow/beckum_rcf/route_regions.tcl
-	$(call run_stage,beckum_rcf,flow/global_route.tcl)
+	$(call run_stage,beckum_rcf,flow/global_route.tcl,7_global_route)
 
 .PHONY: place-top route-top
 place-top: build/beckum_rcf/6_detail_place.odb

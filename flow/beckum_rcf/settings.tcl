@@ -18,6 +18,8 @@ set slice_orient(south) MXR90
 set log_west_channel 50.0              ;# the west arm's lower bus pins pass north of the log
 set log_south_channel 65.0             ;# the near south slice's bus turns east under the log
 set log_band 60.0
+set utilization_target 0.54
+set utilization_tolerance 0.04
 set elbow_reach 600.0                  ;# rows below the elbow that may take top logic
 set repeater_density 10                ;# percent, in the channels beyond that reach
 set sram_halo 5.0

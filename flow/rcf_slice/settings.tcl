@@ -9,6 +9,9 @@ set die_height 729.54                  ;# 193 rows
 set core_space {3.78 3.78 4.8 4.8}     ;# bottom top left right
 set sram_orient MX                     ;# pin edge faces north
 set sram_halo 5.0
+set utilization_target 0.52
+set utilization_tolerance 0.04
+set gap_density_limit 0.75
 
 # PINS
 # The pitch is a whole number of tracks across and up (7 x 0.48, 8 x 0.42),
