@@ -29,10 +29,8 @@ define equivalence_recipe
 rm -rf $(@D)
 mkdir -p $(@D)/in
 cp -r build/$(1)/stages $(@D)/in/stages
-sed -e 's/\([(,[:space:]]\)scan_out[[:space:]]*,/\1/' \
-    -e 's/,[[:space:]]*scan_out[[:space:]]*)/)/' \
-    -e 's/^\([[:space:]]*\)output\([[:space:]].*[[:space:]]\|[[:space:]]\)scan_out[[:space:]]*;/\1wire\2scan_out;/' \
-    $(2) > $(@D)/in/netlist.v
+sed -z -e 's/\([(,][[:space:]]*\)scan_out[[:space:]]*,/\1/' -e 's/,\([[:space:]]*\)scan_out\([[:space:]]*)\)/\2/' $(2) \
+    | sed -e 's/^\([[:space:]]*\)output\(.*[[:space:]]\)scan_out[[:space:]]*;/\1wire\2scan_out;/' > $(@D)/in/netlist.v
 $(GATESYN) ref --top $(1) --lib $(LIB_SLOW) --lib $(SRAM_LIB_SLOW) $(addprefix --blackbox ,$(SYNTH_BLACKBOXES_$(1))) \
     --remove-port scan_out --findings $(@D)/in/findings.txt -o $(@D)/in/ref.v \
     $(call design_files,$(1)) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
