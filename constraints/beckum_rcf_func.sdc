@@ -72,10 +72,9 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks cclk] -to [get_clocks 
 set_false_path -hold -from [get_clocks cclk] -to [get_clocks hclk]
 
 # SCAN
-# With scan_en low the chains carry nothing here. The scan inputs still take
-# the budget of a cclk pin at the north edge.
+# With scan_en low the chains carry nothing here. The scan ports still take
+# the budget of a cclk pin at the north edge, so that no port is left untimed.
 set_input_delay {*}[at_mean_arrival cclk] -max 5.0 [get_ports scan_in*]
 set_input_delay {*}[at_mean_arrival cclk] -min 0.0 [get_ports scan_in*]
-# The last register of each chain drives its scan output, which no
-# functional path reads while scan_en is low.
-set_false_path -to [get_ports scan_out*]
+set_output_delay {*}[at_mean_arrival cclk] -max 5.0 [get_ports scan_out*]
+set_output_delay {*}[at_mean_arrival cclk] -min 0.0 [get_ports scan_out*]

@@ -3,7 +3,7 @@ design = "designs/beckum_rcf.json"
 related_clocks = [["cclk", "c2clk"]]
 
 [vars]
-slice_views = "build/rcf_slice/views"
+slice_views = "build/rcf_slice"
 
 [files]
 synth = "build/beckum_rcf/synth.v"
@@ -71,3 +71,8 @@ output_ns = [0.0, 10.0]
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 5.0]

@@ -71,6 +71,11 @@ modes = ["func"]
 input_ns = [0.0, 5.0]
 
 [[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
 name = "rclk_rst_n"
 modes = ["func"]
 input_ns = [0.0, 2.0]
