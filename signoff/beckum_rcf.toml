@@ -10,6 +10,11 @@ synth = "build/beckum_rcf/synth.v"
 def = "build/beckum_rcf/final.def"
 gds = "build/beckum_rcf/final.gds"
 
+# The layout reads the kit's own LEF views, whose TopMetal1 via rule and
+# TopMetal2 spacing table the flow platform's copies lack.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/beckum_rcf_func.sdc"]

@@ -6,6 +6,11 @@ synth = "build/rcf_slice/synth.v"
 def = "build/rcf_slice/final.def"
 gds = "build/rcf_slice/final.gds"
 
+# The layout reads the kit's own LEF views, whose TopMetal1 via rule and
+# TopMetal2 spacing table the flow platform's copies lack.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rcf_slice_func.sdc"]
@@ -85,3 +90,13 @@ name = "rsp*"
 modes = ["func"]
 input_ns = [1.0, 3.0]
 against = "pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic_buffer.write_gray*"]
+reason = "Gray-coded write pointer of the elastic buffer, of which one bit changes at a time"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic_buffer.entry*"]
+reason = "buffer entries are read only after the synchronized write pointer has passed them"
