@@ -8,6 +8,7 @@ module rcf_compare
   input  logic              compare,      // a compared half of an active pattern
   input  logic [2*PINS-1:0] rsp,
   output logic [PINS-1:0]   fail,
+  output logic [PINS-1:0]   fail_map,     // same flags, for the chain map
   output logic [2*PINS-1:0] fail_rsp
 );
 
@@ -27,12 +28,16 @@ module rcf_compare
   end
 
   // FAIL REGISTER
+  // The flags are held twice, so the output pins do not carry the load of
+  // the chain map's decoders.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= '0;
+      fail_map <= '0;
       fail_rsp <= '0;
     end else begin
       fail <= compare ? pin_fail : '0;
+      fail_map <= compare ? pin_fail : '0;
       fail_rsp <= rsp;
     end
   end

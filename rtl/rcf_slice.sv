@@ -100,7 +100,8 @@ module rcf_slice
   );
 
   // COMPARE
-  logic compare_valid;
+  logic            compare_valid;
+  logic [PINS-1:0] fail_map;
 
   assign compare_valid = active_q && shift_q && compare_q;
 
@@ -111,6 +112,7 @@ module rcf_slice
     .compare (compare_valid),
     .rsp     (rsp_aligned),
     .fail    (pf_fail),
+    .fail_map(fail_map),
     .fail_rsp(fail_rsp)
   );
 
@@ -140,7 +142,7 @@ module rcf_slice
     .stage_word   (stage_word),
     .stage_data   (stage_data),
     .pattern_first(first_q),
-    .fail         (pf_fail),
+    .fail         (fail_map),
     .hit_chains   (hit_chains),
     .hit_any      (hit_any),
     .map_table    (map_table),
@@ -202,7 +204,7 @@ module rcf_slice
   // all count as a pattern in progress.
   logic clear_allowed;
 
-  assign clear_allowed = !active_q && !(|pf_fail) && !hit_any && !bm_hits_in_flight;
+  assign clear_allowed = !active_q && !(|fail_map) && !hit_any && !bm_hits_in_flight;
 
   // REGISTERS
   rcf_slice_regs u_regs (

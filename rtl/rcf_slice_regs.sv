@@ -53,7 +53,9 @@ module rcf_slice_regs
 
   // REQUEST REGISTER AT THE PINS
   // The address group is decoded here, so the read select in the next
-  // cycle starts from one-hot group flags.
+  // cycle starts from one-hot group flags. The counter clear is decoded
+  // here too, since it reaches every counter, and the counter select has an
+  // offset register of its own to split the load of the 64-way select.
   logic        request_write;
   logic        request_read;
   logic [5:0]  request_addr;           // offset within the group
@@ -61,6 +63,8 @@ module rcf_slice_regs
   logic        request_low;            // 0x000 to 0x01F
   logic        request_map;            // 0x040 to 0x07F
   logic        request_count;          // 0x080 to 0x0BF
+  logic        request_cnt_clear;
+  logic [5:0]  count_index;            // copy of the offset for the counter select
   logic        cancel_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -72,6 +76,8 @@ module rcf_slice_regs
       request_low <= 1'b0;
       request_map <= 1'b0;
       request_count <= 1'b0;
+      request_cnt_clear <= 1'b0;
+      count_index <= '0;
       cancel_q <= 1'b0;
     end else begin
       request_write <= reg_valid && reg_write;
@@ -81,6 +87,8 @@ module rcf_slice_regs
       request_low <= reg_addr[9:5] == 5'd0;
       request_map <= reg_addr[9:6] == ADDR_MAP[9:6];
       request_count <= reg_addr[9:6] == ADDR_COUNT[9:6];
+      request_cnt_clear <= reg_valid && reg_write && reg_addr == ADDR_CNT_CLEAR;
+      count_index <= reg_addr[5:0];
       cancel_q <= reg_cancel;
     end
   end
@@ -98,7 +106,7 @@ module rcf_slice_regs
   assign write_status = low_write && request_addr[4:0] == ADDR_STATUS[4:0];
   assign write_bm_addr = low_write && request_addr[4:0] == ADDR_BM_ADDR[4:0];
   assign write_bm_clear = low_write && request_addr[4:0] == ADDR_BM_CLEAR[4:0];
-  assign write_cnt_clear = low_write && request_addr[4:0] == ADDR_CNT_CLEAR[4:0];
+  assign write_cnt_clear = request_cnt_clear;
 
   assign map_pin = request_addr[5:3];
   assign map_candidate = request_addr[2:0];
@@ -128,7 +136,15 @@ module rcf_slice_regs
     end
   end
 
-  assign eb_restart = write_ctrl && request_data[8];
+  // The restart is registered once more, which keeps the address decode off
+  // the buffer's read data. Its exact cycle is not visible at the pins.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eb_restart <= 1'b0;
+    end else begin
+      eb_restart <= write_ctrl && request_data[8];
+    end
+  end
 
   // CLEARS
   assign bm_clear_request = write_bm_clear && clear_allowed;
@@ -208,7 +224,7 @@ module rcf_slice_regs
 
   assign read_value = ({16{request_low}} & low_value)
                     | ({16{request_map && 32'(map_candidate) < CANDIDATES}} & {9'd0, map_value})
-                    | ({16{request_count}} & count[request_addr[5:0]]);
+                    | ({16{request_count}} & count[count_index]);
 
   // READ RESPONSE
   // A read of BM_DATA0 goes through the bitmap pipeline and answers when
@@ -236,14 +252,10 @@ module rcf_slice_regs
       end else if (reg_cancel || bm_read_valid) begin
         bitmap_waiting <= 1'b0;
       end
-      reg_rvalid <= 1'b0;
-      if (reg_cancel) begin
-        reg_rdata <= '0;
-      end else if (bitmap_waiting && bm_read_valid) begin
-        reg_rvalid <= 1'b1;
+      reg_rvalid <= !reg_cancel && ((bitmap_waiting && bm_read_valid) || (request_read && !bitmap_read));
+      if (bitmap_waiting && bm_read_valid) begin
         reg_rdata <= bm_read_data[15:0];
       end else if (request_read && !bitmap_read) begin
-        reg_rvalid <= 1'b1;
         reg_rdata <= read_value;
       end
     end
