@@ -16,7 +16,7 @@ set elbow_width 960.0
 set slice_orient(west) R0
 set slice_orient(south) MXR90
 set log_west_channel 50.0              ;# the west arm's lower bus pins pass north of the log
-set log_south_channel 65.0             ;# the near south slice's bus turns east under the log
+set log_south_channel 80.0             ;# the near south slice's bus turns east under the log
 set log_band 60.0
 set utilization_target 0.54
 set utilization_tolerance 0.04
