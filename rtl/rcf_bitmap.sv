@@ -118,6 +118,15 @@ module rcf_bitmap
   // moves past it and never clears the hit afterwards.
   assign sweep_advance = sweep_issue || (hit_valid && hit_word == sweep_word);
 
+  // A hit above the sweep position would be cleared later. The cell
+  // position restarts at 0 and moves one word a half at most, so it never
+  // passes the sweep.
+  always_ff @(posedge clk) begin
+    if (sweep_busy && hit_valid) begin
+      assert (hit_word <= sweep_word);
+    end
+  end
+
   // HOST OPERATION REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
