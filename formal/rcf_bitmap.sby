@@ -1,11 +1,14 @@
 [tasks]
-prove
-broken
+prove proof
+broken proof
+reach
 
 [options]
-mode prove
-depth 8
+proof: mode prove
+proof: depth 8
 broken: expect fail
+reach: mode cover
+reach: depth 16
 
 [engines]
 smtbmc z3

@@ -235,10 +235,21 @@ module rcf_bitmap_harness
   end
 
   // REACHABILITY
+  // The sweep after reset takes 512 cycles, so these are reached behind
+  // it, in words that it has already passed.
+  logic hit_tracked_last;
+
+  always_ff @(posedge clk) begin
+    hit_tracked_last <= rst_n && hit_valid && hit_word == tracked;
+  end
+
   always_comb begin
     if (rst_n) begin
+      cover (hit_tracked_last && hit_valid && hit_word == tracked && hit_chains != '0);
       cover (read_valid && read_on_tracked && read_data != '0);
-      cover (idle_cycles == 2'd3 && shadow != '0 && !dut.sweep_busy);
+      cover (read_valid && read_on_tracked && dut.use_last && read_data != '0);
+      cover (read_valid && read_on_tracked && dut.use_previous && read_data != '0);
+      cover (read_valid && read_on_tracked && dut.use_memory && read_data != '0);
     end
   end
 
