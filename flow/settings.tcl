@@ -30,6 +30,7 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set port_buffer sg13g2_buf_4
+set antenna_diode {sg13g2_antennanp A}
 
 # SCAN
 set scan_twin(sg13g2_dfrbp_1) sg13g2_sdfrbp_1

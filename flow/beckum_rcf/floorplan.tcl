@@ -17,9 +17,12 @@ set slice_width [expr {[$slice getWidth] / double($dbu)}]
 set slice_height [expr {[$slice getHeight] / double($dbu)}]
 set slice_pitch [expr {$slice_width + $arm_channel}]
 
+# The far south slice stands on the first row boundary, which is also on
+# the 0.42 um grid, since the core's south edge snaps to the rows.
 set south_x [snap_up [expr {$edge_space + 2 * $slice_width + $arm_channel + $notch_strip}] $track_pitch_x]
 set notch_x [expr {$edge_space + 2 * $slice_width + $arm_channel}]
-set notch_y [expr {$edge_space + 2 * $slice_width + $arm_channel}]
+set south_y [snap_up $edge_space $row_height]
+set notch_y [expr {$south_y + 2 * $slice_width + $arm_channel}]
 set west_y [snap_up [expr {$notch_y + $notch_strip}] $track_pitch_y]
 set die_top [expr {$west_y + $slice_height + $outer_channel}]
 set die_right [expr {$notch_x + $elbow_width}]
@@ -29,9 +32,9 @@ set slice_y(0) $west_y
 set slice_x(1) [expr {$edge_space + $slice_pitch}]
 set slice_y(1) $west_y
 set slice_x(2) $south_x
-set slice_y(2) [expr {$edge_space + $slice_pitch}]
+set slice_y(2) [expr {$south_y + $slice_pitch}]
 set slice_x(3) $south_x
-set slice_y(3) $edge_space
+set slice_y(3) $south_y
 foreach index {0 1} {
   set slice_arm($index) west
 }
@@ -128,14 +131,6 @@ clear_rows $notch_x 0 $south_x $notch_y
 clear_rows 0 [expr {$west_y + $slice_height}] $notch_x $die_top
 clear_rows $south_x [expr {$slice_y(3) + $slice_width}] [expr {$south_x + $slice_height + $sram_halo}] $slice_y(2)
 
-# Far from the elbow the channels take repeaters only, so the logic of the
-# top stays within reach of the elbow.
-set far_south [list [expr {$south_x + $slice_height}] 0 $die_right [expr {$notch_y - $elbow_reach}]]
-set west_channel [list [expr {$edge_space + $slice_width}] $west_y [expr {$edge_space + $slice_pitch}] [expr {$west_y + $slice_height}]]
-foreach area [list $far_south $west_channel] {
-  create_blockage -region $area -max_density $repeater_density
-}
-
 # PINS
 # Responses cross the strip straight from the port to the slice pin on the
 # same net. Each arm clock enters at the middle of its arm. Pins are placed
@@ -190,7 +185,7 @@ foreach group $groups {
         set location [list [snap_up [expr {$edge_space + $slice_width + $arm_channel / 2.0}] $pin_pitch] $notch_y]
       }
       notch_east,arm {
-        set location [list $notch_x [snap_up [expr {$edge_space + $slice_width + $arm_channel / 2.0}] $pin_pitch]]
+        set location [list $notch_x [snap_up [expr {$south_y + $slice_width + $arm_channel / 2.0}] $pin_pitch]]
       }
       default {
         error "pin group $edge $place is not known"

@@ -20,8 +20,6 @@ set log_south_channel 80.0             ;# the near south slice's bus turns east 
 set log_band 60.0
 set utilization_target 0.54
 set utilization_tolerance 0.04
-set elbow_reach 600.0                  ;# rows below the elbow that may take top logic
-set repeater_density 10                ;# percent, in the channels beyond that reach
 set sram_halo 5.0
 
 # PINS
@@ -36,11 +34,12 @@ set pin_layer(notch_east) Metal3
 # TopMetal2 straps repeat the slice strap pitch and are laid on the
 # straps of the transposed slices, 10 um wide and 33.68 um apart. The top's
 # own TopMetal1 straps are narrow and dense, so that every channel with
-# rows holds straps of both nets.
+# rows holds straps of both nets. At 2 um they took no vias from the log
+# SRAMs' Metal5 stripes, so they are 4 um wide.
 set rail_width 0.44
 set strap_width 10.0
 set strap_pitch 87.36
-set local_strap_width 2.0
+set local_strap_width 4.0
 set local_strap_pitch 21.84
 set sram_stripe_width 2.0
 set sram_stripe_pitch 20.0
@@ -53,6 +52,7 @@ set sync_first_stage {*.stage\[0\]*}
 
 # PLACEMENT
 set place_density 0.60
+set diode_blocks [list $slice_master]
 
 # ROUTING
 # The top is mostly wires between few cells, so every layer keeps more of

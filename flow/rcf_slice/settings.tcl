@@ -40,6 +40,7 @@ set sync_first_stage {*.stage\[0\]*}
 
 # PLACEMENT
 set place_density 0.60
+set diode_blocks {}
 
 # ROUTING
 # Metal2 carries most pin access among the dense cells, so it is derated
