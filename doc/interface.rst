@@ -293,7 +293,7 @@ Chain mapping, bitmap and counters
 
 For each failing pin of a compared half, each enabled candidate of that pin's compactor map names a chain. The hit vector of the half is the set of named chains, less the chains that the active mask masks (mask bit 1). Each hit chain's fail counter increases by one, saturating at 65535, and the chain's bit is set in the bitmap word of the half's cell position. Cell positions of 512 and above are counted but not written into the bitmap, and set ``CELL_RANGE``. Hits are never lost or delayed by host reads, clears or repeat hits on the same word. ``CANDIDATES`` is 8: map entries 0 to 7 of each pin.
 
-The bitmap accumulates over patterns until it is cleared. Bitmap reads and clears enter the same read-modify-write pipeline as hits, in cycles without a hit, so they are ordered with hits: a read returns every hit of the halves compared before it. A clear (one word, or all 512 words over 512 cycles) and a counter clear are accepted only while no pattern is active and no update of an earlier half is in flight. Otherwise they are refused and set ``CLEAR_REFUSED``. A bitmap read during a pattern waits for a cycle without a hit.
+The bitmap accumulates over patterns until it is cleared. A core reset clears it: the slice sweeps all 512 words in the 512 cycles after the reset ends, and a word not yet swept reads as empty. The sweep does not set ``CLEAR_BUSY``, and hits during it are kept. Bitmap reads and clears enter the same read-modify-write pipeline as hits, in cycles without a hit, so they are ordered with hits: a read returns every hit of the halves compared before it. A clear (one word, or all 512 words over 512 cycles) and a counter clear are accepted only while no pattern is active and no update of an earlier half is in flight. Otherwise they are refused and set ``CLEAR_REFUSED``. A bitmap read during a pattern waits for a cycle without a hit.
 
 Registers
 ---------
@@ -411,7 +411,7 @@ Each slice and the top have 1024 addresses of 16 bits. Unlisted addresses read 0
 Slice register bus
 ~~~~~~~~~~~~~~~~~~
 
-The top drives each slice's bus on ``cclk``. A request is a one-cycle pulse of ``reg_valid`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``. Writes have no response. A write pulsed in cycle ``k`` holds its new value from the clock edge that ends cycle ``k+1``. A read is answered by a one-cycle pulse of ``reg_rvalid`` with ``reg_rdata``: two cycles after the request, or later for ``BM_DATA0``. At most one read is outstanding on each bus. A pulse of ``reg_cancel`` drops the outstanding read, and no ``reg_rvalid`` follows for it.
+The top drives each slice's bus on ``cclk``. A request is a one-cycle pulse of ``reg_valid`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``. Writes have no response. A write pulsed in cycle ``k`` holds its new value from the clock edge that ends cycle ``k+1``. A read is answered by a one-cycle pulse of ``reg_rvalid`` with ``reg_rdata``: two cycles after the request, or later for ``BM_DATA0``. At most one read is outstanding on each bus. A pulse of ``reg_cancel`` drops the outstanding read, and no ``reg_rvalid`` follows for it. After a cancelled ``BM_DATA0`` read, ``BM_DATA1`` to ``3`` are undefined until the next ``BM_DATA0`` read.
 
 Timing inside the block
 ~~~~~~~~~~~~~~~~~~~~~~~
