@@ -1,0 +1,161 @@
+# PROJECT CHECKS
+# What the sign-off command does not measure, on the final layout of each
+# level. Every check writes its report to build/checks/NAME/ and fails on a
+# miss or on an input that it cannot read. CHECK_STAGE=place runs them on
+# the placed layouts while the routed ones are missing.
+CHECKS := build/checks
+CHECK_STAGE ?= final
+CHECK_MODES := func shift
+CHECK_CORNERS := slow typ fast
+SLICE_COPIES := 0 1 2 3
+
+check_netlist = build/$(1)/$(CHECK_STAGE).v
+check_database = build/$(1)/$(CHECK_STAGE).def
+check_spef = build/$(1)/$(CHECK_STAGE)_$(2).spef
+check_gds = build/$(1)/$(CHECK_STAGE).gds
+
+# The top is checked flat, with the slice's netlist and parasitics under
+# each of its four instances.
+check_netlists = $(if $(filter beckum_rcf,$(1)),$(call check_netlist,rcf_slice)) $(call check_netlist,$(1))
+check_spefs = $(call check_spef,$(1),$(2)) $(if $(filter beckum_rcf,$(1)),$(foreach copy,$(SLICE_COPIES),$(call check_spef,rcf_slice,$(2))))
+
+.PHONY: checks check-cases
+checks: $(foreach level,$(LEVELS),$(CHECKS)/scan_shift/$(level)/pass $(CHECKS)/utilization/$(level)/pass \
+    $(CHECKS)/hold_buffers/$(level)/pass $(CHECKS)/tm2_spacing/$(level)/pass) \
+    $(CHECKS)/reset_known/pass $(CHECKS)/flat_timing/pass $(CHECKS)/clock_tree/pass
+signoff: checks
+
+# CELL MODELS
+# The kit's cell Verilog uses primitives that the simulator does not read,
+# so the cells are modelled from their Liberty functions. That leaves out
+# the clock gate, whose model is the testbench's own.
+CELL_MODELS := $(CHECKS)/models/sg13g2_stdcell.v
+CLOCK_GATE_MODEL := tb/cells/sg13g2_slgcp_1.v
+SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+$(CELL_MODELS): $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > $(@D)/yosys.log 2>&1 || { tail -20 $(@D)/yosys.log; exit 1; }
+
+# SCAN SHIFT
+# Chains are traced in the netlist for their lengths, then a random pattern
+# is shifted through all of them at once in shift mode.
+SCAN_DEFINE_beckum_rcf := +define+BECKUM_RCF
+
+define scan_shift_recipe
+rm -rf $(@D)
+mkdir -p $(@D)
+python3 scripts/scan_shift.py plan --out $(@D) --netlist $(1) $(if $(2),--block $(2)) \
+  --models $(CELL_MODELS) $(CLOCK_GATE_MODEL) $(firstword $(SRAM_MODELS))
+printf '%s\n' $(3) +define+FUNCTIONAL $(abspath scripts/scan_shift_tb.sv $(CELL_MODELS) $(CLOCK_GATE_MODEL) $(SRAM_MODELS) $(2) $(1)) > $(@D)/files.f
+$(call check_simulation,$(@D),scan_shift_tb,+cycles=$$(cat cycles))
+python3 scripts/scan_shift.py judge --out $(@D)
+touch $@
+endef
+
+SCAN_SHIFT_INPUTS := scripts/scan_shift.py scripts/scan_shift_tb.sv $(CELL_MODELS) $(CLOCK_GATE_MODEL) tools/checks.mk
+
+$(CHECKS)/scan_shift/rcf_slice/pass: $(call check_netlist,rcf_slice) $(SCAN_SHIFT_INPUTS)
+	$(call scan_shift_recipe,$(call check_netlist,rcf_slice),,)
+
+$(CHECKS)/scan_shift/beckum_rcf/pass: $(call check_netlists,beckum_rcf) $(SCAN_SHIFT_INPUTS)
+	$(call scan_shift_recipe,$(call check_netlist,beckum_rcf),$(call check_netlist,rcf_slice),+define+BECKUM_RCF)
+
+# KNOWN OUTPUTS AFTER RESET
+# Four-state simulation of the top's RTL from an all-unknown start.
+define reset_known_recipe
+rm -rf $(@D)
+mkdir -p $(@D)
+test -n "$(strip $(1))" || { echo "FAIL: no RTL files for beckum_rcf"; exit 1; }
+printf '%s\n' +define+FUNCTIONAL $(abspath $(1) tb/cells/sg13g2_mux2_2.v $(CLOCK_GATE_MODEL) $(SRAM_MODELS) scripts/reset_known_tb.sv) > $(@D)/files.f
+status=0; ( $(call check_simulation,$(@D),reset_known_tb,) ) || status=$$?; cat $(@D)/report.txt; test $$status -eq 0
+grep -q ' 0 ever unknown$$' $(@D)/report.txt
+touch $@
+endef
+
+$(CHECKS)/reset_known/pass: $(call design_files,beckum_rcf) scripts/reset_known_tb.sv tb/cells/sg13g2_mux2_2.v $(CLOCK_GATE_MODEL) tools/checks.mk
+	$(call reset_known_recipe,$(call design_files,beckum_rcf))
+
+# TIMING FIGURES
+# One session for each level, mode and corner, as the sign-off command
+# times them, with the top flat.
+define timing_rule
+$(CHECKS)/timing/$(1)/$(2)_$(3)/slack.txt: scripts/timing_figures.tcl constraints/$(1)_$(2).sdc $(call check_netlists,$(1)) $(call check_spefs,$(1),$(3))
+	mkdir -p $$(@D)
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) OUT=$$(@D) NETLISTS="$(call check_netlists,$(1))" SPEF="$(call check_spefs,$(1),$(3))" \
+	  $$(PNR) scripts/timing_figures.tcl > $$(@D)/timing.log 2>&1 || { tail -20 $$(@D)/timing.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+  $(eval $(call timing_rule,$(level),$(mode),$(corner))))))
+
+timing_slacks = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/timing/$(1)/$(mode)_$(corner)/slack.txt))
+
+# FLAT TIMING
+$(CHECKS)/flat_timing/pass: $(call timing_slacks,beckum_rcf) scripts/flat_timing.py
+	mkdir -p $(@D)
+	python3 scripts/flat_timing.py --figures $(CHECKS)/timing/beckum_rcf --report $(@D)/report.txt
+	touch $@
+
+# SKEW AND INSERTION DELAY
+$(CHECKS)/clock_tree/pass: $(CHECKS)/timing/rcf_slice/func_slow/slack.txt $(CHECKS)/timing/beckum_rcf/func_slow/slack.txt scripts/clock_tree.py
+	mkdir -p $(@D)
+	python3 scripts/clock_tree.py --slice $(CHECKS)/timing/rcf_slice/func_slow --block $(CHECKS)/timing/beckum_rcf/func_slow --report $(@D)/report.txt
+	touch $@
+
+# UTILIZATION AND HOLD BUFFERS
+# Both read the level's final layout, the hold table also every mode and
+# corner of its timing figures.
+LAYOUT_VIEWS_beckum_rcf := build/rcf_slice/rcf_slice.lef
+
+$(CHECKS)/utilization/%/pass: $$(call check_database,$$*) $$(LAYOUT_VIEWS_$$*) scripts/utilization.tcl flow/$$*/settings.tcl
+	mkdir -p $(@D)
+	LEVEL=$* OUT=$(@D) DATABASE=$< $(PNR) scripts/utilization.tcl > $(@D)/utilization.log 2>&1 || { tail -20 $(@D)/utilization.log; exit 1; }
+	cat $(@D)/report.txt
+	touch $@
+
+$(CHECKS)/hold_buffers/%/pass: $$(call check_database,$$*) $$(LAYOUT_VIEWS_$$*) $$(call timing_slacks,$$*) scripts/hold_buffers.tcl
+	mkdir -p $(@D)
+	LEVEL=$* OUT=$(@D) DATABASE=$< FIGURES=$(CHECKS)/timing/$* $(PNR) scripts/hold_buffers.tcl > $(@D)/hold_buffers.log 2>&1 || { tail -20 $(@D)/hold_buffers.log; exit 1; }
+	cat $(@D)/report.txt
+	touch $@
+
+# TOPMETAL2 SPACING
+$(CHECKS)/tm2_spacing/%/pass: $$(call check_gds,$$*) scripts/tm2_spacing.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/tm2_spacing.py $< --report $(@D)/report.txt
+	touch $@
+
+# BAD INPUTS
+# Each check is run once on an input that it must refuse, and passes here
+# only if it fails with the expected words. tests/cases/README.rst keeps
+# what each printed.
+CASES := build/checks/cases
+
+define expect_failure
+@if $(1) > $(CASES)/$(2).out 2>&1; then echo "$(2): the check passed a bad input"; exit 1; fi
+@grep -q "$(3)" $(CASES)/$(2).out || { cat $(CASES)/$(2).out; echo "$(2): failed without '$(3)'"; exit 1; }
+@echo "$(2): failed as expected"
+endef
+
+check-cases: $(CELL_MODELS)
+	rm -rf $(CASES)
+	mkdir -p $(CASES)/rtl
+	$(call expect_failure,$(MAKE) --no-print-directory -s $(CASES)/scan_shift/pass,scan_shift,1 shift correctly: FAIL)
+	$(call expect_failure,$(MAKE) --no-print-directory -s $(CASES)/reset_known/pass,reset_known,exp_ready)
+	$(call expect_failure,python3 scripts/flat_timing.py --figures tests/cases/timing --report $(CASES)/flat_timing.txt,flat_timing,FAIL: func typ: hold slack)
+	$(call expect_failure,python3 scripts/clock_tree.py --slice tests/cases/timing/func_slow --block tests/cases/timing/func_slow --report $(CASES)/clock_tree.txt,clock_tree,FAIL: slice cclk: skew)
+	$(call expect_failure,LEVEL=rcf_slice OUT=$(CASES)/utilization DATABASE=tests/cases/small_slice.def $(PNR) scripts/utilization.tcl,utilization,FAIL: .* is more than 1 point from 52%)
+	$(call expect_failure,LEVEL=rcf_slice OUT=$(CASES)/hold_buffers DATABASE=tests/cases/small_slice.def FIGURES=tests/cases/timing $(PNR) scripts/hold_buffers.tcl,hold_buffers,FAIL: hold buffers take)
+	$(PYTHON_EXE) tests/cases/tm2_close_straps.py $(CASES)/tm2_close_straps.gds
+	$(call expect_failure,$(PYTHON_EXE) scripts/tm2_spacing.py $(CASES)/tm2_close_straps.gds --report $(CASES)/tm2_spacing.txt,tm2_spacing,FAIL: 4.00 um)
+
+$(CASES)/scan_shift/pass: tests/cases/scan_stuck_flop.v $(SCAN_SHIFT_INPUTS)
+	$(call scan_shift_recipe,tests/cases/scan_stuck_flop.v,,)
+
+# The reset case runs the top's RTL with one file patched.
+$(CASES)/reset_known/pass: tests/cases/exp_ready_without_reset.patch $(call design_files,beckum_rcf) scripts/reset_known_tb.sv
+	mkdir -p $(CASES)/rtl
+	cp rtl/rcf_expect_in.sv $(CASES)/rtl/
+	patch -s $(CASES)/rtl/rcf_expect_in.sv tests/cases/exp_ready_without_reset.patch
+	$(call reset_known_recipe,$(patsubst rtl/rcf_expect_in.sv,$(CASES)/rtl/rcf_expect_in.sv,$(call design_files,beckum_rcf)))

@@ -1,0 +1,78 @@
+set level $::env(LEVEL)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set out_dir $::env(OUT)
+file mkdir $out_dir
+
+# LIBRARIES
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_suffix [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
+set sram_suffix [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
+read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_suffix $corner].lib
+read_liberty $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_[dict get $sram_suffix $corner].lib
+
+# NETLISTS
+# The top is read flat, with every slice instance linked to the slice's own
+# netlist.
+foreach netlist $::env(NETLISTS) {
+  read_verilog $netlist
+}
+link_design $level
+
+# PARASITICS
+# SPEF lists the level's own file first and then one slice file for each
+# slice instance, which takes its path. Without parasitics (SPEF none) the
+# figures are written as such, and every judgement of them fails.
+set spef_files $::env(SPEF)
+set slices [lsort [lmap cell [get_cells -quiet -filter "ref_name == rcf_slice" *] {get_full_name $cell}]]
+if {$spef_files eq "none"} {
+  set parasitics none
+} elseif {[llength $spef_files] != [llength $slices] + 1} {
+  error "[llength $slices] slice instances and [llength $spef_files] SPEF files"
+} else {
+  read_spef [lindex $spef_files 0]
+  foreach slice $slices spef [lrange $spef_files 1 end] {
+    read_spef -path $slice $spef
+  }
+  set parasitics extracted
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc constraints/${level}_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# SLACK
+set file [open $out_dir/slack.txt w]
+puts $file "parasitics $parasitics"
+foreach {check side} {setup max hold min} {
+  puts $file [format "%s %.4f %.4f" $check [worst_slack -$side] [total_negative_slack -$side]]
+}
+close $file
+
+# CLOCK ARRIVALS
+# Latency of the active edge at every register clock pin, from the late
+# arrival at the slow corner less the time of the clock edge that launched
+# it. Only the kit's flops count: macros and clock gates are no sinks of the
+# tree, and a pin that this clock does not reach belongs to another clock.
+if {$corner eq "slow"} {
+  set file [open $out_dir/arrivals.txt w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    lassign [lmap time [$clock waveform] {sta::time_sta_ui $time}] rise fall
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      set cell [$pin instance]
+      set master [get_property $cell ref_name]
+      if {![string match sg13g2_* $master] || [string match *lgcp* $master]} {
+        continue
+      }
+      with_output_to_variable text [list report_arrival -digits 4 $pin]
+      foreach {- edge late} [regexp -all -inline "\\($name (\[\\^v\])\\) r -?\\d\[\\d.\]*:(-?\\d\[\\d.\]*)" $text] {
+        set source [expr {$edge eq "^" ? $rise : $fall}]
+        puts $file [format "%s %s %.4f" $name [get_full_name $pin] [expr {$late - $source}]]
+      }
+    }
+  }
+  close $file
+}
+puts "timing figures of $level, mode $mode, corner $corner written to $out_dir"
