@@ -26,10 +26,6 @@ def cell_outputs(model_files):
     return outputs
 
 
-def tokens(text):
-    return re.findall(r"\\\S+|[\w$]+(?:\s*\[\s*\d+\s*\])?|'[bBhHdD]\w+|\d+|[{}(),.;=\[\]:]", text)
-
-
 def net_name(token):
     if token.startswith("\\"):
         return token[1:]
@@ -55,7 +51,6 @@ class Netlist:
         self.name = header.group(1)
         self.inputs = set()
         self.outputs = set()
-        self.buses = {}
         self.instances = {}
         self.drivers = {}
         body = text[header.end():text.find("endmodule", header.end())]
@@ -70,7 +65,6 @@ class Netlist:
                     names = [port]
                     if declaration.group(2) is not None:
                         high, low = int(declaration.group(2)), int(declaration.group(3))
-                        self.buses[port] = (high, low)
                         names = [f"{port}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)]
                     (self.inputs if keyword == "input" else self.outputs).update(net_name(name) for name in names)
             elif keyword in ("wire", "supply0", "supply1", "tri"):
@@ -199,7 +193,7 @@ def shift_lag(elements):
 
 
 def scan_flop_count(netlist):
-    return sum(1 for master, pins in netlist.instances.values() if "SCD" in pins)
+    return sum(1 for _, pins in netlist.instances.values() if "SCD" in pins)
 
 
 # PLAN
@@ -213,7 +207,7 @@ def plan(arguments):
         block = Netlist(arguments.block, outputs)
         block_chains = sum(1 for port in block.outputs if port.startswith("scan_out["))
         blocks = {chain: trace_chain(block, chain, {}) for chain in range(block_chains)}
-        copies = sum(1 for master, pins in netlist.instances.values() if master == BLOCK)
+        copies = sum(1 for master, _ in netlist.instances.values() if master == BLOCK)
         flops += copies * scan_flop_count(block)
     chains = sum(1 for port in netlist.outputs if port.startswith("scan_out["))
     if chains == 0:
@@ -233,16 +227,16 @@ def plan(arguments):
 
 # JUDGEMENT
 def judge(arguments):
-    plan = json.loads(Path(arguments.out, "chains.json").read_text())
-    chains = plan["chains"]
+    planned = json.loads(Path(arguments.out, "chains.json").read_text())
+    chains = planned["chains"]
     rows = []
     for line in Path(arguments.out, "shift.txt").read_text().splitlines():
         fields = line.split()
         if len(fields) != 3 or len(fields[1]) != len(chains) or len(fields[2]) != len(chains):
             raise Failure(f"shift.txt: cannot read '{line}'")
         rows.append((fields[1][::-1], fields[2][::-1]))
-    if len(rows) != plan["cycles"]:
-        raise Failure(f"shift.txt holds {len(rows)} of {plan['cycles']} cycles")
+    if len(rows) != planned["cycles"]:
+        raise Failure(f"shift.txt holds {len(rows)} of {planned['cycles']} cycles")
     table = [f"{'chain':>5} {'flops':>6} {'latches':>7} {'length':>6} {'compared':>8} {'wrong':>6}  first wrong cycle"]
     misses = 0
     for index, chain in enumerate(chains):
@@ -257,7 +251,7 @@ def judge(arguments):
         first = str(wrong[0]) if wrong else "-"
         table.append(f"{index:>5} {chain['flops']:>6} {chain['latches']:>7} {lag:>6} {compared:>8} {len(wrong):>6}  {first}")
     verdict = "FAIL" if misses else "PASS"
-    table.append(f"{plan['design']}: {plan['flops']} scan flops on {len(chains)} chains, {len(chains) - misses} shift correctly: {verdict}")
+    table.append(f"{planned['design']}: {planned['flops']} scan flops on {len(chains)} chains, {len(chains) - misses} shift correctly: {verdict}")
     report = "\n".join(table) + "\n"
     Path(arguments.out, "report.txt").write_text(report)
     print(report, end="")
