@@ -51,9 +51,11 @@ foreach inst [$block getInsts] {
 }
 
 # ORDER
-# Trees that launch on the falling edge of their root go first, each tree
-# stays in one piece, and flops of one tree follow a serpentine through the
-# rows so that the scan wires stay short.
+# Each tree stays in one piece, and flops of one tree follow a serpentine
+# through the rows so that the scan wires stay short. The scan ports are
+# timed on the rising edge, and a falling-edge flop next to one of them has
+# only half a period, so falling-edge trees are spliced into the first
+# rising-edge tree after its flop nearest to them.
 proc serpentine {insts} {
   set band [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set keyed {}
@@ -70,13 +72,39 @@ proc serpentine {insts} {
   return $ordered
 }
 
-set tree_order [lsort -index {0 1} -decreasing -stride 2 $trees]
-set sequence {}
-foreach {tree insts} $tree_order {
+set rising {}
+set falling {}
+foreach {tree insts} [lsort -index 0 -stride 2 $trees] {
+  set run {}
   foreach inst [serpentine $insts] {
-    lappend sequence [list $tree $inst]
+    lappend run [list $tree $inst]
+  }
+  if {[lindex $tree 1]} {
+    lappend falling $run
+  } else {
+    lappend rising $run
   }
 }
+set sequence [concat {*}[lrange $rising 1 end]]
+set host [lindex $rising 0]
+foreach run $falling {
+  if {[llength $host] < 2} {
+    error "no rising-edge tree has two flops to hold the falling-edge trees"
+  }
+  lassign [[lindex $run 0 1] getLocation] fx fy
+  set nearest 0
+  set best Inf
+  for {set index 0} {$index < [llength $host] - 1} {incr index} {
+    lassign [[lindex $host $index 1] getLocation] x y
+    set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+  }
+  set host [linsert $host [expr {$nearest + 1}] {*}$run]
+}
+set sequence [concat $host $sequence]
 
 # CHAINS
 # The flops are cut into chains whose lengths differ by one at most. A chain
@@ -100,6 +128,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   if {[is_sync_first_stage [lindex $members end 1]]} {
     error "chain $chain can only end on a synchronizer's first stage"
+  }
+  if {[lindex $members 0 0 1] || [lindex $members end 0 1]} {
+    error "chain $chain starts or ends on a falling-edge flop"
   }
   lappend chains $members
 }
