@@ -22,8 +22,8 @@ build/beckum_rcf/6_detail_place.odb build/beckum_rcf/place.def build/beckum_rcf/
     build/beckum_rcf/5_scan_stitch.odb flow/detail_place.tcl
 	$(call run_stage,beckum_rcf,flow/detail_place.tcl,6_detail_place)
 
-build/beckum_rcf/7_global_route.odb: build/beckum_rcf/6_detail_place.odb flow/global_route.tcl flow/beckum_rcf/route_regions.tcl
-	$(call run_stage,beckum_rcf,flow/global_route.tcl,7_global_route)
+build/beckum_rcf/7_global_route.odb: build/beckum_rcf/6_detail_place.odb flow/beckum_rcf/global_route.tcl flow/beckum_rcf/route_regions.tcl
+	$(call run_stage,beckum_rcf,flow/beckum_rcf/global_route.tcl,7_global_route)
 
 .PHONY: place-top route-top
 place-top: build/beckum_rcf/6_detail_place.odb

@@ -17,15 +17,18 @@ set slice_width [expr {[$slice getWidth] / double($dbu)}]
 set slice_height [expr {[$slice getHeight] / double($dbu)}]
 set slice_pitch [expr {$slice_width + $arm_channel}]
 
-# The far south slice stands on the first row boundary, which is also on
-# the 0.42 um grid, since the core's south edge snaps to the rows.
-set south_x [snap_up [expr {$edge_space + 2 * $slice_width + $arm_channel + $notch_strip}] $track_pitch_x]
-set notch_x [expr {$edge_space + 2 * $slice_width + $arm_channel}]
+# The notch reaches past the east end of the west arm by the corner gap,
+# which the elbow takes over. The far south slice stands on the first row
+# boundary, which is also on the 0.42 um grid, since the core's south edge
+# snaps to the rows.
+set west_end [expr {$edge_space + 2 * $slice_width + $arm_channel}]
+set notch_x [expr {$west_end + $corner_gap}]
+set south_x [snap_up [expr {$notch_x + $notch_strip}] $track_pitch_x]
 set south_y [snap_up $edge_space $row_height]
 set notch_y [expr {$south_y + 2 * $slice_width + $arm_channel}]
 set west_y [snap_up [expr {$notch_y + $notch_strip}] $track_pitch_y]
-set die_top [expr {$west_y + $slice_height + $outer_channel}]
-set die_right [expr {$notch_x + $elbow_width}]
+set die_top [expr {$west_y + $slice_height + $outer_channel(west)}]
+set die_right [expr {$south_x + $slice_height + $outer_channel(south)}]
 
 set slice_x(0) $edge_space
 set slice_y(0) $west_y
@@ -78,7 +81,7 @@ foreach index {0 1 2 3} {
 # mirrored, so their pins face each other across the band of log registers.
 set srams [instances_of $sram_master]
 set sram_height [expr {[[$db findMaster $sram_master] getHeight] / double($dbu)}]
-set log_x [snap_up [expr {$notch_x + $log_west_channel}] $track_pitch_x]
+set log_x [snap_up [expr {$west_end + $log_west_channel}] $track_pitch_x]
 set log_y [snap_up [expr {$notch_y + $log_south_channel}] $track_pitch_y]
 set lower [lindex $srams 1 1]
 set upper [lindex $srams 0 1]
@@ -126,9 +129,9 @@ proc clear_rows {x1 y1 x2 y2} {
   }
 }
 
-clear_rows 0 $notch_y $notch_x $west_y
+clear_rows 0 $notch_y $west_end $west_y
 clear_rows $notch_x 0 $south_x $notch_y
-clear_rows 0 [expr {$west_y + $slice_height}] $notch_x $die_top
+clear_rows 0 [expr {$west_y + $slice_height}] $west_end $die_top
 clear_rows $south_x [expr {$slice_y(3) + $slice_width}] [expr {$south_x + $slice_height + $sram_halo}] $slice_y(2)
 
 # PINS
@@ -145,7 +148,7 @@ foreach group $groups {
     incr elbow_slots($edge) [expr {[llength $ports] + 1}]
   }
 }
-set elbow_centre(north) [expr {($notch_x + $die_right) / 2.0}]
+set elbow_centre(north) [expr {($west_end + $die_right) / 2.0}]
 set elbow_centre(east) [expr {($notch_y + $die_top) / 2.0}]
 foreach edge {north east} {
   set next($edge) [expr {round(($elbow_centre($edge) - $elbow_slots($edge) * $pin_pitch / 2.0) / $pin_pitch) * $pin_pitch}]
@@ -228,5 +231,5 @@ foreach bterm [$block getBTerms] {
 repair_tie_fanout -separation 4.0 [join $tie_low /]
 repair_tie_fanout -separation 4.0 [join $tie_high /]
 
-puts [format "elbow %.2f x %.2f um, notch corner at %.2f %.2f um" $elbow_width [expr {$die_top - $notch_y}] $notch_x $notch_y]
+puts [format "elbow %.2f x %.2f um, notch corner at %.2f %.2f um" [expr {$die_right - $west_end}] [expr {$die_top - $notch_y}] $notch_x $notch_y]
 write_db $build_dir/1_floorplan.odb

@@ -11,13 +11,22 @@ set block_libs(fast) build/rcf_slice/rcf_slice_fast.lib
 set edge_space 6.72
 set notch_strip 15.0
 set arm_channel 29.76
-set outer_channel 30.0
-set elbow_width 960.0
+set outer_channel(west) 30.0
 set slice_orient(west) R0
 set slice_orient(south) MXR90
-set log_west_channel 50.0              ;# the west arm's lower bus pins pass north of the log
-set log_south_channel 80.0             ;# the near south slice's bus turns east under the log
-set log_band 60.0
+
+# The south outer channel has rows for the repeaters of slice 3's bus, and
+# at 34 um its router grid kept too few tracks along it for that bus.
+set outer_channel(south) 40.0
+
+# The elbow grows into the notch corner, since every micron that the outer
+# channels gain is spread along an arm of 3.3 mm, where logic is out of
+# reach. The gap also takes most of slice 2's pins east of the log SRAMs.
+set corner_gap 260.16
+
+set log_west_channel 20.0              ;# slice 1's lower bus pins pass north of the log
+set log_south_channel 40.0             ;# slice 2's westmost pins pass under the log
+set log_band 80.0
 set utilization_target 0.54
 set utilization_tolerance 0.04
 set sram_halo 5.0
@@ -51,14 +60,17 @@ set block_scan_clock cclk
 set sync_first_stage {*.stage\[0\]*}
 
 # PLACEMENT
-set place_density 0.60
+# A lower density spreads the top's logic out of the elbow and down the
+# south outer channel, where its wires crowd the bus of slice 3.
+set place_density 0.70
 set diode_blocks [list $slice_master]
 
 # ROUTING
 # The top is mostly wires between few cells, so every layer keeps more of
-# its tracks than in the slice.
+# its tracks than in the slice. The far slices' buses leave their 29.76 um
+# channels on about 100 tracks, which a cut of 0.3 did not leave them.
 set min_layer Metal2
 set max_layer TopMetal1
 foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
-  set layer_adjustment($layer) 0.3
+  set layer_adjustment($layer) 0.2
 }
