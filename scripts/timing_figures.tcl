@@ -46,7 +46,9 @@ set_propagated_clock [all_clocks]
 set file [open $out_dir/slack.txt w]
 puts $file "parasitics $parasitics"
 foreach {check side} {setup max hold min} {
-  puts $file [format "%s %.4f %.4f" $check [worst_slack -$side] [total_negative_slack -$side]]
+  set worst [worst_slack -$side]
+  set total [total_negative_slack -$side]
+  puts $file [format "%s %.4f %.4f" $check [expr {abs($worst) < 5e-5 ? 0.0 : $worst}] [expr {abs($total) < 5e-5 ? 0.0 : $total}]]
 }
 close $file
 
