@@ -6,12 +6,15 @@ set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set sram_lef $kit_dir/sg13g2_sram/lef/$sram_master.lef
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
 
 # CORNERS
 set corners {slow fast}
 set corner_suffix(slow) slow_1p08V_125C
+set corner_suffix(typ) typ_1p20V_25C
 set corner_suffix(fast) fast_1p32V_m40C
 set sram_corner_suffix(slow) slow_1p08V_125C
+set sram_corner_suffix(typ) typ_1p20V_25C
 set sram_corner_suffix(fast) fast_1p32V_m55C
 
 # SITES AND TRACKS
@@ -31,6 +34,7 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set port_buffer sg13g2_buf_4
 set antenna_diode {sg13g2_antennanp A}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # SCAN
 set scan_twin(sg13g2_dfrbp_1) sg13g2_sdfrbp_1

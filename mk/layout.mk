@@ -5,29 +5,95 @@ FLOW_COMMON := flow/settings.tcl flow/open.tcl
 SLICE_SDC := constraints/rcf_slice_func.sdc
 
 define run_stage
-LEVEL=$(1) THREADS=$(THREADS) $(PNR) $(2) > build/$(1)/$(3).log 2>&1 || { tail -20 build/$(1)/$(3).log; exit 1; }
+LEVEL=$(1) THREADS=$(or $(4),$(THREADS)) $(PNR) $(2) > build/$(1)/$(3).log 2>&1 || { tail -20 build/$(1)/$(3).log; exit 1; }
 endef
 
 # SLICE
-build/rcf_slice/1_floorplan.odb: build/rcf_slice/synth.v $(SLICE_SDC) $(FLOW_COMMON) flow/tracks.tcl flow/pins.tcl \
-    flow/rcf_slice/settings.tcl flow/rcf_slice/pins.txt flow/rcf_slice/floorplan.tcl
+# Each stage depends on a stamp of its inputs' content, so it reruns on a
+# changed script, setting or database and not on a new date. The stages
+# behind placement load all three corners and both modes.
+SLICE_SETTINGS := $(FLOW_COMMON) flow/rcf_slice/settings.tcl
+SLICE_CORNERS := slow typ fast
+SLICE_MODES := constraints/rcf_slice_func.sdc constraints/rcf_slice_shift.sdc
+SLICE_STAGE_COMMON := $(SLICE_SETTINGS) flow/modes.tcl $(SLICE_MODES)
+
+build/rcf_slice/1_floorplan.stamp: build/rcf_slice/synth.v $(SLICE_SDC) $(SLICE_SETTINGS) flow/tracks.tcl flow/pins.tcl \
+    flow/rcf_slice/pins.txt flow/rcf_slice/floorplan.tcl FORCE
+	$(stamp_recipe)
+
+build/rcf_slice/1_floorplan.odb: build/rcf_slice/1_floorplan.stamp
 	$(call run_stage,rcf_slice,flow/rcf_slice/floorplan.tcl,1_floorplan)
 
-build/rcf_slice/2_scan.odb: build/rcf_slice/1_floorplan.odb flow/scan_swap.tcl
+build/rcf_slice/2_scan.stamp: build/rcf_slice/1_floorplan.odb flow/scan_swap.tcl $(SLICE_SETTINGS) FORCE
+	$(stamp_recipe)
+
+build/rcf_slice/2_scan.odb: build/rcf_slice/2_scan.stamp
 	$(call run_stage,rcf_slice,flow/scan_swap.tcl,2_scan)
 
-build/rcf_slice/3_grid.odb: build/rcf_slice/2_scan.odb flow/rcf_slice/grid.tcl
+build/rcf_slice/3_grid.stamp: build/rcf_slice/2_scan.odb flow/rcf_slice/grid.tcl $(SLICE_SETTINGS) FORCE
+	$(stamp_recipe)
+
+build/rcf_slice/3_grid.odb: build/rcf_slice/3_grid.stamp
 	$(call run_stage,rcf_slice,flow/rcf_slice/grid.tcl,3_grid)
 
-build/rcf_slice/4_global_place.odb: build/rcf_slice/3_grid.odb flow/global_place.tcl
+build/rcf_slice/4_global_place.stamp: build/rcf_slice/3_grid.odb flow/global_place.tcl $(SLICE_SETTINGS) FORCE
+	$(stamp_recipe)
+
+build/rcf_slice/4_global_place.odb: build/rcf_slice/4_global_place.stamp
 	$(call run_stage,rcf_slice,flow/global_place.tcl,4_global_place)
 
-build/rcf_slice/5_scan_stitch.odb: build/rcf_slice/4_global_place.odb flow/scan_stitch.tcl
+build/rcf_slice/5_scan_stitch.stamp: build/rcf_slice/4_global_place.odb flow/scan_stitch.tcl $(SLICE_SETTINGS) FORCE
+	$(stamp_recipe)
+
+build/rcf_slice/5_scan_stitch.odb: build/rcf_slice/5_scan_stitch.stamp
 	$(call run_stage,rcf_slice,flow/scan_stitch.tcl,5_scan_stitch)
 
-build/rcf_slice/6_detail_place.odb build/rcf_slice/place.def build/rcf_slice/place.v &: \
-    build/rcf_slice/5_scan_stitch.odb flow/detail_place.tcl
+build/rcf_slice/6_detail_place.stamp: build/rcf_slice/5_scan_stitch.odb flow/detail_place.tcl $(SLICE_SETTINGS) FORCE
+	$(stamp_recipe)
+
+build/rcf_slice/6_detail_place.odb build/rcf_slice/place.def build/rcf_slice/place.v &: build/rcf_slice/6_detail_place.stamp
 	$(call run_stage,rcf_slice,flow/detail_place.tcl,6_detail_place)
+
+build/rcf_slice/7_clock_tree.stamp: build/rcf_slice/6_detail_place.odb flow/clock_tree.tcl $(SLICE_STAGE_COMMON) FORCE
+	$(stamp_recipe)
+
+build/rcf_slice/7_clock_tree.odb: build/rcf_slice/7_clock_tree.stamp
+	CORNERS="$(SLICE_CORNERS)" $(call run_stage,rcf_slice,flow/clock_tree.tcl,7_clock_tree)
+
+build/rcf_slice/8_global_route.stamp: build/rcf_slice/7_clock_tree.odb flow/route_global.tcl $(SLICE_STAGE_COMMON) FORCE
+	$(stamp_recipe)
+
+build/rcf_slice/8_global_route.odb: build/rcf_slice/8_global_route.stamp
+	CORNERS="$(SLICE_CORNERS)" $(call run_stage,rcf_slice,flow/route_global.tcl,8_global_route)
+
+# The router runs on 8 threads whatever THREADS says.
+build/rcf_slice/9_detail_route.stamp: build/rcf_slice/8_global_route.odb flow/route_detail.tcl $(SLICE_STAGE_COMMON) FORCE
+	$(stamp_recipe)
+
+build/rcf_slice/9_detail_route.odb build/rcf_slice/final.def build/rcf_slice/final.v build/rcf_slice/final.spef &: \
+    build/rcf_slice/9_detail_route.stamp
+	CORNERS="$(SLICE_CORNERS)" $(call run_stage,rcf_slice,flow/route_detail.tcl,9_detail_route,8)
+
+# The extraction rules have one model, so each corner's SPEF is the same.
+build/rcf_slice/final_%.spef: build/rcf_slice/final.spef
+	cp $< $@
+
+# GDS
+# The kit's cell and SRAM layouts are merged under the routed DEF, with
+# pin shapes and labels on the layers that the kit's decks read.
+GDS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GDS_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+SLICE_GDS_LEFS := $(GDS_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(GDS_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $(GDS_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+SLICE_GDS_CELLS := $(GDS_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(GDS_KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+
+build/rcf_slice/final.gds: build/rcf_slice/final.def flow/merge_gds.py
+	python3 flow/merge_gds.py $< $(GDS_MAP) $@ --lef $(SLICE_GDS_LEFS) --gds $(SLICE_GDS_CELLS) > build/rcf_slice/gds.log 2>&1 \
+	  || { tail -20 build/rcf_slice/gds.log; exit 1; }
+	cat build/rcf_slice/gds.log
+
+.PHONY: route-slice
+route-slice: build/rcf_slice/final.gds $(foreach corner,$(SLICE_CORNERS),build/rcf_slice/final_$(corner).spef)
 
 # CHECKS
 # The placement that continuous integration runs goes on to legal places,
@@ -55,20 +121,27 @@ build/rcf_slice/place.png: build/rcf_slice/place.def flow/picture.tcl
 # SLICE ABSTRACT
 # The top sees the slice as a LEF outline and one timing view a corner,
 # written from constraints without the driving cells, which would count
-# into every arc of the view.
-SLICE_ABSTRACT_FROM ?= 6_detail_place
+# into every arc of the view. Each corner has a session of its own.
+SLICE_ABSTRACT_FROM ?= 9_detail_route
 
 build/rcf_slice/abstract.sdc: $(SLICE_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
+define abstract_recipe
+LEVEL=rcf_slice CORNERS=$(1) ABSTRACT_FROM=$(SLICE_ABSTRACT_FROM) SDC=build/rcf_slice/abstract.sdc THREADS=$(THREADS) \
+  $(PNR) flow/rcf_slice/abstract.tcl > build/rcf_slice/abstract_$(1).log 2>&1 || { tail -20 build/rcf_slice/abstract_$(1).log; exit 1; }
+endef
+
 build/rcf_slice/rcf_slice.lef build/rcf_slice/rcf_slice_slow.lib &: build/rcf_slice/$(SLICE_ABSTRACT_FROM).odb \
     build/rcf_slice/abstract.sdc flow/rcf_slice/abstract.tcl
-	LEVEL=rcf_slice CORNERS=slow ABSTRACT_FROM=$(SLICE_ABSTRACT_FROM) SDC=build/rcf_slice/abstract.sdc THREADS=$(THREADS) \
-	  $(PNR) flow/rcf_slice/abstract.tcl > build/rcf_slice/abstract_slow.log 2>&1 || { tail -20 build/rcf_slice/abstract_slow.log; exit 1; }
+	$(call abstract_recipe,slow)
+
+build/rcf_slice/rcf_slice_typ.lib: build/rcf_slice/rcf_slice_slow.lib
+	$(call abstract_recipe,typ)
 
 build/rcf_slice/rcf_slice_fast.lib: build/rcf_slice/rcf_slice_slow.lib
-	LEVEL=rcf_slice CORNERS=fast ABSTRACT_FROM=$(SLICE_ABSTRACT_FROM) SDC=build/rcf_slice/abstract.sdc THREADS=$(THREADS) \
-	  $(PNR) flow/rcf_slice/abstract.tcl > build/rcf_slice/abstract_fast.log 2>&1 || { tail -20 build/rcf_slice/abstract_fast.log; exit 1; }
+	$(call abstract_recipe,fast)
 
 .PHONY: abstract-slice
-abstract-slice: build/rcf_slice/rcf_slice.lef build/rcf_slice/rcf_slice_slow.lib build/rcf_slice/rcf_slice_fast.lib
+abstract-slice: build/rcf_slice/rcf_slice.lef build/rcf_slice/rcf_slice_slow.lib build/rcf_slice/rcf_slice_typ.lib \
+    build/rcf_slice/rcf_slice_fast.lib

@@ -1,5 +1,17 @@
 set from $::env(ABSTRACT_FROM)
+set ::clock_tree_built [expr {$from ni {6_detail_place}}]
 source [file join [file dirname [info script]] .. open.tcl]
+
+# PARASITICS
+# A routed slice is timed on its extracted wires, a placed one on estimates.
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+if {[file exists $build_dir/final.spef] && $from eq "9_detail_route"} {
+  read_spef $build_dir/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # The top routes only in its channels, so every layer that the slice uses
 # is closed over its whole outline, pins aside.

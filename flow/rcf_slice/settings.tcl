@@ -1,6 +1,7 @@
 # VIEWS
 set block_lefs [list $sram_lef]
 set block_libs(slow) {}
+set block_libs(typ) {}
 set block_libs(fast) {}
 
 # FLOORPLAN
@@ -51,3 +52,19 @@ set layer_adjustment(Metal2) 0.65
 set layer_adjustment(Metal3) 0.5
 set layer_adjustment(Metal4) 0.15
 set layer_adjustment(Metal5) 0.15
+
+# CLOCK TREE
+# Skew is bounded below the 0.5 ns target, so that routing and the port
+# registers' 300 ps window around the mean keep some room. The slew aim is
+# for the slow corner and leaves the typical corner under 150 ps.
+set cts_cluster_size 8
+set cts_max_skew 0.30
+set cts_max_slew 0.20
+
+# REPAIR BEHIND THE TREE
+# SRAM inputs need most of their hold at the slow corner, so hold is
+# repaired with 0.1 ns in hand at all three corners and in both modes.
+set setup_margin 0.05
+set hold_margin 0.10
+set hold_buffer_percent 8
+set antenna_margin 30

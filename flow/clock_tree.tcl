@@ -1,0 +1,57 @@
+set from 6_detail_place
+source [file join [file dirname [info script]] open.tcl]
+source $flow_dir/modes.tcl
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set_routing_layers -signal $min_layer-$max_layer
+foreach layer [array names layer_adjustment] {
+  set_global_routing_layer_adjustment $layer $layer_adjustment($layer)
+}
+estimate_parasitics -placement
+
+# CLOCK TREE
+# One tree serves both modes, since the top puts tclk on the same clock
+# pins. The kit's fanout limit of 8 binds the clock cells as well, so no
+# cluster of sinks is larger. Bounds on skew and slew that only the router
+# takes come from its hook in tools/, and without a skew bound it spends
+# skew on data paths, which moves port registers off the mean arrival.
+set tree_options {}
+if {[file exists tools/clock_tree_options.tcl]} {
+  source tools/clock_tree_options.tcl
+}
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -apply_ndr none {*}$tree_options
+report_cts -out_file $report_dir/7_clock_tree_cts.rpt
+
+# CONSTRAINTS BEHIND THE TREE
+# Port budgets count from the mean register arrival, which exists only now.
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+# SCAN ENABLE AND ELECTRICAL REPAIR
+# The enable is held at 0 in the functional mode and switches only in
+# shift, where its buffer tree is judged.
+repair_design
+
+# SETUP AND HOLD
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+set hold_start [hold_cell_area]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $build_dir/7_clock_tree.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_stage 7_clock_tree
+report_clock_arrivals $report_dir/7_clock_tree_clocks.rpt
+set hold_area [expr {[hold_cell_area] - $hold_start}]
+set cell_area [standard_cell_area]
+set file [open $report_dir/7_clock_tree_hold_cells.rpt w]
+puts $file [format "hold cells %.0f um2 of %.0f um2 standard cells (%.2f%%)" $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
+close $file

@@ -1,0 +1,41 @@
+set from 8_global_route
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] open.tcl]
+source $flow_dir/modes.tcl
+read_modes
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set_routing_layers -signal $min_layer-$max_layer
+
+# FILL
+# Plain fill cells go in ahead of the route, since decap cells break the
+# kit's Metal1 spacing rule next to routed wires.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/9_detail_route_drc.rpt \
+  -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+check_antennas -report_file $report_dir/9_detail_route_antenna.rpt
+global_connect
+
+# OUTPUTS
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+write_db $build_dir/9_detail_route.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells $fill_cells $build_dir/final.v
+write_verilog -remove_cells $fill_cells -include_pwr_gnd $build_dir/final_pg.v
+
+# PARASITICS
+# The extraction rules hold one model, so the one SPEF serves every corner.
+# The timer sees the wires only once the SPEF is read back.
+set_extraction_rules_file $rcx_rules
+extract_parasitics
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+
+# REPORTS
+report_stage 9_detail_route
+report_clock_arrivals $report_dir/9_detail_route_clocks.rpt
