@@ -1,0 +1,17 @@
+module sg13g2_slgcp_1 (
+  input  GATE,
+  input  SCE,
+  input  CLK,
+  output GCLK
+);
+
+  reg enable_latch;
+
+  // LATCH OPEN WHILE CLK IS LOW
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable_latch = GATE | SCE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
