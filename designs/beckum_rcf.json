@@ -99,7 +99,8 @@
   "spec": "doc/interface.rst",
   "model": "tb/rcf_model_pkg.sv",
   "macros": [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "rcf_slice"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
