@@ -27,11 +27,6 @@
       "port": "rclk",
       "period_ns": 8.474,
       "target_ns": 8.474
-    },
-    {
-      "port": "tclk",
-      "period_ns": 40.0,
-      "target_ns": 40.0
     }
   ],
   "reset": {
