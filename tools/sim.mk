@@ -2,7 +2,7 @@
 # Every run of the top testbench, as listed in the top's design file, in the
 # four-state simulator (make sim) and in Verilator as the sign-off command
 # builds it (make sim-verilator). A run passes only when its last line is
-# BENCH PASS.
+# BENCH PASS, not counting the summary lines that Verilator adds after it.
 SIM_DIR := build/sim
 SIM_SRAM := $(KIT)/sg13g2_sram/verilog
 SIM_CELLS := tb/cells/sg13g2_slgcp_1.v tb/cells/sg13g2_mux2_2.v
@@ -16,7 +16,7 @@ $(SIM_DIR)/files.f: $(DESIGNS)/beckum_rcf.json FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 define check_bench_log
-tail -1 $(1) | grep -qx "BENCH PASS" || { grep -m 20 "ERROR" $(1); tail -3 $(1); exit 1; }
+grep -v "^- " $(1) | tail -1 | grep -qx "BENCH PASS" || { grep -m 20 "ERROR" $(1); tail -3 $(1); exit 1; }
 endef
 
 # FOUR-STATE RUNS
