@@ -309,41 +309,108 @@ module beckum_rcf
   );
 
   // SLICES
-  logic [15:0] slice_rsp [SLICES];
   logic [PINS-1:0] slice_fail;
   logic [2*PINS-1:0] slice_fail_rsp;
 
-  assign slice_rsp[0] = rsp0;
-  assign slice_rsp[1] = rsp1;
-  assign slice_rsp[2] = rsp2;
-  assign slice_rsp[3] = rsp3;
+  rcf_slice u_slice0 (
+    .cclk       (cclk_int),
+    .rclk       (rclk0_int),
+    .rst_n      (cclk_rst_n),
+    .rclk_rst_n (rclk0_rst_n),
+    .rsp        (rsp0),
+    .exp_code   (exp_code[15:0]),
+    .exp_shift  (exp_shift),
+    .exp_compare(exp_compare),
+    .exp_first  (exp_first),
+    .pat_active (pat_active),
+    .reg_valid  (bus_valid[0]),
+    .reg_write  (bus_write[0]),
+    .reg_addr   (bus_addr[0]),
+    .reg_wdata  (bus_wdata[0]),
+    .reg_cancel (bus_cancel[0]),
+    .reg_rdata  (bus_rdata[0]),
+    .reg_rvalid (bus_rvalid[0]),
+    .pf_fail    (slice_fail[7:0]),
+    .fail_rsp   (slice_fail_rsp[15:0]),
+    .scan_in    (scan_in[1:0]),
+    .scan_out   (),
+    .scan_en    (scan_en)
+  );
 
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
-    rcf_slice u_slice (
-      .cclk       (cclk_int),
-      .rclk       (slice < 2 ? rclk0_int : rclk1_int),
-      .rst_n      (cclk_rst_n),
-      .rclk_rst_n (slice < 2 ? rclk0_rst_n : rclk1_rst_n),
-      .rsp        (slice_rsp[slice]),
-      .exp_code   (exp_code[16*slice+15:16*slice]),
-      .exp_shift  (exp_shift),
-      .exp_compare(exp_compare),
-      .exp_first  (exp_first),
-      .pat_active (pat_active),
-      .reg_valid  (bus_valid[slice]),
-      .reg_write  (bus_write[slice]),
-      .reg_addr   (bus_addr[slice]),
-      .reg_wdata  (bus_wdata[slice]),
-      .reg_cancel (bus_cancel[slice]),
-      .reg_rdata  (bus_rdata[slice]),
-      .reg_rvalid (bus_rvalid[slice]),
-      .pf_fail    (slice_fail[8*slice+7:8*slice]),
-      .fail_rsp   (slice_fail_rsp[16*slice+15:16*slice]),
-      .scan_in    (scan_in[2*slice+1:2*slice]),
-      .scan_out   (),
-      .scan_en    (scan_en)
-    );
-  end
+  rcf_slice u_slice1 (
+    .cclk       (cclk_int),
+    .rclk       (rclk0_int),
+    .rst_n      (cclk_rst_n),
+    .rclk_rst_n (rclk0_rst_n),
+    .rsp        (rsp1),
+    .exp_code   (exp_code[31:16]),
+    .exp_shift  (exp_shift),
+    .exp_compare(exp_compare),
+    .exp_first  (exp_first),
+    .pat_active (pat_active),
+    .reg_valid  (bus_valid[1]),
+    .reg_write  (bus_write[1]),
+    .reg_addr   (bus_addr[1]),
+    .reg_wdata  (bus_wdata[1]),
+    .reg_cancel (bus_cancel[1]),
+    .reg_rdata  (bus_rdata[1]),
+    .reg_rvalid (bus_rvalid[1]),
+    .pf_fail    (slice_fail[15:8]),
+    .fail_rsp   (slice_fail_rsp[31:16]),
+    .scan_in    (scan_in[3:2]),
+    .scan_out   (),
+    .scan_en    (scan_en)
+  );
+
+  rcf_slice u_slice2 (
+    .cclk       (cclk_int),
+    .rclk       (rclk1_int),
+    .rst_n      (cclk_rst_n),
+    .rclk_rst_n (rclk1_rst_n),
+    .rsp        (rsp2),
+    .exp_code   (exp_code[47:32]),
+    .exp_shift  (exp_shift),
+    .exp_compare(exp_compare),
+    .exp_first  (exp_first),
+    .pat_active (pat_active),
+    .reg_valid  (bus_valid[2]),
+    .reg_write  (bus_write[2]),
+    .reg_addr   (bus_addr[2]),
+    .reg_wdata  (bus_wdata[2]),
+    .reg_cancel (bus_cancel[2]),
+    .reg_rdata  (bus_rdata[2]),
+    .reg_rvalid (bus_rvalid[2]),
+    .pf_fail    (slice_fail[23:16]),
+    .fail_rsp   (slice_fail_rsp[47:32]),
+    .scan_in    (scan_in[5:4]),
+    .scan_out   (),
+    .scan_en    (scan_en)
+  );
+
+  rcf_slice u_slice3 (
+    .cclk       (cclk_int),
+    .rclk       (rclk1_int),
+    .rst_n      (cclk_rst_n),
+    .rclk_rst_n (rclk1_rst_n),
+    .rsp        (rsp3),
+    .exp_code   (exp_code[63:48]),
+    .exp_shift  (exp_shift),
+    .exp_compare(exp_compare),
+    .exp_first  (exp_first),
+    .pat_active (pat_active),
+    .reg_valid  (bus_valid[3]),
+    .reg_write  (bus_write[3]),
+    .reg_addr   (bus_addr[3]),
+    .reg_wdata  (bus_wdata[3]),
+    .reg_cancel (bus_cancel[3]),
+    .reg_rdata  (bus_rdata[3]),
+    .reg_rvalid (bus_rvalid[3]),
+    .pf_fail    (slice_fail[31:24]),
+    .fail_rsp   (slice_fail_rsp[63:48]),
+    .scan_in    (scan_in[7:6]),
+    .scan_out   (),
+    .scan_en    (scan_en)
+  );
 
   // Chains are stitched in the layout.
   assign scan_out = '0;

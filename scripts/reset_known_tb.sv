@@ -86,10 +86,14 @@ module reset_known_tb;
   assign watched[33] = host_req_ready;
   assign watched[34] = host_rsp_valid;
   assign watched[42:35] = scan_out;
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_watch
-    assign watched[43 + 9 * slice] = dut.g_slice[slice].u_slice.reg_rvalid;
-    assign watched[51 + 9 * slice:44 + 9 * slice] = dut.g_slice[slice].u_slice.pf_fail;
-  end
+  assign watched[43] = dut.u_slice0.reg_rvalid;
+  assign watched[51:44] = dut.u_slice0.pf_fail;
+  assign watched[52] = dut.u_slice1.reg_rvalid;
+  assign watched[60:53] = dut.u_slice1.pf_fail;
+  assign watched[61] = dut.u_slice2.reg_rvalid;
+  assign watched[69:62] = dut.u_slice2.pf_fail;
+  assign watched[70] = dut.u_slice3.reg_rvalid;
+  assign watched[78:71] = dut.u_slice3.pf_fail;
 
   initial begin
     names[0] = "exp_ready";
