@@ -2,6 +2,7 @@
 set slice_master rcf_slice
 set block_lefs [list $sram_lef build/rcf_slice/rcf_slice.lef]
 set block_libs(slow) build/rcf_slice/rcf_slice_slow.lib
+set block_libs(typ) build/rcf_slice/rcf_slice_typ.lib
 set block_libs(fast) build/rcf_slice/rcf_slice_fast.lib
 
 # FLOORPLAN
@@ -74,3 +75,20 @@ set max_layer TopMetal1
 foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
   set layer_adjustment($layer) 0.2
 }
+
+# CLOCK TREE
+# The top's trees stay within 0.4 ns of skew, so that a slice's own 0.5 ns
+# fits under the block's 0.8 ns for cclk in most places.
+set cts_cluster_size 8
+set cts_max_skew 0.40
+set cts_max_slew 0.20
+set cts_gate_copies 0
+set balance_buffer sg13g2_buf_2
+set balance_step 0.10                  ;# delay of one such buffer at the slow corner, ns
+set balance_max_buffers 60
+
+# REPAIR BEHIND THE TREE
+set setup_margin 0.05
+set hold_margin 0.10
+set hold_buffer_percent 8
+set antenna_margin 30

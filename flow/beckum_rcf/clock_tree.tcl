@@ -1,0 +1,105 @@
+set from 6_detail_place
+source [file join [file dirname [info script]] .. open.tcl]
+source $flow_dir/modes.tcl
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set_routing_layers -signal $min_layer-$max_layer
+foreach layer [array names layer_adjustment] {
+  set_global_routing_layer_adjustment $layer $layer_adjustment($layer)
+}
+estimate_parasitics -placement
+
+# CLOCK TREES
+# The slices' clock pins are sinks with their own insertion delay, so the
+# builder delays the near slices' branches and the elbow's registers to the
+# far slices' registers. The kit's fanout limit of 8 binds the clock cells
+# as well. Bounds that only the router takes come from its hook in tools/.
+set tree_options {}
+if {[file exists tools/clock_tree_options.tcl]} {
+  source tools/clock_tree_options.tcl
+}
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -apply_ndr none {*}$tree_options
+report_cts -out_file $report_dir/7_clock_tree_cts.rpt
+estimate_parasitics -placement
+
+# TREES BALANCED BY DELAY
+# The expect input registers launch on c2clk into the splitter on cclk, and
+# in shift mode tclk reaches every register through the trees of all
+# clocks. Buffers behind the c2clk mux bring its registers to the mean
+# arrival of the splitter's registers, and buffers behind the hclk mux
+# bring the host side to the mean of cclk, both at the slow corner, so that
+# these paths need no hold cells. They stand behind the muxes so that tclk
+# takes them too, and the settings keep the builder from copying the muxes,
+# which would go round them.
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no clock arrival on [llength $pins] pins"
+  }
+  return [expr {$total / $count}]
+}
+
+proc delay_tree {mux own_pins target_pins} {
+  global balance_buffer balance_step balance_max_buffers
+  set root_pin [get_pins $mux/X]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[[ord::get_db_block] findInst $mux] getLocation] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set gap [expr {[mean_arrival $target_pins] - [mean_arrival $own_pins]}]
+  set added 0
+  while {$gap > $balance_step / 2.0 && $added < $balance_max_buffers} {
+    insert_buffer -buffer_cell $balance_buffer -net [get_nets -of_objects $root_pin] -location $location \
+      -buffer_name tree_delay -net_name tree_delay
+    incr added
+    estimate_parasitics -placement
+    set gap [expr {[mean_arrival $target_pins] - [mean_arrival $own_pins]}]
+  }
+  puts [format "%s delayed by %d buffers, %.3f ns left against its target" $mux $added $gap]
+  if {$gap > $balance_step} {
+    error "$mux stays [format %.3f $gap] ns ahead of its target"
+  }
+}
+
+set split_pins [get_pins -of_objects [get_cells u_expect_split.*] -filter "is_register_clock==1"]
+delay_tree u_c2clk_mux.u_cell [all_registers -clock c2clk -clock_pins] $split_pins
+delay_tree u_hclk_mux.u_cell [all_registers -clock hclk -clock_pins] [all_registers -clock cclk -clock_pins]
+
+# CONSTRAINTS BEHIND THE TREE
+# Port budgets count from the mean register arrival, which exists only now.
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+repair_design
+
+# SETUP AND HOLD
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+set hold_start [hold_cell_area]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $build_dir/7_clock_tree.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_stage 7_clock_tree
+report_clock_arrivals $report_dir/7_clock_tree_clocks.rpt
+set hold_area [expr {[hold_cell_area] - $hold_start}]
+set cell_area [standard_cell_area]
+set file [open $report_dir/7_clock_tree_hold_cells.rpt w]
+puts $file [format "hold cells %.0f um2 of %.0f um2 standard cells (%.2f%%)" $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
+close $file

@@ -1,0 +1,99 @@
+set from 5_scan_stitch
+source [file join [file dirname [info script]] .. open.tcl]
+set_routing_layers -signal $min_layer-$max_layer
+foreach layer [array names layer_adjustment] {
+  set_global_routing_layer_adjustment $layer $layer_adjustment($layer)
+}
+
+# PORT BUFFERS AND ELECTRICAL REPAIR
+# A port wired straight across a response strip to a slice pin gets no
+# buffer: the slice buffers its own pin, and no row lies between the two.
+# The scan ports at the north edge also go straight to slice pins, but
+# over millimetres, so they are buffered like any other net.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set block_pins 0
+  set cell_pins 0
+  set port_box [$bterm getBBox]
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      incr block_pins
+      set pin_box [$iterm getBBox]
+      set distance [expr {abs([$pin_box xMin] - [$port_box xMin]) + abs([$pin_box yMin] - [$port_box yMin])}]
+      set reach [expr {max($reach, $distance)}]
+    } else {
+      incr cell_pins
+    }
+  }
+  if {$block_pins > 0 && $cell_pins == 0 && $reach <= 2 * $notch_strip * $dbu} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+estimate_parasitics -placement
+buffer_ports -buffer_cell $port_buffer
+repair_design
+
+# ANTENNA DIODES AT BLOCK PINS
+# The abstract of a hardened block states no antenna areas, so a diode goes
+# beside each of its inputs and beside each gate that it drives. Nets from a
+# port straight to a block pin are a strip's width long and get none.
+set db [ord::get_db]
+set diode [$db findMaster [lindex $antenna_diode 0]]
+set diodes 0
+proc add_diode {net box} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $::diode "antenna_diode_$::diodes"]
+  [$inst findITerm [lindex $::antenna_diode 1]] connect $net
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  incr ::diodes
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $diode_blocks} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      add_diode $net [$iterm getBBox]
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "BLOCK"} {
+          add_diode $net [[$load getInst] getBBox]
+        }
+      }
+    }
+  }
+}
+puts "antenna diodes at block pins: $diodes"
+global_connect
+
+# LEGALIZATION
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+
+write_db $build_dir/6_detail_place.odb
+write_def $build_dir/place.def
+write_verilog $build_dir/place.v
+
+# REPORTS
+set report_dir $build_dir/reports
+file mkdir $report_dir
+estimate_parasitics -placement
+report_worst_slack -max > $report_dir/6_detail_place_slack.rpt
+report_tns >> $report_dir/6_detail_place_slack.rpt
+report_worst_slack -min >> $report_dir/6_detail_place_slack.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} \
+  > $report_dir/6_detail_place_setup.rpt
+report_design_area > $report_dir/6_detail_place_area.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_detail_place_electrical.rpt
