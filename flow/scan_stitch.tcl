@@ -165,12 +165,13 @@ if {[llength $starts] != $scan_chains} {
 }
 
 # STITCH
-# Where a chain passes from one tree to another, a lockup latch holds the
-# data for half a period, so the skew between the trees is not a hold risk
-# in shift. The latch is open while its clock is low: behind a rising-edge
-# tree it takes the root, and behind a falling-edge tree the inverted clock
-# of the launching flop, since on the root it would be open right after the
-# launch and only pass the data on.
+# Where a chain passes from one tree to another, a lockup latch clocked by
+# the root of the launching tree holds the data for half a period, so the
+# skew between the trees is not a hold risk in shift. Behind the
+# falling-edge tree the latch is open right after the launch and only
+# passes the data on, with a slack of 0 by borrowing. It stays on the root
+# all the same, because it is the one register that rclk reaches without
+# inversion, and the budget of the rclk reset counts from its arrival.
 set lockup [$db findMaster $lockup_master]
 set tie [$db findMaster [lindex $tie_high 0]]
 set latches 0
@@ -199,7 +200,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
   set previous_net $in_net
   set previous_tree $start_tree
-  set previous_flop {}
   set position 0
   foreach member [lindex $chains $chain] {
     lassign $member tree inst
@@ -211,11 +211,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set latch_net [odb::dbNet_create $block "${name}_q"]
       [$high findITerm [lindex $tie_high 1]] connect $high_net
       [$latch findITerm RESET_B] connect $high_net
-      if {[lindex $previous_tree 1] && $previous_flop ne ""} {
-        [$latch findITerm GATE_N] connect [[$previous_flop findITerm CLK] getNet]
-      } else {
-        [$latch findITerm GATE_N] connect $root_net([lindex $previous_tree 0])
-      }
+      [$latch findITerm GATE_N] connect $root_net([lindex $previous_tree 0])
       [$latch findITerm D] connect $previous_net
       [$latch findITerm Q] connect $latch_net
       lassign [$inst getLocation] x y
@@ -233,7 +229,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       [$inst findITerm Q] connect $previous_net
     }
     set previous_tree $tree
-    set previous_flop $inst
     incr position
   }
 
