@@ -78,6 +78,17 @@ set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
 
+# SRAM HOLD
+# The clock pins of the log SRAMs take a larger hold uncertainty in both
+# modes, for this stage's repair only.
+set sram_clock_pins [get_pins {u_fail_log.u_low.u_macro/A_CLK u_fail_log.u_low.u_macro/B_CLK \
+  u_fail_log.u_high.u_macro/A_CLK u_fail_log.u_high.u_macro/B_CLK}]
+foreach mode {func shift} {
+  set_mode $mode
+  set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
+}
+set_mode func
+
 # ELECTRICAL REPAIR
 repair_design
 

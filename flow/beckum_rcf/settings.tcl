@@ -77,10 +77,11 @@ foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
 }
 
 # CLOCK TREE
-# The top's trees stay within 0.4 ns of skew, so that a slice's own 0.5 ns
-# fits under the block's 0.8 ns for cclk in most places.
+# With the top's trees held to 0.4 ns, cclk spread over 0.797 ns across the
+# block with the slices' own trees, against a limit of 0.8 ns, so they are
+# held to 0.3 ns.
 set cts_cluster_size 8
-set cts_max_skew 0.40
+set cts_max_skew 0.30
 set cts_max_slew 0.20
 set cts_gate_copies 0
 set balance_buffer sg13g2_buf_2
@@ -88,7 +89,12 @@ set balance_step 0.10                  ;# delay of one such buffer at the slow c
 set balance_max_buffers 60
 
 # REPAIR BEHIND THE TREE
+# The log SRAMs' data inputs lost 0.15 ns of hold from the global to the
+# detailed route. A margin of 0.15 ns on every end reached the cap on hold
+# cells, so the SRAM clock pins alone take 0.15 ns more hold uncertainty
+# while the tree's repair runs.
 set setup_margin 0.05
 set hold_margin 0.10
+set sram_hold_uncertainty 0.20          ;# the constraints' 0.05 ns and 0.15 ns more
 set hold_buffer_percent 8
 set antenna_margin 30
