@@ -1,0 +1,135 @@
+Top clock trees and routing
+===========================
+
+These runs take the top from the legal placement of the kept floorplan (see
+*Top floorplan against the 54% target*) through the clock trees, repair,
+global and detailed route to the merged GDS. They used the slice views
+written from the routed slice (LEF, and Liberty at the slow, typical and
+fast corners), the stages behind placement at all three corners and in both
+modes, and four threads (eight for the detailed route). Slacks are the
+stage reports on extracted wires, one session with every scene loaded. The
+clock and utilization figures come from the project's own checks, run by
+hand on the final layout, with the slice's netlist and parasitics under
+each instance.
+
+First trees
+-----------
+
+With the slice abstract from its placement, the slice clock pins loaded
+cclk with 4.8 pF each, so that tree reached the registers at 8.3 ns. We
+built the stages on a private abstract of the routed slice instead, and
+later on the slice's own routed views. Three faults then showed:
+
+* The builder balanced cclk against the slices, but c2clk stayed at 0.5 ns
+  while the splitter's registers sat at 3.1 ns, so 146 paths from the expect
+  input register needed 2.6 ns of hold cells each. In shift mode the same
+  held between the hclk and cclk trees. Hold repair stopped at its cap
+  (8% of the cells) with the worst end at -6.3 ns.
+* The builder had copied the c2clk mux 21 times, so a delay behind the mux
+  reached only part of the tree.
+* The scan inputs run from the north edge straight to the far slices'
+  pins, up to 2.9 mm. The placement stage kept every such port net free of
+  buffers, meant for the response ports across the strips, and slice 3's
+  scan input missed setup by 1.13 ns with a 2.9 ns edge.
+
+Fixes:
+
+* The clock tree stage adds buffers behind the c2clk mux until the c2clk
+  registers reach the mean arrival of the splitter's registers, and behind
+  the hclk mux until the hclk registers reach the mean of cclk, both at the
+  slow corner. That took 22 and 17 buffers. tclk passes through the same
+  muxes, so shift mode is balanced as well.
+* The builder makes no copies of the clock muxes.
+* Only port nets that reach a slice pin within twice the strip width stay
+  free of buffers.
+
+Hold margin
+-----------
+
+The first route on the slice's own views met setup everywhere, but one end
+missed hold by 0.05 ns at the slow corner, the data input of a log SRAM,
+which had 0.10 ns at global route.
+A margin of 0.2 ns, and then 0.15 ns, on every end reached the cap on hold
+cells (1,759 ends under 0.15 ns), so only the SRAMs' clock pins take 0.15 ns
+more hold uncertainty during the tree's repair. The same run holds the top's
+trees to 0.3 ns of skew, because cclk across the block had come to 0.797 ns
+against its 0.8 ns limit.
+
+.. list-table:: Routed top, worst slack at the slow corner, functional mode (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Setup, first route
+     - Setup, kept
+     - Hold, first route
+     - Hold, kept
+   * - cclk
+     - -0.08
+     - 0.99
+     - 0.21
+     - 0.11
+   * - c2clk
+     - 2.82
+     - 3.09
+     - 0.47
+     - 0.48
+   * - hclk
+     - 0.20
+     - 1.34
+     - 0.34
+     - 0.37
+   * - rclk0
+     - 1.04
+     - 1.11
+     - 0.45
+     - 0.50
+   * - rclk1
+     - 0.58
+     - 0.79
+     - 0.56
+     - 0.67
+
+The first route in the table is the one on the private abstract, at the
+slow and fast corners only. The kept run used the slice's own views at all
+three corners. In the kept run the worst hold over all scenes is -0.01
+ns, at three expect input registers in shift mode at the slow corner, whose
+data comes straight from their ports. Every setup check is met in both modes
+at all three corners.
+
+.. list-table:: Kept run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - utilization, routed (project's script)
+     - 54.15%
+   * - hold cells of the tree's repair
+     - 8,515 um2, 3.08% of the standard cells
+   * - cclk skew across the block, slow corner
+     - 0.487 ns (limit 0.8)
+   * - cclk insertion from the port, slow corner
+     - 2.90 ns (limit 5.1)
+   * - flat timing, functional mode, slow corner
+     - setup met, worst hold 0.11 ns
+   * - global route overflow behind repair and diodes
+     - 189 tracks
+   * - antenna violations after the detailed route
+     - 0
+   * - router markers
+     - 66
+
+What failed or was not checked
+------------------------------
+
+* The 66 router markers are one for each port on the notch faces. The router
+  counts the notch as an obstruction that the pins abut::
+
+     [WARNING DRT-9950] 66 violations lie between ports or fixed metal and a
+     notch of the die, which counts as an obstruction (first: rclk0).
+
+  The sign-off routing check, run alone on the first routed layout, passed
+  all six of its items with them.
+* The shift-mode hold miss of -0.01 ns is open.
+* The flat timing was run for the functional mode at the slow corner only.
+  The sign-off command's own timing, DRC and LVS had not run on the top when
+  this was written.
