@@ -51,7 +51,9 @@ missed hold by 0.05 ns at the slow corner, the data input of a log SRAM,
 which had 0.10 ns at global route.
 A margin of 0.2 ns, and then 0.15 ns, on every end reached the cap on hold
 cells (1,759 ends under 0.15 ns), so only the SRAMs' clock pins take 0.15 ns
-more hold uncertainty during the tree's repair. The same run holds the top's
+more hold uncertainty during the tree's repair. That left three expect input
+registers 0.01 ns short in shift mode at the slow corner, whose data comes
+straight from their ports, and their clock pins now take the same. The same run holds the top's
 trees to 0.3 ns of skew, because cclk across the block had come to 0.797 ns
 against its 0.8 ns limit.
 
@@ -65,36 +67,35 @@ against its 0.8 ns limit.
      - Hold, kept
    * - cclk
      - -0.08
-     - 0.99
+     - 0.91
      - 0.21
-     - 0.11
+     - 0.06
    * - c2clk
      - 2.82
-     - 3.09
+     - 3.13
      - 0.47
-     - 0.48
+     - 0.53
    * - hclk
      - 0.20
-     - 1.34
+     - 1.33
      - 0.34
-     - 0.37
+     - 0.39
    * - rclk0
      - 1.04
-     - 1.11
+     - 1.20
      - 0.45
      - 0.50
    * - rclk1
      - 0.58
-     - 0.79
+     - 0.80
      - 0.56
      - 0.67
 
 The first route in the table is the one on the private abstract, at the
 slow and fast corners only. The kept run used the slice's own views at all
-three corners. In the kept run the worst hold over all scenes is -0.01
-ns, at three expect input registers in shift mode at the slow corner, whose
-data comes straight from their ports. Every setup check is met in both modes
-at all three corners.
+three corners. In the kept run every setup and hold check is met in both
+modes at all three corners, the closest being hold on cclk at the fast
+corner (0.02 ns).
 
 .. list-table:: Kept run
    :header-rows: 1
@@ -102,17 +103,17 @@ at all three corners.
    * - Figure
      - Value
    * - utilization, routed (project's script)
-     - 54.15%
+     - 54.35%
    * - hold cells of the tree's repair
-     - 8,515 um2, 3.08% of the standard cells
+     - 10,567 um2, 3.79% of the standard cells
    * - cclk skew across the block, slow corner
-     - 0.487 ns (limit 0.8)
+     - 0.518 ns (limit 0.8)
    * - cclk insertion from the port, slow corner
-     - 2.90 ns (limit 5.1)
+     - 2.92 ns (limit 5.1)
    * - flat timing, functional mode, slow corner
-     - setup met, worst hold 0.11 ns
+     - setup met, worst hold 0.06 ns
    * - global route overflow behind repair and diodes
-     - 189 tracks
+     - 205 tracks
    * - antenna violations after the detailed route
      - 0
    * - router markers
@@ -129,7 +130,6 @@ What failed or was not checked
 
   The sign-off routing check, run alone on the first routed layout, passed
   all six of its items with them.
-* The shift-mode hold miss of -0.01 ns is open.
 * The flat timing was run for the functional mode at the slow corner only.
   The sign-off command's own timing, DRC and LVS had not run on the top when
   this was written.

@@ -90,11 +90,12 @@ set balance_max_buffers 60
 
 # REPAIR BEHIND THE TREE
 # The log SRAMs' data inputs lost 0.15 ns of hold from the global to the
-# detailed route. A margin of 0.15 ns on every end reached the cap on hold
-# cells, so the SRAM clock pins alone take 0.15 ns more hold uncertainty
-# while the tree's repair runs.
+# detailed route, and the expect input registers 0.11 ns. A margin of
+# 0.15 ns on every end reached the cap on hold cells, so the clock pins of
+# those alone take 0.15 ns more hold uncertainty while the tree's repair
+# runs.
 set setup_margin 0.05
 set hold_margin 0.10
-set sram_hold_uncertainty 0.20          ;# the constraints' 0.05 ns and 0.15 ns more
+set late_hold_uncertainty 0.20         ;# the constraints' 0.05 ns and 0.15 ns more
 set hold_buffer_percent 8
 set antenna_margin 30
