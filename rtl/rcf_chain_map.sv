@@ -70,11 +70,18 @@ module rcf_chain_map
     mask_next[48 +: 16] = stage_data;
   end
 
+  // Each staging word has a write decode of its own. Yosys writes a
+  // part-select with a variable base on the left as a select that starts
+  // below bit 0, which Verilator reads as zeros for every word but the first.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mask_stage <= '0;
     end else if (stage_write) begin
-      mask_stage[16*stage_word +: 16] <= stage_data;
+      for (int word = 0; word < 4; word++) begin
+        if (stage_word == 2'(word)) begin
+          mask_stage[16*word +: 16] <= stage_data;
+        end
+      end
     end
   end
 
