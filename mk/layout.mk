@@ -92,14 +92,7 @@ build/rcf_slice/final.gds: build/rcf_slice/final.def flow/merge_gds.py
 	  || { tail -20 build/rcf_slice/gds.log; exit 1; }
 	cat build/rcf_slice/gds.log
 
-# An estimate of the static drop, from a fixed activity and not from a
-# workload, for as long as the sign-off's own drop has no workload to run.
-build/rcf_slice/reports/ir_drop.rpt: build/rcf_slice/9_detail_route.odb build/rcf_slice/final.spef flow/rcf_slice/ir_drop.tcl
-	CORNERS=typ $(call run_stage,rcf_slice,flow/rcf_slice/ir_drop.tcl,ir_drop)
-	grep -h "Net\|Percentage" $@
-
-.PHONY: route-slice ir-slice
-ir-slice: build/rcf_slice/reports/ir_drop.rpt
+.PHONY: route-slice
 route-slice: build/rcf_slice/final.gds $(foreach corner,$(SLICE_CORNERS),build/rcf_slice/final_$(corner).spef)
 
 # CHECKS
