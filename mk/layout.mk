@@ -54,7 +54,8 @@ build/rcf_slice/6_detail_place.stamp: build/rcf_slice/5_scan_stitch.odb flow/det
 build/rcf_slice/6_detail_place.odb build/rcf_slice/place.def build/rcf_slice/place.v &: build/rcf_slice/6_detail_place.stamp
 	$(call run_stage,rcf_slice,flow/detail_place.tcl,6_detail_place)
 
-build/rcf_slice/7_clock_tree.stamp: build/rcf_slice/6_detail_place.odb flow/clock_tree.tcl $(SLICE_STAGE_COMMON) FORCE
+build/rcf_slice/7_clock_tree.stamp: build/rcf_slice/6_detail_place.odb flow/clock_tree.tcl tools/clock_tree_options.tcl \
+    $(SLICE_STAGE_COMMON) FORCE
 	$(stamp_recipe)
 
 build/rcf_slice/7_clock_tree.odb: build/rcf_slice/7_clock_tree.stamp
