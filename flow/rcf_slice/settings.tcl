@@ -6,7 +6,8 @@ set block_libs(fast) {}
 
 # FLOORPLAN
 set die_width 1630.08                  ;# 3396 sites
-set die_height 729.54                  ;# 193 rows
+# The routed core of 721.98 um at 54.79% needs 721.98 x 54.79 / 52 = 760.7 um, so 201 core rows.
+set die_height 767.34                  ;# 203 rows
 set core_space {3.78 3.78 4.8 4.8}     ;# bottom top left right
 set sram_orient MX                     ;# pin edge faces north
 set sram_halo 5.0
@@ -20,7 +21,7 @@ set gap_density_limit 0.75
 set pin_pitch 3.36
 set pin_layer(east) Metal3
 set pin_layer(south) Metal2
-set pin_start(east) 705.6              ;# 210 pitches, about 24 um below the north corner
+set pin_start(east) 742.56             ;# 221 pitches, about 24 um below the north corner
 
 # POWER GRID
 # Straps are 10 um wide with 33.68 um between them, which also meets the
