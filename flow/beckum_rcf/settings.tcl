@@ -1,5 +1,6 @@
 # VIEWS
 set slice_master rcf_slice
+set slice_clock_pins {cclk rclk}
 set block_lefs [list $sram_lef build/rcf_slice/rcf_slice.lef]
 set block_libs(slow) build/rcf_slice/rcf_slice_slow.lib
 set block_libs(typ) build/rcf_slice/rcf_slice_typ.lib
@@ -98,4 +99,6 @@ set setup_margin 0.05
 set hold_margin 0.10
 set late_hold_uncertainty 0.20         ;# the constraints' 0.05 ns and 0.15 ns more
 set hold_buffer_percent 8
+set route_slew_margin 20
+set route_cap_margin 20
 set antenna_margin 30

@@ -1,0 +1,48 @@
+set from 7_clock_tree
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] .. open.tcl]
+source $flow_dir/modes.tcl
+read_modes
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# ROUTING LAYERS
+set_routing_layers -signal $min_layer-$max_layer
+foreach layer [array names layer_adjustment] {
+  set_global_routing_layer_adjustment $layer $layer_adjustment($layer)
+}
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $report_dir/8_global_route_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 8_global_route_first
+
+# REPAIR ON ROUTED ESTIMATES
+# Setup reads worse here than behind the tree and better again once
+# extracted, so only what misses is repaired, and hold keeps its margin.
+# Nets that the route leads round the log SRAMs came out up to 9% over
+# their slew limit behind a repair without margin, so this one keeps a
+# share of each limit in hand.
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental
+
+# ANTENNAS
+# Diodes go in on the global route, with a margin below the ratio limits
+# because the detailed route makes some wires longer.
+global_route -start_incremental
+repair_antennas [lindex $antenna_diode 0] -ratio_margin $antenna_margin
+detailed_placement
+global_route -end_incremental
+check_antennas -report_file $report_dir/8_global_route_antenna.rpt
+global_connect
+
+write_db $build_dir/8_global_route.odb
+
+# REPORTS
+estimate_parasitics -global_routing
+report_stage 8_global_route
+report_clock_arrivals $report_dir/8_global_route_clocks.rpt
