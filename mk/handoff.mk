@@ -9,9 +9,10 @@ $(HANDOFF)/%/views.sdc: constraints/%_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF)/%/timing_slow.done: build/%/final.def build/%/final_slow.spef $(HANDOFF)/%/views.sdc flow/views.tcl
+$(HANDOFF)/%/timing_slow.done: build/%/final.def build/%/final_slow.spef $(HANDOFF)/%/views.sdc flow/views.tcl flow/lef_outline.py
 	LEVEL=$* CORNERS=slow SDC=$(HANDOFF)/$*/views.sdc VIEW_DIR=$(HANDOFF)/$* THREADS=$(THREADS) \
 	  $(PNR) flow/views.tcl > $(HANDOFF)/$*/views_slow.log 2>&1 || { tail -20 $(HANDOFF)/$*/views_slow.log; exit 1; }
+	python3 flow/lef_outline.py build/$*/final.def $(HANDOFF)/$*/$*.lef
 	touch $@
 
 $(HANDOFF)/%/timing_typ.done: build/%/final.def build/%/final_typ.spef $(HANDOFF)/%/views.sdc flow/views.tcl
