@@ -119,6 +119,12 @@ check-floorplan-slice: build/rcf_slice/floorplan.pass
 build/rcf_slice/place.png: build/rcf_slice/place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< WIDTH=1600 IMAGE=$@ openroad -no_init -exit flow/picture.tcl > $(basename $@)_picture.log 2>&1
 
+# The routed picture is committed for the documents, so it is drawn small.
+doc/images/rcf_slice.png: build/rcf_slice/final.def flow/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$< WIDTH=800 IMAGE=$@ openroad -no_init -exit flow/picture.tcl > build/rcf_slice/final_picture.log 2>&1 \
+	  || { tail -20 build/rcf_slice/final_picture.log; exit 1; }
+
 # SLICE ABSTRACT
 # The top sees the slice as a LEF outline and one timing view a corner,
 # written from constraints without the driving cells, which would count
