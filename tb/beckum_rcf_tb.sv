@@ -898,10 +898,11 @@ module beckum_rcf_tb;
   endtask
 
   // Load every map entry through wide packets, which take one half each.
-  task automatic load_maps(bit [6:0] entries [4][64]);
+  task automatic load_maps(bit [6:0] entries [4][64], bit descending = 1'b0);
     for (int s = 0; s < 4; s++)
-      for (int e = 0; e < 64; e++)
-        void'(build.add_wide(packet(s, MAP_BASE + 10'(e), {9'd0, entries[s][e]})));
+      for (int k = 0; k < 64; k++)
+        void'(build.add_wide(packet(s, MAP_BASE + 10'(descending ? 63 - k : k),
+                                    {9'd0, entries[s][descending ? 63 - k : k]})));
     void'(build.add_idle(12));
     flush();
     wait_stream();
@@ -1089,6 +1090,20 @@ module beckum_rcf_tb;
 
     align_slices();
     clear_bitmaps();
+
+    // MAP WRITE DECODE
+    // Each entry names its own chain and all but the last written are enabled, so a write that
+    // also lands on another entry shows there. The second pass writes in the opposite order.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int s = 0; s < 4; s++)
+        for (int e = 0; e < 64; e++)
+          entries[s][e] = pass == 0 ? {e != 63, 6'(e)} : {e != 0, ~6'(e)};
+      load_maps(entries, pass == 1);
+      for (int s = 0; s < slice_count; s++)
+        for (int e = 0; e < 64; e++)
+          expect_reg(s, MAP_BASE + 10'(e), 16'hFFFF, "map_write_decode");
+    end
+
     random_maps(entries);
     for (int e = 0; e < word_count; e++)
       write_reg(e, MAP_BASE + 10'(e), {9'd0, 1'b1, 6'(e + 1)});
@@ -1147,8 +1162,10 @@ module beckum_rcf_tb;
           "flags were not seen at both latencies");
 
     // CLEARS BETWEEN PATTERNS
-    write_reg(1, CNT_CLEAR, 16'h0000);
-    check_counters(1, "counter_clear", 1'b1);
+    for (int s = 0; s < slice_count; s++) begin
+      write_reg(s, CNT_CLEAR, 16'h0000);
+      check_counters(s, "counter_clear", 1'b1);
+    end
     write_reg(2, BM_CLEAR, 16'h0001);
     check_bitmap_word(2, 1, "bitmap_clear_word");
     expect_reg(2, SLICE_STATUS, 16'h0107, "clear_accepted");
@@ -1179,7 +1196,8 @@ module beckum_rcf_tb;
 
   // ALIGN
   // Sweep both arms' rclk phases over one period, each arm at its own phase, and align after
-  // every core reset. The last step also moves the fill level with a restart.
+  // every core reset. The last step also moves the fill level by two with a restart, which must
+  // not count as a slip.
   task automatic run_align();
     bit [31:0] fails [$];
     bring_up(1'b0);
@@ -1196,7 +1214,7 @@ module beckum_rcf_tb;
         fill_level[s] = 3'd4;
       if (step == 6) begin
         for (int s = 0; s < slice_count; s++) begin
-          fill_level[s] = 3'(3 + s % 2 * 2);
+          fill_level[s] = 3'(2 + s % 2 * 4);
           write_reg(s, SLICE_CTRL, {7'd0, 1'b1, 5'd0, fill_level[s]});
         end
       end
@@ -1214,6 +1232,20 @@ module beckum_rcf_tb;
       $display("align step %0d phases %0.2f %0.2f delays %0d %0d %0d %0d", step, rclk_phase[0], rclk_phase[1],
                aligned_delay[0], aligned_delay[1], aligned_delay[2], aligned_delay[3]);
     end
+
+    // SLIP
+    // A new FILL_LEVEL four away without a restart puts the fill out of range, and the old
+    // level brings it back, so SLIP is set once and then cleared by writing 1.
+    for (int s = 0; s < slice_count; s++) begin
+      write_reg(s, SLICE_CTRL, {8'h00, aligned_delay[s], 1'b0, 3'(8 - int'(fill_level[s]))});
+      wait_cycles(4);
+      write_reg(s, SLICE_CTRL, {8'h00, aligned_delay[s], 1'b0, fill_level[s]});
+      model.slice_sticky[s][SLIP] = 1'b1;
+      expect_reg(s, SLICE_STATUS, 16'h0107, "slip_sticky");
+      write_reg(s, SLICE_STATUS, 16'h0001);
+      expect_reg(s, SLICE_STATUS, 16'h0107, "slip_write_one_clears");
+    end
+    check_status("slip_cleared");
   endtask
 
   // UNDERRUN
@@ -1447,6 +1479,30 @@ module beckum_rcf_tb;
     end_cycle = built_cycle[7];
   endtask
 
+  // COUNTERS OVER THEIR RANGE
+  // Every pin names eight chains of its own and fails in each half, so every counter counts
+  // one hit a half, through all its values to saturation.
+  task automatic count_every_chain(int halves, string name);
+    bit [6:0] entries [4][64];
+    for (int s = 0; s < 4; s++)
+      for (int e = 0; e < 64; e++)
+        entries[s][e] = {1'b1, 6'(e)};
+    load_maps(entries);
+    for (int s = 0; s < slice_count; s++)
+      write_reg(s, CNT_CLEAR, 16'h0000);
+    void'(build.add_wide(packet(4, TOP_CTRL, 16'h0000)));
+    void'(build.add_idle(8));
+    for (int k = 0; k < halves; k++)
+      void'(build.add_half(KIND_COMPARE, k == 0, k == halves - 1, build.random_codes(), 32'hFFFF_FFFF));
+    void'(build.add_idle(8));
+    void'(build.add_wide(packet(4, TOP_CTRL, 16'h0001)));
+    void'(build.add_idle(8));
+    flush();
+    wait_stream();
+    for (int s = 0; s < slice_count; s++)
+      check_counters(s, name, 1'b1);
+  endtask
+
   task automatic run_bitmap();
     bit [6:0] entries [4][64];
     bit [63:0] response;
@@ -1459,6 +1515,7 @@ module beckum_rcf_tb;
     bit refused_seen;
     bit hit_seen;
     longint end_cycle;
+    longint begin_cycle;
     bring_up(1'b1);
     clear_bitmaps();
     bitmap_maps(entries);
@@ -1474,6 +1531,20 @@ module beckum_rcf_tb;
     for (int s = 0; s < slice_count; s++) begin
       check_bitmap_word(s, 0, "repeat_hits_merge");
       check_counters(s, "repeat_hits_merge");
+    end
+
+    // Then every slice hits word 0 on three chains in turn, in halves one apart and then two
+    // apart, so that each read of the word meets the write before it in the pipeline.
+    for (int gap = 1; gap <= 2; gap++) begin
+      for (int s = 0; s < slice_count; s++)
+        write_reg(s, BM_CLEAR, 16'h0000);
+      for (int k = 0; k < 3 * gap; k++)
+        void'(build.add_half(KIND_COMPARE, 1'b1, 1'b1, k % gap == 0 ? build.codes_on(32'h0101_0101 << (k / gap)) : '0, '0));
+      void'(build.add_idle(8));
+      flush();
+      wait_stream();
+      for (int s = 0; s < slice_count; s++)
+        check_bitmap_word(s, 0, "repeat_hits_forwarded");
     end
 
     // DR7: CLEAR OF A WORD AROUND ITS IN-FLIGHT UPDATE
@@ -1574,6 +1645,45 @@ module beckum_rcf_tb;
     expect_reg(0, SLICE_STATUS, 16'h0107, "cell_range_status");
     check(model.slice_sticky[0][CELL_RANGE], "cell_range_status", "model did not set CELL_RANGE");
     log_drain(1'b0, "bitmap_records");
+
+    // CLEAR_BUSY OVER A SWEEP
+    // A clear of all words stays busy for the 512 cycles of its sweep.
+    for (int s = 0; s < slice_count; s++) begin
+      begin_cycle = cycle;
+      write_reg(s, BM_CLEAR, 16'h8000);
+      read_reg(s, SLICE_STATUS, status);
+      check(status[CLEAR_BUSY] === 1'b1, "clear_all_busy", $sformatf("slice %0d not busy after a clear of all words", s));
+      for (int tries = 0; status[CLEAR_BUSY] === 1'b1 && tries < 200; tries++)
+        read_reg(s, SLICE_STATUS, status);
+      check(status[CLEAR_BUSY] === 1'b0 && cycle - begin_cycle >= 512, "clear_all_busy",
+            $sformatf("slice %0d busy until %0d cycles after the clear", s, cycle - begin_cycle));
+    end
+
+    // HITS CATCHING UP WITH A CLEAR OF ALL WORDS
+    // Hits in every half start soon after an in-band clear of all words, reach its sweep a few
+    // words in and then move on with it. Every word they hit must keep its hit, and the sweep
+    // still has about 400 words to go when the stream has ended.
+    void'(build.add_wide(packet(4, TOP_CTRL, 16'h0000)));
+    for (int s = 0; s < slice_count; s++)
+      void'(build.add_wide(packet(s, BM_CLEAR, 16'h8000)));
+    void'(build.add_idle(8));
+    for (int k = 0; k < 100; k++)
+      void'(build.add_half(KIND_COMPARE, k == 0, k == 99, build.codes_on(32'h0101_0101 << (k % 3)), '0));
+    void'(build.add_idle(8));
+    void'(build.add_wide(packet(4, TOP_CTRL, 16'h0001)));
+    void'(build.add_idle(8));
+    flush();
+    wait_stream();
+    for (int s = 0; s < slice_count; s++) begin
+      read_reg(s, SLICE_STATUS, status);
+      check(status[CLEAR_BUSY] === 1'b1, "clear_all_busy",
+            $sformatf("slice %0d not busy while its sweep is still behind the hits", s));
+    end
+    for (int s = 0; s < slice_count; s++)
+      for (int w = 0; w < 100; w += 9)
+        check_bitmap_word(s, w, "hits_behind_clear_all");
+
+    count_every_chain(65540, "counter_saturation");
   endtask
 
   // CORE RESET
@@ -1864,6 +1974,16 @@ module beckum_rcf_tb;
   endtask
 
   // LOG
+  // One record every cycle of the stream, from the slices in turn.
+  task automatic record_stream(int count);
+    for (int k = 0; k < 2 * count; k++)
+      void'(build.add_half(KIND_COMPARE, k == 0, k == 2 * count - 1,
+                     k % 2 == 0 ? build.codes_on(32'h0000_0001 << (8 * ((k / 2) % 4) + (k / 8) % 8)) : '0, '0));
+    void'(build.add_idle(8));
+    flush();
+    wait_stream();
+  endtask
+
   task automatic run_log();
     bit [63:0] record;
     bit answered;
@@ -1875,36 +1995,38 @@ module beckum_rcf_tb;
     bring_up(1'b1);
 
     // FULL LOG
-    // One record every cycle of the stream, from the slices in turn, until 540 are made.
-    for (int k = 0; k < 1080; k++)
-      void'(build.add_half(KIND_COMPARE, k == 0, k == 1079,
-                     k % 2 == 0 ? build.codes_on(32'h0000_0001 << (8 * ((k / 2) % 4) + (k / 8) % 8)) : '0, '0));
-    void'(build.add_idle(8));
-    flush();
-    wait_stream();
-    produced = model.records_waiting();
-    check(produced == 540, "log_full_setup", $sformatf("%0d records made", produced));
-    read_reg(4, LOG_LEVEL, value);
-    check(value == 16'd512, "log_full_level", $sformatf("LOG_LEVEL %0d", value));
-    read_reg(4, DROP_COUNT, value);
-    check(value == 16'(produced - 512), "log_full_drop_count", $sformatf("DROP_COUNT %0d", value));
-    read_reg(4, TOP_STATUS, value);
-    check(value[LOG_OVERFLOW] === 1'b1 && value[11:8] == 4'd0, "log_full_overflow", $sformatf("STATUS %h", value));
-    for (int k = 0; k < 512; k++) begin
-      log_take(1'b0, "log_full_order", found);
-      check(found, "log_full_order", $sformatf("log empty after %0d records", k));
+    // The log fills twice: from empty after reset, where both pointers are 0, and after 127
+    // more records have passed, where their low seven bits are 1.
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        record_stream(127);
+        log_drain(1'b0, "log_offset");
+      end
+      record_stream(540);
+      produced = model.records_waiting();
+      check(produced == 540, "log_full_setup", $sformatf("%0d records made", produced));
+      read_reg(4, LOG_LEVEL, value);
+      check(value == 16'd512, "log_full_level", $sformatf("LOG_LEVEL %0d", value));
+      read_reg(4, DROP_COUNT, value);
+      check(value == 16'(produced - 512), "log_full_drop_count", $sformatf("DROP_COUNT %0d", value));
+      read_reg(4, TOP_STATUS, value);
+      check(value[LOG_OVERFLOW] === 1'b1 && value[11:8] == 4'd0, "log_full_overflow", $sformatf("STATUS %h", value));
+      for (int k = 0; k < 512; k++) begin
+        log_take(1'b0, "log_full_order", found);
+        check(found, "log_full_order", $sformatf("log empty after %0d records", k));
+      end
+      log_read(record, answered);
+      check(answered && record[63:60] == 4'd0, "empty_pop_type0", $sformatf("pop after 512 gave %h", record));
+      check(model.drop_waiting() == produced - 512, "log_full_drop_count", "records kept past the full log");
+      model.top_sticky[LOG_OVERFLOW] = 1'b1;
+      expect_reg(4, DROP_COUNT, 16'hFFFF, "log_full_drop_count");
+      expect_reg(4, LOG_LEVEL, 16'hFFFF, "log_level_empty");
+      write_reg(4, DROP_COUNT, 16'h0000);
+      expect_reg(4, DROP_COUNT, 16'hFFFF, "drop_count_write_clears");
+      expect_reg(4, TOP_STATUS, 16'h1FF7, "log_overflow_sticky");
+      clear_top_status();
+      expect_reg(4, TOP_STATUS, 16'h1FF7, "log_overflow_sticky");
     end
-    log_read(record, answered);
-    check(answered && record[63:60] == 4'd0, "empty_pop_type0", $sformatf("pop after 512 gave %h", record));
-    check(model.drop_waiting() == produced - 512, "log_full_drop_count", "records kept past the full log");
-    model.top_sticky[LOG_OVERFLOW] = 1'b1;
-    expect_reg(4, DROP_COUNT, 16'hFFFF, "log_full_drop_count");
-    expect_reg(4, LOG_LEVEL, 16'hFFFF, "log_level_empty");
-    write_reg(4, DROP_COUNT, 16'h0000);
-    expect_reg(4, DROP_COUNT, 16'hFFFF, "drop_count_write_clears");
-    expect_reg(4, TOP_STATUS, 16'h1FF7, "log_overflow_sticky");
-    clear_top_status();
-    expect_reg(4, TOP_STATUS, 16'h1FF7, "log_overflow_sticky");
 
     // QUEUE OVERFLOW
     // All four slices fail in 24 halves in a row, faster than one record a cycle can leave.
