@@ -164,6 +164,50 @@ cells to the utilization of the routed layout, so the 51.9% on the placement
 is expected to rise by one to two points. The routed figure is recorded in
 the record of the routed run.
 
+Taller slice
+------------
+
+The slice then grew by ten rows to 767.34 um for its own 52% target. That
+makes the elbow 37.8 um taller and moves the south arm 37.8 um east, so the
+top's area outside the slices grows by about 70,000 um2 at the same gap. A
+gap of 180 um gives the elbow back about the same area (1,002.70 x 812.40
+um). The same runs, on the slice views written from the taller routed
+slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Gap (um)
+     - Log SRAMs east of slice 1, above slice 2 (um)
+     - Utilization
+     - Overflow
+   * - ``tall_g180.0``
+     - 180.00
+     - 20, 40
+     - 51.7%
+     - 287, 212 of it beside the upper SRAM at the west entry
+   * - ``tall_g200.16``
+     - 200.16
+     - 20, 40
+     - 50.9%
+     - 565, 367 in the elbow
+   * - ``tall_w40_s30``
+     - 180.00
+     - 40, 30
+     - 51.6%
+     - 24
+   * - ``tall_w50_s40``
+     - 180.00
+     - 50, 40
+     - 51.6%
+     - 0
+
+Slice 1's pins now stand 37.8 um higher, so more of them face the upper log
+SRAM, and a 20 um channel west of the log no longer holds their nets. We
+keep ``tall_w50_s40``: the die is 4,299.34 x 4,109.88 um with its notch
+corner at (3,476.64, 3,297.48), and the routed layout measures 53.85%.
+
 What failed or was not checked
 ------------------------------
 

@@ -119,6 +119,66 @@ corner (0.02 ns).
    * - router markers
      - 66
 
+Taller slice and sign-off
+-------------------------
+
+The whole sign-off ran on the kept run above (slices 729.54 um tall). It
+passed 23 checks, among them placement, routing, grid, equivalence, slack
+in both modes at every corner, clocks, DRC, LVS, power and IR drop, and
+failed these:
+
+::
+
+   FAIL  antenna      fail nets: 2 nets break an antenna rule: clknet_leaf_0__00306_
+         on Metal4 at u_slice3/rclk (ratio 222.69, at most 200.00), clknet_leaf_1__00306_
+         on Metal4 at u_slice2/rclk (ratio 220.34, at most 200.00)
+   FAIL  electrical   fail slew/func/slow_1p08V_125C: 2 pins over; worst _06835_/A
+         2.742 ns (at most 2.507)
+         fail port_buffers: 64 ports meet logic with no buffer or pad between: rsp0[0] ...
+   FAIL  gatesim      fail final/test=basic: fails from seed2: ... register 1:090 read
+         fdbd expected 0000
+
+The clock tree put new nets on the slices' clock pins, and the diodes that
+placement had set beside those pins stayed on the old nets, so the clock
+tree stage now gives each slice clock pin a diode on its own net. The slew
+miss is a net from the log band to a gate above the upper SRAM, which the
+detailed route led round the SRAM (918 um of wire), so the global route
+stage repairs with 20% of each slew and load limit in hand. The response
+ports are wired across the notch strips, which have no rows. The gate-level
+failure shows only on the final netlist at one seed, in slices 1 and 3, and
+its cause is not known. The structure, crossing, mutant and record failures
+belong to the configuration and the testbench, and stand in the pending
+list.
+
+The slice then grew to 767.34 um, and the floorplan record gives the new
+gap. On the slice views of the taller slice, the expect input registers and
+the host link lost up to 0.26 ns of hold in shift mode between the global
+and the detailed route, and the host link's clock pins now take the same
+hold reserve as the others. The run on the taller slice (the latest in
+build/beckum_rcf):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - worst setup slack, slow corner, functional mode
+     - cclk 0.39, hclk 1.26, rclk1 0.59, rclk0 1.10, c2clk 3.01 ns
+   * - worst hold slack over all modes and corners
+     - 0.02 ns (shift mode, fast corner)
+   * - utilization, routed (project's script)
+     - 53.85%
+   * - hold cells of the tree's repair
+     - 11,572 um2, 4.16% of the standard cells
+   * - cclk skew across the block, insertion, slow corner
+     - 0.306 ns, 3.02 ns
+   * - flat timing, functional mode, slow corner
+     - setup met, worst hold 0.18 ns
+   * - antenna violations, router markers
+     - 0, 66
+
+The sign-off command has not run on this layout yet.
+
 What failed or was not checked
 ------------------------------
 

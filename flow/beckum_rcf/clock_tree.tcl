@@ -113,13 +113,16 @@ read_modes
 estimate_parasitics -placement
 
 # HOLD AHEAD OF THE ROUTE
-# The clock pins of the log SRAMs and of the expect input registers take a
-# larger hold uncertainty in both modes, for this stage's repair only. Their
-# data inputs lost hold from the global to the detailed route: the SRAMs'
-# through long wires in the band, the input registers' behind their ports.
+# The clock pins of the log SRAMs, the expect input registers and the host
+# link take a larger hold uncertainty in both modes, for this stage's repair
+# only. Their data inputs lost hold from the global to the detailed route:
+# the SRAMs' through long wires in the band, the input registers' behind
+# their ports, and the host link's from cclk registers in shift mode.
 set late_hold_pins [get_pins {u_fail_log.u_low.u_macro/A_CLK u_fail_log.u_low.u_macro/B_CLK \
   u_fail_log.u_high.u_macro/A_CLK u_fail_log.u_high.u_macro/B_CLK}]
-lappend late_hold_pins {*}[get_pins -of_objects [get_cells u_expect_in.*] -filter "is_register_clock==1"]
+foreach unit {u_expect_in u_host_link} {
+  lappend late_hold_pins {*}[get_pins -of_objects [get_cells $unit.*] -filter "is_register_clock==1"]
+}
 foreach mode {func shift} {
   set_mode $mode
   set_clock_uncertainty -hold $late_hold_uncertainty $late_hold_pins

@@ -24,9 +24,10 @@ set outer_channel(south) 40.0
 # The elbow grows into the notch corner, since every micron that the outer
 # channels gain is spread along an arm of 3.3 mm, where logic is out of
 # reach. The gap also takes most of slice 2's pins east of the log SRAMs.
-set corner_gap 260.16
+# With the slices 767.34 um tall, 180 um brings the top to the target.
+set corner_gap 180.0
 
-set log_west_channel 20.0              ;# slice 1's lower bus pins pass north of the log
+set log_west_channel 50.0              ;# slice 1's lower bus pins pass north of the log
 set log_south_channel 40.0             ;# slice 2's westmost pins pass under the log
 set log_band 80.0
 set utilization_target 0.54
@@ -91,10 +92,10 @@ set balance_max_buffers 60
 
 # REPAIR BEHIND THE TREE
 # The log SRAMs' data inputs lost 0.15 ns of hold from the global to the
-# detailed route, and the expect input registers 0.11 ns. A margin of
-# 0.15 ns on every end reached the cap on hold cells, so the clock pins of
-# those alone take 0.15 ns more hold uncertainty while the tree's repair
-# runs.
+# detailed route, and the expect input registers and the host link up to
+# 0.26 ns in shift mode. A margin of 0.15 ns on every end reached the cap
+# on hold cells, so the clock pins of those alone take 0.15 ns more hold
+# uncertainty while the tree's repair runs.
 set setup_margin 0.05
 set hold_margin 0.10
 set late_hold_uncertainty 0.20         ;# the constraints' 0.05 ns and 0.15 ns more
