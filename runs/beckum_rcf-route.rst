@@ -177,7 +177,20 @@ build/beckum_rcf):
    * - antenna violations, router markers
      - 0, 66
 
-The sign-off command has not run on this layout yet.
+A partial sign-off of this layout (antenna, electrical and routing) shows
+that the two fixes above did not hold. The rclk pins and the rclk_rst_n
+pins of the south slices face the notch strip, which has no rows, so their
+diodes are placed away from the pins, and the router sees no antenna area
+on them:
+
+::
+
+   fail nets: 2 nets break an antenna rule: clknet_leaf_0__00306_ on Metal4 at
+   u_slice3/rclk (ratio 219.33, at most 200.00), net16803 on Metal4 at
+   u_slice2/rclk_rst_n (ratio 780.90, at most 200.00)
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst _06801_/A 2.734 ns (at most 2.507)
+
+Routing passed again. The other checks have not run on this layout.
 
 What failed or was not checked
 ------------------------------
