@@ -58,7 +58,7 @@ RUNS := build/signoff-runs
 
 .PHONY: bench early early-rcf_slice early-beckum_rcf signoff
 bench:
-	signoff run signoff/beckum_rcf.toml --only lock,design,bench --out $(RUNS)/beckum_rcf-bench
+	signoff run signoff/beckum_rcf.toml --only lock,design,bench,mutants,coverage --out $(RUNS)/beckum_rcf-bench
 
 early: early-rcf_slice early-beckum_rcf
 
