@@ -3,7 +3,7 @@ Beckum-RCF specification
 
 Beckum-RCF is the response compare and fail capture block of a 32-pin scan-test channel ASIC, built on IHP SG13G2 for 118 MHz. Four identical eight-pin slices compare the responses of their pins with the expect stream in every ``cclk`` cycle. A failing compressed output is mapped to its candidate scan chains, and each slice keeps a fail bitmap and a fail counter for every chain. The top splits the half-rate expect stream, decodes the configuration packets that ride in it, drives the 32 pass/fail flags and logs fail records, which the host reads on its own clock.
 
-The ports, registers and visible behaviour are specified in the note *Beckum-RCF interface*. This document covers how the block is built and the sizes and margins behind the floorplan. No layout run exists yet, so every figure below is an estimate, and the source of each is named. Measured figures will replace them in the run records.
+The ports, registers and visible behaviour are specified in the note *Beckum-RCF interface*. This document covers how the block is built and the sizes and margins behind the floorplan. A measured figure names the run record in ``runs/`` that it comes from, by title. Figures from before the first runs are marked as estimates and are kept only where no run has measured them.
 
 Levels
 ------
@@ -14,20 +14,23 @@ Levels
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells, first synthesis (plan)
+     - Registers
      - Macros
    * - slice
      - ``rcf_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 17,000
+     - 17,342 (17,000)
+     - 2,781
      - 2 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
    * - top
      - ``beckum_rcf``
      -
-     - 11,000 of its own
+     - 7,157 of its own (11,000)
+     - 3,053
      - 2 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``, 4 x ``rcf_slice``
 
-The slice is hardened once and placed four times. It is instantiated with no parameter override, so its only sizing parameter, ``CANDIDATES`` (candidate chains per pin, 8 planned, 4 to 8 accepted), is set in its own package. A slice always has 64 chains, one bit each across its two 32-bit bitmap memories.
+Cell and register counts are those of *First synthesis and slice sizing*, at the slow corner. The slice is hardened once and placed four times. It is instantiated with no parameter override, so its only sizing parameter, ``CANDIDATES`` (candidate chains per pin, 4 to 8 accepted), is set in its own package. We keep it at 8. Each candidate slot costs about 1,100 cells, and a private synthesis at 4 gave 12,897 cells (same record). A slice always has 64 chains, one bit each across its two 32-bit bitmap memories.
 
 The timed modes are ``func`` and ``shift``. In ``shift`` every clock is ``tclk``.
 
@@ -81,33 +84,9 @@ Stage numbers are ``cclk`` cycles after the ``c2clk`` edge that loads the expect
 
 The requirement allows 7 cycles, so one cycle is spare. The splitter starts half 0 on the first ``cclk`` edge after the toggle bit of the expect input register changes. The half order is then set by the data, not by which ``cclk`` edge left reset first.
 
-If a further register is ever needed on the way to the elbow, it is added on all four slices' pass/fail and record paths. Every pin then keeps the same latency and the 32 flags of one half still leave together. The budget below shows that it is not needed.
+If a further register is ever needed on the way to the elbow, it is added on all four slices' pass/fail and record paths, so that every pin keeps the same latency and the 32 flags of one half still leave together. The routed top does not need it: its worst ``cclk`` setup slack at the slow corner is 0.39 ns on the taller slice (*Top clock trees and routing*, section Taller slice and sign-off).
 
-.. list-table:: Pass/fail path from slice 3 to the elbow register, slow corner (estimate)
-   :header-rows: 1
-
-   * - Item
-     - ns
-   * - clock to Q of the compare register (``sg13g2_sdfrbp_1``)
-     - 0.45
-   * - slice, register to interface pin, about 0.7 mm
-     - 0.35
-   * - top, pin to elbow register, about 3 mm
-     - 1.50
-   * - 5% late derate on the data path
-     - 0.12
-   * - setup of the elbow register
-     - 0.35
-   * - ``cclk`` skew across the block, all against the path
-     - 0.80
-   * - setup uncertainty
-     - 0.25
-   * - total
-     - 3.82
-   * - period
-     - 8.47
-
-The wire figure assumes repeated Metal3 to Metal5 wire at 0.5 ns/mm. That rate follows from the flow's wire RC (2.07 ohm/um, 0.173 fF/um) driven by ``sg13g2_buf_8`` every 500 um at the slow corner. The slice constraints split the interface cycle into 5.0 ns for the top's wire and 3.22 ns inside the slice, and both parts above fit with room.
+The slice constraints split the interface cycle into 5.0 ns for the top's wire and 3.22 ns inside the slice. The plan's budget for the longest pass/fail path (slice 3 to the elbow register, about 3.7 mm) came to 3.82 ns of the 8.47 ns period (estimate, repeated wire at 0.5 ns/mm).
 
 Units
 -----
@@ -193,32 +172,16 @@ Clocking
      - tester
      - every register in ``shift``
 
-``c2clk`` is timed with ``cclk`` as a related clock. It never enters a slice, so ``c2clk`` to ``cclk`` paths exist only from the expect input register into the splitter. ``rclk0``, ``rclk1`` and ``hclk`` are asynchronous to ``cclk``. Every crossing goes through a synchronizer, a Gray-coded pointer or a handshake behind a wrapper. Its constraint is ``set_max_delay -ignore_clock_latency`` of at most 8.0 ns, with ``set_false_path -hold``, because the receiving side only samples a value after its synchronizer has passed it. No multicycle path is planned.
+``c2clk`` is timed with ``cclk`` as a related clock. It never enters a slice, so ``c2clk`` to ``cclk`` paths exist only from the expect input register into the splitter. ``rclk0``, ``rclk1`` and ``hclk`` are asynchronous to ``cclk``. Every crossing goes through a synchronizer, a Gray-coded pointer or a handshake behind a wrapper. Its constraint is ``set_max_delay -ignore_clock_latency`` of at most 8.0 ns, with ``set_false_path -hold``, because the receiving side only samples a value after its synchronizer has passed it. There is no multicycle path.
 
 Each functional clock passes one ``rcf_clock_mux`` at the top, which selects ``tclk`` when ``scan_mode`` is 1. The slice therefore has plain clock pins ``cclk`` and ``rclk``, and its ``shift`` constraints put ``tclk`` on both.
 
 Response capture
 ~~~~~~~~~~~~~~~~
 
-Responses are valid from 1.0 to 3.0 ns after the rising ``rclk`` edge at the block pin and are captured on the falling edge. These budgets are timed from the ``rclk`` pin, so the capture window depends on the insertion delay L from the ``rclk`` pin to the capture registers.
+Responses are valid from 1.0 to 3.0 ns after the rising ``rclk`` edge at the block pin and are captured on the falling edge. These budgets are timed from the ``rclk`` pin, so the capture window depends on the insertion delay L from the ``rclk`` pin to the capture registers. Data is stable from 3.0 to 9.47 ns after the rising edge, and the capture edge is at 4.237 ns + L. Setup then has about L + 0.5 ns at the slow corner and hold about 5.1 ns - L at the fast corner (estimate, from the cell Liberty), so any L between 0 and about 5 ns works.
 
-.. list-table:: Capture window (estimate, from the slow and fast cell Liberty)
-   :header-rows: 1
-
-   * - Item
-     - Value
-   * - stable data at the pin
-     - 3.0 to 9.47 ns after the rising edge (6.47 ns)
-   * - capture edge
-     - 4.237 ns + L
-   * - setup margin, slow corner
-     - about L + 0.5 ns
-   * - hold margin, fast corner
-     - about 5.1 ns - L
-   * - capture at the centre of the data
-     - L = 2.0 ns
-
-Any L between 0 and about 5 ns works. We plan about 1 to 2 ns at the slow corner, made up of 0.8 mm of top wire from the arm's ``rclk`` pin to each slice and the small tree of the elastic buffer.
+Inside the slice the falling-edge entries are reached 0.52 to 0.62 ns after the slice's ``rclk`` pin at the slow corner (*Slice first pass to GDS*). The routed top meets setup on ``rclk0`` with 1.10 ns and on ``rclk1`` with 0.59 ns at the slow corner, and hold everywhere (*Top clock trees and routing*, section Taller slice and sign-off).
 
 Resets
 ------
@@ -227,86 +190,49 @@ Resets
 
 The fail log and the register bridge span both domains. A reset of one domain reaches the other through a synchronizer, and that side then blocks its ports and the register bus before it clears, so it never clears a register that running logic reads in the same cycle. No port accepts a transfer while the logic behind it is in reset. The effects of each reset alone, the response to a host access in flight and the minimum reset lengths (120 ns each) are given in *Beckum-RCF interface*, section Resets.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit named in the README. The pin order of each level is the pin order table of its layout (``flow/rcf_slice/pins.txt`` and ``flow/beckum_rcf/pins.txt``), which the floorplan scripts read and the hand-off copies. After the freeze an RTL change needs a reason from a run report, a review finding or a failing test, and the run that follows it is recorded.
+
+Each level's die and core are derived from its utilization target, where utilization is (standard cells + SRAMs) over the core, less the slice outlines at the top.
+
+* Slice. The width is fixed by the two SRAMs side by side with the gap between them, 1,630.08 um (3,396 sites). The routed slice measured 54.79% on a core 721.98 um tall (*Slice first pass to GDS*), so 52% needs 721.98 x 54.79 / 52 = 760.7 um. That is 201 rows of 3.78 um (759.78 um), and with 3.78 um above and below the die is 767.34 um tall.
+* Top. The elbow's height, 812.40 um, is fixed by the west arm (a slice height, the 15 um strip and the 30 um outer channel, snapped to the tracks). The one free size is the corner gap, by which the notch reaches past the west arm. The core less the slices is 4,285.90 x 4,096.44 - 3,476.64 x 3,297.48 - 4 x 1,250,826 = 1,089,480 um2, and at 54% it holds 0.54 x 1,089,480 - 301,300 = 287,000 um2 of standard cells beside the log SRAMs. With a 180 um gap the routed top measured 53.85% (*Top clock trees and routing*).
+
 Area
 ----
 
-We estimate area from the register count of each unit and the slow Liberty (``sg13g2_stdcell_slow_1p08V_125C``). Every register is a scan register with reset, ``sg13g2_sdfrbp_1`` at 68.95 um2. The other cells average 10 um2, between ``sg13g2_nand2_1`` (7.26 um2) and ``sg13g2_mux2_1`` (18.14 um2), which covers the buffers that the clock tree and repair add.
-
-.. list-table:: Registers (estimate)
-   :header-rows: 1
-
-   * - Slice group
-     - Registers
-   * - fail counters, 64 x 16
-     - 1,024
-   * - compactor map, 8 pins x 8 candidates x 7 bits
-     - 448
-   * - response delay, 15 x 16
-     - 240
-   * - chain masks, staging, pending and active
-     - 193
-   * - elastic buffer with pointers
-     - 160
-   * - bitmap pipeline and forwarding
-     - 290
-   * - expect, compare and register bus
-     - 145
-   * - slice total
-     - 2,500
-
-.. list-table::
-   :header-rows: 1
-
-   * - Top group
-     - Registers
-   * - record builders and queues, 4 x 8 x 58 bits with builders and the underrun queue
-     - 2,150
-   * - fail log pointers and data
-     - 275
-   * - expect input and split
-     - 226
-   * - configuration decoder, pattern tracker, top registers
-     - 220
-   * - register buses to four slices
-     - 190
-   * - host link and bridge
-     - 164
-   * - pass/fail registers
-     - 64
-   * - reset synchronizers
-     - 20
-   * - top total
-     - 3,300
-
-.. list-table:: Standard-cell area (estimate)
+.. list-table:: First synthesis against the plan
    :header-rows: 1
 
    * - Level
-     - Registers
-     - Other cells
-     - Area (um2)
+     - Registers, plan (estimate)
+     - Registers, synthesized
+     - Cells, plan (estimate)
+     - Cells, synthesized
    * - slice
-     - 2,500 x 68.95
-     - 14,500 x 10.0
-     - 317,000
+     - 2,500
+     - 2,781
+     - 17,000
+     - 17,342
    * - top
-     - 3,300 x 68.95
-     - 7,700 x 10.0
-     - 305,000
+     - 3,300
+     - 3,053
+     - 11,000
+     - 7,157
 
-Note that the record queues are about half of the top. A top of about 205,000 um2 would reach 54% with 30 um outer channels, so the top's first synthesis decides which of the outlines below is taken.
+The top's own logic came out 35% under its cell estimate but not under its area estimate. Of its 3,053 registers, 1,960 are the record queues (four slices, eight records of 56 bits), so flip-flops make up 149,600 um2 of its 189,000 um2 (*First synthesis and slice sizing*). After the clock trees and repair, the routed top's standard cells are about 278,000 um2, since its 11,572 um2 of hold cells are 4.16% of them (*Top clock trees and routing*).
 
 Floorplan
 ---------
 
-The die is an L, a square with its south-west quadrant cut out for the pin-electronics timing block. The west arm holds slices 0 and 1 side by side, and the south arm holds slices 2 and 3 one above the other. The top logic sits in the elbow, the north-east quadrant. Slices 1 and 2 are next to the elbow.
+The die is an L, a rectangle with its south-west corner cut out for the pin-electronics timing block. The west arm holds slices 0 and 1 side by side, and the south arm holds slices 2 and 3 one above the other. The top logic sits in the elbow, the north-east corner. Slices 1 and 2 are next to the elbow.
 
 Slice
 ~~~~~
 
-Its width is set by the two SRAMs side by side on the south edge, with a gap between them for the elastic buffer and the response pins. Its depth then follows from the 52% target, where utilization is (standard cells + SRAMs) over the core.
-
-.. list-table:: Slice outline (estimate)
+.. list-table:: Slice outline as built
    :header-rows: 1
 
    * - Item
@@ -314,260 +240,255 @@ Its width is set by the two SRAMs side by side on the south edge, with a gap bet
    * - SRAM, from its LEF
      - 685.49 x 219.77 um, 150,650 um2
    * - die
-     - 1,630.08 x 729.54 um (3,396 sites of 0.48 um, 193 rows of 3.78 um)
+     - 1,630.08 x 767.34 um (3,396 sites of 0.48 um, 203 rows of 3.78 um)
    * - core
-     - inset 3.78 um at top and bottom and 4.8 um at the sides, 1,620.48 x 721.98 um, 1,169,950 um2
+     - inset 3.78 um at top and bottom and 4.8 um at the sides, 1,620.48 x 759.78 um, 1,231,208 um2
    * - gap between the SRAMs
      - 1,620.48 - 2 x 685.49 = 249.5 um
-   * - utilization at the estimate
-     - (317,000 + 301,300) / 1,169,950 = 52.9%
+   * - utilization, routed at 729.54 um
+     - 54.8% (*Slice first pass to GDS*)
+   * - utilization at 767.34 um
+     - 54.79 x 721.98 / 759.78 = 52.1% (derived, see Open points)
 
-The gap is 249.5 x 219.77 um, about 54,800 um2. The elastic buffer needs about 12,400 um2 of it, so the gap stays below 25% local density with room for the 18 pins of ``rsp``, ``rclk`` and ``rclk_rst_n``.
+The slice was first built 729.54 um tall, with the plan's 52.9% at the estimated area. The routed slice measured 54.8%, so we grew it by ten rows. The width stays, because it is set by the SRAMs and the gap.
 
-Both SRAMs are mirrored about the x axis, so their pin edges face north into the logic. The read data registers sit at their DOUT pins, and the merge logic runs in a band along both pin edges. The compare, map and counters fill the area between.
+Both SRAMs are mirrored about the x axis, so their pin edges face north into the logic. The read data registers sit at their DOUT pins, and the merge logic runs in a band along both pin edges. The compare, map and counters fill the area between. The gap between the SRAMs (249.5 x 219.77 um) holds the elastic buffer and the 18 pins of ``rsp``, ``rclk`` and ``rclk_rst_n`` on the south edge. On the first slice placement its density was 37.2% against a limit of 75% (the project's floorplan check).
 
-The 97 interface pins (96 signals and ``cclk``) sit on the east edge, on Metal3, running down from 24 um below the north corner with one free pitch between groups, which spans about 343 um. The pitch is 3.36 um, which is 7 tracks of 0.48 um and 8 of 0.42 um, so a pin stays on the top's grid in both slice orientations.
+The 97 interface pins (96 signals and ``cclk``) sit on the east edge on Metal3, running down from 742.56 um, about 25 um below the north corner, with one free pitch between groups. The pitch is 3.36 um, which is 7 tracks of 0.48 um and 8 of 0.42 um, so a pin stays on the top's grid in both slice orientations.
 
 Top outline
 ~~~~~~~~~~~
 
-West arm slices are placed R0, so their response edge faces the notch's north face. South arm slices are transposed (mirrored and rotated by 90 degrees), so their response edge faces the notch's east face and their interface corner faces the elbow. The two slices of an arm are 29.92 um apart, which makes the slice step 1,660 um. Each arm has a 15 um strip along the notch face for the responses and the arm's clock, and an interface channel of width w on its outer edge (north for the west arm, east for the south arm). That channel carries only the far slice's bus to the elbow.
+West arm slices are placed R0, so their response edge faces the notch's north face. South arm slices are transposed (``MXR90``), so their response edge faces the notch's east face and their interface corner faces the elbow. The two slices of an arm are 29.76 um apart, which makes the slice step 1,659.84 um. Each arm has a 15 um strip along the notch face for the responses and the arm's clock, and an interface channel on its outer edge (north for the west arm, east for the south arm) that carries only the far slice's bus to the elbow.
 
-With the arm length 3,290.08 um and the elbow side E = 729.54 + 15 + w, the top's area outside the slices is
-
-   A(E) = (3,290.08 + E)^2 - 3,290.08^2 - 4 x 1,189,209 um2
-
-and the top utilization is (top cells + 301,300 um2) / A(E).
-
-.. list-table:: Top outline against the top's cell area (estimate)
+.. list-table:: Top outline as built
    :header-rows: 1
 
-   * - Top cells (um2)
-     - w (um)
-     - E (um)
-     - Die bounding square (um)
-     - Utilization
-   * - 205,000
-     - 30.0
-     - 774.5
-     - 4,064.6
-     - 53.9%
-   * - 305,000
-     - 30.0
-     - 774.5
-     - 4,064.6
-     - 64.5%
-   * - 305,000
-     - 52.5
-     - 797.0
-     - 4,087.1
-     - 54.0%
+   * - Item
+     - Value
+   * - die, bounding rectangle
+     - 4,299.34 x 4,109.88 um
+   * - notch, from the south-west corner
+     - 3,476.64 x 3,297.48 um, corner at (3,476.64, 3,297.48)
+   * - elbow
+     - 1,002.70 x 812.40 um, from x 3,296.64 and y 3,297.48
+   * - corner gap, notch past the west arm
+     - 180 um
+   * - outer channels, west and south
+     - 30 um, 40 um
+   * - edge space, notch strips, channel between the slices of an arm
+     - 6.72 um, 15 um, 29.76 um
+   * - utilization, legal placement
+     - 51.6% (run ``tall_w50_s40``, *Top floorplan against the 54% target*)
+   * - utilization, routed
+     - 53.85% (*Top clock trees and routing*)
 
-At our estimate the outline is 4,087 um square with 52.5 um outer channels. The floorplan script recomputes E from the synthesized area at RTL freeze by the same rule. The other channels keep their widths, so a change of the top's area moves only the outer channels.
+The plan's outline was a square with a square notch, and all of the top's freedom went into the width of the elbow. That does not work. The elbow's height is fixed by the west arm, and widening the elbow also widens the south outer channel, which runs the 3.3 mm length of the south arm. At 729.54 um slices each micron of elbow width added 774.6 um2 to the elbow but 3,297 um2 to that channel. At an 840 um elbow the placer spread about 140,000 um2 of logic along the channel and the global route overflowed by 21,409 tracks, 14,019 of them in the south outer channel. We therefore grow the elbow into the notch corner instead, where every micron lands in the elbow, and keep both outer channels narrow.
+
+.. list-table:: Top floorplan runs (*Top floorplan against the 54% target*)
+   :header-rows: 1
+
+   * - Run
+     - Slice height (um)
+     - Floorplan
+     - Utilization, placed
+     - Overflow (tracks)
+   * - ``base960``
+     - 729.54
+     - elbow 960 um wide, no corner gap
+     - 35.2%
+     - 411
+   * - ``base840``
+     - 729.54
+     - elbow 840 um wide, no corner gap
+     - 51.0%
+     - 21,409
+   * - ``chosenA``
+     - 729.54
+     - corner gap 260.16 um, band 80 um, density 0.70, south channel 40 um
+     - 51.9%
+     - 0
+   * - ``tall_g180.0``
+     - 767.34
+     - corner gap 180 um, log 20 um east of slice 1
+     - 51.7%
+     - 287
+   * - ``tall_w50_s40``
+     - 767.34
+     - corner gap 180 um, log 50 um east of slice 1 and 40 um above slice 2
+     - 51.6%
+     - 0
+
+The routed top also depends on a placement density of 0.70 (at 0.60 the logic spread into the south outer channel again, 2,131 tracks of overflow in ``x_dens60``) and on the router keeping 80% of the tracks on every layer.
 
 Channels
 ~~~~~~~~
 
-A slice bus has 97 nets. Slices route only up to Metal5, so every top net between slices runs in a channel. We count tracks on the two routing layers that run along a channel (Metal3 and Metal5 at 0.42 um, or Metal2 and Metal4 at 0.48 um). The derated figure applies the flow's global route adjustments (0.65 on Metal2, 0.5 on Metal3, 0.15 above) and adds TopMetal1 where the run is north to south.
+A slice bus has 97 nets. Slices route only up to Metal5, so every top net between slices runs in a channel. The plan's track count found the channel between the slices of an arm the tightest place, at up to 78% of its raw tracks where the far slice's bus leaves it (estimate). The runs measured it instead.
 
-.. list-table:: Track capacity (estimate)
+.. list-table::
    :header-rows: 1
 
    * - Channel
      - Width (um)
-     - Direction of run
-     - Tracks, raw and derated
-     - Nets
-     - Use, raw and derated
+     - Rows
+     - Measured
    * - outer channel, west arm
-     - 52.5
-     - east-west
-     - 250, 169
-     - 97
-     - 39%, 57%
+     - 30
+     - none
+     - no overflow at the west elbow entry in ``tall_w50_s40``
    * - outer channel, south arm
-     - 52.5
-     - north-south
-     - 218, 144
-     - 97
-     - 44%, 67%
-   * - outer channel at 30 um
-     - 30.0
-     - either
-     - 142 or 124, 96 or 82
-     - 97
-     - up to 78%, over 100%
+     - 40
+     - yes, for the repeaters of slice 3's bus
+     - no overflow in ``tall_w50_s40``; at 34 um, 1,255 tracks in ``s34clean``
    * - between the slices of an arm
-     - 29.92
-     - along the far slice's pin row
-     - 124 to 142, 82 to 96
-     - 97 at its exit
-     - up to 78%, over 100%
+     - 29.76
+     - west arm only
+     - no overflow in ``tall_w50_s40``; at a 0.3 layer cut, 67 and 7 tracks in ``x_adj30``
    * - notch strip
      - 15
-     - along the arm
-     - 70, 47
-     - under 10
-     - low
+     - none
+     - responses and the arm clock only
 
-The channel between the slices of an arm is the tightest place. It may not be wider than 30 um, and the far slice's whole bus leaves its pin row through it. The Metal2 derating stands for pin access in rows of cells, so in a channel without cells the raw figure is the one that counts. The global route of the top floorplan measures both channels and both elbow entries.
+All figures are from *Top floorplan against the 54% target*. On the routed top the detailed route left no violation apart from one marker at each of the 66 ports on the notch faces, which the router counts against the notch (*Top clock trees and routing*).
 
 Elbow
 ~~~~~
 
-The expect input registers and pass/fail output registers sit at the north pins, and the host link at the east pins. The two log SRAMs are unrotated and stacked, with their pin edges facing each other across a 70 um band of log registers, 685.49 x 509.54 um in all. They sit against the elbow's west edge, lifted about 40 um off its south edge. Slice 2's pins meet the elbow's south edge between 378 and 721 um from its west corner, so that band carries them east under the SRAMs. A column of about 100 um stays free east of the SRAMs for both south arm buses, which need 194 nets against about 420 raw tracks there. Slice 1's pins meet the elbow's west edge between 378 and 721 um from its south corner, and those that face the SRAM stack continue over it on Metal5 and TopMetal1, since the SRAMs use only Metal1 to Metal4. The record arbiter and the splitter sit north of the SRAMs, where both arms' buses arrive.
-
-At E = 797 um the elbow holds about 290,000 um2 for standard cells beside the SRAMs and the routing bands. That is less than our 305,000 um2 estimate for the top, so the elbow alone cannot hold the top at that estimate. This is the main open point of the floorplan (see Open points).
+The expect input registers and pass/fail output registers sit at the north pins, and the host link at the east pins. The two log SRAMs are unrotated and stacked, the lower one mirrored, so their pin edges face each other across an 80 um band of log registers. The stack is 685.49 x 519.54 um. It stands 50 um east of slice 1, which leaves room for slice 1's lower bus pins, and 40 um above the notch, where the westmost 19 pins of slice 2 pass under it. With the corner gap most of slice 2's pins meet the elbow east of the stack. At a 60 um band the nets from the log registers to the east half of the elbow overflowed the band's east mouth (231 tracks in ``x_band60``). The record arbiter fills the elbow east of the stack and north-east of it, and the splitter and the configuration decoder sit north of the stack, near the expect pins.
 
 Power grid
 ----------
 
 There is one supply, VDD and VSS, at 1.2 V nominal. The SRAMs' VDDARRAY joins VDD.
 
-* Slice: Metal1 rails, Metal5 stripes over the SRAMs (2 um wide every 20 um) to reach their Metal4 supply pins, and TopMetal1 straps 10 um wide, VDD and VSS alternating every 41.5 um (83 um a pair). The TopMetal1 straps are the slice's supply pins. The pitch divides the 1,660 um slice step into 20, so the straps of both slices of an arm fall on one grid.
-* Top: its own rails and stripes in the elbow and channels, and TopMetal2 straps 10 um wide at the same 83 um pair pitch over the whole outline, which are the block's supply pins.
+* Slice: Metal1 rails, Metal5 stripes over the SRAMs (2 um wide every 20 um) to reach their Metal4 supply pins, and TopMetal1 straps 10 um wide and 33.68 um apart, VDD and VSS alternating (87.36 um a pair). The TopMetal1 straps are the slice's supply pins. The pitch is 26 pin pitches and divides the 1,659.84 um slice step into 19, so the straps of both slices of an arm fall on one grid.
+* Top: Metal1 rails in the channels with rows and the elbow, TopMetal1 straps 4 um wide every 21.84 um, and TopMetal2 straps 10 um wide at the same 87.36 um pair pitch over the whole outline, which are the block's supply pins.
 * West arm: the top's TopMetal2 straps cross the slices' TopMetal1 straps.
-* South arm: both run east to west, so the TopMetal2 straps lie on the slices' TopMetal1 straps and are joined by TopVia2 arrays along the overlap. The TopMetal1 straps are therefore sized to TopMetal2's rules as well. With 10 um lines, 31.5 um apart, they meet TM2.bR (5 um between lines wider than 5 um that run side by side for over 50 um) with a wide margin.
+* South arm: both run east to west, so the TopMetal2 straps lie on the slices' TopMetal1 straps and are joined along the overlap. The TopMetal1 straps are therefore sized to TopMetal2's rules as well. Lines 10 um wide and 33.68 um apart meet TM2.bR (5 um between lines wider than 5 um that run side by side for over 50 um) with a wide margin.
 
-The 3% static drop is split between the levels, because a slice's drop adds to the top's.
-
-.. list-table:: IR drop shares
-   :header-rows: 1
-
-   * - Level
-     - Share
-     - At 1.20 V
-   * - slice, from its TopMetal1 straps
-     - 1.5%
-     - 18 mV
-   * - top, from its TopMetal2 straps
-     - 1.5%
-     - 18 mV
-
-A slice draws about 10 to 33 mW at 118 MHz (estimate). The clock of 2,500 registers takes about 25 fJ a register a cycle (``sg13g2_sdfrbp_1``, typical Liberty), with the counters gated, and the logic adds 2 to 3 mW. The two SRAMs add up to 22.5 mW when the bitmap is updated in every cycle (47.6 pJ an access from the SRAM datasheet, four accesses a cycle). At 28 mA the drop along a Metal1 rail between straps 41.5 um apart and through the via stacks stays well under 1 mV, so the share leaves a wide margin. The sign-off IR check measures each level on the workload's activity.
+The 3% static drop is split between the levels, 1.5% (18 mV) each, because a slice's drop adds to the top's. On the workload at the typical corner the routed slice draws 12.6 mW and drops 0.20% on VDD and 0.14% on VSS (*Slice first pass to GDS*). The top's drop passed the sign-off's check in its first whole sign-off, whose record gives no figure (*Top clock trees and routing*).
 
 Clock tree
 ----------
 
-.. list-table:: Targets
+.. list-table:: Targets and routed results at the slow corner
    :header-rows: 1
 
    * - Item
      - Target
+     - Measured
    * - skew, each domain within a slice
      - 0.5 ns
+     - ``cclk`` 0.48 ns, ``rclk`` 0.10 ns (*Slice first pass to GDS*)
    * - skew, ``cclk`` across the block
      - 0.8 ns
+     - 0.306 ns (*Top clock trees and routing*)
    * - insertion from a slice clock pin
      - 2.7 ns
+     - ``cclk`` 1.36 ns, ``rclk`` 0.62 ns (*Slice first pass to GDS*)
    * - insertion from a block clock port
      - 5.1 ns
+     - ``cclk`` 3.02 ns (*Top clock trees and routing*)
    * - port registers against their domain's mean arrival
      - 300 ps
+     - checked by the sign-off against its own 0.5 ns limit, not recorded
    * - fanout of any clock net
      - 8 (the Liberty limit)
+     - cluster size 8 at both levels
 
-The top's ``cclk`` tree drives the four slice pins through matched branches and the elbow's registers at the same mean arrival. The far slices' ``cclk`` pins are 2.1 mm (slice 0) and 2.8 mm (slice 3) from the port, at most about 1.8 ns of repeated wire, mux and buffers at the slow corner. With up to 2.7 ns inside the slice, their registers are reached within about 4.5 ns, under the 5.1 ns limit. The near slices' branches are delayed to match. ``c2clk`` is balanced to ``cclk`` at the splitter.
+The slice figures are those of the slice built 729.54 um tall, and the top's those of the top on the taller slice. Inside the slice the tree reaches the SRAM clock pins first (0.88 ns) and the latest register at 1.36 ns. The sign-off's own slice skew figure of 0.87 ns is not the spread of the registers, since its worst pair is a clock gate of the fail counters against a register, with the setup uncertainty added.
 
-The read data registers need the SRAM clock pin no later than about 0.7 ns after their own clock (see the SRAM read budget below). An early SRAM clock costs nothing, because port A's inputs have setup to spare, and it shortens the hold padding.
+The top's ``cclk`` tree drives the four slice pins and the elbow's registers to one mean arrival, and the top's trees are held to 0.3 ns because at 0.4 ns ``cclk`` spread over 0.797 ns across the block. The tree builder made 21 copies of the ``c2clk`` mux at first, so it now makes no copies of the clock muxes. Buffers behind the ``c2clk`` mux bring the ``c2clk`` registers to the mean arrival of the splitter's registers, and buffers behind the ``hclk`` mux bring the ``hclk`` registers to the mean of ``cclk``, which took 22 and 17 buffers. ``tclk`` passes the same muxes, so ``shift`` is balanced as well.
 
-Timing budgets
---------------
+Timing
+------
+
+.. list-table:: Routed slice, worst slack (ns), *Slice first pass to GDS*, third sign-off
+   :header-rows: 1
+
+   * - Corner
+     - Setup, ``func`` and ``shift``
+     - Hold, ``func`` and ``shift``
+   * - slow
+     - 0.000
+     - 0.238
+   * - typical
+     - 0.000
+     - 0.124
+   * - fast
+     - 0.000
+     - 0.061
+
+The setup slack of 0 is the lockup latch behind the falling-edge tree, which borrows time and is met. At the slow corner in ``func`` the worst ``cclk`` path has 1.054 ns, the worst recovery check 0.643 ns, and the ``rclk`` to ``cclk`` crossing 6.3 ns on its 8.0 ns bound.
+
+.. list-table:: Routed top on the taller slice, *Top clock trees and routing*
+   :header-rows: 1
+
+   * - Check
+     - Worst slack (ns)
+   * - setup, slow corner, ``func``
+     - ``cclk`` 0.39, ``hclk`` 1.26, ``rclk1`` 0.59, ``rclk0`` 1.10, ``c2clk`` 3.01
+   * - hold, every mode and corner
+     - 0.02 (``shift``, fast corner)
+   * - flat timing with the slice netlist and parasitics, ``func``, slow corner
+     - setup met, hold 0.18
 
 SRAM read
 ~~~~~~~~~
 
-The bitmap read is the tightest path in a slice, so the read data register sits at the DOUT pins with nothing else on the path.
-
-.. list-table:: Read path, slow corner (estimate, from the SRAM's slow Liberty)
-   :header-rows: 1
-
-   * - Item
-     - ns
-   * - period
-     - 8.474
-   * - setup uncertainty
-     - -0.254
-   * - B_CLK to B_DOUT at the highest load in the table
-     - -6.70
-   * - 5% late derate on it
-     - -0.335
-   * - setup of ``sg13g2_sdfrbp_1``
-     - -0.35
-   * - left for the DOUT wire and the SRAM clock's lateness
-     - 0.835
+The bitmap read is the tightest path in a slice, so the read data register sits at the DOUT pins with nothing else on the path. The plan left 0.835 ns for the DOUT wire and the SRAM clock's lateness after B_CLK to B_DOUT (6.70 ns at the highest load), its 5% derate, the register's setup and the uncertainty (estimate, from the SRAM's slow Liberty). The routed slice meets it within the 1.054 ns worst ``cclk`` slack above.
 
 Hold
 ~~~~
 
 Hold buffers must stay under 8% of the standard-cell area of each level. Three places were known to need them.
 
-* SRAM inputs. The macro's input hold is 0.3 to 0.4 ns at the fast corner but up to 1.03 ns (A_DIN) and 0.85 ns (address) at the slow one, which therefore binds. The wrapper ties the bit masks and BIST inputs, so each macro has 54 timed inputs (A_DIN, A_ADDR, A_MEN, A_WEN, B_ADDR, B_MEN, B_REN), 108 at each level. Hold is repaired at all three corners together.
-* ``c2clk`` to ``cclk``. Only at the splitter, where the two trees end at the same mean. The fast clock to Q (0.11 ns with derate) does not quite cover the flop's hold (up to 0.09 ns) and the 0.05 ns uncertainty, so some of the 146 paths will take a small delay cell.
-* Shift paths across trees. Each chain segment is ordered within one clock tree, and a lockup latch (``sg13g2_dllrq_1``) is put where a chain passes from one tree to another. The latch gives half a ``tclk`` period of hold margin against any skew between the trees, so these paths need no buffers.
+* SRAM inputs. The macro's input hold is up to 1.03 ns (A_DIN) and 0.85 ns (address) at the slow corner, which therefore binds. Hold is repaired at all three corners and in both modes together, with 0.1 ns in hand. At the top the log SRAMs' data inputs lost 0.15 ns between the global and the detailed route, so the SRAMs' clock pins take 0.15 ns more hold uncertainty while the tree's repair runs. A margin of 0.15 ns on every end instead reached the 8% cap.
+* ``c2clk`` to ``cclk``. Only at the splitter, where the two trees end at the same mean. Before the balancing buffers above, these 146 paths needed 2.6 ns of hold cells each.
+* Shift paths across trees. Each chain segment is ordered within one clock tree, and a lockup latch (``sg13g2_dllrq_1``) is put where a chain passes from one tree to another.
 
-.. list-table:: Delay to add on an SRAM data input, slow corner (estimate)
-   :header-rows: 1
-
-   * - Item
-     - ns
-   * - A_DIN hold at the fastest slews
-     - 1.03
-   * - hold uncertainty
-     - 0.05
-   * - repair margin
-     - 0.10
-   * - clock to Q of the launching register with 5% early derate
-     - -0.26
-   * - to add
-     - 0.92
-
-One ``sg13g2_dlygate4sd3_1`` gives about 0.51 ns at the slow corner with the early derate, so each input takes two.
-
-.. list-table:: Hold buffers (estimate)
+.. list-table:: Hold cells, routed
    :header-rows: 1
 
    * - Level
-     - Place
-     - Cells
-     - Area (um2)
-     - Share of the level
-   * - slice
-     - SRAM inputs
-     - 216 x ``sg13g2_dlygate4sd3_1``
-     - 3,530
-     - 1.1%
-   * - slice
-     - inputs from the top (minimum delay 0)
-     - about 70
-     - 1,000
-     - 0.3%
-   * - top
-     - SRAM inputs
-     - 216 x ``sg13g2_dlygate4sd3_1``
-     - 3,530
-     - 1.2%
-   * - top
-     - splitter
-     - up to 146 x ``sg13g2_dlygate4sd1_1``
-     - 2,120
-     - 0.7%
-   * - top
-     - host inputs (minimum delay 0)
-     - about 35
-     - 510
-     - 0.2%
+     - Hold cells
+     - Share of the standard cells
+     - Plan (estimate)
+     - Record
+   * - slice, 729.54 um
+     - 117 cells, 1,303 um2
+     - 0.38%
+     - 1.4%
+     - *Slice first pass to GDS*
+   * - top, on the taller slice
+     - 11,572 um2
+     - 4.16%
+     - 2.1%
+     - *Top clock trees and routing*
 
-This leaves over 5% of each level for ordinary hold repair in both modes. The measured area per level and the worst hold slack per mode and corner are recorded with each routed run.
+The top's share is above the plan because the expect input registers, the host link and the log SRAMs take the extra hold reserve described above, but it stays under 8%.
 
 Scan
 ----
 
-Every register is a scan register. There are 8 chains. Chains 2s and 2s+1 pass through slice s and then through a share of the top's registers. At about 13,300 registers this is about 1,660 a chain (1,250 in the slice and 410 at the top), or 66 us a load at 25 MHz. Scan flops are swapped in after the floorplan and the chains are stitched by location after a first global placement, both by database scripts. No chain ends on the first stage of a synchronizer. ``scan_en`` gets its own buffer tree.
+Every register is a scan register. There are 8 chains. Chains 2s and 2s+1 pass through slice s and then through a share of the top's registers. The first synthesis has 4 x 2,781 + 3,053 = 14,177 registers, about 1,770 a chain or 71 us a load at 25 MHz. Scan flops are swapped in after the floorplan and the chains are stitched by location after a first global placement, both by database scripts. A chain never starts or ends on a falling-edge flop, and no chain ends on the first stage of a synchronizer. ``scan_en`` gets its own buffer tree.
 
 Open points
 -----------
 
-* The top's area. At our estimate of 305,000 um2 the 54% target needs 52.5 um outer channels, and the elbow then has about 290,000 um2 for cells beside the log SRAMs. The top's logic would not fit there, and the channels next to the elbow can take only a little. The first synthesis of the top settles the figure. If it is near our estimate, the record queue storage must shrink, or the elbow must grow and the top utilization fall below 54%.
-* The channel between the slices of an arm reaches 78% of its raw tracks at its exit.
-* Every figure in this document is an estimate from the kit's LEF, Liberty and the SRAM datasheet. None has been measured yet.
+Both levels are routed to GDS, and neither is signed off. The pending list of the sign-off holds these misses:
+
+* Top, antenna. The ``rclk`` net at slice 3 (ratio 219.33) and the ``rclk_rst_n`` net at slice 2 (ratio 780.90) break the limit of 200. Those slice pins face the notch strip, which has no rows, so their diodes land away from the pins.
+* Top, electrical. The 64 response ports reach slice pins with no buffer, because the strips have no rows, and one net led round the log SRAMs has a slew of 2.734 ns against 2.507 ns.
+* Top, gate-level simulation. The final netlist fails five tests at one seed (counters and mask registers of slices 1 and 3 read random values). The synthesized netlist and the other seeds pass, and the cause is not known.
+* Top, crossings and structure. 603 ``hclk`` to ``cclk`` crossings into the register bridge have no entry in the configuration, and a scan lockup latch follows the first stage of the ``rclk1`` reset synchronizer. The five lockup latches and two unread host inputs are not listed as allowed.
+* Top, mutants. 25 of 30 mutants are caught (83.3%), and 85% is needed.
+* Slice, mutants. With no mutant on, the workload failed on the RTL as the mutant flow reads it.
+* Both levels have no row in the run table yet, and the top's sign-off waits for the slice's.
+
+Not in the pending list but still open:
+
+* The project's floorplan check takes the notch corner from the slice outlines and so expects the 33 ports of the notch's east face 180 um west of the face (*Top floorplan against the 54% target*).
+* The slice has not been recorded at 767.34 um, so its 52.1% above is derived, not measured, and the slice timing, clock and hold figures above are those of the 729.54 um slice.
+* The top's flat timing ran for ``func`` at the slow corner only, and density rules were not checked at either level. The SRAM is a black box to DRC and LVS.
