@@ -3,7 +3,7 @@ Beckum-RCF integration notes
 
 Beckum-RCF is delivered as one hard block, ``beckum_rcf``, with its four slices already placed inside it. It sits in the chip with its notch around the pin-electronics timing block, takes the responses from that block across the notch faces, and talks to the tester expect stream on its north edge and to the host link on its east edge. These notes list what the chip has to provide and what it receives. Ports and registers are specified in *Beckum-RCF interface*.
 
-The block is not signed off yet, and no layout run exists. Outline figures are estimates from the specification (*Beckum-RCF specification*, sections Floorplan and Power grid) and are fixed at RTL freeze.
+The block is routed to GDS but not signed off. The figures below are those of the routed top on the 767.34 um slice (*Top clock trees and routing*, section Taller slice and sign-off), and the misses that remain are listed in *Beckum-RCF specification*, section Open points.
 
 Clocks
 ------
@@ -30,9 +30,9 @@ Clocks
      - 25 MHz
      - Scan clock, used on every register when ``scan_mode`` is 1.
 
-All clocks must run while a reset is asserted, because each reset is cleared through synchronizers. A core reset needs ``cclk``, ``c2clk``, ``rclk0``, ``rclk1`` and ``hclk``, and a host reset needs ``hclk`` and ``cclk``.
+``cclk`` reaches the block's registers 3.02 ns after its port at the slow corner, with 0.306 ns of skew across the block. ``c2clk`` and ``hclk`` are balanced to the same mean arrival inside the block.
 
-``scan_mode`` selects ``tclk`` through plain multiplexers, which can pass a short pulse when they switch. Change it only while both resets are asserted.
+All clocks must run while a reset is asserted, because each reset is cleared through synchronizers. A core reset needs ``cclk``, ``c2clk``, ``rclk0``, ``rclk1`` and ``hclk``, and a host reset needs ``hclk`` and ``cclk``.
 
 Resets
 ------
@@ -51,6 +51,14 @@ Resets
      - 120 ns
 
 Both are active low, asserted asynchronously and released inside the block. Either may be asserted alone, in any order and at any time. The effect of each alone on the other domain is given in *Beckum-RCF interface*, section Resets. The first transfer after a reset may be offered in the first cycle in which ``exp_ready`` or ``host_req_ready`` is high.
+
+The block has one reset synchronizer for each domain, all at the top. The ``rclk`` synchronizers each drive the ``rclk_rst_n`` pins of their arm's two slices. In the routed top the ``rclk0`` synchronizer is placed at the south end of the channel between slices 0 and 1, beside the ``rclk0`` pin. The channel between slices 2 and 3 has no rows, so the ``rclk1`` synchronizer is placed in the south outer channel, about 0.8 mm east and 0.6 mm north of the ``rclk1`` pin. Both meet their timing in the routed top.
+
+Things the chip must not do
+---------------------------
+
+* Change ``scan_mode`` while either reset is released. It selects ``tclk`` through plain multiplexers, which can pass a short pulse when they switch, so it may change only while both resets are asserted.
+* Time its own paths to the block against the ideal port clocks. The block's timing model carries the insertion delay.
 
 Port timing
 -----------
@@ -93,56 +101,67 @@ Port timing
      - 1.0, 3.0 after ``rclk`` at the block pin
      -
      -
-   * - ``scan_in``, ``scan_out``, ``scan_en``
-     - ``tclk``
-     - shift mode only
-     -
+   * - ``scan_in``, ``scan_out``
+     - ``tclk`` in ``shift``, ``cclk`` in ``func``
+     - 0.0, 5.0
+     - 5.0
      - 10 fF
 
-Inputs are timed as driven by ``sg13g2_buf_4``. The budgets count from the mean arrival of the clock at the block's registers, not from the clock port, except the responses, which count from the ``rclk`` pin. The block's timing model carries the insertion delay, so the chip's own paths must be timed with that model and not against the ideal port clock. Port registers lie within 300 ps of their domain's mean arrival.
+Inputs are timed as driven by ``sg13g2_buf_4``. The budgets count from the mean arrival of the clock at the block's registers, not from the clock port, except the responses, which count from the ``rclk`` pin. Port registers lie within 300 ps of their domain's mean arrival. The scan ports carry nothing in ``func`` and are timed there only so that no port is left untimed. ``scan_en`` and ``scan_mode`` are static in ``func``.
 
 ``pf_fail`` flags of half 0 of a word leave 5 ``cclk`` cycles after the ``c2clk`` edge that accepted it, and those of half 1 after 6 cycles.
 
 Outline and pins
 ----------------
 
-The outline is an L, a square of about 4,087 um with its south-west quadrant of 3,290 um removed. Coordinates below are in um from the south-west corner of the square.
+The outline is an L: a rectangle of 4,299.34 x 4,109.88 um with a notch of 3,476.64 x 3,297.48 um cut from its south-west corner. Coordinates are in um from the south-west corner of the rectangle. The die polygon is
+
+   (3,476.64, 0), (3,476.64, 3,297.48), (0, 3,297.48), (0, 4,109.88), (4,299.34, 4,109.88), (4,299.34, 0)
+
+and the notch's inner corner is at (3,476.64, 3,297.48). The notch reaches 180 um past the east end of the west arm (x 3,296.64), because the top's logic needs that area in the elbow (*Beckum-RCF design review*, DR21). The neighbouring block therefore gets a notch 3,476.64 um wide and 3,297.48 um tall, not the square of about 3,290 um that the plan offered.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Span
-     - Ports
-   * - north, over the elbow
-     - x 3,290 to 4,087
-     - ``cclk``, ``c2clk``, ``tclk``, ``core_rst_n``, ``exp_*``, ``pf_fail``, ``scan_*``
-   * - east, over the elbow
-     - y 3,290 to 4,087
-     - ``hclk``, ``host_rst_n``, ``host_*``
-   * - notch north face
-     - y 3,290, x 0 to 3,290
-     - ``rsp0`` centred at x 815, ``rsp1`` at x 2,475, ``rclk0`` at x 1,645
-   * - notch east face
-     - x 3,290, y 0 to 3,290
-     - ``rsp3`` centred at y 815, ``rsp2`` at y 2,475, ``rclk1`` at y 1,645
+     - Ports, in order
+   * - north, y 4,109.88
+     - Metal4
+     - x 3,457.44 to 4,132.80
+     - west to east: ``scan_in[7:0]``, ``scan_en``, ``scan_mode``, ``exp_valid``, ``exp_ready``, ``exp_data[143:72]``, ``cclk``, ``c2clk``, ``tclk``, ``core_rst_n``, ``exp_data[71:0]``, ``pf_fail[31:0]``, ``scan_out[7:0]``
+   * - east, x 4,299.34
+     - Metal3
+     - y 3,349.92 to 3,585.12
+     - north to south: ``hclk``, ``host_rst_n``, ``host_req_valid``, ``host_req_ready``, ``host_req_data[31:0]``, ``host_rsp_valid``, ``host_rsp_ready``, ``host_rsp_data[31:0]``
+   * - notch north face, y 3,297.48
+     - Metal2
+     - x 813.12 to 2,530.08
+     - ``rsp0`` at x 813.12 to 870.24, ``rclk0`` at x 1,653.12, ``rsp1`` at x 2,472.96 to 2,530.08
+   * - notch east face, x 3,476.64
+     - Metal3
+     - y 813.96 to 2,530.92
+     - ``rsp3`` at y 813.96 to 871.08, ``rclk1`` at y 1,653.12, ``rsp2`` at y 2,473.80 to 2,530.92
 
-The pin-electronics block abuts both notch faces, and each arm's ``rclk`` pin lies midway between its two slices so that both slices are equally far from it. The block has no shapes in the notch on any layer. The pin order within each edge is written at RTL freeze and delivered with the views.
+Pins are 3.36 um apart within a group, with one free pitch between groups. Each response pin lies straight across the 15 um strip from its slice pin, and each arm's ``rclk`` pin lies midway between its two slices, so that both slices are equally far from it. The pin-electronics block abuts both notch faces. The block has no shapes in the notch on any layer. The pin order of each level is delivered with the views.
 
-Routing inside the block uses Metal1 to TopMetal1. TopMetal2 carries only the supply straps.
+Routing inside the block uses Metal2 to TopMetal1. TopMetal2 carries only the supply straps.
 
 Power
 -----
 
-The block has one supply, VDD and VSS, at 1.2 V nominal (1.08 to 1.32 V over the corners). Its supply pins are TopMetal2 straps, 10 um wide, running east to west across the whole outline, VDD and VSS alternating every 41.5 um.
+The block has one supply, VDD and VSS, at 1.2 V nominal (1.08 to 1.32 V over the corners). Its supply pins are TopMetal2 straps, 10 um wide and 33.68 um apart, running east to west across the outline with VDD and VSS alternating (87.36 um a pair). Above the notch they run the whole width of the block, and beside the south arm from the notch's east face to the east edge. Each strap ends 5 to 7 um inside the outline (at x 3,481.64 and 4,292.16 beside the south arm).
 
-* Connect every strap at both ends, at the west and east edges of the block, or along its length from the chip's own TopMetal2 grid at the same pitch.
+* Connect every strap at both ends with the chip's own TopMetal2 straps at the same pitch, drawn onto the block's straps. TopMetal2 is the highest layer, so there is no way to reach the straps from above.
 * The block's 3% static drop counts from these straps (1.5% in the slices and 1.5% at the top). The drop along the straps up to them belongs to the chip.
-* At full activity the block draws up to about 140 mA (estimate). Fed at both ends, the longest strap (4,087 um) drops about 6 mV at its centre, and fed at one end about 24 mV.
+* A slice draws 12.6 mW on the workload at the typical corner (*Slice first pass to GDS*). The whole block draws up to about 140 mA at full activity (estimate).
 * The block carries no metal fill. TopMetal1 and TopMetal2 densities are left to the chip's fill.
 
 Hand-off views
 --------------
+
+``make handoff`` gathers the views of each level from its routed layout into ``build/handoff/beckum_rcf/`` and ``build/handoff/rcf_slice/``. They had not been built from the routed layouts when these notes were written.
 
 .. list-table::
    :header-rows: 1
@@ -152,22 +171,24 @@ Hand-off views
    * - GDS
      - Whole block, slices merged
    * - LEF
-     - Abstract with pins, obstructions and supply straps. Its size is the bounding square, and the notch is free.
+     - Abstract with pins, obstructions and supply straps. Its size is the bounding rectangle, the L outline is drawn on the OVERLAP layer, and the obstructions are cut to the L, so that the neighbour can be placed in the notch.
    * - Liberty
-     - Timing model of the ``func`` mode at the slow, typical and fast corners
+     - Timing model of the ``func`` mode, one file for each of the slow, typical and fast corners
    * - Verilog netlist
      - Top netlist with the slices as instances, and the slice netlist
    * - SPEF
-     - Parasitics for each corner
+     - Parasitics, one file for each corner
    * - SDC
      - Constraints for ``func`` and ``shift``
+   * - Pin order
+     - The pin order table of each level's layout
 
-With each hand-off we record the hold-buffer area of each level and the worst hold slack in each mode and corner. Until the block is signed off, each hand-off states which checks are still open.
+The Liberty views come from the ``func`` constraints without the driving cells, which would otherwise count into every arc. With each hand-off we record the hold-buffer area of each level and the worst hold slack in each mode and corner. Until the block is signed off, each hand-off states which checks are still open.
 
 Scan
 ----
 
-There are 8 chains, ``scan_in[k]`` to ``scan_out[k]``, of about 1,660 cells each (estimate), shifted on ``tclk`` with ``scan_en`` high and ``scan_mode`` high. Capture cycles also run on ``tclk``. The chain order is set in the layout and is delivered with the netlist.
+There are 8 chains, ``scan_in[k]`` to ``scan_out[k]``, of about 1,770 cells each, shifted on ``tclk`` with ``scan_en`` high and ``scan_mode`` high. Capture cycles also run on ``tclk``. The chain order is set in the layout and is delivered with the netlist.
 
 Alignment after core reset
 --------------------------
