@@ -808,6 +808,13 @@ module beckum_rcf_tb;
   // Both resets from the start, released at unrelated times.
   task automatic bring_up(bit constant);
     constant_response = constant;
+
+    // Both resets are released for a few cycles first, so that every
+    // register with an asynchronous reset sees the reset fall, whatever
+    // state the simulation starts from.
+    core_rst_n = 1'b1;
+    host_rst_n = 1'b1;
+    #(8.0 * period_ns);
     core_rst_n = 1'b0;
     host_rst_n = 1'b0;
     #(RESET_NS + 80.0 + $urandom_range(20));
