@@ -214,6 +214,23 @@ module beckum_rcf_tb;
     $finish;
   end
 
+  // POWER-ON
+  // The resets fall once with scan_mode high, before the first clock edge,
+  // so that they reach every register through the synchronizers' bypass.
+  // From a random start state a synchronizer output can otherwise begin
+  // low and never fall, and registers behind a stopped gated clock keep
+  // their start values.
+  initial begin
+    scan_mode = 1'b1;
+    core_rst_n = 1'b1;
+    host_rst_n = 1'b1;
+    #0.2;
+    core_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    #0.2;
+    scan_mode = 1'b0;
+  end
+
   // CLOCKS
   // cycle is the index of the last cclk rising edge. c2clk rises on odd cycles.
   longint cycle = 0;
@@ -808,13 +825,6 @@ module beckum_rcf_tb;
   // Both resets from the start, released at unrelated times.
   task automatic bring_up(bit constant);
     constant_response = constant;
-
-    // Both resets are released for a few cycles first, so that every
-    // register with an asynchronous reset sees the reset fall, whatever
-    // state the simulation starts from.
-    core_rst_n = 1'b1;
-    host_rst_n = 1'b1;
-    #(8.0 * period_ns);
     core_rst_n = 1'b0;
     host_rst_n = 1'b0;
     #(RESET_NS + 80.0 + $urandom_range(20));
