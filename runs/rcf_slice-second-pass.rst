@@ -154,7 +154,9 @@ Open
   chain map register, with the setup uncertainty added.
 * Density rules were not checked, and the SRAM is a black box to DRC and
   LVS.
-* The outline table of the specification still gives the first pass's
-  size.
+* The top testbench changed its reset sequence while the fifth sign-off
+  ran, after its bench, coverage, mutant and gate-level checks. The slice
+  RTL and layout are unchanged, but those four checks have not run on the
+  new bench here.
 * The routed picture (``doc/images/rcf_slice.png``) is drawn by
   ``make doc/images/rcf_slice.png`` from ``build/rcf_slice/final.def``.
