@@ -113,7 +113,8 @@ The project's own checks on the routed slice all pass: utilization
 52.10% (``build/checks/utilization``), hold cells 0.48% with hold met in
 both modes at all three corners, no TopMetal2 to space, and a random
 pattern shifted correctly through both chains (1,391 flops with two
-lockup latches, and 1,390 flops). The flat timing and clock tree checks
+lockup latches, and 1,390 flops). The scan shift ran on the netlist that
+the fifth sign-off wrote from the routed DEF. The flat timing and clock tree checks
 need the top's routed layout on the new slice, so they were not run.
 
 Sign-off
