@@ -108,8 +108,9 @@ set sequence [concat $host $sequence]
 
 # CHAINS
 # The flops are cut into chains whose lengths differ by one at most. A chain
-# must not end on the first stage of a synchronizer, so such a flop swaps
-# places with the one before it.
+# must not end on the first stage of a synchronizer, nor leave a clock tree
+# on one through a lockup latch, so such a flop swaps places with the one
+# before it.
 proc is_sync_first_stage {inst} {
   return [string match $::sync_first_stage [string map {\\ {}} [$inst getName]]]
 }
@@ -128,6 +129,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   if {[is_sync_first_stage [lindex $members end 1]]} {
     error "chain $chain can only end on a synchronizer's first stage"
+  }
+  for {set index 0} {$index < [llength $members] - 1} {incr index} {
+    lassign [lindex $members $index] tree inst
+    if {[is_sync_first_stage $inst] && [lindex $members $index+1 0] ne $tree} {
+      if {$index == 0 || [lindex $members $index-1 0] ne $tree} {
+        error "chain $chain leaves a tree on a synchronizer's first stage"
+      }
+      set members [lreplace $members $index-1 $index [lindex $members $index] [lindex $members $index-1]]
+    }
   }
   if {[lindex $members 0 0 1] || [lindex $members end 0 1]} {
     error "chain $chain starts or ends on a falling-edge flop"
@@ -172,6 +182,8 @@ if {[llength $starts] != $scan_chains} {
 # passes the data on, with a slack of 0 by borrowing. It stays on the root
 # all the same, because it is the one register that rclk reaches without
 # inversion, and the budget of the rclk reset counts from its arrival.
+# The latch stands beside the flop that launches into it, because that flop
+# may be a reset synchronizer's last stage, whose net must stay short.
 set lockup [$db findMaster $lockup_master]
 set tie [$db findMaster [lindex $tie_high 0]]
 set latches 0
@@ -199,6 +211,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 
   set previous_net $in_net
+  set previous_inst {}
   set previous_tree $start_tree
   set position 0
   foreach member [lindex $chains $chain] {
@@ -214,7 +227,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       [$latch findITerm GATE_N] connect $root_net([lindex $previous_tree 0])
       [$latch findITerm D] connect $previous_net
       [$latch findITerm Q] connect $latch_net
-      lassign [$inst getLocation] x y
+      lassign [[expr {$previous_inst eq "" ? $inst : $previous_inst}] getLocation] x y
       $latch setLocation $x $y
       $high setLocation $x $y
       $latch setPlacementStatus PLACED
@@ -229,6 +242,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       [$inst findITerm Q] connect $previous_net
     }
     set previous_tree $tree
+    set previous_inst $inst
     incr position
   }
 
