@@ -23,38 +23,10 @@ report_cts -out_file $report_dir/7_clock_tree_cts.rpt
 estimate_parasitics -placement
 
 # DIODES AT THE SLICE CLOCK PINS
-# The tree puts new nets on the slices' clock pins, and the diodes that the
-# placement stage set beside those pins stay on the old nets, so each pin
-# whose net has none gets one.
-set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster [lindex $antenna_diode 0]]
-set clock_diodes 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $slice_master} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getName] ni $slice_clock_pins} {
-      continue
-    }
-    set protected 0
-    foreach load [$net getITerms] {
-      if {[[$load getInst] getMaster] eq $diode_master} {
-        set protected 1
-      }
-    }
-    if {!$protected} {
-      set diode [odb::dbInst_create $block $diode_master "antenna_clock_$clock_diodes"]
-      [$diode findITerm [lindex $antenna_diode 1]] connect $net
-      set box [$iterm getBBox]
-      $diode setLocation [$box xMin] [$box yMin]
-      $diode setPlacementStatus PLACED
-      incr clock_diodes
-    }
-  }
-}
-puts "antenna diodes at slice clock pins: $clock_diodes"
+# The tree puts new nets on the slices' clock pins, so the diodes that the
+# placement stage set beside those pins go over to the new nets.
+source $flow_dir/beckum_rcf/strips.tcl
+puts "pin diodes moved to new nets: [attach_pin_diodes]"
 
 # TREES BALANCED BY DELAY
 # The expect input registers launch on c2clk into the splitter on cclk, and

@@ -5,76 +5,80 @@ foreach layer [array names layer_adjustment] {
   set_global_routing_layer_adjustment $layer $layer_adjustment($layer)
 }
 
-# PORT BUFFERS AND ELECTRICAL REPAIR
-# A port wired straight across a response strip to a slice pin gets no
-# buffer: the slice buffers its own pin, and no row lies between the two.
-# The scan ports at the north edge also go straight to slice pins, but
-# over millimetres, so they are buffered like any other net.
+# PORT BUFFERS
+# The logic is made legal while the strips are still blocked, and the
+# buffers of the response ports then land in the rows of the strips,
+# between the port and the slice pin on the same net.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  set block_pins 0
-  set cell_pins 0
-  set port_box [$bterm getBBox]
-  set reach 0
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
-      incr block_pins
-      set pin_box [$iterm getBBox]
-      set distance [expr {abs([$pin_box xMin] - [$port_box xMin]) + abs([$pin_box yMin] - [$port_box yMin])}]
-      set reach [expr {max($reach, $distance)}]
-    } else {
-      incr cell_pins
-    }
-  }
-  if {$block_pins > 0 && $cell_pins == 0 && $reach <= 2 * $notch_strip * $dbu} {
-    set_dont_touch [get_nets [$net getName]]
-  }
-}
+source $flow_dir/beckum_rcf/strips.tcl
+detailed_placement
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
-repair_design
 
 # ANTENNA DIODES AT BLOCK PINS
 # The abstract of a hardened block states no antenna areas, so a diode goes
-# beside each of its inputs and beside each gate that it drives. Nets from a
-# port straight to a block pin are a strip's width long and get none.
+# beside each of its inputs and beside each gate that it drives.
 set db [ord::get_db]
 set diode [$db findMaster [lindex $antenna_diode 0]]
 set diodes 0
-proc add_diode {net box} {
+proc add_diode {net box {name ""}} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $::diode "antenna_diode_$::diodes"]
+  if {$name eq ""} {
+    set name "antenna_diode_$::diodes"
+  }
+  set inst [odb::dbInst_create $block $::diode $name]
   [$inst findITerm [lindex $::antenna_diode 1]] connect $net
   $inst setLocation [$box xMin] [$box yMin]
   $inst setPlacementStatus PLACED
   incr ::diodes
 }
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $diode_blocks} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+
+proc block_pins {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::diode_blocks} {
       continue
     }
-    if {[$iterm isInputSignal]} {
-      add_diode $net [$iterm getBBox]
-    } else {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "BLOCK"} {
-          add_diode $net [[$load getInst] getBBox]
-        }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+foreach iterm [block_pins] {
+  if {[$iterm isInputSignal]} {
+    add_diode [$iterm getNet] [$iterm getBBox] [pin_diode_name $iterm]
+  }
+}
+global_connect
+
+# STRIPS
+# Port buffers and pin diodes are made legal first, and fill then closes
+# the strips to the repair below.
+puts "strip blockages removed: [open_strips]"
+detailed_placement
+puts "fill cells in the strips: [strip_fill]"
+
+# ELECTRICAL REPAIR AND LEGALIZATION
+# The diodes beside the gates that block outputs drive go in behind the
+# repair, which would otherwise leave them on the far side of its buffers.
+estimate_parasitics -placement
+repair_design
+foreach iterm [block_pins] {
+  if {![$iterm isInputSignal]} {
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "BLOCK"} {
+        add_diode [$iterm getNet] [[$load getInst] getBBox]
       }
     }
   }
 }
 puts "antenna diodes at block pins: $diodes"
 global_connect
-
-# LEGALIZATION
 detailed_placement
 improve_placement
 optimize_mirroring

@@ -47,9 +47,9 @@ foreach index {2 3} {
 
 set die [list $notch_x 0 $die_right 0 $die_right $die_top 0 $die_top 0 $notch_y $notch_x $notch_y]
 set space $edge_space
-set core [list [expr {$notch_x + $space}] $space [expr {$die_right - $space}] $space \
+set core [list [expr {$notch_x + $notch_space}] $space [expr {$die_right - $space}] $space \
   [expr {$die_right - $space}] [expr {$die_top - $space}] $space [expr {$die_top - $space}] \
-  $space [expr {$notch_y + $space}] [expr {$notch_x + $space}] [expr {$notch_y + $space}]]
+  $space [expr {$notch_y + $notch_space}] [expr {$notch_x + $notch_space}] [expr {$notch_y + $notch_space}]]
 initialize_floorplan -site $site -die_area $die -core_area $core
 source $flow_dir/tracks.tcl
 set block [ord::get_db_block]
@@ -95,8 +95,10 @@ foreach inst [list $lower $upper] {
 
 # ROWS
 # Rows stay in the elbow, in the channel between the west slices and east
-# of the south slices, where straps of both nets cross them. The response
-# strips and the channels that run east to west carry only wires.
+# of the south slices, where straps of both nets cross them, and in the
+# response strip of the south arm for the port buffers and the diodes of
+# the slice pins there. The other strip and the channels that run east to
+# west carry only wires.
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 proc clear_rows {x1 y1 x2 y2} {
@@ -131,6 +133,51 @@ proc clear_rows {x1 y1 x2 y2} {
 
 clear_rows 0 $notch_y $west_end $west_y
 clear_rows $notch_x 0 $south_x $notch_y
+
+# Strip rows reach into the halo, near the slice edge, because the strip
+# is narrower than a row and the halo together. They stop short of the
+# edge, where the rails would touch the slice's own Metal1. Each one fills the gaps that
+# the rows already there leave on its line.
+proc fill_rows {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set site [[lindex [$block getRows] 0] getSite]
+  set step [$site getWidth]
+  set height [$site getHeight]
+  set x1 [expr {int(ceil($x1 * $dbu / double($step))) * $step}]
+  set x2 [expr {int(floor($x2 * $dbu / double($step))) * $step}]
+  set created 0
+  for {set line [expr {int(ceil($y1 * $dbu / double($height)))}]} {($line + 1) * $height <= round($y2 * $dbu)} {incr line} {
+    set y [expr {$line * $height}]
+    set taken {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] == $y && [$box xMax] > $x1 && [$box xMin] < $x2} {
+        lappend taken [list [$box xMin] [$box xMax]]
+      }
+    }
+    set start $x1
+    foreach span [concat [lsort -integer -index 0 $taken] [list [list $x2 $x2]]] {
+      lassign $span span_start span_end
+      set sites [expr {($span_start - $start) / $step}]
+      if {$sites > 0} {
+        set orient [expr {$line % 2 ? "MX" : "R0"}]
+        odb::dbRow_create $block STRIP_${line}_$start $site $start $y $orient HORIZONTAL $sites $step
+        incr created
+      }
+      set start [expr {max($start, $span_end)}]
+    }
+  }
+  return $created
+}
+
+# Only the strip beside the south arm has rows. Under the west arm the
+# buses to slice 0 run along the whole strip, which rows would close, and
+# the straps there reach no rail of a strip row.
+set strip_rows 0
+incr strip_rows [fill_rows [expr {$notch_x + $notch_space}] $space [expr {$south_x - $strip_end_space}] \
+  [expr {$notch_y + $notch_space}]]
+puts "rows in the response strips: $strip_rows"
 clear_rows 0 [expr {$west_y + $slice_height}] $west_end $die_top
 clear_rows $south_x [expr {$slice_y(3) + $slice_width}] [expr {$south_x + $slice_height + $sram_halo}] $slice_y(2)
 

@@ -32,6 +32,13 @@ foreach inst [$block getInsts] {
   }
 }
 set near_south [lindex [lsort -integer -index 0 $south_slices] end 1]
+set die [$block getDieArea]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
+    set notch_x [expr {$x / double($dbu)}]
+  }
+}
 set ground_centre [expr {[[[$near_south findITerm VSS] getBBox] yMin] / double($dbu) + $strap_width / 2.0}]
 set top_offset [expr {fmod($ground_centre - $core_y, $strap_pitch)}]
 
@@ -48,6 +55,16 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $local_strap_width -pitch $loc
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset $top_offset \
   -spacing [expr {$strap_pitch / 2.0 - $strap_width}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
+
+# The rows of the south response strip are shorter than the TopMetal1
+# pitch, so a Metal2 strap of each net runs up the strip and joins their
+# rails to those of the elbow rows that it crosses.
+set strip_west [expr {$notch_x + $notch_space}]
+set strip_east [expr {[[[lindex $south_slices 0 1] getBBox] xMin] / double($dbu)}]
+add_pdn_stripe -grid core -layer Metal2 -width $strip_strap_width -pitch $strap_pitch -number_of_straps 1 \
+  -offset [expr {$strip_west + $strip_strap_width - $core_x}] \
+  -spacing [expr {$strip_east - $strip_west - 4 * $strip_strap_width}] -starts_with POWER
+add_pdn_connect -grid core -layers {Metal1 Metal2}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SLICE GRID
@@ -63,5 +80,8 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+source $flow_dir/beckum_rcf/strips.tcl
+block_strips
 
 write_db $build_dir/3_grid.odb

@@ -20,9 +20,9 @@ report_stage 8_global_route_first
 # REPAIR ON ROUTED ESTIMATES
 # Setup reads worse here than behind the tree and better again once
 # extracted, so only what misses is repaired, and hold keeps its margin.
-# Nets that the route leads round the log SRAMs came out up to 9% over
-# their slew limit behind a repair without margin, so this one keeps a
-# share of each limit in hand.
+# The detailed route leads some nets round the log SRAMs, and one such net
+# came out 9% over its slew limit behind 20% of margin here, so slew keeps
+# 40% of its limit in hand.
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin 0 -skip_last_gasp
@@ -32,7 +32,10 @@ global_route -end_incremental
 
 # ANTENNAS
 # Diodes go in on the global route, with a margin below the ratio limits
-# because the detailed route makes some wires longer.
+# because the detailed route makes some wires longer. The slice pins'
+# own diodes first go back onto the nets that repair gave those pins.
+source $flow_dir/beckum_rcf/strips.tcl
+puts "pin diodes moved to new nets: [attach_pin_diodes]"
 global_route -start_incremental
 repair_antennas [lindex $antenna_diode 0] -ratio_margin $antenna_margin
 detailed_placement

@@ -12,6 +12,8 @@ set block_libs(fast) build/rcf_slice/rcf_slice_fast.lib
 # 0.48 um across and 0.42 um up, so the transposed pins stay on tracks.
 set edge_space 6.72
 set notch_strip 15.0
+set notch_space 3.36                   ;# core inset on the notch faces, for wider strip rows
+set strip_end_space 1.44
 set arm_channel 29.76
 set outer_channel(west) 30.0
 set slice_orient(west) R0
@@ -53,6 +55,7 @@ set strap_width 10.0
 set strap_pitch 87.36
 set local_strap_width 4.0
 set local_strap_pitch 21.84
+set strip_strap_width 1.0
 set sram_stripe_width 2.0
 set sram_stripe_pitch 20.0
 set sram_stripe_offset 6.0
@@ -99,7 +102,7 @@ set balance_max_buffers 60
 set setup_margin 0.05
 set hold_margin 0.10
 set late_hold_uncertainty 0.20         ;# the constraints' 0.05 ns and 0.15 ns more
-set hold_buffer_percent 8
-set route_slew_margin 20
+set hold_buffer_percent 10
+set route_slew_margin 40                ;# per cent, for the detours round the log SRAMs
 set route_cap_margin 20
 set antenna_margin 30
