@@ -97,13 +97,20 @@ if {abs($utilization - $utilization_target) > $utilization_tolerance} {
 
 # KEEP-OUTS
 # No cell within the halo of a block, outside the core or in an area that
-# carries wires only.
+# carries wires only. The response strips hold only port buffers and
+# antenna diodes, which may stand against the slice edge.
 set halo [expr {round($sram_halo * $dbu)}]
 set keep_outs {}
-foreach inst [concat $srams $slices] {
+foreach inst $srams {
   set box [$inst getBBox]
   lappend keep_outs [list "halo of [$inst getName]" [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] {}]
+}
+set strip_masters [list $port_buffer [lindex $antenna_diode 0]]
+foreach inst $slices {
+  set box [$inst getBBox]
+  lappend keep_outs [list "halo of [$inst getName]" [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] $strip_masters]
 }
 if {$level eq "beckum_rcf"} {
   set west {}
@@ -117,19 +124,35 @@ if {$level eq "beckum_rcf"} {
   }
   set west [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $west]
   set south [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $south]
-  set notch_x [[lindex $west end] xMax]
-  set notch_y [[lindex $south end] yMax]
-  lappend keep_outs [list "west response strip" 0 $notch_y $notch_x [[lindex $west 0] yMin]]
-  lappend keep_outs [list "south response strip" $notch_x 0 [[lindex $south 0] xMin] $notch_y]
-  lappend keep_outs [list "west outer channel" 0 [[lindex $west 0] yMax] $notch_x [$die yMax]]
+
+  # The notch corner is the one corner of the die outline that lies inside
+  # its bounding box.
+  set notch_x {}
+  foreach point $die_points {
+    lassign $point x y
+    if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
+      set notch_x $x
+      set notch_y $y
+    }
+  }
+  if {$notch_x eq ""} {
+    error "the die outline has no notch corner"
+  }
+  set west_end [[lindex $west end] xMax]
+  lappend keep_outs [list "west response strip" 0 $notch_y $west_end [[lindex $west 0] yMin] $strip_masters]
+  lappend keep_outs [list "south response strip" $notch_x 0 [[lindex $south 0] xMin] $notch_y $strip_masters]
+  lappend keep_outs [list "west outer channel" 0 [[lindex $west 0] yMax] $west_end [$die yMax] {}]
   lappend keep_outs [list "south inner channel" [[lindex $south 0] xMin] [[lindex $south 0] yMax] \
-    [[lindex $south 0] xMax] [[lindex $south 1] yMin]]
-  lappend keep_outs [list "notch" 0 0 $notch_x $notch_y]
+    [[lindex $south 0] xMax] [[lindex $south 1] yMin] {}]
+  lappend keep_outs [list "notch" 0 0 $notch_x $notch_y {}]
 }
 foreach area $keep_outs {
-  lassign $area name x1 y1 x2 y2
+  lassign $area name x1 y1 x2 y2 allowed
   set intruders {}
   foreach inst $cells {
+    if {[[$inst getMaster] getName] in $allowed} {
+      continue
+    }
     if {[overlaps [$inst getBBox] $x1 $y1 $x2 $y2]} {
       lappend intruders [$inst getName]
     }
@@ -224,7 +247,7 @@ if {$level eq "rcf_slice"} {
         [lindex [signal_pin_centre_y $upper] 1] > [lindex [box_centre [$upper getBBox]] 1]} {
       fail "the log SRAMs' pins do not face each other"
     }
-    if {[[$lower getBBox] xMin] < $notch_x || [[$lower getBBox] yMin] < $notch_y} {
+    if {[[$lower getBBox] xMin] < $west_end || [[$lower getBBox] yMin] < $notch_y} {
       fail "the log SRAMs are not in the elbow"
     }
   }
@@ -259,7 +282,7 @@ foreach group [read_pin_table $flow_dir/$level/pins.txt] {
         set along $x
       }
       north {
-        set on_edge [expr {[$box yMax] == [$die yMax] && $x > $notch_x}]
+        set on_edge [expr {[$box yMax] == [$die yMax] && $x > $west_end}]
         set along $x
       }
       notch_north {
@@ -284,7 +307,8 @@ foreach group [read_pin_table $flow_dir/$level/pins.txt] {
 # Each chain runs from its start to scan_out[k] through scan inputs and
 # lockup latches, every scan flop is on exactly one chain, the chains are
 # of equal length within one flop, a lockup latch stands wherever the
-# clock tree changes, and no chain ends on a synchronizer's first stage.
+# clock tree changes, and no chain ends or meets a lockup latch on a
+# synchronizer's first stage.
 proc clock_tree {net} {
   set inversions 0
   while {[llength [$net getBTerms]] == 0} {
@@ -385,6 +409,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set seen($object) $chain
     if {[[$object getMaster] getName] eq $lockup_master} {
+      if {$last ne "" && [string match $sync_first_stage [string map {\\ {}} [$last getName]]]} {
+        fail "chain $chain leaves the synchronizer stage [$last getName] through a lockup latch"
+      }
       set net [[$object findITerm Q] getNet]
       set tree {}
       continue
