@@ -181,7 +181,7 @@ Response capture
 
 Responses are valid from 1.0 to 3.0 ns after the rising ``rclk`` edge at the block pin and are captured on the falling edge. These budgets are timed from the ``rclk`` pin, so the capture window depends on the insertion delay L from the ``rclk`` pin to the capture registers. Data is stable from 3.0 to 9.47 ns after the rising edge, and the capture edge is at 4.237 ns + L. Setup then has about L + 0.5 ns at the slow corner and hold about 5.1 ns - L at the fast corner (estimate, from the cell Liberty), so any L between 0 and about 5 ns works.
 
-Inside the slice the falling-edge entries are reached 0.52 to 0.62 ns after the slice's ``rclk`` pin at the slow corner (*Slice first pass to GDS*). The routed top meets setup on ``rclk0`` with 1.10 ns and on ``rclk1`` with 0.59 ns at the slow corner, and hold everywhere (*Top clock trees and routing*, section Taller slice and sign-off).
+Inside the slice the falling-edge entries are reached 0.62 to 0.73 ns after the slice's ``rclk`` pin at the slow corner (*Slice second pass to GDS*). The routed top meets setup on ``rclk0`` with 1.10 ns and on ``rclk1`` with 0.59 ns at the slow corner, and hold everywhere (*Top clock trees and routing*, section Taller slice and sign-off).
 
 Resets
 ------
@@ -197,7 +197,7 @@ The RTL is frozen at the commit named in the README. The pin order of each level
 
 Each level's die and core are derived from its utilization target, where utilization is (standard cells + SRAMs) over the core, less the slice outlines at the top.
 
-* Slice. The width is fixed by the two SRAMs side by side with the gap between them, 1,630.08 um (3,396 sites). The routed slice measured 54.79% on a core 721.98 um tall (*Slice first pass to GDS*), so 52% needs 721.98 x 54.79 / 52 = 760.7 um. That is 201 rows of 3.78 um (759.78 um), and with 3.78 um above and below the die is 767.34 um tall.
+* Slice. The width is fixed by the two SRAMs side by side with the gap between them, 1,630.08 um (3,396 sites). The routed slice measured 54.79% on a core 721.98 um tall (*Slice first pass to GDS*), so 52% needs 721.98 x 54.79 / 52 = 760.7 um. That is 201 rows of 3.78 um (759.78 um), and with 3.78 um above and below the die is 767.34 um tall. The routed slice then measured 52.10% (*Slice second pass to GDS*).
 * Top. The elbow's height, 812.40 um, is fixed by the west arm (a slice height, the 15 um strip and the 30 um outer channel, snapped to the tracks). The one free size is the corner gap, by which the notch reaches past the west arm. The core less the slices is 4,285.90 x 4,096.44 - 3,476.64 x 3,297.48 - 4 x 1,250,826 = 1,089,480 um2, and at 54% it holds 0.54 x 1,089,480 - 301,300 = 287,000 um2 of standard cells beside the log SRAMs. With a 180 um gap the routed top measured 53.85% (*Top clock trees and routing*).
 
 Area
@@ -246,13 +246,13 @@ Slice
    * - gap between the SRAMs
      - 1,620.48 - 2 x 685.49 = 249.5 um
    * - utilization, routed at 729.54 um
-     - 54.8% (*Slice first pass to GDS*)
-   * - utilization at 767.34 um
-     - 54.79 x 721.98 / 759.78 = 52.1% (derived, see Open points)
+     - 54.79% (*Slice first pass to GDS*)
+   * - utilization, routed at 767.34 um
+     - 52.10% (*Slice second pass to GDS*)
 
 The slice was first built 729.54 um tall, with the plan's 52.9% at the estimated area. The routed slice measured 54.8%, so we grew it by ten rows. The width stays, because it is set by the SRAMs and the gap.
 
-Both SRAMs are mirrored about the x axis, so their pin edges face north into the logic. The read data registers sit at their DOUT pins, and the merge logic runs in a band along both pin edges. The compare, map and counters fill the area between. The gap between the SRAMs (249.5 x 219.77 um) holds the elastic buffer and the 18 pins of ``rsp``, ``rclk`` and ``rclk_rst_n`` on the south edge. On the first slice placement its density was 37.2% against a limit of 75% (the project's floorplan check).
+Both SRAMs are mirrored about the x axis, so their pin edges face north into the logic. The read data registers sit at their DOUT pins, and the merge logic runs in a band along both pin edges. The compare, map and counters fill the area between. The gap between the SRAMs (249.5 x 219.77 um) holds the elastic buffer and the 18 pins of ``rsp``, ``rclk`` and ``rclk_rst_n`` on the south edge. Its density after detailed placement is 19.8% against a limit of 75% (*Slice second pass to GDS*), and was 37.2% on the first slice placement at 729.54 um (the project's floorplan check, not in a run record).
 
 The 97 interface pins (96 signals and ``cclk``) sit on the east edge on Metal3, running down from 742.56 um, about 25 um below the north corner, with one free pitch between groups. The pitch is 3.36 um, which is 7 tracks of 0.48 um and 8 of 0.42 um, so a pin stays on the top's grid in both slice orientations.
 
@@ -347,7 +347,7 @@ A slice bus has 97 nets. Slices route only up to Metal5, so every top net betwee
      - no overflow in ``tall_w50_s40``; at a 0.3 layer cut, 67 and 7 tracks in ``x_adj30``
    * - notch strip
      - 15
-     - none
+     - none in the recorded runs
      - responses and the arm clock only
 
 All figures are from *Top floorplan against the 54% target*. On the routed top the detailed route left no violation apart from one marker at each of the 66 ports on the notch faces, which the router counts against the notch (*Top clock trees and routing*).
@@ -367,7 +367,7 @@ There is one supply, VDD and VSS, at 1.2 V nominal. The SRAMs' VDDARRAY joins VD
 * West arm: the top's TopMetal2 straps cross the slices' TopMetal1 straps.
 * South arm: both run east to west, so the TopMetal2 straps lie on the slices' TopMetal1 straps and are joined along the overlap. The TopMetal1 straps are therefore sized to TopMetal2's rules as well. Lines 10 um wide and 33.68 um apart meet TM2.bR (5 um between lines wider than 5 um that run side by side for over 50 um) with a wide margin.
 
-The 3% static drop is split between the levels, 1.5% (18 mV) each, because a slice's drop adds to the top's. On the workload at the typical corner the routed slice draws 12.6 mW and drops 0.20% on VDD and 0.14% on VSS (*Slice first pass to GDS*). The top's drop passed the sign-off's check in its first whole sign-off, whose record gives no figure (*Top clock trees and routing*).
+The 3% static drop is split between the levels, 1.5% (18 mV) each, because a slice's drop adds to the top's. On the workload at the typical corner the routed slice draws 12.63 mW and drops 0.17% on VDD and 0.16% on VSS (*Slice second pass to GDS*). The top's drop passed the sign-off's check in its first whole sign-off, whose record gives no figure (*Top clock trees and routing*).
 
 Clock tree
 ----------
@@ -380,13 +380,13 @@ Clock tree
      - Measured
    * - skew, each domain within a slice
      - 0.5 ns
-     - ``cclk`` 0.48 ns, ``rclk`` 0.10 ns (*Slice first pass to GDS*)
+     - ``cclk`` 0.47 ns, ``rclk`` 0.11 ns (*Slice second pass to GDS*)
    * - skew, ``cclk`` across the block
      - 0.8 ns
      - 0.306 ns (*Top clock trees and routing*)
    * - insertion from a slice clock pin
      - 2.7 ns
-     - ``cclk`` 1.36 ns, ``rclk`` 0.62 ns (*Slice first pass to GDS*)
+     - ``cclk`` 1.39 ns, ``rclk`` 0.73 ns (*Slice second pass to GDS*)
    * - insertion from a block clock port
      - 5.1 ns
      - ``cclk`` 3.02 ns (*Top clock trees and routing*)
@@ -397,30 +397,34 @@ Clock tree
      - 8 (the Liberty limit)
      - cluster size 8 at both levels
 
-The slice figures are those of the slice built 729.54 um tall, and the top's those of the top on the taller slice. Inside the slice the tree reaches the SRAM clock pins first (0.88 ns) and the latest register at 1.36 ns. The sign-off's own slice skew figure of 0.87 ns is not the spread of the registers, since its worst pair is a clock gate of the fail counters against a register, with the setup uncertainty added.
+Both levels' figures are those of the 767.34 um slice. Inside the slice the tree reaches the SRAM clock pins first (0.92 ns) and the latest register at 1.39 ns. The sign-off's own slice skew figure of 0.73 ns is not the spread of the registers, since its worst pair is a clock gate of the fail counters against a chain map register, with the setup uncertainty added.
 
 The top's ``cclk`` tree drives the four slice pins and the elbow's registers to one mean arrival, and the top's trees are held to 0.3 ns because at 0.4 ns ``cclk`` spread over 0.797 ns across the block. The tree builder made 21 copies of the ``c2clk`` mux at first, so it now makes no copies of the clock muxes. Buffers behind the ``c2clk`` mux bring the ``c2clk`` registers to the mean arrival of the splitter's registers, and buffers behind the ``hclk`` mux bring the ``hclk`` registers to the mean of ``cclk``, which took 22 and 17 buffers. ``tclk`` passes the same muxes, so ``shift`` is balanced as well.
 
 Timing
 ------
 
-.. list-table:: Routed slice, worst slack (ns), *Slice first pass to GDS*, third sign-off
+.. list-table:: Routed slice, worst slack (ns)
    :header-rows: 1
 
    * - Corner
      - Setup, ``func`` and ``shift``
-     - Hold, ``func`` and ``shift``
+     - Hold at 729.54 um, *Slice first pass to GDS*
+     - Hold at 767.34 um, *Slice second pass to GDS*
    * - slow
      - 0.000
      - 0.238
+     - 0.265
    * - typical
      - 0.000
      - 0.124
+     - 0.133
    * - fast
      - 0.000
      - 0.061
+     - 0.063
 
-The setup slack of 0 is the lockup latch behind the falling-edge tree, which borrows time and is met. At the slow corner in ``func`` the worst ``cclk`` path has 1.054 ns, the worst recovery check 0.643 ns, and the ``rclk`` to ``cclk`` crossing 6.3 ns on its 8.0 ns bound.
+The setup slack of 0 is the lockup latch behind the falling-edge tree, which borrows time and is met. At the slow corner in ``func`` the worst ``cclk`` path has 0.96 ns in the flow's own report and the worst recovery check 0.561 ns (*Slice second pass to GDS*). On the first pass the ``rclk`` to ``cclk`` crossing had 6.3 ns of slack on its 8.0 ns bound (*Slice first pass to GDS*).
 
 .. list-table:: Routed top on the taller slice, *Top clock trees and routing*
    :header-rows: 1
@@ -437,7 +441,7 @@ The setup slack of 0 is the lockup latch behind the falling-edge tree, which bor
 SRAM read
 ~~~~~~~~~
 
-The bitmap read is the tightest path in a slice, so the read data register sits at the DOUT pins with nothing else on the path. The plan left 0.835 ns for the DOUT wire and the SRAM clock's lateness after B_CLK to B_DOUT (6.70 ns at the highest load), its 5% derate, the register's setup and the uncertainty (estimate, from the SRAM's slow Liberty). The routed slice meets it within the 1.054 ns worst ``cclk`` slack above.
+The bitmap read is the tightest path in a slice, so the read data register sits at the DOUT pins with nothing else on the path. The plan left 0.835 ns for the DOUT wire and the SRAM clock's lateness after B_CLK to B_DOUT (6.70 ns at the highest load), its 5% derate, the register's setup and the uncertainty (estimate, from the SRAM's slow Liberty). The routed slice meets it within the 0.96 ns worst ``cclk`` slack above.
 
 Hold
 ~~~~
@@ -456,11 +460,11 @@ Hold buffers must stay under 8% of the standard-cell area of each level. Three p
      - Share of the standard cells
      - Plan (estimate)
      - Record
-   * - slice, 729.54 um
-     - 117 cells, 1,303 um2
-     - 0.38%
+   * - slice, 767.34 um
+     - 147 cells, 1,637 um2
+     - 0.48%
      - 1.4%
-     - *Slice first pass to GDS*
+     - *Slice second pass to GDS*
    * - top, on the taller slice
      - 11,572 um2
      - 4.16%
@@ -477,18 +481,16 @@ Every register is a scan register. There are 8 chains. Chains 2s and 2s+1 pass t
 Open points
 -----------
 
-Both levels are routed to GDS, and neither is signed off. The pending list of the sign-off holds these misses:
+The slice is signed off. Its fifth sign-off passed every check (*Slice second pass to GDS*). The top is routed to GDS but not signed off, and the pending list of the sign-off holds these misses for it:
 
-* Top, antenna. The ``rclk`` net at slice 3 (ratio 219.33) and the ``rclk_rst_n`` net at slice 2 (ratio 780.90) break the limit of 200. Those slice pins face the notch strip, which has no rows, so their diodes land away from the pins.
-* Top, electrical. The 64 response ports reach slice pins with no buffer, because the strips have no rows, and one net led round the log SRAMs has a slew of 2.734 ns against 2.507 ns.
-* Top, gate-level simulation. The final netlist fails five tests at one seed (counters and mask registers of slices 1 and 3 read random values). The synthesized netlist and the other seeds pass, and the cause is not known.
-* Top, crossings and structure. 603 ``hclk`` to ``cclk`` crossings into the register bridge have no entry in the configuration, and a scan lockup latch follows the first stage of the ``rclk1`` reset synchronizer. The five lockup latches and two unread host inputs are not listed as allowed.
-* Top, mutants. 25 of 30 mutants are caught (83.3%), and 85% is needed.
-* Slice, mutants. With no mutant on, the workload failed on the RTL as the mutant flow reads it.
-* Both levels have no row in the run table yet, and the top's sign-off waits for the slice's.
+* Antenna. The ``rclk`` net at slice 3 (ratio 219.33) and the ``rclk_rst_n`` net at slice 2 (ratio 780.90) break the limit of 200. Those slice pins face the notch strip, which had no rows in the recorded run, so their diodes land away from the pins.
+* Electrical. The 64 response ports reach slice pins with no buffer, for the same reason, and one net led round the log SRAMs has a slew of 2.734 ns against 2.507 ns.
+* Crossings and structure. 603 ``hclk`` to ``cclk`` crossings into the register bridge have no entry in the configuration, and a scan lockup latch follows the first stage of the ``rclk1`` reset synchronizer. The five lockup latches and two unread host inputs are not listed as allowed.
+* Record and levels. The run table has no row for the top yet, and the top's last sign-off read a slice report that said FAIL.
 
-Not in the pending list but still open:
+The top's gate-level failures at one seed and its mutant score have left the pending list, since the bench now releases both resets for a few cycles at bring-up. No run record of the top shows that yet. The flow now gives the south response strip rows for the port buffers and pin diodes, and the floorplan check takes the notch corner from the die outline, and neither has a recorded top run either.
 
-* The project's floorplan check takes the notch corner from the slice outlines and so expects the 33 ports of the notch's east face 180 um west of the face (*Top floorplan against the 54% target*).
-* The slice has not been recorded at 767.34 um, so its 52.1% above is derived, not measured, and the slice timing, clock and hold figures above are those of the 729.54 um slice.
+Other points that are still open:
+
+* Six mutants survive the top bench in the slice's RTL. The slice's mutant check passes with them, so they stand as notes, not failures (*Slice second pass to GDS*).
 * The top's flat timing ran for ``func`` at the slow corner only, and density rules were not checked at either level. The SRAM is a black box to DRC and LVS.
