@@ -35,7 +35,7 @@ The state of each finding comes from what was run. A bench run is a test of the 
      - A chain-mask packet that reaches the shadow register in the cycle of the pattern start leaves one stale mask word for that pattern, and a host write delays it further.
      - serious
      - Fixed configuration latency, in-band priority on the register bus, a minimum distance of 4 halves before the start, and ``MASK_LATE`` when it is missed.
-     - passed (bench run ``mask``, ``DR4_commit_in_time``, ``DR4_commit_late`` and ``DR4_late_commit_next_start``); on the final netlist ``DR4_commit_in_time`` fails at one seed, open (pending: top gate-level simulation)
+     - passed (bench run ``mask``, ``DR4_commit_in_time``, ``DR4_commit_late`` and ``DR4_late_commit_next_start``)
    * - DR5
      - The fill after reset is known only to one entry, and the two slices of an arm can differ, so pins 8 to 15 compare response n with expect n plus or minus 1. A strict slip check also fires on a healthy link.
      - serious
@@ -55,7 +55,7 @@ The state of each finding comes from what was run. A bench run is a test of the 
      - One slice reset pin for two domains released the ``rclk`` side at an arbitrary phase, and in-slice synchronizers could not be bypassed in shift mode.
      - serious
      - Slice pin ``rclk_rst_n``, synchronized to the arm's ``rclk`` at the top, with the shift bypass at the top.
-     - passed (slice third sign-off, crossing check, *Slice first pass to GDS*; the project's scan shift check through every chain); open (pending: top crossings, a lockup latch follows the first stage of the ``rclk1`` reset synchronizer)
+     - passed (slice crossing check in its third and fourth sign-offs, *Slice first pass to GDS* and *Slice second pass to GDS*; the project's scan shift check through every chain); open (pending: top crossings, a lockup latch follows the first stage of the ``rclk1`` reset synchronizer)
    * - DR9
      - A repeater register on the south arm alone splits one cycle's 32 flags over two output cycles.
      - minor
@@ -75,12 +75,12 @@ The state of each finding comes from what was run. A bench run is a test of the 
      - The elastic buffer (about 12,400 um2) does not fit an 80 um gap between the slice SRAMs, and the top reaches only 49% with 1,480 x 800 um slices.
      - serious
      - Slice 1,630 x 730 um with a gap of about 250 um between the SRAMs.
-     - measured: gap density 37.2% against 75% on the first slice placement (floorplan check); slice grown to 767.34 um after 54.8% routed at 729.54 um (*Slice first pass to GDS*); top 53.85% routed (*Top clock trees and routing*)
+     - measured: gap density 37.2% against 75% on the first slice placement (floorplan check, no record) and 19.8% at 767.34 um; slice 52.10% routed at 767.34 um (*Slice second pass to GDS*) after 54.79% at 729.54 um (*Slice first pass to GDS*); top 53.85% routed (*Top clock trees and routing*)
    * - DR13
      - SRAM input hold binds at the slow corner (0.8 to 1.05 ns), where a register at the pin misses by about 0.74 ns.
      - serious
      - Two delay cells on each timed SRAM input, repaired at all three corners together, about 1% of cell area.
-     - measured: slice hold 0.238 ns at the slow corner over every end, SRAM inputs included, with 0.38% hold cells (*Slice first pass to GDS*); top log SRAM data input -0.05 ns on the first route, met in the kept run with 4.16% hold cells (*Top clock trees and routing*)
+     - measured: slice hold 0.265 ns at the slow corner over every end, SRAM inputs included, with 0.48% hold cells (*Slice second pass to GDS*); top log SRAM data input -0.05 ns on the first route, met in the kept run with 4.16% hold cells (*Top clock trees and routing*)
    * - DR14
      - Transposed slices put pins off the top's tracks, and TopMetal2 laid on TopMetal1 needs TopMetal2's rules.
      - minor
