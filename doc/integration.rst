@@ -52,7 +52,7 @@ Resets
 
 Both are active low, asserted asynchronously and released inside the block. Either may be asserted alone, in any order and at any time. The effect of each alone on the other domain is given in *Beckum-RCF interface*, section Resets. The first transfer after a reset may be offered in the first cycle in which ``exp_ready`` or ``host_req_ready`` is high.
 
-The block has one reset synchronizer for each domain, all at the top. The ``rclk`` synchronizers each drive the ``rclk_rst_n`` pins of their arm's two slices. In the routed top the ``rclk0`` synchronizer is placed at the south end of the channel between slices 0 and 1, beside the ``rclk0`` pin. The channel between slices 2 and 3 has no rows, so the ``rclk1`` synchronizer is placed in the south outer channel, about 0.8 mm east and 0.6 mm north of the ``rclk1`` pin. Both meet their timing in the routed top.
+The block has one reset synchronizer for each domain, all at the top. The ``rclk`` synchronizers each drive the ``rclk_rst_n`` pins of their arm's two slices. In the recorded routed top the ``rclk0`` synchronizer is placed at the south end of the channel between slices 0 and 1, beside the ``rclk0`` pin. The channel between slices 2 and 3 has no rows, so the ``rclk1`` synchronizer is placed in the south outer channel, about 0.8 mm east and 0.6 mm north of the ``rclk1`` pin. Both meet their timing in the routed top.
 
 Things the chip must not do
 ---------------------------
