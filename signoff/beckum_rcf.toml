@@ -32,6 +32,16 @@ lef = "$slice_views/rcf_slice.lef"
 gds = "build/rcf_slice/final.gds"
 lib = { slow = "$slice_views/rcf_slice_slow.lib", typical = "$slice_views/rcf_slice_typ.lib", fast = "$slice_views/rcf_slice_fast.lib" }
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches where a chain passes from one clock tree to another; they exist only in the layout netlist"
+
+[[allow]]
+what = "unread_input"
+names = ["host_req_data[26]", "host_req_data[27]"]
+reason = "bits 27:26 of the host request word are reserved and must be 0, so the host link ignores them"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -63,8 +73,15 @@ reason = "levels of the register bridge's four-phase handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_bridge.held_*", "u_register_bridge.read_value*"]
-reason = "request fields are held while the request is high and read data while the acknowledge is high"
+from = ["u_host_link.request_write", "u_host_link.request_target", "u_host_link.request_addr", "u_host_link.request_wdata"]
+to = ["u_register_bridge.*"]
+reason = "the host link holds the request fields from acceptance until the bridge is idle again, and the cclk side reads them only in states entered behind the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.read_value"]
+to = ["u_register_bridge.done_rdata"]
+reason = "read data is held while the acknowledge is high, and the hclk side takes it only behind the acknowledge synchronizer"
 
 [[timing.port]]
 name = "*"
