@@ -1,0 +1,102 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst over
+modes and corners of the named stage's own report, or of the sign-off
+command where the stage is ``sign-off``. Overflow is that of the global
+route, DRC the sign-off's marker count. Area is standard-cell area without
+fill. Each record below the table gives the causes and the report lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first synthesis
+     - both
+     - synthesis
+     - +1.109 slice, +1.967 top (cclk)
+     - 0
+     -
+     -
+     -
+     - 273,000 slice, 189,000 top
+     - *First synthesis and slice sizing*
+   * - trial placement
+     - slice
+     - detailed placement
+     - -1.88 (scan input into a falling-edge entry); cclk +0.44
+     -
+     - -0.39 (ideal clocks)
+     -
+     -
+     - 322,341
+     - *Slice first pass to GDS*
+   * - ``base960``
+     - top
+     - global route
+     - -0.91
+     -
+     -
+     - 411
+     -
+     -
+     - *Top floorplan against the 54% target*
+   * - ``base840``
+     - top
+     - global route
+     - -3.08
+     -
+     -
+     - 21,409
+     -
+     -
+     - *Top floorplan against the 54% target*
+   * - ``chosenA``
+     - top
+     - global route
+     - +0.12
+     -
+     -
+     - 0
+     -
+     -
+     - *Top floorplan against the 54% target*
+   * - first pass, third sign-off
+     - slice
+     - sign-off
+     - 0.000 (latch borrowing)
+     - 0
+     - +0.061
+     - 10
+     - 0
+     - 323,000
+     - *Slice first pass to GDS*
+   * - first whole sign-off
+     - top
+     - sign-off
+     - met
+     - 0
+     - met
+     - 205
+     - 0
+     -
+     - *Top clock trees and routing*
+   * - second pass, fifth sign-off
+     - slice
+     - sign-off, SIGNOFF PASS
+     - 0.000 (latch borrowing)
+     - 0
+     - +0.063
+     - 9
+     - 0
+     - 340,133
+     - *Slice second pass to GDS*
