@@ -73,3 +73,10 @@ check-floorplan-top: build/beckum_rcf/floorplan.pass
 build/beckum_rcf/place.png: build/beckum_rcf/place.def build/rcf_slice/rcf_slice.lef flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< BLOCK_LEFS=build/rcf_slice/rcf_slice.lef WIDTH=1600 IMAGE=$@ \
 	  openroad -no_init -exit flow/picture.tcl > $(basename $@)_picture.log 2>&1
+
+# The routed picture is committed for the documents, so it is drawn small.
+doc/images/beckum_rcf.png: build/beckum_rcf/final.def build/rcf_slice/rcf_slice.lef flow/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$< BLOCK_LEFS=build/rcf_slice/rcf_slice.lef WIDTH=800 IMAGE=$@ \
+	  openroad -no_init -exit flow/picture.tcl > build/beckum_rcf/final_picture.log 2>&1 \
+	  || { tail -20 build/beckum_rcf/final_picture.log; exit 1; }
