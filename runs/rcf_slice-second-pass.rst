@@ -141,6 +141,44 @@ figures and the record within its bounds::
 ``runs/rcf_slice-signoff-excerpt.txt`` holds the check lines of the fifth
 sign-off.
 
+Sixth sign-off
+--------------
+
+A scan-stitch change for the top (a chain may no longer leave a clock tree
+on a synchronizer's first stage, and each lockup latch stands beside the
+flop that launches into it) also moved the slice's lockup latches, so the
+slice was rebuilt from stage 5 and signed off a sixth time, with
+``--record`` and on the new bench::
+
+   SIGNOFF PASS rcf_slice: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+.. list-table:: Sixth sign-off, the slice as handed off
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Utilization (project's script)
+     - 51.87%
+   * - Cell area
+     - 337,295 um2
+   * - Hold slack, func and shift, slow / typical / fast (sign-off)
+     - 0.281 / 0.157 / 0.075 ns
+   * - Hold cells (project's script)
+     - 139 cells, 1,617 um2, 0.48%
+   * - Static drop
+     - 0.21%
+   * - DRC markers, router violations
+     - 0, 0
+   * - Mutants caught, all / control
+     - 86.7% / 90.0%
+   * - Coverage, lines / branches
+     - 100% / 99.3%
+
+The slice's LEF and timing views in ``build/rcf_slice`` were not rewritten
+after this rebuild: the change moved only lockup latches inside the
+outline, and the top was built on the views of the fifth sign-off. The
+hand-off views (``make handoff``) are written from the final layout.
+
 Open
 ----
 
@@ -155,9 +193,5 @@ Open
   chain map register, with the setup uncertainty added.
 * Density rules were not checked, and the SRAM is a black box to DRC and
   LVS.
-* The top testbench changed its reset sequence while the fifth sign-off
-  ran, after its bench, coverage, mutant and gate-level checks. The slice
-  RTL and layout are unchanged, but those four checks have not run on the
-  new bench here.
 * The routed picture (``doc/images/rcf_slice.png``) is drawn by
   ``make doc/images/rcf_slice.png`` from ``build/rcf_slice/final.def``.
