@@ -70,6 +70,7 @@ set sync_first_stage {*.stage\[0\]*}
 # south outer channel, where its wires crowd the bus of slice 3.
 set place_density 0.70
 set diode_blocks [list $slice_master]
+set diode_reach 30.0                   ;# um from its pin, past which a pin diode keeps its first net
 
 # ROUTING
 # The top is mostly wires between few cells, so every layer keeps more of

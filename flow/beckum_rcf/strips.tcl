@@ -2,7 +2,9 @@
 # Each slice input has its own diode, named after the pin, which stands in
 # the strip or channel beside it. Repair and the clock tree put new nets on
 # those pins, so every stage that may do so moves each diode back onto the
-# net of its pin.
+# net of its pin. A diode that found no row near its pin (under the west
+# arm) stays on the net where the placement stage left it, because on the
+# pin's net it would only lengthen the wire that it should protect.
 proc pin_diode_name {iterm} {
   return [string map {[ _ ] _ . _} "antenna_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
 }
@@ -21,6 +23,12 @@ proc attach_pin_diodes {} {
         continue
       }
       set anode [$diode findITerm [lindex $::antenna_diode 1]]
+      set pin_box [$iterm getBBox]
+      set diode_box [$diode getBBox]
+      set distance [expr {abs([$pin_box xMin] - [$diode_box xMin]) + abs([$pin_box yMin] - [$diode_box yMin])}]
+      if {$distance > $::diode_reach * [$block getDbUnitsPerMicron]} {
+        continue
+      }
       if {[$anode getNet] ne $net} {
         $anode disconnect
         $anode connect $net
