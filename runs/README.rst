@@ -100,3 +100,13 @@ fill. Each record below the table gives the causes and the report lines.
      - 0
      - 340,133
      - *Slice second pass to GDS*
+   * - second pass, whole sign-off
+     - top
+     - sign-off, ended in DRC without a verdict
+     - -0.052 (sign-off derates); +0.23 (flow)
+     -
+     - +0.09 (flow)
+     -
+     -
+     - 289,036
+     - *Top sign-off, second pass*

@@ -156,9 +156,11 @@ timing, with its 5% derates, differs on the one failing path above.
    * - router markers, antenna violations in the router's check
      - 66, 0
 
-The whole run was still in DRC when this was written, so its verdict, the
-levels and record checks and the figures that the record writes to
-runs/signoff.csv are not in this note. Every other check had ended, with
+The whole run was still in DRC when this was written, and it then ended
+without a report when the session that started it stopped, so it gave no
+verdict, and the levels and record checks and the figures that the record
+writes to runs/signoff.csv are missing. The next whole run must be started
+again from the start. Every other check had ended, with
 the results in runs/beckum_rcf-signoff-excerpt.txt, a copy of the run's
 check lines without its notes.
 
