@@ -87,3 +87,7 @@ against = "pin"
 [[goal]]
 figure = "bench_pin_compares_per_cycle"
 min = 32.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 17850000
