@@ -175,16 +175,17 @@ if {[llength $starts] != $scan_chains} {
 }
 
 # STITCH
-# Where a chain passes from one tree to another, a lockup latch clocked by
-# the root of the launching tree holds the data for half a period, so the
-# skew between the trees is not a hold risk in shift. Behind the
-# falling-edge tree the latch is open right after the launch and only
-# passes the data on, with a slack of 0 by borrowing. It stays on the root
-# all the same, because it is the one register that rclk reaches without
-# inversion, and the budget of the rclk reset counts from its arrival.
+# Where a chain passes from one tree to another on the same edge, a lockup
+# latch on the launching tree's root holds the data for half a period, so
+# the skew between the trees is no hold risk in shift. The latch is open in
+# the launching flops' idle phase: low for a rising-edge tree, high for a
+# falling-edge one. Where the chain also changes edge, the capture already
+# comes half a period from the launch, so the flops are wired straight. A
+# latch there would open on the capturing edge and give no hold at all.
 # The latch stands beside the flop that launches into it, because that flop
 # may be a reset synchronizer's last stage, whose net must stay short.
-set lockup [$db findMaster $lockup_master]
+set lockup(0) [$db findMaster $lockup_master(rising)]
+set lockup(1) [$db findMaster $lockup_master(falling)]
 set tie [$db findMaster [lindex $tie_high 0]]
 set latches 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -216,15 +217,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set position 0
   foreach member [lindex $chains $chain] {
     lassign $member tree inst
-    if {$previous_tree ne "" && $tree ne $previous_tree} {
+    set edge [lindex $tree 1]
+    if {$previous_tree ne "" && $tree ne $previous_tree && $edge == [lindex $previous_tree 1]} {
       set name "scan_lockup_${chain}_$position"
-      set latch [odb::dbInst_create $block $lockup $name]
+      set latch [odb::dbInst_create $block $lockup($edge) $name]
       set high [odb::dbInst_create $block $tie "${name}_tie"]
       set high_net [odb::dbNet_create $block "${name}_high"]
       set latch_net [odb::dbNet_create $block "${name}_q"]
       [$high findITerm [lindex $tie_high 1]] connect $high_net
       [$latch findITerm RESET_B] connect $high_net
-      [$latch findITerm GATE_N] connect $root_net([lindex $previous_tree 0])
+      [$latch findITerm [lindex $lockup_gate $edge]] connect $root_net([lindex $previous_tree 0])
       [$latch findITerm D] connect $previous_net
       [$latch findITerm Q] connect $latch_net
       lassign [[expr {$previous_inst eq "" ? $inst : $previous_inst}] getLocation] x y

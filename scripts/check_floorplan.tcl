@@ -307,8 +307,9 @@ foreach group [read_pin_table $flow_dir/$level/pins.txt] {
 # Each chain runs from its start to scan_out[k] through scan inputs and
 # lockup latches, every scan flop is on exactly one chain, the chains are
 # of equal length within one flop, a lockup latch stands wherever the
-# clock tree changes, and no chain ends or meets a lockup latch on a
-# synchronizer's first stage.
+# clock tree changes on the same edge and is open in the launching tree's
+# idle phase, a change of edge goes straight without one, and no chain
+# ends or meets a lockup latch on a synchronizer's first stage.
 proc clock_tree {net} {
   set inversions 0
   while {[llength [$net getBTerms]] == 0} {
@@ -337,6 +338,10 @@ proc clock_tree {net} {
   return [list [$net getName] [expr {$inversions % 2}]]
 }
 
+proc is_lockup {inst} {
+  return [expr {[[$inst getMaster] getName] in [list $::lockup_master(rising) $::lockup_master(falling)]}]
+}
+
 # The next element of a chain is a scan input, a latch input or a scan
 # output on the net, or behind buffers on it. Scan data passes through
 # buffers only.
@@ -349,7 +354,7 @@ proc next_element {net} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SCD" || ($pin eq "D" && [[$inst getMaster] getName] eq $::lockup_master)} {
+      if {$pin eq "SCD" || ($pin eq "D" && [is_lockup $inst])} {
         lappend found [list element $inst]
       } elseif {$pin eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm X] getNet]
@@ -389,6 +394,7 @@ array set seen {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lassign [lindex $starts $chain] net tree
   set length 0
+  set latch_tree {}
   set last {}
   while {1} {
     set found [next_element $net]
@@ -408,18 +414,34 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       break
     }
     set seen($object) $chain
-    if {[[$object getMaster] getName] eq $lockup_master} {
+    if {[is_lockup $object]} {
       if {$last ne "" && [string match $sync_first_stage [string map {\\ {}} [$last getName]]]} {
         fail "chain $chain leaves the synchronizer stage [$last getName] through a lockup latch"
       }
+      if {$tree ne ""} {
+        set edge [lindex $tree 1]
+        set expected $lockup_master([expr {$edge ? "falling" : "rising"}])
+        if {[[$object getMaster] getName] ne $expected} {
+          fail "chain $chain has [[$object getMaster] getName] at [$object getName] behind a tree of edge $edge, where $expected holds the data"
+        }
+        set gate [clock_tree [[$object findITerm [lindex $lockup_gate $edge]] getNet]]
+        if {[lindex $gate 0] ne [lindex $tree 0] || [lindex $gate 1] != 0} {
+          fail "chain $chain has its lockup latch [$object getName] on [lindex $gate 0], not on the launching root [lindex $tree 0]"
+        }
+      }
+      set latch_tree $tree
       set net [[$object findITerm Q] getNet]
       set tree {}
       continue
     }
     set flop_tree [clock_tree [[$object findITerm CLK] getNet]]
-    if {$tree ne "" && $flop_tree ne $tree} {
-      fail "chain $chain changes clock tree at [$object getName] without a lockup latch"
+    if {$tree ne "" && $flop_tree ne $tree && [lindex $flop_tree 1] == [lindex $tree 1]} {
+      fail "chain $chain changes clock tree on the same edge at [$object getName] without a lockup latch"
     }
+    if {$tree eq "" && $latch_tree ne "" && ($flop_tree eq $latch_tree || [lindex $flop_tree 1] != [lindex $latch_tree 1])} {
+      fail "chain $chain has a lockup latch before [$object getName] where the tree or the edge does not change"
+    }
+    set latch_tree {}
     set tree $flop_tree
     set last $object
     incr length

@@ -9,7 +9,7 @@ PARITY_FREE = re.compile(r"sg13g2_(buf|dlygate)\w*")
 INVERTER = re.compile(r"sg13g2_inv_\w+")
 CLOCK_GATE = re.compile(r"sg13g2_\w*lgcp_\w+")
 CLOCK_MUX = re.compile(r"sg13g2_mux2_\w+")
-LOCKUP = re.compile(r"sg13g2_dll\w+")
+LOCKUP = re.compile(r"sg13g2_dl[lh]\w+")
 BLOCK = "rcf_slice"
 
 
@@ -157,7 +157,11 @@ def trace_chain(netlist, chain, blocks):
             elements.append({"kind": "flop", "name": name, "clock": port, "parity": parity})
             net = netlist.pin_net(name, "SCD")
         elif LOCKUP.fullmatch(master):
-            port, parity = clock_parity(netlist, netlist.pin_net(name, "GATE_N"))
+            # A latch open on a high gate is kept as one open on a low gate
+            # behind one more inversion.
+            gate = "GATE_N" if "GATE_N" in pins else "GATE"
+            port, parity = clock_parity(netlist, netlist.pin_net(name, gate))
+            parity ^= gate == "GATE"
             elements.append({"kind": "latch", "name": name, "clock": port, "parity": parity})
             net = netlist.pin_net(name, "D")
         elif master == BLOCK and pin == "scan_out":
