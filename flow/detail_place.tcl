@@ -64,6 +64,30 @@ foreach inst [$block getInsts] {
   }
 }
 puts "antenna diodes at block pins: $diodes"
+
+# ANTENNA DIODES AT PORTS
+# A hardened level puts a diode on every input inside its own edge, so that
+# the long wire that the top brings to the pin is protected whatever the
+# top's rows allow. Its abstract then states the diode's area on the pin.
+set port_diode_count 0
+if {$port_diodes} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set inst [odb::dbInst_create $block $diode [string map {[ _ ] _} "antenna_port_[$bterm getName]"]]
+    [$inst findITerm [lindex $antenna_diode 1]] connect $net
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr port_diode_count
+  }
+}
+puts "antenna diodes at ports: $port_diode_count"
 global_connect
 
 # LEGALIZATION

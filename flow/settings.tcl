@@ -34,6 +34,8 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set port_buffer sg13g2_buf_4
 set antenna_diode {sg13g2_antennanp A}
+set port_diodes 0
+set shift_pin_skew {}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # SCAN
@@ -41,5 +43,7 @@ set scan_twin(sg13g2_dfrbp_1) sg13g2_sdfrbp_1
 set scan_twin(sg13g2_dfrbp_2) sg13g2_sdfrbp_2
 set scan_twin(sg13g2_dfrbpq_1) sg13g2_sdfrbpq_1
 set scan_twin(sg13g2_dfrbpq_2) sg13g2_sdfrbpq_2
-set lockup_master sg13g2_dllrq_1
+set lockup_master(rising) sg13g2_dllrq_1
+set lockup_master(falling) sg13g2_dlhrq_1
+set lockup_gate {GATE_N GATE}
 set scan_enable_port scan_en

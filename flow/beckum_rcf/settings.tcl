@@ -69,7 +69,9 @@ set sync_first_stage {*.stage\[0\]*}
 # A lower density spreads the top's logic out of the elbow and down the
 # south outer channel, where its wires crowd the bus of slice 3.
 set place_density 0.70
-set diode_blocks [list $slice_master]
+# The slice carries a diode on each of its inputs and states its area in
+# its abstract, so its pins need no diodes here.
+set diode_blocks {}
 set diode_reach 30.0                   ;# um from its pin, past which a pin diode keeps its first net
 
 # ROUTING

@@ -43,6 +43,7 @@ set sync_first_stage {*.stage\[0\]*}
 # PLACEMENT
 set place_density 0.60
 set diode_blocks {}
+set port_diodes 1
 
 # ROUTING
 # Metal2 carries most pin access among the dense cells, so it is derated
@@ -53,6 +54,11 @@ set layer_adjustment(Metal2) 0.65
 set layer_adjustment(Metal3) 0.5
 set layer_adjustment(Metal4) 0.15
 set layer_adjustment(Metal5) 0.15
+
+# SHIFT SKEW BUDGET
+# In shift mode the top brings tclk to rclk up to this much before or
+# after cclk.
+set shift_pin_skew {rclk 2.0}
 
 # CLOCK TREE
 # Skew is bounded below the 0.5 ns target, so that routing and the port
