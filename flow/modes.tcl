@@ -19,6 +19,18 @@ proc read_modes {} {
   }
   read_sdc constraints/${level}_shift.sdc
   set_propagated_clock [all_clocks]
+
+  # SKEW BUDGET AT THE CLOCK PINS
+  # tclk reaches a block's clock pins through different trees of its parent.
+  # A pin with a budget takes it early and late as source latency, so that
+  # repairs leave that much hold between its tree and the others. Paths
+  # within one tree get it back as common path pessimism. The sign-off
+  # refuses a latency on a port, so the budget lives here and not in the
+  # constraints.
+  foreach {port budget} $::shift_pin_skew {
+    set_clock_latency -source -early -clock tclk [expr {-$budget}] [get_ports $port]
+    set_clock_latency -source -late -clock tclk $budget [get_ports $port]
+  }
   set_mode func
 }
 

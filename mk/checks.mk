@@ -92,9 +92,9 @@ $(foreach level,$(LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK
 timing_slacks = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/timing/$(1)/$(mode)_$(corner)/slack.txt))
 
 # FLAT TIMING
-$(CHECKS)/flat_timing/pass: $(call timing_slacks,beckum_rcf) scripts/flat_timing.py
+$(CHECKS)/flat_timing/pass: $(call timing_slacks,beckum_rcf) scripts/flat_timing.py flow/rcf_slice/settings.tcl
 	mkdir -p $(@D)
-	python3 scripts/flat_timing.py --figures $(CHECKS)/timing/beckum_rcf --report $(@D)/report.txt
+	python3 scripts/flat_timing.py --figures $(CHECKS)/timing/beckum_rcf --budget flow/rcf_slice/settings.tcl --report $(@D)/report.txt
 	touch $@
 
 # SKEW AND INSERTION DELAY
@@ -144,6 +144,7 @@ check-cases: $(CELL_MODELS)
 	$(call expect_failure,$(MAKE) --no-print-directory -s $(CASES)/scan_shift/pass,scan_shift,1 shift correctly: FAIL)
 	$(call expect_failure,$(MAKE) --no-print-directory -s $(CASES)/reset_known/pass,reset_known,exp_ready)
 	$(call expect_failure,python3 scripts/flat_timing.py --figures tests/cases/timing --report $(CASES)/flat_timing.txt,flat_timing,FAIL: func typ: hold slack)
+	$(call expect_failure,python3 scripts/flat_timing.py --figures tests/cases/timing --budget flow/rcf_slice/settings.tcl --report $(CASES)/flat_timing_skew.txt,flat_timing_skew,FAIL: shift fast: u_slice1 rclk)
 	$(call expect_failure,python3 scripts/clock_tree.py --slice tests/cases/timing/func_slow --block tests/cases/timing/func_slow --report $(CASES)/clock_tree.txt,clock_tree,FAIL: slice cclk: skew)
 	$(call expect_failure,LEVEL=rcf_slice OUT=$(CASES)/utilization DATABASE=tests/cases/small_slice.def $(PNR) scripts/utilization.tcl,utilization,FAIL: .* is more than 1 point from 52%)
 	$(call expect_failure,LEVEL=rcf_slice OUT=$(CASES)/hold_buffers DATABASE=tests/cases/small_slice.def FIGURES=tests/cases/timing $(PNR) scripts/hold_buffers.tcl,hold_buffers,FAIL: hold buffers take)

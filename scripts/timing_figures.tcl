@@ -77,4 +77,20 @@ if {$corner eq "slow"} {
   }
   close $file
 }
+# SHIFT CLOCK AT THE SLICE PINS
+# Early and late arrival of tclk at each slice's clock pins, against which
+# flat timing holds the slice's skew budget between them.
+if {$mode eq "shift" && [llength $slices]} {
+  set file [open $out_dir/pins.txt w]
+  foreach slice $slices {
+    foreach pin {cclk rclk} {
+      with_output_to_variable text [list report_arrival -digits 4 [get_pins $slice/$pin]]
+      if {![regexp {\(tclk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+        error "no rising tclk arrival at $slice/$pin"
+      }
+      puts $file "$slice $pin $early $late"
+    }
+  }
+  close $file
+}
 puts "timing figures of $level, mode $mode, corner $corner written to $out_dir"
