@@ -429,6 +429,8 @@ Resets
 
 The fail log and the register bridge span both domains. A reset of either domain alone empties the log and ends any host access in flight. It reaches the other, running domain through a synchronizer, and there first blocks the ports and the register bus and then clears that side. So a reset of one domain never changes a register, a map entry or a counter of the other, and never produces a register access.
 
+The running domain sees the other reset port through two synchronizer stages and a flush register. The flush is therefore set on the third edge of its clock after the port edge, at most 3 cycles later (25.4 ns on ``cclk``, 30 ns on ``hclk``), and that side's registers are cleared on the fourth edge. A first stage that resolves late adds one cycle. The release of the reset takes the same 3 edges. Only ``host_req_ready`` is blocked by the synchronizer itself, so it falls after the second ``hclk`` edge at which ``core_rst_n`` is low.
+
 * ``core_rst_n`` alone: the log is emptied, a host access in flight is answered with ``STATUS`` aborted, and ``host_req_ready`` stays low until the core is out of reset and the log is empty on both sides. A response already offered stays valid until it transfers. Records being written during the reset are lost.
 * ``host_rst_n`` alone: the log is emptied, an outstanding slice read is cancelled with ``reg_cancel``, and its data never answers a later request. Patterns, compares, counters and the bitmap go on unchanged. Records produced while the reset reaches ``cclk`` are lost and not counted as dropped.
 
@@ -442,10 +444,10 @@ While the logic behind it is in reset, a port accepts nothing: ``exp_ready`` is 
      - Derivation
    * - ``core_rst_n``
      - 120 ns
-     - 3 periods of ``c2clk`` plus a 2-stage synchronizer on ``c2clk`` (85 ns); the clear of the ``hclk`` side, 2 synchronizer stages and 3 cycles of ``hclk`` (50 ns)
+     - 3 periods of ``c2clk`` plus a 2-stage synchronizer on ``c2clk`` (85 ns); the clear of the ``hclk`` side, 2 synchronizer stages, the flush register and 3 cycles of ``hclk`` (60 ns)
    * - ``host_rst_n``
      - 120 ns
-     - 3 periods of ``hclk`` plus 2 synchronizer stages (50 ns); the clear of the ``cclk`` side, 3 synchronizer stages and the cancel and drain of a slice read, 8 cycles of ``cclk`` (93 ns)
+     - 3 periods of ``hclk`` plus 2 synchronizer stages (50 ns); the clear of the ``cclk`` side, 3 synchronizer stages, the flush register and the cancel and drain of a slice read, 8 cycles of ``cclk`` (102 ns)
 
 The first request after a reset may be offered in the first cycle in which ``exp_ready`` or ``host_req_ready`` is high.
 

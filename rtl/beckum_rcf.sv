@@ -130,8 +130,12 @@ module beckum_rcf
   // clears its half of the log and the bridge while it is low.
   logic host_running_cclk;
   logic core_running_hclk;
-  logic host_down;
   logic core_down;
+  logic host_down_arbiter;
+  logic host_down_log;
+  logic host_down_bridge;
+  logic core_down_log;
+  logic core_down_bridge;
 
   rcf_sync u_host_reset_sync (
     .clk  (cclk_int),
@@ -147,7 +151,33 @@ module beckum_rcf
     .q    (core_running_hclk)
   );
 
-  assign host_down = !host_running_cclk;
+  // Every unit takes the flush from its own register behind the synchronizer,
+  // so that each copy drives a small local fanout. Synthesis keeps the equal
+  // registers apart.
+  always_ff @(posedge cclk_int or negedge cclk_rst_n) begin
+    if (!cclk_rst_n) begin
+      host_down_arbiter <= 1'b1;
+      host_down_log <= 1'b1;
+      host_down_bridge <= 1'b1;
+    end else begin
+      host_down_arbiter <= !host_running_cclk;
+      host_down_log <= !host_running_cclk;
+      host_down_bridge <= !host_running_cclk;
+    end
+  end
+
+  always_ff @(posedge hclk_int or negedge hclk_rst_n) begin
+    if (!hclk_rst_n) begin
+      core_down_log <= 1'b1;
+      core_down_bridge <= 1'b1;
+    end else begin
+      core_down_log <= !core_running_hclk;
+      core_down_bridge <= !core_running_hclk;
+    end
+  end
+
+  // The host link blocks host_req_ready straight from the synchronizer, so the
+  // port falls one hclk edge before the flush registers are set.
   assign core_down = !core_running_hclk;
 
   // EXPECT INPUT AND SPLIT
@@ -283,7 +313,7 @@ module beckum_rcf
   rcf_register_bridge u_register_bridge (
     .hclk        (hclk_int),
     .hclk_rst_n  (hclk_rst_n),
-    .core_down   (core_down),
+    .core_down   (core_down_bridge),
     .start       (bridge_start),
     .held_write  (request_write),
     .held_target (request_target),
@@ -295,7 +325,7 @@ module beckum_rcf
     .done_rdata  (bridge_rdata),
     .cclk        (cclk_int),
     .cclk_rst_n  (cclk_rst_n),
-    .host_down   (host_down),
+    .host_down   (host_down_bridge),
     .inband_valid(inband_valid),
     .inband_addr (inband_addr),
     .inband_data (inband_data),
@@ -443,7 +473,7 @@ module beckum_rcf
     .cclk            (cclk_int),
     .rst_n           (cclk_rst_n),
     .scan_en         (scan_en),
-    .host_down       (host_down),
+    .host_down       (host_down_arbiter),
     .record_enable   (record_enable),
     .left_pattern    (left_pattern),
     .half_cell       (half_cell),
@@ -463,14 +493,14 @@ module beckum_rcf
   rcf_fail_log u_fail_log (
     .cclk       (cclk_int),
     .cclk_rst_n (cclk_rst_n),
-    .host_down  (host_down),
+    .host_down  (host_down_log),
     .push       (log_push),
     .record     (log_record),
     .full       (log_full),
     .level      (log_level),
     .hclk       (hclk_int),
     .hclk_rst_n (hclk_rst_n),
-    .core_down  (core_down),
+    .core_down  (core_down_log),
     .read       (log_read),
     .read_done  (log_done),
     .read_record(log_read_record)

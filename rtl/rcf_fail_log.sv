@@ -22,9 +22,10 @@ module rcf_fail_log
 
   localparam int POINTER_BITS = LOG_ADDR_BITS + 1;
 
-  // The pointer synchronizers are one stage deeper than the reset flush
-  // synchronizers, so a pointer that jumps on the other side's reset is never
-  // used before the flush blocks it.
+  // Each side decodes the other side's pointer into a register behind three
+  // synchronizer stages, which puts it one edge behind the reset flush (two
+  // stages and a flush register). A pointer that jumps on the other side's
+  // reset is therefore never used before the flush blocks it.
   localparam int POINTER_STAGES = 3;
 
   logic [POINTER_BITS-1:0] write_pointer;
@@ -149,7 +150,14 @@ module rcf_fail_log
     .q    (write_gray_synced)
   );
 
-  assign write_seen = from_gray(write_gray_synced);
+  always_ff @(posedge hclk or negedge hclk_rst_n) begin
+    if (!hclk_rst_n) begin
+      write_seen <= '0;
+    end else begin
+      write_seen <= from_gray(write_gray_synced);
+    end
+  end
+
   assign empty = core_down || (read_pointer == write_seen);
 
   always_ff @(posedge hclk or negedge hclk_rst_n) begin

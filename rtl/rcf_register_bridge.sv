@@ -39,10 +39,11 @@ module rcf_register_bridge
     BUS_DONE
   } bus_state_t;
 
-  // The request and acknowledge synchronizers are one stage deeper than the
-  // reset flush synchronizers, so an edge caused by the other side's reset
-  // is never acted on before the flush blocks it.
-  localparam int HANDSHAKE_STAGES = 3;
+  // The request and acknowledge synchronizers take one edge more than the
+  // reset flush (two synchronizer stages and a flush register), so an edge
+  // caused by the other side's reset is never acted on before the flush
+  // blocks it.
+  localparam int HANDSHAKE_STAGES = 4;
 
   logic        request;          // hclk, level of the four-phase handshake
   logic        done_aborted;
