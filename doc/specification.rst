@@ -195,7 +195,7 @@ RTL freeze
 
 The RTL is frozen at the commit named in the README. The pin order of each level is the pin order table of its layout (``flow/rcf_slice/pins.txt`` and ``flow/beckum_rcf/pins.txt``), which the floorplan scripts read and the hand-off copies. After the freeze an RTL change needs a reason from a run report, a review finding or a failing test, and the run that follows it is recorded.
 
-The reset flush was registered after the freeze. The top's second whole sign-off missed setup by 0.052 ns at the slow corner in ``func`` under its 5% derates, on the path from ``u_host_reset_sync.stage[1]`` to ``u_record_arbiter.drop_count[2]`` (*Top sign-off, second pass*). The synchronized host reset fanned out through gates into the record arbiter, the fail log and the register bridge, and two weak gates on that path drove slews of 1.55 and 1.73 ns. Each of these units now takes the flush from its own register behind the synchronizer, and the core reset's flush on ``hclk`` is built the same way for the fail log and the bridge. The flush is set one cycle later than before, within 3 cycles of the port edge, which the 120 ns minimum resets still cover. The fail log now registers its decoded write pointer on ``hclk`` and the bridge's request and acknowledge synchronizers have four stages, so that both still see the other side's reset one edge after the flush. The testbench passes on this change through the sign-off command, and a synthesis of the top keeps the five flush registers apart. The layout and the whole sign-off have not been run on it.
+The reset flush was registered after the freeze, at commit 84068c1. The top's second whole sign-off missed setup by 0.052 ns at the slow corner in ``func`` under its 5% derates, on the path from ``u_host_reset_sync.stage[1]`` to ``u_record_arbiter.drop_count[2]`` (*Top sign-off, second pass*). The synchronized host reset fanned out through gates into the record arbiter, the fail log and the register bridge, and two weak gates on that path drove slews of 1.55 and 1.73 ns. Each of these units now takes the flush from its own register behind the synchronizer, and the core reset's flush on ``hclk`` is built the same way for the fail log and the bridge. The flush is set one cycle later than before, within 3 cycles of the port edge, which the 120 ns minimum resets still cover. The fail log now registers its decoded write pointer on ``hclk`` and the bridge's request and acknowledge synchronizers have four stages, so that both still see the other side's reset one edge after the flush. The testbench passes on this change through the sign-off command, and a synthesis of the top keeps the five flush registers apart. The layout and the whole sign-off have not been run on it.
 
 Each level's die and core are derived from its utilization target, where utilization is (standard cells + SRAMs) over the core, less the slice outlines at the top.
 
