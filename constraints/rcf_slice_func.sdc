@@ -31,9 +31,12 @@ set_output_delay {*}[at_mean_arrival cclk] -min 0.0 $core_outputs
 # The rclk reset leaves the top's synchronizer on a rising edge and releases
 # the write side of the elastic buffer, which runs on the falling edge. Of
 # that half period the top takes 2.0 ns, so its rclk synchronizers must sit
-# near the arm's clock entry.
-set_input_delay {*}[at_mean_arrival rclk] -max 2.0 [get_ports rclk_rst_n]
-set_input_delay {*}[at_mean_arrival rclk] -min 0.0 [get_ports rclk_rst_n]
+# near the arm's clock entry. Every rclk register is on the falling edge,
+# which the mean arrival's reference pin cannot name, so the budget counts
+# from the mean arrival as a number.
+set rclk_arrival [mean_clock_arrival rclk]
+set_input_delay -clock rclk -max [expr {$rclk_arrival + 2.0}] [get_ports rclk_rst_n]
+set_input_delay -clock rclk -min $rclk_arrival [get_ports rclk_rst_n]
 
 # RESPONSES
 # Data is valid 1.0 to 3.0 ns after rclk at the pin and is captured on the
