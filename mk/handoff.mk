@@ -36,38 +36,43 @@ $(HANDOFF_WORK)/%/files.done: build/%/final.gds build/%/final.v build/%/final_pg
 
 # STANDALONE CONSTRAINTS
 # The committed constraints are read on the routed netlist behind the
-# built tree and written back with every budget as a number and a pin.
+# built tree and written back with every budget as a number and a pin, one
+# file for each mode and corner, since a budget may count from the mean
+# clock arrival of its corner.
 define handoff_sdc_rule
-$(HANDOFF)/$(1)/$(1)_$(2).sdc: constraints/$(1)_$(2).sdc scripts/standalone_sdc.tcl build/$(1)/final.v \
-    $(call handoff_spefs,$(1)) $(HANDOFF_BLOCK_VIEWS_$(1))
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc scripts/standalone_sdc.tcl build/$(1)/final.v \
+    build/$(1)/final_$(3).spef $(HANDOFF_BLOCK_VIEWS_$(1))
 	mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
-	LEVEL=$(1) MODE=$(2) OUT=$$@ BUILD=build/$(1) BLOCK_LIBS="$(HANDOFF_BLOCK_LIBS_$(1))" \
-	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/standalone_sdc.tcl > $(HANDOFF_WORK)/$(1)/sdc_$(2).log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/$(1)/sdc_$(2).log; exit 1; }
-	grep -q "^constraints of $(1) in mode $(2) written" $(HANDOFF_WORK)/$(1)/sdc_$(2).log || { tail -20 $(HANDOFF_WORK)/$(1)/sdc_$(2).log; exit 1; }
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) OUT=$$@ BUILD=build/$(1) BLOCK_LIBS="$(HANDOFF_BLOCK_LIBS_$(1))" \
+	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/standalone_sdc.tcl > $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log; exit 1; }
+	grep -q "^constraints of $(1) in mode $(2) at the $(3) corner written" $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log; exit 1; }
 
-$(HANDOFF_CHECKS)/$(1)/sdc_$(2).pass: $(HANDOFF)/$(1)/$(1)_$(2).sdc scripts/sdc_check.py scripts/sdc_readback.tcl build/$(1)/final.v
+$(HANDOFF_CHECKS)/$(1)/sdc_$(2)_$(3).pass: $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc scripts/sdc_check.py scripts/sdc_readback.tcl build/$(1)/final.v
 	mkdir -p $$(@D)
 	python3 scripts/sdc_check.py --sdc $$< --level $(1) --netlist build/$(1)/final.v \
-	  $(if $(HANDOFF_BLOCK_LIBS_$(1)),--block-lib $(subst CORNER,slow,$(HANDOFF_BLOCK_LIBS_$(1)))) --report $$(@D)/sdc_$(2).txt
+	  $(if $(HANDOFF_BLOCK_LIBS_$(1)),--block-lib $(subst CORNER,slow,$(HANDOFF_BLOCK_LIBS_$(1)))) --report $$(@D)/sdc_$(2)_$(3).txt
 	touch $$@
 endef
-$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
 
 # TIMING MODELS AND ABSTRACT
-# The models come from the functional constraints without the driving
-# cells, which would count into every arc, and with scan_en free, so that
-# the scan enable and the chains have arcs for shift mode too.
-$(HANDOFF_WORK)/%/views.sdc: $(HANDOFF)/$$*/$$*_func.sdc
-	mkdir -p $(@D)
-	grep -v -e '^set_driving_cell' -e '^set_case_analysis 0 \[get_ports {scan_en}\]' $< > $@
-
+# Each corner's model comes from that corner's functional constraints
+# without the driving cells, which would count into every arc, and with
+# scan_en free, so that the scan enable and the chains have arcs for shift
+# mode too.
 define handoff_view_rule
+$(HANDOFF_WORK)/$(1)/views_$(2).sdc: $(HANDOFF)/$(1)/$(1)_func_$(2).sdc
+	mkdir -p $$(@D)
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis 0 \[get_ports {scan_en}\]' $$< > $$@
+
 $(HANDOFF)/$(1)/$(1)_$(2).lib $(if $(filter slow,$(2)),$(HANDOFF_WORK)/$(1)/abstract.lef) &: build/$(1)/9_detail_route.odb \
-    build/$(1)/final_$(2).spef $(HANDOFF_WORK)/$(1)/views.sdc flow/views.tcl flow/open.tcl flow/settings.tcl flow/$(1)/settings.tcl \
+    build/$(1)/final_$(2).spef $(HANDOFF_WORK)/$(1)/views_$(2).sdc flow/views.tcl flow/open.tcl flow/settings.tcl flow/$(1)/settings.tcl \
     $(HANDOFF_BLOCK_VIEWS_$(1))
 	mkdir -p $(HANDOFF)/$(1)
-	LEVEL=$(1) CORNERS=$(2) SDC=$(HANDOFF_WORK)/$(1)/views.sdc LIBERTY=$(HANDOFF)/$(1)/$(1)_$(2).lib \
+	LEVEL=$(1) CORNERS=$(2) SDC=$(HANDOFF_WORK)/$(1)/views_$(2).sdc LIBERTY=$(HANDOFF)/$(1)/$(1)_$(2).lib \
 	  $(if $(filter slow,$(2)),ABSTRACT=$(HANDOFF_WORK)/$(1)/abstract.lef) THREADS=$(THREADS) \
 	  $$(PNR) flow/views.tcl > $(HANDOFF_WORK)/$(1)/views_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/views_$(2).log; exit 1; }
 endef
@@ -113,32 +118,32 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval SLICE_FLAT_SPEF_$(corner) := build/be
 
 define slice_check_rule
 $(HANDOFF_WORK)/rcf_slice/model/$(1)_$(2)_hier.txt: $(HANDOFF)/rcf_slice/rcf_slice_$(2).lib build/beckum_rcf/final.v \
-    build/beckum_rcf/final_$(2).spef $(HANDOFF)/beckum_rcf/beckum_rcf_$(1).sdc scripts/view_check.tcl
-	$$(call view_check_recipe,hier,$(2),$(HANDOFF)/rcf_slice/rcf_slice_$(2).lib,build/beckum_rcf/final.v,beckum_rcf,build/beckum_rcf/final_$(2).spef,$(HANDOFF)/beckum_rcf/beckum_rcf_$(1).sdc,,$(HANDOFF_SLICES))
+    build/beckum_rcf/final_$(2).spef $(HANDOFF)/beckum_rcf/beckum_rcf_$(1)_$(2).sdc scripts/view_check.tcl
+	$$(call view_check_recipe,hier,$(2),$(HANDOFF)/rcf_slice/rcf_slice_$(2).lib,build/beckum_rcf/final.v,beckum_rcf,build/beckum_rcf/final_$(2).spef,$(HANDOFF)/beckum_rcf/beckum_rcf_$(1)_$(2).sdc,,$(HANDOFF_SLICES))
 
 $(HANDOFF_WORK)/rcf_slice/model/$(1)_$(2)_flat.txt: build/rcf_slice/final.v build/beckum_rcf/final.v build/rcf_slice/final_$(2).spef \
-    build/beckum_rcf/final_$(2).spef $(HANDOFF)/beckum_rcf/beckum_rcf_$(1).sdc scripts/view_check.tcl
-	$$(call view_check_recipe,flat,$(2),,build/rcf_slice/final.v build/beckum_rcf/final.v,beckum_rcf,$(SLICE_FLAT_SPEF_$(2)),$(HANDOFF)/beckum_rcf/beckum_rcf_$(1).sdc,,$(HANDOFF_SLICES))
+    build/beckum_rcf/final_$(2).spef $(HANDOFF)/beckum_rcf/beckum_rcf_$(1)_$(2).sdc scripts/view_check.tcl
+	$$(call view_check_recipe,flat,$(2),,build/rcf_slice/final.v build/beckum_rcf/final.v,beckum_rcf,$(SLICE_FLAT_SPEF_$(2)),$(HANDOFF)/beckum_rcf/beckum_rcf_$(1)_$(2).sdc,,$(HANDOFF_SLICES))
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call slice_check_rule,$(mode),$(corner)))))
-
-$(HANDOFF_WORK)/beckum_rcf/ports.sdc: $(HANDOFF)/beckum_rcf/beckum_rcf_func.sdc
-	mkdir -p $(@D)
-	grep -v -e '^current_design' -e '^set_case_analysis 0 \[get_ports {scan_en}\]' $< \
-	  | sed 's/ -reference_pin \[get_pins {[^}]*}\]//' > $@
 
 $(HANDOFF_WORK)/beckum_rcf/model.v: build/beckum_rcf/final.v scripts/view_check.py
 	mkdir -p $(@D)
 	python3 scripts/view_check.py wrapper --netlist $< --top beckum_rcf --out $@
 
 define top_check_rule
+$(HANDOFF_WORK)/beckum_rcf/ports_$(1).sdc: $(HANDOFF)/beckum_rcf/beckum_rcf_func_$(1).sdc
+	mkdir -p $$(@D)
+	grep -v -e '^current_design' -e '^set_case_analysis 0 \[get_ports {scan_en}\]' $$< \
+	  | sed 's/ -reference_pin \[get_pins {[^}]*}\]//' > $$@
+
 $(HANDOFF_WORK)/beckum_rcf/model/func_$(1)_model.txt: $(HANDOFF)/beckum_rcf/beckum_rcf_$(1).lib $(HANDOFF_WORK)/beckum_rcf/model.v \
-    $(HANDOFF_WORK)/beckum_rcf/ports.sdc scripts/view_check.tcl
-	$$(call view_check_recipe,model,$(1),$(HANDOFF)/beckum_rcf/beckum_rcf_$(1).lib,$(HANDOFF_WORK)/beckum_rcf/model.v,beckum_rcf_model,,$(HANDOFF_WORK)/beckum_rcf/ports.sdc,$(TOP_CLOCK_PORTS),)
+    $(HANDOFF_WORK)/beckum_rcf/ports_$(1).sdc scripts/view_check.tcl
+	$$(call view_check_recipe,model,$(1),$(HANDOFF)/beckum_rcf/beckum_rcf_$(1).lib,$(HANDOFF_WORK)/beckum_rcf/model.v,beckum_rcf_model,,$(HANDOFF_WORK)/beckum_rcf/ports_$(1).sdc,$(TOP_CLOCK_PORTS),)
 
 $(HANDOFF_WORK)/beckum_rcf/model/func_$(1)_layout.txt: build/rcf_slice/rcf_slice_$(1).lib build/beckum_rcf/final.v \
-    build/beckum_rcf/final_$(1).spef $(HANDOFF_WORK)/beckum_rcf/ports.sdc scripts/view_check.tcl
-	$$(call view_check_recipe,layout,$(1),build/rcf_slice/rcf_slice_$(1).lib,build/beckum_rcf/final.v,beckum_rcf,build/beckum_rcf/final_$(1).spef,$(HANDOFF_WORK)/beckum_rcf/ports.sdc,$(TOP_CLOCK_PORTS),)
+    build/beckum_rcf/final_$(1).spef $(HANDOFF_WORK)/beckum_rcf/ports_$(1).sdc scripts/view_check.tcl
+	$$(call view_check_recipe,layout,$(1),build/rcf_slice/rcf_slice_$(1).lib,build/beckum_rcf/final.v,beckum_rcf,build/beckum_rcf/final_$(1).spef,$(HANDOFF_WORK)/beckum_rcf/ports_$(1).sdc,$(TOP_CLOCK_PORTS),)
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_check_rule,$(corner))))
 
@@ -161,7 +166,7 @@ $(HANDOFF_CHECKS)/beckum_rcf/model.pass: $(call model_slacks,beckum_rcf,func,mod
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)/files.done $(HANDOFF)/$(level)/$(level).lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib) \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/$(level)/sdc_$(mode).pass) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/$(level)/sdc_$(mode)_$(corner).pass)) \
     $(HANDOFF_CHECKS)/$(level)/lef.pass $(HANDOFF_CHECKS)/$(level)/model.pass)
 
 # BAD INPUTS

@@ -1,31 +1,26 @@
 set level $::env(LEVEL)
 set mode $::env(MODE)
+set corner $::env(CORNER)
 set out $::env(OUT)
 set build_dir $::env(BUILD)
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_suffix [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
 set sram_suffix [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
 
-# CORNERS
-# Every corner is loaded, so that the reference pin of each budget is the
-# register nearest the mean arrival at all three at once. The slice is
+# CORNER
+# One corner a session, as the sign-off reads the constraints, because a
+# budget may count from the mean clock arrival of its corner. The slice is
 # timed at the top by its Liberty view, as in the sign-off.
-set corners {slow typ fast}
-define_corners {*}$corners
-foreach corner $corners {
-  read_liberty -corner $corner $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_suffix $corner].lib
-  read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_[dict get $sram_suffix $corner].lib
-  foreach lib $::env(BLOCK_LIBS) {
-    read_liberty -corner $corner [string map [list CORNER $corner] $lib]
-  }
+read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_suffix $corner].lib
+read_liberty $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_[dict get $sram_suffix $corner].lib
+foreach lib $::env(BLOCK_LIBS) {
+  read_liberty [string map [list CORNER $corner] $lib]
 }
 
 # ROUTED NETLIST
 read_verilog $build_dir/final.v
 link_design $level
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/final_$corner.spef
-}
+read_spef $build_dir/final_$corner.spef
 
 # CONSTRAINTS
 # The port budgets follow the built tree, as the sign-off times them.
@@ -34,8 +29,8 @@ read_sdc constraints/${level}_$mode.sdc
 set_propagated_clock [all_clocks]
 write_sdc -digits 6 -no_timestamp $out
 
-# The driving cell is named in the slow library, so that name is dropped
-# to let each corner take its own buf_4.
+# The driving cell is written with the name of its Liberty library, which
+# is dropped so that any library of the corner serves.
 set file [open $out]
 set text [read $file]
 close $file
@@ -43,4 +38,4 @@ regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text
 set file [open $out w]
 puts -nonewline $file $text
 close $file
-puts "constraints of $level in mode $mode written to $out"
+puts "constraints of $level in mode $mode at the $corner corner written to $out"
