@@ -34,6 +34,11 @@ $(HANDOFF_WORK)/%/files.done: build/%/final.gds build/%/final.v build/%/final_pg
 	cp flow/$*/pins.txt $(HANDOFF)/$*/$*_pins.txt
 	touch $@
 
+$(HANDOFF_CHECKS)/%/gds.pass: $(HANDOFF_WORK)/%/files.done build/%/final.def scripts/gds_check.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/gds_check.py --gds $(HANDOFF)/$*/$*.gds --def build/$*/final.def --top $* --report $(@D)/gds.txt
+	touch $@
+
 # STANDALONE CONSTRAINTS
 # The committed constraints are read on the routed netlist behind the
 # built tree and written back with every budget as a number and a pin, one
@@ -163,11 +168,28 @@ $(HANDOFF_CHECKS)/beckum_rcf/model.pass: $(call model_slacks,beckum_rcf,func,mod
 	  --bounded $(HANDOFF_BOUNDED_beckum_rcf) $(call model_cases,beckum_rcf,func,model,layout) --report $(@D)/model.txt
 	touch $@
 
+# ARCS OF EVERY PORT
+# Every port of each model has the arcs of its kind: insertion delays at a
+# clock, setup and hold at an input, a clock-to-output delay at an output.
+# At the top, tclk and scan_mode serve shift mode alone, which the model
+# does not cover, bits 27:26 of the host request are unread, and the
+# resets are bounded without a hold check.
+HANDOFF_CLOCKS_rcf_slice := cclk rclk
+HANDOFF_CLOCKS_beckum_rcf := cclk c2clk rclk0 rclk1 hclk
+HANDOFF_ARCLESS_rcf_slice :=
+HANDOFF_ARCLESS_beckum_rcf := tclk scan_mode host_req_data[26] host_req_data[27]
+
+$(HANDOFF_CHECKS)/%/arcs.pass: $$(foreach corner,$$(HANDOFF_CORNERS),$(HANDOFF)/$$*/$$*_$$(corner).lib) build/%/final.v scripts/view_check.py
+	mkdir -p $(@D)
+	python3 scripts/view_check.py arcs --name $*_arcs --liberty $(filter %.lib,$^) --netlist build/$*/final.v --top $* \
+	  --clocks $(HANDOFF_CLOCKS_$*) --none $(HANDOFF_ARCLESS_$*) --setup-only $(HANDOFF_BOUNDED_$*) --report $(@D)/arcs.txt
+	touch $@
+
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)/files.done $(HANDOFF)/$(level)/$(level).lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib) \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/$(level)/sdc_$(mode)_$(corner).pass)) \
-    $(HANDOFF_CHECKS)/$(level)/lef.pass $(HANDOFF_CHECKS)/$(level)/model.pass)
+    $(HANDOFF_CHECKS)/$(level)/gds.pass $(HANDOFF_CHECKS)/$(level)/lef.pass $(HANDOFF_CHECKS)/$(level)/arcs.pass $(HANDOFF_CHECKS)/$(level)/model.pass)
 
 # BAD INPUTS
 # Each check of the views refuses an input of tests/cases, as the project's
@@ -179,6 +201,9 @@ handoff-cases: CASES := $(HANDOFF_CASES)
 handoff-cases:
 	rm -rf $(HANDOFF_CASES)
 	mkdir -p $(HANDOFF_CASES)
+	$(PYTHON_EXE) tests/cases/empty_sram.py $(HANDOFF_CASES)/empty_sram.gds
+	$(call expect_failure,$(PYTHON_EXE) scripts/gds_check.py --gds $(HANDOFF_CASES)/empty_sram.gds --def tests/cases/small_slice.def \
+	  --top rcf_slice --report $(HANDOFF_CASES)/gds_check.txt,gds_check,is empty)
 	$(call expect_failure,python3 scripts/sdc_check.py --sdc tests/cases/stale_reference.sdc --level small_block \
 	  --netlist tests/cases/small_block.v --report $(HANDOFF_CASES)/sdc_check.txt,sdc_check,not found)
 	$(call expect_failure,python3 scripts/lef_check.py --lef tests/cases/uncut_block.lef --def tests/cases/small_block.def \
@@ -186,6 +211,8 @@ handoff-cases:
 	$(call expect_failure,python3 scripts/view_check.py judge --name small_model --tolerance $(HANDOFF_TOLERANCE) \
 	  --case func slow tests/cases/model_slacks/func_slow_model.txt tests/cases/model_slacks/func_slow_layout.txt \
 	  --report $(HANDOFF_CASES)/view_check.txt,view_check,FAIL: func slow: u_slice0/reg_rvalid setup)
+	$(call expect_failure,python3 scripts/view_check.py arcs --name small_block_arcs --liberty tests/cases/small_block.lib \
+	  --netlist tests/cases/small_block.v --top small_block --clocks clk --none spare --report $(HANDOFF_CASES)/arcs.txt,arcs,d has no hold arc)
 
 check-cases: handoff-cases
 

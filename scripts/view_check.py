@@ -24,6 +24,73 @@ def wrapper(arguments):
     return 0
 
 
+def netlist_ports(path, top):
+    text = Path(path).read_text()
+    match = re.search(rf"^module\s+{top}\s*\(.*?\);(.*?)^\s*$", text, re.S | re.M)
+    if not match:
+        raise ValueError(f"{path}: no module {top}")
+    ports = {}
+    for direction, high, low, name in re.findall(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(\S+)\s*;", match.group(1), re.M):
+        bits = range(min(int(high), int(low)), max(int(high), int(low)) + 1) if high else [None]
+        for bit in bits:
+            ports[name if bit is None else f"{name}[{bit}]"] = direction
+    return ports
+
+
+def model_arcs(path):
+    text = Path(path).read_text()
+    parts = re.split(r'\n\s*pin\("([^"]+)"\)\s*\{', text)
+    return {parts[index]: set(re.findall(r"timing_type : (\w+)", parts[index + 1])) for index in range(1, len(parts), 2)}
+
+
+def arcs(arguments):
+    # Every port needs the arcs of its kind, unless it is listed as having
+    # none or only a setup bound.
+    ports = netlist_ports(arguments.netlist, arguments.top)
+    lines = [f"{'model':<24} {'ports':>6} {'clocks':>7} {'inputs':>7} {'outputs':>8}"]
+    misses = []
+    for path in arguments.liberty:
+        try:
+            found = model_arcs(path)
+        except OSError as error:
+            misses.append(str(error))
+            continue
+        counts = {"clock": 0, "input": 0, "output": 0}
+        for port, direction in sorted(ports.items()):
+            types = found.get(port)
+            if types is None:
+                misses.append(f"{Path(path).name}: no pin {port}")
+                continue
+            if port in arguments.none:
+                if types:
+                    misses.append(f"{Path(path).name}: {port} has arcs, though listed as having none")
+                continue
+            if port in arguments.clocks:
+                needed, kind = {"min_clock_tree_path", "max_clock_tree_path"}, "clock"
+            elif direction == "input":
+                needed, kind = ({"setup"} if port in arguments.setup_only else {"setup", "hold"}), "input"
+            else:
+                needed, kind = {"edge"}, "output"
+            missing = [word for word in sorted(needed) if not any(word in name for name in types)]
+            if missing:
+                misses.append(f"{Path(path).name}: {port} has no {' or '.join(missing)} arc")
+            else:
+                counts[kind] += 1
+        for pin in sorted(set(found) - set(ports)):
+            misses.append(f"{Path(path).name}: pin {pin} is no port of the netlist")
+        lines.append(f"{Path(path).name:<24} {len(found):>6} {counts['clock']:>7} {counts['input']:>7} {counts['output']:>8}")
+    if arguments.none:
+        lines.append("without arcs: " + " ".join(arguments.none))
+    if arguments.setup_only:
+        lines.append("setup only: " + " ".join(arguments.setup_only))
+    lines += [f"FAIL: {miss}" for miss in misses]
+    lines.append(f"{arguments.name}: " + ("FAIL" if misses else "PASS"))
+    report = "\n".join(lines) + "\n"
+    Path(arguments.report).write_text(report)
+    print(report, end="")
+    return 1 if misses else 0
+
+
 def read_slacks(path):
     slacks = {}
     lines = Path(path).read_text().splitlines()
@@ -100,8 +167,17 @@ def main():
     command.add_argument("--tolerance", type=float, required=True, help="ns")
     command.add_argument("--bounded", nargs="*", default=[])
     command.add_argument("--report", required=True)
+    command = commands.add_parser("arcs")
+    command.add_argument("--name", required=True)
+    command.add_argument("--liberty", nargs="+", required=True)
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--top", required=True)
+    command.add_argument("--clocks", nargs="+", required=True)
+    command.add_argument("--none", nargs="*", default=[], help="ports without arcs")
+    command.add_argument("--setup-only", nargs="*", default=[], help="ports bounded without a hold check")
+    command.add_argument("--report", required=True)
     arguments = parser.parse_args()
-    return wrapper(arguments) if arguments.command == "wrapper" else judge(arguments)
+    return {"wrapper": wrapper, "judge": judge, "arcs": arcs}[arguments.command](arguments)
 
 
 if __name__ == "__main__":
