@@ -161,29 +161,165 @@ The block has one supply, VDD and VSS, at 1.2 V nominal (1.08 to 1.32 V over the
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of each level from its routed layout into ``build/handoff/beckum_rcf/`` and ``build/handoff/rcf_slice/``. They had not been built from the routed layouts when these notes were written.
+``make handoff`` builds the views of each level from its routed layout into ``build/handoff/beckum_rcf/`` and ``build/handoff/rcf_slice/``, and writes the report of every check of them to ``build/handoff/checks/``. The figures in this section come from the second-pass layouts (the slice's sixth sign-off layout and the top's second pass), on which the scripts were written and tested. They will be replaced by those of the final layouts.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
+     - Files
+     - Built from
    * - GDS
-     - Whole block, slices merged
+     - ``LEVEL.gds``
+     - The flow's merged GDS, with the SRAM layouts and, at the top, the slice's GDS
    * - LEF
-     - Abstract with pins, obstructions and supply straps. Its size is the bounding rectangle, the L outline is drawn on the OVERLAP layer, and the obstructions are cut to the L, so that the neighbour can be placed in the notch.
+     - ``LEVEL.lef``
+     - Abstract of the routed database, with the obstructions cut to the die polygon and the polygon on the OVERLAP layer
    * - Liberty
-     - Timing model of the ``func`` mode, one file for each of the slow, typical and fast corners
-   * - Verilog netlist
-     - Top netlist with the slices as instances, and the slice netlist
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - Timing model of the routed database with its extracted parasitics, one session a corner
+   * - Verilog
+     - ``LEVEL.v``, ``LEVEL_pg.v``
+     - Routed netlist without and with supply connections. The top's netlist has the slices as instances.
    * - SPEF
-     - Parasitics, one file for each corner
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - The flow's extraction of each corner, copied as it is
    * - SDC
-     - Constraints for ``func`` and ``shift``
+     - ``LEVEL_MODE_CORNER.sdc``, for modes ``func`` and ``shift`` at each corner
+     - The committed constraints, resolved on the routed netlist
    * - Pin order
-     - The pin order table of each level's layout
+     - ``LEVEL_pins.txt``
+     - The pin table of the floorplan at RTL freeze, copied unchanged
 
-The Liberty views come from the ``func`` constraints without the driving cells, which would otherwise count into every arc. With each hand-off we record the hold-buffer area of each level and the worst hold slack in each mode and corner. Until the block is signed off, each hand-off states which checks are still open.
+Standalone constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+The committed constraints take their port budgets from the sign-off's helper, which measures the mean clock arrival of the routed layout. For the hand-off we read them in OpenSTA on the routed netlist and SPEF of one corner, with the clock tree marked as built and the clocks propagated, and write them back with ``write_sdc``. Each budget is then a plain number against a named reference pin, or a plain number against the clock where the constraint counts from ``mean_clock_arrival``. The driving cells are written without a library name, so that any Liberty of the corner serves.
+
+There is one file for each mode and corner, because the sign-off reads the constraints one corner at a time, and since the slice's ``rclk_rst_n`` budget now counts from the mean ``rclk`` arrival, which is a different number at each corner. A session with all three corners loaded refuses that constraint. The reference pin can also differ between corners, since it is the register nearest the mean at that corner.
+
+We used OpenSTA here because the layout tool runs another branch of the helper, which found no reference pin for ``rclk`` on the second-pass slice where the sign-off had found one.
+
+Every file is checked as follows:
+
+* Every line is a constraint command, with no ``source``, no variable and no computed value.
+* Every ``-reference_pin`` names an instance of the routed netlist and a pin that the instance connects.
+* The file is read back in OpenSTA on the routed netlist (the top with the slice's Liberty), and any warning or error fails it.
+
+On the second-pass layouts all twelve files passed. The slice's files name one reference pin each, the top's ``func`` files three (one for each of ``cclk``, ``c2clk`` and ``hclk``) and its ``shift`` files one.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner's model is written in a session of its own, because with several corners loaded the fast model takes the slow clock-to-output delays. It is written from that corner's standalone ``func`` constraints with two changes:
+
+* The ``set_driving_cell`` lines are left out, since a driving cell would count into every arc of the model.
+* The case analysis on ``scan_en`` is left out, so that the slice's model also has the arcs of ``scan_en`` and of the chains that the top's ``shift`` mode times. ``scan_mode`` stays at 0, so the top's model covers ``func`` only.
+
+The models carry no derate. A model is timed with the chip's derates, like any other cell. In the slice check below, timing the slice model at a derate of 1.0 made it up to 0.153 ns optimistic against flat timing, while the constraints' 5% derates applied to its arcs brought it within 3 ps.
+
+A check reads the models of every corner and fails unless each port has the arcs of its kind: insertion delays at a clock pin, setup and hold at an input, and a clock-to-output arc at an output. The slice's models passed with 2 clocks, 70 inputs and 43 outputs. The top's models passed with 5 clocks, 252 inputs and 75 outputs, and with these listed exceptions:
+
+* ``tclk`` and ``scan_mode`` have no arcs, because the model covers ``func`` only.
+* ``host_req_data[27:26]`` have no arcs, because they are reserved and unread.
+* ``core_rst_n`` and ``host_rst_n`` have setup arcs and no hold arcs, because the constraints bound them without a hold check.
+
+Model validation
+~~~~~~~~~~~~~~~~
+
+Each model is compared with timing of the layout that it stands for. For every boundary pin we take the worst setup slack and the worst hold slack of the paths through it, and the check fails when the two sides differ by more than the tolerance, or when only one side times a pin.
+
+* The slice's model is timed inside the routed top with the top's standalone constraints, against flat timing of the same top with the slice's netlist and SPEF under each of the four instances. The flat slack of a slice input is the worst at its loads inside the slice, and that of an output the worst at its loads in the top. Both modes and all three corners are compared, at all four instances.
+* The top's model is timed as the only cell of a netlist with the top's ports, against the top's own routed netlist and SPEF, with the slice's Liberty views. Both sides read the top's standalone ``func`` constraints of the corner, without the case analysis on ``scan_en`` and with the reference pins taken out, since those pins lie inside the layout.
+
+We hold every compared slack to 30 ps. That is under the 50 ps hold uncertainty and about an eighth of the 254 ps setup uncertainty of the constraints, so a model error within it stays inside the margins that the block is timed with. It also leaves room for the interpolation of the model's tables between their slew and load points.
+
+.. list-table:: ``rcf_slice`` model inside the top against flat timing, second-pass layouts (``build/handoff/checks/rcf_slice/model.txt``)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Paths compared
+     - Largest difference (ns)
+     - Tolerance (ns)
+   * - ``func``
+     - slow
+     - 896
+     - 0.003
+     - 0.030
+   * - ``func``
+     - typical
+     - 896
+     - 0.003
+     - 0.030
+   * - ``func``
+     - fast
+     - 896
+     - 0.002
+     - 0.030
+   * - ``shift``
+     - slow
+     - 904
+     - 0.003
+     - 0.030
+   * - ``shift``
+     - typical
+     - 904
+     - 0.003
+     - 0.030
+   * - ``shift``
+     - fast
+     - 904
+     - 0.002
+     - 0.030
+
+The four slices' ``scan_en`` pins are untimed on both sides in ``func``, where the top holds ``scan_en`` at 0.
+
+.. list-table:: ``beckum_rcf`` model against the top's own timing at its ports, second-pass layouts (``build/handoff/checks/beckum_rcf/model.txt``)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Paths compared
+     - Largest difference (ns)
+     - Tolerance (ns)
+   * - ``func``
+     - slow
+     - 648
+     - 0.025
+     - 0.030
+   * - ``func``
+     - typical
+     - 648
+     - 0.024
+     - 0.030
+   * - ``func``
+     - fast
+     - 648
+     - 0.023
+     - 0.030
+
+The top's largest differences are at the response inputs ``rsp0`` and ``rsp1``, where the model is up to 25 ps pessimistic for setup and about as much optimistic for hold, with more than 4 ns of hold slack. We did not trace the cause. The two resets are not compared, because their bound of 8.0 ns ignores clock latency, which no Liberty arc can hold. Against that bound the model was 2.10 ns (``core_rst_n``) and 2.77 ns (``host_rst_n``) optimistic at the slow corner, since the insertion delay inside the block is part of its arcs. The chip must therefore keep the bound in its own constraints. ``scan_en``, ``scan_mode`` and ``host_req_data[27:26]`` are untimed on both sides, since the ``func`` constraints set no delay on them.
+
+Abstract and GDS
+~~~~~~~~~~~~~~~~
+
+The abstract is written on the routed database with every used layer closed over the die and the pins left open. The outline script then cuts each closing obstruction into the rectangles of the die polygon and adds the polygon on the OVERLAP layer. A check compares the result with the routed DEF and netlist and fails unless the size is the die's bounding box, the OVERLAP polygon is the die polygon, no obstruction or pin shape leaves the outline, every port is a pin of the same direction, and every connected pin has its antenna figures (partial metal area, and gate area at an input or diffusion area at an output). Both levels passed. The top has 336 signal pins and 22 obstruction rectangles, and 334 pins carry antenna figures after the outline script. The other two, ``host_req_data[27:26]``, connect to nothing. The slice's 115 signal pins all carry them.
+
+A second check reads each GDS against its routed DEF. It fails unless there is one top cell of the level's name over the die, and every master that the DEF places has a cell with shapes, placed as often as in the DEF. Both levels passed. The top places its 2 log SRAMs and the 4 slices, and each slice its 2 SRAMs.
+
+Not checked
+~~~~~~~~~~~
+
+* Metal density. The block carries no fill, and its densities are left to the chip's fill and the chip's DRC, as stated under Power.
+* DRC, LVS and antennas of the GDS, and the equivalence of the netlists. The sign-off runs these on each level, and the top's second pass has not passed them (see *Beckum-RCF specification*, section Open points).
+* The SPEF files. They are the flow's extraction, copied as they are. In the second-pass layouts the three corners' files are identical copies of one extraction.
+* Whether a chip router can reach the TopMetal2 supply straps, which are pins under a TopMetal2 obstruction that covers the whole outline.
+* The antenna figures themselves, against the GDS.
+* A timing model of the top's ``shift`` mode. The chip times ``shift`` with the netlist, SPEF and ``shift`` constraints.
+* Drivers and loads other than the constraints' ``sg13g2_buf_4`` and output loads, which lie inside the models' tables but were not compared.
+
+With each hand-off we also record the hold-buffer area of each level and the worst hold slack in each mode and corner. Until the block is signed off, each hand-off states which checks are still open.
 
 Scan
 ----
