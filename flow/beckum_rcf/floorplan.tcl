@@ -54,6 +54,31 @@ initialize_floorplan -site $site -die_area $die -core_area $core
 source $flow_dir/tracks.tcl
 set block [ord::get_db_block]
 
+# NOTCH OBSTRUCTIONS
+# The polygon outline closes the notch with an obstruction on every layer,
+# up to the notch faces. The ports on those faces abut the obstruction of
+# their layer, which the router counts as a short for each port, and a gap
+# under the layer's spacing as a spacing fault. The obstructions of the two
+# pin layers are therefore pulled back from both faces by that spacing.
+set notch_box [list 0 0 [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}]]
+set notch_pin_layers [lsort -unique [list $pin_layer(notch_north) $pin_layer(notch_east)]]
+set pulled_back 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [$box getTechLayer]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $notch_box || [$layer getName] ni $notch_pin_layers} {
+    continue
+  }
+  set back [$layer getSpacing]
+  odb::dbObstruction_destroy $obstruction
+  odb::dbObstruction_create $block $layer 0 0 [expr {[lindex $notch_box 2] - $back}] [expr {[lindex $notch_box 3] - $back}]
+  incr pulled_back
+}
+if {$pulled_back != [llength $notch_pin_layers]} {
+  error "found $pulled_back notch obstructions on the pin layers $notch_pin_layers"
+}
+puts "notch obstructions pulled back from the faces: $notch_pin_layers"
+
 # SLICES
 proc instances_of {master_name} {
   set found {}
