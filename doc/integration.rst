@@ -240,7 +240,7 @@ We hold every compared slack to 30 ps. That is under the 50 ps hold uncertainty 
    * - Mode
      - Corner
      - Paths compared
-     - Largest difference (ns)
+     - Largest difference, either sign (ns)
      - Tolerance (ns)
    * - ``func``
      - slow
@@ -281,7 +281,7 @@ The four slices' ``scan_en`` pins are untimed on both sides in ``func``, where t
    * - Mode
      - Corner
      - Paths compared
-     - Largest difference (ns)
+     - Largest difference, either sign (ns)
      - Tolerance (ns)
    * - ``func``
      - slow
