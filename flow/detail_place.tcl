@@ -28,47 +28,11 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 repair_design
 
-# ANTENNA DIODES AT BLOCK PINS
-# The abstract of a hardened block states no antenna areas, so a diode goes
-# beside each of its inputs and beside each gate that it drives. Nets from a
-# port straight to a block pin are a strip's width long and get none.
-set db [ord::get_db]
-set diode [$db findMaster [lindex $antenna_diode 0]]
-set diodes 0
-proc add_diode {net box} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $::diode "antenna_diode_$::diodes"]
-  [$inst findITerm [lindex $::antenna_diode 1]] connect $net
-  $inst setLocation [$box xMin] [$box yMin]
-  $inst setPlacementStatus PLACED
-  incr ::diodes
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $diode_blocks} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      add_diode $net [$iterm getBBox]
-    } else {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "BLOCK"} {
-          add_diode $net [[$load getInst] getBBox]
-        }
-      }
-    }
-  }
-}
-puts "antenna diodes at block pins: $diodes"
-
 # ANTENNA DIODES AT PORTS
 # A hardened level puts a diode on every input inside its own edge, so that
 # the long wire that the top brings to the pin is protected whatever the
 # top's rows allow. Its abstract then states the diode's area on the pin.
+set diode [[ord::get_db] findMaster [lindex $antenna_diode 0]]
 set port_diode_count 0
 if {$port_diodes} {
   foreach bterm [$block getBTerms] {

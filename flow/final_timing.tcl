@@ -12,9 +12,6 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # TIMING VIEWS
-# The cells are timed with the platform's Liberty, the revision that the
-# sign-off reads, and not with the kit's newer one.
-set cell_lib_dir $platform_dir/lib
 set libraries [list $cell_lib_dir/sg13g2_stdcell_$corner_suffix($corner).lib \
   $kit_dir/sg13g2_sram/lib/${sram_master}_$sram_corner_suffix($corner).lib {*}$block_libs($corner)]
 foreach library $libraries {
@@ -30,7 +27,7 @@ foreach lef $block_lefs {
 read_def $build_dir/final.def
 
 # PARASITICS
-set spef $build_dir/final_extracted_$corner.spef
+set spef $build_dir/final_$corner.spef
 read_spef $spef
 
 # CONSTRAINTS

@@ -4,7 +4,7 @@
 # both modes at once. Naming the first mode drops what open.tcl read, which
 # is then read again behind the tree.
 proc read_modes {} {
-  global level corners kit_dir corner_suffix sram_corner_suffix sram_master block_libs
+  global level corners kit_dir cell_lib_dir corner_suffix sram_corner_suffix sram_master block_libs
   set_mode func
   read_sdc constraints/${level}_func.sdc
   set_propagated_clock [all_clocks]
@@ -13,7 +13,7 @@ proc read_modes {} {
   # for the mean arrival in the scenes of their own mode.
   set_mode shift
   foreach corner $corners {
-    set libraries [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix($corner).lib \
+    set libraries [list $cell_lib_dir/sg13g2_stdcell_$corner_suffix($corner).lib \
       $kit_dir/sg13g2_sram/lib/${sram_master}_$sram_corner_suffix($corner).lib {*}$block_libs($corner)]
     define_scene shift_$corner -mode shift -liberty $libraries
   }

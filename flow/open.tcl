@@ -33,7 +33,7 @@ if {$from eq "synth"} {
 # TIMING VIEWS
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix($corner).lib
+  read_liberty -corner $corner $cell_lib_dir/sg13g2_stdcell_$corner_suffix($corner).lib
   read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${sram_master}_$sram_corner_suffix($corner).lib
   foreach lib $block_libs($corner) {
     read_liberty -corner $corner $lib
@@ -68,5 +68,37 @@ foreach line $unmatched_queries {
   puts "constraint matches nothing: $line"
 }
 
-source $rc_script
+# WIRE PARASITICS
+# The platform's figures serve every corner with the wire capacitance
+# scaled by corner. Its cut resistances are a tenth of the technology
+# file's, which the extraction uses, so the cuts take the file's.
+proc corner_rc {command corner scale args} {
+  set kept {}
+  for {set index 0} {$index < [llength $args]} {incr index} {
+    set word [lindex $args $index]
+    if {$word eq "-capacitance"} {
+      incr index
+      lappend kept $word [expr {[lindex $args $index] * $scale}]
+    } else {
+      lappend kept $word
+    }
+  }
+  if {[lsearch -exact $kept -via] >= 0} {
+    set cut [[ord::get_db_tech] findLayer [lindex $kept [expr {[lsearch -exact $kept -via] + 1}]]]
+    set kept [lreplace $kept [expr {[lsearch -exact $kept -resistance] + 1}] [expr {[lsearch -exact $kept -resistance] + 1}] \
+      [expr {[$cut getResistance] / 1000.0}]]
+  }
+  $command {*}$kept -corner $corner
+}
+rename set_layer_rc platform_layer_rc
+rename set_wire_rc platform_wire_rc
+foreach corner $corners {
+  proc set_layer_rc {args} "corner_rc platform_layer_rc $corner $capacitance_scale($corner) {*}\$args"
+  proc set_wire_rc {args} "corner_rc platform_wire_rc $corner $capacitance_scale($corner) {*}\$args"
+  source $rc_script
+}
+rename set_layer_rc {}
+rename set_wire_rc {}
+rename platform_layer_rc set_layer_rc
+rename platform_wire_rc set_wire_rc
 set_dont_use $dont_use

@@ -21,21 +21,9 @@ check_antennas -report_file $report_dir/9_detail_route_antenna.rpt
 global_connect
 
 # OUTPUTS
-# The database and the DEF are written before extraction, which drops the
-# router's patches.
+# Extraction and final timing run on the DEF in sessions of their own, as
+# the sign-off runs them.
 write_db $build_dir/9_detail_route.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells $fill_cells $build_dir/final.v
 write_verilog -remove_cells $fill_cells -include_pwr_gnd $build_dir/final_pg.v
-
-# PARASITICS
-# The extraction rules hold one model, so the one SPEF serves every corner.
-# The timer sees the wires only once the SPEF is read back.
-set_extraction_rules_file $rcx_rules
-extract_parasitics
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
-
-# REPORTS
-report_stage 9_detail_route
-report_clock_arrivals $report_dir/9_detail_route_clocks.rpt

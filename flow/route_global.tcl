@@ -18,11 +18,12 @@ estimate_parasitics -global_routing
 report_stage 8_global_route_first
 
 # REPAIR ON ROUTED ESTIMATES
-# Setup reads worse here than behind the tree and better again once
-# extracted, so only what misses is repaired, and hold keeps its margin.
+# The router's estimates read up to 0.15 ns kinder than the sign-off's
+# extraction on a long path, so setup is repaired with that much in hand,
+# and hold keeps its margin.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental

@@ -6,7 +6,11 @@ set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set sram_lef $kit_dir/sg13g2_sram/lef/$sram_master.lef
 set rc_script $platform_dir/setRC.tcl
-set rcx_rules $platform_dir/rcx_patterns.rules
+
+# The cells are timed with the flow platform's Liberty, the revision that
+# the sign-off reads; the kit's newer one is about 0.14 ns slower on a long
+# top path.
+set cell_lib_dir $platform_dir/lib
 
 # CORNERS
 set corners {slow fast}
@@ -16,6 +20,15 @@ set corner_suffix(fast) fast_1p32V_m40C
 set sram_corner_suffix(slow) slow_1p08V_125C
 set sram_corner_suffix(typ) typ_1p20V_25C
 set sram_corner_suffix(fast) fast_1p32V_m55C
+
+# WIRE PARASITICS
+# The sign-off extracts once with the kit's rules and scales the wire
+# capacitance by corner, so estimates and extraction here do the same. Cut
+# resistances are the technology file's.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_scale(slow) 1.12
+set capacitance_scale(typ) 1.0
+set capacitance_scale(fast) 0.88
 
 # SITES AND TRACKS
 # Metal1 to Metal5 take the cells' own grid, 0.48 um across and 0.42 um up,

@@ -79,12 +79,13 @@ $(CHECKS)/reset_known/pass: $(call design_files,beckum_rcf) scripts/reset_known_
 
 # TIMING FIGURES
 # One session for each level, mode and corner, as the sign-off command
-# times them, with the top flat.
+# times them, with the top flat. OpenROAD times them, as it does the final
+# timing stage.
 define timing_rule
 $(CHECKS)/timing/$(1)/$(2)_$(3)/slack.txt: scripts/timing_figures.tcl constraints/$(1)_$(2).sdc $(call check_netlists,$(1)) $(call check_spefs,$(1),$(3))
 	mkdir -p $$(@D)
 	LEVEL=$(1) MODE=$(2) CORNER=$(3) OUT=$$(@D) NETLISTS="$(call check_netlists,$(1))" SPEF="$(call check_spefs,$(1),$(3))" \
-	  $$(PNR) scripts/timing_figures.tcl > $$(@D)/timing.log 2>&1 || { tail -20 $$(@D)/timing.log; exit 1; }
+	  $$(STA) scripts/timing_figures.tcl > $$(@D)/timing.log 2>&1 || { tail -20 $$(@D)/timing.log; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
   $(eval $(call timing_rule,$(level),$(mode),$(corner))))))

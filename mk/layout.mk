@@ -71,13 +71,40 @@ build/rcf_slice/8_global_route.odb: build/rcf_slice/8_global_route.stamp
 build/rcf_slice/9_detail_route.stamp: build/rcf_slice/8_global_route.odb flow/route_detail.tcl $(SLICE_STAGE_COMMON) FORCE
 	$(stamp_recipe)
 
-build/rcf_slice/9_detail_route.odb build/rcf_slice/final.def build/rcf_slice/final.v build/rcf_slice/final.spef &: \
+build/rcf_slice/9_detail_route.odb build/rcf_slice/final.def build/rcf_slice/final.v &: \
     build/rcf_slice/9_detail_route.stamp
 	CORNERS="$(SLICE_CORNERS)" $(call run_stage,rcf_slice,flow/route_detail.tcl,9_detail_route,8)
 
-# The extraction rules have one model, so each corner's SPEF is the same.
-build/rcf_slice/final_%.spef: build/rcf_slice/final.spef
-	cp $< $@
+# EXTRACTION AND FINAL TIMING
+# A routed level is extracted and timed as the sign-off does it: the kit's
+# extraction rules on the DEF, wire capacitance scaled by corner, one mode
+# and one corner a session. OpenROAD runs both, because the router's own
+# extraction and timer read up to 0.15 ns away from the sign-off's (run
+# record Flow and sign-off timing correlation).
+STA = openroad -no_init -no_splash -exit -threads $(THREADS)
+FINAL_MODES := func shift
+FINAL_CORNERS := slow typ fast
+FINAL_VIEWS_rcf_slice :=
+FINAL_VIEWS_beckum_rcf = $(TOP_VIEWS)
+
+build/%/final.spef build/%/final_slow.spef build/%/final_typ.spef build/%/final_fast.spef: build/%/final.def flow/extract.tcl \
+    $(FLOW_COMMON) flow/%/settings.tcl $$(FINAL_VIEWS_$$*)
+	LEVEL=$* THREADS=$(THREADS) $(STA) flow/extract.tcl > build/$*/extract.log 2>&1 || { tail -20 build/$*/extract.log; exit 1; }
+
+define final_timing_rule
+build/$(1)/reports/final_timing_$(2)_$(3).rpt: build/$(1)/final.def build/$(1)/final_$(3).spef flow/final_timing.tcl \
+    constraints/$(1)_$(2).sdc $(FLOW_COMMON) flow/$(1)/settings.tcl $$$$(FINAL_VIEWS_$(1))
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) THREADS=$(THREADS) $$(STA) flow/final_timing.tcl \
+	  > build/$(1)/final_timing_$(2)_$(3).log 2>&1 || { tail -20 build/$(1)/final_timing_$(2)_$(3).log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),\
+  $(eval $(call final_timing_rule,$(level),$(mode),$(corner))))))
+
+final_timing_reports = $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),build/$(1)/reports/final_timing_$(mode)_$(corner).rpt))
+
+.PHONY: final-timing-slice final-timing-top
+final-timing-slice: $(call final_timing_reports,rcf_slice)
+final-timing-top: $(call final_timing_reports,beckum_rcf)
 
 # GDS
 # The kit's cell and SRAM layouts are merged under the routed DEF, with

@@ -45,13 +45,9 @@ build/beckum_rcf/7_clock_tree.odb: build/beckum_rcf/6_detail_place.odb flow/beck
 build/beckum_rcf/8_global_route.odb: build/beckum_rcf/7_clock_tree.odb flow/beckum_rcf/route_global.tcl $(TOP_STAGE_COMMON)
 	CORNERS="$(TOP_CORNERS)" $(call run_stage,beckum_rcf,flow/beckum_rcf/route_global.tcl,8_global_route)
 
-build/beckum_rcf/9_detail_route.odb build/beckum_rcf/final.def build/beckum_rcf/final.v build/beckum_rcf/final.spef &: \
+build/beckum_rcf/9_detail_route.odb build/beckum_rcf/final.def build/beckum_rcf/final.v &: \
     build/beckum_rcf/8_global_route.odb flow/route_detail.tcl $(TOP_STAGE_COMMON)
 	CORNERS="$(TOP_CORNERS)" $(call run_stage,beckum_rcf,flow/route_detail.tcl,9_detail_route,8)
-
-# The extraction rules have one model, so each corner's SPEF is the same.
-build/beckum_rcf/final_%.spef: build/beckum_rcf/final.spef
-	cp $< $@
 
 # The slices come in as their own routed GDS, under the top's cells and
 # wires.

@@ -1,5 +1,5 @@
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 foreach lib $::env(BLOCK_LIBS) {
   read_liberty $lib

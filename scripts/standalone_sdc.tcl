@@ -11,7 +11,7 @@ set sram_suffix [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p
 # One corner a session, as the sign-off reads the constraints, because a
 # budget may count from the mean clock arrival of its corner. The slice is
 # timed at the top by its Liberty view, as in the sign-off.
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_suffix $corner].lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $cell_suffix $corner].lib
 read_liberty $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_[dict get $sram_suffix $corner].lib
 foreach lib $::env(BLOCK_LIBS) {
   read_liberty [string map [list CORNER $corner] $lib]

@@ -5,10 +5,11 @@ set out_dir $::env(OUT)
 file mkdir $out_dir
 
 # LIBRARIES
+# The cells take the flow platform's Liberty, which the sign-off reads.
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_suffix [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
 set sram_suffix [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_suffix $corner].lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $cell_suffix $corner].lib
 read_liberty $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_[dict get $sram_suffix $corner].lib
 
 # NETLISTS

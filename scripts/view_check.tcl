@@ -6,7 +6,7 @@ set cell_suffix [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p
 set sram_suffix [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
 
 # LIBRARIES AND NETLISTS
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_suffix $corner].lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $cell_suffix $corner].lib
 read_liberty $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_[dict get $sram_suffix $corner].lib
 foreach lib $::env(LIBS) {
   read_liberty $lib

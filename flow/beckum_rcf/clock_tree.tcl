@@ -22,11 +22,7 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -apply_ndr none {*}
 report_cts -out_file $report_dir/7_clock_tree_cts.rpt
 estimate_parasitics -placement
 
-# DIODES AT THE SLICE CLOCK PINS
-# The tree puts new nets on the slices' clock pins, so the diodes that the
-# placement stage set beside those pins go over to the new nets.
 source $flow_dir/beckum_rcf/strips.tcl
-puts "pin diodes moved to new nets: [attach_pin_diodes]"
 
 # TREES BALANCED BY DELAY
 # The expect input registers launch on c2clk into the splitter on cclk, and
@@ -107,7 +103,10 @@ repair_design
 # SETUP AND HOLD
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 set hold_start [hold_cell_area]
+set held_nets [response_nets]
+set_dont_touch $held_nets
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+unset_dont_touch $held_nets
 
 # LEGALIZATION
 detailed_placement

@@ -15,69 +15,17 @@ detailed_placement
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 
-# ANTENNA DIODES AT BLOCK PINS
-# The abstract of a hardened block states no antenna areas, so a diode goes
-# beside each of its inputs and beside each gate that it drives.
-set db [ord::get_db]
-set diode [$db findMaster [lindex $antenna_diode 0]]
-set diodes 0
-proc add_diode {net box {name ""}} {
-  set block [ord::get_db_block]
-  if {$name eq ""} {
-    set name "antenna_diode_$::diodes"
-  }
-  set inst [odb::dbInst_create $block $::diode $name]
-  [$inst findITerm [lindex $::antenna_diode 1]] connect $net
-  $inst setLocation [$box xMin] [$box yMin]
-  $inst setPlacementStatus PLACED
-  incr ::diodes
-}
-
-proc block_pins {} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ni $::diode_blocks} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
-        lappend found $iterm
-      }
-    }
-  }
-  return $found
-}
-
-foreach iterm [block_pins] {
-  if {[$iterm isInputSignal]} {
-    add_diode [$iterm getNet] [$iterm getBBox] [pin_diode_name $iterm]
-  }
-}
-global_connect
-
 # STRIPS
-# Port buffers and pin diodes are made legal first, and fill then closes
-# the strips to the repair below.
+# Port buffers are made legal first, and fill then closes the strips to
+# the repair below. The slices protect their own inputs with diodes, which
+# their abstract states, so their pins get none here.
 puts "strip blockages removed: [open_strips]"
 detailed_placement
 puts "fill cells in the strips: [strip_fill]"
 
 # ELECTRICAL REPAIR AND LEGALIZATION
-# The diodes beside the gates that block outputs drive go in behind the
-# repair, which would otherwise leave them on the far side of its buffers.
 estimate_parasitics -placement
 repair_design
-foreach iterm [block_pins] {
-  if {![$iterm isInputSignal]} {
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "BLOCK"} {
-        add_diode [$iterm getNet] [[$load getInst] getBBox]
-      }
-    }
-  }
-}
-puts "antenna diodes at block pins: $diodes"
 global_connect
 detailed_placement
 improve_placement

@@ -121,9 +121,8 @@ foreach inst [list $lower $upper] {
 # ROWS
 # Rows stay in the elbow, in the channel between the west slices and east
 # of the south slices, where straps of both nets cross them, and in the
-# response strip of the south arm for the port buffers and the diodes of
-# the slice pins there. The other strip and the channels that run east to
-# west carry only wires.
+# response strip of the south arm for the port buffers there. The other
+# strip and the channels that run east to west carry only wires.
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 proc clear_rows {x1 y1 x2 y2} {

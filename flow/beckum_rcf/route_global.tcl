@@ -17,25 +17,28 @@ global_route -congestion_report_file $report_dir/8_global_route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 8_global_route_first
 
+source $flow_dir/beckum_rcf/strips.tcl
+
 # REPAIR ON ROUTED ESTIMATES
-# Setup reads worse here than behind the tree and better again once
-# extracted, so only what misses is repaired, and hold keeps its margin.
+# The router's estimates read up to 0.15 ns kinder than the sign-off's
+# extraction on a long path, so setup is repaired with that much in hand,
+# and hold keeps its margin.
 # The detailed route leads some nets round the log SRAMs, and one such net
 # came out 9% over its slew limit behind 20% of margin here, so slew keeps
 # 40% of its limit in hand.
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
+set held_nets [response_nets]
+set_dont_touch $held_nets
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+unset_dont_touch $held_nets
 detailed_placement
 global_route -end_incremental
 
 # ANTENNAS
 # Diodes go in on the global route, with a margin below the ratio limits
-# because the detailed route makes some wires longer. The slice pins'
-# own diodes first go back onto the nets that repair gave those pins.
-source $flow_dir/beckum_rcf/strips.tcl
-puts "pin diodes moved to new nets: [attach_pin_diodes]"
+# because the detailed route makes some wires longer.
 global_route -start_incremental
 repair_antennas [lindex $antenna_diode 0] -ratio_margin $antenna_margin
 detailed_placement

@@ -69,10 +69,6 @@ set sync_first_stage {*.stage\[0\]*}
 # A lower density spreads the top's logic out of the elbow and down the
 # south outer channel, where its wires crowd the bus of slice 3.
 set place_density 0.70
-# The slice carries a diode on each of its inputs and states its area in
-# its abstract, so its pins need no diodes here.
-set diode_blocks {}
-set diode_reach 30.0                   ;# um from its pin, past which a pin diode keeps its first net
 
 # ROUTING
 # The top is mostly wires between few cells, so every layer keeps more of
@@ -103,6 +99,7 @@ set balance_max_buffers 60
 # on hold cells, so the clock pins of those alone take 0.15 ns more hold
 # uncertainty while the tree's repair runs.
 set setup_margin 0.05
+set route_setup_margin 0.15
 set hold_margin 0.10
 set late_hold_uncertainty 0.20         ;# the constraints' 0.05 ns and 0.15 ns more
 set hold_buffer_percent 10

@@ -1,44 +1,3 @@
-# PIN DIODES
-# Each slice input has its own diode, named after the pin, which stands in
-# the strip or channel beside it. Repair and the clock tree put new nets on
-# those pins, so every stage that may do so moves each diode back onto the
-# net of its pin. A diode that found no row near its pin (under the west
-# arm) stays on the net where the placement stage left it, because on the
-# pin's net it would only lengthen the wire that it should protect.
-proc pin_diode_name {iterm} {
-  return [string map {[ _ ] _ . _} "antenna_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
-}
-
-proc attach_pin_diodes {} {
-  set block [ord::get_db_block]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $::diode_blocks} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set diode [$block findInst [pin_diode_name $iterm]]
-      set net [$iterm getNet]
-      if {$diode eq "NULL" || $net eq "NULL"} {
-        continue
-      }
-      set anode [$diode findITerm [lindex $::antenna_diode 1]]
-      set pin_box [$iterm getBBox]
-      set diode_box [$diode getBBox]
-      set distance [expr {abs([$pin_box xMin] - [$diode_box xMin]) + abs([$pin_box yMin] - [$diode_box yMin])}]
-      if {$distance > $::diode_reach * [$block getDbUnitsPerMicron]} {
-        continue
-      }
-      if {[$anode getNet] ne $net} {
-        $anode disconnect
-        $anode connect $net
-        incr moved
-      }
-    }
-  }
-  return $moved
-}
-
 # STRIP FILL
 # The strips' rows are only for the port buffers and the pin diodes. Once
 # those are legal, fill cells take every free site, so that no later stage
@@ -122,4 +81,24 @@ proc open_strips {} {
     }
   }
   return $opened
+}
+
+# RESPONSE NETS
+# The nets from the response ports through their port buffers to the slice
+# pins. The slices capture responses on rclk's falling edge, half a period
+# after they change, so these paths have over 4 ns of hold at every corner.
+# Hold repair still put delay cells on some of them, which landed far from
+# the strips and broke setup, so they are held while it runs.
+proc response_nets {} {
+  set nets {}
+  foreach port [get_ports {rsp0* rsp1* rsp2* rsp3*}] {
+    set net [get_nets -of_objects $port]
+    lappend nets $net
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+        lappend nets [get_nets -of_objects $output]
+      }
+    }
+  }
+  return $nets
 }

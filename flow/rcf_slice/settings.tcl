@@ -42,7 +42,6 @@ set sync_first_stage {*.stage\[0\]*}
 
 # PLACEMENT
 set place_density 0.60
-set diode_blocks {}
 set port_diodes 1
 
 # ROUTING
@@ -72,6 +71,7 @@ set cts_max_slew 0.20
 # SRAM inputs need most of their hold at the slow corner, so hold is
 # repaired with 0.1 ns in hand at all three corners and in both modes.
 set setup_margin 0.05
+set route_setup_margin 0.15
 set hold_margin 0.10
 set hold_buffer_percent 8
 set antenna_margin 30
