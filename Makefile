@@ -68,9 +68,17 @@ early-rcf_slice: $(SLICE_PLACED_DEF)
 early-beckum_rcf: build/beckum_rcf/synth.v
 	signoff run signoff/beckum_rcf.toml --early build/beckum_rcf/synth.v --out $(RUNS)/beckum_rcf-early
 
-signoff:
-	signoff run signoff/rcf_slice.toml --out $(RUNS)/rcf_slice
-	signoff run signoff/beckum_rcf.toml --out $(RUNS)/beckum_rcf
+# The levels are judged in turn, the slice first, because the top's run
+# reads the slice's report from the folder beside its own. The project's
+# checks and the hand-off views follow. Each part runs whatever the one
+# before it found, so that one call gives the whole verdict, and the call
+# fails if any part failed.
+signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds $(call final_timing_reports,$(level)))
+	status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml --out $(RUNS)/$$level || status=1; done; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Bench, the slice through global placement with its own checks, the proof

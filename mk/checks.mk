@@ -23,7 +23,6 @@ check_spefs = $(call check_spef,$(1),$(2)) $(if $(filter beckum_rcf,$(1)),$(fore
 checks: $(foreach level,$(LEVELS),$(CHECKS)/scan_shift/$(level)/pass $(CHECKS)/utilization/$(level)/pass \
     $(CHECKS)/hold_buffers/$(level)/pass $(CHECKS)/tm2_spacing/$(level)/pass) \
     $(CHECKS)/reset_known/pass $(CHECKS)/flat_timing/pass $(CHECKS)/clock_tree/pass
-signoff: checks
 
 # CELL MODELS
 # The kit's cell Verilog uses primitives that the simulator does not read,

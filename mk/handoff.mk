@@ -225,6 +225,3 @@ build/formal/rcf_bitmap.pass: formal/rcf_bitmap.sby formal/rcf_bitmap_harness.sv
 	cd formal && sby -f --prefix ../build/formal/rcf_bitmap rcf_bitmap.sby prove broken reach > ../build/formal/rcf_bitmap.log 2>&1 \
 	  || { tail -20 ../build/formal/rcf_bitmap.log; exit 1; }
 	touch $@
-
-# Sign-off reads the built layouts, so it builds them and their views first.
-signoff: handoff

@@ -71,7 +71,7 @@ build/rcf_slice/8_global_route.odb: build/rcf_slice/8_global_route.stamp
 build/rcf_slice/9_detail_route.stamp: build/rcf_slice/8_global_route.odb flow/route_detail.tcl $(SLICE_STAGE_COMMON) FORCE
 	$(stamp_recipe)
 
-build/rcf_slice/9_detail_route.odb build/rcf_slice/final.def build/rcf_slice/final.v &: \
+build/rcf_slice/9_detail_route.odb build/rcf_slice/final.def build/rcf_slice/final.v build/rcf_slice/final_pg.v &: \
     build/rcf_slice/9_detail_route.stamp
 	CORNERS="$(SLICE_CORNERS)" $(call run_stage,rcf_slice,flow/route_detail.tcl,9_detail_route,8)
 
