@@ -1213,15 +1213,17 @@ module beckum_rcf_tb;
 
   // ALIGN
   // Sweep both arms' rclk phases over one period, each arm at its own phase, and align after
-  // every core reset. The last step also moves the fill level by two with a restart, which must
-  // not count as a slip.
+  // every core reset. The last two steps restart the read side at other fill levels, first the
+  // odd levels 3 and 5 and then the extremes 2 and 6. None of them may count as a slip.
   task automatic run_align();
     bit [31:0] fails [$];
+    int phase_step;
     bring_up(1'b0);
-    for (int step = 0; step < 7; step++) begin
+    for (int step = 0; step < 8; step++) begin
       assert_core_reset();
-      rclk_phase[0] = 0.25 + step * (period_ns - 0.5) / 6.0;
-      rclk_phase[1] = 0.25 + ((step * 5 + 3) % 7) * (period_ns - 0.5) / 6.0;
+      phase_step = step % 7;
+      rclk_phase[0] = 0.25 + phase_step * (period_ns - 0.5) / 6.0;
+      rclk_phase[1] = 0.25 + ((phase_step * 5 + 3) % 7) * (period_ns - 0.5) / 6.0;
       if (rclk_phase[1] > period_ns - 0.25)
         rclk_phase[1] = period_ns - 0.25;
       #(RESET_NS + $urandom_range(9));
@@ -1229,9 +1231,9 @@ module beckum_rcf_tb;
       wait_host_ready();
       for (int s = 0; s < 4; s++)
         fill_level[s] = 3'd4;
-      if (step == 6) begin
+      if (step >= 6) begin
         for (int s = 0; s < slice_count; s++) begin
-          fill_level[s] = 3'(2 + s % 2 * 4);
+          fill_level[s] = step == 6 ? 3'(3 + s % 2 * 2) : 3'(2 + s % 2 * 4);
           write_reg(s, SLICE_CTRL, {7'd0, 1'b1, 5'd0, fill_level[s]});
         end
       end
@@ -1242,7 +1244,7 @@ module beckum_rcf_tb;
       void'(build.add_idle(4));
       flush();
       wait_stream();
-      check_status("DR8_rclk_reset_release");
+      check_status(step == 6 ? "restart_at_odd_level" : "DR8_rclk_reset_release");
       for (int s = 0; s < slice_count; s++)
         expect_reg(s, SLICE_CTRL, 16'h00F7, "aligned_ctrl");
       log_drain(1'b0, "align_records");
