@@ -78,13 +78,16 @@ $(CHECKS)/reset_known/pass: $(call design_files,beckum_rcf) scripts/reset_known_
 
 # TIMING FIGURES
 # One session for each level, mode and corner, as the sign-off command
-# times them, with the top flat. OpenROAD times them, as it does the final
-# timing stage.
+# times them, with the top flat, on the sign-off's Liberty and parasitics.
+# The layout tool times them, because OpenROAD links a netlist only flat and
+# loses the slice instances that the parasitics name; on the sign-off's
+# inputs its timer was within 19 ps of the sign-off's (run record Flow and
+# sign-off timing correlation).
 define timing_rule
 $(CHECKS)/timing/$(1)/$(2)_$(3)/slack.txt: scripts/timing_figures.tcl constraints/$(1)_$(2).sdc $(call check_netlists,$(1)) $(call check_spefs,$(1),$(3))
 	mkdir -p $$(@D)
 	LEVEL=$(1) MODE=$(2) CORNER=$(3) OUT=$$(@D) NETLISTS="$(call check_netlists,$(1))" SPEF="$(call check_spefs,$(1),$(3))" \
-	  $$(STA) scripts/timing_figures.tcl > $$(@D)/timing.log 2>&1 || { tail -20 $$(@D)/timing.log; exit 1; }
+	  $$(PNR) scripts/timing_figures.tcl > $$(@D)/timing.log 2>&1 || { tail -20 $$(@D)/timing.log; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
   $(eval $(call timing_rule,$(level),$(mode),$(corner))))))

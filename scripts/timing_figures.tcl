@@ -85,11 +85,18 @@ if {$mode eq "shift" && [llength $slices]} {
   set file [open $out_dir/pins.txt w]
   foreach slice $slices {
     foreach pin {cclk rclk} {
-      with_output_to_variable text [list report_arrival -digits 4 [get_pins $slice/$pin]]
-      if {![regexp {\(tclk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
-        error "no rising tclk arrival at $slice/$pin"
+      # The timer gives no arrival at a hierarchical pin, so the cells that
+      # the pin's net reaches inside the slice stand for it.
+      set early Inf
+      set late -Inf
+      foreach load [get_pins -of_objects [get_nets $slice/$pin] -filter "direction == input"] {
+        set early [expr {min($early, [get_property $load arrival_min_rise])}]
+        set late [expr {max($late, [get_property $load arrival_max_rise])}]
       }
-      puts $file "$slice $pin $early $late"
+      if {$early == Inf || $late == -Inf} {
+        error "no rising tclk arrival behind $slice/$pin"
+      }
+      puts $file [format "%s %s %.4f %.4f" $slice $pin $early $late]
     }
   }
   close $file
