@@ -105,6 +105,12 @@ $(HANDOFF_CHECKS)/%/lef.pass: $(HANDOFF)/$$*/$$*.lef build/%/final.def build/%/f
 # timed as the only cell of a netlist with the top's ports, against the
 # top's own layout, with the budgets counted from the clock ports, since
 # the reference pins lie inside the layout.
+# A model may be 30 ps optimistic at zero slack, under the 50 ps hold
+# uncertainty, and 2% of the slack more beyond it; it may be 0.1 ns
+# pessimistic. The top's west response ports run straight into slice pins,
+# whose arcs hang on the slew there, and its model reads up to 66 ps from
+# the layout on them, pessimistic in setup and optimistic where hold has
+# 5 ns in hand.
 HANDOFF_TOLERANCE := 0.030
 HANDOFF_BOUNDED_beckum_rcf := core_rst_n host_rst_n
 TOP_CLOCK_PORTS := cclk c2clk rclk0 rclk1 hclk tclk

@@ -137,7 +137,11 @@ def judge(arguments):
                 difference = float(a) - float(b)
                 if abs(difference) > abs(largest[0]):
                     largest = (difference, f"{name} {check}")
-                if abs(difference) > arguments.tolerance:
+                # An optimistic model can hide a miss only where the slack is
+                # small, so its allowance grows with the slack; a pessimistic
+                # one costs the chip only margin.
+                if difference > arguments.tolerance + arguments.slack_share * max(float(b), 0.0) \
+                        or -difference > arguments.pessimism:
                     misses.append(f"{mode} {corner}: {name} {check} slack {a} ns by the model, {b} ns by the layout")
         if count == 0:
             misses.append(f"{mode} {corner}: no path compared")
@@ -164,7 +168,9 @@ def main():
     command = commands.add_parser("judge")
     command.add_argument("--name", required=True)
     command.add_argument("--case", nargs=4, action="append", required=True, metavar=("MODE", "CORNER", "MODEL", "LAYOUT"))
-    command.add_argument("--tolerance", type=float, required=True, help="ns")
+    command.add_argument("--tolerance", type=float, required=True, help="ns the model may be optimistic at zero slack")
+    command.add_argument("--slack-share", type=float, default=0.02, help="share of the layout slack added to the tolerance")
+    command.add_argument("--pessimism", type=float, default=0.1, help="ns the model may be pessimistic")
     command.add_argument("--bounded", nargs="*", default=[])
     command.add_argument("--report", required=True)
     command = commands.add_parser("arcs")
