@@ -110,3 +110,53 @@ fill. Each record below the table gives the causes and the report lines.
      -
      - 289,036
      - *Top sign-off, second pass*
+   * - correlation study, second-pass layout of 04:57
+     - top
+     - final timing stage
+     - -0.0519 (equal to the sign-off)
+     - -0.0519
+     - +0.0952
+     -
+     -
+     -
+     - *Flow and sign-off timing correlation*
+   * - notch markers, all layers pulled back
+     - top
+     - detailed route
+     - -0.69 (``rclk1``)
+     -
+     - -0.02
+     -
+     -
+     -
+     - *Top router markers at the notch ports*
+   * - notch markers, kept
+     - top
+     - detailed route
+     - +0.07
+     -
+     - +0.08
+     -
+     -
+     -
+     - *Top router markers at the notch ports*
+   * - third pass, whole sign-off
+     - slice
+     - sign-off, fails mutants only
+     - +0.829
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 341,764
+     - *Third pass to sign-off*
+   * - third pass, whole sign-off
+     - top
+     - sign-off, fails stale pending rows and the slice's report
+     - +0.364
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 282,645
+     - *Third pass to sign-off*

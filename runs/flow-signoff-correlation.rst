@@ -300,3 +300,71 @@ Open
   report, only its worst hold and setup figures.
 * The stage's report has no slew, capacitance or fanout check, and pulse
   width and clock gating checks were not compared.
+
+Repair against the sign-off's corners
+-------------------------------------
+
+The flow was then changed so that its repairs see the sign-off's corners.
+This closes the first open point above.
+
+* The estimates of placement, the clock tree and the global route scale
+  the wire capacitance by corner (1.12, 1.0 and 0.88) and take the
+  technology file's cut resistances.
+* Every stage, the project's timing figures and the hand-off checks read the
+  platform's cell Liberty, as the sign-off does.
+* ``flow/extract.tcl`` and ``flow/final_timing.tcl`` are stages of the make
+  flow, and ``make signoff`` needs their reports, which give the sign-off's
+  figures.
+* Setup is repaired with 0.05 ns in hand behind the tree and 0.15 ns on the
+  global route. The 0.15 ns is the gap between the router's extraction and
+  the sign-off's on the worst path, and the largest over the worst 20
+  endpoints (the fourth row of the first table). Hold is repaired with
+  0.10 ns in hand at all three corners in both modes.
+* At the top, hold repair leaves the response nets alone (``set_dont_touch``
+  while it runs). A trial build at these margins had put delay cells on
+  them far from the strips, and its final timing read ``rclk1`` setup at
+  -1.329 ns on the path from ``rsp2[7]`` through ``hold24471`` (slew 2.56
+  ns) to ``u_slice2/rsp[7]``. Those paths are captured on the falling edge
+  and have over 4 ns of hold, so they need no delay cell.
+
+The top's third pass, built this way, reads in its final timing stage
+(``final_timing_func_slow.rpt``)::
+
+   setup  cclk                     0.3637
+   setup  rclk1                    0.7940
+   setup  total negative           0.0000
+
+and its whole sign-off gives the same +0.3637 ns on the worst path
+(*Third pass to sign-off*).
+
+.. list-table:: Top, ``func`` mode, slow corner, setup slack in ns by the sign-off's analysis. Before is the second pass (layout of 04:57), after the third pass.
+   :header-rows: 1
+
+   * - Group
+     - Before
+     - Trial, response nets repaired
+     - After
+   * - ``cclk``
+     - -0.0519
+     -
+     - +0.3637
+   * - ``c2clk``
+     - +2.765
+     -
+     - +2.3452
+   * - ``hclk``
+     - +0.928
+     -
+     - +1.1194
+   * - ``rclk0``
+     - +0.730
+     -
+     - +0.3976
+   * - ``rclk1``
+     - +0.365
+     - -1.329
+     - +0.7940
+
+Only the trial's ``rclk1`` figure was kept. The 0.15 ns setup margin was
+derived on the top's second pass alone, and a later layout whose router
+extraction departs further from the sign-off's would need it raised.
