@@ -55,6 +55,7 @@ equiv-placed: build/eq/rcf_slice-placed/pass
 # Each run writes to a folder of its own. The early runs judge constraints
 # only: the slice on its placed layout, the top on its synthesized netlist.
 RUNS := build/signoff-runs
+SIGNOFF_FLAGS ?=
 
 .PHONY: bench early early-rcf_slice early-beckum_rcf signoff
 bench:
@@ -68,14 +69,15 @@ early-rcf_slice: $(SLICE_PLACED_DEF)
 early-beckum_rcf: build/beckum_rcf/synth.v
 	signoff run signoff/beckum_rcf.toml --early build/beckum_rcf/synth.v --out $(RUNS)/beckum_rcf-early
 
-# The levels are judged in turn, the slice first, because the top's run
+# A release run passes SIGNOFF_FLAGS=--release, under which nothing may be
+# open. The levels are judged in turn, the slice first, because the top's run
 # reads the slice's report from the folder beside its own. The project's
 # checks and the hand-off views follow. Each part runs whatever the one
 # before it found, so that one call gives the whole verdict, and the call
 # fails if any part failed.
 signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds $(call final_timing_reports,$(level)))
 	status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml --out $(RUNS)/$$level || status=1; done; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(RUNS)/$$level || status=1; done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
