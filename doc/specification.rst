@@ -84,7 +84,7 @@ Stage numbers are ``cclk`` cycles after the ``c2clk`` edge that loads the expect
 
 The requirement allows 7 cycles, so one cycle is spare. The splitter starts half 0 on the first ``cclk`` edge after the toggle bit of the expect input register changes. The half order is then set by the data, not by which ``cclk`` edge left reset first.
 
-If a further register is ever needed on the way to the elbow, it is added on all four slices' pass/fail and record paths, so that every pin keeps the same latency and the 32 flags of one half still leave together. The routed top does not need it: its worst ``cclk`` setup slack at the slow corner is 0.39 ns on the taller slice (*Top clock trees and routing*, section Taller slice and sign-off).
+If a further register is ever needed on the way to the elbow, it is added on all four slices' pass/fail and record paths, so that every pin keeps the same latency and the 32 flags of one half still leave together. The routed top does not need it: its worst ``cclk`` setup slack at the slow corner is 0.364 ns (*Third pass to sign-off*, whole sign-off).
 
 The slice constraints split the interface cycle into 5.0 ns for the top's wire and 3.22 ns inside the slice. The plan's budget for the longest pass/fail path (slice 3 to the elbow register, about 3.7 mm) came to 3.82 ns of the 8.47 ns period (estimate, repeated wire at 0.5 ns/mm).
 
@@ -176,12 +176,23 @@ Clocking
 
 Each functional clock passes one ``rcf_clock_mux`` at the top, which selects ``tclk`` when ``scan_mode`` is 1. The slice therefore has plain clock pins ``cclk`` and ``rclk``, and its ``shift`` constraints put ``tclk`` on both.
 
+Shift skew at the slice pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``shift`` the top brings ``tclk`` to a slice's ``cclk`` and ``rclk`` pins through different trees, so the two pins see it at different times. The slice is built for up to 2.0 ns between them, either way. Paths between the slice's two trees, such as the scan chain's link into the elastic buffer, see that difference as skew.
+
+* The flow's ``shift`` scenes of the slice give ``rclk`` a source latency of -2.0 ns early and +2.0 ns late (``shift_pin_skew``), so hold repair leaves that much between the slice's two trees. Paths within one tree get it back as common path pessimism.
+* The budget is not in the constraints, because the sign-off refuses a clock latency on a port. The sign-off therefore times the slice with both pins at one arrival.
+* The top holds the budget. The project's flat timing measures ``tclk``'s arrival at each slice's two pins, from the cells behind each pin, and fails where they are more than 2.0 ns apart.
+
+On the third pass the pins are at most 1.597 ns apart (slice 1, slow corner), and flat hold across both levels is met by +0.025 ns in ``shift`` at the fast corner (*Shift hold across the slice boundary*, project's flat timing of the third pass).
+
 Response capture
 ~~~~~~~~~~~~~~~~
 
 Responses are valid from 1.0 to 3.0 ns after the rising ``rclk`` edge at the block pin and are captured on the falling edge. These budgets are timed from the ``rclk`` pin, so the capture window depends on the insertion delay L from the ``rclk`` pin to the capture registers. Data is stable from 3.0 to 9.47 ns after the rising edge, and the capture edge is at 4.237 ns + L. Setup then has about L + 0.5 ns at the slow corner and hold about 5.1 ns - L at the fast corner (estimate, from the cell Liberty), so any L between 0 and about 5 ns works.
 
-Inside the slice the falling-edge entries are reached 0.62 to 0.73 ns after the slice's ``rclk`` pin at the slow corner (*Slice second pass to GDS*). The routed top meets setup on ``rclk0`` with 1.10 ns and on ``rclk1`` with 0.59 ns at the slow corner, and hold everywhere (*Top clock trees and routing*, section Taller slice and sign-off).
+Inside the slice every ``rclk`` register is reached 0.559 to 0.568 ns after the slice's ``rclk`` pin at the slow corner (project's clock tree check, third pass). The routed top meets setup on ``rclk0`` with 0.398 ns and on ``rclk1`` with 0.794 ns at the slow corner, and hold everywhere (*Third pass to sign-off*, final timing stage).
 
 Resets
 ------
@@ -195,12 +206,12 @@ RTL freeze
 
 The RTL is frozen at the commit named in the README. The pin order of each level is the pin order table of its layout (``flow/rcf_slice/pins.txt`` and ``flow/beckum_rcf/pins.txt``), which the floorplan scripts read and the hand-off copies. After the freeze an RTL change needs a reason from a run report, a review finding or a failing test, and the run that follows it is recorded.
 
-The reset flush was registered after the freeze, at commit 84068c1. The top's second whole sign-off missed setup by 0.052 ns at the slow corner in ``func`` under its 5% derates, on the path from ``u_host_reset_sync.stage[1]`` to ``u_record_arbiter.drop_count[2]`` (*Top sign-off, second pass*). The synchronized host reset fanned out through gates into the record arbiter, the fail log and the register bridge, and two weak gates on that path drove slews of 1.55 and 1.73 ns. Each of these units now takes the flush from its own register behind the synchronizer, and the core reset's flush on ``hclk`` is built the same way for the fail log and the bridge. The flush is set one cycle later than before, within 3 cycles of the port edge, which the 120 ns minimum resets still cover. The fail log now registers its decoded write pointer on ``hclk`` and the bridge's request and acknowledge synchronizers have four stages, so that both still see the other side's reset one edge after the flush. The testbench passes on this change through the sign-off command, and a synthesis of the top keeps the five flush registers apart. The layout and the whole sign-off have not been run on it.
+The reset flush was registered after the freeze, at commit 84068c1. The top's second whole sign-off missed setup by 0.052 ns at the slow corner in ``func`` under its 5% derates, on the path from ``u_host_reset_sync.stage[1]`` to ``u_record_arbiter.drop_count[2]`` (*Top sign-off, second pass*). The synchronized host reset fanned out through gates into the record arbiter, the fail log and the register bridge, and two weak gates on that path drove slews of 1.55 and 1.73 ns. Each of these units now takes the flush from its own register behind the synchronizer, and the core reset's flush on ``hclk`` is built the same way for the fail log and the bridge. The flush is set one cycle later than before, within 3 cycles of the port edge, which the 120 ns minimum resets still cover. The fail log now registers its decoded write pointer on ``hclk`` and the bridge's request and acknowledge synchronizers have four stages, so that both still see the other side's reset one edge after the flush. The testbench passes on this change through the sign-off command, and a synthesis of the top keeps the five flush registers apart. Both levels were then rebuilt on it. The top's third-pass whole sign-off meets setup by 0.364 ns at the slow corner in ``func``, where the same path had failed, and its bench caught 30 of 30 mutants (*Third pass to sign-off*).
 
 Each level's die and core are derived from its utilization target, where utilization is (standard cells + SRAMs) over the core, less the slice outlines at the top.
 
-* Slice. The width is fixed by the two SRAMs side by side with the gap between them, 1,630.08 um (3,396 sites). The routed slice measured 54.79% on a core 721.98 um tall (*Slice first pass to GDS*), so 52% needs 721.98 x 54.79 / 52 = 760.7 um. That is 201 rows of 3.78 um (759.78 um), and with 3.78 um above and below the die is 767.34 um tall. The routed slice then measured 52.10% (*Slice second pass to GDS*).
-* Top. The elbow's height, 812.40 um, is fixed by the west arm (a slice height, the 15 um strip and the 30 um outer channel, snapped to the tracks). The one free size is the corner gap, by which the notch reaches past the west arm. The core less the slices is 4,285.90 x 4,096.44 - 3,476.64 x 3,297.48 - 4 x 1,250,826 = 1,089,480 um2, and at 54% it holds 0.54 x 1,089,480 - 301,300 = 287,000 um2 of standard cells beside the log SRAMs. With a 180 um gap the routed top measured 53.85% (*Top clock trees and routing*).
+* Slice. The width is fixed by the two SRAMs side by side with the gap between them, 1,630.08 um (3,396 sites). The routed slice measured 54.79% on a core 721.98 um tall (*Slice first pass to GDS*), so 52% needs 721.98 x 54.79 / 52 = 760.7 um. That is 201 rows of 3.78 um (759.78 um), and with 3.78 um above and below the die is 767.34 um tall. The routed slice then measured 52.10% (*Slice second pass to GDS*) and 52.23% on the third pass (*Third pass to sign-off*).
+* Top. The elbow's height, 812.40 um, is fixed by the west arm (a slice height, the 15 um strip and the 30 um outer channel, snapped to the tracks). The one free size is the corner gap, by which the notch reaches past the west arm. The core less the slices is 4,285.90 x 4,096.44 - 3,476.64 x 3,297.48 - 4 x 1,250,826 = 1,089,480 um2, and at 54% it holds 0.54 x 1,089,480 - 301,300 = 287,000 um2 of standard cells beside the log SRAMs. With a 180 um gap the routed top measured 53.85% (*Top clock trees and routing*) and 53.60% on the third pass (*Third pass to sign-off*).
 
 Area
 ----
@@ -224,7 +235,7 @@ Area
      - 11,000
      - 7,157
 
-The top's own logic came out 35% under its cell estimate but not under its area estimate. Of its 3,053 registers, 1,960 are the record queues (four slices, eight records of 56 bits), so flip-flops make up 149,600 um2 of its 189,000 um2 (*First synthesis and slice sizing*). After the clock trees and repair, the routed top's standard cells are about 278,000 um2, since its 11,572 um2 of hold cells are 4.16% of them (*Top clock trees and routing*).
+The top's own logic came out 35% under its cell estimate but not under its area estimate. Of its 3,053 registers, 1,960 are the record queues (four slices, eight records of 56 bits), so flip-flops make up 149,600 um2 of its 189,000 um2 (*First synthesis and slice sizing*). After the clock trees and repair, the routed top's standard cells take 282,645 um2 on the third pass, 12,568 um2 of them hold cells (*Third pass to sign-off*).
 
 Floorplan
 ---------
@@ -283,7 +294,7 @@ West arm slices are placed R0, so their response edge faces the notch's north fa
    * - utilization, legal placement
      - 51.6% (run ``tall_w50_s40``, *Top floorplan against the 54% target*)
    * - utilization, routed
-     - 53.85% (*Top clock trees and routing*)
+     - 53.60% (*Third pass to sign-off*)
 
 The plan's outline was a square with a square notch, and all of the top's freedom went into the width of the elbow. That does not work. The elbow's height is fixed by the west arm, and widening the elbow also widens the south outer channel, which runs the 3.3 mm length of the south arm. At 729.54 um slices each micron of elbow width added 774.6 um2 to the elbow but 3,297 um2 to that channel. At an 840 um elbow the placer spread about 140,000 um2 of logic along the channel and the global route overflowed by 21,409 tracks, 14,019 of them in the south outer channel. We therefore grow the elbow into the notch corner instead, where every micron lands in the elbow, and keep both outer channels narrow.
 
@@ -352,7 +363,7 @@ A slice bus has 97 nets. Slices route only up to Metal5, so every top net betwee
      - none in the recorded runs
      - responses and the arm clock only
 
-All figures are from *Top floorplan against the 54% target*. On the routed top the detailed route left no violation apart from one marker at each of the 66 ports on the notch faces, which the router counts against the notch (*Top clock trees and routing*).
+All figures are from *Top floorplan against the 54% target*. The detailed route of the third-pass top left no marker (*Third pass to sign-off*). The earlier routes had one at each of the 66 ports on the notch faces, where a pin met the notch obstruction edge to edge, and the obstructions of the two pin layers are now pulled back from the faces by the layer spacing (*Top router markers at the notch ports*).
 
 Elbow
 ~~~~~
@@ -369,12 +380,12 @@ There is one supply, VDD and VSS, at 1.2 V nominal. The SRAMs' VDDARRAY joins VD
 * West arm: the top's TopMetal2 straps cross the slices' TopMetal1 straps.
 * South arm: both run east to west, so the TopMetal2 straps lie on the slices' TopMetal1 straps and are joined along the overlap. The TopMetal1 straps are therefore sized to TopMetal2's rules as well. Lines 10 um wide and 33.68 um apart meet TM2.bR (5 um between lines wider than 5 um that run side by side for over 50 um) with a wide margin.
 
-The 3% static drop is split between the levels, 1.5% (18 mV) each, because a slice's drop adds to the top's. On the workload at the typical corner the routed slice draws 12.63 mW and drops 0.17% on VDD and 0.16% on VSS (*Slice second pass to GDS*). The top's drop passed the sign-off's check in its first whole sign-off, whose record gives no figure (*Top clock trees and routing*).
+The 3% static drop is split between the levels, 1.5% (18 mV) each, because a slice's drop adds to the top's. At the typical corner the routed slice draws 12.59 mW and drops 0.1755% on VDD and 0.1387% on VSS, and the top draws 62.44 mW and drops 0.519% on VDD and 0.517% on VSS, which makes 0.69% for both levels (*Third pass to sign-off*, whole sign-offs).
 
 Clock tree
 ----------
 
-.. list-table:: Targets and routed results at the slow corner
+.. list-table:: Targets and routed results at the slow corner, third pass (project's clock tree check; port registers from the top's whole sign-off)
    :header-rows: 1
 
    * - Item
@@ -382,68 +393,108 @@ Clock tree
      - Measured
    * - skew, each domain within a slice
      - 0.5 ns
-     - ``cclk`` 0.47 ns, ``rclk`` 0.11 ns (*Slice second pass to GDS*)
+     - ``cclk`` 0.124 ns, ``rclk`` 0.009 ns
    * - skew, ``cclk`` across the block
      - 0.8 ns
-     - 0.306 ns (*Top clock trees and routing*)
+     - 0.575 ns
    * - insertion from a slice clock pin
      - 2.7 ns
-     - ``cclk`` 1.39 ns, ``rclk`` 0.73 ns (*Slice second pass to GDS*)
+     - ``cclk`` 1.19 ns, ``rclk`` 0.568 ns
    * - insertion from a block clock port
      - 5.1 ns
-     - ``cclk`` 3.02 ns (*Top clock trees and routing*)
+     - ``cclk`` 2.834 ns
    * - port registers against their domain's mean arrival
      - 300 ps
-     - checked by the sign-off against its own 0.5 ns limit, not recorded
+     - top, ``func``: 0.090 ns (``cclk``), 0.018 ns (``hclk``), 0.012 ns (``c2clk``)
    * - fanout of any clock net
      - 8 (the Liberty limit)
      - cluster size 8 at both levels
 
-Both levels' figures are those of the 767.34 um slice. Inside the slice the tree reaches the SRAM clock pins first (0.92 ns) and the latest register at 1.39 ns. The sign-off's own slice skew figure of 0.73 ns is not the spread of the registers, since its worst pair is a clock gate of the fail counters against a chain map register, with the setup uncertainty added.
+Inside the slice the ``cclk`` registers are reached 1.065 to 1.190 ns after the pin. The block's ``cclk`` registers, the slices' included, are reached 2.259 to 2.834 ns after the port. In ``shift`` the top's port registers stand up to 1.158 ns from ``tclk``'s mean arrival at the slow corner (``u_rclk1_reset.stage[1]``), against the sign-off's limit of 1.2 ns. The sign-off's own slice skew figure is not the spread of the registers, since its worst pair is a clock gate of the fail counters against a chain map register, with the setup uncertainty added (*Slice second pass to GDS*).
 
 The top's ``cclk`` tree drives the four slice pins and the elbow's registers to one mean arrival, and the top's trees are held to 0.3 ns because at 0.4 ns ``cclk`` spread over 0.797 ns across the block. The tree builder made 21 copies of the ``c2clk`` mux at first, so it now makes no copies of the clock muxes. Buffers behind the ``c2clk`` mux bring the ``c2clk`` registers to the mean arrival of the splitter's registers, and buffers behind the ``hclk`` mux bring the ``hclk`` registers to the mean of ``cclk``, which took 22 and 17 buffers. ``tclk`` passes the same muxes, so ``shift`` is balanced as well.
 
 Timing
 ------
 
-.. list-table:: Routed slice, worst slack (ns)
+The final timing stage of the flow extracts a routed level from its DEF with the kit's rules, scales the wire capacitance by corner and times one mode and one corner a session with the platform's cell Liberty. That is the sign-off's analysis. On the second-pass top its figures equal the sign-off's to 0.1 ps (*Flow and sign-off timing correlation*), and on the third pass its worst setup and hold are those of the whole sign-offs (*Third pass to sign-off*). The tables give the worst slack over the path groups in ns. In ``shift`` every group is ``tclk`` or asynchronous.
+
+.. list-table:: Routed slice, third pass, final timing stage (ns)
    :header-rows: 1
 
-   * - Corner
-     - Setup, ``func`` and ``shift``
-     - Hold at 729.54 um, *Slice first pass to GDS*
-     - Hold at 767.34 um, *Slice second pass to GDS*
-   * - slow
-     - 0.000
-     - 0.238
-     - 0.265
-   * - typical
-     - 0.000
-     - 0.124
-     - 0.133
-   * - fast
-     - 0.000
-     - 0.061
-     - 0.063
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - ``func``
+     - slow
+     - 0.8286 (asynchronous)
+     - 0.2850 (``cclk``)
+   * - ``func``
+     - typical
+     - 1.0147 (``rclk``)
+     - 0.1745 (``cclk``)
+   * - ``func``
+     - fast
+     - 1.0072 (``rclk``)
+     - 0.0803 (``cclk``)
+   * - ``shift``
+     - slow
+     - 10.3175
+     - 0.2575
+   * - ``shift``
+     - typical
+     - 11.6133
+     - 0.1567
+   * - ``shift``
+     - fast
+     - 12.3522
+     - 0.0680
 
-The setup slack of 0 is the lockup latch behind the falling-edge tree, which borrows time and is met. At the slow corner in ``func`` the worst ``cclk`` path has 0.96 ns in the flow's own report and the worst recovery check 0.561 ns (*Slice second pass to GDS*). On the first pass the ``rclk`` to ``cclk`` crossing had 6.3 ns of slack on its 8.0 ns bound (*Slice first pass to GDS*).
-
-.. list-table:: Routed top on the taller slice, *Top clock trees and routing*
+.. list-table:: Routed top, third pass, final timing stage (ns)
    :header-rows: 1
 
-   * - Check
-     - Worst slack (ns)
-   * - setup, slow corner, ``func``
-     - ``cclk`` 0.39, ``hclk`` 1.26, ``rclk1`` 0.59, ``rclk0`` 1.10, ``c2clk`` 3.01
-   * - hold, every mode and corner
-     - 0.02 (``shift``, fast corner)
-   * - flat timing with the slice netlist and parasitics, ``func``, slow corner
-     - setup met, hold 0.18
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - ``func``
+     - slow
+     - 0.3637 (``cclk``)
+     - 0.3314 (``cclk``)
+   * - ``func``
+     - typical
+     - 0.7635 (``rclk0``)
+     - 0.1972 (``cclk``)
+   * - ``func``
+     - fast
+     - 0.9031 (``rclk0``)
+     - 0.1090 (``cclk``)
+   * - ``shift``
+     - slow
+     - 2.1547
+     - 0.3314
+   * - ``shift``
+     - typical
+     - 4.8687
+     - 0.1741
+   * - ``shift``
+     - fast
+     - 6.4087
+     - 0.0238
+
+The slice has no lockup latch any more, so no latch borrows and its worst setup is the recovery of a reset at the slow corner. Its worst ``cclk`` setup is 1.095 ns there. At the top the worst setup path runs from ``scan_in[6]`` into slice 3, and hold is tightest in ``shift`` at the fast corner.
+
+The repair margins come from the gap between the flow's estimates and the sign-off.
+
+* Setup is repaired with 0.05 ns in hand behind the clock tree and 0.15 ns on the global route. On the second-pass top the router's extraction differed from the sign-off's by 0.15 ns on the worst path, and by no more over the worst 20 endpoints.
+* Hold is repaired with 0.10 ns in hand at all three corners in both modes, because the SRAM inputs need most of their hold at the slow corner (section Hold).
+* The estimates scale the wire capacitance by corner as the sign-off does (1.12, 1.0 and 0.88), so only the extraction's gap remains.
 
 SRAM read
 ~~~~~~~~~
 
-The bitmap read is the tightest path in a slice, so the read data register sits at the DOUT pins with nothing else on the path. The plan left 0.835 ns for the DOUT wire and the SRAM clock's lateness after B_CLK to B_DOUT (6.70 ns at the highest load), its 5% derate, the register's setup and the uncertainty (estimate, from the SRAM's slow Liberty). The routed slice meets it within the 0.96 ns worst ``cclk`` slack above.
+The bitmap read is the tightest path in a slice, so the read data register sits at the DOUT pins with nothing else on the path. The plan left 0.835 ns for the DOUT wire and the SRAM clock's lateness after B_CLK to B_DOUT (6.70 ns at the highest load), its 5% derate, the register's setup and the uncertainty (estimate, from the SRAM's slow Liberty). The routed slice meets it, with 1.095 ns of worst ``cclk`` setup slack at the slow corner (third pass, final timing stage).
 
 Hold
 ~~~~
@@ -452,7 +503,9 @@ Hold buffers must stay under 8% of the standard-cell area of each level. Three p
 
 * SRAM inputs. The macro's input hold is up to 1.03 ns (A_DIN) and 0.85 ns (address) at the slow corner, which therefore binds. Hold is repaired at all three corners and in both modes together, with 0.1 ns in hand. At the top the log SRAMs' data inputs lost 0.15 ns between the global and the detailed route, so the SRAMs' clock pins take 0.15 ns more hold uncertainty while the tree's repair runs. A margin of 0.15 ns on every end instead reached the 8% cap.
 * ``c2clk`` to ``cclk``. Only at the splitter, where the two trees end at the same mean. Before the balancing buffers above, these 146 paths needed 2.6 ns of hold cells each.
-* Shift paths across trees. Each chain segment is ordered within one clock tree, and a lockup latch (``sg13g2_dllrq_1``) is put where a chain passes from one tree to another.
+* Shift paths across trees. Each chain segment is ordered within one clock tree. Where a chain passes to another tree on the same edge, a lockup latch is put that is open in the launching tree's idle phase, transparent low (``sg13g2_dllrq_1``) behind a rising-edge tree and transparent high (``sg13g2_dlhrq_1``) behind a falling-edge one. Where a chain passes between edges it is wired straight, since that already gives half a ``tclk`` period (20 ns). A transparent-low latch in front of the falling-edge elastic buffer opened on its capture edge and gave no hold at all (*Shift hold across the slice boundary*).
+
+At the top the response nets are kept out of hold repair (``set_dont_touch`` while it runs). They are captured on the falling edge with over 4 ns of hold, and delay cells put on them landed far from the strips and broke ``rclk1`` setup (*Flow and sign-off timing correlation*, section Repair against the sign-off's corners).
 
 .. list-table:: Hold cells, routed
    :header-rows: 1
@@ -462,37 +515,31 @@ Hold buffers must stay under 8% of the standard-cell area of each level. Three p
      - Share of the standard cells
      - Plan (estimate)
      - Record
-   * - slice, 767.34 um
-     - 147 cells, 1,637 um2
+   * - slice
+     - 135 cells, 1,647 um2
      - 0.48%
      - 1.4%
-     - *Slice second pass to GDS*
-   * - top, on the taller slice
-     - 11,572 um2
-     - 4.16%
+     - *Third pass to sign-off*, project's hold buffer check
+   * - top
+     - 879 cells, 12,568 um2
+     - 4.45%
      - 2.1%
-     - *Top clock trees and routing*
+     - *Third pass to sign-off*, project's hold buffer check
 
 The top's share is above the plan because the expect input registers, the host link and the log SRAMs take the extra hold reserve described above, but it stays under 8%.
 
 Scan
 ----
 
-Every register is a scan register. There are 8 chains. Chains 2s and 2s+1 pass through slice s and then through a share of the top's registers. The first synthesis has 4 x 2,781 + 3,053 = 14,177 registers, about 1,770 a chain or 71 us a load at 25 MHz. Scan flops are swapped in after the floorplan and the chains are stitched by location after a first global placement, both by database scripts. A chain never starts or ends on a falling-edge flop, and no chain ends on the first stage of a synchronizer. ``scan_en`` gets its own buffer tree.
+Every register is a scan register. There are 8 chains. Chains 2s and 2s+1 pass through slice s and then through a share of the top's registers. The third pass has 4 x 2,781 + 3,070 = 14,194 scan flops (the project's scan shift check), about 1,775 a chain or 71 us a load at 25 MHz. Scan flops are swapped in after the floorplan and the chains are stitched by location after a first global placement, both by database scripts. A chain never starts or ends on a falling-edge flop, and no chain ends on the first stage of a synchronizer. Lockup latches follow the rule in section Hold, so the slice has none and the top has five. The floorplan check fails a chain that breaks the rule, and the scan shift check shifts through both latch kinds. ``scan_en`` gets its own buffer tree.
 
 Open points
 -----------
 
-The slice is signed off. Its fifth sign-off passed every check (*Slice second pass to GDS*). The top is routed to GDS but not signed off, and the pending list of the sign-off holds these misses for it:
+Nothing stands in the sign-off's pending list. On the third pass every check of both levels passed except the slice's mutant check and, at the top, three rows of the pending list that had nothing left to fail and have been removed since. The slice's mutant check caught 25 of 30 (83.3% against 85%), so the slice is not signed off and the top's levels check, which reads the slice's report, fails with it (*Third pass to sign-off*). The RTL stays as it is. A testbench change that catches more of the surviving mutants is in progress, and the slice's whole sign-off will run again on it, followed by the top's.
 
-* Antenna. The ``rclk`` net at slice 3 (ratio 219.33) and the ``rclk_rst_n`` net at slice 2 (ratio 780.90) break the limit of 200. Those slice pins face the notch strip, which had no rows in the recorded run, so their diodes land away from the pins.
-* Electrical. The 64 response ports reach slice pins with no buffer, for the same reason, and one net led round the log SRAMs has a slew of 2.734 ns against 2.507 ns.
-* Crossings and structure. 603 ``hclk`` to ``cclk`` crossings into the register bridge have no entry in the configuration, and a scan lockup latch follows the first stage of the ``rclk1`` reset synchronizer. The five lockup latches and two unread host inputs are not listed as allowed.
-* Record and levels. The run table has no row for the top yet, and the top's last sign-off read a slice report that said FAIL.
+Not run on either level:
 
-The top's gate-level failures at one seed and its mutant score have left the pending list, since the bench now releases both resets for a few cycles at bring-up. No run record of the top shows that yet. The flow now gives the south response strip rows for the port buffers and pin diodes, and the floorplan check takes the notch corner from the die outline, and neither has a recorded top run either.
-
-Other points that are still open:
-
-* Six mutants survive the top bench in the slice's RTL. The slice's mutant check passes with them, so they stand as notes, not failures (*Slice second pass to GDS*).
-* The top's flat timing ran for ``func`` at the slow corner only, and density rules were not checked at either level. The SRAM is a black box to DRC and LVS.
+* Metal density rules and the kit's stricter antenna deck.
+* DRC and LVS inside the SRAM, which both treat as a black box.
+* The top's whole sign-off after its stale pending rows were removed.
