@@ -3,9 +3,9 @@ Beckum-RCF design review
 
 The plan was reviewed before any design work, by working concrete cases through it and recomputing its budgets. DR1 to DR14 come from that review. DR15 to DR20 come from a later review of the plan, and the interface note (*Beckum-RCF interface*) settles them. Every fix below is part of the specification or the interface note.
 
-DR21 comes from the top floorplan runs rather than from a review. Its fix changes the block's outline, and with it the notch that the block leaves to the neighbouring pin-electronics timing block (*Beckum-RCF integration notes*, section Outline and pins).
+DR21 comes from the top floorplan runs rather than from a review. Its fix changes the block's outline, and with it the notch that the block leaves to the neighbouring pin-electronics timing block (*Beckum-RCF integration notes*, section Outline and pins). DR22 to DR27 come from the closure runs, the top's second whole sign-off and the runs that followed it up to the third pass (*Third pass to sign-off*).
 
-The state of each finding comes from what was run. A bench run is a test of the top-level testbench with its named checks, as the top's first whole sign-off ran it on the RTL (*Top clock trees and routing*, section Taller slice and sign-off). All eleven bench runs passed there. The bitmap merge proof was run on the committed RTL for these notes, and its ``prove`` task passed while ``broken`` failed as it must and ``reach`` reached every cover. Layout figures name their run record. A state is "passed" for a run and its checks, "measured" for a figure from a record, and "open" for an item of the sign-off's pending list.
+The state of each finding comes from what was run. A bench run is a test of the top-level testbench with its named checks, as the top's first whole sign-off ran it on the RTL (*Top clock trees and routing*, section Taller slice and sign-off). All eleven bench runs passed there, and again in the top's third-pass whole sign-off, which caught 30 of 30 mutants. The bitmap merge proof was run on the committed RTL for these notes, and its ``prove`` task passed while ``broken`` failed as it must and ``reach`` reached every cover. Layout figures name their run record. A state is "passed" for a run and its checks, "measured" for a figure from a record, and "open" for an item of the sign-off's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +55,7 @@ The state of each finding comes from what was run. A bench run is a test of the 
      - One slice reset pin for two domains released the ``rclk`` side at an arbitrary phase, and in-slice synchronizers could not be bypassed in shift mode.
      - serious
      - Slice pin ``rclk_rst_n``, synchronized to the arm's ``rclk`` at the top, with the shift bypass at the top.
-     - passed (slice crossing check in its third and fourth sign-offs, *Slice first pass to GDS* and *Slice second pass to GDS*; the project's scan shift check through every chain); open (pending: top crossings, a lockup latch follows the first stage of the ``rclk1`` reset synchronizer)
+     - passed (slice crossing check in its third and fourth sign-offs, *Slice first pass to GDS* and *Slice second pass to GDS*, and in its third-pass whole sign-off; the top's crossing check in its third-pass whole sign-off, 10 of 10 items; the project's scan shift check through every chain, third pass)
    * - DR9
      - A repeater register on the south arm alone splits one cycle's 32 flags over two output cycles.
      - minor
@@ -65,7 +65,7 @@ The state of each finding comes from what was run. A bench run is a test of the 
      - With interface pins on the north edge, each 30 um outer channel carried both slices' buses, 188 nets against about 140 tracks.
      - serious
      - Pins on the slice's east edge near its north end. Near slices face the elbow, and each outer channel carries only the far slice's bus.
-     - measured: no overflow at either elbow entry in run ``tall_w50_s40``, against 2,958 (west) and 2,017 (south) tracks in ``base840`` (*Top floorplan against the 54% target*)
+     - measured: no overflow at either elbow entry in run ``tall_w50_s40``, against 2,958 (west) and 2,017 (south) tracks in ``base840`` (*Top floorplan against the 54% target*); no global route overflow on the third-pass top (*Third pass to sign-off*)
    * - DR11
      - The log SRAMs (685 x 220 um) fit the elbow's east half (about 420 um) in no orientation, and the south-east corner is the south arm's entry.
      - serious
@@ -75,17 +75,17 @@ The state of each finding comes from what was run. A bench run is a test of the 
      - The elastic buffer (about 12,400 um2) does not fit an 80 um gap between the slice SRAMs, and the top reaches only 49% with 1,480 x 800 um slices.
      - serious
      - Slice 1,630 x 730 um with a gap of about 250 um between the SRAMs.
-     - measured: gap density 37.2% against 75% on the first slice placement (floorplan check, no record) and 19.8% at 767.34 um; slice 52.10% routed at 767.34 um (*Slice second pass to GDS*) after 54.79% at 729.54 um (*Slice first pass to GDS*); top 53.85% routed (*Top clock trees and routing*)
+     - measured: gap density 37.2% against 75% on the first slice placement (floorplan check, no record) and 19.8% at 767.34 um; slice 52.23% routed on the third pass after 52.10% on the second and 54.79% at 729.54 um; top 53.60% routed on the third pass (*Third pass to sign-off*)
    * - DR13
      - SRAM input hold binds at the slow corner (0.8 to 1.05 ns), where a register at the pin misses by about 0.74 ns.
      - serious
      - Two delay cells on each timed SRAM input, repaired at all three corners together, about 1% of cell area.
-     - measured: slice hold 0.265 ns at the slow corner over every end, SRAM inputs included, with 0.48% hold cells (*Slice second pass to GDS*); top log SRAM data input -0.05 ns on the first route, met in the kept run with 4.16% hold cells (*Top clock trees and routing*)
+     - measured: slice hold +0.285 ns at the slow corner and +0.068 ns worst over every end, SRAM inputs included, with 135 hold cells (1,647 um2, 0.48%); top hold +0.024 ns worst with 879 hold cells (12,568 um2, 4.45%) (*Third pass to sign-off*, whole sign-offs and the project's hold buffer check); top log SRAM data input -0.05 ns on the first route (*Top clock trees and routing*)
    * - DR14
      - Transposed slices put pins off the top's tracks, and TopMetal2 laid on TopMetal1 needs TopMetal2's rules.
      - minor
      - Pin pitch of 3.36 um. TopMetal1 straps sized to both layers' rules and to TM2.bR.
-     - measured: 0 router violations at the transposed slices, the 66 markers being the notch ports; DRC passed in the top's first whole sign-off (*Top clock trees and routing*)
+     - measured: 0 router markers and DRC passed (0 markers) on the third-pass top, transposed slices included (*Third pass to sign-off*); the 66 earlier markers were the notch ports (DR26)
    * - DR15
      - A reset of one domain clears registers that running logic of the other reads. A host reset clears the bridge's ``cclk`` side during a slice map write, and a core reset drops ``host_req_ready`` or ``host_rsp_valid`` in the middle of an ``hclk`` cycle.
      - serious
@@ -120,4 +120,34 @@ The state of each finding comes from what was run. A bench run is a test of the 
      - At the plan's outline the top's logic could not fit beside the log SRAMs in the elbow. Widening the elbow also widened the 3.3 mm south outer channel, where the logic spread and overflowed the route (21,409 tracks at an 840 um elbow, 14,019 of them in that channel).
      - serious
      - Grow the elbow into the notch corner (a gap of 180 um past the west arm), an 80 um band between the log SRAMs, a 40 um south outer channel and a placement density of 0.70.
-     - measured: no overflow and 51.6% placed in ``tall_w50_s40`` (*Top floorplan against the 54% target*); 53.85% routed (*Top clock trees and routing*)
+     - measured: no overflow and 51.6% placed in ``tall_w50_s40`` (*Top floorplan against the 54% target*); 53.60% routed and no global route overflow on the third pass (*Third pass to sign-off*)
+   * - DR22
+     - The flow's routed timing met setup on the top (+0.23 ns) where the sign-off failed it (-0.052 ns). The flow read one nominal SPEF at every corner while the sign-off scales wire capacitance by 1.12 at the slow corner, and it read a newer cell Liberty than the sign-off's.
+     - serious
+     - Estimates scale capacitance by corner and every stage reads the sign-off's Liberty. A final timing stage extracts and times a routed level as the sign-off does. Setup is repaired with 0.15 ns in hand on the global route, hold with 0.10 ns at every corner in both modes.
+     - passed (final timing stage equal to the sign-off to 0.1 ps on the second-pass top, *Flow and sign-off timing correlation*); measured: top setup +0.364 ns at the slow corner in the third-pass whole sign-off (*Third pass to sign-off*)
+   * - DR23
+     - A transparent-low lockup latch on the ``rclk`` root fed the falling-edge elastic buffer. It opened on that buffer's capture edge, so the scan link had no hold, and flat timing missed by up to 0.248 ns in ``shift``. The slice's constraints also timed its ``rclk`` and ``cclk`` pins at one arrival, which the top's two trees do not give.
+     - serious
+     - A latch only where a chain changes tree on the same edge, open in the launching tree's idle phase, and none where the edge changes. A skew budget of 2.0 ns between the slice's ``rclk`` and ``cclk`` pins in the flow's ``shift`` scenes, held at the top by flat timing.
+     - passed (the project's flat timing on the third pass, hold +0.025 ns worst and 1.597 ns worst skew at the slice pins; floorplan and scan shift checks, *Shift hold across the slice boundary*)
+   * - DR24
+     - A slice input facing a notch strip without rows got its top-level diode far from the pin, and ``rclk_rst_n`` of slice 1 reached an antenna ratio of 788.25 on Metal3 against 200.
+     - serious
+     - A diode at every slice input inside the slice, stated on the pin in the slice abstract. The top places no pin diodes.
+     - passed (antenna check of the third-pass whole sign-offs, 0 nets and 0 pins at the top, *Antennas at the slice pins*)
+   * - DR25
+     - The synchronized host reset fanned out through gates into the record arbiter, the fail log and the bridge, with slews of 1.55 and 1.73 ns on the sign-off's failing setup path.
+     - serious
+     - One flush register for each unit behind its synchronizer, on ``cclk`` and on ``hclk``. The flush acts within 3 cycles of the port edge, inside the 120 ns minimum reset.
+     - passed (bench runs and 30 of 30 mutants in the top's third-pass whole sign-off); measured: the path meets setup there (*Third pass to sign-off*; specification, section RTL freeze)
+   * - DR26
+     - Every port on the notch faces met the notch obstruction edge to edge, and the router marked 66 shorts, among which a real fault there would go unseen.
+     - minor
+     - The notch obstructions of Metal2 and Metal3 are pulled back from the faces by the layer spacing.
+     - measured: 0 markers (*Top router markers at the notch ports*); passed (routing and DRC of the top's third-pass whole sign-off, *Third pass to sign-off*)
+   * - DR27
+     - Hold repair put delay cells on the top's response nets far from the strips, and ``rclk1`` missed setup by 1.329 ns in a trial build, though those paths have over 4 ns of hold by their falling-edge capture.
+     - serious
+     - The response nets are held from change while hold repair runs.
+     - measured: ``rclk1`` setup +0.794 ns at the slow corner on the third pass (*Flow and sign-off timing correlation*, section Repair against the sign-off's corners)
