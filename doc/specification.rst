@@ -192,7 +192,7 @@ Response capture
 
 Responses are valid from 1.0 to 3.0 ns after the rising ``rclk`` edge at the block pin and are captured on the falling edge. These budgets are timed from the ``rclk`` pin, so the capture window depends on the insertion delay L from the ``rclk`` pin to the capture registers. Data is stable from 3.0 to 9.47 ns after the rising edge, and the capture edge is at 4.237 ns + L. Setup then has about L + 0.5 ns at the slow corner and hold about 5.1 ns - L at the fast corner (estimate, from the cell Liberty), so any L between 0 and about 5 ns works.
 
-Inside the slice every ``rclk`` register is reached 0.559 to 0.568 ns after the slice's ``rclk`` pin at the slow corner (project's clock tree check, third pass). The routed top meets setup on ``rclk0`` with 0.398 ns and on ``rclk1`` with 0.794 ns at the slow corner, and hold everywhere (*Third pass to sign-off*, final timing stage).
+Inside the slice every ``rclk`` register is reached 0.559 to 0.568 ns after the slice's ``rclk`` pin at the slow corner (*Third pass to sign-off*, project's clock tree check). The routed top meets setup on ``rclk0`` with 0.398 ns and on ``rclk1`` with 0.794 ns at the slow corner, and hold everywhere (*Third pass to sign-off*, final timing stage).
 
 Resets
 ------
@@ -385,7 +385,7 @@ The 3% static drop is split between the levels, 1.5% (18 mV) each, because a sli
 Clock tree
 ----------
 
-.. list-table:: Targets and routed results at the slow corner, third pass (project's clock tree check; port registers from the top's whole sign-off)
+.. list-table:: Targets and routed results at the slow corner, third pass, from the project's clock tree check and, for the port registers, the top's whole sign-off (*Third pass to sign-off*)
    :header-rows: 1
 
    * - Item
