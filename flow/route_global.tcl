@@ -18,9 +18,9 @@ estimate_parasitics -global_routing
 report_stage 8_global_route_first
 
 # REPAIR ON ROUTED ESTIMATES
-# The router's estimates read up to 0.15 ns kinder than the sign-off's
-# extraction on a long path, so setup is repaired with that much in hand,
-# and hold keeps its margin.
+# The router's extraction differed from the sign-off's by up to 0.15 ns on
+# a long path, so setup is repaired with that much in hand, and hold keeps
+# its margin.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp

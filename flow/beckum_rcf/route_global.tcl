@@ -20,9 +20,9 @@ report_stage 8_global_route_first
 source $flow_dir/beckum_rcf/strips.tcl
 
 # REPAIR ON ROUTED ESTIMATES
-# The router's estimates read up to 0.15 ns kinder than the sign-off's
-# extraction on a long path, so setup is repaired with that much in hand,
-# and hold keeps its margin.
+# The router's extraction differed from the sign-off's by up to 0.15 ns on
+# a long path, so setup is repaired with that much in hand, and hold keeps
+# its margin.
 # The detailed route leads some nets round the log SRAMs, and one such net
 # came out 9% over its slew limit behind 20% of margin here, so slew keeps
 # 40% of its limit in hand.
