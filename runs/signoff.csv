@@ -1,16 +1,31 @@
 name,figure,value
-rcf_slice,bench_cycles,10423
+beckum_rcf,bench_cycles,12097
+beckum_rcf,bench_pin_compares_per_cycle,32
+beckum_rcf,cell_area_um2,282645
+beckum_rcf,core_area_um2,1.08487e+07
+beckum_rcf,die_area_um2,1.76698e+07
+beckum_rcf,excepted_endpoints,432
+beckum_rcf,exceptions,9
+beckum_rcf,hold_slack_ns,0.023834
+beckum_rcf,max_delays_ns,8
+beckum_rcf,period_ns,8.474
+beckum_rcf,power_mw,62.4417
+beckum_rcf,setup_slack_ns,0.363734
+beckum_rcf,synth_cells,7174
+beckum_rcf,timed_endpoints,22409
+beckum_rcf,wire_length_um,1.51061e+06
+rcf_slice,bench_cycles,12097
 rcf_slice,bench_pin_compares_per_cycle,32
-rcf_slice,cell_area_um2,337295
+rcf_slice,cell_area_um2,341764
 rcf_slice,core_area_um2,1.23121e+06
 rcf_slice,die_area_um2,1.25083e+06
 rcf_slice,excepted_endpoints,42
 rcf_slice,exceptions,3
-rcf_slice,hold_slack_ns,0.074945
+rcf_slice,hold_slack_ns,0.067973
 rcf_slice,max_delays_ns,8
 rcf_slice,period_ns,8.474
-rcf_slice,power_mw,12.6215
-rcf_slice,setup_slack_ns,0
+rcf_slice,power_mw,12.5925
+rcf_slice,setup_slack_ns,0.828578
 rcf_slice,synth_cells,17340
-rcf_slice,timed_endpoints,19509
-rcf_slice,wire_length_um,1.04057e+06
+rcf_slice,timed_endpoints,19505
+rcf_slice,wire_length_um,1.04234e+06
