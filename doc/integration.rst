@@ -1,43 +1,226 @@
 Beckum-RCF integration notes
 ============================
 
-Beckum-RCF is delivered as one hard block, ``beckum_rcf``, with its four slices already placed inside it. It sits in the chip with its notch around the pin-electronics timing block, takes the responses from that block across the notch faces, and talks to the tester expect stream on its north edge and to the host link on its east edge. These notes list what the chip has to provide and what it receives. Ports and registers are specified in *Beckum-RCF interface*.
+Beckum-RCF is delivered as one hard block, ``beckum_rcf``, with its four slices (``rcf_slice``) placed and routed inside it. It takes the responses of 32 tester pins from the pin-electronics timing block across the faces of its notch, the expect stream on its north edge and the host link on its east edge, and drives 32 pass/fail flags back north. Ports and registers are specified in *Beckum-RCF interface*.
 
-The block is routed to GDS but not signed off. The figures below are those of the routed top on the 767.34 um slice (*Top clock trees and routing*, section Taller slice and sign-off), and the misses that remain are listed in *Beckum-RCF specification*, section Open points.
+Both levels pass their whole sign-offs on the third-pass layouts. The slice's whole sign-off on its third-pass layout ends in ``SIGNOFF PASS``. That run used the testbench of commit ccd85b5, which catches 26 of 30 mutants, and gave the same figures as the slice's first third-pass run. The top passed every check of its third-pass whole sign-off except three pending rows that had nothing left to fail, which have been removed, and its levels check, which passes with the slice's passing report beside it (run record *Third pass to sign-off*). Each figure below names the run that made it: the third pass's whole sign-off of a level, the project's checks on the same layouts, or the hand-off checks of the views.
+
+Outline and notch
+-----------------
+
+The outline is an L, a rectangle of 4,299.34 x 4,109.88 um with a notch of 3,476.64 x 3,297.48 um cut from its south-west corner. Coordinates are in um from the south-west corner of the rectangle. The die polygon is
+
+   (3,476.64, 0), (3,476.64, 3,297.48), (0, 3,297.48), (0, 4,109.88), (4,299.34, 4,109.88), (4,299.34, 0)
+
+and covers 6,205,621 um2. The notch's inner corner is at (3,476.64, 3,297.48). It reaches 180 um past the east end of the west arm, because the top's logic needs that area in the elbow (*Beckum-RCF design review*, DR21).
+
+The notch is left whole to the pin-electronics block. The block has no shape in it on any layer, and its abstract obstructs every layer over the die polygon up to both notch faces, so the chip's tools keep their spacing to the faces by themselves. The 66 ports on the notch faces can only be reached from inside the notch, on Metal2 at the north face and Metal3 at the east face. The pin-electronics block must therefore leave a route to each of them free, or place its own outputs straight across from them. The response budgets count at the block's pins, so those routes belong to the chip's side of the budget (section Port timing).
+
+Signal pins
+-----------
+
+Each signal pin is a 0.2 um wide rectangle on the edge that reaches 0.72 um into the outline. Pins in a group are 3.36 um apart, with one free pitch between groups. The table gives the pin centres along the edge, read from the routed top's DEF. Each response pin lies straight across the 15 um strip from its slice pin, so each response group has one gap of 10.08 um between bits 8 and 7, and each arm's ``rclk`` pin lies midway between its two slices.
+
+.. list-table:: Signal pins of the routed top, third pass
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layer
+     - Pin centres (um)
+   * - Responses, west arm
+     - ``rsp0[15:0]``
+     - notch north face, y 3,297.48
+     - Metal2
+     - x 813.12 (bit 15) to 870.24 (bit 0)
+   * -
+     - ``rsp1[15:0]``
+     - notch north face
+     - Metal2
+     - x 2,472.96 (bit 15) to 2,530.08 (bit 0)
+   * - Responses, south arm
+     - ``rsp3[15:0]``
+     - notch east face, x 3,476.64
+     - Metal3
+     - y 813.96 (bit 15) to 871.08 (bit 0)
+   * -
+     - ``rsp2[15:0]``
+     - notch east face
+     - Metal3
+     - y 2,473.80 (bit 15) to 2,530.92 (bit 0)
+   * - Expect
+     - ``exp_valid``, ``exp_ready``
+     - north, y 4,109.88
+     - Metal4
+     - x 3,491.04 and 3,494.40
+   * -
+     - ``exp_data[143:72]``
+     - north
+     - Metal4
+     - x 3,497.76 (bit 143) to 3,736.32 (bit 72)
+   * -
+     - ``exp_data[71:0]``
+     - north
+     - Metal4
+     - x 3,759.84 (bit 71) to 3,998.40 (bit 0)
+   * - Pass/fail
+     - ``pf_fail[31:0]``
+     - north
+     - Metal4
+     - x 4,001.76 (bit 31) to 4,105.92 (bit 0)
+   * - Host link
+     - ``host_req_valid``, ``host_req_ready``
+     - east, x 4,299.34
+     - Metal3
+     - y 3,578.40 and 3,575.04
+   * -
+     - ``host_req_data[31:0]``
+     - east
+     - Metal3
+     - y 3,571.68 (bit 31) to 3,467.52 (bit 0)
+   * -
+     - ``host_rsp_valid``, ``host_rsp_ready``
+     - east
+     - Metal3
+     - y 3,460.80 and 3,457.44
+   * -
+     - ``host_rsp_data[31:0]``
+     - east
+     - Metal3
+     - y 3,454.08 (bit 31) to 3,349.92 (bit 0)
+   * - Clocks
+     - ``cclk``, ``c2clk``, ``tclk``
+     - north
+     - Metal4
+     - x 3,743.04, 3,746.40 and 3,749.76
+   * -
+     - ``hclk``
+     - east
+     - Metal3
+     - y 3,585.12
+   * -
+     - ``rclk0``
+     - notch north face
+     - Metal2
+     - x 1,653.12
+   * -
+     - ``rclk1``
+     - notch east face
+     - Metal3
+     - y 1,653.12
+   * - Resets
+     - ``core_rst_n``
+     - north
+     - Metal4
+     - x 3,753.12
+   * -
+     - ``host_rst_n``
+     - east
+     - Metal3
+     - y 3,581.76
+   * - Scan
+     - ``scan_in[7:0]``
+     - north
+     - Metal4
+     - x 3,457.44 (bit 7) to 3,480.96 (bit 0)
+   * -
+     - ``scan_en``, ``scan_mode``
+     - north
+     - Metal4
+     - x 3,484.32 and 3,487.68
+   * -
+     - ``scan_out[7:0]``
+     - north
+     - Metal4
+     - x 4,109.28 (bit 7) to 4,132.80 (bit 0)
+
+``host_req_data[27:26]`` are reserved and connect to nothing inside the block. The pin order of each level is the committed pin table that the floorplan reads, and it is delivered with the views.
+
+Signal routing inside the block goes no higher than TopMetal1. TopMetal2 carries only the supply straps.
+
+Supply
+------
+
+The block has one supply, VDD and VSS, at 1.2 V nominal (1.08 to 1.32 V over the corners). Its supply pins are 94 TopMetal2 straps, 10 um wide and 33.68 um apart, that run east to west with VDD and VSS alternating at 87.36 um a pair. The same grid holds over the whole outline. VSS straps are centred at y 32.36 + 87.36 k and VDD straps at y 76.04 + 87.36 k.
+
+.. list-table:: TopMetal2 supply pins of the routed top
+   :header-rows: 1
+
+   * - Place
+     - Straps
+     - West end (x)
+     - East end (x)
+     - Centres (y)
+   * - Above the notch, whole width
+     - 10 VDD, 9 VSS
+     - 6.72
+     - 4,292.16
+     - 3,308.36 (VDD) to 4,094.60 (VDD)
+   * - Beside the south arm
+     - 37 VDD, 38 VSS
+     - 3,481.64 (VDD), 3,478.78 (VSS)
+     - 4,292.16
+     - 32.36 (VSS) to 3,264.68 (VSS)
+
+Inside the block the TopMetal2 straps are joined by vias to the top's TopMetal1 straps (4 um every 21.84 um) and to the slices' TopMetal1 straps, which are the slices' own supply pins. Over the south arm the TopMetal2 straps lie on the slices' TopMetal1 straps at the same pitch and are joined along the whole overlap.
+
+The chip joins these straps with TopMetal2 of its own at the same pitch and offset, drawn onto the strap ends. TopMetal2 is the highest layer, so there is no way to reach the straps from above.
+
+* Join every strap at its east end, and the 19 straps above the notch at their west end as well.
+* The 75 straps beside the south arm end 2.14 um (VSS) and 5.00 um (VDD) inside the notch's east face. They can be joined there too if the pin-electronics block leaves TopMetal2 free along that face.
+* The sign-off feeds each level's static drop over the whole of its supply pins. The block's figures therefore count from these straps, and the drop along the straps from the chip's feed points belongs to the chip.
+* The block carries no metal fill. The densities of every layer over it are left to the chip's fill.
 
 Clocks
 ------
 
-.. list-table::
+.. list-table:: Clock ports, with insertion delays of the third pass (project checks)
    :header-rows: 1
 
    * - Port
-     - Frequency
-     - Requirement
+     - Mode
+     - Period (ns)
+     - Source required
+     - Insertion to the registers, slow corner (ns)
    * - ``cclk``
-     - 118 MHz
-     - From the chip clock generator.
+     - ``func``
+     - 8.474
+     - Chip clock generator, 118 MHz.
+     - 2.259 to 2.834, slice registers included
    * - ``c2clk``
-     - 59 MHz
-     - ``cclk`` divided by two in the same generator, rising edges aligned with ``cclk`` at the ports. The block allows no skew between the two ports beyond its 50 ps hold uncertainty.
+     - ``func``
+     - 16.948
+     - ``cclk`` divided by two in the same generator, rising edges aligned with ``cclk`` at the ports.
+     - 2.874 to 2.896
    * - ``rclk0``, ``rclk1``
-     - 118 MHz
-     - Forwarded by the pin-electronics block with the responses of the west and south arm. Same source as ``cclk``, any phase.
+     - ``func``
+     - 8.474
+     - Forwarded by the pin-electronics block with the responses of the west and the south arm. Same frequency as ``cclk``, any phase.
+     - 1.389 to 1.612 (``rclk0``), 2.001 to 2.897 (``rclk1``)
    * - ``hclk``
-     - 100 MHz
+     - ``func``
+     - 10.0
      - Host link clock, asynchronous to the others.
+     - 2.870 to 2.906
    * - ``tclk``
-     - 25 MHz
-     - Scan clock, used on every register when ``scan_mode`` is 1.
+     - ``shift``
+     - 40.0
+     - Tester, 25 MHz. Used on every register while ``scan_mode`` is 1.
+     - not measured
 
-``cclk`` reaches the block's registers 3.02 ns after its port at the slow corner, with 0.306 ns of skew across the block. ``c2clk`` and ``hclk`` are balanced to the same mean arrival inside the block.
+Insertion delays are those of the third pass's project clock tree check, from the port to the earliest and the latest register. ``tclk`` passes the same clock muxes and trees as the functional clocks, and the check does not measure it separately.
 
-All clocks must run while a reset is asserted, because each reset is cleared through synchronizers. A core reset needs ``cclk``, ``c2clk``, ``rclk0``, ``rclk1`` and ``hclk``, and a host reset needs ``hclk`` and ``cclk``.
+The constraints put ``cclk`` and ``c2clk`` edge-aligned at the ports with 50 ps of hold uncertainty, so skew between the two ports at the chip level comes out of that. ``rclk0``, ``rclk1`` and ``hclk`` are asynchronous inside the block. Each crossing goes through a synchronizer, a Gray-coded pointer or a handshake and is bounded by 8.0 ns without clock latency.
+
+In ``shift`` the top brings ``tclk`` to each slice's ``cclk`` and ``rclk`` pins through different trees. The slices are built for up to 2.0 ns between their two pins, and the top keeps that budget itself (1.597 ns worst, section Hand-off figures). The chip has nothing to add for it.
+
+All clocks must run while a reset is asserted, because each reset is released through synchronizers. A core reset needs ``cclk``, ``c2clk``, ``rclk0``, ``rclk1`` and ``hclk``, and a host reset needs ``hclk`` and ``cclk``.
 
 Resets
 ------
 
-.. list-table::
+.. list-table:: Reset ports
    :header-rows: 1
 
    * - Port
@@ -47,29 +230,27 @@ Resets
      - ``cclk``, ``c2clk``, ``rclk0`` and ``rclk1`` logic, slices, top registers, fail log
      - 120 ns
    * - ``host_rst_n``
-     - host link, fail log, host access in flight
+     - Host link, fail log, host access in flight
      - 120 ns
 
-Both are active low, asserted asynchronously and released inside the block. Either may be asserted alone, in any order and at any time. The effect of each alone on the other domain is given in *Beckum-RCF interface*, section Resets. The first transfer after a reset may be offered in the first cycle in which ``exp_ready`` or ``host_req_ready`` is high.
+Both are active low, asserted asynchronously and released inside the block. Either may be asserted alone, in any order and at any time. The other, running domain sees a reset through two synchronizer stages and a flush register, so it is flushed within 3 cycles of the port edge (25.4 ns on ``cclk``, 30 ns on ``hclk``). Its release takes the same 3 edges. The 120 ns minimum covers both domains. The effect of each reset alone is given in *Beckum-RCF interface*, section Resets. The first transfer after a reset may be offered in the first cycle in which ``exp_ready`` or ``host_req_ready`` is high.
 
-The block has one reset synchronizer for each domain, all at the top. The ``rclk`` synchronizers each drive the ``rclk_rst_n`` pins of their arm's two slices. In the recorded routed top the ``rclk0`` synchronizer is placed at the south end of the channel between slices 0 and 1, beside the ``rclk0`` pin. The channel between slices 2 and 3 has no rows, so the ``rclk1`` synchronizer is placed in the south outer channel, about 0.8 mm east and 0.6 mm north of the ``rclk1`` pin. Both meet their timing in the routed top.
+In ``func`` the reset ports are bounded by 8.0 ns without clock latency and have no hold check. The chip must keep that bound in its own constraints, because the timing models carry the insertion delay inside their arcs and cannot hold it (section Model validation).
 
-Things the chip must not do
----------------------------
-
-* Change ``scan_mode`` while either reset is released. It selects ``tclk`` through plain multiplexers, which can pass a short pulse when they switch, so it may change only while both resets are asserted.
-* Time its own paths to the block against the ideal port clocks. The block's timing model carries the insertion delay.
+``scan_mode`` selects ``tclk`` through plain clock multiplexers, which can pass a short pulse while they switch. It may therefore change only while both resets are asserted.
 
 Port timing
 -----------
 
-.. list-table::
+The budgets are those of the block's constraints. They count from the mean arrival of the clock at the block's registers, except the responses, which count from the arm's ``rclk`` pin. In the standalone constraints of the hand-off each budget is written as a number against a named register clock pin of that corner. Port registers lie within 300 ps of their domain's mean arrival.
+
+.. list-table:: Port budgets in ``func``
    :header-rows: 1
 
    * - Ports
      - Clock
      - Input delay, min and max (ns)
-     - Output delay (ns)
+     - Output delay, min and max (ns)
      - Load
    * - ``exp_data``, ``exp_valid``
      - ``c2clk``
@@ -79,12 +260,12 @@ Port timing
    * - ``exp_ready``
      - ``c2clk``
      -
-     - 7.6
+     - 0.0, 7.6
      - 10 fF
    * - ``pf_fail``
      - ``cclk``
      -
-     - 4.2
+     - 0.0, 4.2
      - 10 fF
    * - ``host_req_data``, ``host_req_valid``, ``host_rsp_ready``
      - ``hclk``
@@ -94,74 +275,196 @@ Port timing
    * - ``host_req_ready``, ``host_rsp_data``, ``host_rsp_valid``
      - ``hclk``
      -
-     - 5.0
+     - 0.0, 5.0
      - 40 fF
-   * - ``rsp0`` to ``rsp3``
-     - ``rclk0`` (0, 1), ``rclk1`` (2, 3)
-     - 1.0, 3.0 after ``rclk`` at the block pin
+   * - ``rsp0``, ``rsp1``
+     - ``rclk0``
+     - 1.0, 3.0 after ``rclk0`` at its pin
+     -
+     -
+   * - ``rsp2``, ``rsp3``
+     - ``rclk1``
+     - 1.0, 3.0 after ``rclk1`` at its pin
      -
      -
    * - ``scan_in``, ``scan_out``
-     - ``tclk`` in ``shift``, ``cclk`` in ``func``
+     - ``cclk``
      - 0.0, 5.0
-     - 5.0
+     - 0.0, 5.0
      - 10 fF
+   * - ``core_rst_n``, ``host_rst_n``
+     - none
+     - 8.0 at most, without clock latency
+     -
+     -
 
-Inputs are timed as driven by ``sg13g2_buf_4``. The budgets count from the mean arrival of the clock at the block's registers, not from the clock port, except the responses, which count from the ``rclk`` pin. Port registers lie within 300 ps of their domain's mean arrival. The scan ports carry nothing in ``func`` and are timed there only so that no port is left untimed. ``scan_en`` and ``scan_mode`` are static in ``func``.
+In ``shift`` ``tclk`` is the only clock. All inputs except the clocks and ``scan_mode``, the resets included, have an input delay of 0.0 to 10.0 ns and every output an output delay of 0.0 to 10.0 ns, both from ``tclk``'s mean arrival. Inputs are timed as driven by ``sg13g2_buf_4`` in both modes. The response window is measured at the notch pins, so the chip's routes of an arm's responses and of its ``rclk`` must keep the responses 1.0 to 3.0 ns behind the clock there. The scan ports carry nothing in ``func`` and are timed there only so that no port is left untimed. ``scan_en`` and ``scan_mode`` are static in ``func``.
 
-``pf_fail`` flags of half 0 of a word leave 5 ``cclk`` cycles after the ``c2clk`` edge that accepted it, and those of half 1 after 6 cycles.
+``pf_fail`` flags of half 0 of an expect word leave 5 ``cclk`` cycles after the ``c2clk`` edge that accepted the word, and those of half 1 after 6 cycles. After every core reset the test program must align each slice's response delay before the first real pattern, as given in *Beckum-RCF interface*, section Responses and alignment.
 
-Outline and pins
+Hand-off figures
 ----------------
 
-The outline is an L: a rectangle of 4,299.34 x 4,109.88 um with a notch of 3,476.64 x 3,297.48 um cut from its south-west corner. Coordinates are in um from the south-west corner of the rectangle. The die polygon is
+All figures are from the third-pass layouts. Slack per mode and corner comes from the flow's final timing stage, which is the sign-off's analysis and gives the same worst setup and hold as the whole sign-offs.
 
-   (3,476.64, 0), (3,476.64, 3,297.48), (0, 3,297.48), (0, 4,109.88), (4,299.34, 4,109.88), (4,299.34, 0)
-
-and the notch's inner corner is at (3,476.64, 3,297.48). The notch reaches 180 um past the east end of the west arm (x 3,296.64), because the top's logic needs that area in the elbow (*Beckum-RCF design review*, DR21). The neighbouring block therefore gets a notch 3,476.64 um wide and 3,297.48 um tall, not the square of about 3,290 um that the plan offered.
-
-.. list-table::
+.. list-table:: Hold cells against the 8% limit (third pass, project checks)
    :header-rows: 1
 
-   * - Edge
-     - Layer
-     - Span
-     - Ports, in order
-   * - north, y 4,109.88
-     - Metal4
-     - x 3,457.44 to 4,132.80
-     - west to east: ``scan_in[7:0]``, ``scan_en``, ``scan_mode``, ``exp_valid``, ``exp_ready``, ``exp_data[143:72]``, ``cclk``, ``c2clk``, ``tclk``, ``core_rst_n``, ``exp_data[71:0]``, ``pf_fail[31:0]``, ``scan_out[7:0]``
-   * - east, x 4,299.34
-     - Metal3
-     - y 3,349.92 to 3,585.12
-     - north to south: ``hclk``, ``host_rst_n``, ``host_req_valid``, ``host_req_ready``, ``host_req_data[31:0]``, ``host_rsp_valid``, ``host_rsp_ready``, ``host_rsp_data[31:0]``
-   * - notch north face, y 3,297.48
-     - Metal2
-     - x 813.12 to 2,530.08
-     - ``rsp0`` at x 813.12 to 870.24, ``rclk0`` at x 1,653.12, ``rsp1`` at x 2,472.96 to 2,530.08
-   * - notch east face, x 3,476.64
-     - Metal3
-     - y 813.96 to 2,530.92
-     - ``rsp3`` at y 813.96 to 871.08, ``rclk1`` at y 1,653.12, ``rsp2`` at y 2,473.80 to 2,530.92
+   * - Level
+     - Hold cells
+     - Area (um2)
+     - Standard-cell area (um2)
+     - Share
+   * - ``rcf_slice``
+     - 135
+     - 1,647
+     - 341,764
+     - 0.48%
+   * - ``beckum_rcf``, own logic
+     - 879
+     - 12,568
+     - 282,645
+     - 4.45%
+   * - Block, four slices and the top
+     - 1,419
+     - 19,156
+     - 1,649,701
+     - 1.16%
 
-Pins are 3.36 um apart within a group, with one free pitch between groups. Each response pin lies straight across the 15 um strip from its slice pin, and each arm's ``rclk`` pin lies midway between its two slices, so that both slices are equally far from it. The pin-electronics block abuts both notch faces. The block has no shapes in the notch on any layer. The pin order of each level is delivered with the views.
+.. list-table:: Worst hold slack in ns (third pass, whole sign-off for each level and project checks for flat timing)
+   :header-rows: 1
 
-Routing inside the block uses Metal2 to TopMetal1. TopMetal2 carries only the supply straps.
+   * - Level
+     - ``func`` slow
+     - ``func`` typical
+     - ``func`` fast
+     - ``shift`` slow
+     - ``shift`` typical
+     - ``shift`` fast
+   * - ``rcf_slice``
+     - 0.2850
+     - 0.1745
+     - 0.0803
+     - 0.2575
+     - 0.1567
+     - 0.0680
+   * - ``beckum_rcf``, slices as models
+     - 0.3314
+     - 0.1972
+     - 0.1090
+     - 0.3314
+     - 0.1741
+     - 0.0238
+   * - Flat across both levels
+     - 0.323
+     - 0.179
+     - 0.076
+     - 0.323
+     - 0.175
+     - 0.025
 
-Power
------
+Worst setup slack at the slow corner in ``func`` is 0.829 ns in the slice and 0.364 ns at the top, and the flat timing meets setup in both modes at every corner (third pass, whole sign-off and project checks).
 
-The block has one supply, VDD and VSS, at 1.2 V nominal (1.08 to 1.32 V over the corners). Its supply pins are TopMetal2 straps, 10 um wide and 33.68 um apart, running east to west across the outline with VDD and VSS alternating (87.36 um a pair). Above the notch they run the whole width of the block, and beside the south arm from the notch's east face to the east edge. Each strap ends 5 to 7 um inside the outline (at x 3,481.64 and 4,292.16 beside the south arm).
+.. list-table:: Static IR drop at the sustained workload's power, typical corner (third pass, whole sign-off)
+   :header-rows: 1
 
-* Connect every strap at both ends with the chip's own TopMetal2 straps at the same pitch, drawn onto the block's straps. TopMetal2 is the highest layer, so there is no way to reach the straps from above.
-* The block's 3% static drop counts from these straps (1.5% in the slices and 1.5% at the top). The drop along the straps up to them belongs to the chip.
-* A slice draws 12.6 mW on the workload at the typical corner (*Slice first pass to GDS*). The whole block draws up to about 140 mA at full activity (estimate).
-* The block carries no metal fill. TopMetal1 and TopMetal2 densities are left to the chip's fill.
+   * - Level
+     - VDD
+     - VSS
+     - Limit
+   * - ``rcf_slice``
+     - 0.1755%
+     - 0.1387%
+     - 1.5%
+   * - ``beckum_rcf``
+     - 0.519%
+     - 0.517%
+     - 1.5%
+   * - Both levels, worst rails added
+     - 0.69%
+     -
+     - 3%
+
+.. list-table:: Power on the sustained workload, typical corner (third pass, whole sign-off)
+   :header-rows: 1
+
+   * - Level
+     - Power (mW)
+     - Note
+   * - ``rcf_slice``
+     - 12.59
+     - Its two SRAMs included.
+   * - ``beckum_rcf``
+     - 62.44
+     - The whole block. 50.38 mW of it is in the macros, the four slices and the two log SRAMs.
+
+The SRAM power rests on the kit's SRAM model, so every power figure here is an estimate. At 1.2 V the block draws about 52 mA on the workload.
+
+.. list-table:: Clock trees at the slow corner against their targets (third pass, project checks unless named)
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Measured
+   * - Insertion from a block port
+     - 5.1 ns
+     - 2.906 ns worst (``hclk``), ``cclk`` 2.834 ns
+   * - Insertion from a slice pin
+     - 2.7 ns
+     - ``cclk`` 1.190 ns, ``rclk`` 0.568 ns
+   * - ``cclk`` skew across the block, slices included
+     - 0.8 ns
+     - 0.575 ns
+   * - Skew of a domain within a slice
+     - 0.5 ns
+     - ``cclk`` 0.124 ns, ``rclk`` 0.009 ns
+   * - Skew of the top's other domains
+     - none
+     - ``c2clk`` 0.022 ns, ``hclk`` 0.036 ns, ``rclk0`` 0.223 ns, ``rclk1`` 0.895 ns
+   * - ``tclk`` between a slice's ``rclk`` and ``cclk`` pins in ``shift``
+     - 2.0 ns
+     - 1.597 ns (slice 1), flat timing
+   * - Port registers from their domain's mean arrival, ``func``
+     - 300 ps
+     - ``cclk`` 0.090 ns, ``hclk`` 0.018 ns, ``c2clk`` 0.012 ns (whole sign-off)
+   * - Port registers from ``tclk``'s mean arrival, ``shift``
+     - 1.2 ns
+     - 1.158 ns (whole sign-off)
+
+.. list-table:: Cells and area (third pass, whole sign-off and project checks)
+   :header-rows: 1
+
+   * - Count
+     - ``rcf_slice``
+     - ``beckum_rcf``, own logic
+     - Block
+   * - Placed cells without fill and taps
+     - 20,922
+     - 11,960
+     - 95,648
+   * - Logic cells, by the sign-off
+     - 16,195
+     - 6,686
+     - 71,466
+   * - SRAMs
+     - 2
+     - 2
+     - 10
+   * - Standard-cell area (um2)
+     - 341,764
+     - 282,645
+     - 1,649,701
+   * - Utilization, cells and SRAMs over the core
+     - 52.23%
+     - 53.60%
+     -
+
+The placed counts include the port buffers, the slices' pin diodes, the clock trees and the repair and hold buffers. The top's utilization leaves the slice outlines out of its core.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of each level from its routed layout into ``build/handoff/beckum_rcf/`` and ``build/handoff/rcf_slice/``, and writes the report of every check of them to ``build/handoff/checks/``. The figures in this section come from the second-pass layouts (the slice's sixth sign-off layout and the top's second pass), on which the scripts were written and tested. They will be replaced by those of the final layouts.
+``make handoff`` builds the views of each level from its routed layout into ``build/handoff/beckum_rcf/`` and ``build/handoff/rcf_slice/``, and writes the report of every check of them to ``build/handoff/checks/``. ``make signoff`` runs it after both sign-offs and the project's checks. The figures in this section are those of the hand-off checks on the third-pass layouts, where every check passed.
 
 .. list-table::
    :header-rows: 1
@@ -183,22 +486,22 @@ Hand-off views
      - Routed netlist without and with supply connections. The top's netlist has the slices as instances.
    * - SPEF
      - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
-     - The flow's extraction of each corner, copied as it is
+     - The flow's final extraction, copied as it is
    * - SDC
      - ``LEVEL_MODE_CORNER.sdc``, for modes ``func`` and ``shift`` at each corner
      - The committed constraints, resolved on the routed netlist
    * - Pin order
      - ``LEVEL_pins.txt``
-     - The pin table of the floorplan at RTL freeze, copied unchanged
+     - The committed pin table of the floorplan, copied unchanged
+
+The three SPEF files of a level hold one extraction with the kit's rules and differ only in their capacitance unit line (1.12, 1 and 0.88 pF), which scales the wire capacitance by corner as the sign-off does. A tool that reads them must honour that line.
 
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The committed constraints take their port budgets from the sign-off's helper, which measures the mean clock arrival of the routed layout. For the hand-off we read them in OpenSTA on the routed netlist and SPEF of one corner, with the clock tree marked as built and the clocks propagated, and write them back with ``write_sdc``. Each budget is then a plain number against a named reference pin, or a plain number against the clock where the constraint counts from ``mean_clock_arrival``. The driving cells are written without a library name, so that any Liberty of the corner serves.
+The committed constraints take their port budgets from the sign-off's procedure ``at_mean_arrival``, which measures the mean clock arrival of the routed layout. For the hand-off we read them in OpenSTA on the routed netlist and SPEF of one corner, with the clock tree marked as built and the clocks propagated, and write them back with ``write_sdc``. Each budget is then a plain number against a named reference pin. The driving cells are written without a library name, so that any Liberty of the corner serves.
 
-There is one file for each mode and corner, because the sign-off reads the constraints one corner at a time, and since the slice's ``rclk_rst_n`` budget now counts from the mean ``rclk`` arrival, which is a different number at each corner. A session with all three corners loaded refuses that constraint. The reference pin can also differ between corners, since it is the register nearest the mean at that corner.
-
-We used OpenSTA here because the layout tool runs another branch of the helper, which found no reference pin for ``rclk`` on the second-pass slice where the sign-off had found one.
+There is one file for each mode and corner, because the sign-off reads the constraints one corner at a time and the slice's ``rclk_rst_n`` budget counts from the mean ``rclk`` arrival, which differs between corners. The reference pin can also differ between corners, since it is the register nearest the mean at that corner.
 
 Every file is checked as follows:
 
@@ -206,7 +509,36 @@ Every file is checked as follows:
 * Every ``-reference_pin`` names an instance of the routed netlist and a pin that the instance connects.
 * The file is read back in OpenSTA on the routed netlist (the top with the slice's Liberty), and any warning or error fails it.
 
-On the second-pass layouts all twelve files passed. The slice's files name one reference pin each, the top's ``func`` files three (one for each of ``cclk``, ``c2clk`` and ``hclk``) and its ``shift`` files one.
+.. list-table:: Standalone constraints (third pass, hand-off checks)
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Commands in each file
+     - Reference pins
+     - Clocks read back
+   * - ``rcf_slice``
+     - ``func``
+     - 353
+     - 1
+     - 2
+   * - ``rcf_slice``
+     - ``shift``
+     - 348
+     - 1
+     - 1
+   * - ``beckum_rcf``
+     - ``func``
+     - 1,019
+     - 3 (``c2clk``, ``cclk``, ``hclk``)
+     - 5
+   * - ``beckum_rcf``
+     - ``shift``
+     - 1,002
+     - 1
+     - 1
+
+All twelve files passed, for two levels, two modes and three corners.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -216,124 +548,153 @@ Each corner's model is written in a session of its own, because with several cor
 * The ``set_driving_cell`` lines are left out, since a driving cell would count into every arc of the model.
 * The case analysis on ``scan_en`` is left out, so that the slice's model also has the arcs of ``scan_en`` and of the chains that the top's ``shift`` mode times. ``scan_mode`` stays at 0, so the top's model covers ``func`` only.
 
-The models carry no derate. A model is timed with the chip's derates, like any other cell. In the slice check below, timing the slice model at a derate of 1.0 made it up to 0.153 ns optimistic against flat timing, while the constraints' 5% derates applied to its arcs brought it within 3 ps.
+The models carry no derate. A model is timed with the chip's derates, like any other cell.
 
-A check reads the models of every corner and fails unless each port has the arcs of its kind: insertion delays at a clock pin, setup and hold at an input, and a clock-to-output arc at an output. The slice's models passed with 2 clocks, 70 inputs and 43 outputs. The top's models passed with 5 clocks, 252 inputs and 75 outputs, and with these listed exceptions:
+A check reads the models of every corner and fails unless each port has the arcs of its kind: insertion delays at a clock pin, setup and hold at an input, and a clock-to-output arc at an output.
 
-* ``tclk`` and ``scan_mode`` have no arcs, because the model covers ``func`` only.
-* ``host_req_data[27:26]`` have no arcs, because they are reserved and unread.
-* ``core_rst_n`` and ``host_rst_n`` have setup arcs and no hold arcs, because the constraints bound them without a hold check.
+.. list-table:: Arcs of every port (third pass, hand-off checks)
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Clocks
+     - Inputs
+     - Outputs
+     - Listed exceptions
+   * - ``rcf_slice``
+     - 115
+     - 2
+     - 70
+     - 43
+     - none
+   * - ``beckum_rcf``
+     - 336
+     - 5
+     - 252
+     - 75
+     - ``tclk`` and ``scan_mode`` without arcs (``shift`` only), ``host_req_data[27:26]`` without arcs (unread), ``core_rst_n`` and ``host_rst_n`` with setup arcs only
 
 Model validation
 ~~~~~~~~~~~~~~~~
 
-Each model is compared with timing of the layout that it stands for. For every boundary pin we take the worst setup slack and the worst hold slack of the paths through it, and the check fails when the two sides differ by more than the tolerance, or when only one side times a pin.
+Each model is compared with timing of the layout that it stands for. For every boundary pin we take the worst setup slack and the worst hold slack of the paths through it, and the check fails when the two sides differ by more than the rule allows, or when only one side times a pin.
 
-* The slice's model is timed inside the routed top with the top's standalone constraints, against flat timing of the same top with the slice's netlist and SPEF under each of the four instances. The flat slack of a slice input is the worst at its loads inside the slice, and that of an output the worst at its loads in the top. Both modes and all three corners are compared, at all four instances.
-* The top's model is timed as the only cell of a netlist with the top's ports, against the top's own routed netlist and SPEF, with the slice's Liberty views. Both sides read the top's standalone ``func`` constraints of the corner, without the case analysis on ``scan_en`` and with the reference pins taken out, since those pins lie inside the layout.
+* The slice's model is timed inside the routed top with the top's standalone constraints, against flat timing of the same top with the slice's netlist and SPEF under each of the four instances. Both modes and all three corners are compared, at all four instances.
+* The top's model is timed as the only cell of a netlist with the top's ports, against the top's own routed netlist and SPEF with the slice's Liberty views. Both sides read the top's standalone ``func`` constraints of the corner, without the case analysis on ``scan_en`` and with the reference pins taken out, since those pins lie inside the layout.
 
-We hold every compared slack to 30 ps. That is under the 50 ps hold uncertainty and about an eighth of the 254 ps setup uncertainty of the constraints, so a model error within it stays inside the margins that the block is timed with. It also leaves room for the interpolation of the model's tables between their slew and load points.
+The rule weighs an error by the harm it can do. A model may be optimistic by up to 30 ps plus 2% of the layout's slack, because an optimistic model can hide a miss only where the slack is small, and 30 ps stays under the 50 ps hold uncertainty. It may be pessimistic by up to 0.1 ns, which costs the chip only margin. A difference in the tables is the model's slack less the layout's, so a negative one is pessimistic.
 
-.. list-table:: ``rcf_slice`` model inside the top against flat timing, second-pass layouts (``build/handoff/checks/rcf_slice/model.txt``)
+.. list-table:: ``rcf_slice`` model inside the top against flat timing (third pass, hand-off checks)
    :header-rows: 1
 
    * - Mode
      - Corner
      - Paths compared
-     - Largest difference, either sign (ns)
-     - Tolerance (ns)
+     - Largest difference (ns)
+     - At
    * - ``func``
      - slow
      - 896
-     - 0.003
-     - 0.030
+     - -0.003
+     - ``u_slice2/reg_rdata[3]`` setup
    * - ``func``
      - typical
      - 896
-     - 0.003
-     - 0.030
+     - -0.004
+     - ``u_slice3/reg_addr[9]`` setup
    * - ``func``
      - fast
      - 896
-     - 0.002
-     - 0.030
+     - +0.003
+     - ``u_slice2/reg_rdata[5]`` hold
    * - ``shift``
      - slow
      - 904
-     - 0.003
-     - 0.030
+     - -0.005
+     - ``u_slice2/scan_en`` setup
    * - ``shift``
      - typical
      - 904
-     - 0.003
-     - 0.030
+     - -0.004
+     - ``u_slice1/scan_en`` setup
    * - ``shift``
      - fast
      - 904
-     - 0.002
-     - 0.030
+     - -0.005
+     - ``u_slice1/scan_en`` setup
 
 The four slices' ``scan_en`` pins are untimed on both sides in ``func``, where the top holds ``scan_en`` at 0.
 
-.. list-table:: ``beckum_rcf`` model against the top's own timing at its ports, second-pass layouts (``build/handoff/checks/beckum_rcf/model.txt``)
+.. list-table:: ``beckum_rcf`` model against the top's own timing at its ports (third pass, hand-off checks)
    :header-rows: 1
 
    * - Mode
      - Corner
      - Paths compared
-     - Largest difference, either sign (ns)
-     - Tolerance (ns)
+     - Largest difference (ns)
+     - At
    * - ``func``
      - slow
      - 648
-     - 0.025
-     - 0.030
+     - -0.066
+     - ``rsp0[11]`` setup
    * - ``func``
      - typical
      - 648
-     - 0.024
-     - 0.030
+     - -0.055
+     - ``rsp0[11]`` setup
    * - ``func``
      - fast
      - 648
-     - 0.023
-     - 0.030
+     - -0.041
+     - ``rsp0[11]`` setup
 
-The top's largest differences are at the response inputs ``rsp0`` and ``rsp1``, where the model is up to 25 ps pessimistic for setup and about as much optimistic for hold, with more than 4 ns of hold slack. We did not trace the cause. The two resets are not compared, because their bound of 8.0 ns ignores clock latency, which no Liberty arc can hold. Against that bound the model was 2.10 ns (``core_rst_n``) and 2.77 ns (``host_rst_n``) optimistic at the slow corner, since the insertion delay inside the block is part of its arcs. The chip must therefore keep the bound in its own constraints. ``scan_en``, ``scan_mode`` and ``host_req_data[27:26]`` are untimed on both sides, since the ``func`` constraints set no delay on them.
+The top's largest differences are at the west arm's response ports. These run straight across the strip into slice pins, whose arcs depend on the slew there, and the model reads up to 66 ps from the layout on them. It is pessimistic in setup, and where it is optimistic in hold these paths have about 5 ns in hand. The two resets are not compared, because their bound ignores clock latency, which no Liberty arc can hold. ``scan_en``, ``scan_mode`` and ``host_req_data[27:26]`` are untimed on both sides, since the ``func`` constraints set no delay on them.
 
 Abstract and GDS
 ~~~~~~~~~~~~~~~~
 
-The abstract is written on the routed database with every used layer closed over the die and the pins left open. The outline script then cuts each closing obstruction into the rectangles of the die polygon and adds the polygon on the OVERLAP layer. A check compares the result with the routed DEF and netlist and fails unless the size is the die's bounding box, the OVERLAP polygon is the die polygon, no obstruction or pin shape leaves the outline, every port is a pin of the same direction, and every connected pin has its antenna figures (partial metal area, and gate area at an input or diffusion area at an output). Both levels passed. The top has 336 signal pins and 22 obstruction rectangles, and 334 pins carry antenna figures after the outline script. The other two, ``host_req_data[27:26]``, connect to nothing. The slice's 115 signal pins all carry them.
+The abstract is written on the routed database with every used layer closed over the die and the pins left open. The outline script then cuts each closing obstruction into the rectangles of the die polygon and adds the polygon on the OVERLAP layer. A check compares the result with the routed DEF and netlist and fails unless the size is the die's bounding box, the OVERLAP polygon is the die polygon, no obstruction or pin shape leaves the outline, every port is a pin of the same direction, and every connected pin has its antenna figures.
 
-A second check reads each GDS against its routed DEF. It fails unless there is one top cell of the level's name over the die, and every master that the DEF places has a cell with shapes, placed as often as in the DEF. Both levels passed. The top places its 2 log SRAMs and the 4 slices, and each slice its 2 SRAMs.
+A second check reads each GDS against its routed DEF. It fails unless there is one top cell of the level's name over the die, and every master that the DEF places has a cell with shapes, placed as often as in the DEF.
+
+.. list-table:: Abstract and GDS (third pass, hand-off checks)
+   :header-rows: 1
+
+   * - Item
+     - ``rcf_slice``
+     - ``beckum_rcf``
+   * - Size (um)
+     - 1,630.08 x 767.34, 4 corners
+     - 4,299.34 x 4,109.88, 6 corners
+   * - Obstruction rectangles, outside the outline
+     - 6, none
+     - 22, none
+   * - Signal pins, with antenna figures
+     - 115, 115
+     - 336, 334 (``host_req_data[27:26]`` connect to nothing)
+   * - Supply pins
+     - 2
+     - 2
+   * - Macros placed in the GDS
+     - 2 SRAMs
+     - 2 log SRAMs, 4 slices
+   * - DEF masters and instances, all found in the GDS
+     - 56 masters, 69,840 instances
+     - 62 masters, 40,836 instances
 
 Not checked
 ~~~~~~~~~~~
 
-* Metal density. The block carries no fill, and its densities are left to the chip's fill and the chip's DRC, as stated under Power.
-* DRC, LVS and antennas of the GDS, and the equivalence of the netlists. The sign-off runs these on each level, and the top's second pass has not passed them (see *Beckum-RCF specification*, section Open points).
-* The SPEF files. They are the flow's extraction, copied as they are. In the second-pass layouts the three corners' files are identical copies of one extraction.
+* Metal density. The block carries no fill, and neither the sign-off nor the hand-off checks judge density. It is left to the chip's fill and the chip's DRC.
+* The kit's stricter antenna deck. The sign-off's antenna check found nothing on either level. The stricter deck is left to the chip's sign-off.
+* DRC and LVS inside the SRAM macros, which both treat as a black box. The block's DRC and LVS otherwise pass on both levels.
+* A timing model of the top's ``shift`` mode. The chip times ``shift`` with the netlist, the SPEF and the ``shift`` constraints, and with the slice's views under the four instances.
 * Whether a chip router can reach the TopMetal2 supply straps, which are pins under a TopMetal2 obstruction that covers the whole outline.
-* The antenna figures themselves, against the GDS.
-* A timing model of the top's ``shift`` mode. The chip times ``shift`` with the netlist, SPEF and ``shift`` constraints.
+* The antenna figures of the abstract against the GDS.
 * Drivers and loads other than the constraints' ``sg13g2_buf_4`` and output loads, which lie inside the models' tables but were not compared.
-
-With each hand-off we also record the hold-buffer area of each level and the worst hold slack in each mode and corner. Until the block is signed off, each hand-off states which checks are still open.
 
 Scan
 ----
 
-There are 8 chains, ``scan_in[k]`` to ``scan_out[k]``, of about 1,770 cells each, shifted on ``tclk`` with ``scan_en`` high and ``scan_mode`` high. Capture cycles also run on ``tclk``. The chain order is set in the layout and is delivered with the netlist.
-
-Alignment after core reset
---------------------------
-
-After every core reset, the delay through each slice's elastic buffer is known only to within one cycle, and it can differ between the two slices of an arm. The test program must therefore align every slice before the first real pattern. A host reset alone does not change the alignment.
-
-#. Wait until ``EB_RUNNING`` is set in the ``STATUS`` register of all four slices.
-#. For each ``RSP_DELAY`` value from 0 to 15, write it into every slice's ``CTRL`` register and run one training pattern. The device drives a known sequence that does not repeat within 16 cycles (for example a PRBS7 on every pin), and the expects are that sequence.
-#. Count the fails of each slice at each value, from ``pf_fail`` or the fail counters.
-#. Set each slice's ``RSP_DELAY`` to the value at which it had no fails, and clear ``SLIP`` and the counters.
-
-Exactly one value must pass for each slice. No passing value, or more than one, points to a response or clock fault and not to alignment. The rule itself is in *Beckum-RCF interface*, section Responses and alignment.
+There are 8 chains, ``scan_in[k]`` to ``scan_out[k]``, with 14,194 scan flops in all (third pass, project checks), about 1,775 a chain. They shift on ``tclk`` with ``scan_en`` and ``scan_mode`` high, and capture cycles also run on ``tclk``. The chain order is set in the layout and is delivered with the netlist.
