@@ -3,7 +3,7 @@ Beckum-RCF integration notes
 
 Beckum-RCF is delivered as one hard block, ``beckum_rcf``, with its four slices (``rcf_slice``) placed and routed inside it. It takes the responses of 32 tester pins from the pin-electronics timing block across the faces of its notch, the expect stream on its north edge and the host link on its east edge, and drives 32 pass/fail flags back north. Ports and registers are specified in *Beckum-RCF interface*.
 
-Both levels pass their whole sign-offs on the third-pass layouts. The slice's whole sign-off on its third-pass layout ends in ``SIGNOFF PASS``. That run used the testbench of commit ccd85b5, which catches 26 of 30 mutants, and gave the same figures as the slice's first third-pass run. The top passed every check of its third-pass whole sign-off except three pending rows that had nothing left to fail, which have been removed, and its levels check, which passes with the slice's passing report beside it (run record *Third pass to sign-off*). Each figure below names the run that made it: the third pass's whole sign-off of a level, the project's checks on the same layouts, or the hand-off checks of the views.
+Both levels are signed off. A clean ``make signoff`` under the release bars, on commit 0f48f90, rebuilt both layouts byte for byte as in the third pass and gave ``SIGNOFF PASS`` at both levels, with every project check and every check of the views passing (run record *Third pass to sign-off*, section Clean run). This is release 1.0. Each figure below names the run that made it: the third pass's whole sign-off of a level, the project's checks on the same layouts, or the hand-off checks of the views.
 
 Outline and notch
 -----------------

@@ -536,10 +536,12 @@ Every register is a scan register. There are 8 chains. Chains 2s and 2s+1 pass t
 Open points
 -----------
 
-Nothing stands in the sign-off's pending list. On the third pass every check of both levels passed except the slice's mutant check and, at the top, three rows of the pending list that had nothing left to fail and have been removed since. The slice's mutant check caught 25 of 30 (83.3% against 85%), so the slice is not signed off and the top's levels check, which reads the slice's report, fails with it (*Third pass to sign-off*). The RTL stays as it is. A testbench change that catches more of the surviving mutants is in progress, and the slice's whole sign-off will run again on it, followed by the top's.
+Nothing stands in the sign-off's pending list. On the third pass the slice's mutant check caught 25 of 30 (83.3% against 85%). The RTL stayed as it was, and the align run of the testbench now restarts the elastic buffers at the odd fill levels 3 and 5, which catches the inverted low bit of the Gray write pointer (26 of 30). The slice's whole sign-off then passed, and both levels passed with the project's checks and the hand-off views in one ``make signoff`` on a clean checkout (*Third pass to sign-off*, section Clean run).
+
+Four slice mutants still survive, each for a reason given in *Third pass to sign-off*. The one in the restart value of the elastic buffer's read data shows only when a half is compared while the read side is stopped, which the interface leaves open.
 
 Not run on either level:
 
-* Metal density rules and the kit's stricter antenna deck.
+* Metal density rules (the chip's fill is done at the chip) and the kit's stricter antenna deck.
 * DRC and LVS inside the SRAM, which both treat as a black box.
-* The top's whole sign-off after its stale pending rows were removed.
+* The kit's extra DRC rules in the release run, which leaves them out above 10,000 cells; the third pass's whole sign-offs ran them and passed.

@@ -160,3 +160,23 @@ fill. Each record below the table gives the causes and the report lines.
      - 0
      - 282,645
      - *Third pass to sign-off*
+   * - third pass, slice sign-off after the testbench change
+     - slice
+     - ``SIGNOFF PASS``
+     - +0.829
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 341,764
+     - *Third pass to sign-off*
+   * - clean ``make signoff`` with the release bars, commit 0f48f90
+     - both
+     - ``SIGNOFF PASS`` at both levels, every project check and view check passed
+     - +0.829 slice, +0.364 top
+     - 0
+     - +0.068 slice, +0.024 top
+     - 0
+     - 0
+     - 341,764 slice, 282,645 top
+     - *Third pass to sign-off*, section Clean run

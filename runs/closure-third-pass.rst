@@ -68,8 +68,9 @@ the top testbench, which the slice is tested through:
 
 The sixth sign-off caught 86.7% of its draw. The rule is that a survivor
 gets a better test and the RTL stays as it is. A testbench change that
-catches more of these survivors is in progress, and the slice's whole
-sign-off will run again on it. The layout does not change with it.
+catches more of these survivors followed, and the slice's whole sign-off
+ran again on it (section Slice after the testbench change). The layout did
+not change with it.
 
 Top
 ---
@@ -111,7 +112,7 @@ checks ran with ``make checks`` on the same layouts.
      - Third pass
    * - Verdict
      - ``SIGNOFF PASS``
-     - ``SIGNOFF FAIL``, mutants only
+     - ``SIGNOFF FAIL``, mutants only; ``SIGNOFF PASS`` after the testbench change
    * - Worst setup slack (ns)
      - 0.000 (a lockup latch borrows)
      - +0.829 (recovery, ``func``, slow)
@@ -154,7 +155,7 @@ checks ran with ``make checks`` on the same layouts.
      - Third pass
    * - Verdict
      - none, the run ended in DRC
-     - ``SIGNOFF FAIL`` on stale pending rows and the slice's report
+     - ``SIGNOFF FAIL`` on stale pending rows and the slice's report; ``SIGNOFF PASS`` in the clean run
    * - Worst setup slack (ns)
      - -0.052 (``cclk``, ``func``, slow)
      - +0.364 (``cclk``, ``func``, slow)
@@ -228,14 +229,54 @@ diodes and hold and repair buffers included. The sign-off counts 4 x 16,195
 against the requirements' estimate of about 79,000. The block has 10 SRAMs,
 two in each slice and two at the top.
 
+Slice after the testbench change
+--------------------------------
+
+The align run of the testbench now restarts the elastic buffers at the odd
+fill levels 3 and 5 and checks that alignment finds no slip (commit
+ccd85b5). An inverted low bit of the Gray write pointer (mutant 1) then
+fails it. The RTL and the layout stayed as they were. The slice's whole
+sign-off on the same layout passed::
+
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS rcf_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It caught 26 of 30 mutants (86.7%) and 18 of 20 controls. Four survive.
+Mutant 20 (``shift_q`` stuck at 1 in ``compare_valid``) cannot show at the
+top, which raises a slice's compare input only for shifted halves. Mutant
+14 makes a clear of all words one cycle longer, which no port shows to the
+cycle. Mutant 19 changes the read data only while the read side is stopped
+after a restart, where the interface does not say what a compare sees.
+Mutant 6 leaves a synchronizer stage unreset, which the running clocks
+flush within the 120 ns reset.
+
+Clean run
+---------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran on a clean checkout
+of commit 0f48f90, with an empty build folder, in 35.5 minutes. It rebuilt
+both levels from the sources, and their DEF and netlists came out equal, byte
+for byte, to those of this pass. Both levels passed under the release bars,
+and so did every project check and every hand-off view::
+
+   SIGNOFF PASS rcf_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS beckum_rcf: 31 passed; not applicable: frozen, rebuilt, faults
+   flat timing: PASS
+   beckum_rcf_model: PASS
+
+Under ``--release`` the sign-off leaves the kit's extra DRC rules out of a
+block of over 10,000 cells. The whole sign-offs above ran them on the same
+layouts and passed. The log's check lines are kept in
+``runs/release-signoff-excerpt.txt``.
+
 What failed or was not checked
 ------------------------------
 
-* The slice fails its mutant check, and so the top's levels check fails with
-  it. Neither level is signed off until the slice's next whole sign-off
-  passes and the top's runs again on it.
-* The top's whole sign-off was not run again after its pending rows were
-  removed.
+* The top's first run of this pass failed its levels check on the slice's
+  mutant miss and three stale pending rows. It was not run again on its
+  own; the clean run judged the same layout and passed.
 * Metal density was not checked, and the kit's stricter antenna deck was not
   run. The SRAM is a black box to DRC and LVS.
 * The top's ``tclk`` port registers stand 1.158 ns from their mean arrival
@@ -243,3 +284,7 @@ What failed or was not checked
   led by ``u_rclk1_reset.stage[1]``. It passes, with little room.
 * The 1.329 ns ``rclk1`` miss comes from a trial build whose reports were
   not kept. Only its final timing figure and path are known.
+* The project's hold check reads the slice's ``shift`` hold as 0.285 /
+  0.174 / 0.080 ns, the same as ``func``, where the sign-off reads 0.258 /
+  0.157 / 0.068 ns. The check times with the layout tool and the sign-off
+  with OpenSTA; both pass, and the difference was not traced.
