@@ -209,7 +209,16 @@ In-band writes and host accesses share each slice's register bus and the top's r
 Pass/fail
 ---------
 
-``pf_fail[n]`` is high for one ``cclk`` cycle when pin ``n`` failed in a compared half. The flags of half 0 of a word appear 5 ``cclk`` cycles after the ``c2clk`` edge that accepted the word (that edge counts as 0), those of half 1 after 6 cycles. Flags of the 32 pins of one half always leave in the same cycle. Masks do not apply to ``pf_fail``. All 32 pins are compared in every compared half, with no back-pressure.
+``pf_fail[n]`` is high for one ``cclk`` cycle when pin ``n`` failed in a compared half and the pin is enabled. The flags of half 0 of a word appear 5 ``cclk`` cycles after the ``c2clk`` edge that accepted the word (that edge counts as 0), those of half 1 after 6 cycles. Flags of the 32 pins of one half always leave in the same cycle. Chain masks do not apply to ``pf_fail``. All 32 pins are compared in every compared half, with no back-pressure.
+
+From release 1.1, bit ``n`` of ``PF_ENABLE1`` and ``PF_ENABLE0`` (pins 16 to 31 and 0 to 15) enables ``pf_fail[n]``. A pin whose bit is 0 keeps its flag low. The enables act on the flags only: fail records, fail counters, the bitmap and ``FAIL_MASK`` see every fail of a disabled pin. Both registers reset to 0xFFFF, so after reset the flags behave as in release 1.0.
+
+A write of an enable register changes the flags of one whole half at a time, never part of a half:
+
+* In-band, the new value applies from the half that follows the packet's last half (the half in the split register in cycle ``n+1``, in the terms of *Timing inside the block*). The packet's last half and every half before it use the old value, whatever the kind of the halves around it.
+* From the host, the new value applies to every half whose flags leave after the write's response word is offered, and to no half whose flags left before the request was accepted. Between the two, the write applies from one half on, which the host cannot choose.
+
+A core reset sets both registers to 0xFFFF. A host reset alone leaves them unchanged.
 
 Responses and alignment
 -----------------------
@@ -375,8 +384,8 @@ Each slice and the top have 1024 addresses of 16 bits. Unlisted addresses read 0
    * - 0x000
      - ``ID``
      - RO
-     - 0xBEC1
-     -
+     - 0xBEC2
+     - ``BLOCK`` 0xBEC in 15:4, ``REVISION`` in 3:0: 1 in release 1.0 (0xBEC1), 2 in release 1.1
    * - 0x001
      - ``CTRL``
      - RW
@@ -407,6 +416,16 @@ Each slice and the top have 1024 addresses of 16 bits. Unlisted addresses read 0
      - RO
      - 0
      - Records in the log as seen from ``cclk``
+   * - 0x008
+     - ``PF_ENABLE0``
+     - RW
+     - 0xFFFF
+     - Pass/fail enable of pins 15:0, bit ``n`` for pin ``n`` (release 1.1)
+   * - 0x009
+     - ``PF_ENABLE1``
+     - RW
+     - 0xFFFF
+     - Pass/fail enable of pins 31:16, bit ``n`` for pin ``16+n`` (release 1.1)
 
 Slice register bus
 ~~~~~~~~~~~~~~~~~~
