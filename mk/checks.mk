@@ -83,6 +83,11 @@ $(CHECKS)/reset_known/pass: $(call design_files,beckum_rcf) scripts/reset_known_
 # loses the slice instances that the parasitics name; on the sign-off's
 # inputs its timer was within 19 ps of the sign-off's (run record Flow and
 # sign-off timing correlation).
+# In the layout tool the constraints' mean clock arrival counts only the
+# rising-edge registers. In shift tclk also reaches the falling-edge rclk
+# registers, so the port budgets start later than in the sign-off, and the
+# slice's worst port hold read 12 to 27 ps kinder than its sign-off. A
+# level's own hold is therefore read from its final timing reports.
 define timing_rule
 $(CHECKS)/timing/$(1)/$(2)_$(3)/slack.txt: scripts/timing_figures.tcl constraints/$(1)_$(2).sdc $(call check_netlists,$(1)) $(call check_spefs,$(1),$(3))
 	mkdir -p $$(@D)
@@ -107,8 +112,9 @@ $(CHECKS)/clock_tree/pass: $(CHECKS)/timing/rcf_slice/func_slow/slack.txt $(CHEC
 	touch $@
 
 # UTILIZATION AND HOLD BUFFERS
-# Both read the level's final layout, the hold table also every mode and
-# corner of its timing figures.
+# Both read the level's final layout. The hold table also reads the level's
+# final timing reports for every mode and corner, and for the top the flat
+# timing figures.
 LAYOUT_VIEWS_beckum_rcf := build/rcf_slice/rcf_slice.lef
 
 $(CHECKS)/utilization/%/pass: $$(call check_database,$$*) $$(LAYOUT_VIEWS_$$*) scripts/utilization.tcl flow/$$*/settings.tcl
@@ -117,9 +123,11 @@ $(CHECKS)/utilization/%/pass: $$(call check_database,$$*) $$(LAYOUT_VIEWS_$$*) s
 	cat $(@D)/report.txt
 	touch $@
 
-$(CHECKS)/hold_buffers/%/pass: $$(call check_database,$$*) $$(LAYOUT_VIEWS_$$*) $$(call timing_slacks,$$*) scripts/hold_buffers.tcl
+$(CHECKS)/hold_buffers/%/pass: $$(call check_database,$$*) $$(LAYOUT_VIEWS_$$*) $$(call final_timing_reports,$$*) \
+    $$(if $$(filter beckum_rcf,$$*),$$(call timing_slacks,$$*)) scripts/hold_buffers.tcl
 	mkdir -p $(@D)
-	LEVEL=$* OUT=$(@D) DATABASE=$< FIGURES=$(CHECKS)/timing/$* $(PNR) scripts/hold_buffers.tcl > $(@D)/hold_buffers.log 2>&1 || { tail -20 $(@D)/hold_buffers.log; exit 1; }
+	LEVEL=$* OUT=$(@D) DATABASE=$< REPORTS=build/$*/reports $(if $(filter beckum_rcf,$*),FLAT=$(CHECKS)/timing/$*) \
+	  $(PNR) scripts/hold_buffers.tcl > $(@D)/hold_buffers.log 2>&1 || { tail -20 $(@D)/hold_buffers.log; exit 1; }
 	cat $(@D)/report.txt
 	touch $@
 
@@ -150,7 +158,10 @@ check-cases: $(CELL_MODELS)
 	$(call expect_failure,python3 scripts/flat_timing.py --figures tests/cases/timing --budget flow/rcf_slice/settings.tcl --report $(CASES)/flat_timing_skew.txt,flat_timing_skew,FAIL: shift fast: u_slice1 rclk)
 	$(call expect_failure,python3 scripts/clock_tree.py --slice tests/cases/timing/func_slow --block tests/cases/timing/func_slow --report $(CASES)/clock_tree.txt,clock_tree,FAIL: slice cclk: skew)
 	$(call expect_failure,LEVEL=rcf_slice OUT=$(CASES)/utilization DATABASE=tests/cases/small_slice.def $(PNR) scripts/utilization.tcl,utilization,FAIL: .* is more than 1 point from 52%)
-	$(call expect_failure,LEVEL=rcf_slice OUT=$(CASES)/hold_buffers DATABASE=tests/cases/small_slice.def FIGURES=tests/cases/timing $(PNR) scripts/hold_buffers.tcl,hold_buffers,FAIL: hold buffers take)
+	$(call expect_failure,LEVEL=rcf_slice OUT=$(CASES)/hold_buffers DATABASE=tests/cases/small_slice.def REPORTS=tests/cases/reports \
+	  FLAT=tests/cases/timing $(PNR) scripts/hold_buffers.tcl,hold_buffers,FAIL: hold buffers take)
+	$(call expect_failure,LEVEL=rcf_slice OUT=$(CASES)/hold_shift DATABASE=tests/cases/one_cell_slice.def REPORTS=tests/cases/reports \
+	  $(PNR) scripts/hold_buffers.tcl,hold_shift,FAIL: hold slack -0.0310 ns in mode shift at the fast corner)
 	$(PYTHON_EXE) tests/cases/tm2_close_straps.py $(CASES)/tm2_close_straps.gds
 	$(call expect_failure,$(PYTHON_EXE) scripts/tm2_spacing.py $(CASES)/tm2_close_straps.gds --report $(CASES)/tm2_spacing.txt,tm2_spacing,FAIL: 4.00 um)
 

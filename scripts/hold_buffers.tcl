@@ -1,6 +1,8 @@
 set level $::env(LEVEL)
+set name [expr {[info exists ::env(NAME)] ? $::env(NAME) : $level}]
 set out_dir $::env(OUT)
-set figures_dir $::env(FIGURES)
+set reports_dir $::env(REPORTS)
+set flat_dir [expr {[info exists ::env(FLAT)] ? $::env(FLAT) : ""}]
 file mkdir $out_dir
 set limit 8.0
 source flow/settings.tcl
@@ -51,39 +53,93 @@ if {$share >= $limit} {
 }
 
 # HOLD SLACK
-# Each mode and corner has its own slack file from the timing figures.
+# The level's own rows come from its final timing reports, which time it as
+# its sign-off does (a slice under the top as its timing model). A top also
+# gets the flat figures, with each slice's netlist and parasitics, as rows of
+# their own.
 set rows {}
 foreach mode {func shift} {
   foreach corner {slow typ fast} {
-    set path $figures_dir/${mode}_$corner/slack.txt
+    set path $reports_dir/final_timing_${mode}_$corner.rpt
     if {[catch {open $path} file]} {
-      lappend failures "no slack file $path"
-      lappend rows [format "%-6s %-6s %9s" $mode $corner unread]
+      lappend failures "no timing report $path"
+      lappend rows [format "%-5s %-6s %-6s %9s %9s  %s" level $mode $corner unread "" $path]
       continue
     }
-    set text [read $file]
+    set header [gets $file]
+    set extracted 0
+    set summary 0
+    set slack ""
+    set total ""
+    set unparsed ""
+    while {[gets $file line] >= 0} {
+      if {[regexp {^read \S+\.spef$} $line]} {
+        set extracted 1
+      } elseif {[regexp {^check\s+group\s+slack ns$} $line]} {
+        set summary 1
+      } elseif {$summary} {
+        if {[regexp {^hold\s+total negative\s+(-?\d+\.\d+)$} $line -> total]} {
+          break
+        } elseif {[regexp {^hold\s+\S.*\s(-?\d+\.\d+)$} $line -> group_slack]} {
+          if {$slack eq "" || $group_slack < $slack} {
+            set slack $group_slack
+          }
+        } elseif {![regexp {^setup\s+\S.*\s-?\d+\.\d+$} $line]} {
+          set unparsed $line
+          break
+        }
+      }
+    }
     close $file
-    if {![regexp -line {^hold (-?\d+\.\d+) (-?\d+\.\d+)$} $text -> slack total]
-        || ![regexp -line {^parasitics (\w+)$} $text -> parasitics]} {
-      lappend failures "cannot read $path"
-      lappend rows [format "%-6s %-6s %9s" $mode $corner unread]
+    if {![regexp "^level \\S+, mode $mode, corner $corner\$" $header] || $unparsed ne ""
+        || $slack eq "" || $total eq ""} {
+      lappend failures "cannot read the hold summary of $path"
+      lappend rows [format "%-5s %-6s %-6s %9s %9s  %s" level $mode $corner unread "" $path]
       continue
     }
-    lappend rows [format "%-6s %-6s %9.3f %9.3f  %s" $mode $corner $slack $total $parasitics]
+    lappend rows [format "%-5s %-6s %-6s %9.4f %9.4f  %s" level $mode $corner $slack $total $path]
     if {$slack < 0} {
-      lappend failures [format "hold slack %.3f ns in mode %s at the %s corner" $slack $mode $corner]
+      lappend failures [format "hold slack %.4f ns in mode %s at the %s corner" $slack $mode $corner]
     }
-    if {$parasitics ne "extracted"} {
-      lappend failures "no extracted parasitics in mode $mode at the $corner corner"
+    if {!$extracted} {
+      lappend failures "no extracted parasitics in $path"
+    }
+  }
+}
+
+if {$flat_dir ne ""} {
+  foreach mode {func shift} {
+    foreach corner {slow typ fast} {
+      set path $flat_dir/${mode}_$corner/slack.txt
+      if {[catch {open $path} file]} {
+        lappend failures "no slack file $path"
+        lappend rows [format "%-5s %-6s %-6s %9s %9s  %s" flat $mode $corner unread "" $path]
+        continue
+      }
+      set text [read $file]
+      close $file
+      if {![regexp -line {^hold (-?\d+\.\d+) (-?\d+\.\d+)$} $text -> slack total]
+          || ![regexp -line {^parasitics (\w+)$} $text -> parasitics]} {
+        lappend failures "cannot read $path"
+        lappend rows [format "%-5s %-6s %-6s %9s %9s  %s" flat $mode $corner unread "" $path]
+        continue
+      }
+      lappend rows [format "%-5s %-6s %-6s %9.4f %9.4f  %s" flat $mode $corner $slack $total $path]
+      if {$slack < 0} {
+        lappend failures [format "flat hold slack %.4f ns in mode %s at the %s corner" $slack $mode $corner]
+      }
+      if {$parasitics ne "extracted"} {
+        lappend failures "no extracted parasitics in $path"
+      }
     }
   }
 }
 
 # REPORT
 set lines {}
-lappend lines [format "%-28s %10s %10s %7s" $level "hold um2" "cells um2" "share"]
+lappend lines [format "%-28s %10s %10s %7s" $name "hold um2" "cells um2" "share"]
 lappend lines [format "%-28s %10.0f %10.0f %6.2f%%" "$hold_cells hold buffers" $hold_area $cell_area $share]
-lappend lines [format "%-6s %-6s %9s %9s  %s" mode corner "hold ns" "tns ns" parasitics]
+lappend lines [format "%-5s %-6s %-6s %9s %9s  %s" timing mode corner "hold ns" "tns ns" source]
 lappend lines {*}$rows
 foreach failure $failures {
   lappend lines "FAIL: $failure"
