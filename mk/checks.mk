@@ -14,15 +14,29 @@ check_database = build/$(1)/$(CHECK_STAGE).def
 check_spef = build/$(1)/$(CHECK_STAGE)_$(2).spef
 check_gds = build/$(1)/$(CHECK_STAGE).gds
 
+# TOP KEYS
+# The 1.1 top is the 1.0 top after its ECO, so it keeps that top's module
+# name, settings and constraints. The 1.0 top writes the top-wide checks to
+# the folders of its release run, and every other top key to a folder of its
+# own inside them.
+CHECK_TOPS ?= beckum_rcf
+CHECK_BASE_beckum_rcf_1_1 := beckum_rcf
+check_base = $(or $(CHECK_BASE_$(1)),$(1))
+check_has_slices = $(filter beckum_rcf,$(call check_base,$(1)))
+top_folder = $(CHECKS)/$(2)$(if $(filter-out beckum_rcf,$(1)),/$(1))
+
 # The top is checked flat, with the slice's netlist and parasitics under
 # each of its four instances.
-check_netlists = $(if $(filter beckum_rcf,$(1)),$(call check_netlist,rcf_slice)) $(call check_netlist,$(1))
-check_spefs = $(call check_spef,$(1),$(2)) $(if $(filter beckum_rcf,$(1)),$(foreach copy,$(SLICE_COPIES),$(call check_spef,rcf_slice,$(2))))
+check_netlists = $(if $(call check_has_slices,$(1)),$(call check_netlist,rcf_slice)) $(call check_netlist,$(1))
+check_spefs = $(call check_spef,$(1),$(2)) $(if $(call check_has_slices,$(1)),$(foreach copy,$(SLICE_COPIES),$(call check_spef,rcf_slice,$(2))))
 
-.PHONY: checks check-cases
-checks: $(foreach level,$(LEVELS),$(CHECKS)/scan_shift/$(level)/pass $(CHECKS)/utilization/$(level)/pass \
-    $(CHECKS)/hold_buffers/$(level)/pass $(CHECKS)/tm2_spacing/$(level)/pass) \
-    $(CHECKS)/reset_known/pass $(CHECKS)/flat_timing/pass $(CHECKS)/clock_tree/pass
+level_checks = $(foreach check,scan_shift utilization hold_buffers tm2_spacing,$(CHECKS)/$(check)/$(1)/pass)
+top_checks = $(call level_checks,$(1)) $(foreach check,reset_known flat_timing clock_tree,$(call top_folder,$(1),$(check))/pass)
+
+.PHONY: checks checks-1.1 check-cases
+checks: $(call level_checks,rcf_slice) $(foreach top,$(CHECK_TOPS),$(call top_checks,$(top)))
+
+checks-1.1: $(call top_checks,beckum_rcf_1_1)
 
 # CELL MODELS
 # The kit's cell Verilog uses primitives that the simulator does not read,
@@ -58,23 +72,34 @@ SCAN_SHIFT_INPUTS := scripts/scan_shift.py scripts/scan_shift_tb.sv $(CELL_MODEL
 $(CHECKS)/scan_shift/rcf_slice/pass: $(call check_netlist,rcf_slice) $(SCAN_SHIFT_INPUTS)
 	$(call scan_shift_recipe,$(call check_netlist,rcf_slice),,)
 
-$(CHECKS)/scan_shift/beckum_rcf/pass: $(call check_netlists,beckum_rcf) $(SCAN_SHIFT_INPUTS)
-	$(call scan_shift_recipe,$(call check_netlist,beckum_rcf),$(call check_netlist,rcf_slice),+define+BECKUM_RCF)
+define top_scan_shift_rule
+$(CHECKS)/scan_shift/$(1)/pass: $(call check_netlists,$(1)) $(SCAN_SHIFT_INPUTS)
+	$$(call scan_shift_recipe,$(call check_netlist,$(1)),$(call check_netlist,rcf_slice),+define+BECKUM_RCF)
+endef
+$(foreach top,beckum_rcf beckum_rcf_1_1,$(eval $(call top_scan_shift_rule,$(top))))
 
 # KNOWN OUTPUTS AFTER RESET
-# Four-state simulation of the top's RTL from an all-unknown start.
+# Four-state simulation of a top's RTL from an all-unknown start. $(1) is
+# the file list and $(2) the top key, whose design file names the RTL.
 define reset_known_recipe
 rm -rf $(@D)
 mkdir -p $(@D)
-test -n "$(strip $(1))" || { echo "FAIL: no RTL files for beckum_rcf"; exit 1; }
+test -f $(DESIGNS)/$(2).json || { echo "FAIL: no design file $(DESIGNS)/$(2).json, so the RTL of $(2) is unknown"; exit 1; }
+test -n "$(strip $(1))" || { echo "FAIL: no RTL files for $(2)"; exit 1; }
 printf '%s\n' +define+FUNCTIONAL $(abspath $(1) tb/cells/sg13g2_mux2_2.v $(CLOCK_GATE_MODEL) $(SRAM_MODELS) scripts/reset_known_tb.sv) > $(@D)/files.f
 status=0; ( $(call check_simulation,$(@D),reset_known_tb,) ) || status=$$?; cat $(@D)/report.txt; test $$status -eq 0
 grep -q ' 0 ever unknown$$' $(@D)/report.txt
 touch $@
 endef
 
-$(CHECKS)/reset_known/pass: $(call design_files,beckum_rcf) scripts/reset_known_tb.sv tb/cells/sg13g2_mux2_2.v $(CLOCK_GATE_MODEL) tools/checks.mk
-	$(call reset_known_recipe,$(call design_files,beckum_rcf))
+# Without its design file the 1.1 top's rule still runs, and its recipe
+# fails with the file's name.
+define reset_known_rule
+$(call top_folder,$(1),reset_known)/pass: $(call design_files,$(1)) $(wildcard $(DESIGNS)/$(1).json) scripts/reset_known_tb.sv \
+    tb/cells/sg13g2_mux2_2.v $(CLOCK_GATE_MODEL) tools/checks.mk
+	$$(call reset_known_recipe,$(call design_files,$(1)),$(1))
+endef
+$(foreach top,beckum_rcf beckum_rcf_1_1,$(eval $(call reset_known_rule,$(top))))
 
 # TIMING FIGURES
 # One session for each level, mode and corner, as the sign-off command
@@ -89,45 +114,52 @@ $(CHECKS)/reset_known/pass: $(call design_files,beckum_rcf) scripts/reset_known_
 # slice's worst port hold read 12 to 27 ps kinder than its sign-off. A
 # level's own hold is therefore read from its final timing reports.
 define timing_rule
-$(CHECKS)/timing/$(1)/$(2)_$(3)/slack.txt: scripts/timing_figures.tcl constraints/$(1)_$(2).sdc $(call check_netlists,$(1)) $(call check_spefs,$(1),$(3))
+$(CHECKS)/timing/$(1)/$(2)_$(3)/slack.txt: scripts/timing_figures.tcl constraints/$(call check_base,$(1))_$(2).sdc $(call check_netlists,$(1)) \
+    $(call check_spefs,$(1),$(3))
 	mkdir -p $$(@D)
-	LEVEL=$(1) MODE=$(2) CORNER=$(3) OUT=$$(@D) NETLISTS="$(call check_netlists,$(1))" SPEF="$(call check_spefs,$(1),$(3))" \
+	LEVEL=$(call check_base,$(1)) MODE=$(2) CORNER=$(3) OUT=$$(@D) NETLISTS="$(call check_netlists,$(1))" SPEF="$(call check_spefs,$(1),$(3))" \
 	  $$(PNR) scripts/timing_figures.tcl > $$(@D)/timing.log 2>&1 || { tail -20 $$(@D)/timing.log; exit 1; }
 endef
-$(foreach level,$(LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+$(foreach level,$(LEVELS) beckum_rcf_1_1,$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
   $(eval $(call timing_rule,$(level),$(mode),$(corner))))))
 
 timing_slacks = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/timing/$(1)/$(mode)_$(corner)/slack.txt))
 
-# FLAT TIMING
-$(CHECKS)/flat_timing/pass: $(call timing_slacks,beckum_rcf) scripts/flat_timing.py flow/rcf_slice/settings.tcl
-	mkdir -p $(@D)
-	python3 scripts/flat_timing.py --figures $(CHECKS)/timing/beckum_rcf --budget flow/rcf_slice/settings.tcl --report $(@D)/report.txt
-	touch $@
+# FLAT TIMING, SKEW AND INSERTION DELAY
+define top_timing_rules
+$(call top_folder,$(1),flat_timing)/pass: $(call timing_slacks,$(1)) scripts/flat_timing.py flow/rcf_slice/settings.tcl
+	mkdir -p $$(@D)
+	python3 scripts/flat_timing.py --figures $(CHECKS)/timing/$(1) --budget flow/rcf_slice/settings.tcl --report $$(@D)/report.txt
+	touch $$@
 
-# SKEW AND INSERTION DELAY
-$(CHECKS)/clock_tree/pass: $(CHECKS)/timing/rcf_slice/func_slow/slack.txt $(CHECKS)/timing/beckum_rcf/func_slow/slack.txt scripts/clock_tree.py
-	mkdir -p $(@D)
-	python3 scripts/clock_tree.py --slice $(CHECKS)/timing/rcf_slice/func_slow --block $(CHECKS)/timing/beckum_rcf/func_slow --report $(@D)/report.txt
-	touch $@
+$(call top_folder,$(1),clock_tree)/pass: $(CHECKS)/timing/rcf_slice/func_slow/slack.txt $(CHECKS)/timing/$(1)/func_slow/slack.txt \
+    scripts/clock_tree.py
+	mkdir -p $$(@D)
+	python3 scripts/clock_tree.py --slice $(CHECKS)/timing/rcf_slice/func_slow --block $(CHECKS)/timing/$(1)/func_slow --report $$(@D)/report.txt
+	touch $$@
+endef
+$(foreach top,beckum_rcf beckum_rcf_1_1,$(eval $(call top_timing_rules,$(top))))
 
 # UTILIZATION AND HOLD BUFFERS
 # Both read the level's final layout. The hold table also reads the level's
-# final timing reports for every mode and corner, and for the top the flat
+# final timing reports for every mode and corner, and for a top the flat
 # timing figures.
 LAYOUT_VIEWS_beckum_rcf := build/rcf_slice/rcf_slice.lef
+LAYOUT_VIEWS_beckum_rcf_1_1 := build/rcf_slice/rcf_slice.lef
 
-$(CHECKS)/utilization/%/pass: $$(call check_database,$$*) $$(LAYOUT_VIEWS_$$*) scripts/utilization.tcl flow/$$*/settings.tcl
+$(CHECKS)/utilization/%/pass: $$(call check_database,$$*) $$(LAYOUT_VIEWS_$$*) scripts/utilization.tcl flow/$$(call check_base,$$*)/settings.tcl
 	mkdir -p $(@D)
-	LEVEL=$* OUT=$(@D) DATABASE=$< $(PNR) scripts/utilization.tcl > $(@D)/utilization.log 2>&1 || { tail -20 $(@D)/utilization.log; exit 1; }
+	LEVEL=$(call check_base,$*) NAME=$* OUT=$(@D) DATABASE=$< $(PNR) scripts/utilization.tcl > $(@D)/utilization.log 2>&1 \
+	  || { tail -20 $(@D)/utilization.log; exit 1; }
 	cat $(@D)/report.txt
 	touch $@
 
 $(CHECKS)/hold_buffers/%/pass: $$(call check_database,$$*) $$(LAYOUT_VIEWS_$$*) $$(call final_timing_reports,$$*) \
-    $$(if $$(filter beckum_rcf,$$*),$$(call timing_slacks,$$*)) scripts/hold_buffers.tcl
+    $$(if $$(call check_has_slices,$$*),$$(call timing_slacks,$$*)) scripts/hold_buffers.tcl
 	mkdir -p $(@D)
-	LEVEL=$* OUT=$(@D) DATABASE=$< REPORTS=build/$*/reports $(if $(filter beckum_rcf,$*),FLAT=$(CHECKS)/timing/$*) \
-	  $(PNR) scripts/hold_buffers.tcl > $(@D)/hold_buffers.log 2>&1 || { tail -20 $(@D)/hold_buffers.log; exit 1; }
+	LEVEL=$(call check_base,$*) NAME=$* OUT=$(@D) DATABASE=$< REPORTS=build/$*/reports \
+	  $(if $(call check_has_slices,$*),FLAT=$(CHECKS)/timing/$*) $(PNR) scripts/hold_buffers.tcl > $(@D)/hold_buffers.log 2>&1 \
+	  || { tail -20 $(@D)/hold_buffers.log; exit 1; }
 	cat $(@D)/report.txt
 	touch $@
 
@@ -154,6 +186,10 @@ check-cases: $(CELL_MODELS)
 	mkdir -p $(CASES)/rtl
 	$(call expect_failure,$(MAKE) --no-print-directory -s $(CASES)/scan_shift/pass,scan_shift,1 shift correctly: FAIL)
 	$(call expect_failure,$(MAKE) --no-print-directory -s $(CASES)/reset_known/pass,reset_known,exp_ready)
+	mkdir -p $(CASES)/designs
+	cp $(DESIGNS)/beckum_rcf.json $(CASES)/designs/
+	$(call expect_failure,$(MAKE) --no-print-directory -s DESIGNS=$(CASES)/designs CHECKS=$(CASES)/checks \
+	  $(CASES)/checks/reset_known/beckum_rcf_1_1/pass,reset_known_design,FAIL: no design file)
 	$(call expect_failure,python3 scripts/flat_timing.py --figures tests/cases/timing --report $(CASES)/flat_timing.txt,flat_timing,FAIL: func typ: hold slack)
 	$(call expect_failure,python3 scripts/flat_timing.py --figures tests/cases/timing --budget flow/rcf_slice/settings.tcl --report $(CASES)/flat_timing_skew.txt,flat_timing_skew,FAIL: shift fast: u_slice1 rclk)
 	$(call expect_failure,python3 scripts/clock_tree.py --slice tests/cases/timing/func_slow --block tests/cases/timing/func_slow --report $(CASES)/clock_tree.txt,clock_tree,FAIL: slice cclk: skew)
@@ -173,4 +209,4 @@ $(CASES)/reset_known/pass: tests/cases/exp_ready_without_reset.patch $(call desi
 	mkdir -p $(CASES)/rtl
 	cp rtl/rcf_expect_in.sv $(CASES)/rtl/
 	patch -s $(CASES)/rtl/rcf_expect_in.sv tests/cases/exp_ready_without_reset.patch
-	$(call reset_known_recipe,$(patsubst rtl/rcf_expect_in.sv,$(CASES)/rtl/rcf_expect_in.sv,$(call design_files,beckum_rcf)))
+	$(call reset_known_recipe,$(patsubst rtl/rcf_expect_in.sv,$(CASES)/rtl/rcf_expect_in.sv,$(call design_files,beckum_rcf)),beckum_rcf)

@@ -1,4 +1,5 @@
 set level $::env(LEVEL)
+set name [expr {[info exists ::env(NAME)] ? $::env(NAME) : $level}]
 set out_dir $::env(OUT)
 file mkdir $out_dir
 set target [dict get {rcf_slice 52.0 beckum_rcf 54.0} $level]
@@ -77,7 +78,7 @@ set utilization [expr {100.0 * ($cell_area + $sram_area) / ($core_area - $slice_
 
 # REPORT
 set lines {}
-lappend lines [format "%-24s %12s" "$level" "um2"]
+lappend lines [format "%-24s %12s" $name "um2"]
 lappend lines [format "%-24s %12.0f" "standard cells ($cells)" $cell_area]
 lappend lines [format "%-24s %12.0f" "SRAMs" $sram_area]
 lappend lines [format "%-24s %12.0f" "core" $core_area]
@@ -89,7 +90,7 @@ if {abs($utilization - $target) > $tolerance} {
   set verdict FAIL
   lappend lines [format "FAIL: %.2f%% is more than %.0f point from %.0f%%" $utilization $tolerance $target]
 }
-lappend lines "utilization of $level from [file tail $database]: $verdict"
+lappend lines "utilization of $name from [file tail $database]: $verdict"
 set file [open $out_dir/report.txt w]
 puts $file [join $lines \n]
 close $file
