@@ -219,6 +219,8 @@ handoff-cases:
 	  --report $(HANDOFF_CASES)/view_check.txt,view_check,FAIL: func slow: u_slice0/reg_rvalid setup)
 	$(call expect_failure,python3 scripts/view_check.py arcs --name small_block_arcs --liberty tests/cases/small_block.lib \
 	  --netlist tests/cases/small_block.v --top small_block --clocks clk --none spare --report $(HANDOFF_CASES)/arcs.txt,arcs,d has no hold arc)
+	$(call expect_failure,python3 scripts/view_check.py keep --name small_block_keeps --lef tests/cases/moved_pin_block.lef \
+	  --reference-lef tests/cases/small_block.lef --report $(HANDOFF_CASES)/keep.txt,keep,FAIL: pin d has Metal3 59.28 36.64)
 
 check-cases: handoff-cases
 
