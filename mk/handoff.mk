@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
 # Each level's GDS, abstract, timing models, netlists, parasitics,
-# constraints and pin order, from its routed layout into build/handoff/LEVEL/.
+# constraints and pin order, from its routed layout into build/handoff/KEY/.
 # Scratch files and logs go to build/handoff/work/, and the report of every
 # check of the views to build/handoff/checks/.
 HANDOFF := build/handoff
@@ -9,6 +9,14 @@ HANDOFF_CHECKS := $(HANDOFF)/checks
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
+
+# LEVELS
+# A key names a level of a release, its build folder and its hand-off
+# folder, and its views are named after the level's module. make handoff
+# builds every key of HANDOFF_LEVELS, and make handoff-KEY one key.
+HANDOFF_KEYS := rcf_slice beckum_rcf
+HANDOFF_LEVELS ?= $(HANDOFF_KEYS)
+handoff_top = $(or $(HANDOFF_TOP_$(1)),$(1))
 
 # The top is timed with the slice's views from its own layout, as in the
 # sign-off. CORNER in a library name stands for each corner in turn.
@@ -25,19 +33,22 @@ handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/final_$(corner).s
 .SECONDARY: $(foreach level,$(LEVELS),build/$(level)/final_pg.v build/$(level)/final.v build/$(level)/final.def \
     build/$(level)/final.gds build/$(level)/9_detail_route.odb $(call handoff_spefs,$(level)))
 
-$(HANDOFF_WORK)/%/files.done: build/%/final.gds build/%/final.v build/%/final_pg.v $$(call handoff_spefs,$$*) flow/%/pins.txt
-	mkdir -p $(@D) $(HANDOFF)/$*
-	cp build/$*/final.gds $(HANDOFF)/$*/$*.gds
-	cp build/$*/final.v $(HANDOFF)/$*/$*.v
-	cp build/$*/final_pg.v $(HANDOFF)/$*/$*_pg.v
-	$(foreach corner,$(HANDOFF_CORNERS),cp build/$*/final_$(corner).spef $(HANDOFF)/$*/$*_$(corner).spef;)
-	cp flow/$*/pins.txt $(HANDOFF)/$*/$*_pins.txt
-	touch $@
+define handoff_files_rule
+$(HANDOFF_WORK)/$(1)/files.done: build/$(1)/final.gds build/$(1)/final.v build/$(1)/final_pg.v $(call handoff_spefs,$(1)) flow/$(2)/pins.txt
+	mkdir -p $$(@D) $(HANDOFF)/$(1)
+	cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(2).gds
+	cp build/$(1)/final.v $(HANDOFF)/$(1)/$(2).v
+	cp build/$(1)/final_pg.v $(HANDOFF)/$(1)/$(2)_pg.v
+	$(foreach corner,$(HANDOFF_CORNERS),cp build/$(1)/final_$(corner).spef $(HANDOFF)/$(1)/$(2)_$(corner).spef;)
+	cp flow/$(2)/pins.txt $(HANDOFF)/$(1)/$(2)_pins.txt
+	touch $$@
 
-$(HANDOFF_CHECKS)/%/gds.pass: $(HANDOFF_WORK)/%/files.done build/%/final.def scripts/gds_check.py
-	mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/gds_check.py --gds $(HANDOFF)/$*/$*.gds --def build/$*/final.def --top $* --report $(@D)/gds.txt
-	touch $@
+$(HANDOFF_CHECKS)/$(1)/gds.pass: $(HANDOFF_WORK)/$(1)/files.done build/$(1)/final.def scripts/gds_check.py
+	mkdir -p $$(@D)
+	$(PYTHON_EXE) scripts/gds_check.py --gds $(HANDOFF)/$(1)/$(2).gds --def build/$(1)/final.def --top $(2) --report $$(@D)/gds.txt
+	touch $$@
+endef
+$(foreach key,$(HANDOFF_KEYS),$(eval $(call handoff_files_rule,$(key),$(call handoff_top,$(key)))))
 
 # STANDALONE CONSTRAINTS
 # The committed constraints are read on the routed netlist behind the
@@ -45,34 +56,37 @@ $(HANDOFF_CHECKS)/%/gds.pass: $(HANDOFF_WORK)/%/files.done build/%/final.def scr
 # file for each mode and corner, since a budget may count from the mean
 # clock arrival of its corner.
 define handoff_sdc_rule
-$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc scripts/standalone_sdc.tcl build/$(1)/final.v \
+$(HANDOFF)/$(1)/$(4)_$(2)_$(3).sdc: constraints/$(4)_$(2).sdc scripts/standalone_sdc.tcl build/$(1)/final.v \
     build/$(1)/final_$(3).spef $(HANDOFF_BLOCK_VIEWS_$(1))
 	mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
-	LEVEL=$(1) MODE=$(2) CORNER=$(3) OUT=$$@ BUILD=build/$(1) BLOCK_LIBS="$(HANDOFF_BLOCK_LIBS_$(1))" \
+	LEVEL=$(4) MODE=$(2) CORNER=$(3) OUT=$$@ BUILD=build/$(1) BLOCK_LIBS="$(HANDOFF_BLOCK_LIBS_$(1))" \
 	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/standalone_sdc.tcl > $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log; exit 1; }
-	grep -q "^constraints of $(1) in mode $(2) at the $(3) corner written" $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log \
+	grep -q "^constraints of $(4) in mode $(2) at the $(3) corner written" $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log \
 	  || { tail -20 $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log; exit 1; }
 
-$(HANDOFF_CHECKS)/$(1)/sdc_$(2)_$(3).pass: $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc scripts/sdc_check.py scripts/sdc_readback.tcl build/$(1)/final.v
+$(HANDOFF_CHECKS)/$(1)/sdc_$(2)_$(3).pass: $(HANDOFF)/$(1)/$(4)_$(2)_$(3).sdc scripts/sdc_check.py scripts/sdc_readback.tcl build/$(1)/final.v
 	mkdir -p $$(@D)
-	python3 scripts/sdc_check.py --sdc $$< --level $(1) --netlist build/$(1)/final.v \
+	python3 scripts/sdc_check.py --sdc $$< --level $(4) --netlist build/$(1)/final.v \
 	  $(if $(HANDOFF_BLOCK_LIBS_$(1)),--block-lib $(subst CORNER,slow,$(HANDOFF_BLOCK_LIBS_$(1)))) --report $$(@D)/sdc_$(2)_$(3).txt
 	touch $$@
 endef
-$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+$(foreach key,$(HANDOFF_KEYS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rule,$(key),$(mode),$(corner),$(call handoff_top,$(key)))))))
 
 # TIMING MODELS AND ABSTRACT
 # Each corner's model comes from that corner's functional constraints
 # without the driving cells, which would count into every arc, and with
 # scan_en free, so that the scan enable and the chains have arcs for shift
 # mode too.
-define handoff_view_rule
-$(HANDOFF_WORK)/$(1)/views_$(2).sdc: $(HANDOFF)/$(1)/$(1)_func_$(2).sdc
+define handoff_view_sdc_rule
+$(HANDOFF_WORK)/$(1)/views_$(2).sdc: $(HANDOFF)/$(1)/$(3)_func_$(2).sdc
 	mkdir -p $$(@D)
 	grep -v -e '^set_driving_cell' -e '^set_case_analysis 0 \[get_ports {scan_en}\]' $$< > $$@
+endef
+$(foreach key,$(HANDOFF_KEYS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view_sdc_rule,$(key),$(corner),$(call handoff_top,$(key))))))
 
+define handoff_view_rule
 $(HANDOFF)/$(1)/$(1)_$(2).lib $(if $(filter slow,$(2)),$(HANDOFF_WORK)/$(1)/abstract.lef) &: build/$(1)/9_detail_route.odb \
     build/$(1)/final_$(2).spef $(HANDOFF_WORK)/$(1)/views_$(2).sdc flow/views.tcl flow/open.tcl flow/settings.tcl flow/$(1)/settings.tcl \
     $(HANDOFF_BLOCK_VIEWS_$(1))
@@ -81,21 +95,21 @@ $(HANDOFF)/$(1)/$(1)_$(2).lib $(if $(filter slow,$(2)),$(HANDOFF_WORK)/$(1)/abst
 	  $(if $(filter slow,$(2)),ABSTRACT=$(HANDOFF_WORK)/$(1)/abstract.lef) THREADS=$(THREADS) \
 	  $$(PNR) flow/views.tcl > $(HANDOFF_WORK)/$(1)/views_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/views_$(2).log; exit 1; }
 endef
-$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view_rule,$(level),$(corner)))))
+$(foreach level,$(HANDOFF_KEYS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view_rule,$(level),$(corner)))))
 
 # The abstract writer closes each layer over the die's bounding box, which
 # the outline script cuts back to the die polygon.
 define handoff_lef_rule
-$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_WORK)/$(1)/abstract.lef build/$(1)/final.def flow/lef_outline.py
+$(HANDOFF)/$(1)/$(2).lef: $(HANDOFF_WORK)/$(1)/abstract.lef build/$(1)/final.def flow/lef_outline.py
 	cp $$< $$@
 	python3 flow/lef_outline.py build/$(1)/final.def $$@
-endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_lef_rule,$(level))))
 
-$(HANDOFF_CHECKS)/%/lef.pass: $(HANDOFF)/$$*/$$*.lef build/%/final.def build/%/final.v scripts/lef_check.py flow/lef_outline.py
-	mkdir -p $(@D)
-	python3 scripts/lef_check.py --lef $< --def build/$*/final.def --netlist build/$*/final.v --top $* --report $(@D)/lef.txt
-	touch $@
+$(HANDOFF_CHECKS)/$(1)/lef.pass: $(HANDOFF)/$(1)/$(2).lef build/$(1)/final.def build/$(1)/final.v scripts/lef_check.py flow/lef_outline.py
+	mkdir -p $$(@D)
+	python3 scripts/lef_check.py --lef $$< --def build/$(1)/final.def --netlist build/$(1)/final.v --top $(2) --report $$(@D)/lef.txt
+	touch $$@
+endef
+$(foreach key,$(HANDOFF_KEYS),$(eval $(call handoff_lef_rule,$(key),$(call handoff_top,$(key)))))
 
 # MODEL CHECKS
 # Each model is timed against the layout that it stands for, one mode and
@@ -122,57 +136,71 @@ SIDE=$(1) CORNER=$(2) OUT=$@ LIBS="$(3)" NETLISTS="$(4)" TOP=$(5) SPEF="$(6)" SD
 ! grep -i "not found\|matches nothing" $(basename $@).log
 endef
 
-# The flat top takes its own parasitics, then the slice's under each
-# instance.
-$(foreach corner,$(HANDOFF_CORNERS),$(eval SLICE_FLAT_SPEF_$(corner) := build/beckum_rcf/final_$(corner).spef \
-  $(foreach slice,$(HANDOFF_SLICES),$(slice) build/rcf_slice/final_$(corner).spef)))
+# The slice's model is judged inside the routed top, into the folders that
+# HANDOFF_SLICE_MODEL_TOPKEY names. The flat top takes its own parasitics,
+# then the slice's under each instance.
+HANDOFF_SLICE_MODEL_beckum_rcf := $(HANDOFF_WORK)/rcf_slice/model $(HANDOFF_CHECKS)/rcf_slice/model rcf_slice_model
+HANDOFF_TOP_KEYS := beckum_rcf
+
+handoff_flat_spefs = build/$(1)/final_$(2).spef $(foreach slice,$(HANDOFF_SLICES),$(slice) build/rcf_slice/final_$(2).spef)
 
 define slice_check_rule
-$(HANDOFF_WORK)/rcf_slice/model/$(1)_$(2)_hier.txt: $(HANDOFF)/rcf_slice/rcf_slice_$(2).lib build/beckum_rcf/final.v \
-    build/beckum_rcf/final_$(2).spef $(HANDOFF)/beckum_rcf/beckum_rcf_$(1)_$(2).sdc scripts/view_check.tcl
-	$$(call view_check_recipe,hier,$(2),$(HANDOFF)/rcf_slice/rcf_slice_$(2).lib,build/beckum_rcf/final.v,beckum_rcf,build/beckum_rcf/final_$(2).spef,$(HANDOFF)/beckum_rcf/beckum_rcf_$(1)_$(2).sdc,,$(HANDOFF_SLICES))
+$(4)/$(2)_$(3)_hier.txt: $(HANDOFF)/rcf_slice/rcf_slice_$(3).lib build/$(1)/final.v \
+    build/$(1)/final_$(3).spef $(HANDOFF)/$(1)/$(5)_$(2)_$(3).sdc scripts/view_check.tcl
+	$$(call view_check_recipe,hier,$(3),$(HANDOFF)/rcf_slice/rcf_slice_$(3).lib,build/$(1)/final.v,$(5),build/$(1)/final_$(3).spef,$(HANDOFF)/$(1)/$(5)_$(2)_$(3).sdc,,$(HANDOFF_SLICES))
 
-$(HANDOFF_WORK)/rcf_slice/model/$(1)_$(2)_flat.txt: build/rcf_slice/final.v build/beckum_rcf/final.v build/rcf_slice/final_$(2).spef \
-    build/beckum_rcf/final_$(2).spef $(HANDOFF)/beckum_rcf/beckum_rcf_$(1)_$(2).sdc scripts/view_check.tcl
-	$$(call view_check_recipe,flat,$(2),,build/rcf_slice/final.v build/beckum_rcf/final.v,beckum_rcf,$(SLICE_FLAT_SPEF_$(2)),$(HANDOFF)/beckum_rcf/beckum_rcf_$(1)_$(2).sdc,,$(HANDOFF_SLICES))
+$(4)/$(2)_$(3)_flat.txt: build/rcf_slice/final.v build/$(1)/final.v build/rcf_slice/final_$(3).spef \
+    build/$(1)/final_$(3).spef $(HANDOFF)/$(1)/$(5)_$(2)_$(3).sdc scripts/view_check.tcl
+	$$(call view_check_recipe,flat,$(3),,build/rcf_slice/final.v build/$(1)/final.v,$(5),$(call handoff_flat_spefs,$(1),$(3)),$(HANDOFF)/$(1)/$(5)_$(2)_$(3).sdc,,$(HANDOFF_SLICES))
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call slice_check_rule,$(mode),$(corner)))))
-
-$(HANDOFF_WORK)/beckum_rcf/model.v: build/beckum_rcf/final.v scripts/view_check.py
-	mkdir -p $(@D)
-	python3 scripts/view_check.py wrapper --netlist $< --top beckum_rcf --out $@
+$(foreach key,$(HANDOFF_TOP_KEYS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call slice_check_rule,$(key),$(mode),$(corner),$(word 1,$(HANDOFF_SLICE_MODEL_$(key))),$(call handoff_top,$(key)))))))
 
 define top_check_rule
-$(HANDOFF_WORK)/beckum_rcf/ports_$(1).sdc: $(HANDOFF)/beckum_rcf/beckum_rcf_func_$(1).sdc
+$(HANDOFF_WORK)/$(1)/ports_$(2).sdc: $(HANDOFF)/$(1)/$(3)_func_$(2).sdc
 	mkdir -p $$(@D)
 	grep -v -e '^current_design' -e '^set_case_analysis 0 \[get_ports {scan_en}\]' $$< \
 	  | sed 's/ -reference_pin \[get_pins {[^}]*}\]//' > $$@
 
-$(HANDOFF_WORK)/beckum_rcf/model/func_$(1)_model.txt: $(HANDOFF)/beckum_rcf/beckum_rcf_$(1).lib $(HANDOFF_WORK)/beckum_rcf/model.v \
-    $(HANDOFF_WORK)/beckum_rcf/ports_$(1).sdc scripts/view_check.tcl
-	$$(call view_check_recipe,model,$(1),$(HANDOFF)/beckum_rcf/beckum_rcf_$(1).lib,$(HANDOFF_WORK)/beckum_rcf/model.v,beckum_rcf_model,,$(HANDOFF_WORK)/beckum_rcf/ports_$(1).sdc,$(TOP_CLOCK_PORTS),)
+$(HANDOFF_WORK)/$(1)/model/func_$(2)_model.txt: $(HANDOFF)/$(1)/$(3)_$(2).lib $(HANDOFF_WORK)/$(1)/model.v \
+    $(HANDOFF_WORK)/$(1)/ports_$(2).sdc scripts/view_check.tcl
+	$$(call view_check_recipe,model,$(2),$(HANDOFF)/$(1)/$(3)_$(2).lib,$(HANDOFF_WORK)/$(1)/model.v,$(3)_model,,$(HANDOFF_WORK)/$(1)/ports_$(2).sdc,$(TOP_CLOCK_PORTS),)
 
-$(HANDOFF_WORK)/beckum_rcf/model/func_$(1)_layout.txt: build/rcf_slice/rcf_slice_$(1).lib build/beckum_rcf/final.v \
-    build/beckum_rcf/final_$(1).spef $(HANDOFF_WORK)/beckum_rcf/ports_$(1).sdc scripts/view_check.tcl
-	$$(call view_check_recipe,layout,$(1),build/rcf_slice/rcf_slice_$(1).lib,build/beckum_rcf/final.v,beckum_rcf,build/beckum_rcf/final_$(1).spef,$(HANDOFF_WORK)/beckum_rcf/ports_$(1).sdc,$(TOP_CLOCK_PORTS),)
+$(HANDOFF_WORK)/$(1)/model/func_$(2)_layout.txt: build/rcf_slice/rcf_slice_$(2).lib build/$(1)/final.v \
+    build/$(1)/final_$(2).spef $(HANDOFF_WORK)/$(1)/ports_$(2).sdc scripts/view_check.tcl
+	$$(call view_check_recipe,layout,$(2),build/rcf_slice/rcf_slice_$(2).lib,build/$(1)/final.v,$(3),build/$(1)/final_$(2).spef,$(HANDOFF_WORK)/$(1)/ports_$(2).sdc,$(TOP_CLOCK_PORTS),)
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_check_rule,$(corner))))
+
+define top_model_rule
+$(HANDOFF_WORK)/$(1)/model.v: build/$(1)/final.v scripts/view_check.py
+	mkdir -p $$(@D)
+	python3 scripts/view_check.py wrapper --netlist $$< --top $(2) --out $$@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_check_rule,$(1),$(corner),$(2))))
+endef
+$(foreach key,$(HANDOFF_TOP_KEYS),$(eval $(call top_model_rule,$(key),$(call handoff_top,$(key)))))
 
 model_cases = $(foreach mode,$(2),$(foreach corner,$(HANDOFF_CORNERS),\
-  --case $(mode) $(corner) $(HANDOFF_WORK)/$(1)/model/$(mode)_$(corner)_$(3).txt $(HANDOFF_WORK)/$(1)/model/$(mode)_$(corner)_$(4).txt))
-model_slacks = $(foreach mode,$(2),$(foreach corner,$(HANDOFF_CORNERS),$(foreach side,$(3),$(HANDOFF_WORK)/$(1)/model/$(mode)_$(corner)_$(side).txt)))
+  --case $(mode) $(corner) $(1)/$(mode)_$(corner)_$(3).txt $(1)/$(mode)_$(corner)_$(4).txt))
+model_slacks = $(foreach mode,$(2),$(foreach corner,$(HANDOFF_CORNERS),$(foreach side,$(3),$(1)/$(mode)_$(corner)_$(side).txt)))
 
-$(HANDOFF_CHECKS)/rcf_slice/model.pass: $(call model_slacks,rcf_slice,$(HANDOFF_MODES),hier flat) scripts/view_check.py
-	mkdir -p $(@D)
-	python3 scripts/view_check.py judge --name rcf_slice_model --tolerance $(HANDOFF_TOLERANCE) \
-	  $(call model_cases,rcf_slice,$(HANDOFF_MODES),hier,flat) --report $(@D)/model.txt
-	touch $@
+define slice_model_rule
+$(2).pass: $(call model_slacks,$(1),$(HANDOFF_MODES),hier flat) scripts/view_check.py
+	mkdir -p $$(@D)
+	python3 scripts/view_check.py judge --name $(3) --tolerance $(HANDOFF_TOLERANCE) \
+	  $(call model_cases,$(1),$(HANDOFF_MODES),hier,flat) --report $(2).txt
+	touch $$@
+endef
+$(foreach key,$(HANDOFF_TOP_KEYS),$(eval $(call slice_model_rule,$(word 1,$(HANDOFF_SLICE_MODEL_$(key))),$(word 2,$(HANDOFF_SLICE_MODEL_$(key))),$(word 3,$(HANDOFF_SLICE_MODEL_$(key))))))
 
-$(HANDOFF_CHECKS)/beckum_rcf/model.pass: $(call model_slacks,beckum_rcf,func,model layout) scripts/view_check.py
-	mkdir -p $(@D)
-	python3 scripts/view_check.py judge --name beckum_rcf_model --tolerance $(HANDOFF_TOLERANCE) \
-	  --bounded $(HANDOFF_BOUNDED_beckum_rcf) $(call model_cases,beckum_rcf,func,model,layout) --report $(@D)/model.txt
-	touch $@
+define top_judge_rule
+$(HANDOFF_CHECKS)/$(1)/model.pass: $(call model_slacks,$(HANDOFF_WORK)/$(1)/model,func,model layout) scripts/view_check.py
+	mkdir -p $$(@D)
+	python3 scripts/view_check.py judge --name $(1)_model --tolerance $(HANDOFF_TOLERANCE) \
+	  --bounded $(HANDOFF_BOUNDED_$(1)) $(call model_cases,$(HANDOFF_WORK)/$(1)/model,func,model,layout) --report $$(@D)/model.txt
+	touch $$@
+endef
+$(foreach key,$(HANDOFF_TOP_KEYS),$(eval $(call top_judge_rule,$(key))))
 
 # ARCS OF EVERY PORT
 # Every port of each model has the arcs of its kind: insertion delays at a
@@ -185,17 +213,25 @@ HANDOFF_CLOCKS_beckum_rcf := cclk c2clk rclk0 rclk1 hclk
 HANDOFF_ARCLESS_rcf_slice :=
 HANDOFF_ARCLESS_beckum_rcf := tclk scan_mode host_req_data[26] host_req_data[27]
 
-$(HANDOFF_CHECKS)/%/arcs.pass: $$(foreach corner,$$(HANDOFF_CORNERS),$(HANDOFF)/$$*/$$*_$$(corner).lib) build/%/final.v scripts/view_check.py
-	mkdir -p $(@D)
-	python3 scripts/view_check.py arcs --name $*_arcs --liberty $(filter %.lib,$^) --netlist build/$*/final.v --top $* \
-	  --clocks $(HANDOFF_CLOCKS_$*) --none $(HANDOFF_ARCLESS_$*) --setup-only $(HANDOFF_BOUNDED_$*) --report $(@D)/arcs.txt
-	touch $@
+define handoff_arcs_rule
+$(HANDOFF_CHECKS)/$(1)/arcs.pass: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(corner).lib) build/$(1)/final.v scripts/view_check.py
+	mkdir -p $$(@D)
+	python3 scripts/view_check.py arcs --name $(1)_arcs --liberty $$(filter %.lib,$$^) --netlist build/$(1)/final.v --top $(2) \
+	  --clocks $(HANDOFF_CLOCKS_$(1)) --none $(HANDOFF_ARCLESS_$(1)) --setup-only $(HANDOFF_BOUNDED_$(1)) --report $$(@D)/arcs.txt
+	touch $$@
+endef
+$(foreach key,$(HANDOFF_KEYS),$(eval $(call handoff_arcs_rule,$(key),$(call handoff_top,$(key)))))
 
-.PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)/files.done $(HANDOFF)/$(level)/$(level).lef \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib) \
-    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/$(level)/sdc_$(mode)_$(corner).pass)) \
-    $(HANDOFF_CHECKS)/$(level)/gds.pass $(HANDOFF_CHECKS)/$(level)/lef.pass $(HANDOFF_CHECKS)/$(level)/arcs.pass $(HANDOFF_CHECKS)/$(level)/model.pass)
+# TARGETS
+handoff_targets = $(HANDOFF_WORK)/$(1)/files.done $(HANDOFF)/$(1)/$(2).lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(corner).lib) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/$(1)/sdc_$(mode)_$(corner).pass)) \
+    $(HANDOFF_CHECKS)/$(1)/gds.pass $(HANDOFF_CHECKS)/$(1)/lef.pass $(HANDOFF_CHECKS)/$(1)/arcs.pass $(HANDOFF_CHECKS)/$(1)/model.pass \
+    $(HANDOFF_MORE_$(1))
+
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_KEYS))
+handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
+$(foreach key,$(HANDOFF_KEYS),$(eval handoff-$(key): $(call handoff_targets,$(key),$(call handoff_top,$(key)))))
 
 # BAD INPUTS
 # Each check of the views refuses an input of tests/cases, as the project's
