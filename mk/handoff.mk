@@ -10,13 +10,21 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 
-# LEVELS
+# RELEASES
 # A key names a level of a release, its build folder and its hand-off
-# folder, and its views are named after the level's module. make handoff
-# builds every key of HANDOFF_LEVELS, and make handoff-KEY one key.
-HANDOFF_KEYS := rcf_slice beckum_rcf
+# folder. Release 1.1 is the 1.0 top after its functional ECO: the same
+# module, settings and constraints, with the 1.0 slice under it. Its views
+# are named after the module, like those of 1.0. make handoff builds every
+# key of HANDOFF_LEVELS, and make handoff-KEY one key.
+HANDOFF_KEYS := rcf_slice beckum_rcf beckum_rcf_1_1
 HANDOFF_LEVELS ?= $(HANDOFF_KEYS)
+HANDOFF_TOP_beckum_rcf_1_1 := beckum_rcf
+HANDOFF_RELEASED_beckum_rcf_1_1 := beckum_rcf
 handoff_top = $(or $(HANDOFF_TOP_$(1)),$(1))
+
+# The ECO leaves no database of the router, so its views are written from
+# its routed DEF.
+HANDOFF_FROM_DEF := beckum_rcf_1_1
 
 # The top is timed with the slice's views from its own layout, as in the
 # sign-off. CORNER in a library name stands for each corner in turn.
@@ -24,6 +32,8 @@ HANDOFF_BLOCK_VIEWS_rcf_slice :=
 HANDOFF_BLOCK_VIEWS_beckum_rcf := build/rcf_slice/rcf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),build/rcf_slice/rcf_slice_$(corner).lib)
 HANDOFF_BLOCK_LIBS_rcf_slice :=
 HANDOFF_BLOCK_LIBS_beckum_rcf := build/rcf_slice/rcf_slice_CORNER.lib
+HANDOFF_BLOCK_VIEWS_beckum_rcf_1_1 := $(HANDOFF_BLOCK_VIEWS_beckum_rcf)
+HANDOFF_BLOCK_LIBS_beckum_rcf_1_1 := $(HANDOFF_BLOCK_LIBS_beckum_rcf)
 
 handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/final_$(corner).spef)
 
@@ -32,6 +42,8 @@ handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/final_$(corner).s
 # takes them for.
 .SECONDARY: $(foreach level,$(LEVELS),build/$(level)/final_pg.v build/$(level)/final.v build/$(level)/final.def \
     build/$(level)/final.gds build/$(level)/9_detail_route.odb $(call handoff_spefs,$(level)))
+.SECONDARY: $(foreach key,$(HANDOFF_FROM_DEF),build/$(key)/final_pg.v build/$(key)/final.v build/$(key)/final.def \
+    build/$(key)/final.gds $(call handoff_spefs,$(key)))
 
 define handoff_files_rule
 $(HANDOFF_WORK)/$(1)/files.done: build/$(1)/final.gds build/$(1)/final.v build/$(1)/final_pg.v $(call handoff_spefs,$(1)) flow/$(2)/pins.txt
@@ -95,7 +107,38 @@ $(HANDOFF)/$(1)/$(1)_$(2).lib $(if $(filter slow,$(2)),$(HANDOFF_WORK)/$(1)/abst
 	  $(if $(filter slow,$(2)),ABSTRACT=$(HANDOFF_WORK)/$(1)/abstract.lef) THREADS=$(THREADS) \
 	  $$(PNR) flow/views.tcl > $(HANDOFF_WORK)/$(1)/views_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/views_$(2).log; exit 1; }
 endef
-$(foreach level,$(HANDOFF_KEYS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view_rule,$(level),$(corner)))))
+$(foreach level,$(filter-out $(HANDOFF_FROM_DEF),$(HANDOFF_KEYS)),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_view_rule,$(level),$(corner)))))
+
+# The view script finds a level's database, settings and slice views by
+# the level's name under build/. For a key written from its DEF, the DEF is
+# read into a database of the router in a folder of the key's own, under the
+# module's name and beside links to the slice's views and to the key's
+# parasitics, and the view script runs there as it is.
+define handoff_database_rule
+$(HANDOFF_WORK)/$(1)/layout/build/$(2)/9_detail_route.odb: build/$(1)/final.def $(call handoff_spefs,$(1)) scripts/handoff_database.tcl \
+    flow/settings.tcl flow/$(2)/settings.tcl $(HANDOFF_BLOCK_VIEWS_$(1))
+	rm -rf $(HANDOFF_WORK)/$(1)/layout
+	mkdir -p $$(@D)
+	$(foreach folder,$(sort $(patsubst %/,%,$(dir $(HANDOFF_BLOCK_VIEWS_$(1))))),ln -s $(abspath $(folder)) $(HANDOFF_WORK)/$(1)/layout/$(folder);)
+	$(foreach corner,$(HANDOFF_CORNERS),ln -s $(abspath build/$(1)/final_$(corner).spef) $$(@D)/final_$(corner).spef;)
+	LEVEL=$(2) DEF=build/$(1)/final.def DATABASE=$$@ THREADS=$(THREADS) $$(PNR) scripts/handoff_database.tcl \
+	  > $(HANDOFF_WORK)/$(1)/database.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/database.log; exit 1; }
+endef
+$(foreach key,$(HANDOFF_FROM_DEF),$(eval $(call handoff_database_rule,$(key),$(call handoff_top,$(key)))))
+
+define handoff_def_view_rule
+$(HANDOFF)/$(1)/$(3)_$(2).lib $(if $(filter slow,$(2)),$(HANDOFF_WORK)/$(1)/abstract.lef) &: \
+    $(HANDOFF_WORK)/$(1)/layout/build/$(3)/9_detail_route.odb $(HANDOFF_WORK)/$(1)/views_$(2).sdc flow/views.tcl flow/open.tcl \
+    flow/settings.tcl flow/$(3)/settings.tcl
+	mkdir -p $(HANDOFF)/$(1)
+	cd $(HANDOFF_WORK)/$(1)/layout && LEVEL=$(3) CORNERS=$(2) SDC=$(abspath $(HANDOFF_WORK)/$(1)/views_$(2).sdc) \
+	  LIBERTY=$(abspath $(HANDOFF)/$(1)/$(3)_$(2).lib) $(if $(filter slow,$(2)),ABSTRACT=$(abspath $(HANDOFF_WORK)/$(1)/abstract.lef)) \
+	  THREADS=$(THREADS) $$(PNR) $(abspath flow/views.tcl) > $(abspath $(HANDOFF_WORK)/$(1)/views_$(2).log) 2>&1 \
+	  || { tail -20 $(abspath $(HANDOFF_WORK)/$(1)/views_$(2).log); exit 1; }
+endef
+$(foreach key,$(HANDOFF_FROM_DEF),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_def_view_rule,$(key),$(corner),$(call handoff_top,$(key))))))
 
 # The abstract writer closes each layer over the die's bounding box, which
 # the outline script cuts back to the die polygon.
@@ -127,6 +170,7 @@ $(foreach key,$(HANDOFF_KEYS),$(eval $(call handoff_lef_rule,$(key),$(call hando
 # 5 ns in hand.
 HANDOFF_TOLERANCE := 0.030
 HANDOFF_BOUNDED_beckum_rcf := core_rst_n host_rst_n
+HANDOFF_BOUNDED_beckum_rcf_1_1 := $(HANDOFF_BOUNDED_beckum_rcf)
 TOP_CLOCK_PORTS := cclk c2clk rclk0 rclk1 hclk tclk
 
 define view_check_recipe
@@ -136,11 +180,14 @@ SIDE=$(1) CORNER=$(2) OUT=$@ LIBS="$(3)" NETLISTS="$(4)" TOP=$(5) SPEF="$(6)" SD
 ! grep -i "not found\|matches nothing" $(basename $@).log
 endef
 
-# The slice's model is judged inside the routed top, into the folders that
-# HANDOFF_SLICE_MODEL_TOPKEY names. The flat top takes its own parasitics,
-# then the slice's under each instance.
+# The slice's model is judged inside each routed top that it is handed off
+# with: that of 1.0 for its own hand-off, and that of 1.1 again for the
+# 1.1 hand-off, into the 1.1 key's folders. The flat top takes its own
+# parasitics, then the slice's under each instance.
 HANDOFF_SLICE_MODEL_beckum_rcf := $(HANDOFF_WORK)/rcf_slice/model $(HANDOFF_CHECKS)/rcf_slice/model rcf_slice_model
-HANDOFF_TOP_KEYS := beckum_rcf
+HANDOFF_SLICE_MODEL_beckum_rcf_1_1 := $(HANDOFF_WORK)/beckum_rcf_1_1/slice_model $(HANDOFF_CHECKS)/beckum_rcf_1_1/slice_model \
+    beckum_rcf_1_1_slice_model
+HANDOFF_TOP_KEYS := beckum_rcf beckum_rcf_1_1
 
 handoff_flat_spefs = build/$(1)/final_$(2).spef $(foreach slice,$(HANDOFF_SLICES),$(slice) build/rcf_slice/final_$(2).spef)
 
@@ -212,6 +259,8 @@ HANDOFF_CLOCKS_rcf_slice := cclk rclk
 HANDOFF_CLOCKS_beckum_rcf := cclk c2clk rclk0 rclk1 hclk
 HANDOFF_ARCLESS_rcf_slice :=
 HANDOFF_ARCLESS_beckum_rcf := tclk scan_mode host_req_data[26] host_req_data[27]
+HANDOFF_CLOCKS_beckum_rcf_1_1 := $(HANDOFF_CLOCKS_beckum_rcf)
+HANDOFF_ARCLESS_beckum_rcf_1_1 := $(HANDOFF_ARCLESS_beckum_rcf)
 
 define handoff_arcs_rule
 $(HANDOFF_CHECKS)/$(1)/arcs.pass: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(corner).lib) build/$(1)/final.v scripts/view_check.py
@@ -222,7 +271,34 @@ $(HANDOFF_CHECKS)/$(1)/arcs.pass: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)
 endef
 $(foreach key,$(HANDOFF_KEYS),$(eval $(call handoff_arcs_rule,$(key),$(call handoff_top,$(key)))))
 
+# RELEASE 1.1 AGAINST 1.0
+# The ECO must keep the top's boundary: every pin of the 1.0 abstract with
+# its layers and shapes, and the outline. The slice is not rebuilt for 1.1,
+# so its views are the files of the 1.0 hand-off in build/handoff/rcf_slice/.
+# The check finds them equal to the slice layout under the 1.1 checks, the
+# four slices where 1.0 placed them, and the slice in the 1.1 GDS equal to
+# the slice's own GDS.
+HANDOFF_SLICE_FILES := .gds .v _pg.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef)
+
+define handoff_release_rule
+$(HANDOFF_CHECKS)/$(1)/release.pass: $(HANDOFF)/$(1)/$(2).lef $(HANDOFF)/$(3)/$(2).lef build/$(1)/final.def build/$(3)/final.def \
+    $(HANDOFF_WORK)/$(1)/files.done $(HANDOFF_WORK)/rcf_slice/files.done flow/rcf_slice/pins.txt scripts/view_check.py scripts/lef_check.py
+	mkdir -p $$(@D)
+	$(PYTHON_EXE) scripts/view_check.py keep --name $(1)_keeps_$(3) --lef $(HANDOFF)/$(1)/$(2).lef --reference-lef $(HANDOFF)/$(3)/$(2).lef \
+	  --block rcf_slice --def build/$(1)/final.def --reference-def build/$(3)/final.def \
+	  --gds $(HANDOFF)/$(1)/$(2).gds --block-gds $(HANDOFF)/rcf_slice/rcf_slice.gds \
+	  $(foreach suffix,$(HANDOFF_SLICE_FILES),--same $(HANDOFF)/rcf_slice/rcf_slice$(suffix) build/rcf_slice/final$(suffix)) \
+	  --same $(HANDOFF)/rcf_slice/rcf_slice_pins.txt flow/rcf_slice/pins.txt --report $$(@D)/release.txt
+	touch $$@
+endef
+$(foreach key,$(HANDOFF_KEYS),$(if $(HANDOFF_RELEASED_$(key)),\
+  $(eval $(call handoff_release_rule,$(key),$(call handoff_top,$(key)),$(HANDOFF_RELEASED_$(key))))))
+
 # TARGETS
+# A 1.1 hand-off needs the 1.0 top's abstract and the slice's views, which
+# make builds for it whatever HANDOFF_LEVELS holds.
+HANDOFF_MORE_beckum_rcf_1_1 := $(HANDOFF_CHECKS)/beckum_rcf_1_1/slice_model.pass $(HANDOFF_CHECKS)/beckum_rcf_1_1/release.pass
+
 handoff_targets = $(HANDOFF_WORK)/$(1)/files.done $(HANDOFF)/$(1)/$(2).lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(corner).lib) \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/$(1)/sdc_$(mode)_$(corner).pass)) \
