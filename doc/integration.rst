@@ -698,3 +698,56 @@ Scan
 ----
 
 There are 8 chains, ``scan_in[k]`` to ``scan_out[k]``, with 14,194 scan flops in all (third pass, project checks), about 1,775 a chain. They shift on ``tclk`` with ``scan_en`` and ``scan_mode`` high, and capture cycles also run on ``tclk``. The chain order is set in the layout and is delivered with the netlist.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the pass/fail enables ``PF_ENABLE0`` and ``PF_ENABLE1`` to the top (*Beckum-RCF interface*, section Pass/fail) as a functional ECO on the routed 1.0 top. The slice is not rebuilt. The top keeps its module name ``beckum_rcf``, its ports, pins and outline, and the constraints of release 1.0, so the chip sees the same boundary as before.
+
+``make handoff`` builds the views of both releases. The 1.1 top has the key ``beckum_rcf_1_1``. Its views are built from ``build/beckum_rcf_1_1/`` into ``build/handoff/beckum_rcf_1_1/``, with the same file names as the 1.0 top's views (``beckum_rcf.lef``, ``beckum_rcf_slow.lib`` and so on), so that one folder can replace the other. ``HANDOFF_LEVELS`` selects the keys:
+
+* ``make handoff`` builds ``rcf_slice``, ``beckum_rcf`` and ``beckum_rcf_1_1``.
+* ``make handoff HANDOFF_LEVELS="rcf_slice beckum_rcf"`` builds release 1.0 alone.
+* ``make handoff-beckum_rcf_1_1`` builds release 1.1, together with the 1.0 views that its checks compare with.
+
+.. list-table:: Views of release 1.1 against release 1.0
+   :header-rows: 1
+
+   * - View
+     - In release 1.1
+   * - GDS
+     - New, since the ECO changes the top's cells and wires. The four slices in it are the 1.0 slice's GDS (checked).
+   * - LEF
+     - Same pins, with the same names, directions, layers and shapes, and the same outline (checked). The antenna figures can differ at the pins whose nets the ECO changed. The supply pins come first in the file, because the 1.1 abstract is written from the routed DEF.
+   * - Liberty
+     - New models of the 1.1 top at the three corners.
+   * - Verilog, SPEF
+     - New netlists and parasitics of the 1.1 top.
+   * - SDC
+     - Written anew from the unchanged constraints. A reference pin can name another register where the ECO moves the mean clock arrival.
+   * - Pin order
+     - The same table, ``flow/beckum_rcf/pins.txt``.
+   * - Slice views
+     - The same files. ``build/handoff/rcf_slice/`` serves both releases and is neither rebuilt nor copied for 1.1.
+
+The ECO leaves its routed DEF but no database of the router. We read the DEF into a database under the top's name, and the 1.0 view script writes the models and the abstract from it with the top's settings.
+
+Every check of the 1.0 top runs on the 1.1 views, and the slice's model is compared again with flat timing inside the 1.1 top. One more check compares release 1.1 with release 1.0 and fails unless:
+
+* every pin of the 1.0 abstract is in the 1.1 abstract with the same direction, use, layers and shapes, and there is no other pin,
+* the macro name, size and outline polygon are the same,
+* the four slices are placed where the 1.0 DEF places them, with the same orientation,
+* the slice cell in the 1.1 GDS has the shapes and placements of the 1.0 slice's GDS,
+* the slice's hand-off files equal the slice layout files that the 1.1 checks read.
+
+Its report is ``build/handoff/checks/beckum_rcf_1_1/release.txt``. It refuses an abstract with one pin moved (*Bad inputs of the project's checks*).
+
+This section gives no figure of the 1.1 layout. The figures of the 1.1 views, which fill the tables of section Hand-off views for the 1.1 top, will come from the ECO's run and are recorded in its run record:
+
+* standalone constraints: commands, reference pins and clocks read back,
+* arcs of every port,
+* the top's model against the top's own timing,
+* the slice's model inside the 1.1 top against flat timing,
+* abstract and GDS: obstructions, pins with antenna figures, masters and instances.
+
+We tried these targets with a copy of the 1.0 top's final files standing in for the ECO's in ``build/beckum_rcf_1_1/``. All views of both releases were built and every check passed. The 1.0 views came out byte for byte as before, and the 1.1 views equalled them except for the order of the pins in the abstract. This tried the build and the checks, not the ECO.
