@@ -1265,6 +1265,95 @@ module beckum_rcf_tb;
       expect_reg(s, SLICE_STATUS, 16'h0107, "slip_write_one_clears");
     end
     check_status("slip_cleared");
+
+    // RESTART WHILE COMPARING
+    // In-band restarts at FILL_LEVEL 4, one slice a half, then one pattern across the stopped
+    // read sides. Each slice is checked before its restart, in the cycles that are certain to
+    // see all comparator bits low, and with X codes from the cycle in which reading may start.
+    begin : restart_compare
+      bit [2:0] restart_level;
+      bit [63:0] codes;
+      bit [31:0] fails;
+      int restart_half [4];
+      int stopped_first [4];
+      int stopped_last [4];
+      int pattern_first;
+      int pattern_last;
+      longint driven_by;
+      longint taken_from;
+
+      for (int s = 0; s < 4; s++)
+        for (int p = 0; p < 8; p++)
+          void'(build.add_wide(packet(s, MAP_BASE + 10'(8 * p), {9'd0, 1'b1, 6'(8 * s + p)})));
+      void'(build.add_idle(8));
+      flush();
+      wait_stream();
+
+      restart_level = 3'd4;
+      pattern_last = 0;
+      for (int s = 0; s < 4; s++) begin
+        restart_half[s] = build.add_wide(packet(s, SLICE_CTRL, {7'd0, 1'b1, aligned_delay[s], 1'b0, restart_level}));
+        stopped_first[s] = restart_half[s] + 6 + int'(aligned_delay[s]);
+        stopped_last[s] = stopped_first[s] + int'(restart_level) - 2;
+        if (stopped_last[s] + 1 > pattern_last)
+          pattern_last = stopped_last[s] + 1;
+      end
+      pattern_first = restart_half[3] + 1;
+
+      // A slice's first stopped half expects Z on every pin. Elsewhere in the stopped cycles
+      // the pins drive failing bits for Z and passing bits for L and H, so a response that
+      // slipped through in place of the low bits would turn every flag over.
+      for (int i = pattern_first; i <= pattern_last; i++) begin
+        codes = build.random_codes();
+        fails = build.random_fail();
+        for (int s = 0; s < 4; s++) begin
+          if (i > stopped_last[s]) begin
+            codes[16 * s +: 16] = '0;
+            fails[8 * s +: 8] = '0;
+          end else if (i >= stopped_first[s]) begin
+            if (i == stopped_first[s])
+              codes[16 * s +: 16] = '1;
+            for (int p = 0; p < 8; p++)
+              fails[8 * s + p] = codes[16 * s + 2 * p +: 2] == 2'd3;
+          end
+        end
+        void'(build.add_half(KIND_COMPARE, i == pattern_first, i == pattern_last, codes, fails));
+      end
+      void'(build.add_idle(6));
+      flush();
+      for (int s = 0; s < 4; s++)
+        for (int i = stopped_first[s]; i <= stopped_last[s]; i++)
+          pf_name[built_cycle[i] + 4] = "restart_stopped_compare";
+
+      // The model takes the comparator bits of a half from the response plan, which has driven
+      // the pins by then. The entries of the stopped cycles are cleared in between, once the
+      // last is driven and before the first half is taken.
+      driven_by = 0;
+      taken_from = built_cycle[pattern_last];
+      for (int s = 0; s < 4; s++) begin
+        if (built_cycle[stopped_last[s]] - LEAD + 2 > driven_by)
+          driven_by = built_cycle[stopped_last[s]] - LEAD + 2;
+        if (built_cycle[stopped_first[s]] - 3 < taken_from)
+          taken_from = built_cycle[stopped_first[s]] - 3;
+      end
+      wait_until(driven_by);
+      check(cycle <= taken_from, "restart_plan_in_time",
+            $sformatf("cycle %0d, stopped halves taken from cycle %0d", cycle, taken_from));
+      for (int s = 0; s < 4; s++)
+        for (int i = stopped_first[s]; i <= stopped_last[s]; i++)
+          response_plan[s][built_cycle[i]] = '0;
+      wait_stream();
+      require_seen("restart_stopped_compare");
+
+      log_drain(1'b0, "restart_records");
+      for (int s = 0; s < slice_count; s++) begin
+        check_counters(s, "restart_counters");
+        for (int i = stopped_first[s]; i <= stopped_last[s]; i++)
+          check_bitmap_word(s, i - pattern_first, "restart_bitmap");
+        fill_level[s] = restart_level;
+      end
+      check_status("restart_status");
+    end
   endtask
 
   // UNDERRUN
