@@ -1267,9 +1267,8 @@ module beckum_rcf_tb;
     check_status("slip_cleared");
 
     // RESTART WHILE COMPARING
-    // In-band restarts at FILL_LEVEL 4, one slice a half, then one pattern across the stopped
-    // read sides. Each slice is checked before its restart, in the cycles that are certain to
-    // see all comparator bits low, and with X codes from the cycle in which reading may start.
+    // Each slice is checked only where its response is certain: aligned before its restart,
+    // all comparator bits low in the stopped cycles but the last, and X codes from then on.
     begin : restart_compare
       bit [2:0] restart_level;
       bit [63:0] codes;
@@ -1282,6 +1281,7 @@ module beckum_rcf_tb;
       longint driven_by;
       longint taken_from;
 
+      // one chain a pin
       for (int s = 0; s < 4; s++)
         for (int p = 0; p < 8; p++)
           void'(build.add_wide(packet(s, MAP_BASE + 10'(8 * p), {9'd0, 1'b1, 6'(8 * s + p)})));
@@ -1293,7 +1293,7 @@ module beckum_rcf_tb;
       pattern_last = 0;
       for (int s = 0; s < 4; s++) begin
         restart_half[s] = build.add_wide(packet(s, SLICE_CTRL, {7'd0, 1'b1, aligned_delay[s], 1'b0, restart_level}));
-        stopped_first[s] = restart_half[s] + 6 + int'(aligned_delay[s]);
+        stopped_first[s] = restart_half[s] + 6 + int'(aligned_delay[s]);   // on the bus 3 halves later
         stopped_last[s] = stopped_first[s] + int'(restart_level) - 2;
         if (stopped_last[s] + 1 > pattern_last)
           pattern_last = stopped_last[s] + 1;
