@@ -233,7 +233,7 @@ After every core reset, the fill at which reading starts, and so the delay throu
 
 The step must be repeated after every core reset. While reading, the fill is checked each cycle against ``FILL_LEVEL`` plus or minus one; a fill outside that range sets ``SLIP``.
 
-A write of 1 to bit 8 of ``CTRL`` restarts the read side. Reading stops and the entries not yet read are dropped. The fill is then counted again from the synchronized write pointer, and reading starts once it reaches the ``FILL_LEVEL`` written with the restart. Until then the buffer gives a response with every comparator bit low, which passes through the delay like any other. For a restart pulsed on the slice bus in cycle ``k``, this response reaches the compare stage in cycles ``k+4+RSP_DELAY`` to ``k+3+RSP_DELAY+FILL_LEVEL``, with the ``RSP_DELAY`` written with the restart. The last of these cycles is known only to within one, because the write pointer crosses from ``rclk``. ``EB_RUNNING`` is low and the fill is not checked while reading is stopped.
+A write of 1 to bit 8 of ``CTRL`` restarts the read side. Reading stops and the entries not yet read are dropped. The fill is then counted again from the synchronized write pointer, and reading starts once it reaches the ``FILL_LEVEL`` written with the restart. Until then the buffer gives a response with every comparator bit low, which passes through the delay like any other. For a restart pulsed on the slice bus in cycle ``k``, this response reaches the compare stage in cycles ``k+4+RSP_DELAY`` to ``k+3+RSP_DELAY+FILL_LEVEL``, with the ``RSP_DELAY`` written with the restart. The last of these cycles can come one cycle earlier or later, because the write pointer crosses from ``rclk``. ``EB_RUNNING`` is low and the fill is not checked while reading is stopped.
 
 A compared half that reaches the compare stage in these cycles is judged like any other, and nothing marks it:
 
