@@ -93,7 +93,8 @@
       "+test=host_reset",
       "+test=resets",
       "+test=log",
-      "+test=bus"
+      "+test=bus",
+      "+test=pf_enable"
     ]
   },
   "spec": "doc/interface.rst",
