@@ -137,7 +137,7 @@
      pf_pins.delete();
      pf_tag.delete();
      pf_late.delete();
-@@ -2132,6 +2198,221 @@
+@@ -2132,6 +2198,225 @@
      expect_reg(4, PKT_COUNT, 16'hFFFF, "bus_pkt_count");
    endtask
  
@@ -321,8 +321,12 @@
 +    wait_stream();
 +    enable_window = 1'b0;
 +    model.pf_enable[31:16] = value;
-+    traffic_patterns(6, 16);
-+    wait_cycles(60);
++    check(model.pf_enable != '1, "pf_enable_set_before_host_reset", "the enables are at their reset value");
++    for (int k = 0; k < 120; k++)
++      void'(build.add_half(KIND_COMPARE, k == 0, k == 119, build.codes_on(32'hFFFF_FFFF), '0));
++    void'(build.add_idle(8));
++    flush();
++    wait_until(built_cycle[16 + $urandom_range(40)]);
 +    host_reset();
 +    wait_host_ready();
 +    wait_stream();
@@ -359,7 +363,7 @@
    // Each run is its own process, so that its code stays apart from the others.
    bit run_known = 1'b0;
  
-@@ -2233,6 +2514,15 @@
+@@ -2233,6 +2518,15 @@
        finish_run();
      end
    end
