@@ -39,3 +39,26 @@ $(ECO_SIM_DIR)/verilator/%.pass: $(ECO_SIM_DIR)/verilator/sim
 	$(ECO_SIM_DIR)/verilator/sim $(call eco_sim_plusargs,$*) +period_ns=$(SIM_PERIOD) > $(ECO_SIM_DIR)/verilator/$*.log 2>&1 || true
 	$(call check_bench_log,$(ECO_SIM_DIR)/verilator/$*.log)
 	touch $@
+
+# BAD INPUT
+# The pf_enable run on a copy of the 1.1 sources whose enables act one half
+# late. It passes here only if the run fails at a half after an in-band write.
+ECO_CASE := build/beckum_rcf_1_1/cases/pf_enable
+
+.PHONY: check-cases-beckum_rcf_1_1
+check-cases-beckum_rcf_1_1: $(ECO_SIM_DIR)/files.f tests/cases/pf_enable_one_half_late.patch
+	rm -rf $(ECO_CASE)
+	mkdir -p $(ECO_CASE)/rtl
+	cp $(ECO_SRC)/rtl/rcf_passfail_out.sv $(ECO_CASE)/rtl/
+	patch -s $(ECO_CASE)/rtl/rcf_passfail_out.sv tests/cases/pf_enable_one_half_late.patch
+	sed 's#^$(ECO_SRC)/rtl/rcf_passfail_out.sv$$#$(ECO_CASE)/rtl/rcf_passfail_out.sv#' $(ECO_SIM_DIR)/files.f > $(ECO_CASE)/files.f
+	grep -qx '$(ECO_CASE)/rtl/rcf_passfail_out.sv' $(ECO_CASE)/files.f
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps +define+FUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module beckum_rcf_tb -f $(ECO_CASE)/files.f --Mdir $(ECO_CASE)/obj -o ../sim > $(ECO_CASE)/build.log 2>&1 \
+	  || { grep -m 20 "%Error" $(ECO_CASE)/build.log; exit 1; }
+	$(ECO_CASE)/sim +test=pf_enable +period_ns=$(SIM_PERIOD) > $(ECO_CASE)/run.log 2>&1 || true
+	@if grep -v "^- " $(ECO_CASE)/run.log | tail -1 | grep -qx "BENCH PASS"; then echo "pf_enable: the run passed a bad input"; exit 1; fi
+	@grep -q "ERROR pf_enable_inband_next_half" $(ECO_CASE)/run.log \
+	  || { tail -5 $(ECO_CASE)/run.log; echo "pf_enable: failed without 'ERROR pf_enable_inband_next_half'"; exit 1; }
+	@grep -m 3 "ERROR" $(ECO_CASE)/run.log
+	@echo "pf_enable: failed as expected"
