@@ -137,7 +137,7 @@
      pf_pins.delete();
      pf_tag.delete();
      pf_late.delete();
-@@ -2132,6 +2198,225 @@
+@@ -2221,6 +2287,225 @@
      expect_reg(4, PKT_COUNT, 16'hFFFF, "bus_pkt_count");
    endtask
  
@@ -363,7 +363,7 @@
    // Each run is its own process, so that its code stays apart from the others.
    bit run_known = 1'b0;
  
-@@ -2233,6 +2518,15 @@
+@@ -2322,6 +2607,15 @@
        finish_run();
      end
    end
