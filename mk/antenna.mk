@@ -51,3 +51,20 @@ $(ANTENNA)/%/pass: $(ANTENNA)/%/antenna.lyrdb scripts/antenna_ratios.py
 .PHONY: antenna-strict $(addprefix antenna-strict-,$(ANTENNA_LEVELS))
 antenna-strict: $(foreach level,$(ANTENNA_LEVELS),$(ANTENNA)/$(level)/pass)
 $(foreach level,$(ANTENNA_LEVELS),$(eval antenna-strict-$(level): $(ANTENNA)/$(level)/pass))
+
+# BAD INPUTS
+# The judge refuses a report with a net over the bar, and a report that
+# is missing, as the project's other checks do in check-cases.
+ANTENNA_CASES := build/checks/antenna-cases
+
+.PHONY: antenna-cases
+antenna-cases: CASES := $(ANTENNA_CASES)
+antenna-cases:
+	rm -rf $(ANTENNA_CASES)
+	mkdir -p $(ANTENNA_CASES)
+	$(call expect_failure,python3 scripts/antenna_ratios.py tests/cases/antenna_over_bar.lyrdb --metal-bar $(ANTENNA_METAL_BAR) \
+	  --report $(ANTENNA_CASES)/antenna_over_bar.txt,antenna_over_bar,FAIL: Ant.b_Metal3 ratio 231.50 over 220)
+	$(call expect_failure,python3 scripts/antenna_ratios.py $(ANTENNA_CASES)/missing.lyrdb --metal-bar $(ANTENNA_METAL_BAR) \
+	  --report $(ANTENNA_CASES)/antenna_missing.txt,antenna_missing,FAIL: no report)
+
+check-cases: antenna-cases
