@@ -4,7 +4,7 @@
 # the lower metal from the rule. The strict copy counts a layer's area only
 # while no diffusion joins the net up to that layer, and drops the diode
 # allowance. It is written at run time from the kit's own deck, and the
-# generation fails if any of its four edits did not take. The copy keeps its
+# generation fails if any of its edits did not take. The copy keeps its
 # date while its text is unchanged, so that a new make include does not
 # start the long runs again.
 ANTENNA := build/checks/antenna_strict
@@ -15,6 +15,10 @@ ANTENNA_THREADS ?= 4
 ANTENNA_TIMEOUT ?= 3h
 ANTENNA_METAL_BAR := 220    # the limit of 200 and the margin that the sign-off notes allow
 
+# The deck lists a net from a quarter of the limit on, so that the report
+# gives the worst ratios of a clean level too. The judge alone decides.
+ANTENNA_REPORT_SHARE := 0.25
+
 ANTENNA_TOP_rcf_slice := rcf_slice
 ANTENNA_TOP_beckum_rcf := beckum_rcf
 ANTENNA_TOP_beckum_rcf_1_1 := beckum_rcf
@@ -22,11 +26,13 @@ ANTENNA_TOP_beckum_rcf_1_1 := beckum_rcf
 $(ANTENNA_DECK): $(ANTENNA_KIT_DECKS)/antenna.drc mk/antenna.mk
 	mkdir -p $(@D)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_KIT_DECKS)'|" $< > $@.new
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_KIT_DECKS)'|" \
+	  -e "s/>= #{ant_\([bd]\)_ratio})/>= #{ant_\1_ratio} * #{\$$report_share || 1})/" $< > $@.new
 	test "$$(grep -c "put('has_diode', 0)" $@.new)" -eq 1
 	test "$$(grep -c '{ "d" => diode, var =>' $@.new)" -eq 1
 	test "$$(grep -c 'area(d) > 0.16 ? 0 : area(#{var})' $@.new)" -eq 1
 	test "$$(grep -c "^script_dir = '$(ANTENNA_KIT_DECKS)'" $@.new)" -eq 1
+	test "$$(grep -c '_ratio} \* #{$$report_share || 1})' $@.new)" -eq 2
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # RUN AND JUDGE
@@ -39,7 +45,7 @@ $(ANTENNA)/%/antenna.lyrdb: build/%/final.gds $(ANTENNA_DECK)
 	mkdir -p $(@D)
 	test -n "$(ANTENNA_TOP_$*)" || { echo "FAIL: no top cell for $*"; exit 1; }
 	timeout --kill-after=5m $(ANTENNA_TIMEOUT) klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $<) -rd topcell=$(ANTENNA_TOP_$*) \
-	  -rd report=$(abspath $@.part) -rd threads=$(ANTENNA_THREADS) > $(@D)/klayout.log 2>&1 \
+	  -rd report=$(abspath $@.part) -rd threads=$(ANTENNA_THREADS) -rd report_share=$(ANTENNA_REPORT_SHARE) > $(@D)/klayout.log 2>&1 \
 	  || { tail -20 $(@D)/klayout.log; echo "FAIL: strict antenna run on $* did not finish"; exit 1; }
 	grep -q "gatpoly_drw has [1-9]" $(@D)/klayout.log || { echo "FAIL: no gate layer read from $<"; exit 1; }
 	mv $@.part $@

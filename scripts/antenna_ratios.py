@@ -145,12 +145,17 @@ def main():
                 raise ValueError(f"{path} has no category {name}")
             if name in RATIO_PROPERTY and limits[name] is None:
                 raise ValueError(f"category {name} states no limit")
+
+        def bar_of(name):
+            return arguments.metal_bar if name.startswith("Ant.b") else limits[name]
+
         cells = read_cells(root.find("cells") if root.find("cells") is not None else root)
 
         # ITEMS
         # A net shows once for each gate and each layer that it breaks. It is
         # known by its cell and the ratios of its single layers.
         counts = {name: 0 for name in limits}
+        over_counts = {name: 0 for name in limits}
         nets = {}
         others = []
         items = root.find("items")
@@ -162,10 +167,13 @@ def main():
             point, where = place(cells, cell, centre(shapes[0]), top)
             if category not in RATIO_PROPERTY:
                 others.append((category, point, where))
+                over_counts[category] += 1
                 continue
             key = RATIO_PROPERTY[category]
             if key not in properties or any(name not in properties for name in LAYER_RATIOS):
                 raise ValueError(f"item {number} ({category}) lacks the ratio {key} or a layer's ratio")
+            if properties[key] > bar_of(category):
+                over_counts[category] += 1
             signature = (cell, tuple(properties[name] for name in LAYER_RATIOS))
             largest = {family: max(names, key=lambda name: properties[name]) for family, names in LAYER_FAMILIES.items()}
             net = nets.setdefault(signature, {"gates": set(), "worst": {}, "largest": largest})
@@ -174,12 +182,12 @@ def main():
             if properties[key] > net["worst"].get(family, (0.0, ""))[0]:
                 net["worst"][family] = (properties[key], category)
 
-        lines.append(f"{top}: {sum(counts.values())} items in {len(limits)} categories, {len(nets)} nets over a ratio limit")
-        lines.append(f"{'category':<18} {'limit':>8} {'bar':>8} {'items':>6}")
+        lines.append(f"{top}: {sum(counts.values())} items in {len(limits)} categories, {len(nets)} nets with ratios listed")
+        lines.append(f"{'category':<18} {'limit':>8} {'bar':>8} {'items':>6} {'over':>6}")
         for name in limits:
-            bar = arguments.metal_bar if name.startswith("Ant.b") else None if name in ("Ant.g", "Ant.h", "Ant.i") else limits[name]
+            bar = None if name in ("Ant.g", "Ant.h", "Ant.i") else bar_of(name)
             shown = "-" if limits[name] is None else f"{limits[name]:g}"
-            lines.append(f"{name:<18} {shown:>8} {'-' if bar is None else f'{bar:g}':>8} {counts[name]:>6}")
+            lines.append(f"{name:<18} {shown:>8} {'-' if bar is None else f'{bar:g}':>8} {counts[name]:>6} {over_counts[name]:>6}")
 
         # WORST NETS
         rows = []
@@ -187,10 +195,10 @@ def main():
             gates = sorted(net["gates"])
             x, y, where = gates[0]
             for family, (ratio, category) in net["worst"].items():
-                bar = arguments.metal_bar if family == "metal" else limits[category]
+                bar = bar_of(category)
                 rows.append((ratio / bar, ratio, bar, category, net["largest"][family], len(gates), x, y, where))
         rows.sort(reverse=True)
-        lines.append(f"worst nets, by ratio over the bar (at most {LISTED_NETS}):")
+        lines.append(f"worst nets, by ratio against the bar (at most {LISTED_NETS}):")
         lines.append(f"{'ratio':>10} {'bar':>6} {'rule':<18} {'largest':<10} {'gates':>5}  first gate um")
         for _, ratio, bar, category, largest, gates, x, y, where in rows[:LISTED_NETS]:
             lines.append(f"{ratio:>10.2f} {bar:>6g} {category:<18} {largest:<10} {gates:>5}  ({x:.2f}, {y:.2f}){where}")
