@@ -51,7 +51,8 @@ def read_cells(root):
         name = text(cell, "name")
         variant = text(cell, "variant")
         key = f"{name}:{variant}" if variant else name
-        references = [(text(ref, "parent"), text(ref, "trans")) for ref in cell.iter("reference")]
+        holder = cell.find("references")
+        references = [(text(ref, "parent"), text(ref, "trans")) for ref in ([] if holder is None else holder.findall("ref"))]
         cells[key] = references
     return cells
 
@@ -60,19 +61,20 @@ def place(cells, cell, point, top):
     # Follow a cell's single placement up to the top; a cell placed more
     # than once keeps its own coordinates and says so.
     seen = set()
+    where = "" if cell == top else f" in {cell}"
     while cell != top:
         references = cells.get(cell)
         if references is None:
             raise ValueError(f"item in cell '{cell}', which the report does not list")
         if len(references) != 1:
-            return point, f" in {cell} ({len(references)} placements)"
+            return point, f" in {cell} ({len(references)} placements, cell coordinates)"
         if cell in seen:
             raise ValueError(f"cell '{cell}' is placed inside itself")
         seen.add(cell)
         parent, trans = references[0]
         point = transform(trans, point)
         cell = parent
-    return point, ""
+    return point, where
 
 
 def read_item(item, number):
