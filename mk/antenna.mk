@@ -13,10 +13,11 @@ ANTENNA_KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_deck
 ANTENNA_DECK := $(ANTENNA)/antenna_strict.drc
 ANTENNA_THREADS ?= 4
 ANTENNA_TIMEOUT ?= 3h
-ANTENNA_METAL_BAR := 220    # the limit of 200 and the margin that the sign-off notes allow
 
-# The deck lists a net from a quarter of the limit on, so that the report
-# gives the worst ratios of a clean level too. The judge alone decides.
+# A metal ratio up to 220 may stand against the kit's 200, as the sign-off
+# notes allow for this deck. The deck lists a net from a quarter of the
+# limit on, so that the report gives the worst ratios of a clean level too.
+ANTENNA_METAL_BAR := 220
 ANTENNA_REPORT_SHARE := 0.25
 
 ANTENNA_TOP_rcf_slice := rcf_slice

@@ -43,11 +43,11 @@ def transform(trans, point):
     return x + dx, y + dy
 
 
-def read_cells(root):
+def read_cells(section):
+    if section is None:
+        raise ValueError("the report has no cells section")
     cells = {}
-    for cell in root.iter("cell"):
-        if cell.find("name") is None:
-            continue
+    for cell in section.findall("cell"):
         name = text(cell, "name")
         variant = text(cell, "variant")
         key = f"{name}:{variant}" if variant else name
@@ -58,8 +58,8 @@ def read_cells(root):
 
 
 def place(cells, cell, point, top):
-    # Follow a cell's single placement up to the top; a cell placed more
-    # than once keeps its own coordinates and says so.
+    # The report keeps one placement of a cell however often the cell is
+    # placed, so a gate inside a cell is shown in that one.
     seen = set()
     where = "" if cell == top else f" in {cell}"
     while cell != top:
@@ -151,7 +151,7 @@ def main():
         def bar_of(name):
             return arguments.metal_bar if name.startswith("Ant.b") else limits[name]
 
-        cells = read_cells(root.find("cells") if root.find("cells") is not None else root)
+        cells = read_cells(root.find("cells"))
 
         # ITEMS
         # A net shows once for each gate and each layer that it breaks. It is
