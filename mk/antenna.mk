@@ -14,10 +14,11 @@ ANTENNA_DECK := $(ANTENNA)/antenna_strict.drc
 ANTENNA_THREADS ?= 4
 ANTENNA_TIMEOUT ?= 3h
 
-# A metal ratio up to 220 may stand against the kit's 200, as the sign-off
-# notes allow for this deck. The deck lists a net from a quarter of the
-# limit on, so that the report gives the worst ratios of a clean level too.
-ANTENNA_METAL_BAR := 220
+# The metal ratio is held to the kit's limit of 200, although up to 220 may
+# stand with this deck, because the 1.1 layout is to be fixed at any net
+# over the kit's limit. The deck lists a net from a quarter of the limit on,
+# so that the report gives the worst ratios of a clean level too.
+ANTENNA_METAL_BAR := 200
 ANTENNA_REPORT_SHARE := 0.25
 
 ANTENNA_TOP_rcf_slice := rcf_slice
@@ -70,7 +71,7 @@ antenna-cases:
 	rm -rf $(ANTENNA_CASES)
 	mkdir -p $(ANTENNA_CASES)
 	$(call expect_failure,python3 scripts/antenna_ratios.py tests/cases/antenna_over_bar.lyrdb --metal-bar $(ANTENNA_METAL_BAR) \
-	  --report $(ANTENNA_CASES)/antenna_over_bar.txt,antenna_over_bar,FAIL: Ant.b_Metal3 ratio 231.50 over 220)
+	  --report $(ANTENNA_CASES)/antenna_over_bar.txt,antenna_over_bar,FAIL: Ant.b_Metal3 ratio 231.50 over 200)
 	$(call expect_failure,python3 scripts/antenna_ratios.py $(ANTENNA_CASES)/missing.lyrdb --metal-bar $(ANTENNA_METAL_BAR) \
 	  --report $(ANTENNA_CASES)/antenna_missing.txt,antenna_missing,FAIL: no report)
 

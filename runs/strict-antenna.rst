@@ -48,10 +48,13 @@ missing rule, an item that it cannot read, or a ratio over the bar.
 The bar
 -------
 
-The cumulative metal ratio (rules Ant.b) is held to 220. The notes let a
-ratio up to 220 stand against the limit of 200 for this copy of the deck,
-which counts no diode at all. The notes give no margin for the other rules,
-so the via ratio (Ant.d), the contact and poly ratios (Ant.c, Ant.a) and the
+The cumulative metal ratio (rules Ant.b) is held to the kit's limit of 200.
+The notes let a ratio up to 220 stand for this copy of the deck, which
+counts no diode at all, but a 1.1 net over the kit's limit is to be fixed
+at its cause, so the check uses the limit itself. The runs below were judged
+at 220, and their reports were judged again at 200 (the judge alone, on the
+same .lyrdb files): both levels pass, with no net over 200.
+The via ratio (Ant.d), the contact and poly ratios (Ant.c, Ant.a) and the
 diode rules (Ant.g to Ant.i) are held to the kit's own limits, and any item
 in Ant.e or Ant.f fails, since the strict copy never fills them.
 
