@@ -19,3 +19,22 @@ $(ECO_SOURCES) &: $(ECO)/src.stamp
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SOURCES)
+
+# RELEASE 1.0 INPUTS
+# The ECO starts from the 1.0 top and slice as they are. Their stages are
+# date-based, so they are never prerequisites here, which could rebuild
+# them. Their content is hashed into a stamp instead, and a missing file
+# stops the build.
+ECO_START = build/beckum_rcf/synth.v build/beckum_rcf/9_detail_route.odb build/beckum_rcf/final.def $(TOP_VIEWS) \
+    build/rcf_slice/final.gds
+
+$(ECO)/release_1_0.stamp: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_START) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SYNTHESIS
+# The 1.1 top is synthesized under the 1.0 top's constraints.
+$(ECO)/synth.stamp: $(call design_files,beckum_rcf_1_1) $(DESIGNS)/beckum_rcf_1_1.json constraints/beckum_rcf_func.sdc \
+    tools/synth.tcl tools/tools.mk tools/eco.mk FORCE
+	$(stamp_recipe)
