@@ -1,0 +1,128 @@
+# NET SNAPSHOTS
+# The pins of every signal net, so that a stage can name the nets it
+# touched: the new ones and those whose pins changed.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc write_touched_nets {before path} {
+  set after [net_pins]
+  set file [open $path w]
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      puts $file $name
+    }
+  }
+  close $file
+}
+
+# CELL RECORDS
+# Each stage lists the cells it added and removed, fill cells apart.
+proc eco_cells {kind {pattern *_cells.txt}} {
+  set names {}
+  foreach file [lsort [glob -nocomplain $::build_dir/$pattern]] {
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+      if {[lindex $line 0] eq $kind} {
+        lappend names [lindex $line 1]
+      }
+    }
+    close $channel
+  }
+  return $names
+}
+
+# PLACING NEW CELLS
+# Fill cells leave for the placement and come back where no new cell
+# landed, under their own names. The strips' fill stays, since their rows
+# take only port buffers and pin diodes. Every start cell is locked while
+# the new cells are legalized, takes its own status back after, and must
+# not have moved.
+proc place_new_cells {new record} {
+  global fill_cells
+  set block [ord::get_db_block]
+  set fills {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[lsearch -exact $fill_cells [$master getName]] < 0 || [string match strip_fill_* [$inst getName]]} {
+      continue
+    }
+    lappend fills [list [$inst getName] $master [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    odb::dbInst_destroy $inst
+  }
+
+  set start {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $new $inst]} {
+      continue
+    }
+    lappend start [list $inst [$inst getPlacementStatus] [$inst getLocation]]
+    if {[$inst getPlacementStatus] ne "NONE"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach item $start {
+    lassign $item inst status
+    $inst setPlacementStatus $status
+  }
+
+  set moved 0
+  foreach item $start {
+    lassign $item inst status location
+    if {[$inst getLocation] ne $location} {
+      puts "start cell moved: [$inst getName]"
+      incr moved
+    }
+  }
+  if {$moved} {
+    error "$moved start cells moved"
+  }
+
+  set taken {}
+  dict for {inst -} $new {
+    set box [$inst getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set channel [open $record w]
+  set restored 0
+  foreach item $fills {
+    lassign $item name master location orient status
+    lassign $location x y
+    set x1 [expr {$x + [$master getWidth]}]
+    set y1 [expr {$y + [$master getHeight]}]
+    set clash 0
+    foreach box $taken {
+      lassign $box bx0 by0 bx1 by1
+      if {$x < $bx1 && $x1 > $bx0 && $y < $by1 && $y1 > $by0} {
+        set clash 1
+        break
+      }
+    }
+    if {$clash} {
+      puts $channel "removed $name"
+      continue
+    }
+    set fill [odb::dbInst_create $block $master $name]
+    $fill setOrient $orient
+    $fill setLocation $x $y
+    $fill setPlacementStatus $status
+    incr restored
+  }
+  close $channel
+  puts "fill cells: $restored kept, [expr {[llength $fills] - $restored}] removed"
+}
