@@ -46,27 +46,28 @@ proc eco_cells {kind {pattern *_cells.txt}} {
   return $names
 }
 
-# PLACING NEW CELLS
-# Fill cells leave for the placement and come back where no new cell
-# landed, under their own names. The strips' fill stays, since their rows
-# take only port buffers and pin diodes. Every start cell is locked while
-# the new cells are legalized, takes its own status back after, and must
-# not have moved.
-proc place_new_cells {new record} {
-  global fill_cells
-  set block [ord::get_db_block]
+# FILL AND START CELLS
+# Fill cells leave while new cells are placed or routed and come back
+# where no new cell landed, under their own names. The strips' fill stays,
+# since their rows take only port buffers and pin diodes. Start cells are
+# locked meanwhile, take their own status back after, and must not have
+# moved.
+proc take_fill {} {
   set fills {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[lsearch -exact $fill_cells [$master getName]] < 0 || [string match strip_fill_* [$inst getName]]} {
+    if {[lsearch -exact $::fill_cells [$master getName]] < 0 || [string match strip_fill_* [$inst getName]]} {
       continue
     }
     lappend fills [list [$inst getName] $master [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
     odb::dbInst_destroy $inst
   }
+  return $fills
+}
 
+proc lock_start {new} {
   set start {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $new $inst]} {
       continue
     }
@@ -75,15 +76,14 @@ proc place_new_cells {new record} {
       $inst setPlacementStatus LOCKED
     }
   }
-  detailed_placement
-  foreach item $start {
-    lassign $item inst status
-    $inst setPlacementStatus $status
-  }
+  return $start
+}
 
+proc release_start {start} {
   set moved 0
   foreach item $start {
     lassign $item inst status location
+    $inst setPlacementStatus $status
     if {[$inst getLocation] ne $location} {
       puts "start cell moved: [$inst getName]"
       incr moved
@@ -92,9 +92,12 @@ proc place_new_cells {new record} {
   if {$moved} {
     error "$moved start cells moved"
   }
+}
 
+proc put_fill_back {fills new record} {
+  set block [ord::get_db_block]
   set taken {}
-  dict for {inst -} $new {
+  foreach inst $new {
     set box [$inst getBBox]
     lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
@@ -125,4 +128,12 @@ proc place_new_cells {new record} {
   }
   close $channel
   puts "fill cells: $restored kept, [expr {[llength $fills] - $restored}] removed"
+}
+
+proc place_new_cells {new record} {
+  set fills [take_fill]
+  set start [lock_start $new]
+  detailed_placement
+  release_start $start
+  put_fill_back $fills [dict keys $new] $record
 }

@@ -54,7 +54,11 @@ report_stage 4_repair_first
 
 # REPAIR
 # Start cells and untouched nets are held, so only the ECO's own nets get
-# buffers, and the response nets stay as 1.0 has them.
+# buffers, and the response nets stay as 1.0 has them. The repair
+# legalizes its own cells and would move neighbours for them, so fill
+# leaves and the start cells are locked until the new cells are legal.
+set fills [take_fill]
+set start [lock_start $new]
 set start_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $new $inst]} {
@@ -91,7 +95,9 @@ close $channel
 foreach object [concat $start_cells $held_nets] {
   $object setDoNotTouch 0
 }
-place_new_cells $new $build_dir/4_repair_fill.txt
+detailed_placement
+release_start $start
+put_fill_back $fills [dict keys $new] $build_dir/4_repair_fill.txt
 global_route -end_incremental
 check_placement -verbose
 global_connect
