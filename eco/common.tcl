@@ -19,15 +19,77 @@ proc net_pins {} {
   return $pins
 }
 
-proc write_touched_nets {before path} {
-  set after [net_pins]
-  set file [open $path w]
-  dict for {name pins} $after {
+proc touched_since {before} {
+  set names {}
+  dict for {name pins} [net_pins] {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      puts $file $name
+      lappend names $name
     }
   }
+  return $names
+}
+
+proc write_touched_nets {before path} {
+  set file [open $path w]
+  foreach name [touched_since $before] {
+    puts $file $name
+  }
   close $file
+}
+
+# The nets that the given stages touched and that still exist.
+proc eco_nets {stages} {
+  set names {}
+  foreach stage $stages {
+    foreach path [glob -nocomplain $::build_dir/${stage}_nets.txt $::build_dir/${stage}_*_nets.txt] {
+      set channel [open $path]
+      foreach name [split [string trim [read $channel]] \n] {
+        if {$name ne "" && [[ord::get_db_block] findNet $name] ne "NULL"} {
+          dict set names $name 1
+        }
+      }
+      close $channel
+    }
+  }
+  return [dict keys $names]
+}
+
+# ROUTING AGAIN
+# Joining each touched net again inside a routing session gives it a fresh
+# global route, and the session takes its detailed wires off. The router
+# then runs until it leaves no violation, each call going on from the
+# wires of the one before.
+proc route_again {names} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+}
+
+proc route_until_clean {report calls} {
+  global min_layer max_layer
+  for {set call 1} {$call <= $calls} {incr call} {
+    detailed_route -output_drc $report -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+    set channel [open $report]
+    set markers [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    puts "detailed route call $call: $markers violations"
+    if {$markers == 0} {
+      return
+    }
+  }
+  error "$markers router violations left after $calls calls"
 }
 
 # CELL RECORDS
@@ -98,7 +160,10 @@ proc put_fill_back {fills new record} {
   set block [ord::get_db_block]
   set taken {}
   foreach inst $new {
-    set box [$inst getBBox]
+    # A new cell that a repair took out again is skipped.
+    if {[catch {$inst getBBox} box]} {
+      continue
+    }
     lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   set channel [open $record w]

@@ -366,6 +366,9 @@ foreach name $new {
 # tree at the same depth and polarity with a free fanout, so that its
 # arrival stays with the tree's other leaves. Each tree net takes one new
 # buffer at most, because three on one net made its leaves 0.27 ns later.
+# The buffer starts halfway between the tree net's driver and its
+# registers, because one placed among the registers drew a tree net from
+# 262 um to 920 um of wire and made that net's other leaves late.
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -503,7 +506,8 @@ for {set first 0} {$first < [llength $ordered]} {incr first $clock_fanout} {
   foreach inst $members {
     [$inst findITerm CLK] connect $leaf_net
   }
-  $buffer setLocation $cx $cy
+  lassign [location_of [clock_driver $tree_net]] tx ty
+  $buffer setLocation [expr {($tx + $cx) / 2}] [expr {($ty + $cy) / 2}]
   $buffer setPlacementStatus PLACED
   lappend added $buffer
   puts "leaf [$buffer getName] on [$tree_net getName] beside [$leaf getName], [llength $members] registers"

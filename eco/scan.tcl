@@ -97,11 +97,12 @@ set lengths [lmap flops $chains {llength $flops}]
 puts "top share of each chain before: $lengths"
 
 # NEW FLOPS
-# A new flop goes into the chain whose top share is shortest, so that the
-# shares still differ by one at most, right ahead of the nearest flop of
-# its own clock tree there. The chain then does not change tree at it, and
-# needs no lockup latch, and whatever drove that flop's scan input drives
-# the new one.
+# The top's shares of the chains must still differ by one at most, which
+# gives each chain a quota of new flops. A new flop goes right ahead of
+# the nearest flop of its own clock tree in a chain, so the chain does not
+# change tree at it and needs no lockup latch, and whatever drove that
+# flop's scan input drives the new one. Pairs of new flop and chain are
+# taken nearest first, the quotas' lower ends first and then the rest.
 set new {}
 foreach name [eco_cells added] {
   set inst [$block findInst $name]
@@ -109,36 +110,80 @@ foreach name [eco_cells added] {
     lappend new $inst
   }
 }
-set inserted 0
+set chain_count [llength $chains]
+set total [expr {[tcl::mathop::+ {*}$lengths] + [llength $new]}]
+set base [expr {$total / $chain_count}]
+set longer [expr {$total % $chain_count}]
+set need {}
+foreach length $lengths {
+  if {$length > $base + 1} {
+    error "a chain already holds $length of the top's flops, more than [expr {$base + 1}]"
+  }
+  lappend need [expr {$base - $length}]
+}
+
+array set tree_of {}
+foreach flops $chains {
+  foreach flop $flops {
+    set tree_of($flop) [clock_tree [[$flop findITerm CLK] getNet]]
+  }
+}
+set pairs {}
 foreach inst $new {
   set tree [clock_tree [[$inst findITerm CLK] getNet]]
   lassign [$inst getLocation] x y
-  set order [lsort -integer -indices $lengths]
-  set host {}
-  foreach chain $order {
-    if {[lindex $lengths $chain] > [lindex $lengths [lindex $order 0]]} {
-      break
-    }
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set best {}
     set distance Inf
     foreach flop [lindex $chains $chain] {
-      if {[clock_tree [[$flop findITerm CLK] getNet]] ne $tree} {
+      if {$tree_of($flop) ne $tree} {
         continue
       }
       lassign [$flop getLocation] fx fy
       set d [expr {abs($fx - $x) + abs($fy - $y)}]
       if {$d < $distance} {
         set distance $d
-        set host [list $chain $flop]
+        set best $flop
       }
     }
-    if {[llength $host]} {
-      break
+    if {$best ne ""} {
+      lappend pairs [list $distance $inst $chain $best]
     }
   }
-  if {$host eq ""} {
-    error "no chain of the shortest length holds a flop of the tree of [$inst getName]"
+}
+set pairs [lsort -real -index 0 $pairs]
+set host_of {}
+set taken [lrepeat $chain_count 0]
+foreach phase {lower upper} {
+  foreach pair $pairs {
+    lassign $pair distance inst chain flop
+    if {[dict exists $host_of $inst]} {
+      continue
+    }
+    set quota [lindex $need $chain]
+    if {$phase eq "upper"} {
+      if {$longer == 0} {
+        break
+      }
+      incr quota
+    }
+    if {[lindex $taken $chain] >= $quota} {
+      continue
+    }
+    dict set host_of $inst [list $chain $flop]
+    lset taken $chain [expr {[lindex $taken $chain] + 1}]
+    if {$phase eq "upper" && [lindex $taken $chain] > [lindex $need $chain]} {
+      incr longer -1
+    }
   }
-  lassign $host chain flop
+}
+if {[dict size $host_of] != [llength $new]} {
+  error "[expr {[llength $new] - [dict size $host_of]}] new flops found no chain within its quota"
+}
+
+set inserted 0
+foreach inst $new {
+  lassign [dict get $host_of $inst] chain flop
   set own_q [[$inst findITerm Q] getNet]
   if {$own_q eq "NULL"} {
     set own_q [odb::dbNet_create $block "eco_scan_q_$inserted"]

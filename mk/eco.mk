@@ -80,12 +80,20 @@ $(ECO)/4_repair.stamp: $(ECO)/3_scan.odb eco/repair.tcl flow/beckum_rcf/strips.t
 $(ECO)/4_repair.odb: $(ECO)/4_repair.stamp
 	CORNERS="$(ECO_CORNERS)" $(call run_stage,beckum_rcf_1_1,eco/repair.tcl,4_repair)
 
-# The router runs on 8 threads whatever THREADS says, as for 1.0.
+# The router runs on 8 threads whatever THREADS says, as for 1.0. The last
+# stage repairs the new nets again on the routed layout's own parasitics,
+# routes what it changed and writes the outputs.
 $(ECO)/5_route.stamp: $(ECO)/4_repair.odb eco/route.tcl $(ECO_COMMON) $(ECO_MODES) FORCE
 	$(stamp_recipe)
 
-$(ECO)/5_route.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final_pg.v &: $(ECO)/5_route.stamp
+$(ECO)/5_route.odb: $(ECO)/5_route.stamp
 	CORNERS="$(ECO_CORNERS)" $(call run_stage,beckum_rcf_1_1,eco/route.tcl,5_route,8)
+
+$(ECO)/6_timing.stamp: $(ECO)/5_route.odb eco/timing.tcl flow/beckum_rcf/strips.tcl $(ECO_COMMON) $(ECO_MODES) FORCE
+	$(stamp_recipe)
+
+$(ECO)/6_timing.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final_pg.v &: $(ECO)/6_timing.stamp
+	CORNERS="$(ECO_CORNERS)" $(call run_stage,beckum_rcf_1_1,eco/timing.tcl,6_timing,8)
 	head -5 $(ECO)/reports/eco_figures.rpt
 
 # GDS
