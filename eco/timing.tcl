@@ -60,6 +60,25 @@ foreach name [eco_nets {1_eco 2_place 3_scan 4_repair 5_route}] {
   dict set touched $name 1
 }
 
+# The router makes way for the new nets by leading some 1.0 nets round,
+# and one such net came out over its slew limit. Nets over a limit on the
+# routed parasitics may therefore take buffers too, while their cells stay
+# as they are.
+set channel [open $report_dir/6_timing_first_electrical.rpt]
+set text [read $channel]
+close $channel
+foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $text] {
+  set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $pin]]]
+  if {$inst eq "NULL"} {
+    error "no instance for the pin $pin of the electrical report"
+  }
+  set net [[$inst findITerm [file tail $pin]] getNet]
+  if {![dict exists $touched [$net getName]]} {
+    puts "net over a limit, free for repair: [$net getName]"
+    dict set touched [$net getName] 1
+  }
+}
+
 # REPAIR ON THE ROUTED PARASITICS
 # As in the repair stage, only the ECO's own nets and cells may change, and
 # start cells stay locked while the new cells are legalized.
