@@ -127,3 +127,10 @@ ECO_REPORTS := $(foreach mode,func shift,$(foreach corner,$(ECO_CORNERS),$(ECO)/
 
 .PHONY: eco
 eco: $(ECO)/final.gds $(foreach corner,$(ECO_CORNERS),$(ECO)/final_$(corner).spef) $(ECO_REPORTS)
+
+# FROZEN EXCEPTIONS
+# The sign-off's [frozen] table lists the cells that the ECO removed. This
+# prints them as a TOML array from the ECO's figures report.
+.PHONY: eco-except
+eco-except: $(ECO)/final.def
+	@sed -n 's/^removed \(.*\)/  "\1",/p' $(ECO)/reports/eco_figures.rpt | sed 's/\\/\\\\/g'
