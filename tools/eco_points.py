@@ -11,7 +11,7 @@ failing = diagnosis.get("failing", [])
 if report.get("exit_code") not in (0, 2):
     sys.exit(f"checker ended with exit {report.get('exit_code')}: {report.get('why')}")
 if diagnosis.get("unmatched"):
-    sys.exit(f"{len(diagnosis['unmatched'])} registers still have no partner")
+    sys.exit(f"registers without a partner: {len(diagnosis['unmatched'])}")
 if diagnosis.get("undecided", 0) or diagnosis.get("open"):
     sys.exit(f"{diagnosis.get('undecided', 0)} points undecided")
 if diagnosis.get("failing_found", 0) != len(failing):
