@@ -202,3 +202,65 @@ proc place_new_cells {new record} {
   release_start $start
   put_fill_back $fills [dict keys $new] $record
 }
+
+# CLOCK TREE NETS
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return {}
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return {}
+}
+
+# The nets of the tree at the depth of the given one, found by going up
+# to some levels and down again, each with its inversions against the
+# given net.
+proc same_depth_nets {net levels} {
+  set top $net
+  set parity 0
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [clock_driver $top]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      break
+    }
+    set parity [expr {$parity ^ [string match sg13g2_inv_* [[$driver getMaster] getName]]}]
+    set top [input_net $driver]
+  }
+  set found [list $top $parity]
+  for {set down 0} {$down < $level} {incr down} {
+    set next {}
+    foreach {upper upper_parity} $found {
+      foreach iterm [$upper getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+          continue
+        }
+        set lower [output_net $inst]
+        if {$lower ne ""} {
+          lappend next $lower [expr {$upper_parity ^ [string match sg13g2_inv_* [[$inst getMaster] getName]]}]
+        }
+      }
+    }
+    set found $next
+  }
+  return $found
+}

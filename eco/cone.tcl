@@ -360,158 +360,29 @@ foreach name $new {
 }
 
 # CLOCK
-# New registers are clocked by new leaf buffers of at most eight sinks,
-# for the fanout limit of the kit's Liberty. A leaf buffer copies the
-# master of the nearest partner's leaf buffer and hangs on a net of that
-# tree at the same depth and polarity with a free fanout, so that its
-# arrival stays with the tree's other leaves. Each tree net takes one new
-# buffer at most, because three on one net made its leaves 0.27 ns later.
-# The buffer starts halfway between the tree net's driver and its
-# registers, because one placed among the registers drew a tree net from
-# 262 um to 920 um of wire and made that net's other leaves late.
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return {}
-}
-
-proc input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return {}
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return {}
-}
-
-# The nets of the tree at the depth of the given one, found by going up
-# to some levels and down again, each with its inversions against the
-# given net.
-proc same_depth_nets {net levels} {
-  set top $net
-  set parity 0
-  for {set level 0} {$level < $levels} {incr level} {
-    set driver [clock_driver $top]
-    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
-      break
-    }
-    set parity [expr {$parity ^ [string match sg13g2_inv_* [[$driver getMaster] getName]]}]
-    set top [input_net $driver]
-  }
-  set found [list $top $parity]
-  for {set down 0} {$down < $level} {incr down} {
-    set next {}
-    foreach {upper upper_parity} $found {
-      foreach iterm [$upper getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-          continue
-        }
-        set lower [output_net $inst]
-        if {$lower ne ""} {
-          lappend next $lower [expr {$upper_parity ^ [string match sg13g2_inv_* [[$inst getMaster] getName]]}]
-        }
-      }
-    }
-    set found $next
-  }
-  return $found
-}
-
-set leaf_count 0
-set used_tree_nets {}
-set groups {}
-set new_insts {}
+# The new registers get their leaf buffers once they have legal places.
+# Each takes the leaf buffer of its nearest partner as the model for its
+# own, as the placement stage reads from this record.
+set channel [open $build_dir/1_eco_clock.txt w]
 foreach name $new {
-  lappend new_insts [$block findInst [db_name $name]]
-}
-set by_place {}
-foreach inst $new_insts {
+  set inst [$block findInst [db_name $name]]
   lassign [location_of $inst] x y
-  lappend by_place [list [expr {$y / int(20 * $dbu)}] $x $inst]
-}
-set ordered {}
-foreach item [lsort -integer -index 0 [lsort -integer -index 1 $by_place]] {
-  lappend ordered [lindex $item 2]
-}
-set clock_fanout 8
-for {set first 0} {$first < [llength $ordered]} {incr first $clock_fanout} {
-  set members [lrange $ordered $first [expr {$first + $clock_fanout - 1}]]
-  set xs {}
-  set ys {}
-  foreach inst $members {
-    lassign [location_of $inst] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set cx [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-  set cy [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-
-  # The nearest partner's leaf and the tree nets at its parent's depth.
   set leaf {}
   set distance Inf
-  foreach partner $partners_of([lindex $members 0]) {
-    lassign [location_of $partner] x y
-    set d [expr {abs($x - $cx) + abs($y - $cy)}]
+  foreach partner $partners_of($inst) {
+    lassign [location_of $partner] px py
+    set d [expr {abs($px - $x) + abs($py - $y)}]
     if {$d < $distance} {
       set distance $d
       set leaf [clock_driver [[$partner findITerm CLK] getNet]]
     }
   }
-  set parent_net [input_net $leaf]
-  set tree_net {}
-  set distance Inf
-  foreach {net parity} [same_depth_nets $parent_net 3] {
-    if {$parity || [dict exists $used_tree_nets $net]} {
-      continue
-    }
-    set sinks [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-    if {$sinks >= $clock_fanout} {
-      continue
-    }
-    lassign [location_of [clock_driver $net]] x y
-    set d [expr {abs($x - $cx) + abs($y - $cy)}]
-    if {$d < $distance} {
-      set distance $d
-      set tree_net $net
-    }
+  if {$leaf eq ""} {
+    error "no leaf buffer beside the partners of $name"
   }
-  if {$tree_net eq ""} {
-    error "no net of the tree above [$leaf getName] has a free fanout"
-  }
-  dict set used_tree_nets $tree_net 1
-  set buffer [odb::dbInst_create $block [$leaf getMaster] eco_clkbuf_$leaf_count]
-  set leaf_net [odb::dbNet_create $block eco_clknet_$leaf_count]
-  $leaf_net setSigType CLOCK
-  incr leaf_count
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $tree_net
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $leaf_net
-    }
-  }
-  foreach inst $members {
-    [$inst findITerm CLK] connect $leaf_net
-  }
-  lassign [location_of [clock_driver $tree_net]] tx ty
-  $buffer setLocation [expr {($tx + $cx) / 2}] [expr {($ty + $cy) / 2}]
-  $buffer setPlacementStatus PLACED
-  lappend added $buffer
-  puts "leaf [$buffer getName] on [$tree_net getName] beside [$leaf getName], [llength $members] registers"
+  puts $channel "[$inst getName] [$leaf getName]"
 }
+close $channel
 
 global_connect
 
