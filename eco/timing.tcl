@@ -185,15 +185,16 @@ write_verilog -remove_cells $fill_cells $build_dir/final.v
 write_verilog -remove_cells $fill_cells -include_pwr_gnd $build_dir/final_pg.v
 
 # FIGURES
-# Cells and nets against the 1.0 top. Fill cells are counted apart, and a
-# net counts as rerouted when a stage changed its pins or made it.
+# Cells and nets against the 1.0 top, fill cells apart. A net counts as
+# rerouted when a stage changed its pins or made it, or moved a cell on it.
 set added {}
 foreach name [eco_cells added] {
   if {[$block findInst $name] ne "NULL"} {
     lappend added $name
   }
 }
-set removed [concat [eco_cells removed] [eco_cells removed *_fill.txt]]
+set removed [eco_cells removed]
+set fills_removed [eco_cells removed *_fill.txt]
 set fills_added 0
 foreach inst [$block getInsts] {
   if {[string match eco_fill_* [$inst getName]]} {
@@ -207,8 +208,12 @@ puts $file "cells_removed [llength $removed]"
 puts $file "cells_moved 0"
 puts $file "nets_rerouted [llength $rerouted]"
 puts $file "fill_added $fills_added"
+puts $file "fill_removed [llength $fills_removed]"
 puts $file ""
 foreach name $removed {
   puts $file "removed $name"
+}
+foreach name $fills_removed {
+  puts $file "fill_removed $name"
 }
 close $file
