@@ -180,3 +180,23 @@ fill. Each record below the table gives the causes and the report lines.
      - 0
      - 341,764 slice, 282,645 top
      - *Third pass to sign-off*, section Clean run
+   * - release 1.1 ECO on the routed 1.0 top, ``make eco``
+     - top 1.1
+     - final timing stage
+     - +0.234
+     - 0
+     - +0.060
+     -
+     -
+     - 288,934
+     - *Release 1.1 ECO of the top*
+   * - release 1.1, whole sign-off
+     - top 1.1
+     - ``SIGNOFF PASS``
+     - +0.234
+     - 0
+     - +0.059
+     -
+     - 0
+     - 288,934
+     - *Release 1.1 ECO of the top*
