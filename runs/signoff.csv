@@ -14,6 +14,21 @@ beckum_rcf,setup_slack_ns,0.363734
 beckum_rcf,synth_cells,7174
 beckum_rcf,timed_endpoints,22409
 beckum_rcf,wire_length_um,1.51061e+06
+beckum_rcf-1.1,bench_cycles,12097
+beckum_rcf-1.1,bench_pin_compares_per_cycle,32
+beckum_rcf-1.1,cell_area_um2,288934
+beckum_rcf-1.1,core_area_um2,1.08487e+07
+beckum_rcf-1.1,die_area_um2,1.76698e+07
+beckum_rcf-1.1,excepted_endpoints,442
+beckum_rcf-1.1,exceptions,9
+beckum_rcf-1.1,hold_slack_ns,0.059496
+beckum_rcf-1.1,max_delays_ns,8
+beckum_rcf-1.1,period_ns,8.474
+beckum_rcf-1.1,power_mw,62.8699
+beckum_rcf-1.1,setup_slack_ns,0.233848
+beckum_rcf-1.1,synth_cells,7346
+beckum_rcf-1.1,timed_endpoints,22668
+beckum_rcf-1.1,wire_length_um,1.61557e+06
 rcf_slice,bench_cycles,12097
 rcf_slice,bench_pin_compares_per_cycle,32
 rcf_slice,cell_area_um2,341764
