@@ -70,14 +70,21 @@ early-beckum_rcf: build/beckum_rcf/synth.v
 	signoff run signoff/beckum_rcf.toml --early build/beckum_rcf/synth.v --out $(RUNS)/beckum_rcf-early
 
 # A release run passes SIGNOFF_FLAGS=--release, under which nothing may be
-# open. The levels are judged in turn, the slice first, because the top's run
-# reads the slice's report from the folder beside its own. The project's
-# checks and the hand-off views follow. Each part runs whatever the one
-# before it found, so that one call gives the whole verdict, and the call
-# fails if any part failed.
+# open. The 1.0 levels are built first. The 1.1 top is built inside the
+# recipe, so that a failed ECO leaves its own sign-off to fail and the rest
+# to run. The configurations are judged in turn, the slice first, because
+# both tops' runs read the slice's report from the folder beside their own.
+# The project's checks on both top layouts and the hand-off views of both
+# releases follow. Each part runs whatever the one before it found, so that
+# one call gives the whole verdict, and the call fails if any part failed.
+SIGNOFF_RUNS := rcf_slice:rcf_slice beckum_rcf:beckum_rcf beckum_rcf_1_1:beckum_rcf-1.1
+
 signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds $(call final_timing_reports,$(level)))
 	status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(RUNS)/$$level || status=1; done; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	for run in $(SIGNOFF_RUNS); do \
+	  signoff run signoff/$${run%%:*}.toml $(SIGNOFF_FLAGS) --out $(RUNS)/$${run#*:} || status=1; \
+	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

@@ -19,7 +19,7 @@ check_gds = build/$(1)/$(CHECK_STAGE).gds
 # name, settings and constraints. The 1.0 top writes the top-wide checks to
 # the folders of its release run, and every other top key to a folder of its
 # own inside them.
-CHECK_TOPS ?= beckum_rcf
+CHECK_TOPS ?= beckum_rcf beckum_rcf_1_1
 CHECK_BASE_beckum_rcf_1_1 := beckum_rcf
 check_base = $(or $(CHECK_BASE_$(1)),$(1))
 check_has_slices = $(filter beckum_rcf,$(call check_base,$(1)))
@@ -181,7 +181,7 @@ define expect_failure
 @echo "$(2): failed as expected"
 endef
 
-check-cases: $(CELL_MODELS)
+check-cases: $(CELL_MODELS) check-cases-beckum_rcf_1_1
 	rm -rf $(CASES)
 	mkdir -p $(CASES)/rtl
 	$(call expect_failure,$(MAKE) --no-print-directory -s $(CASES)/scan_shift/pass,scan_shift,1 shift correctly: FAIL)
@@ -198,6 +198,7 @@ check-cases: $(CELL_MODELS)
 	  FLAT=tests/cases/timing $(PNR) scripts/hold_buffers.tcl,hold_buffers,FAIL: hold buffers take)
 	$(call expect_failure,LEVEL=rcf_slice OUT=$(CASES)/hold_shift DATABASE=tests/cases/one_cell_slice.def REPORTS=tests/cases/reports \
 	  $(PNR) scripts/hold_buffers.tcl,hold_shift,FAIL: hold slack -0.0310 ns in mode shift at the fast corner)
+	$(call expect_failure,python3 tools/eco_points.py tests/cases/eco_unpaired.json,eco_points,registers without a partner: 1)
 	$(PYTHON_EXE) tests/cases/tm2_close_straps.py $(CASES)/tm2_close_straps.gds
 	$(call expect_failure,$(PYTHON_EXE) scripts/tm2_spacing.py $(CASES)/tm2_close_straps.gds --report $(CASES)/tm2_spacing.txt,tm2_spacing,FAIL: 4.00 um)
 
