@@ -57,9 +57,13 @@ equiv-placed: build/eq/rcf_slice-placed/pass
 RUNS := build/signoff-runs
 SIGNOFF_FLAGS ?=
 
-.PHONY: bench early early-rcf_slice early-beckum_rcf signoff
+.PHONY: bench bench-1.1 early early-rcf_slice early-beckum_rcf signoff
 bench:
 	signoff run signoff/beckum_rcf.toml --only lock,design,bench,mutants,coverage --out $(RUNS)/beckum_rcf-bench
+
+# The 1.1 testbench runs on the patched copy of the sources.
+bench-1.1: eco-sources
+	signoff run signoff/beckum_rcf_1_1.toml --only lock,design,bench,mutants,coverage --out $(RUNS)/beckum_rcf-1.1-bench
 
 early: early-rcf_slice early-beckum_rcf
 
@@ -90,11 +94,13 @@ signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds $(call final_timing_
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Bench, the slice through global placement with its own checks, the proof
-# of that netlist, and the early runs of both levels, in that order.
+# The benches of both releases, the slice through global placement with its
+# own checks, the proof of that netlist, and the early runs of both levels,
+# in that order.
 .PHONY: ci
 ci:
 	$(MAKE) RUNS=build/ci bench
+	$(MAKE) RUNS=build/ci bench-1.1
 	$(MAKE) place-slice
 	$(MAKE) equiv-placed
 	$(MAKE) RUNS=build/ci early
