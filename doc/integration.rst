@@ -687,7 +687,6 @@ Not checked
 ~~~~~~~~~~~
 
 * Metal density. The block carries no fill, and neither the sign-off nor the hand-off checks judge density. It is left to the chip's fill and the chip's DRC.
-* The kit's stricter antenna deck. The sign-off's antenna check found nothing on either level. The stricter deck is left to the chip's sign-off.
 * DRC and LVS inside the SRAM macros, which both treat as a black box. The block's DRC and LVS otherwise pass on both levels.
 * A timing model of the top's ``shift`` mode. The chip times ``shift`` with the netlist, the SPEF and the ``shift`` constraints, and with the slice's views under the four instances.
 * Whether a chip router can reach the TopMetal2 supply straps, which are pins under a TopMetal2 obstruction that covers the whole outline.
@@ -742,12 +741,30 @@ Every check of the 1.0 top runs on the 1.1 views, and the slice's model is compa
 
 Its report is ``build/handoff/checks/beckum_rcf_1_1/release.txt``. It refuses an abstract with one pin moved (*Bad inputs of the project's checks*).
 
-This section gives no figure of the 1.1 layout. The figures of the 1.1 views, which fill the tables of section Hand-off views for the 1.1 top, will come from the ECO's run and are recorded in its run record:
+.. list-table:: Checks of the 1.1 views (hand-off run on the ECO's layout)
+   :header-rows: 1
 
-* standalone constraints: commands, reference pins and clocks read back,
-* arcs of every port,
-* the top's model against the top's own timing,
-* the slice's model inside the 1.1 top against flat timing,
-* abstract and GDS: obstructions, pins with antenna figures, masters and instances.
+   * - Check
+     - Result
+   * - Top model against the top's own timing, ``func``, slow / typical / fast
+     - 648 paths each; largest difference -0.066 / -0.055 / -0.041 ns, at ``rsp0[11]`` setup (pessimistic), as in 1.0
+   * - Slice model inside the 1.1 top against flat timing
+     - 896 paths in ``func`` and 904 in ``shift`` a corner, within 5 ps
+   * - Standalone constraints read back
+     - 5 clocks on 336 ports in ``func``, 1 in ``shift``, at every corner
+   * - Abstract
+     - 336 signal pins and 2 supply pins, 334 with antenna figures (``host_req_data[27:26]`` are open in the netlist)
+   * - GDS against the DEF
+     - 63 masters, 40,907 instances, the four slices placed
+   * - 1.1 keeps 1.0
+     - pins, outline, slice placements, slice GDS and slice views the same
 
-We tried these targets with a copy of the 1.0 top's final files standing in for the ECO's in ``build/beckum_rcf_1_1/``. All views of both releases were built and every check passed. The 1.0 views came out byte for byte as before, and the 1.1 views equalled them except for the order of the pins in the abstract. This tried the build and the checks, not the ECO.
+The reference pin of a standalone constraint file can be a new register, for example ``u_top_regs.pf_enable[26]`` in ``func`` at the fast corner, because the ECO moves the mean clock arrival. The budgets are unchanged.
+
+Chip integration sees these differences in 1.1:
+
+* ``pf_fail[n]`` stays low for a pin whose bit in ``PF_ENABLE1`` or ``PF_ENABLE0`` is 0. Both registers reset to 0xFFFF, so a chip that never writes them sees the behaviour of release 1.0.
+* ``ID`` reads 0xBEC2.
+* The top's timing models are new; their differences from 1.0's at the ports were not compared. Inside the block, the worst setup slack fell from +0.364 to +0.234 ns and the worst hold rose from +0.024 to +0.059 ns (whole sign-offs, run record *Release 1.1 ECO of the top*).
+* Static IR drop is 0.52% at the top, 0.69% with the slice's, as in 1.0. The ``cclk`` insertion from the block port is 3.22 ns against 2.83 ns in 1.0, under the 5.1 ns limit, and the skew across the block 0.609 ns against 0.575 ns (project's clock tree check on the ECO's layout).
+* The chains are 4 or 5 flops longer, 14,231 scan flops in all, since the 37 new registers joined the top's share of them. The chain order is delivered with the 1.1 netlist.

@@ -538,10 +538,12 @@ Open points
 
 Nothing stands in the sign-off's pending list. On the third pass the slice's mutant check caught 25 of 30 (83.3% against 85%). The RTL stayed as it was, and the align run of the testbench now restarts the elastic buffers at the odd fill levels 3 and 5, which catches the inverted low bit of the Gray write pointer (26 of 30). The slice's whole sign-off then passed, and both levels passed with the project's checks and the hand-off views in one ``make signoff`` on a clean checkout (*Third pass to sign-off*, section Clean run).
 
-Four slice mutants still survive, each for a reason given in *Third pass to sign-off*. The one in the restart value of the elastic buffer's read data shows only when a half is compared while the read side is stopped, which the interface leaves open.
+Three slice mutants still survive, each for a reason given in *Third pass to sign-off*. A fourth, in the restart value of the elastic buffer's read data, is caught since the interface says what a compare sees while the read side is stopped and the testbench checks it (*Elastic buffer restart in the testbench*).
+
+The kit's stricter antenna deck, which gives no credit for diodes, ran on the slice and on both tops with no net over the kit's limit of 200 (*Strict antenna deck*).
 
 Not run on either level:
 
-* Metal density rules (the chip's fill is done at the chip) and the kit's stricter antenna deck.
+* Metal density rules (the chip's fill is done at the chip).
 * DRC and LVS inside the SRAM, which both treat as a black box.
 * The kit's extra DRC rules in the release run, which leaves them out above 10,000 cells; the third pass's whole sign-offs ran them and passed.

@@ -171,16 +171,30 @@ close to the limit.
 Release 1.1
 -----------
 
-The strict deck has not run on the 1.1 top, which had not been built when
-these runs were made. ``make antenna-strict-beckum_rcf_1_1`` runs it on the
-1.1 GDS with the same bar, and its result is recorded here once it has run.
-The top's worst nets stand within 1% of the limit, so the rerouting of the
-ECO can take some of them over 200.
+The deck ran on the 1.1 top's GDS as the ECO built it (the GDS that its
+whole sign-off passed on), with the deck and the judge of the 1.0 runs, in
+about 22 minutes on one core. No net is over 200, and the worst 1.0 nets
+read as before::
+
+   beckum_rcf: 12034 items in 31 categories, 1195 nets with ratios listed
+   Ant.b_Metal4            200      200   2451      0
+        ratio    bar rule               largest    gates  first gate um
+       199.32    200 Ant.b_Metal4       m3_ratio       2  (3644.59, 3626.16)
+       199.13    200 Ant.b_Metal4       m3_ratio       2  (1658.55, 4004.24)
+       199.03    200 Ant.b_Metal4       m3_ratio       2  (3431.32, 3622.04)
+       198.77    200 Ant.b_Metal4       m3_ratio       2  (1659.12, 4068.24)
+   Strict antenna ratios, metal up to 200, other rules at the kit's limits: PASS
+
+The one new net among the worst is ``eco_net_271`` at 199.03, from the
+ECO's buffer ``eco_cell_271`` to the input of
+``eco_cell_270`` (``sg13g2_buf_2``, placed at 3430.56, 3625.02 um), with
+Metal2 181 um, Metal3 174 um and Metal4 68 um. It is under the kit's
+limit, so the 1.1 layout needed no fix. The report lists 97 more nets than
+1.0's (1,195 against 1,098).
 
 Not checked
 -----------
 
-* The 1.1 top.
 * The time-out. No run came near it, so its failure was not seen.
 * Nets inside the kit's SRAM layout are listed with the SRAM's own cell (the
   worst at 133.82 on Metal2). They are the kit's, and are judged by the
