@@ -3,7 +3,7 @@ Beckum-RCF design review
 
 The plan was reviewed before any design work, by working concrete cases through it and recomputing its budgets. DR1 to DR14 come from that review. DR15 to DR20 come from a later review of the plan, and the interface note (*Beckum-RCF interface*) settles them. Every fix below is part of the specification or the interface note.
 
-DR21 comes from the top floorplan runs rather than from a review. Its fix changes the block's outline, and with it the notch that the block leaves to the neighbouring pin-electronics timing block (*Beckum-RCF integration notes*, section Outline and pins). DR22 to DR27 come from the closure runs, the top's second whole sign-off and the runs that followed it up to the third pass (*Third pass to sign-off*).
+DR21 comes from the top floorplan runs rather than from a review. Its fix changes the block's outline, and with it the notch that the block leaves to the neighbouring pin-electronics timing block (*Beckum-RCF integration notes*, section Outline and pins). DR22 to DR27 come from the closure runs, the top's second whole sign-off and the runs that followed it up to the third pass (*Third pass to sign-off*). DR28 to DR30 come from the review of release 1.0 and the release 1.1 ECO (*Release 1.1 ECO of the top*).
 
 The state of each finding comes from what was run. A bench run is a test of the top-level testbench with its named checks, as the top's first whole sign-off ran it on the RTL (*Top clock trees and routing*, section Taller slice and sign-off). All eleven bench runs passed there, and again in the top's third-pass whole sign-off, which caught 30 of 30 mutants. The bitmap merge proof was run on the committed RTL for these notes, and its ``prove`` task passed while ``broken`` failed as it must and ``reach`` reached every cover. Layout figures name their run record. A state is "passed" for a run and its checks, "measured" for a figure from a record, and "open" for an item of the sign-off's pending list.
 
@@ -151,3 +151,18 @@ The state of each finding comes from what was run. A bench run is a test of the 
      - serious
      - The response nets are held from change while hold repair runs.
      - measured: ``rclk1`` setup +0.794 ns at the slow corner on the third pass (*Flow and sign-off timing correlation*, section Repair against the sign-off's corners)
+   * - DR28
+     - The pass/fail enables could act at either flag register. Ahead of the elbow register they would also hide a disabled pin's fails from the records, counters and bitmap, which read the elbow. After the output register they would need a register of their own and add a cycle to every flag, where release 1.1 must keep 1.0's latency.
+     - serious
+     - The enables act at the output register's input, after the elbow, so the latency stays 5 and 6 cycles and only ``pf_fail`` sees them. A write applies to whole halves, from the half after an in-band packet's last half.
+     - passed (1.1 bench run ``pf_enable``, checks ``pf_enable_inband_last_half``, ``pf_enable_inband_next_half``, ``pf_enable_disabled_records``, ``pf_enable_disabled_counters`` and ``pf_enable_disabled_bitmap``; a copy whose enables act one half late fails it)
+   * - DR29
+     - The ECO's new cells went into the crowded elbow, up to 342 um from their first places, and the detailed route led new nets round it at up to three times their length. Extracted after that route, setup was -4.67 ns at the slow corner.
+     - serious
+     - A second repair of the new nets on the routed layout's extracted parasitics, before the touched nets are routed again.
+     - measured: setup +0.234 ns and hold +0.059 ns worst in the 1.1 top's whole sign-off (*Release 1.1 ECO of the top*)
+   * - DR30
+     - The interface did not say what a compare sees while a restarted elastic buffer's read side is stopped, so slice mutant 19, which changes only that response, survived the testbench.
+     - minor
+     - The interface gives the all-low response for the stopped cycles and how such halves are judged; the ``align`` run restarts every read side during a pattern and checks them.
+     - passed (bench run ``align``, checks ``restart_stopped_compare``, ``restart_records``, ``restart_counters`` and ``restart_bitmap``; slice mutants 27 of 30, *Elastic buffer restart in the testbench*)
