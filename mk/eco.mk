@@ -134,3 +134,11 @@ eco: $(ECO)/final.gds $(foreach corner,$(ECO_CORNERS),$(ECO)/final_$(corner).spe
 .PHONY: eco-except
 eco-except: $(ECO)/final.def
 	@sed -n 's/^removed \(.*\)/  "\1",/p' $(ECO)/reports/eco_figures.rpt | sed 's/\\/\\\\/g'
+
+# PICTURE
+# The routed 1.1 top, drawn small for the run record.
+doc/images/beckum_rcf_1_1.png: $(ECO)/final.def build/rcf_slice/rcf_slice.lef flow/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$< BLOCK_LEFS=build/rcf_slice/rcf_slice.lef WIDTH=800 IMAGE=$@ \
+	  openroad -no_init -exit flow/picture.tcl > $(ECO)/final_picture.log 2>&1 \
+	  || { tail -20 $(ECO)/final_picture.log; exit 1; }
