@@ -200,3 +200,13 @@ fill. Each record below the table gives the causes and the report lines.
      - 0
      - 288,934
      - *Release 1.1 ECO of the top*
+   * - clean ``make signoff`` with the release bars, commit bb62ffb
+     - slice, top 1.0, top 1.1
+     - ``SIGNOFF PASS`` for all three, every project check and view check passed
+     - +0.829 slice, +0.364 top 1.0, +0.234 top 1.1
+     - 0
+     - +0.068 slice, +0.024 top 1.0, +0.059 top 1.1
+     -
+     - 0
+     - 341,764 slice, 282,645 top 1.0, 288,934 top 1.1
+     - *Release 1.1 ECO of the top*, section Clean run

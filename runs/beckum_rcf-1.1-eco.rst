@@ -254,6 +254,34 @@ passed.
    * - Strict antenna deck
      - worst metal ratio 199.32, no net over 200 (*Strict antenna deck*)
 
+Clean run
+---------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran on a clean checkout
+of commit bb62ffb with an empty build folder, in 51 minutes. It built both
+1.0 levels, whose DEFs and netlists equal the release 1.0 build byte for
+byte, then the ECO, whose DEF and netlists equal this record's run byte for
+byte, and judged all three configurations under the release bars:
+
+::
+
+   SIGNOFF PASS rcf_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS beckum_rcf: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  frozen       6 of 6 items passed, 138 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS beckum_rcf-1.1: 32 passed; not applicable: rebuilt, faults
+
+Every project check passed on the slice and on both tops, and the hand-off
+views of the slice and both tops were built and passed their checks. The
+lines are in ``runs/release-1.1-signoff-excerpt.txt``. The slice's mutant
+check caught 27 of 30 and 18 of 20 control mutants with the testbench's
+restart check, the 1.1 top's 30 of 30 and 17 of 20.
+
+.. image:: ../doc/images/beckum_rcf_1_1.png
+   :width: 400
+   :alt: Routed 1.1 top, drawn from the ECO's DEF
+
 Not checked
 -----------
 
