@@ -1,0 +1,80 @@
+# CLOCKS
+create_clock -name cclk -period 7.5 [get_ports cclk]
+# c2clk is cclk divided by two in the chip clock generator with rising edges
+# aligned, so it stays related to cclk and its crossings are timed.
+create_clock -name c2clk -period 15.0 [get_ports c2clk]
+create_clock -name rclk0 -period 7.5 [get_ports rclk0]
+create_clock -name rclk1 -period 7.5 [get_ports rclk1]
+create_clock -name hclk -period 10.0 [get_ports hclk]
+set_clock_uncertainty -setup 0.254 [get_clocks {cclk rclk0 rclk1}]
+set_clock_uncertainty -setup 0.508 [get_clocks c2clk]
+set_clock_uncertainty -setup 0.3 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# MODE
+# Functional mode: every clock mux passes its functional clock and every
+# reset synchronizer drives its domain.
+set_case_analysis 0 [get_ports scan_mode]
+# Scan shift is off, so the scan enables of the clock gates stay low.
+set_case_analysis 0 [get_ports scan_en]
+
+# VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.040 [get_ports {host_req_ready host_rsp_data* host_rsp_valid}]
+
+# EXPECT STREAM
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival c2clk] -max 7.6 [get_ports {exp_data* exp_valid}]
+set_input_delay {*}[at_mean_arrival c2clk] -min 0.6 [get_ports {exp_data* exp_valid}]
+set_output_delay {*}[at_mean_arrival c2clk] -max 7.6 [get_ports exp_ready]
+set_output_delay {*}[at_mean_arrival c2clk] -min 0.0 [get_ports exp_ready]
+
+# PASS/FAIL
+set_output_delay {*}[at_mean_arrival cclk] -max 4.2 [get_ports pf_fail*]
+set_output_delay {*}[at_mean_arrival cclk] -min 0.0 [get_ports pf_fail*]
+
+# HOST LINK
+set host_inputs [get_ports {host_req_data* host_req_valid host_rsp_ready}]
+set host_outputs [get_ports {host_req_ready host_rsp_data* host_rsp_valid}]
+set_input_delay {*}[at_mean_arrival hclk] -max 5.0 $host_inputs
+set_input_delay {*}[at_mean_arrival hclk] -min 0.0 $host_inputs
+set_output_delay {*}[at_mean_arrival hclk] -max 5.0 $host_outputs
+set_output_delay {*}[at_mean_arrival hclk] -min 0.0 $host_outputs
+
+# RESPONSES
+# Data is valid 1.0 to 3.0 ns after the arm's rclk at its port and is
+# captured on the falling edge, so the window is timed from the rclk port,
+# not from the mean register arrival.
+set_input_delay -clock rclk0 -max 3.0 [get_ports {rsp0* rsp1*}]
+set_input_delay -clock rclk0 -min 1.0 [get_ports {rsp0* rsp1*}]
+set_input_delay -clock rclk1 -max 3.0 [get_ports {rsp2* rsp3*}]
+set_input_delay -clock rclk1 -min 1.0 [get_ports {rsp2* rsp3*}]
+
+# RESETS
+# Both resets are asserted asynchronously and released through a
+# synchronizer in each domain, so the ports are bounded instead of timed.
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n host_rst_n}]
+
+# CROSSINGS
+# hclk is asynchronous to cclk. The fail log crosses by Gray pointers and
+# the register bridge by a synchronized handshake whose data is held, so
+# each direction is bounded below one cclk period and has no hold check.
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks cclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks cclk]
+# Read pointer, acknowledge and response data back into hclk, as above.
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks cclk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks cclk] -to [get_clocks hclk]
+
+# SCAN
+# With scan_en low the chains carry nothing here. The scan ports still take
+# the budget of a cclk pin at the north edge, so that no port is left untimed.
+set_input_delay {*}[at_mean_arrival cclk] -max 5.0 [get_ports scan_in*]
+set_input_delay {*}[at_mean_arrival cclk] -min 0.0 [get_ports scan_in*]
+set_output_delay {*}[at_mean_arrival cclk] -max 5.0 [get_ports scan_out*]
+set_output_delay {*}[at_mean_arrival cclk] -min 0.0 [get_ports scan_out*]
