@@ -1,0 +1,42 @@
+# TIMING MODELS ACROSS RELEASES
+# Each later release's models are compared with release 1.0's, arc by arc
+# at every port and corner, into build/checks/models/KEY/. The targets read
+# the hand-off models as they stand and never build them, since a rule on
+# them would rebuild the 1.0 layouts by date. A missing model fails the
+# comparison.
+MODEL_COMPARE := build/checks/models
+MODEL_CORNERS := slow typ fast
+
+# The arguments are the later key, the cell, the 1.0 key and the two
+# release labels.
+define model_compare
+mkdir -p $(MODEL_COMPARE)/$(1)
+python3 scripts/compare_models.py --name $(1) --cell $(2) --labels $(4) $(5) --corners $(MODEL_CORNERS) \
+  --reference 'build/handoff/$(3)/$(2)_{corner}.lib' --model 'build/handoff/$(1)/$(2)_{corner}.lib' \
+  --report $(MODEL_COMPARE)/$(1)/report.txt --tables $(MODEL_COMPARE)/$(1)/tables.csv > $(MODEL_COMPARE)/$(1)/compare.log 2>&1 \
+  || { grep FAIL $(MODEL_COMPARE)/$(1)/compare.log || tail -20 $(MODEL_COMPARE)/$(1)/compare.log; exit 1; }
+tail -1 $(MODEL_COMPARE)/$(1)/report.txt
+endef
+
+.PHONY: model-compare model-compare-1.1 model-compare-2.0
+model-compare: model-compare-1.1 model-compare-2.0
+
+model-compare-1.1:
+	$(call model_compare,beckum_rcf_1_1,beckum_rcf,beckum_rcf,1.0,1.1)
+
+model-compare-2.0:
+	$(call model_compare,beckum_rcf_2_0,beckum_rcf,beckum_rcf,1.0,2.0)
+	$(call model_compare,rcf_slice_2_0,rcf_slice,rcf_slice,1.0,2.0)
+
+# BAD INPUT
+# A model cut short inside a timing group must stop the comparison.
+MODEL_CASES := build/checks/model-cases
+
+.PHONY: model-cases
+model-cases: CASES := $(MODEL_CASES)
+model-cases:
+	rm -rf $(MODEL_CASES)
+	mkdir -p $(MODEL_CASES)
+	$(call expect_failure,python3 scripts/compare_models.py --name truncated_block --cell small_block --corners slow \
+	  --reference tests/cases/small_block.lib --model tests/cases/truncated_block.lib \
+	  --report $(MODEL_CASES)/truncated_block.txt,compare_models,FAIL: tests/cases/truncated_block.lib:37: file ends inside)
