@@ -210,3 +210,13 @@ fill. Each record below the table gives the causes and the report lines.
      - 0
      - 341,764 slice, 282,645 top 1.0, 288,934 top 1.1
      - *Release 1.1 ECO of the top*, section Clean run
+   * - 1.1 timing models against 1.0, ``make model-compare-1.1``
+     - top 1.1
+     - hand-off models compared, 685 arcs a corner, none added or removed
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Timing models of release 1.1 against 1.0*
