@@ -768,3 +768,99 @@ Chip integration sees these differences in 1.1:
 * The top's timing models are new; their differences from 1.0's at the ports were not compared. Inside the block, the worst setup slack fell from +0.364 to +0.234 ns and the worst hold rose from +0.024 to +0.059 ns (whole sign-offs, run record *Release 1.1 ECO of the top*).
 * Static IR drop is 0.52% at the top, 0.69% with the slice's, as in 1.0. The ``cclk`` insertion from the block port is 3.22 ns against 2.83 ns in 1.0, under the 5.1 ns limit, and the skew across the block 0.609 ns against 0.575 ns (project's clock tree check on the ECO's layout).
 * The chains are 4 or 5 flops longer, 14,231 scan flops in all, since the 37 new registers joined the top's share of them. The chain order is delivered with the 1.1 netlist.
+
+Timing models across releases
+-----------------------------
+
+The top's Liberty models of each later release are compared with those of release 1.0 at every pin and corner. ``make model-compare-1.1`` compares the 1.1 top, ``make model-compare-2.0`` the 2.0 top and slice, and ``make model-compare`` both. Each reads the models in ``build/handoff/`` as they stand, fails when one is missing, and writes ``report.txt`` and ``tables.csv`` into ``build/checks/models/KEY/``.
+
+Arcs are paired by pin, related pin, timing type, timing sense, ``when`` and ``sdf_cond``. Each output has two clock-to-output arcs that differ only in ``sdf_cond``: the one with ``sdf_cond`` holds the early times and the other the late ones. Every delay, transition and constraint table of a pair is compared at the 1.0 table's index points. Where the later table has other points, it is interpolated linearly, and extrapolated linearly past its ends. The change of an arc is its largest difference over those points, later release less 1.0. The report lists the ten largest changes of each corner, the largest pin capacitance changes, a summary for each port group and every arc found in one model only.
+
+Release 1.1
+~~~~~~~~~~~
+
+The 1.1 models have the same 336 pins and the same 685 arcs as 1.0's at each corner, and no arc was added or removed (run record *Timing models of release 1.1 against 1.0*).
+
+.. list-table:: Largest changes of the 1.1 models against 1.0 (``make model-compare-1.1``)
+   :header-rows: 1
+
+   * - Corner
+     - Arc
+     - 1.0
+     - 1.1
+     - Change
+   * - slow
+     - ``cclk`` minimum period
+     - 7.368 ns
+     - 7.984 ns
+     - +0.615 ns
+   * - slow
+     - ``core_rst_n`` setup to ``rclk1``
+     - 3.077 ns
+     - 3.371 ns
+     - +0.294 ns
+   * - slow
+     - ``pf_fail[26]`` clock to output
+     - 4.671 ns
+     - 4.960 ns
+     - +0.289 ns
+   * - slow
+     - ``cclk`` pin capacitance
+     - 0.1035 pF
+     - 0.2625 pF
+     - +0.1590 pF
+   * - typical
+     - ``core_rst_n`` setup to ``rclk1``
+     - 1.777 ns
+     - 1.995 ns
+     - +0.218 ns
+   * - typical
+     - ``cclk`` minimum period
+     - 4.537 ns
+     - 4.748 ns
+     - +0.211 ns
+   * - typical
+     - ``pf_fail[26]`` clock to output
+     - 2.567 ns
+     - 2.766 ns
+     - +0.199 ns
+   * - typical
+     - ``cclk`` pin capacitance
+     - 0.0929 pF
+     - 0.2349 pF
+     - +0.1420 pF
+   * - fast
+     - ``core_rst_n`` setup to ``rclk1``
+     - 0.969 ns
+     - 1.141 ns
+     - +0.172 ns
+   * - fast
+     - ``core_rst_n`` setup to ``hclk``
+     - -0.630 ns
+     - -0.483 ns
+     - +0.147 ns
+   * - fast
+     - ``pf_fail[26]`` clock to output
+     - 1.648 ns
+     - 1.790 ns
+     - +0.143 ns
+   * - fast
+     - ``cclk`` pin capacitance
+     - 0.0824 pF
+     - 0.2074 pF
+     - +0.1250 pF
+
+The ECO's router led the ``cclk`` port net 474 um further than in 1.0, which gives the larger pin load and, with a longer root net, up to 0.245 ns more ``cclk`` insertion delay at the slow corner. Every ``cclk`` output therefore leaves later at the slow corner: all 32 ``pf_fail`` bits by 0.20 to 0.29 ns, and ``scan_out`` in ``func`` by up to 0.26 ns. The setup of ``exp_data`` grew by up to 0.117 ns and its hold by at most 0.015 ns, the host link moved by at most 0.055 ns, and the responses by at most 4 ps. The ``cclk`` minimum period follows the worst path through the new logic and stays under the 8.474 ns period.
+
+Chip integration must therefore replace the 1.0 models with the 1.1 models at all three corners and time the chip again with them. In particular:
+
+* The chip's ``cclk`` branch must drive 0.26 pF at the slow corner, and be balanced again so that ``cclk`` and ``c2clk`` stay edge-aligned at the ports.
+* The ``cclk`` slew at the port must stay under 2.361 ns at the slow corner, down from 2.491 ns.
+* The paths from ``pf_fail`` have up to 0.289 ns less slack than with the 1.0 models.
+
+The reset arcs move the most of any input, but the chip holds the resets to their 8.0 ns bound in its own constraints (section Resets), so they need nothing more. The slice models of 1.1 are the 1.0 files.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 runs ``cclk`` at 7.5 ns, so its clock-related arcs are expected to differ from 1.0's. ``make model-compare-2.0`` compares the 2.0 top (``build/handoff/beckum_rcf_2_0/``) and the 2.0 slice (``build/handoff/rcf_slice_2_0/``) with the 1.0 models, into ``build/checks/models/beckum_rcf_2_0/`` and ``build/checks/models/rcf_slice_2_0/``. Its figures are not recorded here yet, because the 2.0 models had not been built when this comparison was written.
