@@ -8,11 +8,14 @@ MODEL_COMPARE := build/checks/models
 MODEL_CORNERS := slow typ fast
 
 # The arguments are the later key, the cell, the 1.0 key and the two
-# release labels.
+# release labels. A key's models are named after the cell unless
+# MODEL_FILES_KEY gives another name, {corner} standing for the corner.
+model_files = $(or $(MODEL_FILES_$(1)),build/handoff/$(1)/$(2)_{corner}.lib)
+
 define model_compare
 mkdir -p $(MODEL_COMPARE)/$(1)
 python3 scripts/compare_models.py --name $(1) --cell $(2) --labels $(4) $(5) --corners $(MODEL_CORNERS) \
-  --reference 'build/handoff/$(3)/$(2)_{corner}.lib' --model 'build/handoff/$(1)/$(2)_{corner}.lib' \
+  --reference '$(call model_files,$(3),$(2))' --model '$(call model_files,$(1),$(2))' \
   --report $(MODEL_COMPARE)/$(1)/report.txt --tables $(MODEL_COMPARE)/$(1)/tables.csv > $(MODEL_COMPARE)/$(1)/compare.log 2>&1 \
   || { grep FAIL $(MODEL_COMPARE)/$(1)/compare.log || tail -20 $(MODEL_COMPARE)/$(1)/compare.log; exit 1; }
 tail -1 $(MODEL_COMPARE)/$(1)/report.txt
