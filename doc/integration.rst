@@ -772,7 +772,7 @@ Chip integration sees these differences in 1.1:
 Timing models across releases
 -----------------------------
 
-The top's Liberty models of each later release are compared with those of release 1.0 at every pin and corner. ``make model-compare-1.1`` compares the 1.1 top, ``make model-compare-2.0`` the 2.0 top and slice, and ``make model-compare`` both. Each reads the models in ``build/handoff/`` as they stand, fails when one is missing, and writes ``report.txt`` and ``tables.csv`` into ``build/checks/models/KEY/``.
+The Liberty models of each later release are compared with those of release 1.0 at every pin and corner. ``make model-compare-1.1`` compares the 1.1 top, ``make model-compare-2.0`` the 2.0 top and slice, and ``make model-compare`` both. Each reads the models in ``build/handoff/`` as they stand, fails when one is missing, and writes ``report.txt`` and ``tables.csv`` into ``build/checks/models/KEY/``.
 
 Arcs are paired by pin, related pin, timing type, timing sense, ``when`` and ``sdf_cond``. Each output has two clock-to-output arcs that differ only in ``sdf_cond``: the one with ``sdf_cond`` holds the early times and the other the late ones. Every delay, transition and constraint table of a pair is compared at the 1.0 table's index points. Where the later table has other points, it is interpolated linearly, and extrapolated linearly past its ends. The change of an arc is its largest difference over those points, later release less 1.0. The report lists the ten largest changes of each corner, the largest pin capacitance changes, a summary for each port group and every arc found in one model only.
 
