@@ -362,6 +362,9 @@ def read_model(path, cell_name):
     if not pins:
         raise ModelError(f"{path}: cell {cell_name} has no pins")
     corner = {name: library.single(name, path) for name in ("nom_process", "nom_voltage", "nom_temperature")}
+    for name, value in corner.items():
+        if value is not None:
+            numbers(value, path, library.line)
     return {"name": " ".join(library.names), "corner": corner, "pins": pins}
 
 
@@ -424,7 +427,8 @@ def compare_corner(cell, corner, reference, model):
         raise ModelError(f"{corner}: no port groups for cell {cell}")
     pins_old, pins_new = reference["pins"], model["pins"]
     for name, value in reference["corner"].items():
-        if value != model["corner"][name]:
+        other = model["corner"][name]
+        if value != other and (value is None or other is None or abs(float(value) - float(other)) > 1e-9):
             raise ModelError(f"{corner}: {name} is {value} in the reference and {model['corner'][name]} in the model")
     result = {"corner": corner, "arcs": [], "tables": 0, "interpolated": 0, "extrapolated": 0, "incomparable": [], "reach": {},
               "only_reference": [], "only_model": [], "pins_only": [], "directions": [], "attributes": []}
