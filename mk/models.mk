@@ -43,3 +43,5 @@ model-cases:
 	$(call expect_failure,python3 scripts/compare_models.py --name truncated_block --cell small_block --corners slow \
 	  --reference tests/cases/small_block.lib --model tests/cases/truncated_block.lib \
 	  --report $(MODEL_CASES)/truncated_block.txt,compare_models,FAIL: tests/cases/truncated_block.lib:37: file ends inside)
+
+check-cases: model-cases
