@@ -765,7 +765,7 @@ Chip integration sees these differences in 1.1:
 
 * ``pf_fail[n]`` stays low for a pin whose bit in ``PF_ENABLE1`` or ``PF_ENABLE0`` is 0. Both registers reset to 0xFFFF, so a chip that never writes them sees the behaviour of release 1.0.
 * ``ID`` reads 0xBEC2.
-* The top's timing models are new; their differences from 1.0's at the ports were not compared. Inside the block, the worst setup slack fell from +0.364 to +0.234 ns and the worst hold rose from +0.024 to +0.059 ns (whole sign-offs, run record *Release 1.1 ECO of the top*).
+* The top's timing models are new. Section *Timing models across releases* compares them with 1.0's arc by arc at the ports. Inside the block, the worst setup slack fell from +0.364 to +0.234 ns and the worst hold rose from +0.024 to +0.059 ns (whole sign-offs, run record *Release 1.1 ECO of the top*).
 * Static IR drop is 0.52% at the top, 0.69% with the slice's, as in 1.0. The ``cclk`` insertion from the block port is 3.22 ns against 2.83 ns in 1.0, under the 5.1 ns limit, and the skew across the block 0.609 ns against 0.575 ns (project's clock tree check on the ECO's layout).
 * The chains are 4 or 5 flops longer, 14,231 scan flops in all, since the 37 new registers joined the top's share of them. The chain order is delivered with the 1.1 netlist.
 
