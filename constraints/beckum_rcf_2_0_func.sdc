@@ -58,23 +58,34 @@ set_input_delay -clock rclk1 -min 1.0 [get_ports {rsp2* rsp3*}]
 # RESETS
 # Both resets are asserted asynchronously and released through a
 # synchronizer in each domain, so the ports are bounded instead of timed.
+# The release must reach every synchronizer within one cclk period, so that
+# each domain's flush follows the port edge by a fixed number of cycles.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n host_rst_n}]
 
 # CROSSINGS
-# hclk is asynchronous to cclk. The fail log crosses by Gray pointers and
-# the register bridge by a synchronized handshake whose data is held, so
-# each direction is bounded below one cclk period and has no hold check.
+# hclk is asynchronous to cclk. The fail log's read pointer comes in Gray
+# coded, and its bits must reach the cclk synchronizer within one cclk
+# period so that a sample sees at most one of them change. The register
+# bridge's request is one synchronized level, and the fields behind it are
+# held until the bridge is idle, so one bound serves the whole clock pair.
+# The bound stays 0.5 ns under the period, for the uncertainty and the
+# spread of the synchronizers' clock pins, and there is no hold check.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks cclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks cclk]
-# Read pointer, acknowledge and response data back into hclk, as above.
+# The write pointer goes into hclk, whose 10 ns period alone would allow
+# more, but its bits leave on cclk edges 7.5 ns apart and must not pass one
+# another, so the same bound holds. Acknowledge and read data are held.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks cclk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks cclk] -to [get_clocks hclk]
 
 # SCAN
-# With scan_en low the chains carry nothing here. The scan ports still take
-# the budget of a cclk pin at the north edge, so that no port is left untimed.
-set_input_delay {*}[at_mean_arrival cclk] -max 5.0 [get_ports scan_in*]
+# In func the chip's test access holds scan_in: it drives the port only in
+# shift, on tclk, and scan_mode changes only while both resets are asserted.
+# No edge launches a change while cclk runs, so scan_in is timed as a
+# value present at the clock edge, with no budget outside. Nothing samples
+# scan_out in func, so its path gets the whole period as well.
+set_input_delay {*}[at_mean_arrival cclk] -max 0.0 [get_ports scan_in*]
 set_input_delay {*}[at_mean_arrival cclk] -min 0.0 [get_ports scan_in*]
-set_output_delay {*}[at_mean_arrival cclk] -max 5.0 [get_ports scan_out*]
+set_output_delay {*}[at_mean_arrival cclk] -max 0.0 [get_ports scan_out*]
 set_output_delay {*}[at_mean_arrival cclk] -min 0.0 [get_ports scan_out*]

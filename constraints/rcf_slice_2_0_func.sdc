@@ -17,25 +17,35 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # INTERFACE TO THE TOP
-# Every cclk pin is registered on both sides. Of the 8.22 ns after
-# uncertainty, the top's repeated wire from the elbow takes 5.0 ns and the
-# slice keeps 3.22 ns between its pin and its register.
+# Every cclk pin is registered on both sides, so a pin path has 7.246 ns
+# after uncertainty. Inputs give the top 4.5 ns, where its longest path
+# took 3.94 ns on the routed 1.1 top (rst_n to the far south slice), and
+# keep 2.746 ns here for the 2.16 ns of the rst_n fan-out in the routed
+# 1.0 slice.
 source /opt/signoff/sdc.tcl
 set core_inputs [get_ports {rst_n exp_code* exp_shift exp_compare exp_first pat_active reg_valid reg_write reg_addr* reg_wdata* reg_cancel}]
-set core_outputs [get_ports {reg_rdata* reg_rvalid pf_fail* fail_rsp*}]
-set_input_delay {*}[at_mean_arrival cclk] -max 5.0 $core_inputs
+set_input_delay {*}[at_mean_arrival cclk] -max 4.5 $core_inputs
 set_input_delay {*}[at_mean_arrival cclk] -min 0.0 $core_inputs
-set_output_delay {*}[at_mean_arrival cclk] -max 5.0 $core_outputs
+
+# Outputs give the top 5.5 ns for its wire and read multiplexer (4.74 ns on
+# the routed 1.1 top) and keep 1.746 ns here for the 1.25 ns of reg_rdata.
+# reg_rvalid steers the top's read multiplexer, which took 6.10 ns behind
+# the pin, so it gets 6.3 ns and the slice keeps 0.946 ns for its 0.73 ns.
+set core_outputs [get_ports {reg_rdata* pf_fail* fail_rsp*}]
+set_output_delay {*}[at_mean_arrival cclk] -max 5.5 $core_outputs
 set_output_delay {*}[at_mean_arrival cclk] -min 0.0 $core_outputs
+set_output_delay {*}[at_mean_arrival cclk] -max 6.3 [get_ports reg_rvalid]
+set_output_delay {*}[at_mean_arrival cclk] -min 0.0 [get_ports reg_rvalid]
 
 # The rclk reset leaves the top's synchronizer on a rising edge and releases
 # the write side of the elastic buffer, which runs on the falling edge. Of
-# that half period the top takes 2.0 ns, so its rclk synchronizers must sit
-# near the arm's clock entry. Every rclk register is on the falling edge,
-# which the mean arrival's reference pin cannot name, so the budget counts
-# from the mean arrival as a number.
+# the 3.496 ns left of that half period the top takes 2.28 ns (2.22 ns on
+# the routed 1.1 top, mostly its synchronizer's late clock and a weak
+# driver) and the slice keeps 1.216 ns for its 1.15 ns. Every rclk register
+# is on the falling edge, which the mean arrival's reference pin cannot
+# name, so the budget counts from the mean arrival as a number.
 set rclk_arrival [mean_clock_arrival rclk]
-set_input_delay -clock rclk -max [expr {$rclk_arrival + 2.0}] [get_ports rclk_rst_n]
+set_input_delay -clock rclk -max [expr {$rclk_arrival + 2.28}] [get_ports rclk_rst_n]
 set_input_delay -clock rclk -min $rclk_arrival [get_ports rclk_rst_n]
 
 # RESPONSES
@@ -46,16 +56,23 @@ set_input_delay -clock rclk -min 1.0 [get_ports rsp*]
 
 # CROSSINGS
 # rclk comes from cclk's source at an unknown phase. The elastic buffer
-# crosses by a Gray write pointer and by entries that are read only after
-# that pointer has passed its synchronizer, so the crossing is bounded below
-# one cclk period and has no hold check. Nothing crosses back.
+# crosses by a Gray write pointer, whose bits must reach the cclk
+# synchronizer within one cclk period so that a sample sees at most one
+# of them change. Entries are read only after the pointer has passed the
+# synchronizer, so they need no more. The bound stays 0.5 ns under the
+# period, for the 0.254 ns uncertainty and the spread of the synchronizer's
+# clock pins, and there is no hold check. Nothing crosses back.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks cclk]
 set_false_path -hold -from [get_clocks rclk] -to [get_clocks cclk]
 
 # SCAN
-# With scan_en low the chains carry nothing here. The scan ports still take
-# the budget of an interface pin, so that no port is left untimed.
-set_input_delay {*}[at_mean_arrival cclk] -max 5.0 [get_ports scan_in*]
+# With scan_en low the chains carry nothing here. scan_in holds the value
+# that the chip's test access left on the block port, which changes only in
+# shift, so only the top's wire from the north pins is ahead of this pin
+# (1.60 ns routed) and it takes the interface input budget. scan_out feeds
+# the top's next chain register, which cclk clocks in func, so it takes the
+# interface output budget (3.08 ns routed into a flip-flop at the top).
+set_input_delay {*}[at_mean_arrival cclk] -max 4.5 [get_ports scan_in*]
 set_input_delay {*}[at_mean_arrival cclk] -min 0.0 [get_ports scan_in*]
-set_output_delay {*}[at_mean_arrival cclk] -max 5.0 [get_ports scan_out*]
+set_output_delay {*}[at_mean_arrival cclk] -max 5.5 [get_ports scan_out*]
 set_output_delay {*}[at_mean_arrival cclk] -min 0.0 [get_ports scan_out*]

@@ -14,8 +14,8 @@ set_load 0.010 [all_outputs]
 
 # INTERFACE TO THE TOP
 # Every pin, the scan pins and resets included, comes from or goes to a top
-# register or port on tclk. The budget is the functional one, which the
-# 40 ns period leaves with room.
+# register or port on tclk. The 5.0 ns budget does not follow cclk, since
+# the 40 ns period leaves the slice over 30 ns.
 source /opt/signoff/sdc.tcl
 set data_inputs [all_inputs -no_clocks]
 set_input_delay {*}[at_mean_arrival tclk] -max 5.0 $data_inputs
