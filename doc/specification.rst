@@ -547,3 +547,289 @@ Not run on either level:
 * Metal density rules (the chip's fill is done at the chip).
 * DRC and LVS inside the SRAM, which both treat as a black box.
 * The kit's extra DRC rules in the release run, which leaves them out above 10,000 cells; the third pass's whole sign-offs ran them and passed.
+
+Release 2.0 clocking and budgets
+--------------------------------
+
+Release 2.0 is a new implementation of both levels at 7.5 ns (133.3 MHz), with the function of release 1.1 and the same pins, pin order and outlines. It must close in every mode and corner. The RTL stays as it is, and the budgets below come before any RTL change for speed. None is planned.
+
+The 7.5 ns figures come from *Release 2.0 first timing*, which timed the routed 1.0 slice and the routed 1.1 top at 7.5 ns at the slow and fast corners in ``func``, without re-optimizing them. Misses there are expected, and they show which path classes a 2.0 layout must treat first. The 8.474 ns figures come from the same record, timed on the same layouts with the 1.0 constraints.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in 1.1 (ns)
+     - Period in 2.0 (ns)
+     - Uncertainty, hold and setup (ns)
+     - Relation
+   * - ``cclk``
+     - 8.474
+     - 7.5
+     - 0.05, 0.254
+     -
+   * - ``c2clk``
+     - 16.948
+     - 15.0
+     - 0.05, 0.508
+     - ``cclk`` divided by two, rising edges aligned
+   * - ``rclk0``, ``rclk1``
+     - 8.474
+     - 7.5
+     - 0.05, 0.254
+     - asynchronous to ``cclk``
+   * - ``hclk``
+     - 10.0
+     - 10.0
+     - 0.05, 0.3
+     - asynchronous to ``cclk``
+   * - ``tclk``
+     - 40.0
+     - 40.0
+     - 0.05, 1.2
+     - only clock in ``shift``
+
+The setup uncertainty stays at the specification's least of 0.254 ns, which is 3.4% of 7.5 ns and so stricter than 3%. Derates stay at 5% early and late on cells and wires, so every slack below includes them. The interface delays are the board's and stay in ns, so a path from or to a board port loses the whole period change inside the block.
+
+.. list-table:: Board port budgets at 7.5 ns, slow corner (setup slack from *Release 2.0 first timing*)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside (ns)
+     - Left inside (ns)
+     - Slack at 8.474 ns
+     - Slack at 7.5 ns
+   * - ``exp_data``, ``exp_valid``
+     - ``c2clk``
+     - 0.6 to 7.6
+     - 6.892
+     - +6.652
+     - +4.704
+   * - ``exp_ready``
+     - ``c2clk``
+     - 7.6
+     - 6.892
+     - +7.980
+     - +6.032
+   * - ``pf_fail``
+     - ``cclk``
+     - 4.2
+     - 3.046
+     - +2.786
+     - +1.812
+   * - host link inputs, outputs
+     - ``hclk``
+     - 5.0
+     - 4.7
+     - +1.079, +3.221
+     - +1.079, +3.221
+   * - ``rsp0`` to ``rsp3``
+     - arm's ``rclk``, at the pin
+     - 1.0 to 3.0
+     - section Response capture at 7.5 ns
+     - +0.491
+     - +0.004
+
+Crossing bounds
+~~~~~~~~~~~~~~~
+
+Every crossing keeps ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``. The bound counts the data path and the first stage's setup time, and no clock latency. A Gray pointer needs its bits to arrive within one period of the receiving clock, so that no sample window sees two of them change. It also needs them within one period of the sending clock, so that bits sent on successive edges cannot pass one another. Levels and held fields behind a synchronizer need less, so the pointer sets the bound of each clock pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Carries
+     - Must be shorter than
+     - Bound (ns)
+     - Slack at 7.5 ns
+   * - ``rclk`` to ``cclk``, slice
+     - elastic buffer write pointer (Gray), entries read behind it
+     - 7.5 ns, both clocks
+     - 7.0
+     - +5.129
+   * - ``hclk`` to ``cclk``, top
+     - fail log read pointer (Gray), bridge request level and held fields
+     - 7.5 ns, the receiving ``cclk``
+     - 7.0
+     - +5.484 (pointer), -0.486 (fields)
+   * - ``cclk`` to ``hclk``, top
+     - fail log write pointer (Gray), bridge acknowledge and held read data
+     - 7.5 ns, the sending ``cclk``, although ``hclk`` would allow 10 ns
+     - 7.0
+     - +5.610 (pointer)
+   * - ``core_rst_n``, ``host_rst_n``
+     - release to every reset synchronizer
+     - 7.5 ns, so that each flush follows the port edge by a fixed count of ``cclk`` cycles
+     - 7.0
+     - +1.379
+
+The 0.5 ns under the period covers the 0.254 ns of uncertainty and the spread of the synchronizers' clock pins, which the bound does not see. 1.0 used 8.0 ns. The bridge's held fields run through the 1.1 ECO's cells (section Path classes at 7.5 ns). On the 1.0 top the same fields had +1.184 ns against 8.0 ns, that is +0.184 ns against 7.0 ns (*Release 2.0 first timing*).
+
+Slice interface split
+~~~~~~~~~~~~~~~~~~~~~
+
+Every ``cclk`` pin of the slice is registered on both sides, so a pin path has 7.5 - 0.254 = 7.246 ns. The slice constraints split it into an input or output delay for the top, counted from the mean register arrival, and the rest for the slice between its pin and its register. We took the top's side from the routed 1.1 top, as the worst over the four slices of the time from the mean ``cclk`` arrival to the slice pin (inputs), or from the slice pin to the setup of the top's register (outputs). Both include the offset of the top's register clock from the mean. The slice's side came from the routed 1.0 slice, as the time from its pin to its register's setup or from its register to its pin, again against the mean. Both were measured at the slow corner at 8.474 ns (*Release 2.0 first timing*, section Interface figures).
+
+.. list-table:: Interface split (ns)
+   :header-rows: 1
+
+   * - Class
+     - Top side, routed 1.1
+     - Slice side, routed 1.0
+     - Budget, top and slice
+     - Margin, top and slice
+   * - ``rst_n``
+     - 3.944 (slice 3)
+     - 2.164
+     - 4.5, 2.746
+     - 0.556, 0.582
+   * - expect pins (``exp_*``, ``pat_active``)
+     - 3.565 (slice 3)
+     - 0.805
+     - 4.5, 2.746
+     - 0.935, 1.941
+   * - register bus inputs
+     - 3.093 (slice 3)
+     - 1.699
+     - 4.5, 2.746
+     - 1.407, 1.047
+   * - ``scan_in``
+     - 1.600 (wire from the north pins to slice 3)
+     - 1.128
+     - 4.5, 2.746
+     - 2.900, 1.618
+   * - ``reg_rdata``
+     - 4.736 (slice 3)
+     - 1.253
+     - 5.5, 1.746
+     - 0.764, 0.493
+   * - ``reg_rvalid``
+     - 6.101 (slice 0)
+     - 0.729
+     - 6.3, 0.946
+     - 0.199, 0.217
+   * - ``pf_fail``
+     - 1.632 (slice 3)
+     - 0.660
+     - 5.5, 1.746
+     - 3.868, 1.086
+   * - ``fail_rsp``
+     - 2.372 (slice 0)
+     - 0.747
+     - 5.5, 1.746
+     - 3.128, 0.999
+   * - ``scan_out``
+     - 3.084 (slice 3)
+     - 1.181
+     - 5.5, 1.746
+     - 2.416, 0.565
+
+The inputs fit one figure. ``rst_n`` binds on both sides, with a mux, 13 buffers and two inverters from the top's synchronizer to the far south slice, and 1.79 ns of buffered fan-out plus 0.23 ns of recovery time in the slice. The outputs do not fit one figure, because ``reg_rvalid``'s top side and ``reg_rdata``'s slice side add up to 7.354 ns, 0.108 ns over the cycle. ``reg_rvalid`` selects which slice's read data the bridge takes, so behind the pin it passes 11 gates and buffers on its way to the bridge's read registers. It therefore gets its own budget. Slice 0's ``scan_out`` goes into a lockup latch, which opens on the falling edge and may borrow after it. At 7.5 ns its data arrives 0.447 ns before the latch opens, so the table gives the worst link into a flip-flop.
+
+The slice's ``rclk_rst_n`` leaves the top's synchronizer on a rising ``rclk`` edge and is checked at the falling edge. Half a period less the uncertainty is 3.75 - 0.254 = 3.496 ns. The routed 1.1 top took 2.22 ns to slice 0 and the routed 1.0 slice 1.15 ns, so 0.124 ns was spare. We split it evenly, 2.28 ns for the top and 1.216 ns for the slice. In 1.1 the top's synchronizer is clocked 0.71 ns after slice 0's ``rclk`` pin, and a mux and a small buffer drive the net over about 0.5 pF, with a slew of 0.81 ns at the pin. That slew also slows the slice's own fan-out beyond what the budget's ``sg13g2_buf_4`` driver gives, so flat timing at 7.5 ns misses by 0.089 ns. The 2.0 top must place each arm's ``rclk`` synchronizers at the arm's clock entry, clock them no later than the slices' ``rclk`` pins and buffer the net.
+
+Scan ports in ``func``
+~~~~~~~~~~~~~~~~~~~~~~
+
+The worst path of the 1.0 and 1.1 tops runs from ``scan_in[6]`` into slice 3 in ``func``, against a 5.0 ns budget on ``scan_in`` that the constraints set only so that no port is left untimed. It had +0.234 ns on the 1.1 top and -0.740 ns at 7.5 ns. That budget assumed a register outside, clocked by ``cclk``, that launches a new value 5.0 ns after each edge. Nothing does.
+
+* In ``func``, ``scan_mode`` and ``scan_en`` are 0. The chip's test access drives ``scan_in`` only in ``shift``, on ``tclk``, and ``scan_mode`` may change only while both resets are asserted (*Beckum-RCF integration notes*, section Resets). While ``cclk`` runs in ``func`` no edge changes ``scan_in``, so its value is present at every clock edge.
+* The top therefore times ``scan_in`` with an input delay of 0.0 ns, the budget of a value present at the edge. ``scan_out`` is not sampled in ``func``, so it gets an output delay of 0.0 ns and its path may take the whole period.
+* In the slice, what reaches ``scan_in`` in ``func`` is that static value through the top's wire from the north pins, 1.60 ns to slice 3 in 1.1, so the pin takes the interface input budget. The slice's ``scan_out`` feeds the top's next chain register, which ``cclk`` clocks in ``func`` like any interface register, so it takes the interface output budget.
+
+Both are budgets, so the paths stay timed and need no proof, as a false path would. With them the ``scan_in[6]`` path has +4.260 ns at 7.5 ns and the slice's ``scan_in`` and ``scan_out`` pins +1.618 ns and +0.565 ns. The ``shift`` constraints do not change, since none of their budgets depends on ``cclk``'s period.
+
+Response capture at 7.5 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Responses are valid 1.0 to 3.0 ns after the rising ``rclk`` edge at the block pin, so at 7.5 ns they are stable from 3.0 to 8.5 ns, a 5.5 ns eye against 6.47 ns in 1.0. The falling edge captures them at 3.75 ns + L, where L is the insertion delay from the ``rclk`` port to the capture registers. With w the delay of the response from the port to the slice pin and d the slice's path from its pin to the register's setup, setup has 3.75 - 3.0 - 0.254 + L - w - d = 0.496 + L - w - d at the slow corner. Hold has about 4.6 ns - L + w at the fast corner (estimate, the 1.0 figure of 5.1 ns less the change of the half period). In the slice alone (w = 0) the routed 1.0 slice has +0.559 ns, against +1.046 ns at 8.474 ns.
+
+At the top the setup side binds. On the 1.1 top, slice 0's ``rclk`` pin is reached 0.825 ns after the port, and ``rsp0[11]`` reaches its slice pin 1.111 ns after the port through a weak port buffer driving 0.22 pF, so the path has +0.004 ns (*Release 2.0 first timing*). The 2.0 top must drive each response net with a strong port buffer in the notch strip and bring ``rclk`` to the slice pins no earlier than the responses. Both trees follow the strip, so no useful skew is needed beyond that.
+
+Path classes at 7.5 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The budget column gives what must fit in the period at the slow corner, from the worst path of each class. Slack is the setup slack of the worst path at the slow corner, at 8.474 ns with the 1.0 constraints and at 7.5 ns with the 2.0 constraints (*Release 2.0 first timing*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Budget at 7.5 ns (ns)
+     - Slack at 8.474 ns
+     - Slack at 7.5 ns
+     - Closed by
+   * - bitmap read at the SRAM pins (slice, ``u_bitmap.u_sram_high`` to ``u_bitmap.memory_data``)
+     - SRAM clock to output 6.98 (6.65 and 5% derate), setup 0.32, uncertainty 0.254, total 7.55
+     - +1.095
+     - +0.121
+     - clock tree: the SRAM's clock leads the read register by 0.14 ns in 1.0, and 2.0 keeps a lead of at least 0.1 ns, because the macro's clock to output is fixed
+   * - bitmap merge and write (slice)
+     - clock to output 0.48, 14 gates 4.1, setup 0.34, uncertainty 0.254
+     - +3.145 (registers), +3.953 (SRAM inputs)
+     - +2.171, +2.979
+     - synthesis at 7.5 ns
+   * - elastic buffer to compare (slice)
+     - clock to output 0.56, four gates and a buffer 1.35, setup 0.47, uncertainty 0.254
+     - +5.720
+     - +4.746
+     - as it is
+   * - chain map (slice, ``u_compare.fail_map`` to ``u_chain_map.hit_any``)
+     - clock to output 0.37, 18 gates and buffers 5.80, setup 0.33, uncertainty 0.254
+     - +1.674
+     - +0.700
+     - synthesis at 7.5 ns
+   * - expect input register to splitter (top, ``c2clk`` to ``cclk``)
+     - one ``cclk`` period, since the rising edges align
+     - +3.804
+     - +2.830
+     - as it is
+   * - splitter half select (top, ``u_expect_split.second`` to 144 half registers)
+     - clock to output 0.40, 12 buffers and inverters 3.26, a weak gate on a long wire and its inverter 2.71, setup 0.55, uncertainty 0.254, launch clock 0.31 late
+     - +1.136
+     - +0.162
+     - synthesis and repair at 7.5 ns for the fan-out, clock tree for the 0.31 ns
+   * - splitter to the slice pins (top)
+     - the top's side of the interface split, 4.5
+     - +3.405
+     - +2.431
+     - as it is
+   * - pass/fail from slice 3 across the elbow (top)
+     - slice clock to output 2.33, wire 1.07, setup 0.52, uncertainty 0.254
+     - +5.638
+     - +4.664
+     - as it is, with no repeater register, so the latency stays 6 cycles
+   * - pass/fail elbow to output register, and to the pins (top)
+     - 3.046 inside the board's 4.2 ns for the output register and the north pin
+     - +4.901, +2.786
+     - +3.927, +1.812
+     - as it is
+   * - record arbitration into the log (top, ``u_record_arbiter.queue_pending`` to ``u_fail_log.write_data``)
+     - clock to output 0.46, 17 gates and buffers 4.06, a weak gate on a long wire 1.46 and one more gate 0.85, setup 0.45, uncertainty 0.254, launch clock 0.31 late
+     - +0.769
+     - -0.205
+     - synthesis and repair at 7.5 ns for the grant's fan-out, clock tree for the 0.31 ns
+   * - register bridge and top registers (top, ``u_register_bridge.bus_addr`` to ``u_top_regs.reg_rdata``)
+     - clock to output 0.50, 13 gates and buffers 6.80, setup 0.51, uncertainty 0.254
+     - +0.490
+     - -0.484
+     - synthesis and placement at 7.5 ns
+   * - bridge write data (top, ``host_down_bridge`` to ``u_register_bridge.bus_wdata``)
+     - one period, through the 1.1 ECO's cells
+     - +0.750
+     - -0.225
+     - synthesis and placement at 7.5 ns
+   * - slice read return (top, slice 0 ``reg_rvalid`` to the bridge's read registers)
+     - the top's side of the split, 6.3
+     - +1.252
+     - +0.278
+     - placement of the read multiplexer near the elbow entry of the west arm
+
+The bridge and top register paths run through the cone cells that the 1.1 ECO placed in the elbow's free sites, up to 342 um from their first places (*Release 1.1 ECO of the top*). A new synthesis and placement of the 1.1 RTL at 7.5 ns replaces them. Two classes outside this table also miss on the same layouts, and both are treated above: ``rclk_rst_n`` into slice 0 (-0.089 ns) and the bridge's held fields against the 7.0 ns bound (-0.486 ns).
+
+In ``func`` the top times the scan link from lockup latch ``scan_lockup_7_231`` into ``u_rclk0_reset.stage[0]`` as a ``cclk`` to ``rclk0`` path over half a period, because the top bounds no ``cclk`` and ``rclk`` pair. It has -0.048 ns at 7.5 ns (+0.439 ns at 8.474 ns). The constraints time it like a path within one clock, so the 2.0 scan stitching must keep that link short.
