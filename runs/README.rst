@@ -220,3 +220,13 @@ fill. Each record below the table gives the causes and the report lines.
      -
      -
      - *Timing models of release 1.1 against 1.0*
+   * - release 2.0 first timing, routed 1.0 slice and 1.1 top at 7.5 ns under the 2.0 constraints
+     - slice, top 1.1
+     - final timing stage, ``func``, no re-optimization
+     - +0.062 slice, -0.486 top (-0.740 under the 1.0 budgets)
+     - 0 slice, -4.982 top
+     - +0.080 slice, +0.107 top
+     -
+     -
+     - 341,764 slice, 288,934 top 1.1
+     - *Release 2.0 first timing*
