@@ -80,7 +80,7 @@ set_max_delay 7.0 -ignore_clock_latency -from [get_clocks cclk] -to [get_clocks 
 set_false_path -hold -from [get_clocks cclk] -to [get_clocks hclk]
 
 # SCAN
-# In func the chip's test access holds scan_in: it drives the port only in
+# In func the chip's test access holds scan_in. It drives the port only in
 # shift, on tclk, and scan_mode changes only while both resets are asserted.
 # No edge launches a change while cclk runs, so scan_in is timed as a
 # value present at the clock edge, with no budget outside. Nothing samples
