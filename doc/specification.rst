@@ -768,7 +768,7 @@ The budget column gives what must fit in the period at the slow corner, from the
      - SRAM clock to output 6.98 (6.65 and 5% derate), setup 0.32, uncertainty 0.254, total 7.55
      - +1.095
      - +0.121
-     - clock tree: the SRAM's clock leads the read register by 0.14 ns in 1.0, and 2.0 keeps a lead of at least 0.1 ns, because the macro's clock to output is fixed
+     - clock tree, with useful skew. The SRAM's clock leads the read register by 0.14 ns in 1.0, and 2.0 keeps a lead of at least 0.1 ns, because the macro's clock to output is fixed
    * - bitmap merge and write (slice)
      - clock to output 0.48, 14 gates 4.1, setup 0.34, uncertainty 0.254
      - +3.145 (registers), +3.953 (SRAM inputs)
@@ -830,6 +830,6 @@ The budget column gives what must fit in the period at the slow corner, from the
      - +0.278
      - placement of the read multiplexer near the elbow entry of the west arm
 
-The bridge and top register paths run through the cone cells that the 1.1 ECO placed in the elbow's free sites, up to 342 um from their first places (*Release 1.1 ECO of the top*). A new synthesis and placement of the 1.1 RTL at 7.5 ns replaces them. Two classes outside this table also miss on the same layouts, and both are treated above: ``rclk_rst_n`` into slice 0 (-0.089 ns) and the bridge's held fields against the 7.0 ns bound (-0.486 ns).
+The bridge and top register paths run through the cone cells that the 1.1 ECO placed in the elbow's free sites, up to 342 um from their first places (*Release 1.1 ECO of the top*). A new synthesis and placement of the 1.1 RTL at 7.5 ns replaces them. Two classes outside this table also miss on the same layouts, and both are treated above. These are ``rclk_rst_n`` into slice 0 (-0.089 ns) and the bridge's held fields against the 7.0 ns bound (-0.486 ns).
 
 In ``func`` the top times the scan link from lockup latch ``scan_lockup_7_231`` into ``u_rclk0_reset.stage[0]`` as a ``cclk`` to ``rclk0`` path over half a period, because the top bounds no ``cclk`` and ``rclk`` pair. It has -0.048 ns at 7.5 ns (+0.439 ns at 8.474 ns). The constraints time it like a path within one clock, so the 2.0 scan stitching must keep that link short.

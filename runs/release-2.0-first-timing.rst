@@ -16,9 +16,9 @@ links to those files, one mode and one corner a session::
 The top reads the slice through the slice's 1.0 Liberty views. Three sets
 of constraints were timed:
 
-* the 1.0 constraints as they are (8.474 ns), for the figures before;
+* the 1.0 constraints as they are (8.474 ns), for the figures before
 * the 1.0 constraints with the periods changed to 7.5 ns (15.0 ns for
-  ``c2clk``) and nothing else, at the slow corner (the first timing);
+  ``c2clk``) and nothing else, at the slow corner (the first timing)
 * the release 2.0 constraints (``constraints/*_2_0_func.sdc`` beside this
   record), at the slow and the fast corner.
 
@@ -209,8 +209,9 @@ ns in ``func``. Worst setup slack by group, ns:
      - -4.982
      - 0
 
-Hold is met everywhere with the 2.0 constraints: at the fast corner
-+0.080 ns in the slice and +0.107 ns at the top (``cclk``).
+Hold is met in ``func`` at both corners with the 2.0 constraints. The
+least is at the fast corner, +0.080 ns in the slice and +0.107 ns at the
+top (``cclk``).
 
 The ``scan_in`` paths now have +4.260 ns (``scan_in[0]`` of slice 3), so
 the top's worst ``cclk`` path is the register bridge's read into
