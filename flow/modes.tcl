@@ -1,3 +1,8 @@
+# Off for the levels of 1.0 and 1.1, whose repairs ran without it.
+if {![info exists hold_scenes_per_corner]} {
+  set hold_scenes_per_corner 0
+}
+
 # BOTH MODES
 # The functional constraints become mode func, and the shift constraints a
 # second mode with a scene at each corner, so that repairs and reports see
@@ -17,21 +22,29 @@ proc read_modes {} {
       $kit_dir/sg13g2_sram/lib/${sram_master}_$sram_corner_suffix($corner).lib {*}$block_libs($corner)]
     define_scene shift_$corner -mode shift -liberty $libraries
   }
+  if {$::hold_scenes_per_corner} {
+    source $::flow_dir/hold_scenes.tcl
+    shift_scene_parasitics
+  }
   read_sdc constraints/${level}_shift.sdc
   set_propagated_clock [all_clocks]
 
-  # SKEW BUDGET AT THE CLOCK PINS
-  # tclk reaches a block's clock pins through different trees of its parent.
-  # A pin with a budget takes it early and late as source latency, so that
-  # repairs leave that much hold between its tree and the others. Paths
-  # within one tree get it back as common path pessimism. The sign-off
-  # refuses a latency on a port, so the budget lives here and not in the
-  # constraints.
+  shift_skew_budget
+  set_mode func
+}
+
+# SKEW BUDGET AT THE CLOCK PINS
+# tclk reaches a block's clock pins through different trees of its parent.
+# A pin with a budget takes it early and late as source latency, so that
+# repairs leave that much hold between its tree and the others. Paths
+# within one tree get it back as common path pessimism. The sign-off
+# refuses a latency on a port, so the budget lives here and not in the
+# constraints.
+proc shift_skew_budget {} {
   foreach {port budget} $::shift_pin_skew {
     set_clock_latency -source -early -clock tclk [expr {-$budget}] [get_ports $port]
     set_clock_latency -source -late -clock tclk $budget [get_ports $port]
   }
-  set_mode func
 }
 
 # AREAS
