@@ -230,3 +230,13 @@ fill. Each record below the table gives the causes and the report lines.
      -
      - 341,764 slice, 288,934 top 1.1
      - *Release 2.0 first timing*
+   * - release 1.1 ECO's last stage rerun with ``hold_scenes_per_corner``, not released
+     - top 1.1
+     - final timing stage
+     - +0.234
+     - 0
+     - +0.060
+     -
+     -
+     -
+     - *Hold repair across corners*
