@@ -528,6 +528,13 @@ At the top the response nets are kept out of hold repair (``set_dont_touch`` whi
 
 The top's share is above the plan because the expect input registers, the host link and the log SRAMs take the extra hold reserve described above, but it stays under 8%.
 
+Hold repair across corners
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Repairs behind placement time all three corners and both modes in one session, while final timing and the sign-off time one mode at one corner a session. The shift scenes of that session must therefore carry their own corner's wires. In 1.0 and 1.1 they did not: estimates gave every shift scene the slow corner's wire capacitance, and a parasitics file read for a corner reached only the functional scene, so the 1.1 ECO's last repair timed shift mode on pin loads alone. Without wires the ``cclk`` tree arrives up to 1.9 ns earlier at the slow corner, while the ``hclk`` and ``c2clk`` branches, mostly lightly loaded delay buffers, lose less than 1 ns. Paths from ``cclk`` registers into those branches then read up to 0.80 ns of hold that final timing does not see, and the repair added 71 hold cells (604 um2) for them. Release 1.1 keeps these cells, since they cost no slack.
+
+The 2.0 levels set ``hold_scenes_per_corner``. Each shift scene then takes its corner's wire estimates and parasitics files, and both modes' constraints are read again after each file, so that the port budgets choose their reference register on the routed wires. On the routed 1.1 top this gives the shift hold of one-corner timing (``tclk`` exactly, port paths within 5 ps), and the last repair adds 7 hold cells where it added 71, with the same final timing (*Hold repair across corners*). No clock of either level is generated inside the block, so the corner mixing of a divided clock's latency does not apply.
+
 Scan
 ----
 
