@@ -69,7 +69,8 @@ margin at the fast corner. The shift scenes carry no wires at all.
 The mode script adds each shift scene with ``define_scene``, and a file read
 with ``read_spef -corner slow`` goes to the scene of that name only, which
 is the functional one. Liberty is right in every scene: the pin loads are
-those of each corner's library, and the slice model is that corner's view.
+those of each corner's library, as in the functional scenes, and the mode
+script gives each scene its own corner's slice view.
 
 The worst path runs from ``u_register_bridge.acknowledge``, on the ``cclk``
 tree, to the first stage of its synchronizer on the ``hclk`` tree, behind
@@ -198,10 +199,17 @@ slice's and the top's clock tree, global route and detailed route stages
 and the ECO's repair, route and timing stages on 4 threads from the clean
 build: every database, DEF, netlist, cell list and slack report that we
 compared came out with the clean build's sha256. GDS, SPEF and views were
-not rebuilt, since they follow from those DEFs. Reading the constraints again behind the
-SPEF is not done for estimates, because a second read after global-route
-estimates moved ``tclk`` hold at the top's slow corner from 0.3149 to
-0.2004 ns, away from the one-corner session's 0.2787.
+not rebuilt, since they follow from those DEFs.
+
+The constraints are not read again behind estimates. On the top's tree
+stage database a second read behind the placement estimates brought the
+port paths from up to 64 ps too pessimistic (asynchronous group, slow
+corner: +0.3138 against +0.3780 ns) to within 6 ps of the one-corner
+sessions. Behind global-route estimates, though, it moved ``tclk`` hold at
+the top's slow corner from 0.3149 to 0.2004 ns, on a path between two
+registers, away from the one-corner session's 0.2787 ns. A stage that
+repairs on placement estimates can call ``read_mode_constraints`` after its
+first estimate to get the former.
 
 Result on the 1.1 ECO
 ---------------------
