@@ -18,6 +18,11 @@ comma := ,
 # Each level's design file lists its RTL in compile order.
 design_files = $(shell test -f $(DESIGNS)/$(1).json && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGNS)/$(1).json)
 
+# A level's module is the top of its design file, since a release's build
+# folder and constraints carry the release in their name and the module does
+# not.
+design_top = $(shell test -f $(DESIGNS)/$(1).json && python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGNS)/$(1).json)
+
 # CONTENT STAMPS
 # A stage depends on a stamp that holds the hashes of its inputs. The stamp
 # is rewritten only when a hash changes, so a stage reruns on new content and
