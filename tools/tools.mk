@@ -9,12 +9,14 @@ PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
 # hardened on its own and placed at the top as a macro.
 SYNTH_BLACKBOXES_rcf_slice :=
 SYNTH_BLACKBOXES_beckum_rcf := rcf_slice
+SYNTH_BLACKBOXES_rcf_slice_2_0 :=
+SYNTH_BLACKBOXES_beckum_rcf_2_0 := rcf_slice
 
 build/%/synth.v: build/%/synth.stamp
 	@mkdir -p $(@D)
 	printf '%s\n' $(call design_files,$*) > build/$*/rtl.f
 	rm -rf build/$*/stages
-	$(GATESYN) tools/synth.tcl $* build/$*/rtl.f constraints/$*_func.sdc build/$* $(THREADS) "$(SYNTH_BLACKBOXES_$*)" > build/$*/synth.log 2>&1 || { tail -20 build/$*/synth.log; exit 1; }
+	$(GATESYN) tools/synth.tcl $(call design_top,$*) build/$*/rtl.f constraints/$*_func.sdc build/$* $(THREADS) "$(SYNTH_BLACKBOXES_$*)" > build/$*/synth.log 2>&1 || { tail -20 build/$*/synth.log; exit 1; }
 	grep -h "FLOW-040" build/$*/synth.log
 	cat build/$*/synth_count.txt
 
