@@ -3,6 +3,12 @@ set level $::env(LEVEL)
 set build_dir [file normalize build/$level]
 source $flow_dir/settings.tcl
 source $flow_dir/$level/settings.tcl
+if {![info exists design]} {
+  set design $level
+}
+if {![info exists floorplan_folder]} {
+  set floorplan_folder $level
+}
 if {[info exists ::env(CORNERS)]} {
   set corners $::env(CORNERS)
 }
@@ -42,7 +48,7 @@ foreach corner $corners {
 
 if {$from eq "synth"} {
   read_verilog $netlist
-  link_design $level
+  link_design $design
 }
 
 # CONSTRAINTS

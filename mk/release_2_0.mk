@@ -23,3 +23,110 @@ sources-2.0: $(SRC_2_0_FILES)
 # Both levels go through the rules of build/%/synth.v, with the module name
 # from their design files.
 synth-2.0: build/rcf_slice_2_0/synth.v build/beckum_rcf_2_0/synth.v
+
+# LAYOUT STAGES
+# Both 2.0 levels run the 1.0 scripts on the 1.0 floorplans, with their own
+# build folder and constraints. Every stage depends on a stamp of its
+# inputs' content, as the 1.0 slice's do, and on the level's functional
+# constraints and block views, which every session reads. No 2.0 rule
+# depends on a 1.0 or 1.1 target.
+#   $(1) level, $(2) stage, $(3) database or netlist before it, $(4) script,
+#   $(5) other inputs, $(6) other outputs, $(7) environment, $(8) threads
+define stage_2_0
+build/$(1)/$(2).stamp: $(3) $(4) $(5) FORCE
+	$$(stamp_recipe)
+
+build/$(1)/$(2).odb $(6) &: build/$(1)/$(2).stamp
+	$(7) $$(call run_stage,$(1),$(4),$(2),$(8))
+endef
+
+# Scripts and inputs where the levels differ. The top's grid, placement,
+# tree and route stages also source its strip obstructions.
+SCRIPTS_2_0_rcf_slice := flow/detail_place.tcl flow/clock_tree.tcl flow/route_global.tcl
+SCRIPTS_2_0_beckum_rcf := flow/beckum_rcf/detail_place.tcl flow/beckum_rcf/clock_tree.tcl flow/beckum_rcf/route_global.tcl
+SOURCED_2_0_rcf_slice :=
+SOURCED_2_0_beckum_rcf := flow/beckum_rcf/strips.tcl
+VIEWS_2_0_rcf_slice_2_0 :=
+VIEWS_2_0_beckum_rcf_2_0 := build/rcf_slice_2_0/rcf_slice.lef build/rcf_slice_2_0/rcf_slice_slow.lib \
+    build/rcf_slice_2_0/rcf_slice_typ.lib build/rcf_slice_2_0/rcf_slice_fast.lib
+CORNERS_2_0 := slow typ fast
+MODES_2_0 := func shift
+
+#   $(1) level, $(2) 1.0 level
+define layout_2_0
+SETTINGS_2_0_$(1) := $(FLOW_COMMON) flow/$(2)/settings.tcl flow/$(1)/settings.tcl constraints/$(1)_func.sdc $(VIEWS_2_0_$(1))
+BACK_END_2_0_$(1) := $$(SETTINGS_2_0_$(1)) flow/modes.tcl constraints/$(1)_shift.sdc $(SOURCED_2_0_$(2))
+
+$(call stage_2_0,$(1),1_floorplan,build/$(1)/synth.v,flow/$(2)/floorplan.tcl,$$(SETTINGS_2_0_$(1)) flow/tracks.tcl flow/pins.tcl flow/$(2)/pins.txt)
+$(call stage_2_0,$(1),2_scan,build/$(1)/1_floorplan.odb,flow/scan_swap.tcl,$$(SETTINGS_2_0_$(1)))
+$(call stage_2_0,$(1),3_grid,build/$(1)/2_scan.odb,flow/$(2)/grid.tcl,$$(SETTINGS_2_0_$(1)) $(SOURCED_2_0_$(2)))
+$(call stage_2_0,$(1),4_global_place,build/$(1)/3_grid.odb,flow/global_place.tcl,$$(SETTINGS_2_0_$(1)))
+$(call stage_2_0,$(1),5_scan_stitch,build/$(1)/4_global_place.odb,flow/scan_stitch.tcl,$$(SETTINGS_2_0_$(1)))
+$(call stage_2_0,$(1),6_detail_place,build/$(1)/5_scan_stitch.odb,$(word 1,$(SCRIPTS_2_0_$(2))),$$(SETTINGS_2_0_$(1)) $(SOURCED_2_0_$(2)),build/$(1)/place.def build/$(1)/place.v)
+$(call stage_2_0,$(1),7_clock_tree,build/$(1)/6_detail_place.odb,$(word 2,$(SCRIPTS_2_0_$(2))),$$(BACK_END_2_0_$(1)) tools/clock_tree_options.tcl,,CORNERS="$(CORNERS_2_0)")
+$(call stage_2_0,$(1),8_global_route,build/$(1)/7_clock_tree.odb,$(word 3,$(SCRIPTS_2_0_$(2))),$$(BACK_END_2_0_$(1)),,CORNERS="$(CORNERS_2_0)")
+
+# The router runs on 8 threads whatever THREADS says.
+$(call stage_2_0,$(1),9_detail_route,build/$(1)/8_global_route.odb,flow/route_detail.tcl,$$(BACK_END_2_0_$(1)),build/$(1)/final.def build/$(1)/final.v build/$(1)/final_pg.v,CORNERS="$(CORNERS_2_0)",8)
+
+# EXTRACTION AND FINAL TIMING
+# As for 1.0: the kit's extraction rules on the DEF, one copy a corner, and
+# one mode and corner a session.
+build/$(1)/extract.stamp: build/$(1)/final.def flow/extract.tcl $(FLOW_COMMON) flow/$(2)/settings.tcl flow/$(1)/settings.tcl \
+    $(VIEWS_2_0_$(1)) FORCE
+	$$(stamp_recipe)
+
+build/$(1)/final.spef $(foreach corner,$(CORNERS_2_0),build/$(1)/final_$(corner).spef) &: build/$(1)/extract.stamp
+	LEVEL=$(1) THREADS=$$(THREADS) $$(STA) flow/extract.tcl > build/$(1)/extract.log 2>&1 || { tail -20 build/$(1)/extract.log; exit 1; }
+endef
+
+#   $(1) level, $(2) 1.0 level, $(3) mode, $(4) corner
+define final_timing_2_0
+build/$(1)/reports/final_timing_$(3)_$(4).stamp: build/$(1)/final.def build/$(1)/final_$(4).spef flow/final_timing.tcl \
+    constraints/$(1)_$(3).sdc $(FLOW_COMMON) flow/$(2)/settings.tcl flow/$(1)/settings.tcl $(VIEWS_2_0_$(1)) FORCE
+	$$(stamp_recipe)
+
+build/$(1)/reports/final_timing_$(3)_$(4).rpt: build/$(1)/reports/final_timing_$(3)_$(4).stamp
+	LEVEL=$(1) MODE=$(3) CORNER=$(4) THREADS=$$(THREADS) $$(STA) flow/final_timing.tcl \
+	  > build/$(1)/final_timing_$(3)_$(4).log 2>&1 || { tail -20 build/$(1)/final_timing_$(3)_$(4).log; exit 1; }
+endef
+
+$(eval $(call layout_2_0,rcf_slice_2_0,rcf_slice))
+$(foreach level,rcf_slice_2_0:rcf_slice,$(foreach mode,$(MODES_2_0),$(foreach corner,$(CORNERS_2_0),\
+  $(eval $(call final_timing_2_0,$(firstword $(subst :, ,$(level))),$(lastword $(subst :, ,$(level))),$(mode),$(corner))))))
+
+final_timing_reports_2_0 = $(foreach mode,$(MODES_2_0),$(foreach corner,$(CORNERS_2_0),build/$(1)/reports/final_timing_$(mode)_$(corner).rpt))
+
+# SLICE VIEWS
+# As for 1.0: the abstract and one timing view a corner, each corner in a
+# session of its own, from the routed slice on its extracted wires and from
+# constraints without the driving cells.
+SLICE_2_0 := build/rcf_slice_2_0
+
+$(SLICE_2_0)/abstract.sdc: constraints/rcf_slice_2_0_func.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(SLICE_2_0)/views.stamp: $(SLICE_2_0)/9_detail_route.odb $(SLICE_2_0)/final.spef $(SLICE_2_0)/abstract.sdc flow/rcf_slice/abstract.tcl \
+    $(SETTINGS_2_0_rcf_slice_2_0) FORCE
+	$(stamp_recipe)
+
+$(VIEWS_2_0_beckum_rcf_2_0) &: $(SLICE_2_0)/views.stamp
+	for corner in $(CORNERS_2_0); do \
+	  LEVEL=rcf_slice_2_0 CORNERS=$$corner ABSTRACT_FROM=9_detail_route SDC=$(SLICE_2_0)/abstract.sdc THREADS=$(THREADS) \
+	    $(PNR) flow/rcf_slice/abstract.tcl > $(SLICE_2_0)/abstract_$$corner.log 2>&1 || { tail -20 $(SLICE_2_0)/abstract_$$corner.log; exit 1; }; \
+	done
+
+# GDS
+# The same merge as 1.0's.
+
+$(SLICE_2_0)/gds.stamp: $(SLICE_2_0)/final.def flow/merge_gds.py FORCE
+	$(stamp_recipe)
+
+$(SLICE_2_0)/final.gds: $(SLICE_2_0)/gds.stamp
+	python3 flow/merge_gds.py $(SLICE_2_0)/final.def $(GDS_MAP) $@ --lef $(SLICE_GDS_LEFS) --gds $(SLICE_GDS_CELLS) \
+	  > $(SLICE_2_0)/gds.log 2>&1 || { tail -20 $(SLICE_2_0)/gds.log; exit 1; }
+	cat $(SLICE_2_0)/gds.log
+
+# LEVELS
+.PHONY: slice-2.0
+slice-2.0: $(SLICE_2_0)/final.gds $(SLICE_2_0)/final.spef $(call final_timing_reports_2_0,rcf_slice_2_0) $(VIEWS_2_0_beckum_rcf_2_0)

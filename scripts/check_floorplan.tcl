@@ -4,6 +4,12 @@ set flow_dir [file normalize flow]
 source $flow_dir/settings.tcl
 source $flow_dir/$level/settings.tcl
 source $flow_dir/pins.tcl
+if {![info exists design]} {
+  set design $level
+}
+if {![info exists floorplan_folder]} {
+  set floorplan_folder $level
+}
 read_db build/$level/$stage.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -112,7 +118,7 @@ foreach inst $slices {
   lappend keep_outs [list "halo of [$inst getName]" [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] $strip_masters]
 }
-if {$level eq "beckum_rcf"} {
+if {$design eq "beckum_rcf"} {
   set west {}
   set south {}
   foreach inst $slices {
@@ -164,7 +170,7 @@ foreach area $keep_outs {
 
 # Local density in the gap between the slice's SRAMs, which holds the
 # elastic buffer.
-if {$level eq "rcf_slice"} {
+if {$design eq "rcf_slice"} {
   set sram_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} [lmap inst $srams {$inst getBBox}]]
   set gap_x1 [expr {[[lindex $sram_boxes 0] xMax] + $halo}]
   set gap_x2 [expr {[[lindex $sram_boxes 1] xMin] - $halo}]
@@ -202,7 +208,7 @@ proc signal_pin_centre_y {inst} {
   return [list $low $high]
 }
 
-if {$level eq "rcf_slice"} {
+if {$design eq "rcf_slice"} {
   if {[llength $srams] != 2} {
     fail "the slice holds [llength $srams] SRAMs, not 2"
   }
@@ -257,7 +263,7 @@ if {$level eq "rcf_slice"} {
 # Every port sits on the edge that the pin table gives it, on that edge's
 # layer, and the slice's pins lie on the pin pitch.
 set pitch [expr {round($pin_pitch * $dbu)}]
-foreach group [read_pin_table $flow_dir/$level/pins.txt] {
+foreach group [read_pin_table $flow_dir/$floorplan_folder/pins.txt] {
   lassign $group edge place ports
   foreach port $ports {
     set bterm [$block findBTerm $port]
@@ -297,7 +303,7 @@ foreach group [read_pin_table $flow_dir/$level/pins.txt] {
     if {!$on_edge} {
       fail "port $port is not on the $edge edge"
     }
-    if {$level eq "rcf_slice" && abs(round($along) % $pitch) > 1} {
+    if {$design eq "rcf_slice" && abs(round($along) % $pitch) > 1} {
       fail "port $port is off the pin pitch"
     }
   }
@@ -465,7 +471,7 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
 # The flow's top routing layer and the supply pins' layer are the ones that
 # the limits give, no pin lies above the top routing layer, and TopMetal
 # straps wider than 5 um keep 5 um from their neighbours over 50 um.
-set file [open signoff/$level.limits.toml]
+set file [open signoff/$design.limits.toml]
 set limits [read $file]
 close $file
 regexp {\[routing\][^\[]*top_layer\s*=\s*"([^"]+)"} $limits -> limit_layer
