@@ -92,7 +92,8 @@ build/$(1)/reports/final_timing_$(3)_$(4).rpt: build/$(1)/reports/final_timing_$
 endef
 
 $(eval $(call layout_2_0,rcf_slice_2_0,rcf_slice))
-$(foreach level,rcf_slice_2_0:rcf_slice,$(foreach mode,$(MODES_2_0),$(foreach corner,$(CORNERS_2_0),\
+$(eval $(call layout_2_0,beckum_rcf_2_0,beckum_rcf))
+$(foreach level,rcf_slice_2_0:rcf_slice beckum_rcf_2_0:beckum_rcf,$(foreach mode,$(MODES_2_0),$(foreach corner,$(CORNERS_2_0),\
   $(eval $(call final_timing_2_0,$(firstword $(subst :, ,$(level))),$(lastword $(subst :, ,$(level))),$(mode),$(corner))))))
 
 final_timing_reports_2_0 = $(foreach mode,$(MODES_2_0),$(foreach corner,$(CORNERS_2_0),build/$(1)/reports/final_timing_$(mode)_$(corner).rpt))
@@ -117,7 +118,9 @@ $(VIEWS_2_0_beckum_rcf_2_0) &: $(SLICE_2_0)/views.stamp
 	done
 
 # GDS
-# The same merge as 1.0's.
+# The same merge as 1.0's. The top takes the 2.0 slice's own GDS and
+# abstract.
+TOP_2_0 := build/beckum_rcf_2_0
 
 $(SLICE_2_0)/gds.stamp: $(SLICE_2_0)/final.def flow/merge_gds.py FORCE
 	$(stamp_recipe)
@@ -127,6 +130,16 @@ $(SLICE_2_0)/final.gds: $(SLICE_2_0)/gds.stamp
 	  > $(SLICE_2_0)/gds.log 2>&1 || { tail -20 $(SLICE_2_0)/gds.log; exit 1; }
 	cat $(SLICE_2_0)/gds.log
 
+$(TOP_2_0)/gds.stamp: $(TOP_2_0)/final.def $(SLICE_2_0)/final.gds $(SLICE_2_0)/rcf_slice.lef flow/merge_gds.py FORCE
+	$(stamp_recipe)
+
+$(TOP_2_0)/final.gds: $(TOP_2_0)/gds.stamp
+	python3 flow/merge_gds.py $(TOP_2_0)/final.def $(GDS_MAP) $@ --lef $(SLICE_GDS_LEFS) $(abspath $(SLICE_2_0)/rcf_slice.lef) \
+	  --gds $(SLICE_GDS_CELLS) $(abspath $(SLICE_2_0)/final.gds) > $(TOP_2_0)/gds.log 2>&1 || { tail -20 $(TOP_2_0)/gds.log; exit 1; }
+	cat $(TOP_2_0)/gds.log
+
 # LEVELS
-.PHONY: slice-2.0
+.PHONY: slice-2.0 top-2.0 release-2.0
 slice-2.0: $(SLICE_2_0)/final.gds $(SLICE_2_0)/final.spef $(call final_timing_reports_2_0,rcf_slice_2_0) $(VIEWS_2_0_beckum_rcf_2_0)
+top-2.0: $(TOP_2_0)/final.gds $(TOP_2_0)/final.spef $(call final_timing_reports_2_0,beckum_rcf_2_0)
+release-2.0: slice-2.0 top-2.0

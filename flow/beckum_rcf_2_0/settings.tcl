@@ -1,0 +1,15 @@
+source [file join [file dirname [info script]] .. beckum_rcf settings.tcl]
+
+# NAMES
+# The build folder and the constraints carry the release. The module, the
+# pin table and the floorplan scripts are those of 1.0.
+set design beckum_rcf
+set floorplan_folder beckum_rcf
+
+# VIEWS
+# The slices are the 2.0 slice, built from the same sources at the same
+# period.
+set block_lefs [list $sram_lef build/rcf_slice_2_0/rcf_slice.lef]
+set block_libs(slow) build/rcf_slice_2_0/rcf_slice_slow.lib
+set block_libs(typ) build/rcf_slice_2_0/rcf_slice_typ.lib
+set block_libs(fast) build/rcf_slice_2_0/rcf_slice_fast.lib
