@@ -110,7 +110,9 @@ set sequence [concat $host $sequence]
 # The flops are cut into chains whose lengths differ by one at most. A chain
 # must not end on the first stage of a synchronizer, nor leave a clock tree
 # on one through a lockup latch, so such a flop swaps places with the one
-# before it.
+# before it. At a tree's end that is the nearest one in the tree which is no
+# first stage, because the first stages of one synchronizer are often
+# placed side by side.
 proc is_sync_first_stage {inst} {
   return [string match $::sync_first_stage [string map {\\ {}} [$inst getName]]]
 }
@@ -133,10 +135,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   for {set index 0} {$index < [llength $members] - 1} {incr index} {
     lassign [lindex $members $index] tree inst
     if {[is_sync_first_stage $inst] && [lindex $members $index+1 0] ne $tree} {
-      if {$index == 0 || [lindex $members $index-1 0] ne $tree} {
+      set other [expr {$index - 1}]
+      while {$other >= 0 && [lindex $members $other 0] eq $tree && [is_sync_first_stage [lindex $members $other 1]]} {
+        incr other -1
+      }
+      if {$other < 0 || [lindex $members $other 0] ne $tree} {
         error "chain $chain leaves a tree on a synchronizer's first stage"
       }
-      set members [lreplace $members $index-1 $index [lindex $members $index] [lindex $members $index-1]]
+      set moved [lindex $members $other]
+      set members [lreplace $members $other $other [lindex $members $index]]
+      set members [lreplace $members $index $index $moved]
     }
   }
   if {[lindex $members 0 0 1] || [lindex $members end 0 1]} {
