@@ -26,6 +26,8 @@ build/%/synth.v: build/%/synth.stamp
 # taken off both sides, because the chains exist only in the layout.
 EQ_CLOCKS_rcf_slice := cclk rclk
 EQ_CLOCKS_beckum_rcf := cclk c2clk rclk0 rclk1 hclk tclk
+EQ_CLOCKS_rcf_slice_2_0 := $(EQ_CLOCKS_rcf_slice)
+EQ_CLOCKS_beckum_rcf_2_0 := $(EQ_CLOCKS_beckum_rcf)
 
 define equivalence_recipe
 rm -rf $(@D)
@@ -33,15 +35,15 @@ mkdir -p $(@D)/in
 cp -r build/$(1)/stages $(@D)/in/stages
 sed -z -e 's/\([(,][[:space:]]*\)scan_out[[:space:]]*,/\1/' -e 's/,\([[:space:]]*\)scan_out\([[:space:]]*)\)/\2/' $(2) \
     | sed -e 's/^\([[:space:]]*\)output\(.*[[:space:]]\)scan_out[[:space:]]*;/\1wire\2scan_out;/' > $(@D)/in/netlist.v
-$(GATESYN) ref --top $(1) --lib $(LIB_SLOW) --lib $(SRAM_LIB_SLOW) $(addprefix --blackbox ,$(SYNTH_BLACKBOXES_$(1))) \
+$(GATESYN) ref --top $(call design_top,$(1)) --lib $(LIB_SLOW) --lib $(SRAM_LIB_SLOW) $(addprefix --blackbox ,$(SYNTH_BLACKBOXES_$(1))) \
     --remove-port scan_out --findings $(@D)/in/findings.txt -o $(@D)/in/ref.v \
     $(call design_files,$(1)) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
 printf '%s\n' \
     "input_paths:" \
     "  - ['in/ref.v', 'in/ref.v.boxes']" \
     "  - ['in/netlist.v', 'in/ref.v.boxes']" \
-    "verilog_design1_top: '$(1)'" \
-    "verilog_design2_top: '$(1)'" \
+    "verilog_design1_top: '$(call design_top,$(1))'" \
+    "verilog_design2_top: '$(call design_top,$(1))'" \
     "liberty_files: ['$(LIB_SLOW)', '$(SRAM_LIB_SLOW)']" \
     "mode: replace" \
     "golden_x: free" \
