@@ -143,3 +143,90 @@ $(TOP_2_0)/final.gds: $(TOP_2_0)/gds.stamp
 slice-2.0: $(SLICE_2_0)/final.gds $(SLICE_2_0)/final.spef $(call final_timing_reports_2_0,rcf_slice_2_0) $(VIEWS_2_0_beckum_rcf_2_0)
 top-2.0: $(TOP_2_0)/final.gds $(TOP_2_0)/final.spef $(call final_timing_reports_2_0,beckum_rcf_2_0)
 release-2.0: slice-2.0 top-2.0
+
+# PLACEMENT CHECKS
+# The same checks as place-slice and check-floorplan-top: legal places,
+# constraints, supplies, and the floorplan and scan targets against the 1.0
+# limits of each level, which release 2.0 keeps.
+$(SLICE_2_0)/place.pass: $(SLICE_2_0)/6_detail_place.odb flow/check_place.tcl $(SETTINGS_2_0_rcf_slice_2_0)
+	$(call run_stage,rcf_slice_2_0,flow/check_place.tcl,check_place)
+	touch $@
+
+define floorplan_check_2_0
+build/$(1)/floorplan.pass: build/$(1)/6_detail_place.odb scripts/check_floorplan.tcl signoff/$(2).limits.toml \
+    $$(SETTINGS_2_0_$(1))
+	LEVEL=$(1) STAGE=6_detail_place $$(PNR) scripts/check_floorplan.tcl > build/$(1)/check_floorplan.log 2>&1 \
+	  || { tail -20 build/$(1)/check_floorplan.log; exit 1; }
+	grep -h "utilization\|density\|scan chains" build/$(1)/check_floorplan.log
+	touch $$@
+endef
+$(eval $(call floorplan_check_2_0,rcf_slice_2_0,rcf_slice))
+$(eval $(call floorplan_check_2_0,beckum_rcf_2_0,beckum_rcf))
+
+.PHONY: place-slice-2.0 check-floorplan-top-2.0
+place-slice-2.0: $(SLICE_2_0)/place.pass $(SLICE_2_0)/floorplan.pass
+check-floorplan-top-2.0: $(TOP_2_0)/floorplan.pass
+
+# EQUIVALENCE
+.PHONY: equiv-2.0 equiv-placed-2.0
+equiv-2.0: build/eq/rcf_slice_2_0-synth/pass build/eq/beckum_rcf_2_0-synth/pass
+equiv-placed-2.0: build/eq/rcf_slice_2_0-placed/pass
+
+build/eq/rcf_slice_2_0-placed/pass: $(SLICE_2_0)/place.v $(SLICE_2_0)/synth.v
+	$(call equivalence_recipe,rcf_slice_2_0,$(SLICE_2_0)/place.v)
+
+# SIGN-OFF
+# The early runs judge constraints only: the slice on its placed layout,
+# the top on its synthesized netlist. The testbench runs on the patched
+# copy of the sources. SIGNOFF_2_0 is the folder of the configurations.
+SIGNOFF_2_0 ?= signoff
+
+.PHONY: early-2.0 early-rcf_slice_2_0 early-beckum_rcf_2_0 bench-2.0
+early-2.0: early-rcf_slice_2_0 early-beckum_rcf_2_0
+
+early-rcf_slice_2_0: $(SLICE_2_0)/place.def
+	signoff run $(SIGNOFF_2_0)/rcf_slice_2_0.toml --early $(SLICE_2_0)/place.def --out $(RUNS)/rcf_slice-2.0-early
+
+early-beckum_rcf_2_0: $(TOP_2_0)/synth.v
+	signoff run $(SIGNOFF_2_0)/beckum_rcf_2_0.toml --early $(TOP_2_0)/synth.v --out $(RUNS)/beckum_rcf-2.0-early
+
+bench-2.0: sources-2.0
+	signoff run $(SIGNOFF_2_0)/beckum_rcf_2_0.toml --only lock,design,bench,mutants,coverage --out $(RUNS)/beckum_rcf-2.0-bench
+
+# PICTURES
+# Placed and globally routed pictures stay in the build folder. The routed
+# ones are committed for the documents, so they are drawn small.
+#   $(1) DEF, $(2) block abstracts, $(3) width, $(4) log
+define picture_2_0
+QT_QPA_PLATFORM=offscreen DEF=$(1) BLOCK_LEFS="$(2)" WIDTH=$(3) IMAGE=$@ openroad -no_init -exit flow/picture.tcl > $(4) 2>&1 \
+  || { tail -20 $(4); exit 1; }
+endef
+
+$(SLICE_2_0)/place.png: $(SLICE_2_0)/place.def flow/picture.tcl
+	$(call picture_2_0,$<,,1600,$(SLICE_2_0)/place_picture.log)
+
+$(TOP_2_0)/place.png: $(TOP_2_0)/place.def $(SLICE_2_0)/rcf_slice.lef flow/picture.tcl
+	$(call picture_2_0,$<,$(SLICE_2_0)/rcf_slice.lef,1600,$(TOP_2_0)/place_picture.log)
+
+# The viewer reads no database of the router, so the globally routed
+# placement, with its repair, hold cells and diodes, is drawn from a DEF.
+build/%_2_0/global_route.def: build/%_2_0/8_global_route.odb flow/stage_def.tcl
+	DATABASE=$< DEF=$@ $(PNR) flow/stage_def.tcl > build/$*_2_0/global_route_def.log 2>&1 || { tail -20 build/$*_2_0/global_route_def.log; exit 1; }
+
+$(SLICE_2_0)/global_route.png: $(SLICE_2_0)/global_route.def flow/picture.tcl
+	$(call picture_2_0,$<,,1600,$(SLICE_2_0)/global_route_picture.log)
+
+$(TOP_2_0)/global_route.png: $(TOP_2_0)/global_route.def $(SLICE_2_0)/rcf_slice.lef flow/picture.tcl
+	$(call picture_2_0,$<,$(SLICE_2_0)/rcf_slice.lef,1600,$(TOP_2_0)/global_route_picture.log)
+
+doc/images/rcf_slice_2_0.png: $(SLICE_2_0)/final.def flow/picture.tcl
+	mkdir -p $(@D)
+	$(call picture_2_0,$<,,800,$(SLICE_2_0)/final_picture.log)
+
+doc/images/beckum_rcf_2_0.png: $(TOP_2_0)/final.def $(SLICE_2_0)/rcf_slice.lef flow/picture.tcl
+	mkdir -p $(@D)
+	$(call picture_2_0,$<,$(SLICE_2_0)/rcf_slice.lef,800,$(TOP_2_0)/final_picture.log)
+
+.PHONY: pictures-2.0
+pictures-2.0: $(foreach level,$(SLICE_2_0) $(TOP_2_0),$(level)/place.png $(level)/global_route.png) doc/images/rcf_slice_2_0.png \
+    doc/images/beckum_rcf_2_0.png
