@@ -55,7 +55,7 @@ MODES_2_0 := func shift
 #   $(1) level, $(2) 1.0 level
 define layout_2_0
 SETTINGS_2_0_$(1) := $(FLOW_COMMON) flow/$(2)/settings.tcl flow/$(1)/settings.tcl constraints/$(1)_func.sdc $(VIEWS_2_0_$(1))
-BACK_END_2_0_$(1) := $$(SETTINGS_2_0_$(1)) flow/modes.tcl constraints/$(1)_shift.sdc $(SOURCED_2_0_$(2))
+BACK_END_2_0_$(1) := $$(SETTINGS_2_0_$(1)) flow/modes.tcl flow/hold_scenes.tcl constraints/$(1)_shift.sdc $(SOURCED_2_0_$(2))
 
 $(call stage_2_0,$(1),1_floorplan,build/$(1)/synth.v,flow/$(2)/floorplan.tcl,$$(SETTINGS_2_0_$(1)) flow/tracks.tcl flow/pins.tcl flow/$(2)/pins.txt)
 $(call stage_2_0,$(1),2_scan,build/$(1)/1_floorplan.odb,flow/scan_swap.tcl,$$(SETTINGS_2_0_$(1)))

@@ -13,3 +13,9 @@ set block_lefs [list $sram_lef build/rcf_slice_2_0/rcf_slice.lef]
 set block_libs(slow) build/rcf_slice_2_0/rcf_slice_slow.lib
 set block_libs(typ) build/rcf_slice_2_0/rcf_slice_typ.lib
 set block_libs(fast) build/rcf_slice_2_0/rcf_slice_fast.lib
+
+# REPAIR BEHIND THE TREE
+# Each shift scene takes its own corner's wires, and the constraints are
+# read again behind each extracted file, so that hold repair sees the hold
+# of one-corner timing as the sign-off does.
+set hold_scenes_per_corner 1
