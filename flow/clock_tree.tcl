@@ -22,6 +22,20 @@ if {[file exists tools/clock_tree_options.tcl]} {
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -apply_ndr none {*}$tree_options
 report_cts -out_file $report_dir/7_clock_tree_cts.rpt
 
+# USEFUL SKEW
+# A level may clock some registers later than the tree does, by one buffer
+# between each leaf net and those of its sinks (late_clock_pins).
+if {[info exists late_clock_pins]} {
+  set late_nets {}
+  foreach pin [get_pins $late_clock_pins] {
+    dict lappend late_nets [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {net pins} $late_nets {
+    insert_buffer -buffer_cell $late_clock_buffer -load_pins $pins -buffer_name late_clock -net_name late_clock
+  }
+  puts "late clock: [dict size $late_nets] buffers for [llength [get_pins $late_clock_pins]] clock pins"
+}
+
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets count from the mean register arrival, which exists only now.
 set ::clock_tree_built 1
