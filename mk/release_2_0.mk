@@ -67,7 +67,11 @@ $(call stage_2_0,$(1),7_clock_tree,build/$(1)/6_detail_place.odb,$(word 2,$(SCRI
 $(call stage_2_0,$(1),8_global_route,build/$(1)/7_clock_tree.odb,$(word 3,$(SCRIPTS_2_0_$(2))),$$(BACK_END_2_0_$(1)),,CORNERS="$(CORNERS_2_0)")
 
 # The router runs on 8 threads whatever THREADS says.
-$(call stage_2_0,$(1),9_detail_route,build/$(1)/8_global_route.odb,flow/route_detail.tcl,$$(BACK_END_2_0_$(1)),build/$(1)/final.def build/$(1)/final.v build/$(1)/final_pg.v,CORNERS="$(CORNERS_2_0)",8)
+$(call stage_2_0,$(1),9_detail_route,build/$(1)/8_global_route.odb,flow/route_detail.tcl,$$(BACK_END_2_0_$(1)),,CORNERS="$(CORNERS_2_0)",8)
+
+# Hold is repaired once more on the extracted route, and the outputs come
+# from that stage.
+$(call stage_2_0,$(1),10_route_repair,build/$(1)/9_detail_route.odb,flow/route_repair.tcl,$$(BACK_END_2_0_$(1)) eco/common.tcl,build/$(1)/final.def build/$(1)/final.v build/$(1)/final_pg.v,CORNERS="$(CORNERS_2_0)",8)
 
 # EXTRACTION AND FINAL TIMING
 # As for 1.0: the kit's extraction rules on the DEF, one copy a corner, and
@@ -107,13 +111,13 @@ SLICE_2_0 := build/rcf_slice_2_0
 $(SLICE_2_0)/abstract.sdc: constraints/rcf_slice_2_0_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-$(SLICE_2_0)/views.stamp: $(SLICE_2_0)/9_detail_route.odb $(SLICE_2_0)/final.spef $(SLICE_2_0)/abstract.sdc flow/rcf_slice/abstract.tcl \
+$(SLICE_2_0)/views.stamp: $(SLICE_2_0)/10_route_repair.odb $(SLICE_2_0)/final.spef $(SLICE_2_0)/abstract.sdc flow/rcf_slice/abstract.tcl \
     $(SETTINGS_2_0_rcf_slice_2_0) FORCE
 	$(stamp_recipe)
 
 $(VIEWS_2_0_beckum_rcf_2_0) &: $(SLICE_2_0)/views.stamp
 	for corner in $(CORNERS_2_0); do \
-	  LEVEL=rcf_slice_2_0 CORNERS=$$corner ABSTRACT_FROM=9_detail_route SDC=$(SLICE_2_0)/abstract.sdc THREADS=$(THREADS) \
+	  LEVEL=rcf_slice_2_0 CORNERS=$$corner ABSTRACT_FROM=10_route_repair SDC=$(SLICE_2_0)/abstract.sdc THREADS=$(THREADS) \
 	    $(PNR) flow/rcf_slice/abstract.tcl > $(SLICE_2_0)/abstract_$$corner.log 2>&1 || { tail -20 $(SLICE_2_0)/abstract_$$corner.log; exit 1; }; \
 	done
 

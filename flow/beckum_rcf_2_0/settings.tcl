@@ -19,3 +19,9 @@ set block_libs(fast) build/rcf_slice_2_0/rcf_slice_fast.lib
 # read again behind each extracted file, so that hold repair sees the hold
 # of one-corner timing as the sign-off does.
 set hold_scenes_per_corner 1
+
+# REPAIR ON THE ROUTE
+# A last stage repairs hold on the extracted route, which the final timing
+# stage equals, so a small margin serves. On the first 2.0 top one shift
+# path lost 0.107 ns from the global route's estimate to the extraction.
+set route_hold_margin 0.03

@@ -12,6 +12,12 @@ set floorplan_folder rcf_slice
 # of one-corner timing as the sign-off does.
 set hold_scenes_per_corner 1
 
+# REPAIR ON THE ROUTE
+# A last stage repairs hold on the extracted route, which the final timing
+# stage equals, so a small margin serves. On the first 2.0 top one shift
+# path lost 0.107 ns from the global route's estimate to the extraction.
+set route_hold_margin 0.03
+
 # USEFUL SKEW
 # The bitmap's read data registers sit at the SRAMs' read data pins. The
 # SRAM's access takes 6.95 ns at the slow corner, which 7.5 ns leaves no
