@@ -746,10 +746,10 @@ Scan ports in ``func``
 The worst path of the 1.0 and 1.1 tops runs from ``scan_in[6]`` into slice 3 in ``func``, against a 5.0 ns budget on ``scan_in`` that the constraints set only so that no port is left untimed. It had +0.234 ns on the 1.1 top and -0.740 ns at 7.5 ns. That budget assumed a register outside, clocked by ``cclk``, that launches a new value 5.0 ns after each edge. Nothing does.
 
 * In ``func``, ``scan_mode`` and ``scan_en`` are 0. The chip's test access drives ``scan_in`` only in ``shift``, on ``tclk``, and ``scan_mode`` may change only while both resets are asserted (*Beckum-RCF integration notes*, section Resets). While ``cclk`` runs in ``func`` no edge changes ``scan_in``, so its value is present at every clock edge.
-* The top therefore times ``scan_in`` with an input delay of 0.0 ns, the budget of a value present at the edge. ``scan_out`` is not sampled in ``func``, so it gets an output delay of 0.0 ns and its path may take the whole period.
+* The top therefore times ``scan_in`` as a value present at the edge, with an input delay of 0.1 ns, the least that the sign-off takes. ``scan_out`` is not sampled in ``func``, so it gets an output delay of 0.0 ns and its path may take the whole period.
 * In the slice, what reaches ``scan_in`` in ``func`` is that static value through the top's wire from the north pins, 1.60 ns to slice 3 in 1.1, so the pin takes the interface input budget. The slice's ``scan_out`` feeds the top's next chain register, which ``cclk`` clocks in ``func`` like any interface register, so it takes the interface output budget.
 
-Both are budgets, so the paths stay timed and need no proof, as a false path would. With them the ``scan_in[6]`` path has +4.260 ns at 7.5 ns and the slice's ``scan_in`` and ``scan_out`` pins +1.618 ns and +0.565 ns. The ``shift`` constraints do not change, since none of their budgets depends on ``cclk``'s period.
+Both are budgets, so the paths stay timed and need no proof, as a false path would. With them the ``scan_in[6]`` path has +4.260 ns at 7.5 ns under an input delay of 0.0 ns (*Release 2.0 first timing*), 0.1 ns less under the committed 0.1 ns, and the slice's ``scan_in`` and ``scan_out`` pins +1.618 ns and +0.565 ns. The ``shift`` constraints do not change, since none of their budgets depends on ``cclk``'s period.
 
 Response capture at 7.5 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
