@@ -22,7 +22,7 @@ build/$(1)/maps/congestion.png build/$(1)/maps/congestion.txt &: build/$(1)/maps
 	cat build/$(1)/maps/congestion.txt
 
 build/$(1)/maps/density.png build/$(1)/maps/density.csv &: build/$(1)/maps/route.def flow/density_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$$< BLOCK_LEFS=$(MAP_BLOCK_LEFS_$(1)) WIDTH=1000 AREA="$(MAP_AREA)" \
+	QT_QPA_PLATFORM=offscreen DEF=$$< BLOCK_LEFS=$(MAP_BLOCK_LEFS_$(1)) WIDTH=800 AREA="$(MAP_AREA)" \
 	  IMAGE=build/$(1)/maps/density.png TABLE=build/$(1)/maps/density.csv \
 	  openroad -no_init -exit flow/density_picture.tcl > build/$(1)/maps/density.log 2>&1 || { tail -20 build/$(1)/maps/density.log; exit 1; }
 
