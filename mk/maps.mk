@@ -38,3 +38,22 @@ $(foreach level,$(MAP_LEVELS),$(eval $(call map_rules,$(level))))
 
 .PHONY: maps
 maps: $(foreach level,$(MAP_LEVELS),runs/images/$(level)_congestion.png runs/images/$(level)_density.png)
+
+# DETOURS
+# Routed length against the half perimeter of the elbow's nets, on each
+# top's last routed database.
+DETOUR_DATABASE_beckum_rcf := build/beckum_rcf/9_detail_route.odb
+DETOUR_DATABASE_beckum_rcf_1_1 := build/beckum_rcf_1_1/6_timing.odb
+DETOUR_DATABASE_beckum_rcf_2_0 := build/beckum_rcf_2_0/10_route_repair.odb
+
+define detour_rule
+build/$(1)/maps/detours.txt: scripts/route_detours.tcl | $(DETOUR_DATABASE_$(1))
+	mkdir -p $$(@D)
+	DATABASE=$(DETOUR_DATABASE_$(1)) AREA="$(MAP_AREA)" REPORT=$$@ $$(PNR) scripts/route_detours.tcl > build/$(1)/maps/detours.log 2>&1 \
+	  || { tail -20 build/$(1)/maps/detours.log; exit 1; }
+	head -5 $$@
+endef
+$(foreach level,beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0,$(eval $(call detour_rule,$(level))))
+
+.PHONY: detours
+detours: $(foreach level,beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0,build/$(level)/maps/detours.txt)
