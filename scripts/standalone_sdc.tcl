@@ -1,4 +1,5 @@
 set level $::env(LEVEL)
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : $level}]
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set out $::env(OUT)
@@ -19,7 +20,7 @@ foreach lib $::env(BLOCK_LIBS) {
 
 # ROUTED NETLIST
 read_verilog $build_dir/final.v
-link_design $level
+link_design $design
 read_spef $build_dir/final_$corner.spef
 
 # CONSTRAINTS

@@ -1,4 +1,5 @@
 set level $::env(LEVEL)
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : $level}]
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set out_dir $::env(OUT)
@@ -14,11 +15,11 @@ read_liberty $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_[dict get 
 
 # NETLISTS
 # The top is read flat, with every slice instance linked to the slice's own
-# netlist.
+# netlist. A level of a later release keeps its module's name.
 foreach netlist $::env(NETLISTS) {
   read_verilog $netlist
 }
-link_design $level
+link_design $design
 
 # PARASITICS
 # SPEF lists the level's own file first and then one slice file for each

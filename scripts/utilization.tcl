@@ -2,10 +2,16 @@ set level $::env(LEVEL)
 set name [expr {[info exists ::env(NAME)] ? $::env(NAME) : $level}]
 set out_dir $::env(OUT)
 file mkdir $out_dir
-set target [dict get {rcf_slice 52.0 beckum_rcf 54.0} $level]
-set tolerance 1.0
 source flow/settings.tcl
 source flow/$level/settings.tcl
+
+# A level of a later release names its module in its settings and takes
+# that module's target.
+if {![info exists design]} {
+  set design $level
+}
+set target [dict get {rcf_slice 52.0 beckum_rcf 54.0} $design]
+set tolerance 1.0
 
 # DATABASE
 # A DEF needs the LEF views that the layout was made with.
