@@ -14,29 +14,43 @@ check_database = build/$(1)/$(CHECK_STAGE).def
 check_spef = build/$(1)/$(CHECK_STAGE)_$(2).spef
 check_gds = build/$(1)/$(CHECK_STAGE).gds
 
-# TOP KEYS
+# LEVEL KEYS
 # The 1.1 top is the 1.0 top after its ECO, so it keeps that top's module
-# name, settings and constraints. The 1.0 top writes the top-wide checks to
-# the folders of its release run, and every other top key to a folder of its
-# own inside them.
-CHECK_TOPS ?= beckum_rcf beckum_rcf_1_1
+# name, settings and constraints. Release 2.0 is built anew, with settings
+# and constraints of its own under the 1.0 module names, and its top holds
+# the 2.0 slice. The 1.0 top writes the top-wide checks to the folders of
+# its release run, and every other top key to a folder of its own inside
+# them.
+CHECK_SLICES ?= rcf_slice rcf_slice_2_0
+CHECK_TOPS ?= beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0
 CHECK_BASE_beckum_rcf_1_1 := beckum_rcf
+CHECK_MODULE_rcf_slice_2_0 := rcf_slice
+CHECK_MODULE_beckum_rcf_2_0 := beckum_rcf
+CHECK_SLICE_beckum_rcf := rcf_slice
+CHECK_SLICE_beckum_rcf_1_1 := rcf_slice
+CHECK_SLICE_beckum_rcf_2_0 := rcf_slice_2_0
 check_base = $(or $(CHECK_BASE_$(1)),$(1))
-check_has_slices = $(filter beckum_rcf,$(call check_base,$(1)))
+check_module = $(or $(CHECK_MODULE_$(1)),$(call check_base,$(1)))
+check_slice = $(CHECK_SLICE_$(1))
+check_has_slices = $(call check_slice,$(1))
 top_folder = $(CHECKS)/$(2)$(if $(filter-out beckum_rcf,$(1)),/$(1))
 
-# The top is checked flat, with the slice's netlist and parasitics under
+# The top is checked flat, with its slice's netlist and parasitics under
 # each of its four instances.
-check_netlists = $(if $(call check_has_slices,$(1)),$(call check_netlist,rcf_slice)) $(call check_netlist,$(1))
-check_spefs = $(call check_spef,$(1),$(2)) $(if $(call check_has_slices,$(1)),$(foreach copy,$(SLICE_COPIES),$(call check_spef,rcf_slice,$(2))))
+check_netlists = $(if $(call check_has_slices,$(1)),$(call check_netlist,$(call check_slice,$(1)))) $(call check_netlist,$(1))
+check_spefs = $(call check_spef,$(1),$(2)) $(if $(call check_has_slices,$(1)),$(foreach copy,$(SLICE_COPIES),$(call check_spef,$(call check_slice,$(1)),$(2))))
 
 level_checks = $(foreach check,scan_shift utilization hold_buffers tm2_spacing,$(CHECKS)/$(check)/$(1)/pass)
 top_checks = $(call level_checks,$(1)) $(foreach check,reset_known flat_timing clock_tree,$(call top_folder,$(1),$(check))/pass)
 
-.PHONY: checks checks-1.1 check-cases
-checks: $(call level_checks,rcf_slice) $(foreach top,$(CHECK_TOPS),$(call top_checks,$(top)))
+# One target for each release, so that a release run can check each in
+# turn. The 1.1 slice is the 1.0 slice.
+.PHONY: checks checks-1.0 checks-1.1 checks-2.0 check-cases
+checks: $(foreach slice,$(CHECK_SLICES),$(call level_checks,$(slice))) $(foreach top,$(CHECK_TOPS),$(call top_checks,$(top)))
 
+checks-1.0: $(call level_checks,rcf_slice) $(call top_checks,beckum_rcf)
 checks-1.1: $(call top_checks,beckum_rcf_1_1)
+checks-2.0: $(call level_checks,rcf_slice_2_0) $(call top_checks,beckum_rcf_2_0)
 
 # CELL MODELS
 # The kit's cell Verilog uses primitives that the simulator does not read,
@@ -69,14 +83,17 @@ endef
 
 SCAN_SHIFT_INPUTS := scripts/scan_shift.py scripts/scan_shift_tb.sv $(CELL_MODELS) $(CLOCK_GATE_MODEL) tools/checks.mk
 
-$(CHECKS)/scan_shift/rcf_slice/pass: $(call check_netlist,rcf_slice) $(SCAN_SHIFT_INPUTS)
-	$(call scan_shift_recipe,$(call check_netlist,rcf_slice),,)
+define slice_scan_shift_rule
+$(CHECKS)/scan_shift/$(1)/pass: $(call check_netlist,$(1)) $(SCAN_SHIFT_INPUTS)
+	$$(call scan_shift_recipe,$(call check_netlist,$(1)),,)
+endef
+$(foreach slice,rcf_slice rcf_slice_2_0,$(eval $(call slice_scan_shift_rule,$(slice))))
 
 define top_scan_shift_rule
 $(CHECKS)/scan_shift/$(1)/pass: $(call check_netlists,$(1)) $(SCAN_SHIFT_INPUTS)
-	$$(call scan_shift_recipe,$(call check_netlist,$(1)),$(call check_netlist,rcf_slice),+define+BECKUM_RCF)
+	$$(call scan_shift_recipe,$(call check_netlist,$(1)),$(call check_netlist,$(call check_slice,$(1))),+define+BECKUM_RCF)
 endef
-$(foreach top,beckum_rcf beckum_rcf_1_1,$(eval $(call top_scan_shift_rule,$(top))))
+$(foreach top,beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0,$(eval $(call top_scan_shift_rule,$(top))))
 
 # KNOWN OUTPUTS AFTER RESET
 # Four-state simulation of a top's RTL from an all-unknown start. $(1) is
@@ -92,14 +109,14 @@ grep -q ' 0 ever unknown$$' $(@D)/report.txt
 touch $@
 endef
 
-# Without its design file the 1.1 top's rule still runs, and its recipe
+# Without its design file a later top's rule still runs, and its recipe
 # fails with the file's name.
 define reset_known_rule
 $(call top_folder,$(1),reset_known)/pass: $(call design_files,$(1)) $(wildcard $(DESIGNS)/$(1).json) scripts/reset_known_tb.sv \
     tb/cells/sg13g2_mux2_2.v $(CLOCK_GATE_MODEL) tools/checks.mk
 	$$(call reset_known_recipe,$(call design_files,$(1)),$(1))
 endef
-$(foreach top,beckum_rcf beckum_rcf_1_1,$(eval $(call reset_known_rule,$(top))))
+$(foreach top,beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0,$(eval $(call reset_known_rule,$(top))))
 
 # TIMING FIGURES
 # One session for each level, mode and corner, as the sign-off command
@@ -117,28 +134,31 @@ define timing_rule
 $(CHECKS)/timing/$(1)/$(2)_$(3)/slack.txt: scripts/timing_figures.tcl constraints/$(call check_base,$(1))_$(2).sdc $(call check_netlists,$(1)) \
     $(call check_spefs,$(1),$(3))
 	mkdir -p $$(@D)
-	LEVEL=$(call check_base,$(1)) MODE=$(2) CORNER=$(3) OUT=$$(@D) NETLISTS="$(call check_netlists,$(1))" SPEF="$(call check_spefs,$(1),$(3))" \
-	  $$(PNR) scripts/timing_figures.tcl > $$(@D)/timing.log 2>&1 || { tail -20 $$(@D)/timing.log; exit 1; }
+	LEVEL=$(call check_base,$(1)) DESIGN=$(call check_module,$(1)) MODE=$(2) CORNER=$(3) OUT=$$(@D) NETLISTS="$(call check_netlists,$(1))" \
+	  SPEF="$(call check_spefs,$(1),$(3))" $$(PNR) scripts/timing_figures.tcl > $$(@D)/timing.log 2>&1 || { tail -20 $$(@D)/timing.log; exit 1; }
 endef
-$(foreach level,$(LEVELS) beckum_rcf_1_1,$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+$(foreach level,$(LEVELS) beckum_rcf_1_1 rcf_slice_2_0 beckum_rcf_2_0,$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
   $(eval $(call timing_rule,$(level),$(mode),$(corner))))))
 
 timing_slacks = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/timing/$(1)/$(mode)_$(corner)/slack.txt))
 
 # FLAT TIMING, SKEW AND INSERTION DELAY
+# The shift skew budget at the slice pins is the 1.0 slice's setting, which
+# the 2.0 slice's settings take over.
 define top_timing_rules
 $(call top_folder,$(1),flat_timing)/pass: $(call timing_slacks,$(1)) scripts/flat_timing.py flow/rcf_slice/settings.tcl
 	mkdir -p $$(@D)
 	python3 scripts/flat_timing.py --figures $(CHECKS)/timing/$(1) --budget flow/rcf_slice/settings.tcl --report $$(@D)/report.txt
 	touch $$@
 
-$(call top_folder,$(1),clock_tree)/pass: $(CHECKS)/timing/rcf_slice/func_slow/slack.txt $(CHECKS)/timing/$(1)/func_slow/slack.txt \
+$(call top_folder,$(1),clock_tree)/pass: $(CHECKS)/timing/$(call check_slice,$(1))/func_slow/slack.txt $(CHECKS)/timing/$(1)/func_slow/slack.txt \
     scripts/clock_tree.py
 	mkdir -p $$(@D)
-	python3 scripts/clock_tree.py --slice $(CHECKS)/timing/rcf_slice/func_slow --block $(CHECKS)/timing/$(1)/func_slow --report $$(@D)/report.txt
+	python3 scripts/clock_tree.py --slice $(CHECKS)/timing/$(call check_slice,$(1))/func_slow --block $(CHECKS)/timing/$(1)/func_slow \
+	  --report $$(@D)/report.txt
 	touch $$@
 endef
-$(foreach top,beckum_rcf beckum_rcf_1_1,$(eval $(call top_timing_rules,$(top))))
+$(foreach top,beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0,$(eval $(call top_timing_rules,$(top))))
 
 # UTILIZATION AND HOLD BUFFERS
 # Both read the level's final layout. The hold table also reads the level's
@@ -146,8 +166,10 @@ $(foreach top,beckum_rcf beckum_rcf_1_1,$(eval $(call top_timing_rules,$(top))))
 # timing figures.
 LAYOUT_VIEWS_beckum_rcf := build/rcf_slice/rcf_slice.lef
 LAYOUT_VIEWS_beckum_rcf_1_1 := build/rcf_slice/rcf_slice.lef
+LAYOUT_VIEWS_beckum_rcf_2_0 := build/rcf_slice_2_0/rcf_slice.lef
 
-$(CHECKS)/utilization/%/pass: $$(call check_database,$$*) $$(LAYOUT_VIEWS_$$*) scripts/utilization.tcl flow/$$(call check_base,$$*)/settings.tcl
+$(CHECKS)/utilization/%/pass: $$(call check_database,$$*) $$(LAYOUT_VIEWS_$$*) scripts/utilization.tcl flow/$$(call check_base,$$*)/settings.tcl \
+    flow/$$(call check_module,$$*)/settings.tcl
 	mkdir -p $(@D)
 	LEVEL=$(call check_base,$*) NAME=$* OUT=$(@D) DATABASE=$< $(PNR) scripts/utilization.tcl > $(@D)/utilization.log 2>&1 \
 	  || { tail -20 $(@D)/utilization.log; exit 1; }
@@ -190,10 +212,14 @@ check-cases: $(CELL_MODELS) check-cases-beckum_rcf_1_1
 	cp $(DESIGNS)/beckum_rcf.json $(CASES)/designs/
 	$(call expect_failure,$(MAKE) --no-print-directory -s DESIGNS=$(CASES)/designs CHECKS=$(CASES)/checks \
 	  $(CASES)/checks/reset_known/beckum_rcf_1_1/pass,reset_known_design,FAIL: no design file)
+	$(call expect_failure,$(MAKE) --no-print-directory -s DESIGNS=$(CASES)/designs CHECKS=$(CASES)/checks \
+	  $(CASES)/checks/reset_known/beckum_rcf_2_0/pass,reset_known_design_2_0,FAIL: no design file $(CASES)/designs/beckum_rcf_2_0.json)
 	$(call expect_failure,python3 scripts/flat_timing.py --figures tests/cases/timing --report $(CASES)/flat_timing.txt,flat_timing,FAIL: func typ: hold slack)
 	$(call expect_failure,python3 scripts/flat_timing.py --figures tests/cases/timing --budget flow/rcf_slice/settings.tcl --report $(CASES)/flat_timing_skew.txt,flat_timing_skew,FAIL: shift fast: u_slice1 rclk)
 	$(call expect_failure,python3 scripts/clock_tree.py --slice tests/cases/timing/func_slow --block tests/cases/timing/func_slow --report $(CASES)/clock_tree.txt,clock_tree,FAIL: slice cclk: skew)
 	$(call expect_failure,LEVEL=rcf_slice OUT=$(CASES)/utilization DATABASE=tests/cases/small_slice.def $(PNR) scripts/utilization.tcl,utilization,FAIL: .* is more than 1 point from 52%)
+	$(call expect_failure,LEVEL=rcf_slice_2_0 OUT=$(CASES)/utilization_2_0 DATABASE=tests/cases/small_slice.def \
+	  $(PNR) scripts/utilization.tcl,utilization_2_0,FAIL: .* is more than 1 point from 52%)
 	$(call expect_failure,LEVEL=rcf_slice OUT=$(CASES)/hold_buffers DATABASE=tests/cases/small_slice.def REPORTS=tests/cases/reports \
 	  FLAT=tests/cases/timing $(PNR) scripts/hold_buffers.tcl,hold_buffers,FAIL: hold buffers take)
 	$(call expect_failure,LEVEL=rcf_slice OUT=$(CASES)/hold_shift DATABASE=tests/cases/one_cell_slice.def REPORTS=tests/cases/reports \
