@@ -14,13 +14,21 @@ HANDOFF_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 # A key names a level of a release, its build folder and its hand-off
 # folder. Release 1.1 is the 1.0 top after its functional ECO: the same
 # module, settings and constraints, with the 1.0 slice under it. Its views
-# are named after the module, like those of 1.0. make handoff builds every
-# key of HANDOFF_LEVELS, and make handoff-KEY one key.
-HANDOFF_KEYS := rcf_slice beckum_rcf beckum_rcf_1_1
+# are named after the module, like those of 1.0. Release 2.0 builds both
+# levels anew under the 1.0 modules, with constraints of its own, and its
+# top holds the 2.0 slice. Its views are named after the modules too. make
+# handoff builds every key of HANDOFF_LEVELS, make handoff-KEY one key and
+# make handoff-RELEASE the keys of one release.
+HANDOFF_KEYS := rcf_slice beckum_rcf beckum_rcf_1_1 rcf_slice_2_0 beckum_rcf_2_0
 HANDOFF_LEVELS ?= $(HANDOFF_KEYS)
 HANDOFF_TOP_beckum_rcf_1_1 := beckum_rcf
+HANDOFF_TOP_rcf_slice_2_0 := rcf_slice
+HANDOFF_TOP_beckum_rcf_2_0 := beckum_rcf
 HANDOFF_RELEASED_beckum_rcf_1_1 := beckum_rcf
+HANDOFF_SDC_rcf_slice_2_0 := rcf_slice_2_0
+HANDOFF_SDC_beckum_rcf_2_0 := beckum_rcf_2_0
 handoff_top = $(or $(HANDOFF_TOP_$(1)),$(1))
+handoff_sdc = $(or $(HANDOFF_SDC_$(1)),$(call handoff_top,$(1)))
 
 # The ECO leaves no database of the router, so its views are written from
 # its routed DEF.
@@ -34,6 +42,10 @@ HANDOFF_BLOCK_LIBS_rcf_slice :=
 HANDOFF_BLOCK_LIBS_beckum_rcf := build/rcf_slice/rcf_slice_CORNER.lib
 HANDOFF_BLOCK_VIEWS_beckum_rcf_1_1 := $(HANDOFF_BLOCK_VIEWS_beckum_rcf)
 HANDOFF_BLOCK_LIBS_beckum_rcf_1_1 := $(HANDOFF_BLOCK_LIBS_beckum_rcf)
+HANDOFF_BLOCK_VIEWS_rcf_slice_2_0 :=
+HANDOFF_BLOCK_LIBS_rcf_slice_2_0 :=
+HANDOFF_BLOCK_VIEWS_beckum_rcf_2_0 := build/rcf_slice_2_0/rcf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),build/rcf_slice_2_0/rcf_slice_$(corner).lib)
+HANDOFF_BLOCK_LIBS_beckum_rcf_2_0 := build/rcf_slice_2_0/rcf_slice_CORNER.lib
 
 handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/final_$(corner).spef)
 
@@ -67,14 +79,15 @@ $(foreach key,$(HANDOFF_KEYS),$(eval $(call handoff_files_rule,$(key),$(call han
 # built tree and written back with every budget as a number and a pin, one
 # file for each mode and corner, since a budget may count from the mean
 # clock arrival of its corner.
+# A 2.0 key reads its own constraints and keeps the module's name.
 define handoff_sdc_rule
-$(HANDOFF)/$(1)/$(4)_$(2)_$(3).sdc: constraints/$(4)_$(2).sdc scripts/standalone_sdc.tcl build/$(1)/final.v \
+$(HANDOFF)/$(1)/$(4)_$(2)_$(3).sdc: constraints/$(5)_$(2).sdc scripts/standalone_sdc.tcl build/$(1)/final.v \
     build/$(1)/final_$(3).spef $(HANDOFF_BLOCK_VIEWS_$(1))
 	mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
-	LEVEL=$(4) MODE=$(2) CORNER=$(3) OUT=$$@ BUILD=build/$(1) BLOCK_LIBS="$(HANDOFF_BLOCK_LIBS_$(1))" \
+	LEVEL=$(5) DESIGN=$(4) MODE=$(2) CORNER=$(3) OUT=$$@ BUILD=build/$(1) BLOCK_LIBS="$(HANDOFF_BLOCK_LIBS_$(1))" \
 	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/standalone_sdc.tcl > $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log; exit 1; }
-	grep -q "^constraints of $(4) in mode $(2) at the $(3) corner written" $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log \
+	grep -q "^constraints of $(5) in mode $(2) at the $(3) corner written" $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log \
 	  || { tail -20 $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log; exit 1; }
 
 $(HANDOFF_CHECKS)/$(1)/sdc_$(2)_$(3).pass: $(HANDOFF)/$(1)/$(4)_$(2)_$(3).sdc scripts/sdc_check.py scripts/sdc_readback.tcl build/$(1)/final.v
@@ -84,7 +97,7 @@ $(HANDOFF_CHECKS)/$(1)/sdc_$(2)_$(3).pass: $(HANDOFF)/$(1)/$(4)_$(2)_$(3).sdc sc
 	touch $$@
 endef
 $(foreach key,$(HANDOFF_KEYS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_sdc_rule,$(key),$(mode),$(corner),$(call handoff_top,$(key)))))))
+  $(eval $(call handoff_sdc_rule,$(key),$(mode),$(corner),$(call handoff_top,$(key)),$(call handoff_sdc,$(key)))))))
 
 # TIMING MODELS AND ABSTRACT
 # Each corner's model comes from that corner's functional constraints
@@ -98,17 +111,18 @@ $(HANDOFF_WORK)/$(1)/views_$(2).sdc: $(HANDOFF)/$(1)/$(3)_func_$(2).sdc
 endef
 $(foreach key,$(HANDOFF_KEYS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view_sdc_rule,$(key),$(corner),$(call handoff_top,$(key))))))
 
+# A 2.0 key's settings take over the 1.0 level's.
 define handoff_view_rule
-$(HANDOFF)/$(1)/$(1)_$(2).lib $(if $(filter slow,$(2)),$(HANDOFF_WORK)/$(1)/abstract.lef) &: build/$(1)/9_detail_route.odb \
+$(HANDOFF)/$(1)/$(3)_$(2).lib $(if $(filter slow,$(2)),$(HANDOFF_WORK)/$(1)/abstract.lef) &: build/$(1)/9_detail_route.odb \
     build/$(1)/final_$(2).spef $(HANDOFF_WORK)/$(1)/views_$(2).sdc flow/views.tcl flow/open.tcl flow/settings.tcl flow/$(1)/settings.tcl \
-    $(HANDOFF_BLOCK_VIEWS_$(1))
+    flow/$(3)/settings.tcl $(HANDOFF_BLOCK_VIEWS_$(1))
 	mkdir -p $(HANDOFF)/$(1)
-	LEVEL=$(1) CORNERS=$(2) SDC=$(HANDOFF_WORK)/$(1)/views_$(2).sdc LIBERTY=$(HANDOFF)/$(1)/$(1)_$(2).lib \
+	LEVEL=$(1) CORNERS=$(2) SDC=$(HANDOFF_WORK)/$(1)/views_$(2).sdc LIBERTY=$(HANDOFF)/$(1)/$(3)_$(2).lib \
 	  $(if $(filter slow,$(2)),ABSTRACT=$(HANDOFF_WORK)/$(1)/abstract.lef) THREADS=$(THREADS) \
 	  $$(PNR) flow/views.tcl > $(HANDOFF_WORK)/$(1)/views_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/views_$(2).log; exit 1; }
 endef
 $(foreach level,$(filter-out $(HANDOFF_FROM_DEF),$(HANDOFF_KEYS)),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_view_rule,$(level),$(corner)))))
+  $(eval $(call handoff_view_rule,$(level),$(corner),$(call handoff_top,$(level))))))
 
 # The view script finds a level's database, settings and slice views by
 # the level's name under build/. For a key written from its DEF, the DEF is
@@ -171,6 +185,7 @@ $(foreach key,$(HANDOFF_KEYS),$(eval $(call handoff_lef_rule,$(key),$(call hando
 HANDOFF_TOLERANCE := 0.030
 HANDOFF_BOUNDED_beckum_rcf := core_rst_n host_rst_n
 HANDOFF_BOUNDED_beckum_rcf_1_1 := $(HANDOFF_BOUNDED_beckum_rcf)
+HANDOFF_BOUNDED_beckum_rcf_2_0 := $(HANDOFF_BOUNDED_beckum_rcf)
 TOP_CLOCK_PORTS := cclk c2clk rclk0 rclk1 hclk tclk
 
 define view_check_recipe
@@ -182,26 +197,31 @@ endef
 
 # The slice's model is judged inside each routed top that it is handed off
 # with: that of 1.0 for its own hand-off, and that of 1.1 again for the
-# 1.1 hand-off, into the 1.1 key's folders. The flat top takes its own
-# parasitics, then the slice's under each instance.
+# 1.1 hand-off, into the 1.1 key's folders. The 2.0 slice is judged inside
+# the 2.0 top for its own hand-off. The flat top takes its own parasitics,
+# then the slice's under each instance.
 HANDOFF_SLICE_MODEL_beckum_rcf := $(HANDOFF_WORK)/rcf_slice/model $(HANDOFF_CHECKS)/rcf_slice/model rcf_slice_model
 HANDOFF_SLICE_MODEL_beckum_rcf_1_1 := $(HANDOFF_WORK)/beckum_rcf_1_1/slice_model $(HANDOFF_CHECKS)/beckum_rcf_1_1/slice_model \
     beckum_rcf_1_1_slice_model
-HANDOFF_TOP_KEYS := beckum_rcf beckum_rcf_1_1
+HANDOFF_SLICE_MODEL_beckum_rcf_2_0 := $(HANDOFF_WORK)/rcf_slice_2_0/model $(HANDOFF_CHECKS)/rcf_slice_2_0/model rcf_slice_2_0_model
+HANDOFF_TOP_KEYS := beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0
+HANDOFF_SLICE_KEY_beckum_rcf := rcf_slice
+HANDOFF_SLICE_KEY_beckum_rcf_1_1 := rcf_slice
+HANDOFF_SLICE_KEY_beckum_rcf_2_0 := rcf_slice_2_0
 
-handoff_flat_spefs = build/$(1)/final_$(2).spef $(foreach slice,$(HANDOFF_SLICES),$(slice) build/rcf_slice/final_$(2).spef)
+handoff_flat_spefs = build/$(1)/final_$(2).spef $(foreach slice,$(HANDOFF_SLICES),$(slice) build/$(3)/final_$(2).spef)
 
 define slice_check_rule
-$(4)/$(2)_$(3)_hier.txt: $(HANDOFF)/rcf_slice/rcf_slice_$(3).lib build/$(1)/final.v \
+$(4)/$(2)_$(3)_hier.txt: $(HANDOFF)/$(6)/rcf_slice_$(3).lib build/$(1)/final.v \
     build/$(1)/final_$(3).spef $(HANDOFF)/$(1)/$(5)_$(2)_$(3).sdc scripts/view_check.tcl
-	$$(call view_check_recipe,hier,$(3),$(HANDOFF)/rcf_slice/rcf_slice_$(3).lib,build/$(1)/final.v,$(5),build/$(1)/final_$(3).spef,$(HANDOFF)/$(1)/$(5)_$(2)_$(3).sdc,,$(HANDOFF_SLICES))
+	$$(call view_check_recipe,hier,$(3),$(HANDOFF)/$(6)/rcf_slice_$(3).lib,build/$(1)/final.v,$(5),build/$(1)/final_$(3).spef,$(HANDOFF)/$(1)/$(5)_$(2)_$(3).sdc,,$(HANDOFF_SLICES))
 
-$(4)/$(2)_$(3)_flat.txt: build/rcf_slice/final.v build/$(1)/final.v build/rcf_slice/final_$(3).spef \
+$(4)/$(2)_$(3)_flat.txt: build/$(6)/final.v build/$(1)/final.v build/$(6)/final_$(3).spef \
     build/$(1)/final_$(3).spef $(HANDOFF)/$(1)/$(5)_$(2)_$(3).sdc scripts/view_check.tcl
-	$$(call view_check_recipe,flat,$(3),,build/rcf_slice/final.v build/$(1)/final.v,$(5),$(call handoff_flat_spefs,$(1),$(3)),$(HANDOFF)/$(1)/$(5)_$(2)_$(3).sdc,,$(HANDOFF_SLICES))
+	$$(call view_check_recipe,flat,$(3),,build/$(6)/final.v build/$(1)/final.v,$(5),$(call handoff_flat_spefs,$(1),$(3),$(6)),$(HANDOFF)/$(1)/$(5)_$(2)_$(3).sdc,,$(HANDOFF_SLICES))
 endef
 $(foreach key,$(HANDOFF_TOP_KEYS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call slice_check_rule,$(key),$(mode),$(corner),$(word 1,$(HANDOFF_SLICE_MODEL_$(key))),$(call handoff_top,$(key)))))))
+  $(eval $(call slice_check_rule,$(key),$(mode),$(corner),$(word 1,$(HANDOFF_SLICE_MODEL_$(key))),$(call handoff_top,$(key)),$(HANDOFF_SLICE_KEY_$(key)))))))
 
 define top_check_rule
 $(HANDOFF_WORK)/$(1)/ports_$(2).sdc: $(HANDOFF)/$(1)/$(3)_func_$(2).sdc
@@ -213,9 +233,9 @@ $(HANDOFF_WORK)/$(1)/model/func_$(2)_model.txt: $(HANDOFF)/$(1)/$(3)_$(2).lib $(
     $(HANDOFF_WORK)/$(1)/ports_$(2).sdc scripts/view_check.tcl
 	$$(call view_check_recipe,model,$(2),$(HANDOFF)/$(1)/$(3)_$(2).lib,$(HANDOFF_WORK)/$(1)/model.v,$(3)_model,,$(HANDOFF_WORK)/$(1)/ports_$(2).sdc,$(TOP_CLOCK_PORTS),)
 
-$(HANDOFF_WORK)/$(1)/model/func_$(2)_layout.txt: build/rcf_slice/rcf_slice_$(2).lib build/$(1)/final.v \
+$(HANDOFF_WORK)/$(1)/model/func_$(2)_layout.txt: build/$(4)/rcf_slice_$(2).lib build/$(1)/final.v \
     build/$(1)/final_$(2).spef $(HANDOFF_WORK)/$(1)/ports_$(2).sdc scripts/view_check.tcl
-	$$(call view_check_recipe,layout,$(2),build/rcf_slice/rcf_slice_$(2).lib,build/$(1)/final.v,$(3),build/$(1)/final_$(2).spef,$(HANDOFF_WORK)/$(1)/ports_$(2).sdc,$(TOP_CLOCK_PORTS),)
+	$$(call view_check_recipe,layout,$(2),build/$(4)/rcf_slice_$(2).lib,build/$(1)/final.v,$(3),build/$(1)/final_$(2).spef,$(HANDOFF_WORK)/$(1)/ports_$(2).sdc,$(TOP_CLOCK_PORTS),)
 endef
 
 define top_model_rule
@@ -223,9 +243,9 @@ $(HANDOFF_WORK)/$(1)/model.v: build/$(1)/final.v scripts/view_check.py
 	mkdir -p $$(@D)
 	python3 scripts/view_check.py wrapper --netlist $$< --top $(2) --out $$@
 
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_check_rule,$(1),$(corner),$(2))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_check_rule,$(1),$(corner),$(2),$(3))))
 endef
-$(foreach key,$(HANDOFF_TOP_KEYS),$(eval $(call top_model_rule,$(key),$(call handoff_top,$(key)))))
+$(foreach key,$(HANDOFF_TOP_KEYS),$(eval $(call top_model_rule,$(key),$(call handoff_top,$(key)),$(HANDOFF_SLICE_KEY_$(key)))))
 
 model_cases = $(foreach mode,$(2),$(foreach corner,$(HANDOFF_CORNERS),\
   --case $(mode) $(corner) $(1)/$(mode)_$(corner)_$(3).txt $(1)/$(mode)_$(corner)_$(4).txt))
@@ -261,6 +281,10 @@ HANDOFF_ARCLESS_rcf_slice :=
 HANDOFF_ARCLESS_beckum_rcf := tclk scan_mode host_req_data[26] host_req_data[27]
 HANDOFF_CLOCKS_beckum_rcf_1_1 := $(HANDOFF_CLOCKS_beckum_rcf)
 HANDOFF_ARCLESS_beckum_rcf_1_1 := $(HANDOFF_ARCLESS_beckum_rcf)
+HANDOFF_CLOCKS_rcf_slice_2_0 := $(HANDOFF_CLOCKS_rcf_slice)
+HANDOFF_ARCLESS_rcf_slice_2_0 := $(HANDOFF_ARCLESS_rcf_slice)
+HANDOFF_CLOCKS_beckum_rcf_2_0 := $(HANDOFF_CLOCKS_beckum_rcf)
+HANDOFF_ARCLESS_beckum_rcf_2_0 := $(HANDOFF_ARCLESS_beckum_rcf)
 
 define handoff_arcs_rule
 $(HANDOFF_CHECKS)/$(1)/arcs.pass: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(corner).lib) build/$(1)/final.v scripts/view_check.py
@@ -294,10 +318,32 @@ endef
 $(foreach key,$(HANDOFF_KEYS),$(if $(HANDOFF_RELEASED_$(key)),\
   $(eval $(call handoff_release_rule,$(key),$(call handoff_top,$(key)),$(HANDOFF_RELEASED_$(key))))))
 
+# RELEASE 2.0 AGAINST THE RELEASED LEVELS
+# Release 2.0 is a new layout behind the same boundary. The 2.0 top must
+# keep the pins of the 1.1 top with their layers and shapes, its pin order
+# and its outline, and the 2.0 slice those of the 1.0 slice. Nothing inside
+# is compared, since both levels are placed and routed anew.
+HANDOFF_KEEPS_rcf_slice_2_0 := rcf_slice
+HANDOFF_KEEPS_beckum_rcf_2_0 := beckum_rcf_1_1
+
+define handoff_keep_rule
+$(HANDOFF_CHECKS)/$(1)/release.pass: $(HANDOFF)/$(1)/$(2).lef $(HANDOFF)/$(3)/$(2).lef $(HANDOFF_WORK)/$(1)/files.done \
+    $(HANDOFF_WORK)/$(3)/files.done scripts/view_check.py
+	mkdir -p $$(@D)
+	python3 scripts/view_check.py keep --name $(1)_keeps_$(3) --lef $(HANDOFF)/$(1)/$(2).lef --reference-lef $(HANDOFF)/$(3)/$(2).lef \
+	  --same $(HANDOFF)/$(1)/$(2)_pins.txt $(HANDOFF)/$(3)/$(2)_pins.txt --report $$(@D)/release.txt
+	touch $$@
+endef
+$(foreach key,$(HANDOFF_KEYS),$(if $(HANDOFF_KEEPS_$(key)),\
+  $(eval $(call handoff_keep_rule,$(key),$(call handoff_top,$(key)),$(HANDOFF_KEEPS_$(key))))))
+
 # TARGETS
-# A 1.1 hand-off needs the 1.0 top's abstract and the slice's views, which
-# make builds for it whatever HANDOFF_LEVELS holds.
+# A 1.1 hand-off needs the 1.0 top's abstract and the slice's views, and a
+# 2.0 hand-off the abstract and pin table of the level that it replaces,
+# which make builds for them whatever HANDOFF_LEVELS holds.
 HANDOFF_MORE_beckum_rcf_1_1 := $(HANDOFF_CHECKS)/beckum_rcf_1_1/slice_model.pass $(HANDOFF_CHECKS)/beckum_rcf_1_1/release.pass
+HANDOFF_MORE_rcf_slice_2_0 := $(HANDOFF_CHECKS)/rcf_slice_2_0/release.pass
+HANDOFF_MORE_beckum_rcf_2_0 := $(HANDOFF_CHECKS)/beckum_rcf_2_0/release.pass
 
 handoff_targets = $(HANDOFF_WORK)/$(1)/files.done $(HANDOFF)/$(1)/$(2).lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(corner).lib) \
@@ -305,8 +351,11 @@ handoff_targets = $(HANDOFF_WORK)/$(1)/files.done $(HANDOFF)/$(1)/$(2).lef \
     $(HANDOFF_CHECKS)/$(1)/gds.pass $(HANDOFF_CHECKS)/$(1)/lef.pass $(HANDOFF_CHECKS)/$(1)/arcs.pass $(HANDOFF_CHECKS)/$(1)/model.pass \
     $(HANDOFF_MORE_$(1))
 
-.PHONY: handoff $(addprefix handoff-,$(HANDOFF_KEYS))
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-2.0 $(addprefix handoff-,$(HANDOFF_KEYS))
 handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
+handoff-1.0: handoff-rcf_slice handoff-beckum_rcf
+handoff-1.1: handoff-beckum_rcf_1_1
+handoff-2.0: handoff-rcf_slice_2_0 handoff-beckum_rcf_2_0
 $(foreach key,$(HANDOFF_KEYS),$(eval handoff-$(key): $(call handoff_targets,$(key),$(call handoff_top,$(key)))))
 
 # BAD INPUTS
