@@ -79,31 +79,46 @@ early-beckum_rcf: build/beckum_rcf/synth.v
 	signoff run signoff/beckum_rcf.toml --early build/beckum_rcf/synth.v --out $(RUNS)/beckum_rcf-early
 
 # A release run passes SIGNOFF_FLAGS=--release, under which nothing may be
-# open. The 1.0 levels are built first. The 1.1 top is built inside the
-# recipe, so that a failed ECO leaves its own sign-off to fail and the rest
-# to run. The configurations are judged in turn, the slice first, because
-# both tops' runs read the slice's report from the folder beside their own.
-# The project's checks on both top layouts and the hand-off views of both
-# releases follow. Each part runs whatever the one before it found, so that
-# one call gives the whole verdict, and the call fails if any part failed.
-SIGNOFF_RUNS := rcf_slice:rcf_slice beckum_rcf:beckum_rcf beckum_rcf_1_1:beckum_rcf-1.1
+# open. The 1.0 levels are built first. The 1.1 top and both 2.0 levels are
+# built inside the recipe, so that a failed ECO or 2.0 build leaves its own
+# sign-offs to fail and the rest to run. The configurations are judged in
+# turn, each slice before the tops that hold it, because a top's run reads
+# its slice's report from the folder beside its own. The project's checks
+# on every layout and the hand-off views of every release follow, one
+# release at a time. The checks and views of 2.0 are not started after a
+# failed 2.0 build, which would only start it again, and count as failed.
+# Each part runs whatever the one before it found, so that one call gives
+# the whole verdict, and the call fails if any part failed.
+SIGNOFF_RUNS := rcf_slice:rcf_slice beckum_rcf:beckum_rcf beckum_rcf_1_1:beckum_rcf-1.1 rcf_slice_2_0:rcf_slice-2.0 \
+    beckum_rcf_2_0:beckum_rcf-2.0
 
 signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds $(call final_timing_reports,$(level)))
 	status=0; \
 	$(MAKE) --no-print-directory eco || status=1; \
+	built_2_0=1; \
+	$(MAKE) --no-print-directory release-2.0 || { status=1; built_2_0=0; }; \
 	for run in $(SIGNOFF_RUNS); do \
-	  signoff run signoff/$${run%%:*}.toml $(SIGNOFF_FLAGS) --out $(RUNS)/$${run#*:} || status=1; \
+	  signoff run signoff/$${run%%:*}.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(RUNS)/$${run#*:} || status=1; \
 	done; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory -k checks-1.0 checks-1.1 || status=1; \
+	$(MAKE) --no-print-directory -k handoff-1.0 handoff-1.1 || status=1; \
+	if [ $$built_2_0 = 1 ]; then \
+	  $(MAKE) --no-print-directory -k checks-2.0 handoff-2.0 || status=1; \
+	else \
+	  echo "FAIL: release 2.0 did not build, so its checks and hand-off views were not run"; \
+	fi; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# The benches of both releases, the slice through global placement with its
-# own checks, the proof of that netlist, and the early runs of both levels,
-# in that order.
+# Release 2.0 first: its bench, its slice through global placement with
+# its own checks, the proof of that netlist, and the early runs of both
+# 2.0 levels. Then what fits of 1.0 and 1.1 in the same order.
 .PHONY: ci
 ci:
+	$(MAKE) RUNS=build/ci bench-2.0
+	$(MAKE) place-slice-2.0
+	$(MAKE) equiv-placed-2.0
+	$(MAKE) RUNS=build/ci early-2.0
 	$(MAKE) RUNS=build/ci bench
 	$(MAKE) RUNS=build/ci bench-1.1
 	$(MAKE) place-slice
