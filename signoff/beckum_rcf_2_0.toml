@@ -94,15 +94,18 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# In func nothing changes scan_in while cclk runs and nothing samples
+# scan_out, so both are timed as values present at the clock edge
+# (specification, section Scan ports in func).
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 5.0]
+output_ns = [0.0, 0.0]
 
 # SPEED GRADE
 # Release 2.0 clocks cclk and both rclks at 7.5 ns and c2clk at 15.0 ns,

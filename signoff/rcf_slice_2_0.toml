@@ -40,51 +40,62 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# INTERFACE SPLIT
+# At 7.5 ns each registered cclk pin path has 7.246 ns after uncertainty.
+# The top takes 4.5 ns of an input and 5.5 ns of an output, and 6.3 ns of
+# reg_rvalid, which steers the top's read multiplexer. The rclk reset takes
+# 2.28 ns of its half period at the top (specification, section Release 2.0
+# clocking and budgets).
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = "exp_*"
 modes = ["func"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = "pat_active"
 modes = ["func"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "reg_rvalid"
+modes = ["func"]
+output_ns = [0.0, 6.3]
 
 [[timing.port]]
 name = "reg_*"
 modes = ["func"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 5.5]
 
 [[timing.port]]
 name = "pf_fail*"
 modes = ["func"]
-output_ns = [0.0, 5.0]
+output_ns = [0.0, 5.5]
 
 [[timing.port]]
 name = "fail_rsp*"
 modes = ["func"]
-output_ns = [0.0, 5.0]
+output_ns = [0.0, 5.5]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 5.0]
+output_ns = [0.0, 5.5]
 
 [[timing.port]]
 name = "rclk_rst_n"
 modes = ["func"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 2.28]
 
 [[timing.port]]
 name = "rsp*"
