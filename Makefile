@@ -112,7 +112,9 @@ signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds $(call final_timing_
 # CONTINUOUS INTEGRATION
 # Release 2.0 first: its bench, its slice through global placement with
 # its own checks, the proof of that netlist, and the early runs of both
-# 2.0 levels. Then what fits of 1.0 and 1.1 in the same order.
+# 2.0 levels. Then the same for 1.0. The 1.1 bench is left out to keep the
+# run near 20 minutes, because the 2.0 bench runs the same testbench on the
+# same patched sources, at 7.5 ns.
 .PHONY: ci
 ci:
 	$(MAKE) RUNS=build/ci bench-2.0
@@ -120,7 +122,6 @@ ci:
 	$(MAKE) equiv-placed-2.0
 	$(MAKE) RUNS=build/ci early-2.0
 	$(MAKE) RUNS=build/ci bench
-	$(MAKE) RUNS=build/ci bench-1.1
 	$(MAKE) place-slice
 	$(MAKE) equiv-placed
 	$(MAKE) RUNS=build/ci early
