@@ -96,11 +96,12 @@ output_ns = [0.0, 10.0]
 
 # In func nothing changes scan_in while cclk runs and nothing samples
 # scan_out, so both are timed as values present at the clock edge
-# (specification, section Scan ports in func).
+# (specification, section Scan ports in func). The sign-off takes no input
+# budget of zero, so scan_in keeps 0.1 ns outside.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "scan_out*"
