@@ -31,8 +31,9 @@ handoff_top = $(or $(HANDOFF_TOP_$(1)),$(1))
 handoff_sdc = $(or $(HANDOFF_SDC_$(1)),$(call handoff_top,$(1)))
 
 # The ECO leaves no database of the router, so its views are written from
-# its routed DEF.
-HANDOFF_FROM_DEF := beckum_rcf_1_1
+# its routed DEF. The 2.0 levels repair hold once more after the router,
+# so theirs are written from their final DEF too.
+HANDOFF_FROM_DEF := beckum_rcf_1_1 rcf_slice_2_0 beckum_rcf_2_0
 
 # The top is timed with the slice's views from its own layout, as in the
 # sign-off. CORNER in a library name stands for each corner in turn.
@@ -126,12 +127,17 @@ $(foreach level,$(filter-out $(HANDOFF_FROM_DEF),$(HANDOFF_KEYS)),$(foreach corn
 
 # The view script finds a level's database, settings and slice views by
 # the level's name under build/. For a key written from its DEF, the DEF is
-# read into a database of the router in a folder of the key's own, under the
-# module's name and beside links to the slice's views and to the key's
-# parasitics, and the view script runs there as it is.
+# read into a database of the router in a folder of the key's own, beside
+# links to the slice's views and to the key's parasitics, and the view
+# script runs there as it is. The 1.1 top is named there after its module,
+# whose settings it keeps, and a 2.0 level after its key.
+HANDOFF_LAYOUT_rcf_slice_2_0 := rcf_slice_2_0
+HANDOFF_LAYOUT_beckum_rcf_2_0 := beckum_rcf_2_0
+handoff_layout = $(or $(HANDOFF_LAYOUT_$(1)),$(call handoff_top,$(1)))
+
 define handoff_database_rule
 $(HANDOFF_WORK)/$(1)/layout/build/$(2)/9_detail_route.odb: build/$(1)/final.def $(call handoff_spefs,$(1)) scripts/handoff_database.tcl \
-    flow/settings.tcl flow/$(2)/settings.tcl $(HANDOFF_BLOCK_VIEWS_$(1))
+    flow/settings.tcl flow/$(2)/settings.tcl flow/$(3)/settings.tcl $(HANDOFF_BLOCK_VIEWS_$(1))
 	rm -rf $(HANDOFF_WORK)/$(1)/layout
 	mkdir -p $$(@D)
 	$(foreach folder,$(sort $(patsubst %/,%,$(dir $(HANDOFF_BLOCK_VIEWS_$(1))))),ln -s $(abspath $(folder)) $(HANDOFF_WORK)/$(1)/layout/$(folder);)
@@ -139,20 +145,20 @@ $(HANDOFF_WORK)/$(1)/layout/build/$(2)/9_detail_route.odb: build/$(1)/final.def 
 	LEVEL=$(2) DEF=build/$(1)/final.def DATABASE=$$@ THREADS=$(THREADS) $$(PNR) scripts/handoff_database.tcl \
 	  > $(HANDOFF_WORK)/$(1)/database.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/database.log; exit 1; }
 endef
-$(foreach key,$(HANDOFF_FROM_DEF),$(eval $(call handoff_database_rule,$(key),$(call handoff_top,$(key)))))
+$(foreach key,$(HANDOFF_FROM_DEF),$(eval $(call handoff_database_rule,$(key),$(call handoff_layout,$(key)),$(call handoff_top,$(key)))))
 
 define handoff_def_view_rule
 $(HANDOFF)/$(1)/$(3)_$(2).lib $(if $(filter slow,$(2)),$(HANDOFF_WORK)/$(1)/abstract.lef) &: \
-    $(HANDOFF_WORK)/$(1)/layout/build/$(3)/9_detail_route.odb $(HANDOFF_WORK)/$(1)/views_$(2).sdc flow/views.tcl flow/open.tcl \
-    flow/settings.tcl flow/$(3)/settings.tcl
+    $(HANDOFF_WORK)/$(1)/layout/build/$(4)/9_detail_route.odb $(HANDOFF_WORK)/$(1)/views_$(2).sdc flow/views.tcl flow/open.tcl \
+    flow/settings.tcl flow/$(3)/settings.tcl flow/$(4)/settings.tcl
 	mkdir -p $(HANDOFF)/$(1)
-	cd $(HANDOFF_WORK)/$(1)/layout && LEVEL=$(3) CORNERS=$(2) SDC=$(abspath $(HANDOFF_WORK)/$(1)/views_$(2).sdc) \
+	cd $(HANDOFF_WORK)/$(1)/layout && LEVEL=$(4) CORNERS=$(2) SDC=$(abspath $(HANDOFF_WORK)/$(1)/views_$(2).sdc) \
 	  LIBERTY=$(abspath $(HANDOFF)/$(1)/$(3)_$(2).lib) $(if $(filter slow,$(2)),ABSTRACT=$(abspath $(HANDOFF_WORK)/$(1)/abstract.lef)) \
 	  THREADS=$(THREADS) $$(PNR) $(abspath flow/views.tcl) > $(abspath $(HANDOFF_WORK)/$(1)/views_$(2).log) 2>&1 \
 	  || { tail -20 $(abspath $(HANDOFF_WORK)/$(1)/views_$(2).log); exit 1; }
 endef
 $(foreach key,$(HANDOFF_FROM_DEF),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_def_view_rule,$(key),$(corner),$(call handoff_top,$(key))))))
+  $(eval $(call handoff_def_view_rule,$(key),$(corner),$(call handoff_top,$(key)),$(call handoff_layout,$(key))))))
 
 # The abstract writer closes each layer over the die's bounding box, which
 # the outline script cuts back to the die polygon.
