@@ -42,6 +42,14 @@ set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
 
+# A level with its shift scenes on their own corners' wires reads the
+# constraints again on these estimates. Read before them, the port budgets
+# of the 2.0 top took their mean tclk arrival from a tree without wires,
+# 0.8 ns late, and hold repair put 2 ns of delay cells on every pf_fail.
+if {$hold_scenes_per_corner} {
+  read_mode_constraints
+}
+
 # SCAN ENABLE AND ELECTRICAL REPAIR
 # The enable is held at 0 in the functional mode and switches only in
 # shift, where its buffer tree is judged.
