@@ -24,6 +24,86 @@ estimate_parasitics -placement
 
 source $flow_dir/beckum_rcf/strips.tcl
 
+# SINKS AT THE ROOT
+# A level may hang the top's own sinks of a clock straight on its mux
+# (root_sink_muxes), ahead of the tree that goes on to the slices, and
+# drop the buffers that led only to them. The builder balanced the rclk
+# reset synchronizers with a lockup latch and not with the slices'
+# registers, up to 1.9 ns late, and their rclk_rst_n reaches the slices
+# within half a period.
+proc tree_sinks {net} {
+  set sinks {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match clkbuf_* [get_full_name $cell]]} {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend sinks {*}[tree_sinks [get_nets -of_objects $output]]
+      }
+    } else {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+proc unloaded_tree_cells {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set net NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        incr removed
+        set found 1
+      }
+    }
+  }
+  return $removed
+}
+
+if {[info exists root_sink_muxes]} {
+  set block [ord::get_db_block]
+  foreach mux $root_sink_muxes {
+    set root [$block findNet [get_full_name [get_nets -of_objects [get_pins $mux/X]]]]
+    set moved {}
+    foreach pin [tree_sinks [get_nets -of_objects [get_pins $mux/X]]] {
+      set name [get_full_name $pin]
+      if {[string match u_slice* $name]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      $iterm disconnect
+      $iterm connect $root
+      lappend moved $name
+      puts "root sink of $mux: $name"
+    }
+
+    # One strong buffer at the mux drives them, since some lie a long way
+    # from it and the mux is a weak cell.
+    lassign [[$block findInst $mux] getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $root_sink_buffer -net [get_nets -of_objects [get_pins $mux/X]] -load_pins [get_pins $moved] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name root_sink -net_name root_sink
+  }
+  puts "tree cells left without loads and removed: [unloaded_tree_cells]"
+  estimate_parasitics -placement
+}
+
 # TREES BALANCED BY DELAY
 # The expect input registers launch on c2clk into the splitter on cclk, and
 # in shift mode tclk reaches every register through the trees of all
@@ -79,6 +159,14 @@ delay_tree u_hclk_mux.u_cell [all_registers -clock hclk -clock_pins] [all_regist
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
+
+# A level with its shift scenes on their own corners' wires reads the
+# constraints again on these estimates. Read before them, the port budgets
+# of the 2.0 top took their mean tclk arrival from a tree without wires,
+# 0.8 ns late, and hold repair put 2 ns of delay cells on every pf_fail.
+if {$hold_scenes_per_corner} {
+  read_mode_constraints
+}
 
 # HOLD AHEAD OF THE ROUTE
 # The clock pins of the log SRAMs, the expect input registers and the host

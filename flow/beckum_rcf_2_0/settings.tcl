@@ -25,3 +25,10 @@ set hold_scenes_per_corner 1
 # stage equals, so a small margin serves. On the first 2.0 top one shift
 # path lost 0.107 ns from the global route's estimate to the extraction.
 set route_hold_margin 0.03
+
+# CLOCK TREE
+# The rclk reset synchronizers and the top's other rclk sinks hang on
+# their clock mux, ahead of the slices' rclk pins, so that rclk_rst_n
+# leaves early enough for the slices' falling edge.
+set root_sink_muxes {u_rclk0_mux.u_cell u_rclk1_mux.u_cell}
+set root_sink_buffer sg13g2_buf_8
