@@ -78,6 +78,11 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks cclk]
 # another, so the same bound holds. Acknowledge and read data are held.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks cclk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks cclk] -to [get_clocks hclk]
+# rclk is asynchronous to cclk too. The only paths from cclk into an arm's
+# rclk registers are the scan links into its reset synchronizer, which
+# carry nothing in func, so they are bounded as the other crossings are.
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks cclk] -to [get_clocks {rclk0 rclk1}]
+set_false_path -hold -from [get_clocks cclk] -to [get_clocks {rclk0 rclk1}]
 
 # SCAN
 # In func the chip's test access holds scan_in. It drives the port only in

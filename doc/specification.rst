@@ -669,6 +669,11 @@ Every crossing keeps ``set_max_delay -ignore_clock_latency`` with ``set_false_pa
      - 7.5 ns, the sending ``cclk``, although ``hclk`` would allow 10 ns
      - 7.0
      - +5.610 (pointer)
+   * - ``cclk`` to ``rclk0`` and ``rclk1``, top
+     - scan links into each arm's ``rclk`` reset synchronizer, which carry nothing in ``func``
+     - 7.5 ns, as any crossing into an asynchronous clock
+     - 7.0
+     - not timed in the first timing, where the link was timed as a ``cclk`` path (``scan_lockup_7_231`` to ``u_rclk0_reset.stage[0]``, -0.048 ns)
    * - ``core_rst_n``, ``host_rst_n``
      - release to every reset synchronizer
      - 7.5 ns, so that each flush follows the port edge by a fixed count of ``cclk`` cycles
@@ -839,4 +844,4 @@ The budget column gives what must fit in the period at the slow corner, from the
 
 The bridge and top register paths run through the cone cells that the 1.1 ECO placed in the elbow's free sites, up to 342 um from their first places (*Release 1.1 ECO of the top*). A new synthesis and placement of the 1.1 RTL at 7.5 ns replaces them. Two classes outside this table also miss on the same layouts, and both are treated above. These are ``rclk_rst_n`` into slice 0 (-0.089 ns) and the bridge's held fields against the 7.0 ns bound (-0.486 ns).
 
-In ``func`` the top times the scan link from lockup latch ``scan_lockup_7_231`` into ``u_rclk0_reset.stage[0]`` as a ``cclk`` to ``rclk0`` path over half a period, because the top bounds no ``cclk`` and ``rclk`` pair. It has -0.048 ns at 7.5 ns (+0.439 ns at 8.474 ns). The constraints time it like a path within one clock, so the 2.0 scan stitching must keep that link short.
+In ``func`` the top times the scan link from lockup latch ``scan_lockup_7_231`` into ``u_rclk0_reset.stage[0]`` as a ``cclk`` to ``rclk0`` path over half a period, because the top bounds no ``cclk`` and ``rclk`` pair. It has -0.048 ns at 7.5 ns (+0.439 ns at 8.474 ns). In 2.0 the synchronizers take their ``rclk`` at the mux, ahead of the slices (section Clock tree of release 2.0), which makes that link 1.1 ns short when timed so. The 2.0 constraints therefore bound every ``cclk`` to ``rclk`` path as a crossing at 7.0 ns without clock latency, as ``rclk`` is asynchronous to ``cclk``. Only the scan links take that bound, and in ``shift`` they are timed on ``tclk`` as before.
