@@ -44,3 +44,18 @@ rcf_slice,setup_slack_ns,0.828578
 rcf_slice,synth_cells,17340
 rcf_slice,timed_endpoints,19505
 rcf_slice,wire_length_um,1.04234e+06
+rcf_slice-2.0,bench_cycles,12663
+rcf_slice-2.0,bench_pin_compares_per_cycle,32
+rcf_slice-2.0,cell_area_um2,343956
+rcf_slice-2.0,core_area_um2,1.23121e+06
+rcf_slice-2.0,die_area_um2,1.25083e+06
+rcf_slice-2.0,excepted_endpoints,42
+rcf_slice-2.0,exceptions,3
+rcf_slice-2.0,hold_slack_ns,0.083463
+rcf_slice-2.0,max_delays_ns,7
+rcf_slice-2.0,period_ns,7.5
+rcf_slice-2.0,power_mw,14.3858
+rcf_slice-2.0,setup_slack_ns,0.159872
+rcf_slice-2.0,synth_cells,17323
+rcf_slice-2.0,timed_endpoints,19505
+rcf_slice-2.0,wire_length_um,1.05767e+06
