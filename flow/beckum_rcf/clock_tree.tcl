@@ -24,6 +24,44 @@ estimate_parasitics -placement
 
 source $flow_dir/beckum_rcf/strips.tcl
 
+# TEST CLOCK TRUNK
+# In func tclk is an unclocked input, so electrical repair buffers its net
+# to the clock muxes with whatever meets the slew limit. A level may give
+# the buffers between the port and the muxes one strong master
+# (tclk_trunk_buffer), since in shift that net is the root of every tree.
+# On the 2.0 top they were single-strength buffers, and tclk reached the
+# rclk muxes 1.5 to 2.5 ns after 1.0's, which put the slices' rclk pins
+# more than 2.0 ns behind their cclk pins in shift.
+if {[info exists tclk_trunk_buffer]} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $tclk_trunk_buffer]
+  set nets [list [[$block findBTerm tclk] getNet]]
+  set swapped 0
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} {
+          continue
+        }
+        if {[[$inst getMaster] getName] ne $tclk_trunk_buffer} {
+          $inst swapMaster $master
+          incr swapped
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  puts "tclk trunk buffers made $tclk_trunk_buffer: $swapped"
+  estimate_parasitics -placement
+}
+
 # SINKS AT THE ROOT
 # A level may hang the top's own sinks of a clock straight on its mux
 # (root_sink_muxes), ahead of the tree that goes on to the slices, and

@@ -22,9 +22,13 @@ set hold_scenes_per_corner 1
 
 # REPAIR ON THE ROUTE
 # A last stage repairs hold on the extracted route, which the final timing
-# stage equals, so a small margin serves. On the first 2.0 top one shift
-# path lost 0.107 ns from the global route's estimate to the extraction.
-set route_hold_margin 0.03
+# stage equals. On the first 2.0 top one shift path lost 0.107 ns from the
+# global route's estimate to the extraction. Flat timing across the
+# slices takes the shift port budgets from a later mean tclk arrival than
+# the top alone does, and a margin of 0.03 ns left scan_en into the record
+# queues 0.039 ns short there at the slow corner. 0.10 ns took 1,079 cells
+# and 7.47% of the area, so the margin is 0.08 ns.
+set route_hold_margin 0.08
 
 # CLOCK TREE
 # The rclk reset synchronizers and the top's other rclk sinks hang on
@@ -32,3 +36,7 @@ set route_hold_margin 0.03
 # leaves early enough for the slices' falling edge.
 set root_sink_muxes {u_rclk0_mux.u_cell u_rclk1_mux.u_cell}
 set root_sink_buffer sg13g2_buf_8
+
+# In shift tclk is the root of every tree, so its buffers ahead of the
+# clock muxes are strong ones.
+set tclk_trunk_buffer sg13g2_buf_8
