@@ -63,7 +63,7 @@ $(call stage_2_0,$(1),3_grid,build/$(1)/2_scan.odb,flow/$(2)/grid.tcl,$$(SETTING
 $(call stage_2_0,$(1),4_global_place,build/$(1)/3_grid.odb,flow/global_place.tcl,$$(SETTINGS_2_0_$(1)))
 $(call stage_2_0,$(1),5_scan_stitch,build/$(1)/4_global_place.odb,flow/scan_stitch.tcl,$$(SETTINGS_2_0_$(1)))
 $(call stage_2_0,$(1),6_detail_place,build/$(1)/5_scan_stitch.odb,$(word 1,$(SCRIPTS_2_0_$(2))),$$(SETTINGS_2_0_$(1)) $(SOURCED_2_0_$(2)),build/$(1)/place.def build/$(1)/place.v)
-$(call stage_2_0,$(1),7_clock_tree,build/$(1)/6_detail_place.odb,$(word 2,$(SCRIPTS_2_0_$(2))),$$(BACK_END_2_0_$(1)) tools/clock_tree_options.tcl,,CORNERS="$(CORNERS_2_0)")
+$(call stage_2_0,$(1),7_clock_tree,build/$(1)/6_detail_place.odb,$(word 2,$(SCRIPTS_2_0_$(2))),$$(BACK_END_2_0_$(1)) tools/clock_tree_options.tcl flow/tree_edits.tcl,,CORNERS="$(CORNERS_2_0)")
 $(call stage_2_0,$(1),8_global_route,build/$(1)/7_clock_tree.odb,$(word 3,$(SCRIPTS_2_0_$(2))),$$(BACK_END_2_0_$(1)),,CORNERS="$(CORNERS_2_0)")
 
 # The router runs on 8 threads whatever THREADS says.

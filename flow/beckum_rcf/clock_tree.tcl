@@ -69,49 +69,7 @@ if {[info exists tclk_trunk_buffer]} {
 # reset synchronizers with a lockup latch and not with the slices'
 # registers, up to 1.9 ns late, and their rclk_rst_n reaches the slices
 # within half a period.
-proc tree_sinks {net} {
-  set sinks {}
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match clkbuf_* [get_full_name $cell]]} {
-      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-        lappend sinks {*}[tree_sinks [get_nets -of_objects $output]]
-      }
-    } else {
-      lappend sinks $pin
-    }
-  }
-  return $sinks
-}
-
-proc unloaded_tree_cells {} {
-  set block [ord::get_db_block]
-  set removed 0
-  set found 1
-  while {$found} {
-    set found 0
-    foreach inst [$block getInsts] {
-      if {![string match clkbuf_* [$inst getName]]} {
-        continue
-      }
-      set net NULL
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set net [$iterm getNet]
-        }
-      }
-      if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
-        odb::dbInst_destroy $inst
-        if {$net ne "NULL"} {
-          odb::dbNet_destroy $net
-        }
-        incr removed
-        set found 1
-      }
-    }
-  }
-  return $removed
-}
+source $flow_dir/tree_edits.tcl
 
 if {[info exists root_sink_muxes]} {
   set block [ord::get_db_block]
@@ -191,6 +149,37 @@ proc delay_tree {mux own_pins target_pins} {
 set split_pins [get_pins -of_objects [get_cells u_expect_split.*] -filter "is_register_clock==1"]
 delay_tree u_c2clk_mux.u_cell [all_registers -clock c2clk -clock_pins] $split_pins
 delay_tree u_hclk_mux.u_cell [all_registers -clock hclk -clock_pins] [all_registers -clock cclk -clock_pins]
+
+# SLICE CLOCK PINS
+# The builder balances a slice's cclk pin by the latest clock path of its
+# model, so a slice with a few late registers has its bulk clocked ahead of
+# the top's own. A level may delay each slice's pin until the slice's mean
+# register arrival (slice_cclk_latency behind the pin) meets the mean of the
+# top's own cclk registers, so that cclk stays within its skew across the
+# block.
+if {[info exists slice_cclk_latency]} {
+  set own_pins {}
+  foreach pin [all_registers -clock cclk -clock_pins] {
+    if {![string match u_slice* [get_full_name $pin]]} {
+      lappend own_pins $pin
+    }
+  }
+  set target [expr {[mean_arrival $own_pins] - $slice_cclk_latency}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach slice [get_cells -filter "ref_name == $slice_master" *] {
+    set pin [get_pins [get_full_name $slice]/cclk]
+    set box [[[ord::get_db_block] findInst [get_full_name $slice]] findITerm cclk]
+    set box [$box getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    set added 0
+    while {[mean_arrival [list $pin]] < $target - $balance_step / 2.0 && $added < $balance_max_buffers} {
+      insert_buffer -buffer_cell $balance_buffer -load_pins $pin -location $location -buffer_name slice_delay -net_name slice_delay
+      incr added
+      estimate_parasitics -placement
+    }
+    puts [format "%s/cclk delayed by %d buffers to %.3f ns, target %.3f ns" [get_full_name $slice] $added [mean_arrival [list $pin]] $target]
+  }
+}
 
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets count from the mean register arrival, which exists only now.

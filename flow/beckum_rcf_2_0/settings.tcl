@@ -40,3 +40,8 @@ set root_sink_buffer sg13g2_buf_8
 # In shift tclk is the root of every tree, so its buffers ahead of the
 # clock muxes are strong ones.
 set tclk_trunk_buffer sg13g2_buf_8
+
+# The 2.0 slice's cclk registers are reached 1.05 ns after its pin on
+# average at the slow corner (its whole sign-off), and its read data
+# registers up to 0.36 ns later, which its model gives as its latest path.
+set slice_cclk_latency 1.05
