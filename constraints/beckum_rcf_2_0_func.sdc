@@ -90,8 +90,8 @@ set_false_path -hold -from [get_clocks cclk] -to [get_clocks {rclk0 rclk1}]
 # No edge launches a change while cclk runs, so scan_in is timed as a
 # value present at the clock edge. The sign-off takes no input budget of
 # zero, so 0.1 ns stays outside. Nothing samples scan_out in func, so its
-# path gets the whole period.
+# path gets the whole period less the same 0.1 ns.
 set_input_delay {*}[at_mean_arrival cclk] -max 0.1 [get_ports scan_in*]
 set_input_delay {*}[at_mean_arrival cclk] -min 0.0 [get_ports scan_in*]
-set_output_delay {*}[at_mean_arrival cclk] -max 0.0 [get_ports scan_out*]
+set_output_delay {*}[at_mean_arrival cclk] -max 0.1 [get_ports scan_out*]
 set_output_delay {*}[at_mean_arrival cclk] -min 0.0 [get_ports scan_out*]

@@ -166,3 +166,23 @@ The state of each finding comes from what was run. A bench run is a test of the 
      - minor
      - The interface gives the all-low response for the stopped cycles and how such halves are judged; the ``align`` run restarts every read side during a pattern and checks them.
      - passed (bench run ``align``, checks ``restart_stopped_compare``, ``restart_records``, ``restart_counters`` and ``restart_bitmap``; slice mutants 27 of 30, *Elastic buffer restart in the testbench*)
+   * - DR31
+     - The 1.1 ECO's last repair read 126 ``shift`` hold endpoints down to -0.80 ns that final timing does not see, and added 71 hold cells. The ``shift`` scenes took no extracted wires, since ``read_spef -corner`` reaches only the functional scene of that name, and the port budgets took their reference register before the wires were read.
+     - serious
+     - A setting that 2.0 turns on gives each ``shift`` scene its own corner's estimates and extracted file, and reads the constraints again behind each file and on the tree's estimates. 1.0 and 1.1 keep their stages and cells.
+     - measured: the 1.1 ECO's last stage rerun with the setting added 7 hold cells instead of 71 at the same final timing (*Hold repair across corners*); the 2.0 route repair's first report read ``shift`` hold -0.04 ns on one endpoint where it had read -0.26 ns on 197 (*Release 2.0 implementation*)
+   * - DR32
+     - The 1.1 top's timing models were not compared with 1.0's at the ports, so chip integration could not see what the ECO moved.
+     - minor
+     - A comparison of two releases' models arc by arc at every port and corner, with the largest changes in the integration notes, for 1.1 and 2.0.
+     - measured: ``make model-compare-1.1`` and ``make model-compare-2.0`` (*Timing models of release 1.1 against 1.0*; integration notes, section Timing models across releases); a truncated model is refused (*Bad inputs of the project's checks*)
+   * - DR33
+     - In 1.1 the elbow had 1 to 7% of free sites round ``u_top_regs``, and the detailed route led new nets round it at up to three times their length. At 7.5 ns the elbow was the likely limit of the top.
+     - serious
+     - The 2.0 top's density and congestion maps at the global route were read before any fix. The 2.0 placement puts the bridge and top registers in the east column with 26% of the sites free, and no fix was needed.
+     - measured: maps and detours of the 1.0 and 2.0 tops, 42 elbow nets routed over twice their half perimeter against 97 in 1.0, worst elbow path +0.666 ns at 7.5 ns (*Elbow of the 2.0 top at the global route*)
+   * - DR34
+     - The worst 1.0 and 1.1 top path ran from ``scan_in[6]`` into slice 3 in ``func``, against a 5.0 ns budget that assumed a ``cclk`` register outside launching 5.0 ns after each edge. It had -0.740 ns at 7.5 ns.
+     - serious
+     - In ``func`` the chip's test access holds ``scan_in``, and ``scan_mode`` changes only under reset, so the 2.0 top takes ``scan_in`` as a value present at the edge and ``scan_out`` as sampled by nothing, each with 0.1 ns outside (the sign-off's least). The slice keeps its interface budgets for the top's wire.
+     - measured: ``scan_in[6]`` +4.260 ns at 7.5 ns on the routed 1.1 top with no budget outside (*Release 2.0 first timing*), 0.1 ns less under the committed one; the 2.0 top meets setup with +0.527 ns worst (*Release 2.0 implementation*)

@@ -751,7 +751,7 @@ Scan ports in ``func``
 The worst path of the 1.0 and 1.1 tops runs from ``scan_in[6]`` into slice 3 in ``func``, against a 5.0 ns budget on ``scan_in`` that the constraints set only so that no port is left untimed. It had +0.234 ns on the 1.1 top and -0.740 ns at 7.5 ns. That budget assumed a register outside, clocked by ``cclk``, that launches a new value 5.0 ns after each edge. Nothing does.
 
 * In ``func``, ``scan_mode`` and ``scan_en`` are 0. The chip's test access drives ``scan_in`` only in ``shift``, on ``tclk``, and ``scan_mode`` may change only while both resets are asserted (*Beckum-RCF integration notes*, section Resets). While ``cclk`` runs in ``func`` no edge changes ``scan_in``, so its value is present at every clock edge.
-* The top therefore times ``scan_in`` as a value present at the edge, with an input delay of 0.1 ns, the least that the sign-off takes. ``scan_out`` is not sampled in ``func``, so it gets an output delay of 0.0 ns and its path may take the whole period.
+* The top therefore times ``scan_in`` as a value present at the edge, with an input delay of 0.1 ns, the least that the sign-off takes. ``scan_out`` is not sampled in ``func``, so it gets the same least budget of 0.1 ns and its path may take the rest of the period.
 * In the slice, what reaches ``scan_in`` in ``func`` is that static value through the top's wire from the north pins, 1.60 ns to slice 3 in 1.1, so the pin takes the interface input budget. The slice's ``scan_out`` feeds the top's next chain register, which ``cclk`` clocks in ``func`` like any interface register, so it takes the interface output budget.
 
 Both are budgets, so the paths stay timed and need no proof, as a false path would. With them the ``scan_in[6]`` path has +4.260 ns at 7.5 ns under an input delay of 0.0 ns (*Release 2.0 first timing*), 0.1 ns less under the committed 0.1 ns, and the slice's ``scan_in`` and ``scan_out`` pins +1.618 ns and +0.565 ns. The ``shift`` constraints do not change, since none of their budgets depends on ``cclk``'s period.
@@ -845,3 +845,17 @@ The budget column gives what must fit in the period at the slow corner, from the
 The bridge and top register paths run through the cone cells that the 1.1 ECO placed in the elbow's free sites, up to 342 um from their first places (*Release 1.1 ECO of the top*). A new synthesis and placement of the 1.1 RTL at 7.5 ns replaces them. Two classes outside this table also miss on the same layouts, and both are treated above. These are ``rclk_rst_n`` into slice 0 (-0.089 ns) and the bridge's held fields against the 7.0 ns bound (-0.486 ns).
 
 In ``func`` the top times the scan link from lockup latch ``scan_lockup_7_231`` into ``u_rclk0_reset.stage[0]`` as a ``cclk`` to ``rclk0`` path over half a period, because the top bounds no ``cclk`` and ``rclk`` pair. It has -0.048 ns at 7.5 ns (+0.439 ns at 8.474 ns). In 2.0 the synchronizers take their ``rclk`` at the mux, ahead of the slices (section Clock tree of release 2.0), which makes that link 1.1 ns short when timed so. The 2.0 constraints therefore bound every ``cclk`` to ``rclk`` path as a crossing at 7.0 ns without clock latency, as ``rclk`` is asynchronous to ``cclk``. Only the scan links take that bound, and in ``shift`` they are timed on ``tclk`` as before.
+
+Clock tree of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 2.0 levels build their trees as 1.0 does, with four changes that their settings select (*Release 2.0 implementation*).
+
+* Slice. The bitmap's read data registers are clocked one delay cell (``sg13g2_dlygate4sd1_1``) after their tree leaves, 0.22 to 0.33 ns at the slow corner, so that the SRAM's 6.95 ns access fits the period. The read path has +0.160 ns, and the registers' paths onward about 4 ns. The slice's ``cclk`` registers are reached 0.973 to 1.414 ns after its pin, a skew of 0.440 ns against 0.5 ns.
+* Top, ``rclk``. Each arm's reset synchronizers and the lockup latches on its ``rclk`` tree hang on one ``sg13g2_buf_8`` at the clock mux, ahead of the slices' ``rclk`` pins, because ``rclk_rst_n`` must reach the slices' falling edge within half a period and the tree builder had balanced these few sinks among themselves, up to 1.9 ns late.
+* Top, ``tclk``. The buffers between the ``tclk`` port and the clock muxes are ``sg13g2_buf_8``, because in ``shift`` that net is the root of every tree. The slices' ``rclk`` pins then stay within 0.60 ns of their ``cclk`` pins in ``shift``, against the 2.0 ns budget.
+* Top, slice pins. Each slice's ``cclk`` pin is delayed until the pin's arrival plus 1.05 ns, the slice's mean latency, meets the mean arrival of the top's own ``cclk`` registers. The builder balances a slice pin by its model's latest path (1.41 ns, the read data registers), which had left the slices' registers up to 0.9 ns ahead of the top's.
+
+Across the block ``cclk`` reaches its registers 2.697 to 3.240 ns after the port at the slow corner, a skew of 0.543 ns against 0.8 ns (project's clock tree check on the released 2.0 layouts).
+
+Both 2.0 levels end with a hold repair on the extracted route, with 0.03 ns in hand in the slice and 0.08 ns at the top. The top's margin covers flat timing, which takes the ``shift`` port budgets from a later mean ``tclk`` arrival than the top alone does.

@@ -96,8 +96,8 @@ output_ns = [0.0, 10.0]
 
 # In func nothing changes scan_in while cclk runs and nothing samples
 # scan_out, so both are timed as values present at the clock edge
-# (specification, section Scan ports in func). The sign-off takes no input
-# budget of zero, so scan_in keeps 0.1 ns outside.
+# (specification, section Scan ports in func). The sign-off takes no
+# budget of zero, so both keep 0.1 ns outside.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
@@ -106,7 +106,7 @@ input_ns = [0.0, 0.1]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 
 # SPEED GRADE
 # Release 2.0 clocks cclk and both rclks at 7.5 ns and c2clk at 15.0 ns,

@@ -89,12 +89,30 @@ if {[info exists root_sink_muxes]} {
       puts "root sink of $mux: $name"
     }
 
-    # One strong buffer at the mux drives them, since some lie a long way
-    # from it and the mux is a weak cell.
+    # One cell at the mux drives them, and sinks far from the mux take a
+    # strong buffer of their own beside them.
     lassign [[$block findInst $mux] getLocation] x y
     set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $root_sink_buffer -net [get_nets -of_objects [get_pins $mux/X]] -load_pins [get_pins $moved] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name root_sink -net_name root_sink
+    set root_cell [insert_buffer -buffer_cell $root_sink_buffer -net [get_nets -of_objects [get_pins $mux/X]] \
+      -load_pins [get_pins $moved] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name root_sink -net_name root_sink]
+    set far {}
+    foreach name $moved {
+      lassign [[$block findInst [get_full_name [get_cells -of_objects [get_pins $name]]]] getLocation] sink_x sink_y
+      if {abs($sink_x - $x) + abs($sink_y - $y) > $root_sink_reach * $dbu} {
+        lappend far $name
+        lappend far_x $sink_x
+        lappend far_y $sink_y
+      }
+    }
+    if {[llength $far]} {
+      set centre_x [expr {[tcl::mathop::+ {*}$far_x] / double([llength $far]) / $dbu}]
+      set centre_y [expr {[tcl::mathop::+ {*}$far_y] / double([llength $far]) / $dbu}]
+      insert_buffer -buffer_cell $balance_buffer_strong -load_pins [get_pins $far] -location [list $centre_x $centre_y] \
+        -buffer_name root_sink_far -net_name root_sink_far
+      puts "far sinks of $mux: $far"
+    }
+    unset -nocomplain far_x far_y
   }
   puts "tree cells left without loads and removed: [unloaded_tree_cells]"
   estimate_parasitics -placement

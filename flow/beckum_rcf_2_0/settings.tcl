@@ -30,12 +30,22 @@ set hold_scenes_per_corner 1
 # and 7.47% of the area, so the margin is 0.08 ns.
 set route_hold_margin 0.08
 
+# The route repair of the top also mends slew and setup. A weak gate that
+# the detailed route left driving 0.21 pF round the elbow cost one path
+# 2.5 ns, which no estimate had shown.
+set route_repair_setup_margin 0.05
+
 # CLOCK TREE
-# The rclk reset synchronizers and the top's other rclk sinks hang on
-# their clock mux, ahead of the slices' rclk pins, so that rclk_rst_n
-# leaves early enough for the slices' falling edge.
+# The rclk reset synchronizers and the top's other rclk sinks hang on a
+# delay cell at their clock mux, ahead of the slices' rclk pins, so that
+# rclk_rst_n leaves early enough for the slices' falling edge. The delay
+# keeps them within 1.2 ns of tclk's mean arrival in shift, where they are
+# port registers. Sinks over 300 um from the mux take a strong buffer of
+# their own, for the clock pin slew.
 set root_sink_muxes {u_rclk0_mux.u_cell u_rclk1_mux.u_cell}
-set root_sink_buffer sg13g2_buf_8
+set root_sink_buffer sg13g2_dlygate4sd3_1
+set root_sink_reach 300.0
+set balance_buffer_strong sg13g2_buf_8
 
 # In shift tclk is the root of every tree, so its buffers ahead of the
 # clock muxes are strong ones.
