@@ -240,3 +240,43 @@ fill. Each record below the table gives the causes and the report lines.
      -
      -
      - *Hold repair across corners*
+   * - release 2.0, build 2 (2.0 constraints, shift scenes on their own corners)
+     - slice 2.0
+     - final timing stage
+     - -0.096 (SRAM read)
+     - -0.105
+     - met
+     -
+     - 0
+     -
+     - *Release 2.0 implementation*
+   * - release 2.0, build 8 (route repair, strong tclk trunk)
+     - top 2.0
+     - project's checks, clock tree failed
+     - +0.603
+     - 0
+     - +0.125
+     -
+     - 0
+     -
+     - *Release 2.0 implementation*
+   * - release 2.0, released build
+     - slice 2.0
+     - sign-off, SIGNOFF PASS
+     - +0.160
+     - 0
+     - +0.083
+     -
+     - 0
+     - 343,956
+     - *Release 2.0 implementation*
+   * - release 2.0, released build
+     - top 2.0
+     - final timing stage and project's checks
+     - +0.051
+     - 0
+     - +0.121
+     - 15 edges over the adjusted capacity, none over the full
+     - 0
+     - 293,078
+     - *Release 2.0 implementation*; *Elbow of the 2.0 top at the global route*
