@@ -703,7 +703,7 @@ Release 1.1
 
 Release 1.1 adds the pass/fail enables ``PF_ENABLE0`` and ``PF_ENABLE1`` to the top (*Beckum-RCF interface*, section Pass/fail) as a functional ECO on the routed 1.0 top. The slice is not rebuilt. The top keeps its module name ``beckum_rcf``, its ports, pins and outline, and the constraints of release 1.0, so the chip sees the same boundary as before.
 
-``make handoff`` builds the views of both releases. The 1.1 top has the key ``beckum_rcf_1_1``. Its views are built from ``build/beckum_rcf_1_1/`` into ``build/handoff/beckum_rcf_1_1/``, with the same file names as the 1.0 top's views (``beckum_rcf.lef``, ``beckum_rcf_slow.lib`` and so on), so that one folder can replace the other. ``HANDOFF_LEVELS`` selects the keys:
+``make handoff`` builds the views of every release. The 1.1 top has the key ``beckum_rcf_1_1``. Its views are built from ``build/beckum_rcf_1_1/`` into ``build/handoff/beckum_rcf_1_1/``, with the same file names as the 1.0 top's views (``beckum_rcf.lef``, ``beckum_rcf_slow.lib`` and so on), so that one folder can replace the other. ``HANDOFF_LEVELS`` selects the keys:
 
 * ``make handoff`` builds ``rcf_slice``, ``beckum_rcf`` and ``beckum_rcf_1_1``.
 * ``make handoff HANDOFF_LEVELS="rcf_slice beckum_rcf"`` builds release 1.0 alone.
@@ -768,6 +768,49 @@ Chip integration sees these differences in 1.1:
 * The top's timing models are new. Section *Timing models across releases* compares them with 1.0's arc by arc at the ports. Inside the block, the worst setup slack fell from +0.364 to +0.234 ns and the worst hold rose from +0.024 to +0.059 ns (whole sign-offs, run record *Release 1.1 ECO of the top*).
 * Static IR drop is 0.52% at the top, 0.69% with the slice's, as in 1.0. The ``cclk`` insertion from the block port is 3.22 ns against 2.83 ns in 1.0, under the 5.1 ns limit, and the skew across the block 0.609 ns against 0.575 ns (project's clock tree check on the ECO's layout).
 * The chains are 4 or 5 flops longer, 14,231 scan flops in all, since the 37 new registers joined the top's share of them. The chain order is delivered with the 1.1 netlist.
+
+Release 2.0
+-----------
+
+Release 2.0 is the speed grade of 1.1 at 133 MHz. Both levels are implemented anew from the 1.1 RTL at 7.5 ns, on the 1.0 floorplans (*Release 2.0 implementation*). Chip integration puts it where 1.1 sits.
+
+What stays as in 1.1:
+
+* The top's module name ``beckum_rcf``, its ports, pins, pin order and outline, and the slice's pins, pin order and outline (checked against the 1.1 and 1.0 abstracts, below).
+* The function, the latency of 5 and 6 cycles and the registers, with ``ID`` at 0xBEC2. A speed grade is the same part.
+* The board's port budgets (responses 1.0 to 3.0 ns after ``rclk``, expect 7.6 ns, pass/fail 4.2 ns, host link 5.0 ns), the ``shift`` constraints and the minimum reset lengths of 120 ns.
+
+What changes:
+
+.. list-table:: Release 2.0 against 1.1 at the block's boundary
+   :header-rows: 1
+
+   * - Item
+     - 1.1
+     - 2.0
+   * - ``cclk``, ``rclk0``, ``rclk1`` period
+     - 8.474 ns
+     - 7.5 ns
+   * - ``c2clk`` period
+     - 16.948 ns
+     - 15.0 ns, ``cclk`` divided by two, edge-aligned
+   * - Reset ports and every crossing, bound without clock latency
+     - 8.0 ns
+     - 7.0 ns, and ``cclk`` to ``rclk0``/``rclk1`` is bounded too
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 5.0 ns outside
+     - 0.1 ns outside: the chip holds ``scan_in`` in ``func`` and samples no ``scan_out``
+   * - ``cclk`` insertion from the port to the latest register, slow corner
+     - 3.22 ns
+     - 3.48 ns (project's clock tree check)
+   * - Timing models
+     - 1.1 models
+     - new models at the three corners (section *Timing models across releases*)
+   * - Power on the sustained workload, typical corner
+     - 62.87 mW at 118 MHz (estimate)
+     - POWER_TOP mW at 133 MHz (estimate, whole sign-off of the 2.0 top)
+
+The chip must therefore time the block with the 2.0 models and constraints, keep the 7.0 ns bound on the reset ports in its own constraints, and supply ``cclk`` and ``c2clk`` at the 2.0 periods with the same edge alignment. ``make handoff`` builds the 2.0 views into ``build/handoff/rcf_slice_2_0/`` and ``build/handoff/beckum_rcf_2_0/``, under the same file names as the 1.0 and 1.1 views, and checks each one as it checks theirs. One more check holds the 2.0 top's abstract to the 1.1 top's pins, pin table and outline, and the 2.0 slice's to the 1.0 slice's (``build/handoff/checks/KEY/release.txt``).
 
 Timing models across releases
 -----------------------------
@@ -863,4 +906,45 @@ The reset arcs move the most of any input, but the chip holds the resets to thei
 Release 2.0
 ~~~~~~~~~~~
 
-Release 2.0 runs ``cclk`` at 7.5 ns, so its clock-related arcs are expected to differ from 1.0's. ``make model-compare-2.0`` compares the 2.0 top (``build/handoff/beckum_rcf_2_0/``) and the 2.0 slice (``build/handoff/rcf_slice_2_0/``) with the 1.0 models, into ``build/checks/models/beckum_rcf_2_0/`` and ``build/checks/models/rcf_slice_2_0/``. Its figures are not recorded here yet, because the 2.0 models had not been built when this comparison was written.
+The 2.0 models have the same pins and arcs as 1.0's at each corner, 685 arcs at the top and 236 at the slice, and none was added or removed (``make model-compare-2.0`` on the released 2.0 layouts). Since both levels were implemented anew at 7.5 ns, most arcs moved by more than 10 ps. The largest changes, over each table's points, lie at the tables' far ends (slews of 2.5 ns and loads of 0.3 to 1.2 pF):
+
+.. list-table:: Largest changes of the 2.0 top's models against 1.0 (``make model-compare-2.0``)
+   :header-rows: 1
+
+   * - Port group
+     - Slow
+     - Typical
+     - Fast
+     - Largest at
+   * - expect
+     - +5.564
+     - +3.588
+     - +2.294
+     - ``exp_ready`` rise transition at 1.2 pF; its maximum capacitance is now 0.3 pF
+   * - pass/fail
+     - +0.908
+     - +0.570
+     - +0.368
+     - ``pf_fail[21]`` clock to output
+   * - host link
+     - +1.319
+     - +0.804
+     - +0.532
+     - ``host_req_ready`` clock to output
+   * - responses
+     - +0.631
+     - -0.385
+     - +0.234
+     - setup and hold of the ``rsp`` pins against ``rclk``
+   * - resets
+     - -0.578
+     - -0.397
+     - -0.316
+     - ``host_rst_n`` setup
+   * - clocks
+     - +2.382
+     - +1.341
+     - +0.764
+     - ``rclk0`` minimum pulse width
+
+Chip integration must therefore time 2.0 with its own models at all three corners, keep the load on ``exp_ready`` under 0.3 pF, and allow for ``pf_fail`` and ``host_req_ready`` leaving up to 0.9 and 1.3 ns later at the slow corner than in 1.0, within their board budgets of 4.2 and 5.0 ns, which the 2.0 sign-off holds. The slice's 2.0 models moved most at its register bus (``reg_rdata`` clock to output 0.95 ns earlier at the slow corner) and at ``scan_en``, which is static in ``func``.

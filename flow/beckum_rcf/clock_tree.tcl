@@ -89,13 +89,16 @@ if {[info exists root_sink_muxes]} {
       puts "root sink of $mux: $name"
     }
 
-    # One cell at the mux drives them, and sinks far from the mux take a
-    # strong buffer of their own beside them.
+    # One cell at the mux delays them, a strong buffer behind it drives
+    # them, and sinks far from the mux take a strong buffer of their own
+    # beside them.
     lassign [[$block findInst $mux] getLocation] x y
     set dbu [$block getDbUnitsPerMicron]
-    set root_cell [insert_buffer -buffer_cell $root_sink_buffer -net [get_nets -of_objects [get_pins $mux/X]] \
+    insert_buffer -buffer_cell $root_sink_buffer -net [get_nets -of_objects [get_pins $mux/X]] \
       -load_pins [get_pins $moved] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name root_sink -net_name root_sink]
+      -buffer_name root_sink -net_name root_sink
+    insert_buffer -buffer_cell $balance_buffer_strong -net [get_nets -of_objects [lindex [get_pins $moved] 0]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name root_sink_drive -net_name root_sink_drive
     set far {}
     foreach name $moved {
       lassign [[$block findInst [get_full_name [get_cells -of_objects [get_pins $name]]]] getLocation] sink_x sink_y
