@@ -179,10 +179,10 @@ The state of each finding comes from what was run. A bench run is a test of the 
    * - DR33
      - In 1.1 the elbow had 1 to 7% of free sites round ``u_top_regs``, and the detailed route led new nets round it at up to three times their length. At 7.5 ns the elbow was the likely limit of the top.
      - serious
-     - The 2.0 top's density and congestion maps at the global route were read before any fix. The 2.0 placement puts the bridge and top registers in the east column with 26% of the sites free round them, and no fix was needed.
-     - measured: maps and detours of the 1.0 and 2.0 tops, 42 elbow nets routed over twice their half perimeter against 97 in 1.0, worst elbow path +0.772 ns at 7.5 ns (*Elbow of the 2.0 top at the global route*)
+     - The 2.0 top's density and congestion maps at the global route were read before any fix. The 2.0 placement puts the bridge and top registers in the east column with about a quarter of the sites free round them, and no fix was needed.
+     - measured: maps and detours of the 1.0 and 2.0 tops, 36 elbow nets routed over twice their half perimeter against 97 in 1.0, worst elbow path +0.604 ns at 7.5 ns (*Elbow of the 2.0 top at the global route*)
    * - DR34
      - The worst 1.0 and 1.1 top path ran from ``scan_in[6]`` into slice 3 in ``func``, against a 5.0 ns budget that assumed a ``cclk`` register outside launching 5.0 ns after each edge. It had -0.740 ns at 7.5 ns.
      - serious
      - In ``func`` the chip's test access holds ``scan_in``, and ``scan_mode`` changes only under reset, so the 2.0 top takes ``scan_in`` as a value present at the edge and ``scan_out`` as sampled by nothing, each with 0.1 ns outside (the sign-off's least). The slice keeps its interface budgets for the top's wire.
-     - measured: ``scan_in[6]`` +4.260 ns at 7.5 ns on the routed 1.1 top with no budget outside (*Release 2.0 first timing*), 0.1 ns less under the committed one; the 2.0 top meets setup with +0.051 ns worst (*Release 2.0 implementation*)
+     - measured: ``scan_in[6]`` +4.260 ns at 7.5 ns on the routed 1.1 top with no budget outside (*Release 2.0 first timing*), 0.1 ns less under the committed one; the 2.0 top meets setup with +0.190 ns worst (*Release 2.0 implementation*)

@@ -802,7 +802,7 @@ What changes:
      - 0.1 ns outside: the chip holds ``scan_in`` in ``func`` and samples no ``scan_out``
    * - ``cclk`` insertion from the port to the latest register, slow corner
      - 3.22 ns
-     - 3.48 ns (project's clock tree check)
+     - 3.44 ns (project's clock tree check)
    * - Timing models
      - 1.1 models
      - new models at the three corners (section *Timing models across releases*)

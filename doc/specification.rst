@@ -852,10 +852,10 @@ Clock tree of release 2.0
 The 2.0 levels build their trees as 1.0 does, with four changes that their settings select (*Release 2.0 implementation*).
 
 * Slice. The bitmap's read data registers are clocked one delay cell (``sg13g2_dlygate4sd1_1``) after their tree leaves, 0.22 to 0.33 ns at the slow corner, so that the SRAM's 6.95 ns access fits the period. The read path has +0.160 ns, and the registers' paths onward about 4 ns. The slice's ``cclk`` registers are reached 0.973 to 1.414 ns after its pin, a skew of 0.440 ns against 0.5 ns.
-* Top, ``rclk``. Each arm's reset synchronizers and the lockup latches on its ``rclk`` tree hang on one delay cell (``sg13g2_dlygate4sd3_1``) at the clock mux, ahead of the slices' ``rclk`` pins, because ``rclk_rst_n`` must reach the slices' falling edge within half a period and the tree builder had balanced these few sinks among themselves, up to 1.9 ns late. The delay keeps them within 1.2 ns of ``tclk``'s mean arrival in ``shift``, where they are port registers, and sinks over 300 um from the mux take an ``sg13g2_buf_8`` beside them.
-* Top, ``tclk``. The buffers between the ``tclk`` port and the clock muxes are ``sg13g2_buf_8``, because in ``shift`` that net is the root of every tree. The slices' ``rclk`` pins then stay within 0.49 ns of their ``cclk`` pins in ``shift``, against the 2.0 ns budget.
+* Top, ``rclk``. Each arm's reset synchronizers and the lockup latches on its ``rclk`` tree hang on one delay cell (``sg13g2_dlygate4sd3_1``) and an ``sg13g2_buf_8`` behind it at the clock mux, ahead of the slices' ``rclk`` pins, because ``rclk_rst_n`` must reach the slices' falling edge within half a period and the tree builder had balanced these few sinks among themselves, up to 1.9 ns late. The delay keeps them within 1.2 ns of ``tclk``'s mean arrival in ``shift``, where they are port registers, and sinks over 300 um from the mux take an ``sg13g2_buf_8`` beside them.
+* Top, ``tclk``. The buffers between the ``tclk`` port and the clock muxes are ``sg13g2_buf_8``, because in ``shift`` that net is the root of every tree. The slices' ``rclk`` pins then stay within 0.56 ns of their ``cclk`` pins in ``shift``, against the 2.0 ns budget.
 * Top, slice pins. Each slice's ``cclk`` pin is delayed until the pin's arrival plus 1.05 ns, the slice's mean latency, meets the mean arrival of the top's own ``cclk`` registers. The builder balances a slice pin by its model's latest path (1.41 ns, the read data registers), which had left the slices' registers up to 0.9 ns ahead of the top's.
 
-Across the block ``cclk`` reaches its registers 2.814 to 3.478 ns after the port at the slow corner, a skew of 0.663 ns against 0.8 ns (project's clock tree check on the released 2.0 layouts).
+Across the block ``cclk`` reaches its registers 2.771 to 3.437 ns after the port at the slow corner, a skew of 0.667 ns against 0.8 ns (project's clock tree check on the released 2.0 layouts).
 
 Both 2.0 levels end with a hold repair on the extracted route, with 0.03 ns in hand in the slice and 0.08 ns at the top. The top's margin covers flat timing, which takes the ``shift`` port budgets from a later mean ``tclk`` arrival than the top alone does. At the top that stage also repairs slew and setup, with 0.05 ns in hand, because the detailed route can leave a weak gate on a long wire round the elbow.

@@ -273,10 +273,10 @@ fill. Each record below the table gives the causes and the report lines.
    * - release 2.0, released build
      - top 2.0
      - final timing stage and project's checks
-     - +0.051
+     - +0.190
      - 0
-     - +0.121
-     - 15 edges over the adjusted capacity, none over the full
+     - +0.104
+     - 9 edges over the adjusted capacity, none over the full
      - 0
-     - 293,078
+     - 297,072
      - *Release 2.0 implementation*; *Elbow of the 2.0 top at the global route*

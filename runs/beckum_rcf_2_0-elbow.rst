@@ -75,7 +75,7 @@ The record queues (1,992 registers) fill the north band as before.
      - x 3,947 to 4,240, y 3,321 to 3,978
    * - Sites taken in the bins round ``u_top_regs``
      - 90.5% (42 of 76 bins at 95% or more)
-     - 74.0% (none of 60 bins at 95% or more)
+     - 75.6% (1 of 60 bins at 95% or more)
 
 Congestion rose. The router's last global route of the 1.0 top printed::
 
@@ -83,12 +83,12 @@ Congestion rose. The router's last global route of the 1.0 top printed::
 
 and that of the 2.0 top::
 
-   [INFO GRT-9010] 15 gcell edges exceed the adjusted capacity by 15 tracks; all have free tracks.
+   [INFO GRT-9010] 9 gcell edges exceed the adjusted capacity by 9 tracks; all have free tracks.
 
 Every such edge is within the layer's full capacity, which the adjustment
 of 0.2 leaves in hand. The figure varies from build to build: earlier 2.0
 builds on the same floorplan printed 8 to 134 such edges. The guide count
-shows where the demand gathers: 725 gcells of the elbow at or over the
+shows where the demand gathers: 549 gcells of the elbow at or over the
 adjusted capacity against 525 in 1.0, most of them on Metal3, at the east
 ends of the log SRAMs and at the east end of the band between them, where
 the log's write data, the record queues and the pass/fail elbow registers
@@ -117,18 +117,18 @@ top's last routed database:
      - 123
      - 44
    * - 2.0
-     - 6,959
-     - 368
-     - 42
-     - 20
+     - 6,766
+     - 217
+     - 36
+     - 14
 
-The longest 2.0 detours, up to 7.1 times, are three buffer nets of the
-repair (``net26472``, ``net26811`` and ``net23611``) that go round a log
+The longest 2.0 detours, up to 6.2 times, are three buffer nets of the
+repair (``net23612``, ``net23609`` and ``net26406``) that go round a log
 SRAM to a pin on its other side. The router left no marker. The 2.0 top's
 worst setup path in the elbow, record arbitration into the log's write
 data (``u_record_arbiter.last_grant[2]`` to ``u_fail_log.write_data[15]``),
-has +0.772 ns at the slow corner, against +0.051 ns for the top's worst
-path, ``rclk_rst_n`` into slice 0 at the notch (final timing stage). The
+has +0.604 ns at the slow corner, against +0.190 ns for the top's worst
+path, the scan link from slice 0 into its lockup latch (final timing stage). The
 route repair mended a weak gate that the detailed route of one build had
 left on a long wire here (*Release 2.0 implementation*).
 

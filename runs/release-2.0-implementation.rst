@@ -64,9 +64,13 @@ for hold, which the sign-off equals.
      - 
      - -0.213, +0.122
      - The new placement left a weak gate driving 0.21 pF round the elbow after the detailed route, 2.54 ns on the path from ``u_record_arbiter.last_grant[2]`` into the log's write data.
-   * - 11, route repair of slew and setup too (released)
+   * - 11, route repair of slew and setup too
      - +0.160, +0.084
      - +0.051, +0.121
+     - The project's checks passed; the sign-off's ``clocks`` failed on 935 ps of clock slew at ``u_rclk0_reset.stage[0]``, which the delay cell drove together with the 1.7 mm branch to the far sinks.
+   * - 12, a strong buffer behind the delay cell (released)
+     - +0.160, +0.084
+     - +0.190, +0.104
      - Every target met (below).
 
 Build 1 used the first 2.0 constraints, the 1.0 ones with the periods
@@ -222,9 +226,9 @@ sign-off) meets the mean arrival of the top's own ``cclk`` registers. That
 took 3 to 6 buffers a slice. On build 9 and on the released build::
 
    block  cclk       13236     2.697   3.240  0.543    0.8              5.1
-   block  cclk       13236     2.814   3.478  0.663    0.8              5.1
+   block  cclk       13236     2.771   3.437  0.667    0.8              5.1
 
-and in ``shift`` the slices' ``rclk`` pins stand at most 0.49 ns from
+and in ``shift`` the slices' ``rclk`` pins stand at most 0.56 ns from
 their ``cclk`` pins (project's flat timing).
 
 Sign-off of the top
@@ -259,6 +263,16 @@ Its first report read ``cclk`` setup -0.35 ns at the slow corner, and the
 final timing +0.531 ns. The slice's route repair stays hold-only, with its
 cells locked, and the slice came out byte for byte as signed off.
 
+On build 11 the sign-off's ``clocks`` failed once more, on the delay cell
+at the ``rclk0`` mux, which drove the near synchronizer stage and the long
+branch to the far buffer itself::
+
+   fail slew/func/typ_1p20V_25C: 934.78 ps (at most 150), u_rclk0_reset.stage[0]$_DFF_PN0_/CLK; 10 of 3112 pins over
+
+An ``sg13g2_buf_8`` behind the delay cell now drives all the moved sinks,
+and the sign-off's ``clocks``, ``sdc``, ``slack`` and ``electrical`` pass
+on build 12 (run with ``--only``).
+
 Released build
 --------------
 
@@ -275,19 +289,19 @@ Released build
      - +11.26 / +12.20 / +12.76
      - +0.307 / +0.170 / +0.083
    * - top, ``func``
-     - +0.051 / +0.446 / +0.514
-     - +0.301 / +0.200 / +0.121
+     - +0.190 / +0.380 / +0.463
+     - +0.338 / +0.215 / +0.124
    * - top, ``shift``
-     - +1.786 / +4.460 / +5.910
-     - +0.301 / +0.200 / +0.122
+     - +3.769 / +5.708 / +6.780
+     - +0.278 / +0.186 / +0.104
 
-The slice's worst setup is the SRAM read. The top's is ``rclk_rst_n`` from
-``u_rclk0_reset.stage[1]`` into slice 0, which the delay cell at the
-``rclk0`` mux brought from about +0.5 ns to +0.051 ns; its next worst are
-the responses into slice 1. The route repair added 10 cells to the slice,
-and 411 to the top, where it moved or resized 252. Hold cells take 0.46% of
-the slice's standard-cell area and 5.42% of the top's (project's hold
-buffer check). The sign-off figures and the project's checks on this
+The slice's worst setup is the SRAM read. The top's is the scan link from
+slice 0 into its lockup latch, timed on ``cclk`` in ``func``, and the
+responses into slice 0 next (+0.206 ns). The route repair added 10 cells to
+the slice, and 307 to the top, where it moved or resized 171. Hold cells
+take 0.46% of the slice's standard-cell area and 6.66% of the top's, and
+flat timing across both levels meets hold by +0.017 ns at the fast corner
+in ``func`` (project's checks). The sign-off figures and the project's checks on this
 build are in the release record of the README and in ``runs/signoff.csv``.
 
 Not run
