@@ -29,6 +29,21 @@ beckum_rcf-1.1,setup_slack_ns,0.233848
 beckum_rcf-1.1,synth_cells,7346
 beckum_rcf-1.1,timed_endpoints,22668
 beckum_rcf-1.1,wire_length_um,1.61557e+06
+beckum_rcf-2.0,bench_cycles,12663
+beckum_rcf-2.0,bench_pin_compares_per_cycle,32
+beckum_rcf-2.0,cell_area_um2,297072
+beckum_rcf-2.0,core_area_um2,1.08487e+07
+beckum_rcf-2.0,die_area_um2,1.76698e+07
+beckum_rcf-2.0,excepted_endpoints,444
+beckum_rcf-2.0,exceptions,11
+beckum_rcf-2.0,hold_slack_ns,0.104293
+beckum_rcf-2.0,max_delays_ns,7
+beckum_rcf-2.0,period_ns,7.5
+beckum_rcf-2.0,power_mw,71.1145
+beckum_rcf-2.0,setup_slack_ns,0.190284
+beckum_rcf-2.0,synth_cells,7346
+beckum_rcf-2.0,timed_endpoints,22668
+beckum_rcf-2.0,wire_length_um,1.56179e+06
 rcf_slice,bench_cycles,12097
 rcf_slice,bench_pin_compares_per_cycle,32
 rcf_slice,cell_area_um2,341764
