@@ -808,7 +808,7 @@ What changes:
      - new models at the three corners (section *Timing models across releases*)
    * - Power on the sustained workload, typical corner
      - 62.87 mW at 118 MHz (estimate)
-     - POWER_TOP mW at 133 MHz (estimate, whole sign-off of the 2.0 top)
+     - 71.11 mW at 133 MHz (estimate, whole sign-off of the 2.0 top)
 
 The chip must therefore time the block with the 2.0 models and constraints, keep the 7.0 ns bound on the reset ports in its own constraints, and supply ``cclk`` and ``c2clk`` at the 2.0 periods with the same edge alignment. ``make handoff`` builds the 2.0 views into ``build/handoff/rcf_slice_2_0/`` and ``build/handoff/beckum_rcf_2_0/``, under the same file names as the 1.0 and 1.1 views, and checks each one as it checks theirs. One more check holds the 2.0 top's abstract to the 1.1 top's pins, pin table and outline, and the 2.0 slice's to the 1.0 slice's (``build/handoff/checks/KEY/release.txt``).
 
