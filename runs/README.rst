@@ -280,3 +280,13 @@ fill. Each record below the table gives the causes and the report lines.
      - 0
      - 297,072
      - *Release 2.0 implementation*; *Elbow of the 2.0 top at the global route*
+   * - release 2.0, make signoff on a clean checkout of 9472c6d, then each configuration with ``--release``
+     - all five configurations
+     - sign-off, SIGNOFF PASS for each
+     - +0.160 slice 2.0, +0.190 top 2.0
+     - 0
+     - +0.083 slice 2.0, +0.104 top 2.0
+     -
+     - 0
+     -
+     - *Release 2.0 implementation*; ``runs/release-2.0-signoff-excerpt.txt``
