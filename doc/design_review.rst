@@ -3,7 +3,7 @@ Beckum-RCF design review
 
 The plan was reviewed before any design work, by working concrete cases through it and recomputing its budgets. DR1 to DR14 come from that review. DR15 to DR20 come from a later review of the plan, and the interface note (*Beckum-RCF interface*) settles them. Every fix below is part of the specification or the interface note.
 
-DR21 comes from the top floorplan runs rather than from a review. Its fix changes the block's outline, and with it the notch that the block leaves to the neighbouring pin-electronics timing block (*Beckum-RCF integration notes*, section Outline and pins). DR22 to DR27 come from the closure runs, the top's second whole sign-off and the runs that followed it up to the third pass (*Third pass to sign-off*). DR28 to DR30 come from the review of release 1.0 and the release 1.1 ECO (*Release 1.1 ECO of the top*).
+DR21 comes from the top floorplan runs rather than from a review. Its fix changes the block's outline, and with it the notch that the block leaves to the neighbouring pin-electronics timing block (*Beckum-RCF integration notes*, section Outline and pins). DR22 to DR27 come from the closure runs, the top's second whole sign-off and the runs that followed it up to the third pass (*Third pass to sign-off*). DR28 to DR30 come from the review of release 1.0 and the release 1.1 ECO (*Release 1.1 ECO of the top*). DR35 to DR38 come from the review of the clock gating of release 2.1, held on the proposal before its RTL was written. The review worked every enable against the present load conditions of its registers and found them exact, so its findings concern one enable's clock domain, what the locked testbench exercises, the number of gates and the slice's skew.
 
 The state of each finding comes from what was run. A bench run is a test of the top-level testbench with its named checks, as the top's first whole sign-off ran it on the RTL (*Top clock trees and routing*, section Taller slice and sign-off). All eleven bench runs passed there, and again in the top's third-pass whole sign-off, which caught 30 of 30 mutants. The bitmap merge proof was run on the committed RTL for these notes, and its ``prove`` task passed while ``broken`` failed as it must and ``reach`` reached every cover. Layout figures name their run record. A state is "passed" for a run and its checks, "measured" for a figure from a record, and "open" for an item of the sign-off's pending list.
 
@@ -186,3 +186,23 @@ The state of each finding comes from what was run. A bench run is a test of the 
      - serious
      - In ``func`` the chip's test access holds ``scan_in``, and ``scan_mode`` changes only under reset, so the 2.0 top takes ``scan_in`` as a value present at the edge and ``scan_out`` as sampled by nothing, each with 0.1 ns outside (the sign-off's least). The slice keeps its interface budgets for the top's wire.
      - measured: ``scan_in[6]`` +4.260 ns at 7.5 ns on the routed 1.1 top with no budget outside (*Release 2.0 first timing*), 0.1 ns less under the committed one; the 2.0 top meets setup with +0.190 ns worst (*Release 2.0 implementation*)
+   * - DR35
+     - The proposed enable of the register bridge's bus registers, ``inband_valid[t] || host_issue[t]``, reads ``host_issue``, which decodes ``held_target``, an ``hclk`` register of the host link. On the 2.0 top that cone reaches ``bus_write[0]`` in 5.155 ns at the slow corner, timed only by the 7.0 ns bound of the ``hclk`` to ``cclk`` crossing, so the gate's enable would be a crossing path and the gate would open in states that the crossing's qualifier does not cover.
+     - serious
+     - The gate of target ``t`` opens on ``inband_valid[t]`` or on the bridge's pending state, both ``cclk`` registers. ``held_target`` stays only as the data select inside the gated registers, so a host access clocks all five targets for one or two cycles.
+     - open: sign-off crossings and slack on the 2.1 top
+   * - DR36
+     - No run of the locked testbench has a mask commit and a pattern start with a mask pending in the same cycle, nor an in-band write to one target beside a host access to another. An enable that is wrong only in those cycles, such as ``pattern_first && mask_pending && !commit``, would pass every check.
+     - minor
+     - The testbench stays as it is. The 2.1 RTL of the chain map and the register bridge is proved equal to the 2.0 RTL register by register, with the gate cell modelled.
+     - open: proof of the 2.1 RTL against the 2.0 RTL
+   * - DR37
+     - The last mask staging word and the waiting mask load on the same enable (the commit), so the proposal gave them two gates and two tree branches where one serves.
+     - minor
+     - One gate clocks ``mask_stage[63:48]`` and ``mask_waiting`` (80 registers).
+     - open: the 2.1 RTL and the project's clock tree check
+   * - DR38
+     - The 2.0 slice's ``cclk`` skew is 0.440 ns against 0.5 ns. Its earliest registers are chain map entries (0.973 ns) and its latest the bitmap's read data registers behind their delay cell (1.414 ns), so a gate that moves a group of registers can use up the last 60 ps.
+     - minor
+     - None before a build. Gating the map entries moves the early end later, which should help.
+     - open: the project's clock tree check and the sign-off's port skew on the 2.1 slice
