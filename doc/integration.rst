@@ -172,6 +172,80 @@ The chip joins these straps with TopMetal2 of its own at the same pitch and offs
 * The sign-off feeds each level's static drop over the whole of its supply pins. The block's figures therefore count from these straps, and the drop along the straps from the chip's feed points belongs to the chip.
 * The block carries no metal fill. The densities of every layer over it are left to the chip's fill.
 
+Supply current density
+----------------------
+
+The sign-off solves each level's static IR drop at the sustained workload's power at the typical corner, and writes the current of every segment of its VDD and VSS networks, but it does not judge those currents. The project's check ``scripts/current_density.py`` does. It finds the shape of each segment in the level's final DEF and in the LEF views of its cells and macros, divides the current by the shape's width or the via's cut count, and compares the result with the process's DC limit for the layer.
+
+* A metal segment belongs to the shapes of its layer and net that hold both of its ends: special wires, via metal, and the supply pins of the placed cells and macros. Its width is the narrow side of the widest such shape. Where the ends lie in two overlapping shapes (a cell's rail and one of its tabs), the narrower shape counts.
+* A via segment belongs to the placed via of its cut layer that holds one of its ends. The solver may tie a cut to a node up to a few microns off the via on the strap above or below, and such a segment goes to the nearest via whose metal reaches the shapes that hold its ends.
+* The solver splits a via array into several segments, so the currents of all segments of one via are added and divided by the via's full cut count.
+* A segment that matches no shape fails the check with its layer and ends named, as do a line that cannot be read, a missing file, a layer without a limit and any ratio over 1.
+
+The limits are those of the SG13G2 process specification (Rev. 1.2, section 2.15 Maximum Current Densities), for 11 years of operation at 105 °C. Below the width where the density applies, a thin-metal line may carry the fixed current that the specification gives for its narrow range. The technology LEF gives the same densities without that range, so it is stricter on the cells' rail tabs, most of which are 0.26 um wide. We use the specification's.
+
+.. list-table:: DC current limits at 105 °C
+   :header-rows: 1
+
+   * - Layer
+     - Limit
+   * - Metal1
+     - 1 mA/um, and 0.36 mA for widths of 0.16 to 0.36 um
+   * - Metal2 to Metal5
+     - 2 mA/um, and 0.6 mA for widths of 0.2 to 0.3 um
+   * - TopMetal1
+     - 15 mA/um
+   * - TopMetal2
+     - 16 mA/um
+   * - Contact
+     - 0.3 mA a cut
+   * - Via1 to Via4
+     - 0.4 mA a cut
+   * - TopVia1
+     - 1.4 mA a cut
+   * - TopVia2
+     - 10 mA a cut
+
+The solver sees each slice at the top as its abstract. The top's check therefore covers the top's own grid from the TopMetal2 pins down to the Metal1 rails of its cells and the pins of the log SRAMs, and the slices' TopMetal1 pin straps with the TopVia2 arrays that join them to the TopMetal2 straps. The grid inside a slice is judged by the slice's own check, on the slice's whole sign-off, which feeds the slice over the same straps. Neither level's check looks inside the SRAMs.
+
+``make current-density-2.0`` and ``make current-density-2.1`` run the check on the slice and the top of each release and write ``build/checks/current_density_RELEASE_LEVEL.txt``. Each reads the level's final DEF and the currents of its whole sign-off, ``build/signoff-runs/LEVEL-RELEASE/ir/``, which must have run first. The table gives the worst ratio of current to limit on each layer of the 2.0 layouts, from ``make current-density-2.0`` on the whole sign-offs ``rcf_slice-2.0`` and ``beckum_rcf-2.0`` of the clean 2.0 build (run record *Supply current density on release 2.0*). An empty cell marks a layer on which the solver has no segment of that level.
+
+.. list-table:: Worst ratio of current to DC limit, release 2.0
+   :header-rows: 1
+
+   * - Layer
+     - ``rcf_slice`` 2.0
+     - ``beckum_rcf`` 2.0
+   * - Metal1
+     - 0.123
+     - 0.223
+   * - Via1, Via2, Via3, Via4
+     - 0.066
+     - 0.136
+   * - Metal2
+     - 
+     - 0.021
+   * - Metal4
+     - 0.0001
+     - 0.0001
+   * - Metal5
+     - 0.0001
+     - 0.0004
+   * - TopVia1
+     - 0.019
+     - 0.039
+   * - TopMetal1
+     - 0.0000
+     - 0.0034
+   * - TopVia2
+     - 
+     - 0.0022
+   * - TopMetal2
+     - 
+     - 0.0000
+
+No layer of either level comes within a factor of four of its limit. Metal3 appears only as via metal and carries no segment of its own.
+
 Clocks
 ------
 
