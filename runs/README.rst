@@ -290,3 +290,13 @@ fill. Each record below the table gives the causes and the report lines.
      - 0
      -
      - *Release 2.0 implementation*; ``runs/release-2.0-signoff-excerpt.txt``
+   * - release 2.0 power breakdown, ``make power-table-2.0``
+     - slice 2.0, top 2.0
+     - whole sign-offs' power and activity, no layout built
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Power of release 2.0*
