@@ -859,3 +859,148 @@ The 2.0 levels build their trees as 1.0 does, with four changes that their setti
 Across the block ``cclk`` reaches its registers 2.771 to 3.437 ns after the port at the slow corner, a skew of 0.667 ns against 0.8 ns (project's clock tree check on the released 2.0 layouts).
 
 Both 2.0 levels end with a hold repair on the extracted route, with 0.03 ns in hand in the slice and 0.08 ns at the top. The top's margin covers flat timing, which takes the ``shift`` port budgets from a later mean ``tclk`` arrival than the top alone does. At the top that stage also repairs slew and setup, with 0.05 ns in hand, because the detailed route can leave a weak gate on a long wire round the elbow.
+
+Power budget of release 2.1
+---------------------------
+
+Release 2.1 keeps the function, pins, outlines and periods of release 2.0 and must draw at least 10% less on the testbench's sustained workload at 7.5 ns and the typical corner, as the sign-off's ``power_mw``. The slice must stay at or under 12.95 mW (2.0: 14.39 mW) and the block at or under 64.0 mW (2.0: 71.11 mW, of which 57.54 mW are the four slices). We budget each level about 10% under its target, so that a change of workload, tree or repair does not take the release over.
+
+The 2.0 figures come from *Power of release 2.0*, which broke both levels' whole sign-offs down by unit. A unit's figure holds its registers (clock pins and data), the logic, hold cells and repair buffers that drive them, and their leakage. The clock tree's buffers, inverters and muxes form a row of their own, and clock gates count in their unit.
+
+Levers
+~~~~~~
+
+* Clock gating of the registers that hold. In 2.0 the compactor map, the mask staging and the waiting and active masks are clocked every cycle, although no bit of them toggles more than twice in the 12,663 cycles of the workload. They take 3.45 mW of clock pin power in each slice. The register bridge's bus registers take 0.70 mW at the top. In 2.1 the compactor map is gated per pin, the mask staging per word, the waiting and active masks each by one gate, and the register bridge's bus registers per target, all through the existing clock gate wrapper ``rcf_clock_gate``. That adds about 14 gates a slice and one a target at the top, at about 2.5 uW each on the 2.0 figures.
+* Clock tree. The tree leaves behind a gate stop with it, so the slice's tree is budgeted 0.20 mW under its 2.0 figure. The top's tree keeps its 2.0 figure.
+* Hold cells. They drew 0.00 mW in the slice and 0.11 mW at the top in 2.0, inside the units' figures. Hold repair must stay inside the budgets below and inside the area limit of the hold cells.
+* Spare cells. Spares have their inputs tied off and draw leakage only, 0.01 mW a level at most.
+
+The SRAMs (0.10 mW a slice, 0.01 mW at the top), the logic and the leakage are too small to be levers.
+
+Slice
+~~~~~
+
+.. list-table:: Power budget of ``rcf_slice`` 2.1 (mW, sustained workload, typical corner, 7.5 ns)
+   :header-rows: 1
+
+   * - Unit
+     - 2.0
+     - 2.1 budget
+     - Lever
+   * - ``u_chain_map``
+     - 3.83
+     - 0.85
+     - gating of the compactor map, mask staging and masks (3.45 mW)
+   * - ``u_elastic_buffer``
+     - 3.78
+     - 3.85
+     -
+   * - Clock tree
+     - 3.15
+     - 2.95
+     - leaves behind the new gates
+   * - ``u_bitmap``
+     - 2.67
+     - 2.75
+     -
+   * - ``u_regs``
+     - 0.40
+     - 0.40
+     -
+   * - ``rcf_slice`` own registers
+     - 0.28
+     - 0.30
+     -
+   * - ``u_compare``
+     - 0.25
+     - 0.26
+     -
+   * - ``u_fail_counters``
+     - 0.03
+     - 0.03
+     -
+   * - Spare cells
+     -
+     - 0.01
+     - leakage only
+   * - Total
+     - 14.39
+     - 11.40
+     - 1.55 mW (12.0%) under 12.95 mW
+
+Block
+~~~~~
+
+.. list-table:: Power budget of ``beckum_rcf`` 2.1 (mW, sustained workload, typical corner, 7.5 ns)
+   :header-rows: 1
+
+   * - Unit
+     - 2.0
+     - 2.1 budget
+     - Lever
+   * - Four slices
+     - 57.54
+     - 45.60
+     - 4 x 11.40
+   * - Clock tree
+     - 3.56
+     - 3.56
+     -
+   * - ``u_record_arbiter``
+     - 2.63
+     - 2.65
+     -
+   * - ``u_passfail_out``
+     - 1.79
+     - 1.80
+     -
+   * - ``u_fail_log``
+     - 1.28
+     - 1.30
+     -
+   * - ``u_register_bridge``
+     - 1.02
+     - 0.35
+     - gating of the bus registers per target (0.70 mW)
+   * - ``u_expect_split``
+     - 0.67
+     - 0.68
+     -
+   * - ``u_config_decoder``
+     - 0.59
+     - 0.60
+     -
+   * - ``u_top_regs``
+     - 0.53
+     - 0.55
+     -
+   * - ``u_expect_in``
+     - 0.46
+     - 0.47
+     -
+   * - Port buffers to the slices
+     - 0.33
+     - 0.33
+     -
+   * - ``u_host_link``
+     - 0.31
+     - 0.32
+     -
+   * - ``u_pattern_tracker``
+     - 0.28
+     - 0.29
+     -
+   * - ``beckum_rcf`` own registers and reset synchronizers
+     - 0.12
+     - 0.12
+     -
+   * - Spare cells
+     -
+     - 0.01
+     - leakage only
+   * - Total
+     - 71.11
+     - 58.63
+     - 5.37 mW (8.4%) under 64.0 mW
+
+Units that keep their function get their 2.0 figure and a few hundredths of a milliwatt for a rebuilt layout. The gated units keep the power of their remaining registers, their gates and their enable logic. ``make power-table-2.1`` breaks the 2.1 sign-offs down the same way, unit by unit against this budget.
