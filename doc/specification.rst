@@ -870,7 +870,7 @@ The 2.0 figures come from *Power of release 2.0*, which broke both levels' whole
 Levers
 ~~~~~~
 
-* Clock gating of the registers that hold. In 2.0 the compactor map, the mask staging and the waiting and active masks are clocked every cycle, although no bit of them toggles more than twice in the 12,663 cycles of the workload. They take 3.45 mW of clock pin power in each slice. The register bridge's bus registers take 0.70 mW at the top. In 2.1 the compactor map is gated per pin, the mask staging per word, the waiting and active masks each by one gate, and the register bridge's bus registers per target, all through the existing clock gate wrapper ``rcf_clock_gate``. That adds about 14 gates a slice and one a target at the top, at about 2.5 uW each on the 2.0 figures.
+* Clock gating of the registers that hold. In 2.0 the compactor map, the mask staging and the waiting and active masks are clocked every cycle, although no bit of them toggles more than twice in the 12,663 cycles of the workload. They take 3.45 mW of clock pin power in each slice. The register bridge's bus registers take 0.70 mW at the top. In 2.1 the compactor map is gated per pin, the mask staging per word and the active mask by a gate of its own, and the register bridge's bus registers per target, all through the existing clock gate wrapper ``rcf_clock_gate``. The waiting mask loads with the last staging word and shares its gate (*Beckum-RCF design review*, DR37). That adds 13 gates a slice and five at the top, at about 2.5 uW each on the 2.0 figures. The gates move their registers in the slice's ``cclk`` tree, whose skew must stay within 0.5 ns (DR38).
 * Clock tree. The tree leaves behind a gate stop with it, so the slice's tree is budgeted 0.20 mW under its 2.0 figure. The top's tree keeps its 2.0 figure.
 * Hold cells. They drew 0.00 mW in the slice and 0.11 mW at the top in 2.0, inside the units' figures. Hold repair must stay inside the budgets below and inside the area limit of the hold cells.
 * Spare cells. Spares have their inputs tied off and draw leakage only, 0.01 mW a level at most.
