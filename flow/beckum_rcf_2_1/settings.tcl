@@ -1,0 +1,25 @@
+source [file join [file dirname [info script]] .. beckum_rcf_2_0 settings.tcl]
+
+# NAMES
+# Release 2.1 keeps the module, pin table and floorplan of 2.0, which are
+# those of 1.0. The build folder and the constraints carry the release.
+set design beckum_rcf
+set floorplan_folder beckum_rcf
+
+# VIEWS
+# The slices are the 2.1 slice, built from the same sources at the same
+# period.
+set block_lefs [list $sram_lef build/rcf_slice_2_1/rcf_slice.lef]
+set block_libs(slow) build/rcf_slice_2_1/rcf_slice_slow.lib
+set block_libs(typ) build/rcf_slice_2_1/rcf_slice_typ.lib
+set block_libs(fast) build/rcf_slice_2_1/rcf_slice_fast.lib
+
+# FLOORPLAN
+
+# PLACEMENT
+
+# CLOCK TREE
+
+# REPAIR BEHIND THE TREE
+
+# REPAIR ON THE ROUTE
