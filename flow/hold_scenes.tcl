@@ -43,7 +43,32 @@ proc read_mode_constraints {} {
     set_mode $mode
     read_sdc constraints/${level}_$mode.sdc
     set_propagated_clock [all_clocks]
+    tighten_output_hold $mode
   }
   shift_skew_budget
   set_mode func
+}
+
+# OUTPUT HOLD AGAINST THE WHOLE BLOCK
+# A top may repair the hold of the outputs in output_hold_ports ({mode clock
+# patterns ...}) against a minimum output delay of minus output_hold_margin
+# in place of the constraints' 0.0, from the same reference register. Flat
+# timing picks that register among the slices' registers as well, later and
+# with less clock path in common than the top alone sees. Final timing reads
+# the constraints unchanged.
+proc tighten_output_hold {mode} {
+  if {![info exists ::output_hold_margin]} {
+    return
+  }
+  foreach {port_mode clock patterns} $::output_hold_ports {
+    if {$port_mode ne $mode} {
+      continue
+    }
+    set ports [get_ports -quiet -filter "direction == output" $patterns]
+    if {![llength $ports]} {
+      error "no output port matches $patterns in mode $mode"
+    }
+    set_output_delay {*}[at_mean_arrival $clock] -min -add_delay [expr {-$::output_hold_margin}] $ports
+    puts [format "%s: hold of %d outputs on %s repaired against -%.3f ns" $mode [llength $ports] $clock $::output_hold_margin]
+  }
 }
