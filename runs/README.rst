@@ -300,3 +300,13 @@ fill. Each record below the table gives the causes and the report lines.
      -
      -
      - *Power of release 2.0*
+   * - release 2.0 top's route repair rerun on a copy of the released top with ``output_hold_margin`` at 0.13 ns, not released
+     - top 2.0
+     - final timing stage and flat timing
+     - +0.192
+     - 0
+     - +0.105 top, +0.084 flat (+0.017 released)
+     -
+     - 0 (router)
+     - 297,522
+     - *Flat output hold across the 2.0 levels*
