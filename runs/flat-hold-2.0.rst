@@ -151,8 +151,10 @@ whose clock also reaches the slices. With ``output_hold_margin`` set, each
 read of both modes' constraints behind the tree and on the route lowers the
 minimum output delay of the outputs in ``output_hold_ports`` from 0.0 to
 minus the margin, against the same reference register. Final timing and
-the sign-off read the constraints unchanged. The setting defaults off, so
-1.0, 1.1 and 2.0 build as before.
+the sign-off read the constraints unchanged. The setting defaults off, and
+only the 2.0 stages read the changed script. Rerun on 8 threads from the
+released inputs, the tree and route repair stages of both 2.0 levels wrote
+databases, DEF and netlists identical to the released ones.
 
 The margin is the largest gap between the two views over every output,
 mode and corner of the released top, rounded up to 10 ps:
