@@ -13,8 +13,9 @@ by rerunning the top's last stage on a copy of the released top.
 How it was run
 --------------
 
-Every session ran in the router on 4 threads, from scratch scripts in our
-own build folder, on copies of the clean release 2.0 build.
+Unless noted, every session ran in the router on 4 threads, from scratch
+scripts in our own build folder, on copies of the clean release 2.0 build.
+Extraction ran as the flow's extraction stage does.
 
 * Flat view. The project's timing figures script with the inputs that
   ``make checks`` gives it, one mode and corner a session, with path
