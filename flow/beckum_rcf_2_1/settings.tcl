@@ -21,5 +21,12 @@ set block_libs(fast) build/rcf_slice_2_1/rcf_slice_fast.lib
 # CLOCK TREE
 
 # REPAIR BEHIND THE TREE
+# Flat timing counts an output's hold from the register nearest the
+# block's mean cclk arrival, which lies in a slice and reaches up to
+# 0.13 ns less hold than the top alone reads (record Flat output hold
+# across the 2.0 levels). The repairs therefore hold these outputs to that
+# much more, and final timing keeps the constraints as written.
+set output_hold_margin 0.13
+set output_hold_ports {func cclk {pf_fail* scan_out*} shift tclk *}
 
 # REPAIR ON THE ROUTE
