@@ -7,6 +7,11 @@ foreach layer [array names layer_adjustment] {
   set_global_routing_layer_adjustment $layer $layer_adjustment($layer)
 }
 
+# SPARE CELLS
+if {[info exists spare_cells]} {
+  source $flow_dir/spare_cells.tcl
+}
+
 # GLOBAL PLACEMENT
 # The placer makes no repairs of its own: on the reset nets they came out as
 # long strings of buffers, where repair after placement builds trees.
