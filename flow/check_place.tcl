@@ -13,6 +13,44 @@ check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 set file [open $setup_report]
 set findings [string trim [read $file]]
 close $file
+
+# A spare flop has its clock tied low on purpose, so its clock pin is taken
+# from the unclocked list when a tie-low cell of its own group drives it.
+set spare_clocks 0
+set kept {}
+foreach line [split $findings "\n"] {
+  if {[regexp {^\s+(spare_([0-9]+)_[0-9]+_[^/]+)/CLK$} $line -> inst_name group]} {
+    set net [[[$block findInst $inst_name] findITerm CLK] getNet]
+    set tied 0
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq [lindex $tie_low 0] &&
+            [string match spare_${group}_* [[$iterm getInst] getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {$tied} {
+      incr spare_clocks
+      continue
+    }
+  }
+  lappend kept $line
+}
+if {$spare_clocks > 0} {
+  set kept [lmap line $kept {
+    if {[regexp {^Warning: There are ([0-9]+) unclocked register/latch pins\.$} $line -> count]} {
+      set count [expr {$count - $spare_clocks}]
+      if {$count == 0} {
+        continue
+      }
+      set line "Warning: There are $count unclocked register/latch pins."
+    }
+    set line
+  }]
+  puts "spare flop clocks tied low: $spare_clocks"
+}
+set findings [string trim [join $kept "\n"]]
 if {$findings ne ""} {
   lappend failures "constraint gaps, see $setup_report"
 }
