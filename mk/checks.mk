@@ -191,6 +191,17 @@ $(CHECKS)/tm2_spacing/%/pass: $$(call check_gds,$$*) scripts/tm2_spacing.py
 	$(PYTHON_EXE) scripts/tm2_spacing.py $< --report $(@D)/report.txt
 	touch $@
 
+# SPARE CELLS
+# For a level whose settings place spare cells: every group alike, fixed,
+# out of the chains, tied low and with its outputs open.
+$(CHECKS)/spare_cells/%/pass: $$(call check_database,$$*) $$(LAYOUT_VIEWS_$$*) scripts/spare_cells.tcl \
+    flow/$$(call check_base,$$*)/settings.tcl
+	mkdir -p $(@D)
+	LEVEL=$(call check_base,$*) NAME=$* OUT=$(@D) DATABASE=$< $(PNR) scripts/spare_cells.tcl > $(@D)/spare_cells.log 2>&1 \
+	  || { tail -20 $(@D)/spare_cells.log; exit 1; }
+	cat $(@D)/report.txt
+	touch $@
+
 # BAD INPUTS
 # Each check is run once on an input that it must refuse, and passes here
 # only if it fails with the expected words. tests/cases/README.rst keeps
@@ -225,6 +236,8 @@ check-cases: $(CELL_MODELS) check-cases-beckum_rcf_1_1
 	$(call expect_failure,LEVEL=rcf_slice OUT=$(CASES)/hold_shift DATABASE=tests/cases/one_cell_slice.def REPORTS=tests/cases/reports \
 	  $(PNR) scripts/hold_buffers.tcl,hold_shift,FAIL: hold slack -0.0310 ns in mode shift at the fast corner)
 	$(call expect_failure,python3 tools/eco_points.py tests/cases/eco_unpaired.json,eco_points,registers without a partner: 1)
+	$(call expect_failure,LEVEL=rcf_slice_2_0 OUT=$(CASES)/spare_cells DATABASE=tests/cases/spare_flop_clocked.def \
+	  $(PNR) scripts/spare_cells.tcl,spare_cells,FAIL: spare_0_0_dfrbp_1/CLK is on net cclk)
 	$(PYTHON_EXE) tests/cases/tm2_close_straps.py $(CASES)/tm2_close_straps.gds
 	$(call expect_failure,$(PYTHON_EXE) scripts/tm2_spacing.py $(CASES)/tm2_close_straps.gds --report $(CASES)/tm2_spacing.txt,tm2_spacing,FAIL: 4.00 um)
 
