@@ -1004,3 +1004,107 @@ Block
      - 5.37 mW (8.4%) under 64.0 mW
 
 Units that keep their function get their 2.0 figure and a few hundredths of a milliwatt for a rebuilt layout. The gated units keep the power of their remaining registers, their gates and their enable logic. ``make power-table-2.1`` breaks the 2.1 sign-offs down the same way, unit by unit against this budget.
+
+Spare cells
+-----------
+
+Releases 1.0 to 2.0 have no spare cells, so none of them can take a fix in the metal layers alone. Release 2.1 places groups of spare cells on both levels. A level's settings give the mix of a group and the pitch of the group grid (``spare_cells`` and ``spare_pitch``), and the global placement stage places the groups before the placer runs. Levels without these settings are built as before.
+
+Capacity
+~~~~~~~~
+
+The spares are sized for the largest fix we expect of this logic, and the 1.1 functional ECO is the model (*Release 1.1 ECO of the top*). It added two 16-bit enable registers with their write decode and read-back, and an AND gate on each of the 32 pass/fail flags. Made in metal, one bit of such a change needs a flop with reset, a load multiplexer, a read-back AND-OR term and a gate on the output. A decode term needs a few two-input gates, and a pipeline fix a flop and often a buffer for each bit. A group holds one bit of each kind. A field that resets to 1, as the 1.1 enables do, takes the flop with an inverter on each side.
+
+.. list-table:: One group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``sg13g2_dfrbp_1``
+     - 2
+     - a register field bit and a pipeline bit
+   * - ``sg13g2_mux2_1``
+     - 1
+     - the field bit's load multiplexer
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - the field bit's read-back term
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - a decode term, or an enable on an output
+   * - ``sg13g2_nand2_1``
+     - 2
+     - decode terms, and with an inverter a gate on an output
+   * - ``sg13g2_nor2_1``
+     - 2
+     - decode terms
+   * - ``sg13g2_inv_1``
+     - 2
+     - polarity, or a constant high from the tie-low net
+   * - ``sg13g2_buf_2``
+     - 1
+     - a driver for a long wire, or a hold delay
+   * - ``sg13g2_tielo``
+     - 4
+     - the group's ties, eight inputs each at most
+
+A group is 16 cells and 221.4 um2, of which the four tie cells take 29.0 um2. Each level must hold one fix of 16 bits, the width of one register of the interface, within reach of the logic that it changes. That needs 16 groups in reach. The slice's logic spreads over the whole slice, which has 26 groups. The top's registers and pass/fail outputs lie in the elbow, which has 27 of the top's 49 groups.
+
+Reach
+~~~~~
+
+A spare wired into a path lengthens two nets, the driver's out to the spare and the spare's own back to the load. With the spare d um from the logic each net gains 0.194 d fF at the slow corner (the platform's 0.173 fF/um, scaled by 1.12), and at these lengths the wire's own RC delay stays under 0.01 ns. ``sg13g2_nand2_1`` is the weakest spare and drives about 4.5 ns/pF at the slow corner. At d = 200 um its delay becomes about 0.21 ns with an output slew of 0.28 ns, and a driver of the same strength loses 0.17 ns to the wire out. A spare 200 um away therefore costs about 0.4 ns a stage, about 5% of the 7.5 ns period, so a two-stage fix needs a path with 0.8 ns of slack. We bound the reach at 200 um, Manhattan, from any row to the centre of a group.
+
+On a grid of tiles P\ :sub:`x` by P\ :sub:`y` with a group at each centre, no point is more than (P\ :sub:`x` + P\ :sub:`y`)/2 from one, so the pitch is chosen to keep that at 200 um or less.
+
+Pattern
+~~~~~~~
+
+The core is cut into tiles as close to the pitch as whole tiles allow. Each group takes the free sites nearest its tile's centre, over several rows where a channel is narrow. A tile whose rows cannot hold a whole group is left empty, such as one over an SRAM or a slice. The top's strip rows are left to the port buffers.
+
+.. list-table:: Spares of each level, trial on copies of the 2.0 levels (*Spare cells on the 2.0 levels*)
+   :header-rows: 1
+
+   * - Level
+     - Pitch setting (um)
+     - Tiles (um)
+     - Farthest row from a group (um)
+     - Groups
+     - Cells
+     - Area (um2)
+     - Share of the utilization core
+   * - slice
+     - 200 x 190
+     - 8 x 4 of 202.56 x 189.94
+     - 196.3
+     - 26 (6 tiles over the SRAMs are empty)
+     - 416
+     - 5,755
+     - 0.47 points of 1,231,208 um2
+   * - top
+     - 190 x 190
+     - 23 x 22 of 186.32 x 186.08
+     - 186.2
+     - 49 (27 in the elbow, 5 between slices 0 and 1, 17 east of the south arm)
+     - 784
+     - 10,847
+     - 1.00 point of 1,089,479 um2 (the core less the slice outlines)
+
+The spares count as standard cells in the utilization figure. The trial slice routed at 52.57%, within one point of 52%, and the trial top at 55.95%, which fails the one-point check (*Spare cells on the 2.0 levels*). The released 2.0 levels stand at 52.41% and 54.92%, and the 2.0 top's hold cells take 19,797 um2 (project's utilization and hold buffer checks on the released 2.0 layouts). The 2.1 top must therefore give back at least 0.95 points, about 10,400 um2, for example from its hold cells. In the 2.1 slice, clock gating of the 640 registers that hold (*Power of release 2.0*) removes their enable multiplexers, up to 11,600 um2 where each is an ``sg13g2_mux2_1``, less the 13 clock gates (section Power budget of release 2.1). That is twice the slice's spares.
+
+Ties, chains and trees
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Every input of a spare, clock and reset included, is tied low through a tie cell of its own group, at most eight inputs a tie cell (the sign-off's fanout limit on this kit). A spare flop thus has its clock held low and its reset asserted, so it holds 0, is on no clock tree and starts or ends no timed path. The outputs are left open.
+* The spare flops are plain ``sg13g2_dfrbp_1``. Scan flops are swapped in before the spares exist, and the stitch takes only flops with a scan input, so no spare is on a chain. The scan shift and floorplan checks count scan flops only.
+* Each spare is placed fixed and marked do-not-touch, so the placer and legalizer work round it, repair neither resizes it nor buffers its tie nets, and the tree builder, the stitch and the router leave it as placed.
+* With every input tied, the spares draw leakage only, 0.057 uW for the 416 spares of the trial slice (*Spare cells on the 2.0 levels*).
+* A spare is named ``spare_GROUP_INDEX_CELL`` and its tie net ``spare_GROUP_INDEX_tielo_low``. The project's spare cell check holds every group to the same mix, fixed, out of the chains, tied low to its own tie cells and with open outputs. The placement check takes a spare flop's clock pin off its list of unclocked pins only when a tie cell of the flop's own group drives it.
+
+The sign-off takes the spares as they are, with no allowed exception: on the trial slice its structure, electrical, constrained, equivalence, clock, gate-level simulation, power and LVS checks passed with the open outputs, the shared tie cells and the tied clocks (*Spare cells on the 2.0 levels*).
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix takes the groups nearest the logic that it changes. For each spare that it uses, the input's via to the tie net is removed and the input is wired to the logic, and the output is wired to its loads. Inputs that the fix does not need stay tied. A spare flop takes its clock from a leaf net of its domain's tree next to the flops that it works with, and its reset from that domain's reset. It stays out of the scan chains, and the fix's record states the flops that the chains lose. The cells and their places do not change, so the sign-off's frozen table keeps the base layers against the released layout, and the fix is timed and checked as a release is.

@@ -310,3 +310,13 @@ fill. Each record below the table gives the causes and the report lines.
      - 0 (router)
      - 297,522
      - *Flat output hold across the 2.0 levels*
+   * - spare cells on copies of the 2.0 levels, for release 2.1
+     - slice 2.0, top 2.0
+     - final timing stage, project's checks and a partial sign-off
+     - +0.232 slice, +0.705 top
+     - 0
+     - +0.071 slice, +0.102 top
+     -
+     - 0
+     - 345,981 slice, 308,288 top
+     - *Spare cells on the 2.0 levels*
