@@ -1102,7 +1102,7 @@ Ties, chains and trees
 * With every input tied, the spares draw leakage only, 0.057 uW for the 416 spares of the trial slice (*Spare cells on the 2.0 levels*).
 * A spare is named ``spare_GROUP_INDEX_CELL`` and its tie net ``spare_GROUP_INDEX_tielo_low``. The project's spare cell check holds every group to the same mix, fixed, out of the chains, tied low to its own tie cells and with open outputs. The placement check takes a spare flop's clock pin off its list of unclocked pins only when a tie cell of the flop's own group drives it.
 
-The sign-off takes the spares as they are, with no allowed exception: on the trial slice its structure, electrical, constrained, equivalence, clock, gate-level simulation, power and LVS checks passed with the open outputs, the shared tie cells and the tied clocks (*Spare cells on the 2.0 levels*).
+The sign-off takes the spares as they are, with no allowed exception: on the trial slice its structure, electrical, constrained, equivalence, clock, gate-level simulation, power, DRC and LVS checks passed with the open outputs, the shared tie cells and the tied clocks (*Spare cells on the 2.0 levels*).
 
 Metal-only fixes
 ~~~~~~~~~~~~~~~~

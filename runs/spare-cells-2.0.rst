@@ -141,7 +141,8 @@ The sign-off took the spares as they are, and no ``[[allow]]`` entry was
 needed. Structure passes with their open outputs, electrical with eight
 inputs a tie cell, and constrained and clocks with their tied clocks.
 
-Not run on the slice: drc, ir, rtl, and the checks of the bench, the
-configuration and the record. Not run on the top: its GDS, drc and lvs, the
+A third call with ``--only drc`` passed the slice's GDS with the kit's deck
+(3 of 3, density not checked). Not run on the slice: ir, rtl, and the checks
+of the bench, the configuration and the record. Not run on the top: its GDS, drc and lvs, the
 flat timing, clock tree and reset checks, and the hold buffer check. No
 whole sign-off was run.
