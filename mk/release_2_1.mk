@@ -70,7 +70,7 @@ BACK_END_2_1_$(1) := $$(SETTINGS_2_1_$(1)) flow/modes.tcl flow/hold_scenes.tcl c
 $(call stage_2_1,$(1),1_floorplan,build/$(1)/synth.v,flow/$(2)/floorplan.tcl,$$(SETTINGS_2_1_$(1)) flow/tracks.tcl flow/pins.tcl flow/$(2)/pins.txt)
 $(call stage_2_1,$(1),2_scan,build/$(1)/1_floorplan.odb,flow/scan_swap.tcl,$$(SETTINGS_2_1_$(1)))
 $(call stage_2_1,$(1),3_grid,build/$(1)/2_scan.odb,flow/$(2)/grid.tcl,$$(SETTINGS_2_1_$(1)) $(SOURCED_2_1_$(2)))
-$(call stage_2_1,$(1),4_global_place,build/$(1)/3_grid.odb,flow/global_place.tcl,$$(SETTINGS_2_1_$(1)))
+$(call stage_2_1,$(1),4_global_place,build/$(1)/3_grid.odb,flow/global_place.tcl,$$(SETTINGS_2_1_$(1)) flow/spare_cells.tcl)
 $(call stage_2_1,$(1),5_scan_stitch,build/$(1)/4_global_place.odb,flow/scan_stitch.tcl,$$(SETTINGS_2_1_$(1)))
 $(call stage_2_1,$(1),6_detail_place,build/$(1)/5_scan_stitch.odb,$(word 1,$(SCRIPTS_2_1_$(2))),$$(SETTINGS_2_1_$(1)) $(SOURCED_2_1_$(2)),build/$(1)/place.def build/$(1)/place.v)
 $(call stage_2_1,$(1),7_clock_tree,build/$(1)/6_detail_place.odb,$(word 2,$(SCRIPTS_2_1_$(2))),$$(BACK_END_2_1_$(1)) tools/clock_tree_options.tcl flow/tree_edits.tcl,,CORNERS="$(CORNERS_2_1)")

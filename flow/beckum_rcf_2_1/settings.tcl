@@ -17,6 +17,10 @@ set block_libs(fast) build/rcf_slice_2_1/rcf_slice_fast.lib
 # FLOORPLAN
 
 # PLACEMENT
+# Spare cell groups, one set of the mix a tile, sized for a 16-bit fix
+# within 200 um (specification, section Spare cells).
+set spare_cells {sg13g2_dfrbp_1 2 sg13g2_mux2_1 1 sg13g2_a22oi_1 1 sg13g2_a21oi_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_buf_2 1}
+set spare_pitch {190.0 190.0}
 
 # CLOCK TREE
 
