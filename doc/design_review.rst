@@ -3,7 +3,7 @@ Beckum-RCF design review
 
 The plan was reviewed before any design work, by working concrete cases through it and recomputing its budgets. DR1 to DR14 come from that review. DR15 to DR20 come from a later review of the plan, and the interface note (*Beckum-RCF interface*) settles them. Every fix below is part of the specification or the interface note.
 
-DR21 comes from the top floorplan runs rather than from a review. Its fix changes the block's outline, and with it the notch that the block leaves to the neighbouring pin-electronics timing block (*Beckum-RCF integration notes*, section Outline and pins). DR22 to DR27 come from the closure runs, the top's second whole sign-off and the runs that followed it up to the third pass (*Third pass to sign-off*). DR28 to DR30 come from the review of release 1.0 and the release 1.1 ECO (*Release 1.1 ECO of the top*). DR35 to DR38 come from the review of the clock gating of release 2.1, held on the proposal before its RTL was written. The review worked every enable against the present load conditions of its registers and found them exact, so its findings concern one enable's clock domain, what the locked testbench exercises, the number of gates and the slice's skew.
+DR21 comes from the top floorplan runs rather than from a review. Its fix changes the block's outline, and with it the notch that the block leaves to the neighbouring pin-electronics timing block (*Beckum-RCF integration notes*, section Outline and pins). DR22 to DR27 come from the closure runs, the top's second whole sign-off and the runs that followed it up to the third pass (*Third pass to sign-off*). DR28 to DR30 come from the review of release 1.0 and the release 1.1 ECO (*Release 1.1 ECO of the top*). DR39 to DR43 come from the review of release 2.0 (*Release 2.0 implementation*). DR35 to DR38 come from the review of the clock gating of release 2.1, held on the proposal before its RTL was written. The review worked every enable against the present load conditions of its registers and found them exact, so its findings concern one enable's clock domain, what the locked testbench exercises, the number of gates and the slice's skew.
 
 The state of each finding comes from what was run. A bench run is a test of the top-level testbench with its named checks, as the top's first whole sign-off ran it on the RTL (*Top clock trees and routing*, section Taller slice and sign-off). All eleven bench runs passed there, and again in the top's third-pass whole sign-off, which caught 30 of 30 mutants. The bitmap merge proof was run on the committed RTL for these notes, and its ``prove`` task passed while ``broken`` failed as it must and ``reach`` reached every cover. Layout figures name their run record. A state is "passed" for a run and its checks, "measured" for a figure from a record, and "open" for an item of the sign-off's pending list.
 
@@ -206,3 +206,28 @@ The state of each finding comes from what was run. A bench run is a test of the 
      - minor
      - None before a build. Gating the map entries moves the early end later, which should help.
      - open: the project's clock tree check and the sign-off's port skew on the 2.1 slice
+   * - DR39
+     - Release 2.0 was signed off configuration by configuration. The one ``make signoff`` call from an empty build carried ``--record`` beside ``--release``, the sign-off refused all five configurations, and the call exited 2.
+     - serious
+     - Release 2.1's release run is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout, end to end, with exit 0; records are written in runs of their own before it.
+     - open: the release run of 2.1
+   * - DR40
+     - The global route's estimates read ``shift`` hold at the fast corner up to 0.36 ns away from the extraction on the 2.0 top, and the route repair absorbed the gap by moving and resizing cells after the detailed route.
+     - serious
+     - To be found before the power recovery leans on the estimates.
+     - open
+   * - DR41
+     - Flat ``func`` hold at the fast corner was +0.017 ns at ``pf_fail[9]``, because flat timing counts the output budget from a slice register near the block's mean ``cclk`` arrival. That register is 0.065 ns later than the top's own reference and shares 0.046 ns less clock path with the launching register, and neither level's run can see it, since the slices are macros at the top and the path is not in a slice.
+     - serious
+     - The 2.1 top's repairs hold ``pf_fail`` and the scan outputs to 0.13 ns more hold (``output_hold_margin``), the largest gap between the top alone and flat timing at any output, mode and corner of 2.0. Final timing and the sign-off keep the constraints as written.
+     - measured: the route repair rerun on a copy of the 2.0 top took flat hold at the fast corner from +0.017 to +0.084 ns in ``func`` and from +0.037 to +0.084 ns in ``shift``, for 30 hold cells (*Flat output hold across the 2.0 levels*); open on 2.1
+   * - DR42
+     - The 2.0 top holds 1,539 hold cells, 6.66% of its cell area against 4.61% in 1.1, and they draw power on every toggle.
+     - serious
+     - To be cut at the cause in 2.1.
+     - open
+   * - DR43
+     - The 2.0 top stands at 54.92% utilization against the one-point check at 55%, and spare cells take about one point more.
+     - serious
+     - Spares and any upsizing in 2.1 are paid for with area recovered at the same level.
+     - open
