@@ -4,7 +4,7 @@
 # rtl/ and tb/ with the 1.1 patches, then those of 2.0 and those of 2.1, in
 # the order given. The 2.1 patches live in patches/.
 SRC_2_1 := build/src_2_1
-RELEASE_2_1_PATCHES :=
+RELEASE_2_1_PATCHES := patches/release_2_1_clock_gates.patch
 SRC_2_1_PATCHES := eco/rtl.patch eco/tb.patch $(RELEASE_2_0_PATCHES) $(RELEASE_2_1_PATCHES)
 SRC_2_1_FILES := $(sort $(addprefix $(SRC_2_1)/,$(wildcard rtl/*.sv tb/*.sv tb/cells/*.v)) \
     $(filter $(SRC_2_1)/%,$(call design_files,rcf_slice_2_1) $(call design_files,beckum_rcf_2_1)))
