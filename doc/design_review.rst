@@ -190,17 +190,17 @@ The state of each finding comes from what was run. A bench run is a test of the 
      - The proposed enable of the register bridge's bus registers, ``inband_valid[t] || host_issue[t]``, reads ``host_issue``, which decodes ``held_target``, an ``hclk`` register of the host link. On the 2.0 top that cone reaches ``bus_write[0]`` in 5.155 ns at the slow corner, timed only by the 7.0 ns bound of the ``hclk`` to ``cclk`` crossing, so the gate's enable would be a crossing path and the gate would open in states that the crossing's qualifier does not cover.
      - serious
      - The gate of target ``t`` opens on ``inband_valid[t]`` or on the bridge's pending state, both ``cclk`` registers. ``held_target`` stays only as the data select inside the gated registers, so a host access clocks all five targets for one or two cycles.
-     - open: sign-off crossings and slack on the 2.1 top
+     - passed (2.1 RTL: each bus register gate opens on ``inband_valid[t] || bus_state == BUS_PENDING``; all twelve 1.1 bench runs on the 2.1 sources, ``bus`` among them, in ``make bench-2.1``; ``make prove-2.1-gates``; both synthesized 2.1 levels equal to their RTL in ``make equiv-2.1``); open: sign-off crossings and slack on the 2.1 top
    * - DR36
      - No run of the locked testbench has a mask commit and a pattern start with a mask pending in the same cycle, nor an in-band write to one target beside a host access to another. An enable that is wrong only in those cycles, such as ``pattern_first && mask_pending && !commit``, would pass every check.
      - minor
      - The testbench stays as it is. The 2.1 RTL of the chain map and the register bridge is proved equal to the 2.0 RTL register by register, with the gate cell modelled.
-     - open: proof of the 2.1 RTL against the 2.0 RTL
+     - passed (``make prove-2.1-gates``: every register of the 2.1 chain map and register bridge equals 2.0's from any common start, by k-induction at depth 2, with the gate cell's latch and AND gate and the pin fails held low; a copy whose active mask gate stays shut on a commit fails it in ``make check-cases``)
    * - DR37
      - The last mask staging word and the waiting mask load on the same enable (the commit), so the proposal gave them two gates and two tree branches where one serves.
      - minor
      - One gate clocks ``mask_stage[63:48]`` and ``mask_waiting`` (80 registers).
-     - open: the 2.1 RTL and the project's clock tree check
+     - passed (2.1 RTL: ``u_commit_gate`` clocks ``mask_stage[63:48]`` and ``mask_waiting``; the synthesized 2.1 slice has 21 clock gates against 8 in 2.0, 13 new); open: the project's clock tree check on the 2.1 slice
    * - DR38
      - The 2.0 slice's ``cclk`` skew is 0.440 ns against 0.5 ns. Its earliest registers are chain map entries (0.973 ns) and its latest the bitmap's read data registers behind their delay cell (1.414 ns), so a gate that moves a group of registers can use up the last 60 ps.
      - minor

@@ -1005,6 +1005,43 @@ Block
 
 Units that keep their function get their 2.0 figure and a few hundredths of a milliwatt for a rebuilt layout. The gated units keep the power of their remaining registers, their gates and their enable logic. ``make power-table-2.1`` breaks the 2.1 sign-offs down the same way, unit by unit against this budget.
 
+Release 2.1 clock gating
+------------------------
+
+From release 2.1 the registers of the compactor map, the mask staging, the waiting mask, the active mask and the register bridge's bus registers are clocked through gates. Releases 1.0, 1.1 and 2.0 keep their free-running clocks, since the change is a patch of the 2.1 sources (``patches/release_2_1_clock_gates.patch``) and ``rtl/`` is unchanged. Every gate is an ``rcf_clock_gate`` with ``scan_en`` as its test enable, as the fail counters' gates have it, so in ``shift`` every gate is open.
+
+.. list-table:: Clock gates of release 2.1
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+     - Gates
+   * - ``u_chain_map.g_pin[p].u_gate``
+     - ``entry_enable[p]`` and ``entry_chain[p]``, 56 a pin
+     - ``map_write && map_pin == p``
+     - 8 a slice
+   * - ``u_chain_map.g_word[w].u_gate``
+     - ``mask_stage[16w+15:16w]`` for words 0 to 2, 16 a word
+     - ``stage_write && stage_word == w``
+     - 3 a slice
+   * - ``u_chain_map.u_commit_gate``
+     - ``mask_stage[63:48]`` and ``mask_waiting``, 80
+     - ``commit`` (``stage_write && stage_word == 3``)
+     - 1 a slice
+   * - ``u_chain_map.u_active_gate``
+     - ``mask_active``, 64
+     - ``pattern_first && mask_pending``
+     - 1 a slice
+   * - ``u_register_bridge.g_target[t].u_gate``
+     - ``bus_write[t]``, ``bus_addr[t]`` and ``bus_wdata[t]``, 27 a target
+     - ``inband_valid[t] || bus_state == BUS_PENDING``
+     - 5 at the top
+
+The gates take 640 registers of each slice and 135 at the top off the free clock. ``mask_pending``, ``bus_valid`` and the hit registers stay on it. Inside the gated registers the candidate select of the map and the bridge's choice between an in-band write and a host access stay as data enables. The bridge's gates open on ``cclk`` registers alone, because ``host_issue`` decodes ``held_target``, an ``hclk`` register of the host link, and would make the enable a crossing path (DR35). A pending host access therefore opens all five gates for its one or two cycles. Every enable is an ordinary timed path to its gate, with no timing exception.
+
+The budget above counts on 3.45 mW of clock pin power in each slice and 0.70 mW at the top, less the gates' own power. Synthesis at 7.5 ns (``make synth-2.1``, against the 2.0 synthesis of the released build) gives 16,955 cells and 568,753 um2 for the slice (2.0: 17,325 cells, 573,360 um2), with 21 clock gates against 8, and 7,374 cells and 494,474 um2 for the top (2.0: 7,352 cells, 494,294 um2), with 37 clock gates against 32. The slice thus gives back 4,606 um2, where section Spare cells counted on up to 11,600 um2 from the removed enable multiplexers. The power and the slice's ``cclk`` skew with the gates (DR38) come from the 2.1 layouts.
+
 Spare cells
 -----------
 
