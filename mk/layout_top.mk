@@ -42,7 +42,8 @@ build/beckum_rcf/7_clock_tree.odb: build/beckum_rcf/6_detail_place.odb flow/beck
     tools/clock_tree_options.tcl $(TOP_STAGE_COMMON)
 	CORNERS="$(TOP_CORNERS)" $(call run_stage,beckum_rcf,flow/beckum_rcf/clock_tree.tcl,7_clock_tree)
 
-build/beckum_rcf/8_global_route.odb: build/beckum_rcf/7_clock_tree.odb flow/beckum_rcf/route_global.tcl $(TOP_STAGE_COMMON)
+build/beckum_rcf/8_global_route.odb: build/beckum_rcf/7_clock_tree.odb flow/beckum_rcf/route_global.tcl flow/route_estimates.tcl \
+    tools/estimate_rules.tcl $(TOP_STAGE_COMMON)
 	CORNERS="$(TOP_CORNERS)" $(call run_stage,beckum_rcf,flow/beckum_rcf/route_global.tcl,8_global_route)
 
 build/beckum_rcf/9_detail_route.odb build/beckum_rcf/final.def build/beckum_rcf/final.v build/beckum_rcf/final_pg.v &: \

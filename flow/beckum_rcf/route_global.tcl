@@ -2,6 +2,7 @@ set from 7_clock_tree
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. open.tcl]
 source $flow_dir/modes.tcl
+source $flow_dir/route_estimates.tcl
 read_modes
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -14,7 +15,7 @@ foreach layer [array names layer_adjustment] {
 
 # GLOBAL ROUTE
 global_route -congestion_report_file $report_dir/8_global_route_congestion.rpt
-estimate_parasitics -global_routing
+route_estimates
 report_stage 8_global_route_first
 
 source $flow_dir/beckum_rcf/strips.tcl
@@ -49,6 +50,6 @@ global_connect
 write_db $build_dir/8_global_route.odb
 
 # REPORTS
-estimate_parasitics -global_routing
+route_estimates
 report_stage 8_global_route
 report_clock_arrivals $report_dir/8_global_route_clocks.rpt
