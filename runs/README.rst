@@ -320,3 +320,13 @@ fill. Each record below the table gives the causes and the report lines.
      - 0
      - 345,981 slice, 308,288 top
      - *Spare cells on the 2.0 levels*
+   * - release 2.0 top rerun from its tree stage with ``route_estimate_rules``, not released
+     - top 2.0
+     - final timing stage and the project's hold buffer, utilization, flat timing and clock tree scripts
+     - 0.000 (latch borrowing); +0.073 next (``rclk0``); +0.005 flat
+     - 0
+     - +0.123
+     - 10 edges over the adjusted capacity, none over the full
+     - 0
+     - 289,644
+     - *Top hold repair of release 2.0*
