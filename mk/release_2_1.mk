@@ -55,6 +55,8 @@ SCRIPTS_2_1_rcf_slice := flow/detail_place.tcl flow/clock_tree.tcl flow/route_gl
 SCRIPTS_2_1_beckum_rcf := flow/beckum_rcf/detail_place.tcl flow/beckum_rcf/clock_tree.tcl flow/beckum_rcf/route_global.tcl
 SOURCED_2_1_rcf_slice :=
 SOURCED_2_1_beckum_rcf := flow/beckum_rcf/strips.tcl
+ESTIMATES_2_1_rcf_slice :=
+ESTIMATES_2_1_beckum_rcf := flow/route_estimates.tcl tools/estimate_rules.tcl
 VIEWS_2_1_rcf_slice_2_1 :=
 VIEWS_2_1_beckum_rcf_2_1 := build/rcf_slice_2_1/rcf_slice.lef build/rcf_slice_2_1/rcf_slice_slow.lib \
     build/rcf_slice_2_1/rcf_slice_typ.lib build/rcf_slice_2_1/rcf_slice_fast.lib
@@ -74,7 +76,7 @@ $(call stage_2_1,$(1),4_global_place,build/$(1)/3_grid.odb,flow/global_place.tcl
 $(call stage_2_1,$(1),5_scan_stitch,build/$(1)/4_global_place.odb,flow/scan_stitch.tcl,$$(SETTINGS_2_1_$(1)))
 $(call stage_2_1,$(1),6_detail_place,build/$(1)/5_scan_stitch.odb,$(word 1,$(SCRIPTS_2_1_$(2))),$$(SETTINGS_2_1_$(1)) $(SOURCED_2_1_$(2)),build/$(1)/place.def build/$(1)/place.v)
 $(call stage_2_1,$(1),7_clock_tree,build/$(1)/6_detail_place.odb,$(word 2,$(SCRIPTS_2_1_$(2))),$$(BACK_END_2_1_$(1)) tools/clock_tree_options.tcl flow/tree_edits.tcl,,CORNERS="$(CORNERS_2_1)")
-$(call stage_2_1,$(1),8_global_route,build/$(1)/7_clock_tree.odb,$(word 3,$(SCRIPTS_2_1_$(2))),$$(BACK_END_2_1_$(1)),,CORNERS="$(CORNERS_2_1)")
+$(call stage_2_1,$(1),8_global_route,build/$(1)/7_clock_tree.odb,$(word 3,$(SCRIPTS_2_1_$(2))),$$(BACK_END_2_1_$(1)) $(ESTIMATES_2_1_$(2)),,CORNERS="$(CORNERS_2_1)")
 
 # The router runs on 8 threads whatever THREADS says.
 $(call stage_2_1,$(1),9_detail_route,build/$(1)/8_global_route.odb,flow/route_detail.tcl,$$(BACK_END_2_1_$(1)),,CORNERS="$(CORNERS_2_1)",8)
