@@ -51,6 +51,21 @@ scripts.
 Finding A: estimates against extraction
 ---------------------------------------
 
+The stage reports of the released build show it at the fast corner in
+``shift``. The global route stage's report on its estimates, after its
+repair (``8_global_route_slack.rpt``)::
+
+   shift_fast   hold   asynchronous         0.25
+   shift_fast   hold   tclk                 0.10
+   shift_fast   hold   total negative       0.00 (0 endpoints)
+
+and the route repair's first report, on the extraction of the same layout
+after the detailed route (``10_route_repair_first_slack.rpt``)::
+
+   shift_fast   hold   asynchronous        -0.11
+   shift_fast   hold   tclk                -0.11
+   shift_fast   hold   total negative      -2.89 (31 endpoints)
+
 In ``func`` the two views agree within 0.15 ns on every register and
 output port, because launch and capture sit in one tree and the common part of
 the error cancels. In ``shift`` they do not.
@@ -186,10 +201,12 @@ In ``func`` each clock's port budgets count from its own mean arrival,
 so the error cancels. In ``shift`` ``tclk`` reaches every tree, and its
 port budgets count from one register near the mean of all of them, most
 of which are ``cclk`` registers. A port path into a register of a tree
-that the error hardly touches, such as a reset synchronizer or a scan
-enable on the ``hclk`` or ``c2clk`` side, then reads its input 0.5 to
-0.8 ns late against its capture clock, and so 0.5 to 0.8 ns more hold than
-the route gives. Paths from ``c2clk`` or ``hclk`` registers into ``cclk``
+that the error hardly touches then reads its input 0.5 to 0.8 ns late
+against its capture clock, and so 0.5 to 0.8 ns more hold than the route
+gives. At the fast corner the endpoints that lost over 0.4 ns are the
+reset pins, scan enables and data inputs of the expect input registers
+(``c2clk``, 436 endpoints), of the fail log's ``hclk`` side (282), of the
+host link (136) and of the register bridge (53). Paths from ``c2clk`` or ``hclk`` registers into ``cclk``
 registers read the reverse: less hold than the route gives.
 
 Reading the constraints again behind the estimates does not help: the
@@ -222,7 +239,13 @@ On the rerun's own layout the estimates and the extraction then agree
 within 0.075 ns at the fast corner in ``shift`` (reset pins, -0.065 ns on
 average), and the route repair's first report found no endpoint under 0
 in any scene, where the released build found 31 at the fast corner in
-``shift``, worst -0.112 ns.
+``shift``, worst -0.112 ns. The same two reports of the rerun::
+
+   shift_fast   hold   asynchronous         0.31      (global route)
+   shift_fast   hold   tclk                 0.11
+   shift_fast   hold   asynchronous         0.23      (route repair, first report)
+   shift_fast   hold   tclk                 0.12
+   shift_fast   hold   total negative       0.00 (0 endpoints)
 
 Finding B: the hold cells
 -------------------------
