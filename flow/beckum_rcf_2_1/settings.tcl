@@ -23,8 +23,19 @@ set spare_cells {sg13g2_dfrbp_1 2 sg13g2_mux2_1 1 sg13g2_a22oi_1 1 sg13g2_a21oi_
 set spare_pitch {190.0 190.0}
 
 # CLOCK TREE
+# The 2.1 slice's cclk registers are reached 1.04 ns after its pin on
+# average at the slow corner (0.95 to 1.35 ns, the project's timing figures
+# of its first routed layout), 0.06 ns earlier than the 2.0 slice's.
+set slice_cclk_latency 1.04
 
 # REPAIR BEHIND THE TREE
+# The global route stage estimates wires from the extraction rules, scaled
+# by corner. The layer values read the 2.0 top's clock nets 26% heavier
+# than extracted and put the cclk tree up to 0.79 ns late, which cost 660
+# hold cells that the extracted route does not need (record Top hold
+# repair of release 2.0).
+set route_estimate_rules 1
+
 # Flat timing counts an output's hold from the register nearest the
 # block's mean cclk arrival, which lies in a slice and reaches up to
 # 0.13 ns less hold than the top alone reads (record Flat output hold
