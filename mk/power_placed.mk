@@ -8,6 +8,8 @@ POWER_PLACED := build/power_placed
 POWER_PLACED_CASES := build/checks/power-placed-cases
 POWER_STAGE := 7_clock_tree
 POWER_BENCH_TOP := beckum_rcf_tb
+POWER_BLOCKS_rcf_slice :=
+POWER_BLOCKS_beckum_rcf := rcf_slice
 
 # The workload run, its clock period and the slice instance come from the
 # design files: the top's holds the testbench, the slice's names the
@@ -53,7 +55,7 @@ $(POWER_PLACED)/$(1)/activity.tsv: $(POWER_PLACED)/$(1)/activity.saif scripts/sa
 $(POWER_PLACED)/$(1)/estimate.txt: $(POWER_PLACED)/$(1)/placed.def $(POWER_PLACED)/$(1)/activity.tsv scripts/power_placed.tcl \
     constraints/$(1)_func.sdc flow/settings.tcl flow/$(1)/settings.tcl
 	LEVEL=$(1) DEF=$(POWER_PLACED)/$(1)/placed.def ACTIVITY=$(POWER_PLACED)/$(1)/activity.tsv \
-	  BLOCKS="$(SYNTH_BLACKBOXES_$(1))" OUT=$$@.new openroad -no_splash -no_init -exit -threads $(THREADS) scripts/power_placed.tcl \
+	  BLOCKS="$(POWER_BLOCKS_$(2))" OUT=$$@.new openroad -no_splash -no_init -exit -threads $(THREADS) scripts/power_placed.tcl \
 	  > $(POWER_PLACED)/$(1)/power.log 2>&1 || { grep -m 20 "FAIL\|Error" $(POWER_PLACED)/$(1)/power.log; exit 1; }
 	grep -q "^FAIL" $(POWER_PLACED)/$(1)/power.log && exit 1 || true
 	mv $$@.new $$@

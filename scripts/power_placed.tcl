@@ -120,12 +120,15 @@ foreach group $groups {
 # it here, so that the top's figure can take the block's own estimate
 # instead.
 foreach instance [get_cells -hierarchical *] {
-  set cell [$instance liberty_cell]
-  if {$cell eq "NULL" || [get_property $instance ref_name] ni $blocks} {
+  set master [get_property $instance ref_name]
+  if {[string match sg13g2_* $master] || $master eq $sram_master} {
     continue
   }
+  if {$master ni $blocks} {
+    fail "[get_full_name $instance] is a $master, which is neither a kit cell nor a block with an estimate of its own"
+  }
   lassign [sta::instance_power $instance [sta::cmd_scene]] internal switching leakage total
-  puts $file [format "block %s %s %.6f %.6f %.6f %.6f" [get_full_name $instance] [get_property $instance ref_name] \
+  puts $file [format "block %s %s %.6f %.6f %.6f %.6f" [get_full_name $instance] $master \
     [expr {1e3 * $internal}] [expr {1e3 * $switching}] [expr {1e3 * $leakage}] [expr {1e3 * $total}]]
 }
 close $file
