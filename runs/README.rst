@@ -300,6 +300,16 @@ fill. Each record below the table gives the causes and the report lines.
      -
      -
      - *Power of release 2.0*
+   * - power at placement, ``make power-placed-2.0`` and ``make power-placed-2.1``
+     - slice 2.0, top 2.0, slice 2.1
+     - clock tree stage, power estimate against the whole sign-offs
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Power at placement*
    * - release 2.0 top's route repair rerun on a copy of the released top with ``output_hold_margin`` at 0.13 ns, not released
      - top 2.0
      - final timing stage and flat timing
