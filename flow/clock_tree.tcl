@@ -24,16 +24,29 @@ report_cts -out_file $report_dir/7_clock_tree_cts.rpt
 
 # USEFUL SKEW
 # A level may clock some registers later than the tree does, by one buffer
-# between each leaf net and those of its sinks (late_clock_pins).
+# between each leaf net and those of its sinks (late_clock_pins). With
+# late_clock_fanout set, a buffer drives at most that many of them, since
+# the weak delay cell gave a clock slew over the limit on five or more.
 if {[info exists late_clock_pins]} {
   set late_nets {}
   foreach pin [get_pins $late_clock_pins] {
     dict lappend late_nets [get_full_name [get_nets -of_objects $pin]] $pin
   }
+  set late_buffers 0
   dict for {net pins} $late_nets {
-    insert_buffer -buffer_cell $late_clock_buffer -load_pins $pins -buffer_name late_clock -net_name late_clock
+    set groups [list $pins]
+    if {[info exists late_clock_fanout]} {
+      set groups {}
+      for {set first 0} {$first < [llength $pins]} {incr first $late_clock_fanout} {
+        lappend groups [lrange $pins $first [expr {$first + $late_clock_fanout - 1}]]
+      }
+    }
+    foreach group $groups {
+      insert_buffer -buffer_cell $late_clock_buffer -load_pins $group -buffer_name late_clock -net_name late_clock
+      incr late_buffers
+    }
   }
-  puts "late clock: [dict size $late_nets] buffers for [llength [get_pins $late_clock_pins]] clock pins"
+  puts "late clock: $late_buffers buffers for [llength [get_pins $late_clock_pins]] clock pins"
 }
 
 # CONSTRAINTS BEHIND THE TREE

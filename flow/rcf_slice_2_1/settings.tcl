@@ -15,6 +15,10 @@ set spare_cells {sg13g2_dfrbp_1 2 sg13g2_mux2_1 1 sg13g2_a22oi_1 1 sg13g2_a21oi_
 set spare_pitch {200.0 190.0}
 
 # CLOCK TREE
+# The read data registers' delay cells each drive four clock pins at most.
+# On the first 2.1 slice one drove eight, and twelve pins had 158 ps of
+# clock slew at the typical corner against 150 ps; in 2.0 four passed.
+set late_clock_fanout 4
 
 # REPAIR BEHIND THE TREE
 
