@@ -3,37 +3,72 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # GROUP MIX
-set group_masters {}
-foreach {name count} $spare_cells {
-  set master [$db findMaster $name]
-  if {$master eq "NULL"} {
-    error "spare cell master $name is not in the library"
-  }
-  if {[$master findMTerm SCD] ne "NULL"} {
-    error "spare cell master $name is a scan flop, which the scan stitch would take"
-  }
-  for {set copy 0} {$copy < $count} {incr copy} {
-    lappend group_masters $master
-  }
-}
-set group_masters [lsort -command {apply {{a b} {expr {[$b getWidth] - [$a getWidth]}}}} $group_masters]
+# A mix expands to its cells, widest first, then the group's own tie cells.
+# Every input is tied low through them, at most eight inputs a tie cell,
+# the sign-off's fanout limit on this kit.
 set tie_master [$db findMaster [lindex $tie_low 0]]
 set tie_pin [lindex $tie_low 1]
-
-# Every input is tied low through the group's own tie cells. A tie cell
-# takes at most eight inputs, the sign-off's fanout limit on this kit.
 set tie_fanout 8
-set group_inputs 0
-foreach master $group_masters {
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
-      incr group_inputs
+
+proc spare_group {db mix tie_master tie_fanout} {
+  set masters {}
+  foreach {name count} $mix {
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} {
+      error "spare cell master $name is not in the library"
+    }
+    if {[$master findMTerm SCD] ne "NULL"} {
+      error "spare cell master $name is a scan flop, which the scan stitch would take"
+    }
+    for {set copy 0} {$copy < $count} {incr copy} {
+      lappend masters $master
     }
   }
+  set masters [lsort -command {apply {{a b} {expr {[$b getWidth] - [$a getWidth]}}}} $masters]
+  set inputs 0
+  foreach master $masters {
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
+        incr inputs
+      }
+    }
+  }
+  for {set copy 0} {$copy < ($inputs + $tie_fanout - 1) / $tie_fanout} {incr copy} {
+    lappend masters $tie_master
+  }
+  return $masters
 }
-set group_ties [expr {($group_inputs + $tie_fanout - 1) / $tie_fanout}]
-for {set copy 0} {$copy < $group_ties} {incr copy} {
-  lappend group_masters $tie_master
+
+set full_masters [spare_group $db $spare_cells $tie_master $tie_fanout]
+set outside_masters $full_masters
+
+# REGISTER AREA
+# With a second mix, only tiles that reach into the elbow take the full
+# one. The elbow lies east of the west arm's slices and north of the south
+# arm's, as the floorplan places them.
+set register_area {}
+if {[info exists spare_cells_outside]} {
+  set outside_masters [spare_group $db $spare_cells_outside $tie_master $tie_fanout]
+  set core [$block getCoreArea]
+  set elbow_x {}
+  set elbow_y {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $slice_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq $slice_orient(west)} {
+      lappend elbow_x [$box xMax]
+    } elseif {[$inst getOrient] eq $slice_orient(south)} {
+      lappend elbow_y [$box yMax]
+    }
+  }
+  if {$elbow_x eq "" || $elbow_y eq ""} {
+    error "spare_cells_outside needs slices in both arms to find the elbow"
+  }
+  set register_area [list [tcl::mathfunc::max {*}$elbow_x] [tcl::mathfunc::max {*}$elbow_y] [$core xMax] [$core yMax]]
+  puts [format "spare cells: full mix in the elbow from %.2f %.2f um" \
+    [expr {[lindex $register_area 0] / double($dbu)}] [expr {[lindex $register_area 1] / double($dbu)}]]
 }
 
 # FREE SITES
@@ -152,6 +187,7 @@ set tile_width [expr {([$core xMax] - [$core xMin]) / $columns}]
 set tile_height [expr {([$core yMax] - [$core yMin]) / $lines}]
 
 set groups 0
+set outside_groups 0
 set empty 0
 set spare_count 0
 set spare_area 0.0
@@ -161,6 +197,12 @@ for {set line 0} {$line < $lines} {incr line} {
     set y0 [expr {[$core yMin] + $line * $tile_height}]
     set tile [list $x0 $y0 [expr {$x0 + $tile_width}] [expr {$y0 + $tile_height}]]
     set center [list [expr {$x0 + $tile_width / 2}] [expr {$y0 + $tile_height / 2}]]
+    set outside 0
+    if {$register_area ne ""} {
+      lassign $register_area ax0 ay0 ax1 ay1
+      set outside [expr {[lindex $tile 2] <= $ax0 || [lindex $tile 3] <= $ay0 || $x0 >= $ax1 || $y0 >= $ay1}]
+    }
+    set group_masters [expr {$outside ? $outside_masters : $full_masters}]
 
     # A group is tried on a copy of the tile's free spans and kept only if
     # whole.
@@ -234,12 +276,19 @@ for {set line 0} {$line < $lines} {incr line} {
     foreach net $nets {
       $net setDoNotTouch 1
     }
+    incr outside_groups $outside
     incr groups
   }
 }
-puts [format "spare cells: %d groups of %d cells on a %d x %d grid of %.2f x %.2f um, %d tiles empty, %d cells, %.1f um2" \
-  $groups [llength $group_masters] $columns $lines [expr {$tile_width / double($dbu)}] [expr {$tile_height / double($dbu)}] \
-  $empty $spare_count $spare_area]
+set grid [format "a %d x %d grid of %.2f x %.2f um" $columns $lines [expr {$tile_width / double($dbu)}] [expr {$tile_height / double($dbu)}]]
+if {$register_area eq ""} {
+  puts [format "spare cells: %d groups of %d cells on %s, %d tiles empty, %d cells, %.1f um2" \
+    $groups [llength $full_masters] $grid $empty $spare_count $spare_area]
+} else {
+  puts [format "spare cells: %d groups of %d cells and %d of %d cells on %s, %d tiles empty, %d cells, %.1f um2" \
+    [expr {$groups - $outside_groups}] [llength $full_masters] $outside_groups [llength $outside_masters] $grid \
+    $empty $spare_count $spare_area]
+}
 if {$groups == 0} {
   error "no tile holds a spare cell group"
 }
