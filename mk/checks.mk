@@ -192,8 +192,9 @@ $(CHECKS)/tm2_spacing/%/pass: $$(call check_gds,$$*) scripts/tm2_spacing.py
 	touch $@
 
 # SPARE CELLS
-# For a level whose settings place spare cells: every group alike, fixed,
-# out of the chains, tied low and with its outputs open.
+# For a level whose settings place spare cells: every group one of the
+# level's mixes, fixed, out of the chains, tied low and with its outputs
+# open.
 $(CHECKS)/spare_cells/%/pass: $$(call check_database,$$*) $$(LAYOUT_VIEWS_$$*) scripts/spare_cells.tcl \
     flow/$$(call check_base,$$*)/settings.tcl
 	mkdir -p $(@D)
@@ -238,6 +239,8 @@ check-cases: $(CELL_MODELS) check-cases-beckum_rcf_1_1
 	$(call expect_failure,python3 tools/eco_points.py tests/cases/eco_unpaired.json,eco_points,registers without a partner: 1)
 	$(call expect_failure,LEVEL=rcf_slice_2_0 OUT=$(CASES)/spare_cells DATABASE=tests/cases/spare_flop_clocked.def \
 	  $(PNR) scripts/spare_cells.tcl,spare_cells,FAIL: spare_0_0_dfrbp_1/CLK is on net cclk)
+	$(call expect_failure,LEVEL=beckum_rcf_2_1 OUT=$(CASES)/spare_mix DATABASE=tests/cases/spare_mix_unknown.def \
+	  $(PNR) scripts/spare_cells.tcl,spare_mix,FAIL: group 0 holds 5 cells that match no mix of beckum_rcf_2_1)
 	$(PYTHON_EXE) tests/cases/tm2_close_straps.py $(CASES)/tm2_close_straps.gds
 	$(call expect_failure,$(PYTHON_EXE) scripts/tm2_spacing.py $(CASES)/tm2_close_straps.gds --report $(CASES)/tm2_spacing.txt,tm2_spacing,FAIL: 4.00 um)
 

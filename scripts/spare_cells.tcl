@@ -10,7 +10,14 @@ set database $::env(DATABASE)
 if {[file extension $database] eq ".def"} {
   read_lef $tech_lef
   read_lef $cell_lef
+  # A block view that is not built is left out, so that a DEF of spares
+  # alone can be checked under a top's settings. A DEF that places the
+  # block then fails to read.
   foreach lef $block_lefs {
+    if {![file exists $lef]} {
+      puts "block view $lef is not built and is not read"
+      continue
+    }
     read_lef $lef
   }
   read_def $database
@@ -39,15 +46,65 @@ if {[dict size $groups] == 0} {
   lappend failures "no spare cells in $database"
 }
 
-# MIX
-# Every group holds the same cells.
-set mix {}
+# MIXES
+# A group holds the cells of one of the level's mixes and one tie cell for
+# every eight of their inputs.
+set mixes {}
+foreach {kind setting} {full spare_cells outside spare_cells_outside} {
+  if {![info exists $setting]} {
+    continue
+  }
+  set names {}
+  set inputs 0
+  foreach {cell count} [set $setting] {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+      lappend failures "$setting names $cell, which is not in the library"
+      continue
+    }
+    for {set copy 0} {$copy < $count} {incr copy} {
+      lappend names $cell
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
+          incr inputs
+        }
+      }
+    }
+  }
+  for {set copy 0} {$copy < ($inputs + $tie_fanout - 1) / $tie_fanout} {incr copy} {
+    lappend names $tie_master
+  }
+  dict set mixes $kind [lsort $names]
+}
+if {[dict size $mixes] == 0} {
+  lappend failures "the settings of $level give no spare cell mix"
+}
+
+set kinds {}
+set kind_cells {}
+set kind_area {}
+dict for {kind mix} $mixes {
+  dict set kind_cells $kind 0
+  dict set kind_area $kind 0.0
+}
 dict for {group insts} $groups {
   set masters [lsort [lmap inst $insts {[$inst getMaster] getName}]]
-  if {$mix eq ""} {
-    set mix $masters
-  } elseif {$masters ne $mix} {
-    lappend failures "group $group holds [llength $masters] cells unlike the others' [llength $mix]"
+  set kind {}
+  dict for {candidate mix} $mixes {
+    if {$masters eq $mix} {
+      set kind $candidate
+      break
+    }
+  }
+  if {$kind eq ""} {
+    lappend failures "group $group holds [llength $masters] cells that match no mix of $level: [join $masters {, }]"
+    continue
+  }
+  dict lappend kinds $kind $group
+  foreach inst $insts {
+    set master [$inst getMaster]
+    dict incr kind_cells $kind
+    dict set kind_area $kind [expr {[dict get $kind_area $kind] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
 
@@ -128,9 +185,15 @@ puts $report [format "%-28s %8s" "spare cells of $name" ""]
 puts $report [format "%-28s %8d" groups [dict size $groups]]
 puts $report [format "%-28s %8d" cells $cells]
 puts $report [format "%-28s %8.1f" "area, um2" $area]
-puts $report "each group"
-foreach master [lsort -unique $mix] {
-  puts $report [format "  %-26s %8d" $master [llength [lsearch -all -exact $mix $master]]]
+dict for {kind mix} $mixes {
+  set count [expr {[dict exists $kinds $kind] ? [llength [dict get $kinds $kind]] : 0}]
+  puts $report [format "%-28s %8d" "$kind mix, groups" $count]
+  puts $report [format "%-28s %8d" "$kind mix, cells" [dict get $kind_cells $kind]]
+  puts $report [format "%-28s %8.1f" "$kind mix, area, um2" [dict get $kind_area $kind]]
+  puts $report "$kind mix, each group"
+  foreach master [lsort -unique $mix] {
+    puts $report [format "  %-26s %8d" $master [llength [lsearch -all -exact $mix $master]]]
+  }
 }
 foreach failure $failures {
   puts $report "FAIL: $failure"
