@@ -330,6 +330,16 @@ fill. Each record below the table gives the causes and the report lines.
      - 0
      - 345,981 slice, 308,288 top
      - *Spare cells on the 2.0 levels*
+   * - outside spare mix on a copy of the 2.1 top
+     - top 2.1
+     - global placement
+     -
+     -
+     -
+     -
+     -
+     - 249,380 (253,332 with the full mix)
+     - *Spare cell mix outside the 2.1 elbow*
    * - release 2.0 top rerun from its tree stage with ``route_estimate_rules``, not released
      - top 2.0
      - final timing stage and the project's hold buffer, utilization, flat timing and clock tree scripts

@@ -22,6 +22,11 @@ set block_libs(fast) build/rcf_slice_2_1/rcf_slice_fast.lib
 set spare_cells {sg13g2_dfrbp_1 2 sg13g2_mux2_1 1 sg13g2_a22oi_1 1 sg13g2_a21oi_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_buf_2 1}
 set spare_pitch {190.0 190.0}
 
+# Outside the elbow the logic is bus wiring, repeaters and port buffers. A
+# metal-only fix there re-drives, inverts or gates a bus bit, so those
+# tiles take only that much and a tie cell.
+set spare_cells_outside {sg13g2_inv_1 2 sg13g2_buf_2 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1}
+
 # CLOCK TREE
 # The 2.1 slice's cclk registers are reached 1.04 ns after its pin on
 # average at the slow corner (0.95 to 1.35 ns, the project's timing figures
