@@ -1045,7 +1045,7 @@ The budget above counts on 3.45 mW of clock pin power in each slice and 0.70 mW 
 Spare cells
 -----------
 
-Releases 1.0 to 2.0 have no spare cells, so none of them can take a fix in the metal layers alone. Release 2.1 places groups of spare cells on both levels. A level's settings give the mix of a group and the pitch of the group grid (``spare_cells`` and ``spare_pitch``), and the global placement stage places the groups before the placer runs. Levels without these settings are built as before.
+Releases 1.0 to 2.0 have no spare cells, so none of them can take a fix in the metal layers alone. Release 2.1 places groups of spare cells on both levels. A level's settings give the mix of a group and the pitch of the group grid (``spare_cells`` and ``spare_pitch``), and the global placement stage places the groups before the placer runs. The top also gives a smaller mix for its groups outside the elbow (``spare_cells_outside``). Levels without these settings are built as before.
 
 Capacity
 ~~~~~~~~
@@ -1088,6 +1088,30 @@ The spares are sized for the largest fix we expect of this logic, and the 1.1 fu
 
 A group is 16 cells and 221.4 um2, of which the four tie cells take 29.0 um2. Each level must hold one fix of 16 bits, the width of one register of the interface, within reach of the logic that it changes. That needs 16 groups in reach. The slice's logic spreads over the whole slice, which has 26 groups. The top's registers and pass/fail outputs lie in the elbow, which has 27 of the top's 49 groups.
 
+The other 22 groups of the top lie in the channel between slices 0 and 1 and in the channel east of the south arm. The logic there is the far slices' buses, their repeaters and the port buffers. A metal-only fix there re-drives, inverts or gates a bus bit, which takes an inverter, a buffer and a two-input gate but no register field. These groups hold the outside mix, 6 cells and 41.7 um2, whose seven inputs need one tie cell.
+
+.. list-table:: One group of the top's outside mix
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``sg13g2_inv_1``
+     - 2
+     - polarity of a bus bit, or a constant high
+   * - ``sg13g2_buf_2``
+     - 1
+     - a repeater for a bus bit, or a hold delay
+   * - ``sg13g2_nand2_1``
+     - 1
+     - a gate on a bus bit
+   * - ``sg13g2_nor2_1``
+     - 1
+     - a gate on a bus bit of the other polarity
+   * - ``sg13g2_tielo``
+     - 1
+     - the group's tie
+
 Reach
 ~~~~~
 
@@ -1100,7 +1124,9 @@ Pattern
 
 The core is cut into tiles as close to the pitch as whole tiles allow. Each group takes the free sites nearest its tile's centre, over several rows where a channel is narrow. A tile whose rows cannot hold a whole group is left empty, such as one over an SRAM or a slice. The top's strip rows are left to the port buffers.
 
-.. list-table:: Spares of each level, trial on copies of the 2.0 levels (*Spare cells on the 2.0 levels*)
+At the top a tile that reaches into the elbow takes the full mix and every other tile the outside mix. The elbow is taken from the placed slices, east of the west arm and north of the south arm (3296.64 um and 3297.48 um on this floorplan). The tiles along the elbow's west and south edges straddle a slice, and their groups land on the elbow's rows, so they keep the full mix.
+
+.. list-table:: Spares of each level
    :header-rows: 1
 
    * - Level
@@ -1111,6 +1137,7 @@ The core is cut into tiles as close to the pitch as whole tiles allow. Each grou
      - Cells
      - Area (um2)
      - Share of the utilization core
+     - Run
    * - slice
      - 200 x 190
      - 8 x 4 of 202.56 x 189.94
@@ -1119,7 +1146,8 @@ The core is cut into tiles as close to the pitch as whole tiles allow. Each grou
      - 416
      - 5,755
      - 0.47 points of 1,231,208 um2
-   * - top
+     - trial on a copy of the 2.0 slice (*Spare cells on the 2.0 levels*); the 2.1 slice's global placement prints the same groups, cells and area
+   * - top, full mix everywhere
      - 190 x 190
      - 23 x 22 of 186.32 x 186.08
      - 186.2
@@ -1127,8 +1155,18 @@ The core is cut into tiles as close to the pitch as whole tiles allow. Each grou
      - 784
      - 10,847
      - 1.00 point of 1,089,479 um2 (the core less the slice outlines)
+     - trial on a copy of the 2.0 top (*Spare cells on the 2.0 levels*)
+   * - top, outside mix beyond the elbow
+     - 190 x 190
+     - 23 x 22 of 186.32 x 186.08
+     - not measured
+     - 49: 27 of the full mix in the elbow, 22 of the outside mix
+     - 564 (432 and 132)
+     - 6,895 (5,977 and 918)
+     - 0.63 points of 1,089,479 um2
+     - global placement of the 2.1 top (*Spare cell mix outside the 2.1 elbow*)
 
-The spares count as standard cells in the utilization figure. The trial slice routed at 52.57%, within one point of 52%, and the trial top at 55.95%, which fails the one-point check (*Spare cells on the 2.0 levels*). The released 2.0 levels stand at 52.41% and 54.92%, and the 2.0 top's hold cells take 19,797 um2 (project's utilization and hold buffer checks on the released 2.0 layouts). The 2.1 top must therefore give back at least 0.95 points, about 10,400 um2, for example from its hold cells. In the 2.1 slice, clock gating of the 640 registers that hold (*Power of release 2.0*) removes their enable multiplexers, up to 11,600 um2 where each is an ``sg13g2_mux2_1``, less the 13 clock gates (section Power budget of release 2.1). That is twice the slice's spares.
+The spares count as standard cells in the utilization figure. The trial slice routed at 52.57%, within one point of 52%, and the trial top at 55.95%, which fails the one-point check (*Spare cells on the 2.0 levels*). The released 2.0 levels stand at 52.41% and 54.92%, and the 2.0 top's hold cells take 19,797 um2 (project's utilization and hold buffer checks on the released 2.0 layouts). The 2.1 top must therefore give back at least 0.95 points, about 10,400 um2, for example from its hold cells. The outside mix gives back 3,952 um2 of that, 0.36 points, which the utilization script reads on the 2.1 top's global placement as 50.55% against 50.91% with the full mix everywhere (*Spare cell mix outside the 2.1 elbow*). In the 2.1 slice, clock gating of the 640 registers that hold (*Power of release 2.0*) removes their enable multiplexers, up to 11,600 um2 where each is an ``sg13g2_mux2_1``, less the 13 clock gates (section Power budget of release 2.1). That is twice the slice's spares.
 
 Ties, chains and trees
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1137,7 +1175,7 @@ Ties, chains and trees
 * The spare flops are plain ``sg13g2_dfrbp_1``. Scan flops are swapped in before the spares exist, and the stitch takes only flops with a scan input, so no spare is on a chain. The scan shift and floorplan checks count scan flops only.
 * Each spare is placed fixed and marked do-not-touch, so the placer and legalizer work round it, repair neither resizes it nor buffers its tie nets, and the tree builder, the stitch and the router leave it as placed.
 * With every input tied, the spares draw leakage only, 0.057 uW for the 416 spares of the trial slice (*Spare cells on the 2.0 levels*).
-* A spare is named ``spare_GROUP_INDEX_CELL`` and its tie net ``spare_GROUP_INDEX_tielo_low``. The project's spare cell check holds every group to the same mix, fixed, out of the chains, tied low to its own tie cells and with open outputs. The placement check takes a spare flop's clock pin off its list of unclocked pins only when a tie cell of the flop's own group drives it.
+* A spare is named ``spare_GROUP_INDEX_CELL`` and its tie net ``spare_GROUP_INDEX_tielo_low``. The project's spare cell check holds every group to one of its level's mixes, fixed, out of the chains, tied low to its own tie cells and with open outputs. The placement check takes a spare flop's clock pin off its list of unclocked pins only when a tie cell of the flop's own group drives it.
 
 The sign-off takes the spares as they are, with no allowed exception: on the trial slice its structure, electrical, constrained, equivalence, clock, gate-level simulation, power, DRC and LVS checks passed with the open outputs, the shared tie cells and the tied clocks (*Spare cells on the 2.0 levels*).
 
