@@ -1,13 +1,13 @@
 # TIMING MODELS ACROSS RELEASES
-# Each later release's models are compared with release 1.0's, arc by arc
-# at every port and corner, into build/checks/models/KEY/. The targets read
-# the hand-off models as they stand and never build them, since a rule on
-# them would rebuild the 1.0 layouts by date. A missing model fails the
-# comparison.
+# The models of releases 1.1 and 2.0 are compared with release 1.0's, and
+# those of 2.1 with 2.0's, arc by arc at every port and corner, into
+# build/checks/models/KEY/. The targets read the hand-off models as they
+# stand and never build them, since a rule on them would rebuild the 1.0
+# layouts by date. A missing model fails the comparison.
 MODEL_COMPARE := build/checks/models
 MODEL_CORNERS := slow typ fast
 
-# The arguments are the later key, the cell, the 1.0 key and the two
+# The arguments are the later key, the cell, the earlier key and the two
 # release labels. A key's models are named after the cell unless
 # MODEL_FILES_KEY gives another name, {corner} standing for the corner.
 model_files = $(or $(MODEL_FILES_$(1)),build/handoff/$(1)/$(2)_{corner}.lib)
@@ -21,8 +21,8 @@ python3 scripts/compare_models.py --name $(1) --cell $(2) --labels $(4) $(5) --c
 tail -1 $(MODEL_COMPARE)/$(1)/report.txt
 endef
 
-.PHONY: model-compare model-compare-1.1 model-compare-2.0
-model-compare: model-compare-1.1 model-compare-2.0
+.PHONY: model-compare model-compare-1.1 model-compare-2.0 model-compare-2.1
+model-compare: model-compare-1.1 model-compare-2.0 model-compare-2.1
 
 model-compare-1.1:
 	$(call model_compare,beckum_rcf_1_1,beckum_rcf,beckum_rcf,1.0,1.1)
@@ -30,6 +30,10 @@ model-compare-1.1:
 model-compare-2.0:
 	$(call model_compare,beckum_rcf_2_0,beckum_rcf,beckum_rcf,1.0,2.0)
 	$(call model_compare,rcf_slice_2_0,rcf_slice,rcf_slice,1.0,2.0)
+
+model-compare-2.1:
+	$(call model_compare,beckum_rcf_2_1,beckum_rcf,beckum_rcf_2_0,2.0,2.1)
+	$(call model_compare,rcf_slice_2_1,rcf_slice,rcf_slice_2_0,2.0,2.1)
 
 # BAD INPUT
 # A model cut short inside a timing group must stop the comparison.
