@@ -16,19 +16,26 @@ check_gds = build/$(1)/$(CHECK_STAGE).gds
 
 # LEVEL KEYS
 # The 1.1 top is the 1.0 top after its ECO, so it keeps that top's module
-# name, settings and constraints. Release 2.0 is built anew, with settings
-# and constraints of its own under the 1.0 module names, and its top holds
-# the 2.0 slice. The 1.0 top writes the top-wide checks to the folders of
-# its release run, and every other top key to a folder of its own inside
-# them.
-CHECK_SLICES ?= rcf_slice rcf_slice_2_0
-CHECK_TOPS ?= beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0
+# name, settings and constraints. Releases 2.0 and 2.1 are built anew, with
+# settings and constraints of their own under the 1.0 module names, and
+# each top holds its own release's slice. The 1.0 top writes the top-wide
+# checks to the folders of its release run, and every other top key to a
+# folder of its own inside them.
+CHECK_SLICES ?= rcf_slice rcf_slice_2_0 rcf_slice_2_1
+CHECK_TOPS ?= beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0 beckum_rcf_2_1
 CHECK_BASE_beckum_rcf_1_1 := beckum_rcf
 CHECK_MODULE_rcf_slice_2_0 := rcf_slice
 CHECK_MODULE_beckum_rcf_2_0 := beckum_rcf
+CHECK_MODULE_rcf_slice_2_1 := rcf_slice
+CHECK_MODULE_beckum_rcf_2_1 := beckum_rcf
 CHECK_SLICE_beckum_rcf := rcf_slice
 CHECK_SLICE_beckum_rcf_1_1 := rcf_slice
 CHECK_SLICE_beckum_rcf_2_0 := rcf_slice_2_0
+CHECK_SLICE_beckum_rcf_2_1 := rcf_slice_2_1
+
+# The 2.1 settings source those of 2.0.
+CHECK_SETTINGS_rcf_slice_2_1 := flow/rcf_slice_2_0/settings.tcl
+CHECK_SETTINGS_beckum_rcf_2_1 := flow/beckum_rcf_2_0/settings.tcl
 check_base = $(or $(CHECK_BASE_$(1)),$(1))
 check_module = $(or $(CHECK_MODULE_$(1)),$(call check_base,$(1)))
 check_slice = $(CHECK_SLICE_$(1))
@@ -44,13 +51,18 @@ level_checks = $(foreach check,scan_shift utilization hold_buffers tm2_spacing,$
 top_checks = $(call level_checks,$(1)) $(foreach check,reset_known flat_timing clock_tree,$(call top_folder,$(1),$(check))/pass)
 
 # One target for each release, so that a release run can check each in
-# turn. The 1.1 slice is the 1.0 slice.
-.PHONY: checks checks-1.0 checks-1.1 checks-2.0 check-cases
-checks: $(foreach slice,$(CHECK_SLICES),$(call level_checks,$(slice))) $(foreach top,$(CHECK_TOPS),$(call top_checks,$(top)))
+# turn. The 1.1 slice is the 1.0 slice. From release 2.0 on, a release's
+# checks also hold each supply segment of both levels to the process's
+# current-density limits, from the currents of the levels' whole
+# sign-offs, which a release run makes before its checks.
+.PHONY: checks checks-1.0 checks-1.1 checks-2.0 checks-2.1 check-cases
+checks: $(foreach slice,$(CHECK_SLICES),$(call level_checks,$(slice))) $(foreach top,$(CHECK_TOPS),$(call top_checks,$(top))) \
+    $(if $(filter final,$(CHECK_STAGE)),current-density-2.0 current-density-2.1)
 
 checks-1.0: $(call level_checks,rcf_slice) $(call top_checks,beckum_rcf)
 checks-1.1: $(call top_checks,beckum_rcf_1_1)
-checks-2.0: $(call level_checks,rcf_slice_2_0) $(call top_checks,beckum_rcf_2_0)
+checks-2.0: $(call level_checks,rcf_slice_2_0) $(call top_checks,beckum_rcf_2_0) current-density-2.0
+checks-2.1: $(call level_checks,rcf_slice_2_1) $(call top_checks,beckum_rcf_2_1) current-density-2.1
 
 # CELL MODELS
 # The kit's cell Verilog uses primitives that the simulator does not read,
@@ -87,13 +99,13 @@ define slice_scan_shift_rule
 $(CHECKS)/scan_shift/$(1)/pass: $(call check_netlist,$(1)) $(SCAN_SHIFT_INPUTS)
 	$$(call scan_shift_recipe,$(call check_netlist,$(1)),,)
 endef
-$(foreach slice,rcf_slice rcf_slice_2_0,$(eval $(call slice_scan_shift_rule,$(slice))))
+$(foreach slice,rcf_slice rcf_slice_2_0 rcf_slice_2_1,$(eval $(call slice_scan_shift_rule,$(slice))))
 
 define top_scan_shift_rule
 $(CHECKS)/scan_shift/$(1)/pass: $(call check_netlists,$(1)) $(SCAN_SHIFT_INPUTS)
 	$$(call scan_shift_recipe,$(call check_netlist,$(1)),$(call check_netlist,$(call check_slice,$(1))),+define+BECKUM_RCF)
 endef
-$(foreach top,beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0,$(eval $(call top_scan_shift_rule,$(top))))
+$(foreach top,beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0 beckum_rcf_2_1,$(eval $(call top_scan_shift_rule,$(top))))
 
 # KNOWN OUTPUTS AFTER RESET
 # Four-state simulation of a top's RTL from an all-unknown start. $(1) is
@@ -116,7 +128,7 @@ $(call top_folder,$(1),reset_known)/pass: $(call design_files,$(1)) $(wildcard $
     tb/cells/sg13g2_mux2_2.v $(CLOCK_GATE_MODEL) tools/checks.mk
 	$$(call reset_known_recipe,$(call design_files,$(1)),$(1))
 endef
-$(foreach top,beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0,$(eval $(call reset_known_rule,$(top))))
+$(foreach top,beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0 beckum_rcf_2_1,$(eval $(call reset_known_rule,$(top))))
 
 # TIMING FIGURES
 # One session for each level, mode and corner, as the sign-off command
@@ -137,14 +149,14 @@ $(CHECKS)/timing/$(1)/$(2)_$(3)/slack.txt: scripts/timing_figures.tcl constraint
 	LEVEL=$(call check_base,$(1)) DESIGN=$(call check_module,$(1)) MODE=$(2) CORNER=$(3) OUT=$$(@D) NETLISTS="$(call check_netlists,$(1))" \
 	  SPEF="$(call check_spefs,$(1),$(3))" $$(PNR) scripts/timing_figures.tcl > $$(@D)/timing.log 2>&1 || { tail -20 $$(@D)/timing.log; exit 1; }
 endef
-$(foreach level,$(LEVELS) beckum_rcf_1_1 rcf_slice_2_0 beckum_rcf_2_0,$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+$(foreach level,$(LEVELS) beckum_rcf_1_1 rcf_slice_2_0 beckum_rcf_2_0 rcf_slice_2_1 beckum_rcf_2_1,$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
   $(eval $(call timing_rule,$(level),$(mode),$(corner))))))
 
 timing_slacks = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/timing/$(1)/$(mode)_$(corner)/slack.txt))
 
 # FLAT TIMING, SKEW AND INSERTION DELAY
 # The shift skew budget at the slice pins is the 1.0 slice's setting, which
-# the 2.0 slice's settings take over.
+# the settings of the 2.0 and 2.1 slices take over.
 define top_timing_rules
 $(call top_folder,$(1),flat_timing)/pass: $(call timing_slacks,$(1)) scripts/flat_timing.py flow/rcf_slice/settings.tcl
 	mkdir -p $$(@D)
@@ -158,7 +170,7 @@ $(call top_folder,$(1),clock_tree)/pass: $(CHECKS)/timing/$(call check_slice,$(1
 	  --report $$(@D)/report.txt
 	touch $$@
 endef
-$(foreach top,beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0,$(eval $(call top_timing_rules,$(top))))
+$(foreach top,beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0 beckum_rcf_2_1,$(eval $(call top_timing_rules,$(top))))
 
 # UTILIZATION AND HOLD BUFFERS
 # Both read the level's final layout. The hold table also reads the level's
@@ -167,9 +179,10 @@ $(foreach top,beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0,$(eval $(call top_timing_
 LAYOUT_VIEWS_beckum_rcf := build/rcf_slice/rcf_slice.lef
 LAYOUT_VIEWS_beckum_rcf_1_1 := build/rcf_slice/rcf_slice.lef
 LAYOUT_VIEWS_beckum_rcf_2_0 := build/rcf_slice_2_0/rcf_slice.lef
+LAYOUT_VIEWS_beckum_rcf_2_1 := build/rcf_slice_2_1/rcf_slice.lef
 
 $(CHECKS)/utilization/%/pass: $$(call check_database,$$*) $$(LAYOUT_VIEWS_$$*) scripts/utilization.tcl flow/$$(call check_base,$$*)/settings.tcl \
-    flow/$$(call check_module,$$*)/settings.tcl
+    flow/$$(call check_module,$$*)/settings.tcl $$(CHECK_SETTINGS_$$*)
 	mkdir -p $(@D)
 	LEVEL=$(call check_base,$*) NAME=$* OUT=$(@D) DATABASE=$< $(PNR) scripts/utilization.tcl > $(@D)/utilization.log 2>&1 \
 	  || { tail -20 $(@D)/utilization.log; exit 1; }
@@ -177,7 +190,7 @@ $(CHECKS)/utilization/%/pass: $$(call check_database,$$*) $$(LAYOUT_VIEWS_$$*) s
 	touch $@
 
 $(CHECKS)/hold_buffers/%/pass: $$(call check_database,$$*) $$(LAYOUT_VIEWS_$$*) $$(call final_timing_reports,$$*) \
-    $$(if $$(call check_has_slices,$$*),$$(call timing_slacks,$$*)) scripts/hold_buffers.tcl
+    $$(if $$(call check_has_slices,$$*),$$(call timing_slacks,$$*)) scripts/hold_buffers.tcl $$(CHECK_SETTINGS_$$*)
 	mkdir -p $(@D)
 	LEVEL=$(call check_base,$*) NAME=$* OUT=$(@D) DATABASE=$< REPORTS=build/$*/reports \
 	  $(if $(call check_has_slices,$*),FLAT=$(CHECKS)/timing/$*) $(PNR) scripts/hold_buffers.tcl > $(@D)/hold_buffers.log 2>&1 \
