@@ -110,14 +110,20 @@ signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds $(call final_timing_
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Release 2.0 first: its bench, its slice through global placement with
+# Release 2.1 first: its bench, its slice through legal placement with
 # its own checks, the proof of that netlist, and the early runs of both
-# 2.0 levels. Then the same for 1.0. The 1.1 bench is left out to keep the
-# run near 20 minutes, because the 2.0 bench runs the same testbench on the
-# same patched sources, at 7.5 ns.
+# 2.1 levels. Then the same for 2.0 without its bench, and for 1.0. The
+# 2.0 bench is left out to keep the run near 20 minutes, because the 2.1
+# bench runs the same testbench on the 2.0 sources with the 2.1 patches
+# on top, at the same period. The 1.0 bench stays, since only it runs the
+# unpatched sources. make bench-2.0 and make bench-1.1 run the benches
+# left out.
 .PHONY: ci
 ci:
-	$(MAKE) RUNS=build/ci bench-2.0
+	$(MAKE) RUNS=build/ci bench-2.1
+	$(MAKE) place-slice-2.1
+	$(MAKE) equiv-placed-2.1
+	$(MAKE) RUNS=build/ci early-2.1
 	$(MAKE) place-slice-2.0
 	$(MAKE) equiv-placed-2.0
 	$(MAKE) RUNS=build/ci early-2.0
