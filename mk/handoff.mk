@@ -14,26 +14,31 @@ HANDOFF_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 # A key names a level of a release, its build folder and its hand-off
 # folder. Release 1.1 is the 1.0 top after its functional ECO: the same
 # module, settings and constraints, with the 1.0 slice under it. Its views
-# are named after the module, like those of 1.0. Release 2.0 builds both
-# levels anew under the 1.0 modules, with constraints of its own, and its
-# top holds the 2.0 slice. Its views are named after the modules too. make
-# handoff builds every key of HANDOFF_LEVELS, make handoff-KEY one key and
-# make handoff-RELEASE the keys of one release.
-HANDOFF_KEYS := rcf_slice beckum_rcf beckum_rcf_1_1 rcf_slice_2_0 beckum_rcf_2_0
+# are named after the module, like those of 1.0. Releases 2.0 and 2.1
+# build both levels anew under the 1.0 modules, with constraints of their
+# own, and each top holds its own release's slice. Their views are named
+# after the modules too. make handoff builds every key of HANDOFF_LEVELS,
+# make handoff-KEY one key and make handoff-RELEASE the keys of one
+# release.
+HANDOFF_KEYS := rcf_slice beckum_rcf beckum_rcf_1_1 rcf_slice_2_0 beckum_rcf_2_0 rcf_slice_2_1 beckum_rcf_2_1
 HANDOFF_LEVELS ?= $(HANDOFF_KEYS)
 HANDOFF_TOP_beckum_rcf_1_1 := beckum_rcf
 HANDOFF_TOP_rcf_slice_2_0 := rcf_slice
 HANDOFF_TOP_beckum_rcf_2_0 := beckum_rcf
+HANDOFF_TOP_rcf_slice_2_1 := rcf_slice
+HANDOFF_TOP_beckum_rcf_2_1 := beckum_rcf
 HANDOFF_RELEASED_beckum_rcf_1_1 := beckum_rcf
 HANDOFF_SDC_rcf_slice_2_0 := rcf_slice_2_0
 HANDOFF_SDC_beckum_rcf_2_0 := beckum_rcf_2_0
+HANDOFF_SDC_rcf_slice_2_1 := rcf_slice_2_1
+HANDOFF_SDC_beckum_rcf_2_1 := beckum_rcf_2_1
 handoff_top = $(or $(HANDOFF_TOP_$(1)),$(1))
 handoff_sdc = $(or $(HANDOFF_SDC_$(1)),$(call handoff_top,$(1)))
 
 # The ECO leaves no database of the router, so its views are written from
-# its routed DEF. The 2.0 levels repair hold once more after the router,
-# so theirs are written from their final DEF too.
-HANDOFF_FROM_DEF := beckum_rcf_1_1 rcf_slice_2_0 beckum_rcf_2_0
+# its routed DEF. The 2.0 and 2.1 levels repair hold once more after the
+# router, so theirs are written from their final DEF too.
+HANDOFF_FROM_DEF := beckum_rcf_1_1 rcf_slice_2_0 beckum_rcf_2_0 rcf_slice_2_1 beckum_rcf_2_1
 
 # The top is timed with the slice's views from its own layout, as in the
 # sign-off. CORNER in a library name stands for each corner in turn.
@@ -47,6 +52,14 @@ HANDOFF_BLOCK_VIEWS_rcf_slice_2_0 :=
 HANDOFF_BLOCK_LIBS_rcf_slice_2_0 :=
 HANDOFF_BLOCK_VIEWS_beckum_rcf_2_0 := build/rcf_slice_2_0/rcf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),build/rcf_slice_2_0/rcf_slice_$(corner).lib)
 HANDOFF_BLOCK_LIBS_beckum_rcf_2_0 := build/rcf_slice_2_0/rcf_slice_CORNER.lib
+HANDOFF_BLOCK_VIEWS_rcf_slice_2_1 :=
+HANDOFF_BLOCK_LIBS_rcf_slice_2_1 :=
+HANDOFF_BLOCK_VIEWS_beckum_rcf_2_1 := build/rcf_slice_2_1/rcf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),build/rcf_slice_2_1/rcf_slice_$(corner).lib)
+HANDOFF_BLOCK_LIBS_beckum_rcf_2_1 := build/rcf_slice_2_1/rcf_slice_CORNER.lib
+
+# The 2.1 settings source those of 2.0.
+HANDOFF_SETTINGS_rcf_slice_2_1 := flow/rcf_slice_2_0/settings.tcl
+HANDOFF_SETTINGS_beckum_rcf_2_1 := flow/beckum_rcf_2_0/settings.tcl
 
 handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/final_$(corner).spef)
 
@@ -130,14 +143,16 @@ $(foreach level,$(filter-out $(HANDOFF_FROM_DEF),$(HANDOFF_KEYS)),$(foreach corn
 # read into a database of the router in a folder of the key's own, beside
 # links to the slice's views and to the key's parasitics, and the view
 # script runs there as it is. The 1.1 top is named there after its module,
-# whose settings it keeps, and a 2.0 level after its key.
+# whose settings it keeps, and a 2.0 or 2.1 level after its key.
 HANDOFF_LAYOUT_rcf_slice_2_0 := rcf_slice_2_0
 HANDOFF_LAYOUT_beckum_rcf_2_0 := beckum_rcf_2_0
+HANDOFF_LAYOUT_rcf_slice_2_1 := rcf_slice_2_1
+HANDOFF_LAYOUT_beckum_rcf_2_1 := beckum_rcf_2_1
 handoff_layout = $(or $(HANDOFF_LAYOUT_$(1)),$(call handoff_top,$(1)))
 
 define handoff_database_rule
 $(HANDOFF_WORK)/$(1)/layout/build/$(2)/9_detail_route.odb: build/$(1)/final.def $(call handoff_spefs,$(1)) scripts/handoff_database.tcl \
-    flow/settings.tcl flow/$(2)/settings.tcl flow/$(3)/settings.tcl $(HANDOFF_BLOCK_VIEWS_$(1))
+    flow/settings.tcl flow/$(2)/settings.tcl flow/$(3)/settings.tcl $(HANDOFF_SETTINGS_$(1)) $(HANDOFF_BLOCK_VIEWS_$(1))
 	rm -rf $(HANDOFF_WORK)/$(1)/layout
 	mkdir -p $$(@D)
 	$(foreach folder,$(sort $(patsubst %/,%,$(dir $(HANDOFF_BLOCK_VIEWS_$(1))))),ln -s $(abspath $(folder)) $(HANDOFF_WORK)/$(1)/layout/$(folder);)
@@ -150,7 +165,7 @@ $(foreach key,$(HANDOFF_FROM_DEF),$(eval $(call handoff_database_rule,$(key),$(c
 define handoff_def_view_rule
 $(HANDOFF)/$(1)/$(3)_$(2).lib $(if $(filter slow,$(2)),$(HANDOFF_WORK)/$(1)/abstract.lef) &: \
     $(HANDOFF_WORK)/$(1)/layout/build/$(4)/9_detail_route.odb $(HANDOFF_WORK)/$(1)/views_$(2).sdc flow/views.tcl flow/open.tcl \
-    flow/settings.tcl flow/$(3)/settings.tcl flow/$(4)/settings.tcl
+    flow/settings.tcl flow/$(3)/settings.tcl flow/$(4)/settings.tcl $(HANDOFF_SETTINGS_$(1))
 	mkdir -p $(HANDOFF)/$(1)
 	cd $(HANDOFF_WORK)/$(1)/layout && LEVEL=$(4) CORNERS=$(2) SDC=$(abspath $(HANDOFF_WORK)/$(1)/views_$(2).sdc) \
 	  LIBERTY=$(abspath $(HANDOFF)/$(1)/$(3)_$(2).lib) $(if $(filter slow,$(2)),ABSTRACT=$(abspath $(HANDOFF_WORK)/$(1)/abstract.lef)) \
@@ -192,6 +207,7 @@ HANDOFF_TOLERANCE := 0.030
 HANDOFF_BOUNDED_beckum_rcf := core_rst_n host_rst_n
 HANDOFF_BOUNDED_beckum_rcf_1_1 := $(HANDOFF_BOUNDED_beckum_rcf)
 HANDOFF_BOUNDED_beckum_rcf_2_0 := $(HANDOFF_BOUNDED_beckum_rcf)
+HANDOFF_BOUNDED_beckum_rcf_2_1 := $(HANDOFF_BOUNDED_beckum_rcf)
 TOP_CLOCK_PORTS := cclk c2clk rclk0 rclk1 hclk tclk
 
 define view_check_recipe
@@ -203,17 +219,19 @@ endef
 
 # The slice's model is judged inside each routed top that it is handed off
 # with: that of 1.0 for its own hand-off, and that of 1.1 again for the
-# 1.1 hand-off, into the 1.1 key's folders. The 2.0 slice is judged inside
-# the 2.0 top for its own hand-off. The flat top takes its own parasitics,
-# then the slice's under each instance.
+# 1.1 hand-off, into the 1.1 key's folders. The 2.0 and 2.1 slices are
+# each judged inside their own release's top for their own hand-off. The
+# flat top takes its own parasitics, then the slice's under each instance.
 HANDOFF_SLICE_MODEL_beckum_rcf := $(HANDOFF_WORK)/rcf_slice/model $(HANDOFF_CHECKS)/rcf_slice/model rcf_slice_model
 HANDOFF_SLICE_MODEL_beckum_rcf_1_1 := $(HANDOFF_WORK)/beckum_rcf_1_1/slice_model $(HANDOFF_CHECKS)/beckum_rcf_1_1/slice_model \
     beckum_rcf_1_1_slice_model
 HANDOFF_SLICE_MODEL_beckum_rcf_2_0 := $(HANDOFF_WORK)/rcf_slice_2_0/model $(HANDOFF_CHECKS)/rcf_slice_2_0/model rcf_slice_2_0_model
-HANDOFF_TOP_KEYS := beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0
+HANDOFF_SLICE_MODEL_beckum_rcf_2_1 := $(HANDOFF_WORK)/rcf_slice_2_1/model $(HANDOFF_CHECKS)/rcf_slice_2_1/model rcf_slice_2_1_model
+HANDOFF_TOP_KEYS := beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0 beckum_rcf_2_1
 HANDOFF_SLICE_KEY_beckum_rcf := rcf_slice
 HANDOFF_SLICE_KEY_beckum_rcf_1_1 := rcf_slice
 HANDOFF_SLICE_KEY_beckum_rcf_2_0 := rcf_slice_2_0
+HANDOFF_SLICE_KEY_beckum_rcf_2_1 := rcf_slice_2_1
 
 handoff_flat_spefs = build/$(1)/final_$(2).spef $(foreach slice,$(HANDOFF_SLICES),$(slice) build/$(3)/final_$(2).spef)
 
@@ -291,6 +309,10 @@ HANDOFF_CLOCKS_rcf_slice_2_0 := $(HANDOFF_CLOCKS_rcf_slice)
 HANDOFF_ARCLESS_rcf_slice_2_0 := $(HANDOFF_ARCLESS_rcf_slice)
 HANDOFF_CLOCKS_beckum_rcf_2_0 := $(HANDOFF_CLOCKS_beckum_rcf)
 HANDOFF_ARCLESS_beckum_rcf_2_0 := $(HANDOFF_ARCLESS_beckum_rcf)
+HANDOFF_CLOCKS_rcf_slice_2_1 := $(HANDOFF_CLOCKS_rcf_slice)
+HANDOFF_ARCLESS_rcf_slice_2_1 := $(HANDOFF_ARCLESS_rcf_slice)
+HANDOFF_CLOCKS_beckum_rcf_2_1 := $(HANDOFF_CLOCKS_beckum_rcf)
+HANDOFF_ARCLESS_beckum_rcf_2_1 := $(HANDOFF_ARCLESS_beckum_rcf)
 
 define handoff_arcs_rule
 $(HANDOFF_CHECKS)/$(1)/arcs.pass: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(corner).lib) build/$(1)/final.v scripts/view_check.py
@@ -324,13 +346,16 @@ endef
 $(foreach key,$(HANDOFF_KEYS),$(if $(HANDOFF_RELEASED_$(key)),\
   $(eval $(call handoff_release_rule,$(key),$(call handoff_top,$(key)),$(HANDOFF_RELEASED_$(key))))))
 
-# RELEASE 2.0 AGAINST THE RELEASED LEVELS
-# Release 2.0 is a new layout behind the same boundary. The 2.0 top must
-# keep the pins of the 1.1 top with their layers and shapes, its pin order
-# and its outline, and the 2.0 slice those of the 1.0 slice. Nothing inside
-# is compared, since both levels are placed and routed anew.
+# RELEASES 2.0 AND 2.1 AGAINST THE RELEASED LEVELS
+# Each is a new layout behind the same boundary. The 2.0 top must keep the
+# pins of the 1.1 top with their layers and shapes, its pin order and its
+# outline, and the 2.0 slice those of the 1.0 slice. Each 2.1 level must
+# keep those of its 2.0 level in the same way. Nothing inside is compared,
+# since the levels are placed and routed anew.
 HANDOFF_KEEPS_rcf_slice_2_0 := rcf_slice
 HANDOFF_KEEPS_beckum_rcf_2_0 := beckum_rcf_1_1
+HANDOFF_KEEPS_rcf_slice_2_1 := rcf_slice_2_0
+HANDOFF_KEEPS_beckum_rcf_2_1 := beckum_rcf_2_0
 
 define handoff_keep_rule
 $(HANDOFF_CHECKS)/$(1)/release.pass: $(HANDOFF)/$(1)/$(2).lef $(HANDOFF)/$(3)/$(2).lef $(HANDOFF_WORK)/$(1)/files.done \
@@ -345,11 +370,13 @@ $(foreach key,$(HANDOFF_KEYS),$(if $(HANDOFF_KEEPS_$(key)),\
 
 # TARGETS
 # A 1.1 hand-off needs the 1.0 top's abstract and the slice's views, and a
-# 2.0 hand-off the abstract and pin table of the level that it replaces,
-# which make builds for them whatever HANDOFF_LEVELS holds.
+# 2.0 or 2.1 hand-off the abstract and pin table of the level that it
+# replaces, which make builds for them whatever HANDOFF_LEVELS holds.
 HANDOFF_MORE_beckum_rcf_1_1 := $(HANDOFF_CHECKS)/beckum_rcf_1_1/slice_model.pass $(HANDOFF_CHECKS)/beckum_rcf_1_1/release.pass
 HANDOFF_MORE_rcf_slice_2_0 := $(HANDOFF_CHECKS)/rcf_slice_2_0/release.pass
 HANDOFF_MORE_beckum_rcf_2_0 := $(HANDOFF_CHECKS)/beckum_rcf_2_0/release.pass
+HANDOFF_MORE_rcf_slice_2_1 := $(HANDOFF_CHECKS)/rcf_slice_2_1/release.pass
+HANDOFF_MORE_beckum_rcf_2_1 := $(HANDOFF_CHECKS)/beckum_rcf_2_1/release.pass
 
 handoff_targets = $(HANDOFF_WORK)/$(1)/files.done $(HANDOFF)/$(1)/$(2).lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(corner).lib) \
@@ -357,11 +384,12 @@ handoff_targets = $(HANDOFF_WORK)/$(1)/files.done $(HANDOFF)/$(1)/$(2).lef \
     $(HANDOFF_CHECKS)/$(1)/gds.pass $(HANDOFF_CHECKS)/$(1)/lef.pass $(HANDOFF_CHECKS)/$(1)/arcs.pass $(HANDOFF_CHECKS)/$(1)/model.pass \
     $(HANDOFF_MORE_$(1))
 
-.PHONY: handoff handoff-1.0 handoff-1.1 handoff-2.0 $(addprefix handoff-,$(HANDOFF_KEYS))
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 $(addprefix handoff-,$(HANDOFF_KEYS))
 handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 handoff-1.0: handoff-rcf_slice handoff-beckum_rcf
 handoff-1.1: handoff-beckum_rcf_1_1
 handoff-2.0: handoff-rcf_slice_2_0 handoff-beckum_rcf_2_0
+handoff-2.1: handoff-rcf_slice_2_1 handoff-beckum_rcf_2_1
 $(foreach key,$(HANDOFF_KEYS),$(eval handoff-$(key): $(call handoff_targets,$(key),$(call handoff_top,$(key)))))
 
 # BAD INPUTS
