@@ -79,33 +79,47 @@ early-beckum_rcf: build/beckum_rcf/synth.v
 	signoff run signoff/beckum_rcf.toml --early build/beckum_rcf/synth.v --out $(RUNS)/beckum_rcf-early
 
 # A release run passes SIGNOFF_FLAGS=--release, under which nothing may be
-# open. The 1.0 levels are built first. The 1.1 top and both 2.0 levels are
-# built inside the recipe, so that a failed ECO or 2.0 build leaves its own
-# sign-offs to fail and the rest to run. The configurations are judged in
-# turn, each slice before the tops that hold it, because a top's run reads
-# its slice's report from the folder beside its own. The project's checks
-# on every layout and the hand-off views of every release follow, one
-# release at a time. The checks and views of 2.0 are not started after a
-# failed 2.0 build, which would only start it again, and count as failed.
-# Each part runs whatever the one before it found, so that one call gives
-# the whole verdict, and the call fails if any part failed.
+# open. The 1.0 levels are built first. The 1.1 top and the levels of 2.0
+# and 2.1 are built inside the recipe, so that a failed ECO or a failed
+# build of a later release leaves its own sign-offs to fail and the rest to
+# run. The configurations are judged in turn, each slice before the tops
+# that hold it, because a top's run reads its slice's report from the
+# folder beside its own. The 2.1 power table is read from the 2.1 runs
+# behind them. The project's checks on every layout and the hand-off views
+# of every release follow, one release at a time. The checks and views of
+# 2.0 or 2.1 are not started after a failed build of that release, which
+# would only start it again, and count as failed. Each part runs whatever
+# the one before it found, so that one call gives the whole verdict, and
+# the call fails if any part failed.
 SIGNOFF_RUNS := rcf_slice:rcf_slice beckum_rcf:beckum_rcf beckum_rcf_1_1:beckum_rcf-1.1 rcf_slice_2_0:rcf_slice-2.0 \
-    beckum_rcf_2_0:beckum_rcf-2.0
+    beckum_rcf_2_0:beckum_rcf-2.0 rcf_slice_2_1:rcf_slice-2.1 beckum_rcf_2_1:beckum_rcf-2.1
 
 signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds $(call final_timing_reports,$(level)))
 	status=0; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	built_2_0=1; \
 	$(MAKE) --no-print-directory release-2.0 || { status=1; built_2_0=0; }; \
+	built_2_1=1; \
+	$(MAKE) --no-print-directory release-2.1 || { status=1; built_2_1=0; }; \
 	for run in $(SIGNOFF_RUNS); do \
 	  signoff run signoff/$${run%%:*}.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(RUNS)/$${run#*:} || status=1; \
 	done; \
+	if [ $$built_2_1 = 1 ]; then \
+	  $(MAKE) --no-print-directory power-table-2.1 || status=1; \
+	else \
+	  echo "FAIL: release 2.1 did not build, so its power table was not read"; \
+	fi; \
 	$(MAKE) --no-print-directory -k checks-1.0 checks-1.1 || status=1; \
 	$(MAKE) --no-print-directory -k handoff-1.0 handoff-1.1 || status=1; \
 	if [ $$built_2_0 = 1 ]; then \
 	  $(MAKE) --no-print-directory -k checks-2.0 handoff-2.0 || status=1; \
 	else \
 	  echo "FAIL: release 2.0 did not build, so its checks and hand-off views were not run"; \
+	fi; \
+	if [ $$built_2_1 = 1 ]; then \
+	  $(MAKE) --no-print-directory -k checks-2.1 handoff-2.1 || status=1; \
+	else \
+	  echo "FAIL: release 2.1 did not build, so its checks and hand-off views were not run"; \
 	fi; \
 	exit $$status
 
