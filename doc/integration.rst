@@ -208,7 +208,7 @@ The limits are those of the SG13G2 process specification (Rev. 1.2, section 2.15
 
 The solver sees each slice at the top as its abstract. The top's check therefore covers the top's own grid from the TopMetal2 pins down to the Metal1 rails of its cells and the pins of the log SRAMs, and the slices' TopMetal1 pin straps with the TopVia2 arrays that join them to the TopMetal2 straps. The grid inside a slice is judged by the slice's own check, on the slice's whole sign-off, which feeds the slice over the same straps. Neither level's check looks inside the SRAMs.
 
-``make current-density-2.0`` and ``make current-density-2.1`` run the check on the slice and the top of each release and write ``build/checks/current_density_RELEASE_LEVEL.txt``. Each reads the level's final DEF and the currents of its whole sign-off, ``build/signoff-runs/LEVEL-RELEASE/ir/``, which must have run first. The table gives the worst ratio of current to limit on each layer of the 2.0 layouts, from ``make current-density-2.0`` on the whole sign-offs ``rcf_slice-2.0`` and ``beckum_rcf-2.0`` of the clean 2.0 build (run record *Supply current density on release 2.0*). An empty cell marks a layer on which the solver has no segment of that level.
+``make current-density-2.0`` and ``make current-density-2.1`` run the check on the slice and the top of each release and write ``build/checks/current_density_RELEASE_LEVEL.txt``. Each reads the level's final DEF and the currents of its whole sign-off, ``build/signoff-runs/LEVEL-RELEASE/ir/``, which must have run first. ``make checks-2.0`` and ``make checks-2.1`` run them with the release's other checks, and ``make signoff`` runs those after the sign-offs. The table gives the worst ratio of current to limit on each layer of the 2.0 layouts, from ``make current-density-2.0`` on the whole sign-offs ``rcf_slice-2.0`` and ``beckum_rcf-2.0`` of the clean 2.0 build (run record *Supply current density on release 2.0*). An empty cell marks a layer on which the solver has no segment of that level.
 
 .. list-table:: Worst ratio of current to DC limit, release 2.0
    :header-rows: 1
@@ -886,10 +886,17 @@ What changes:
 
 The chip must therefore time the block with the 2.0 models and constraints, keep the 7.0 ns bound on the reset ports in its own constraints, and supply ``cclk`` and ``c2clk`` at the 2.0 periods with the same edge alignment. ``make handoff`` builds the 2.0 views into ``build/handoff/rcf_slice_2_0/`` and ``build/handoff/beckum_rcf_2_0/``, under the same file names as the 1.0 and 1.1 views, and checks each one as it checks theirs. One more check holds the 2.0 top's abstract to the 1.1 top's pins, pin table and outline, and the 2.0 slice's to the 1.0 slice's (``build/handoff/checks/KEY/release.txt``).
 
+Release 2.1
+-----------
+
+Release 2.1 is a lower-power implementation of both levels with the function, pins, pin order, outlines and periods of 2.0, so the chip takes it where 2.0 sits, with its own models and constraints. ``make handoff`` builds the 2.1 views into ``build/handoff/rcf_slice_2_1/`` and ``build/handoff/beckum_rcf_2_1/`` under the same file names as those of earlier releases, and checks each one as it checks theirs. One more check holds each 2.1 level's abstract to the pins, pin table and outline of its 2.0 level (``build/handoff/checks/KEY/release.txt``).
+
+The 2.1 views have not yet been built from 2.1 layouts. On copies of the 2.0 layouts in place of 2.1's, ``make handoff-2.1`` passed every check, and its views equalled the 2.0 views but for the Liberty library names.
+
 Timing models across releases
 -----------------------------
 
-The Liberty models of each later release are compared with those of release 1.0 at every pin and corner. ``make model-compare-1.1`` compares the 1.1 top, ``make model-compare-2.0`` the 2.0 top and slice, and ``make model-compare`` both. Each reads the models in ``build/handoff/`` as they stand, fails when one is missing, and writes ``report.txt`` and ``tables.csv`` into ``build/checks/models/KEY/``.
+The Liberty models of releases 1.1 and 2.0 are compared with those of release 1.0 at every pin and corner, and those of release 2.1 with 2.0's, which it replaces at the same period. ``make model-compare-1.1`` compares the 1.1 top, ``make model-compare-2.0`` the 2.0 top and slice against 1.0, ``make model-compare-2.1`` the 2.1 top and slice against 2.0, and ``make model-compare`` all three. Each reads the models in ``build/handoff/`` as they stand, fails when one is missing, and writes ``report.txt`` and ``tables.csv`` into ``build/checks/models/KEY/``.
 
 Arcs are paired by pin, related pin, timing type, timing sense, ``when`` and ``sdf_cond``. Each output has two clock-to-output arcs that differ only in ``sdf_cond``: the one with ``sdf_cond`` holds the early times and the other the late ones. Every delay, transition and constraint table of a pair is compared at the 1.0 table's index points. Where the later table has other points, it is interpolated linearly, and extrapolated linearly past its ends. The change of an arc is its largest difference over those points, later release less 1.0. The report lists the ten largest changes of each corner, the largest pin capacitance changes, a summary for each port group and every arc found in one model only.
 
@@ -1022,3 +1029,8 @@ The 2.0 models have the same pins and arcs as 1.0's at each corner, 685 arcs at 
      - ``rclk0`` minimum pulse width
 
 Chip integration must therefore time 2.0 with its own models at all three corners, keep the load on ``exp_ready`` under 0.3 pF, and allow for ``pf_fail`` and ``host_req_ready`` leaving up to 0.9 and 1.3 ns later at the slow corner than in 1.0, within their board budgets of 4.2 and 5.0 ns, which the 2.0 sign-off holds. The slice's 2.0 models moved most at its register bus (``reg_rdata`` clock to output 0.95 ns earlier at the slow corner) and at ``scan_en``, which is static in ``func``.
+
+Release 2.1
+~~~~~~~~~~~
+
+``make model-compare-2.1`` pairs the arcs of the 2.1 models with those of 2.0 in the same way, with 2.0 as the reference. It has not yet run on 2.1 layouts. Run on copies of the 2.0 models in place of 2.1's, it paired all 685 arcs of the top and 236 of the slice at each corner.
