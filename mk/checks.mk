@@ -50,6 +50,10 @@ check_spefs = $(call check_spef,$(1),$(2)) $(if $(call check_has_slices,$(1)),$(
 level_checks = $(foreach check,scan_shift utilization hold_buffers tm2_spacing,$(CHECKS)/$(check)/$(1)/pass)
 top_checks = $(call level_checks,$(1)) $(foreach check,reset_known flat_timing clock_tree,$(call top_folder,$(1),$(check))/pass)
 
+# The 2.1 levels place spare cells, and no earlier level has any.
+CHECK_SPARES ?= rcf_slice_2_1 beckum_rcf_2_1
+spare_checks = $(foreach level,$(1),$(CHECKS)/spare_cells/$(level)/pass)
+
 # One target for each release, so that a release run can check each in
 # turn. The 1.1 slice is the 1.0 slice. From release 2.0 on, a release's
 # checks also hold each supply segment of both levels to the process's
@@ -57,12 +61,13 @@ top_checks = $(call level_checks,$(1)) $(foreach check,reset_known flat_timing c
 # sign-offs, which a release run makes before its checks.
 .PHONY: checks checks-1.0 checks-1.1 checks-2.0 checks-2.1 check-cases
 checks: $(foreach slice,$(CHECK_SLICES),$(call level_checks,$(slice))) $(foreach top,$(CHECK_TOPS),$(call top_checks,$(top))) \
-    $(if $(filter final,$(CHECK_STAGE)),current-density-2.0 current-density-2.1)
+    $(call spare_checks,$(CHECK_SPARES)) $(if $(filter final,$(CHECK_STAGE)),current-density-2.0 current-density-2.1)
 
 checks-1.0: $(call level_checks,rcf_slice) $(call top_checks,beckum_rcf)
 checks-1.1: $(call top_checks,beckum_rcf_1_1)
 checks-2.0: $(call level_checks,rcf_slice_2_0) $(call top_checks,beckum_rcf_2_0) current-density-2.0
-checks-2.1: $(call level_checks,rcf_slice_2_1) $(call top_checks,beckum_rcf_2_1) current-density-2.1
+checks-2.1: $(call level_checks,rcf_slice_2_1) $(call top_checks,beckum_rcf_2_1) $(call spare_checks,rcf_slice_2_1 beckum_rcf_2_1) \
+    current-density-2.1
 
 # CELL MODELS
 # The kit's cell Verilog uses primitives that the simulator does not read,
@@ -209,7 +214,7 @@ $(CHECKS)/tm2_spacing/%/pass: $$(call check_gds,$$*) scripts/tm2_spacing.py
 # level's mixes, fixed, out of the chains, tied low and with its outputs
 # open.
 $(CHECKS)/spare_cells/%/pass: $$(call check_database,$$*) $$(LAYOUT_VIEWS_$$*) scripts/spare_cells.tcl \
-    flow/$$(call check_base,$$*)/settings.tcl
+    flow/$$(call check_base,$$*)/settings.tcl $$(CHECK_SETTINGS_$$*)
 	mkdir -p $(@D)
 	LEVEL=$(call check_base,$*) NAME=$* OUT=$(@D) DATABASE=$< $(PNR) scripts/spare_cells.tcl > $(@D)/spare_cells.log 2>&1 \
 	  || { tail -20 $(@D)/spare_cells.log; exit 1; }
