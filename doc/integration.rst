@@ -891,7 +891,7 @@ Release 2.1
 
 Release 2.1 is a lower-power implementation of both levels with the function, pins, pin order, outlines and periods of 2.0, so the chip takes it where 2.0 sits, with its own models and constraints. ``make handoff`` builds the 2.1 views into ``build/handoff/rcf_slice_2_1/`` and ``build/handoff/beckum_rcf_2_1/`` under the same file names as those of earlier releases, and checks each one as it checks theirs. One more check holds each 2.1 level's abstract to the pins, pin table and outline of its 2.0 level (``build/handoff/checks/KEY/release.txt``).
 
-The 2.1 views have not yet been built from 2.1 layouts. On copies of the 2.0 layouts in place of 2.1's, ``make handoff-2.1`` passed every check, and its views equalled the 2.0 views but for the Liberty library names.
+The views of the released 2.1 layouts have not been built yet. On the first 2.1 layouts of both levels, made before the slice's late clock fanout setting, ``make handoff-2.1`` passed every check, both boundary checks included.
 
 Timing models across releases
 -----------------------------
@@ -1033,4 +1033,4 @@ Chip integration must therefore time 2.0 with its own models at all three corner
 Release 2.1
 ~~~~~~~~~~~
 
-``make model-compare-2.1`` pairs the arcs of the 2.1 models with those of 2.0 in the same way, with 2.0 as the reference. It has not yet run on 2.1 layouts. Run on copies of the 2.0 models in place of 2.1's, it paired all 685 arcs of the top and 236 of the slice at each corner.
+``make model-compare-2.1`` pairs the arcs of the 2.1 models with those of 2.0 in the same way, with 2.0 as the reference. On the views of the first 2.1 layouts (section Release 2.1), the 2.1 models have the same 685 arcs at the top and 236 at the slice as 2.0's at each corner, with none added or removed. The released 2.1 models have not been compared yet.
