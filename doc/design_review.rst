@@ -200,12 +200,12 @@ The state of each finding comes from what was run. A bench run is a test of the 
      - The last mask staging word and the waiting mask load on the same enable (the commit), so the proposal gave them two gates and two tree branches where one serves.
      - minor
      - One gate clocks ``mask_stage[63:48]`` and ``mask_waiting`` (80 registers).
-     - passed (2.1 RTL: ``u_commit_gate`` clocks ``mask_stage[63:48]`` and ``mask_waiting``; the synthesized 2.1 slice has 21 clock gates against 8 in 2.0, 13 new); open: the project's clock tree check on the 2.1 slice
+     - passed (2.1 RTL: ``u_commit_gate`` clocks ``mask_stage[63:48]`` and ``mask_waiting``; the synthesized 2.1 slice has 21 clock gates against 8 in 2.0, 13 new; the 2.1 slice's whole sign-off passes its clock checks)
    * - DR38
      - The 2.0 slice's ``cclk`` skew is 0.440 ns against 0.5 ns. Its earliest registers are chain map entries (0.973 ns) and its latest the bitmap's read data registers behind their delay cell (1.414 ns), so a gate that moves a group of registers can use up the last 60 ps.
      - minor
      - None before a build. Gating the map entries moves the early end later, which should help.
-     - open: the project's clock tree check and the sign-off's port skew on the 2.1 slice
+     - measured: ``cclk`` skew 0.446 ns and port skew 0.302 ns in the 2.1 slice's whole sign-off (``rcf_slice-2.1``, ``SIGNOFF PASS``); the read data registers' delay cells now drive four clock pins at most, since one driving eight broke the clock slew limit on the first 2.1 slice (*Release 2.1 implementation*)
    * - DR39
      - Release 2.0 was signed off configuration by configuration. The one ``make signoff`` call from an empty build carried ``--record`` beside ``--release``, the sign-off refused all five configurations, and the call exited 2.
      - serious
@@ -214,8 +214,8 @@ The state of each finding comes from what was run. A bench run is a test of the 
    * - DR40
      - The global route's estimates read ``shift`` hold at the fast corner up to 0.36 ns away from the extraction on the 2.0 top, and the route repair absorbed the gap by moving and resizing cells after the detailed route.
      - serious
-     - To be found before the power recovery leans on the estimates.
-     - open
+     - The layer values of the wire estimates read the 2.0 top's clock nets 26% heavier than the extraction, so the ``cclk`` tree read up to 0.79 ns late. In ``shift`` every tree counts from one ``tclk`` reference, so paths into the ``c2clk`` and ``hclk`` side read up to 0.86 ns kinder than extracted. The 2.1 top's global route stage estimates from the extraction rules, scaled by corner as the extraction is (``route_estimate_rules``).
+     - measured: on the 2.0 top rerun from its tree stage, the worst ``shift`` gap between estimate and extraction fell from -0.859 to -0.169 ns at the slow corner and from -0.625 to -0.106 ns at the fast corner (*Top hold repair of release 2.0*)
    * - DR41
      - Flat ``func`` hold at the fast corner was +0.017 ns at ``pf_fail[9]``, because flat timing counts the output budget from a slice register near the block's mean ``cclk`` arrival. That register is 0.065 ns later than the top's own reference and shares 0.046 ns less clock path with the launching register, and neither level's run can see it, since the slices are macros at the top and the path is not in a slice.
      - serious
