@@ -72,11 +72,53 @@ proc serpentine {insts} {
   return $ordered
 }
 
+# A level may keep the flops behind each clock gate in one run
+# (scan_gate_runs). A chain that leaves a gate's subtree for another one's
+# crosses a skew that the tree does not bound, and on the 2.1 top the
+# record queue entries' gates stood up to 0.23 ns apart, which every such
+# hop paid in hold cells. The runs follow the serpentine order of their
+# first flops.
+proc clock_gate {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*gcp_* $master]} {
+      return [$inst getName]
+    }
+    if {![string match sg13g2_inv_* $master] && ![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+proc gate_runs {insts} {
+  set runs {}
+  foreach inst [serpentine $insts] {
+    dict lappend runs [clock_gate [[$inst findITerm CLK] getNet]] $inst
+  }
+  return [concat {*}[dict values $runs]]
+}
+
+if {![info exists scan_gate_runs]} {
+  set scan_gate_runs 0
+}
+
 set rising {}
 set falling {}
 foreach {tree insts} [lsort -index 0 -stride 2 $trees] {
   set run {}
-  foreach inst [serpentine $insts] {
+  foreach inst [expr {$scan_gate_runs ? [gate_runs $insts] : [serpentine $insts]}] {
     lappend run [list $tree $inst]
   }
   if {[lindex $tree 1]} {
