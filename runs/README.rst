@@ -350,3 +350,13 @@ fill. Each record below the table gives the causes and the report lines.
      - 0
      - 289,644
      - *Top hold repair of release 2.0*
+   * - release 2.1 top rerun from its scan stitch with ``scan_gate_runs`` and ``shift`` output margins on ``pf_fail`` and ``scan_out`` only, not released
+     - top 2.1
+     - final timing stage and the project's hold buffer, utilization and flat timing scripts
+     - +0.586; -0.772 flat (``scan_en`` into slice 0 to 3, ``shift`` slow)
+     - 0
+     - +0.122; +0.083 flat
+     -
+     -
+     - 301,345
+     - *Top hold cells of release 2.1*
