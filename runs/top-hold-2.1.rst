@@ -9,8 +9,9 @@ utilization against the one-point check at 55%. Its global route stage
 alone inserted 914 of them, where the 2.0 top rerun with
 ``route_estimate_rules`` inserted 446 (*Top hold repair of release 2.0*).
 We looked for the cause of the 914 and cut the cells there. Every figure
-below comes from layouts with the full spare mix in every tile, from before
-the smaller mix outside the elbow (*Spare cell mix outside the 2.1 elbow*).
+but those of the last section comes from layouts with the full spare mix
+in every tile, from before the smaller mix outside the elbow (*Spare cell
+mix outside the 2.1 elbow*).
 
 How it was run
 --------------
@@ -40,11 +41,9 @@ by hand with the commands of their make rules.
 Where the cells sit
 -------------------
 
-The global route stage of the first build logged::
-
-   [INFO RSZ-0046] Found 377 endpoints with hold violations.
-           0 |       0 |       0 |            0 |    +0.0% |  -0.212 |  -1.532 | u_expect_in.word\[54\]$_DFF_PP0_/D
-   [INFO RSZ-0032] Inserted 914 hold buffers.
+The global route stage of the first build found 377 endpoints under its
+margin, worst ``u_expect_in.word[54]`` at -0.212 ns, and inserted 914 hold
+cells.
 
 Of the 628 endpoint and scene pairs under the margin before that repair,
 336 are the scan data inputs (``SCD``) of the record queues at the fast
@@ -293,6 +292,43 @@ electrical repair.
 The gate runs are therefore not set for the 2.1 top yet. The top's
 repairs need a budget for ``scan_en`` at the slices' pins before they are.
 
+With the smaller spare mix
+--------------------------
+
+One more rerun took the current settings from the global placement with
+both setting changes (gate runs, ``shift`` margins on ``pf_fail`` and
+``scan_out``). We have no first build of this mix to set it against.
+
+.. list-table:: Rerun on the smaller spare mix
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Hold cells added, tree / global route / route repair
+     - 575 / 527 / 26
+   * - Hold cells, ``u_record_arbiter`` scan data
+     - 0 / 1 / 0
+   * - Hold cells, ``exp_data`` into ``u_expect_in``
+     - 0 / 376 / 12 (6,038 um2 at the global route)
+   * - Hold cells in all
+     - 1,128, 16,070 um2
+   * - Standard-cell area, utilization
+     - 298,345 um2, 55.04%
+   * - Final timing, setup (``func`` slow)
+     - +0.375
+   * - Final timing, hold ``func`` and ``shift``, slow / typical / fast
+     - +0.375 / +0.213 / +0.125
+   * - Flat hold, both modes, slow / typical / fast
+     - +0.270 / +0.160 / +0.083
+   * - Flat setup, ``shift`` slow
+     - -0.827
+
+The gate runs still take the record queues' cells away, but on this tree
+the ``exp_data`` class comes back at the global route with 388 cells, and
+the hold cells stand at 16,070 um2, over the 14,000 um2 aimed for. That
+class follows the ``c2clk`` delay chain against the block's mean ``tclk``
+arrival and moves with every new tree.
+
 Not run
 -------
 
@@ -300,8 +336,7 @@ Not run
 * The stitch rerun of the 1.1 ECO, which stitches with its own stage.
 * The tree, global route and route repair stages of the 1.0 and 2.0 tops
   with the held ``scan_en`` trunk, so that script change stays out.
-* Any rerun with the smaller spare mix outside the elbow, which changes
-  the placement that the stitch and the tree start from.
+* A first build of the smaller spare mix without the setting changes.
 * Separating the share of the spares and of the 2.1 slice's views in the
   entry gates' spread.
 * A tree stage whose delay chains are sized on the global route's
