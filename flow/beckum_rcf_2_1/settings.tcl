@@ -44,9 +44,12 @@ set route_estimate_rules 1
 # Flat timing counts an output's hold from the register nearest the
 # block's mean cclk arrival, which lies in a slice and reaches up to
 # 0.13 ns less hold than the top alone reads (record Flat output hold
-# across the 2.0 levels). The repairs therefore hold these outputs to that
-# much more, and final timing keeps the constraints as written.
+# across the 2.0 levels). The repairs therefore hold the pass/fail and scan
+# outputs to that much more, and final timing keeps the constraints as
+# written. The other shift outputs kept 0.08 ns of flat hold without it on
+# a trial 2.1 top, and it cost 41 hold cells there (record Top hold cells
+# of release 2.1).
 set output_hold_margin 0.13
-set output_hold_ports {func cclk {pf_fail* scan_out*} shift tclk *}
+set output_hold_ports {func cclk {pf_fail* scan_out*} shift tclk {pf_fail* scan_out*}}
 
 # REPAIR ON THE ROUTE
