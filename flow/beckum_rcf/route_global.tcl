@@ -30,6 +30,12 @@ source $flow_dir/beckum_rcf/strips.tcl
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
+
+# A level may give the setup slack that is left to smaller cells before
+# hold is repaired (route_recover_power, per cent of the paths with slack).
+if {[info exists route_recover_power]} {
+  repair_timing -recover_power $route_recover_power -setup_margin $route_setup_margin
+}
 set held_nets [response_nets]
 set_dont_touch $held_nets
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

@@ -41,6 +41,17 @@ set slice_cclk_latency 1.04
 # repair of release 2.0).
 set route_estimate_rules 1
 
+# With those estimates the tree and global route stages keep 0.05 ns of
+# hold in hand rather than 0.10, and the route repair keeps its 0.08 ns on
+# the extracted route. On trial 2.1 tops 0.05 took 1,249 hold cells where
+# 0.10 took 1,371 (55.15% and 55.45% utilization).
+set hold_margin 0.05
+
+# The global route stage gives the setup slack that is left to smaller
+# cells before hold is repaired. On a trial 2.1 top it sized 437 cells down
+# and took utilization from 55.15% to 54.92%, with setup +0.41 ns worst.
+set route_recover_power 100
+
 # Flat timing counts an output's hold from the register nearest the
 # block's mean cclk arrival, which lies in a slice and reaches up to
 # 0.13 ns less hold than the top alone reads (record Flat output hold
