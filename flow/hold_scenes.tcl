@@ -46,6 +46,7 @@ proc read_mode_constraints {} {
     tighten_output_hold $mode
   }
   shift_skew_budget
+  bound_slice_scan_enable
   set_mode func
 }
 

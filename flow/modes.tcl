@@ -30,6 +30,7 @@ proc read_modes {} {
   set_propagated_clock [all_clocks]
 
   shift_skew_budget
+  bound_slice_scan_enable
   set_mode func
 }
 
@@ -45,6 +46,26 @@ proc shift_skew_budget {} {
     set_clock_latency -source -early -clock tclk [expr {-$budget}] [get_ports $port]
     set_clock_latency -source -late -clock tclk $budget [get_ports $port]
   }
+}
+
+# SCAN ENABLE INTO THE SLICES
+# The slice's model times no path into its scan_en pin, so nothing at the
+# top bounds the scan_en tree that reaches the slices, and in shift the
+# slices' falling-edge registers capture it half a tclk period after its
+# launch. A top may bound it in its repairs (slice_scan_enable_delay, the
+# latest arrival at the slice pins from the tclk edge, the port's input
+# delay included). Final timing and the sign-off read the constraints as
+# written, and flat timing checks the whole path.
+proc bound_slice_scan_enable {} {
+  if {![info exists ::slice_scan_enable_delay]} {
+    return
+  }
+  set pins [get_pins -of_objects [get_cells -filter "ref_name == rcf_slice" *] -filter "name == scan_en"]
+  if {![llength $pins]} {
+    error "no slice scan_en pin to bound"
+  }
+  set_max_delay $::slice_scan_enable_delay -from [get_ports scan_en] -to $pins
+  puts [format "shift: scan_en into %d slice pins bounded at %.2f ns" [llength $pins] $::slice_scan_enable_delay]
 }
 
 # AREAS

@@ -33,20 +33,8 @@ repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
 
 # A level may give the setup slack that is left to smaller cells before
 # hold is repaired (route_recover_power, per cent of the paths with slack).
-# The slice model times no path into its scan_en pin, so the top's scan_en
-# tree keeps its sizes: sized down on a trial 2.1 top, it missed flat
-# shift setup into the slices' falling-edge registers by 0.79 ns.
 if {[info exists route_recover_power]} {
-  set scan_enable_tree {}
-  foreach cell [get_fanout -from [get_ports scan_en] -only_cells] {
-    set name [get_full_name $cell]
-    if {$name ne "" && [string match sg13g2_buf_* [get_property $cell ref_name]]} {
-      lappend scan_enable_tree $cell
-    }
-  }
-  set_dont_touch $scan_enable_tree
   repair_timing -recover_power $route_recover_power -setup_margin $route_setup_margin
-  unset_dont_touch $scan_enable_tree
 }
 set held_nets [response_nets]
 set_dont_touch $held_nets

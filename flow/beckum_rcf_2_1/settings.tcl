@@ -63,4 +63,13 @@ set route_recover_power 100
 set output_hold_margin 0.13
 set output_hold_ports {func cclk {pf_fail* scan_out*} shift tclk {pf_fail* scan_out*}}
 
+# The slices' elastic buffer registers capture scan_en on the falling tclk
+# edge, at 20.83 ns at the slow corner in flat timing (20 ns, 2.45 ns of
+# clock, less 1.2 ns of uncertainty and 0.42 ns of setup), and slice 3
+# takes 3.05 ns from its pin. The port's input delay puts scan_en on the
+# port at 13.4 ns, so the slice pins must see it by 17.7 ns; the repairs
+# aim at 17.0 ns. Unbounded, the tree took 4.9 ns to slice 3 on a trial 2.1
+# top and flat shift setup missed by 0.53 ns.
+set slice_scan_enable_delay 17.0
+
 # REPAIR ON THE ROUTE
