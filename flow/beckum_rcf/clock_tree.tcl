@@ -89,14 +89,19 @@ if {[info exists root_sink_muxes]} {
       puts "root sink of $mux: $name"
     }
 
-    # One cell at the mux delays them, a strong buffer behind it drives
-    # them, and sinks far from the mux take a strong buffer of their own
-    # beside them.
+    # One cell at the mux delays them (two where root_sink_extra_cells
+    # names a second for the mux), a strong buffer behind it drives them,
+    # and sinks far from the mux take a strong buffer of their own beside
+    # them.
     lassign [[$block findInst $mux] getLocation] x y
     set dbu [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell $root_sink_buffer -net [get_nets -of_objects [get_pins $mux/X]] \
       -load_pins [get_pins $moved] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name root_sink -net_name root_sink
+    if {[info exists root_sink_extra_cells] && [dict exists $root_sink_extra_cells $mux]} {
+      insert_buffer -buffer_cell [dict get $root_sink_extra_cells $mux] -net [get_nets -of_objects [lindex [get_pins $moved] 0]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name root_sink_extra -net_name root_sink_extra
+    }
     insert_buffer -buffer_cell $balance_buffer_strong -net [get_nets -of_objects [lindex [get_pins $moved] 0]] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name root_sink_drive -net_name root_sink_drive
     set far {}

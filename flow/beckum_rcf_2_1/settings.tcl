@@ -28,6 +28,13 @@ set spare_pitch {190.0 190.0}
 set spare_cells_outside {sg13g2_inv_1 2 sg13g2_buf_2 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1}
 
 # CLOCK TREE
+# The rclk0 root sinks take a second delay cell. On the first whole
+# sign-off of the 2.1 top they were reached 1.345 ns before tclk's mean
+# arrival in shift at the slow corner (1.949 against 3.294 ns), over the
+# sign-off's 1.2 ns for port registers. In func they reach the slices'
+# rclk_rst_n 1.1 ns before the rclk1 sinks, which keep 1.78 ns of setup.
+set root_sink_extra_cells {u_rclk0_mux.u_cell sg13g2_dlygate4sd2_1}
+
 # The 2.1 slice's cclk registers are reached 1.04 ns after its pin on
 # average at the slow corner (0.95 to 1.35 ns, the project's timing figures
 # of its first routed layout), 0.06 ns earlier than the 2.0 slice's.
