@@ -28,12 +28,13 @@ set spare_pitch {190.0 190.0}
 set spare_cells_outside {sg13g2_inv_1 2 sg13g2_buf_2 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1}
 
 # CLOCK TREE
-# The rclk0 root sinks take a second delay cell. On the first whole
-# sign-off of the 2.1 top they were reached 1.345 ns before tclk's mean
-# arrival in shift at the slow corner (1.949 against 3.294 ns), over the
-# sign-off's 1.2 ns for port registers. In func they reach the slices'
-# rclk_rst_n 1.1 ns before the rclk1 sinks, which keep 1.78 ns of setup.
-set root_sink_extra_cells {u_rclk0_mux.u_cell sg13g2_dlygate4sd2_1}
+# The root sinks of both rclk muxes take a second delay cell. On the first
+# whole sign-off of the 2.1 top the rclk0 reset synchronizers were reached
+# 1.345 ns before tclk's mean arrival in shift at the slow corner (1.949
+# against 3.294 ns), and with the cell on rclk0 alone the rclk1 ones 1.313
+# ns before it, over the sign-off's 1.2 ns for port registers. In func the
+# rclk1 sinks kept 1.75 ns of setup into the slices' rclk_rst_n.
+set root_sink_extra_cells {u_rclk0_mux.u_cell sg13g2_dlygate4sd2_1 u_rclk1_mux.u_cell sg13g2_dlygate4sd2_1}
 
 # The 2.1 slice's cclk registers are reached 1.04 ns after its pin on
 # average at the slow corner (0.95 to 1.35 ns, the project's timing figures
