@@ -47,6 +47,29 @@ global_route -end_incremental
 # Diodes go in on the global route, with a margin below the ratio limits
 # because the detailed route makes some wires longer.
 global_route -start_incremental
+
+# A level may put a diode of its own beside the slice pins named in
+# slice_pin_diodes, whose nets reach inside the slice only a small gate:
+# the slice's tree buffers its clock pins at once, and the slice's own
+# diode stands behind that buffer.
+if {[info exists slice_pin_diodes]} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster [lindex $antenna_diode 0]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rcf_slice"} {
+      continue
+    }
+    foreach pin $slice_pin_diodes {
+      set iterm [$inst findITerm $pin]
+      set box [$iterm getBBox]
+      set cell [odb::dbInst_create $block $diode "antenna_[$inst getName]_$pin"]
+      [$cell findITerm [lindex $antenna_diode 1]] connect [$iterm getNet]
+      $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $cell setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+}
 repair_antennas [lindex $antenna_diode 0] -ratio_margin $antenna_margin
 detailed_placement
 global_route -end_incremental
