@@ -85,7 +85,7 @@ set slice_scan_enable_delay 17.0
 # reached 1.45 um2, and its own diode stands behind the tree's first
 # buffer. The top's rclk1 wires into slices 2 and 3 came to an antenna
 # ratio of 506 on Metal4 in the first whole sign-off, so each slice's rclk
-# pin takes a diode beside it.
-set slice_pin_diodes {rclk}
+# pin of the south arm takes a diode beside it.
+set slice_pin_diodes {u_slice2 rclk u_slice3 rclk}
 
 # REPAIR ON THE ROUTE
