@@ -47,46 +47,6 @@ global_route -end_incremental
 # Diodes go in on the global route, with a margin below the ratio limits
 # because the detailed route makes some wires longer.
 global_route -start_incremental
-
-# A level may put a diode of its own beside slice pins (slice_pin_diodes,
-# pairs of instance and pin) whose nets reach only a small gate inside the
-# slice: its tree buffers the clock pin at once, and the slice's own diode
-# stands behind that buffer. The diode takes the site nearest the pin and
-# stays there, since the legalizer would move it far off.
-if {[info exists slice_pin_diodes]} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set diode [[ord::get_db] findMaster [lindex $antenna_diode 0]]
-  set width [$diode getWidth]
-  foreach {name pin} $slice_pin_diodes {
-    set iterm [[$block findInst $name] findITerm $pin]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set best {}
-    set best_distance Inf
-    foreach row [$block getRows] {
-      set row_box [$row getBBox]
-      set site [[$row getSite] getWidth]
-      set x [expr {min(max($pin_x, [$row_box xMin]), [$row_box xMax] - $width)}]
-      set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
-      set distance [expr {abs($x - $pin_x) + abs(([$row_box yMin] + [$row_box yMax]) / 2 - $pin_y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best [list $row $x [$row_box yMin]]
-      }
-    }
-    if {$best_distance > 20.0 * $dbu} {
-      error "no row within 20 um of $name/$pin for its diode"
-    }
-    lassign $best row x y
-    set cell [odb::dbInst_create $block $diode "antenna_${name}_$pin"]
-    [$cell findITerm [lindex $antenna_diode 1]] connect [$iterm getNet]
-    $cell setOrient [$row getOrient]
-    $cell setLocation $x $y
-    $cell setPlacementStatus FIRM
-    puts [format "diode beside %s/%s at %.2f %.2f" $name $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  }
-  detailed_placement
-}
 repair_antennas [lindex $antenna_diode 0] -ratio_margin $antenna_margin
 detailed_placement
 global_route -end_incremental

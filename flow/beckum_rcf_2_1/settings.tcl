@@ -80,12 +80,4 @@ set output_hold_ports {func cclk {pf_fail* scan_out*} shift tclk {pf_fail* scan_
 # top and flat shift setup missed by 0.53 ns.
 set slice_scan_enable_delay 17.0
 
-# ANTENNAS
-# The 2.1 slice's rclk pin reaches a gate area of 0.31 um2, where 2.0's
-# reached 1.45 um2, and its own diode stands behind the tree's first
-# buffer. The top's rclk1 wires into slices 2 and 3 came to an antenna
-# ratio of 506 on Metal4 in the first whole sign-off, so each slice's rclk
-# pin of the south arm takes a diode beside it.
-set slice_pin_diodes {u_slice2 rclk u_slice3 rclk}
-
 # REPAIR ON THE ROUTE
