@@ -210,39 +210,61 @@ The solver sees each slice at the top as its abstract. The top's check therefore
 
 ``make current-density-2.0`` and ``make current-density-2.1`` run the check on the slice and the top of each release and write ``build/checks/current_density_RELEASE_LEVEL.txt``. Each reads the level's final DEF and the currents of its whole sign-off, ``build/signoff-runs/LEVEL-RELEASE/ir/``, which must have run first. ``make checks-2.0`` and ``make checks-2.1`` run them with the release's other checks, and ``make signoff`` runs those after the sign-offs. The table gives the worst ratio of current to limit on each layer of the 2.0 layouts, from ``make current-density-2.0`` on the whole sign-offs ``rcf_slice-2.0`` and ``beckum_rcf-2.0`` of the clean 2.0 build (run record *Supply current density on release 2.0*). An empty cell marks a layer on which the solver has no segment of that level.
 
-.. list-table:: Worst ratio of current to DC limit, release 2.0
+.. list-table:: Worst ratio of current to DC limit, releases 2.0 and 2.1
    :header-rows: 1
 
    * - Layer
      - ``rcf_slice`` 2.0
      - ``beckum_rcf`` 2.0
+     - ``rcf_slice`` 2.1
+     - ``beckum_rcf`` 2.1
    * - Metal1
      - 0.123
      - 0.223
+     - 0.155
+     - 0.280
    * - Via1, Via2, Via3, Via4
      - 0.066
      - 0.136
+     - 0.054
+     - 0.138
    * - Metal2
+     - 
+     - 0.021
      - 
      - 0.021
    * - Metal4
      - 0.0001
      - 0.0001
+     - 0.0001
+     - 0.0002
    * - Metal5
      - 0.0001
      - 0.0004
+     - 0.0001
+     - 0.0005
    * - TopVia1
      - 0.019
+     - 0.039
+     - 0.015
      - 0.039
    * - TopMetal1
      - 0.0000
      - 0.0034
+     - 0.0000
+     - 0.0032
    * - TopVia2
      - 
      - 0.0022
+     - 
+     - 0.0019
    * - TopMetal2
      - 
      - 0.0000
+     - 
+     - 0.0000
+
+The 2.1 figures come from ``make current-density-2.1`` on the 2.1 slice's whole sign-off and on the IR-drop step of the 2.1 top's sign-off run, which stopped at its antenna failure (*Release 2.1 implementation*).
 
 No layer of either level comes within a factor of four of its limit. Metal3 appears only as via metal and carries no segment of its own.
 
@@ -889,9 +911,36 @@ The chip must therefore time the block with the 2.0 models and constraints, keep
 Release 2.1
 -----------
 
-Release 2.1 is a lower-power implementation of both levels with the function, pins, pin order, outlines and periods of 2.0, so the chip takes it where 2.0 sits, with its own models and constraints. ``make handoff`` builds the 2.1 views into ``build/handoff/rcf_slice_2_1/`` and ``build/handoff/beckum_rcf_2_1/`` under the same file names as those of earlier releases, and checks each one as it checks theirs. One more check holds each 2.1 level's abstract to the pins, pin table and outline of its 2.0 level (``build/handoff/checks/KEY/release.txt``).
+Release 2.1 is a lower-power implementation of both levels with the function, pins, pin order, outlines and periods of 2.0, so the chip takes it where 2.0 sits, with its own models and constraints (*Release 2.1 implementation*). The 2.1 top is not signed off yet: two ``rclk`` nets into slices 2 and 3 break the antenna rule (README, Open items).
 
-The views of the released 2.1 layouts have not been built yet. On the first 2.1 layouts of both levels, made before the slice's late clock fanout setting, ``make handoff-2.1`` passed every check, both boundary checks included.
+What stays as in 2.0:
+
+* The module names, ports, pins, pin order and outlines of both levels, held to 2.0's by a check of each 2.1 abstract (``build/handoff/checks/KEY/release.txt``).
+* The function, the latency of 5 and 6 cycles and the registers, with ``ID`` at 0xBEC2. The 1.1 testbench passes on the 2.1 sources at 7.5 ns.
+* The periods (``cclk``, ``rclk0``, ``rclk1`` at 7.5 ns, ``c2clk`` at 15.0 ns) and every constraint: the 2.1 constraint files are 2.0's.
+
+What changes:
+
+.. list-table:: Release 2.1 against 2.0 at the block's boundary
+   :header-rows: 1
+
+   * - Item
+     - 2.0
+     - 2.1
+   * - Power on the testbench's workload, typical corner
+     - 14.39 mW a slice, 71.11 mW for the block
+     - 10.26 mW a slice (whole sign-off), 54.4 mW for the block (the power table of a sign-off run that stopped at its antenna failure)
+   * - Clock gates
+     - 8 a slice, 32 at the top
+     - 21 a slice, 37 at the top; the compactor map, chain masks and register bridge bus registers are clocked only when written, and every gate opens on ``scan_en``
+   * - Spare cells
+     - none
+     - 26 groups a slice (416 cells, 5,755 um2) and 49 at the top (564 cells, 6,895 um2), every input tied low, outputs open, not on a scan chain or clock tree (specification, section *Spare cells*)
+   * - Timing models
+     - 
+     - the same 685 arcs at the top and 236 at the slice, with new values (section Timing models across releases)
+
+A metal-only change can now use the spare groups: each is a set of cells in one place with its own tie cells, named ``spare_G_I_cell``, and ``scripts/spare_cells.tcl`` lists them from any layout of the level. ``make handoff`` builds the 2.1 views into ``build/handoff/rcf_slice_2_1/`` and ``build/handoff/beckum_rcf_2_1/`` under the same file names as those of earlier releases, and checks each one as it checks theirs. On the layouts described here every view check passed, both boundary checks included.
 
 Timing models across releases
 -----------------------------
@@ -1033,4 +1082,38 @@ Chip integration must therefore time 2.0 with its own models at all three corner
 Release 2.1
 ~~~~~~~~~~~
 
-``make model-compare-2.1`` pairs the arcs of the 2.1 models with those of 2.0 in the same way, with 2.0 as the reference. On the views of the first 2.1 layouts (section Release 2.1), the 2.1 models have the same 685 arcs at the top and 236 at the slice as 2.0's at each corner, with none added or removed. The released 2.1 models have not been compared yet.
+``make model-compare-2.1`` pairs the arcs of the 2.1 models with those of 2.0 in the same way, with 2.0 as the reference. On the 2.1 layouts described in section Release 2.1, the 2.1 models have the same 685 arcs at the top and 236 at the slice as 2.0's at each corner, with none added or removed. The largest changes at the slow corner, over each table's points:
+
+.. list-table:: Largest changes of the 2.1 models against 2.0 at the slow corner (``make model-compare-2.1``)
+   :header-rows: 1
+
+   * - Level
+     - Arc
+     - 2.0
+     - 2.1
+   * - top
+     - ``core_rst_n`` setup to ``cclk``
+     - -1.014 ns
+     - +1.332 ns
+   * - top
+     - ``exp_data`` setup to ``c2clk`` (largest, bit 22)
+     - -1.689 ns
+     - -0.378 ns
+   * - top
+     - ``pf_fail`` clock to output, largest change over the table
+     - 
+     - 1.112 ns later
+   * - top
+     - ``host_req_ready`` clock to output at no load
+     - 5.602 ns
+     - 4.362 ns
+   * - slice
+     - ``reg_rvalid`` and ``reg_rdata`` output transition at 0.6 pF
+     - 1.879 ns
+     - 3.738 ns, with the pin's maximum capacitance down from 0.6 to 0.3 pF
+   * - slice
+     - ``scan_en`` setup to the falling ``rclk`` edge
+     - 1.473 ns
+     - 2.551 ns
+
+The top meets its constraints with these models, so each change stays within the board's budget at the port. The models carry no power: the block's power is in section Release 2.1.

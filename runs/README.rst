@@ -360,3 +360,23 @@ fill. Each record below the table gives the causes and the report lines.
      -
      - 301,345
      - *Top hold cells of release 2.1*
+   * - release 2.1 slice, clock gates, spare cells and four clock pins a late clock cell
+     - slice 2.1
+     - sign-off (``--record``), ``SIGNOFF PASS``
+     - +0.242
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 341,521
+     - *Release 2.1 implementation*; ``runs/release-2.1-signoff-excerpt.txt``
+   * - release 2.1 top, top 8 of the record
+     - top 2.1
+     - sign-off (``--record``), stopped after its antenna failure on two ``rclk`` nets
+     - +0.042; +1.583 flat ``shift``
+     - 0
+     - +0.111; +0.086 flat
+     - 
+     - not run
+     - 295,655
+     - *Release 2.1 implementation*; ``runs/release-2.1-signoff-excerpt.txt``

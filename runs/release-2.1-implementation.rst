@@ -1,0 +1,181 @@
+Release 2.1 implementation
+==========================
+
+Release 2.1 implements both levels anew at 7.5 ns for lower power, with
+the function, pins, pin order, outlines and periods of release 2.0. ``make
+THREADS=8 release-2.1`` builds them from the 2.0 sources with the clock
+gating patch of 2.1 (``patches/release_2_1_clock_gates.patch``, design
+review rows DR35 to DR38), on the 2.0 constraints and with the settings of
+``flow/rcf_slice_2_1/`` and ``flow/beckum_rcf_2_1/``. The power goals are
+12.95 mW for the slice and 64.0 mW for the block on the testbench's
+workload at the typical corner, 10% under 2.0's sign-off figures.
+
+The power breakdown of 2.0 (*Power of release 2.0*) put 89% of the slice's
+power in its clock: 9.70 mW in the clock pins of registers and 3.15 mW in
+the tree. 1,214 slice register bits hold their value on the workload, and
+the compactor map and the chain masks are 640 of them with 3.45 mW of clock
+pins. The 2.1 RTL gates those 640 registers behind 13 clock gates a slice,
+and the register bridge's 135 bus registers behind five gates at the top.
+The estimate at the clock tree stage (*Power at placement*) gave 10.50 mW
+for the slice and 54.07 mW for the block before anything was routed.
+
+Each build below decided something. Slack is that of the final timing
+stage at the slow corner for setup and the worst over modes and corners for
+hold, which the sign-off equals. Utilization is the project's check
+(target 52% for the slice and 54% for the top, each within one point).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Setup, hold (ns)
+     - Hold cells
+     - Utilization
+     - What it showed
+   * - slice 1, gates and spare cells
+     - +0.236, +0.083
+     - 0.40%
+     - 52.66%
+     - The whole sign-off gave 10.248 mW but failed its clock slew check: 12 clock pins of the bitmap's read data registers had 158 ps at the typical corner, against 150 ps. One of their delay cells drove eight clock pins, where none drove more than four in 2.0.
+   * - slice 2, four clock pins a delay cell at most (``late_clock_fanout``)
+     - +0.242, +0.085
+     - 0.40%
+     - 52.66%
+     - ``SIGNOFF PASS rcf_slice-2.1`` with ``--record``, 10.262 mW. This is the released slice.
+   * - top 1, 2.0 settings with spare cells and the output hold margin of DR41
+     - +0.750, +0.123
+     - 1,718 cells, 21,617 um2
+     - 56.31%
+     - The full spare mix took 10,846 um2, one point of the top, and the global route's layer estimates asked for 691 hold cells.
+   * - top 2, estimates from the extraction rules (``route_estimate_rules``)
+     - +0.555, +0.077
+     - 1,620 cells, 18,286 um2
+     - 55.66%
+     - The global route stage still inserted 914 hold cells for 377 ends. The scan stitch hopped between the record queue entries' clock gates 1,644 times, and those hops took 461 cells (*Top hold cells of release 2.1*).
+   * - top 3, the smaller spare mix outside the elbow, ``shift`` output margin on ``pf_fail`` and ``scan_out`` only
+     - +0.673, +0.106
+     - 1,371 cells, 17,298 um2
+     - 55.45%
+     - The spares came to 6,895 um2 (*Spare cell mix outside the 2.1 elbow*).
+   * - top 4, hold margin 0.05 ns at the tree and global route
+     - +0.653, +0.123
+     - 1,249 cells, 16,195 um2
+     - 55.15%
+     - The route repair added 207 cells where it had added 73, fewer than the earlier stages saved.
+   * - top 4a, hold margin 0.03 ns
+     - +0.600, +0.111
+     - 1,147 cells, 14,655 um2
+     - 55.02%
+     - Still over the one-point check. Not kept.
+   * - top 5, margin 0.05 ns and the setup slack given to smaller cells at the global route (``route_recover_power``)
+     - +0.413, +0.110
+     - 1,196 cells, 15,684 um2
+     - 54.92%
+     - The recovery sized 437 cells down. Repair buffers fell from 24,386 to 22,439 um2. Flat ``shift`` setup missed by 0.792 ns at the slow corner (below).
+   * - top 6, the ``scan_en`` tree into the slices bounded in the repairs (``slice_scan_enable_delay``)
+     - +0.197, +0.111
+     - 1,282 cells, 16,262 um2
+     - 54.87%
+     - Flat ``shift`` setup +1.631 ns. The whole sign-off failed one check: in ``shift`` at the slow corner the ``rclk0`` and ``rclk1`` reset synchronizers stood up to 1.345 ns before ``tclk``'s mean arrival, over the 1.2 ns for port registers.
+   * - top 7, a second delay cell behind the ``rclk0`` mux for its root sinks (``root_sink_extra_cells``)
+     - +0.113, +0.124
+     - 1,269 cells, 16,146 um2
+     - 54.84%
+     - The ``rclk1`` synchronizers remained, 1.313 ns before the mean (sign-off ``--only clocks``).
+   * - top 8, the same behind the ``rclk1`` mux
+     - +0.042, +0.111
+     - 1,258 cells, 15,464 um2
+     - 54.79%
+     - The sign-off's clock checks pass, and every other check that ran passed but one: two ``rclk1`` nets into slices 2 and 3 have an antenna ratio of 506 on Metal4, against 200 (below). This is the 2.1 top as it stands.
+
+The gate runs of the scan stitch (``scan_gate_runs``) removed the record
+queue hops but failed flat ``shift`` setup into the slices' elastic buffers
+by up to 0.8 ns, because the top's repairs lengthened the ``scan_en``
+trunk that the slice model does not time. They are not used (*Top hold
+cells of release 2.1*).
+
+Flat setup into the slices' scan enables
+----------------------------------------
+
+Flat timing of top 5 missed ``shift`` setup at the slow corner:
+
+.. code-block:: text
+
+   Startpoint: scan_en (input port clocked by tclk)
+   Endpoint: u_slice3/u_elastic_buffer.captured[0]$_DFF_N_
+     13.413 ^ input external delay
+     17.774 ^ load_slew20890/X (sg13g2_buf_2)       0.224 pF, 0.714 ns slew
+     18.575 ^ load_slew20891/X (sg13g2_buf_2)
+     21.622 ^ u_slice3/u_elastic_buffer.captured[0]$_DFF_N_/SCE
+     20.831   data required time (falling tclk edge)
+     -0.792   slack (VIOLATED)
+
+Top 4, without the power recovery, missed by 0.527 ns on the same path, so
+the recovery was not its cause. The top's own timing, through the slice's
+model, read the path as met, and its repairs left weak buffers driving
+0.2 pF on the way to slice 3: 4.9 ns from the port to the slice pin. The
+2.1 slice's model gives ``scan_en`` 2.55 ns of setup to the falling
+``rclk`` edge at the slow corner (1.47 ns in 2.0); why the top's own timing
+still met the path is not found. Top 2
+passed by +0.17 ns with nothing in the flow holding it there. The elastic buffer's write side
+captures on the falling edge, so in ``shift`` it has half a ``tclk`` period
+from the port's input delay. The slice takes up to 3.05 ns from its pin, so
+the slice pins must see ``scan_en`` 17.7 ns after the edge at the latest.
+The top's repairs now bound the path at 17.0 ns in ``shift``
+(``slice_scan_enable_delay``), while final timing and the sign-off read
+the constraints as written. Top 6 meets the bound and flat ``shift`` setup
+passes with +1.631 ns (top 8: +1.583 ns).
+
+Older releases
+--------------
+
+The stages of the older levels read the changed scripts, with their
+settings off. The 2.0 slice's tree stage and the 2.0 top's placement,
+stitch, tree and global route stages, rerun from the clean 2.0 build,
+gave databases byte for byte equal to it (sha256).
+
+Antenna at the slices' rclk pins
+--------------------------------
+
+The whole sign-off of top 8 (run with ``--record`` and stopped once this
+check had failed) passed every check that it reached (lock, size, design,
+structure, crossings, equivalence, placement, grid, parasitics, corners,
+electrical, slack, clocks, constraints, exceptions, SDC, RTL, bench,
+coverage, power, macros, routing, gate-level simulation, IR drop, LVS) but
+one. DRC, mutants and the goals were not reached.
+
+.. code-block:: text
+
+   FAIL  antenna  0 of 1 items passed
+     clknet_leaf_0__00343_ on Metal4 at u_slice3/rclk (ratio 506.30, at most 200.00)
+     clknet_leaf_1__00343_ on Metal4 at u_slice2/rclk (ratio 506.57, at most 200.00)
+
+The 2.1 slice's ``rclk`` pin reaches 0.31 um2 of gate, a ``buf_4`` input,
+where 2.0's reached 1.45 um2, and the slice's own diode on that pin sits on
+the net behind the tree's first buffer, since the tree builder buffered
+the port after the diode went in. The top routes about 790 um of Metal4
+into the pins of the south arm. The router's own antenna check at the top
+reports nothing on these nets, so its repair put no diode there. Two
+attempts with a diode of the top's own beside the pin failed: placed by the
+legalizer it landed 770 um away and the ratio stayed at 506, and held on
+the site beside the pin it overlapped the strip fill and failed the
+placement check. Both were taken out.
+
+The cause is in the slice: its port diodes must stay on the port nets once
+the tree is built. A trial slice that put each port diode back on its port
+after the tree gave the ``rclk`` pin 2.02 um2 of diode in its abstract, but
+its whole sign-off failed recovery at the slow corner: ``rclk_rst_n`` into
+the elastic buffer's write pointer, -0.059 ns on 6 endpoints, where the
+released slice has +0.376 ns; the cause was not traced. The trial was
+stopped there and is not in the flow. This stays open.
+
+Power
+-----
+
+The slice's whole sign-off gives 10.262 mW (goal 12.95 mW, 2.0: 14.386
+mW). Its clock power fell from 3.17 to 2.47 mW and its sequential power
+from 10.79 to 7.34 mW. The top's power check passed in the stopped run of
+top 8: its own cells draw 13.38 mW (2.0: 13.57 mW) and each slice counts
+with its own 10.26 mW, 54.4 mW for the block against the goal of 64.0 mW
+(2.0: 71.11 mW). That run did not reach the goals check or write its
+figures, so the block's figure is read from its power table.
