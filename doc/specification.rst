@@ -1005,6 +1005,8 @@ Block
 
 Units that keep their function get their 2.0 figure and a few hundredths of a milliwatt for a rebuilt layout. The gated units keep the power of their remaining registers, their gates and their enable logic. ``make power-table-2.1`` breaks the 2.1 sign-offs down the same way, unit by unit against this budget.
 
+On the 2.1 layouts the slice's whole sign-off gives 10.26 mW, within its budget of 11.40 mW, and the block draws 54.4 mW with the top's own cells at 13.38 mW, within 58.63 mW (*Release 2.1 implementation*). The unit table of 2.1 needs the top's whole sign-off, which has not passed yet.
+
 Release 2.1 clock gating
 ------------------------
 
