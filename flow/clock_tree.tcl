@@ -22,6 +22,29 @@ if {[file exists tools/clock_tree_options.tcl]} {
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -apply_ndr none {*}$tree_options
 report_cts -out_file $report_dir/7_clock_tree_cts.rpt
 
+# PORT DIODES BACK ON THE PORTS
+# The tree builder hangs every load of a clock port behind its root buffer,
+# the port's own diode too, and the pin then reaches only the root buffer's
+# gate. A top's wire into the pin needs the diode on the pin's own net, so a
+# level with port_diodes_on_ports set moves each diode back after the tree.
+if {[info exists port_diodes_on_ports] && $port_diodes_on_ports} {
+  set block [ord::get_db_block]
+  set moved_diodes 0
+  foreach bterm [$block getBTerms] {
+    set inst [$block findInst [string map {[ _ ] _} "antenna_port_[$bterm getName]"]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [lindex $antenna_diode 1]]
+    if {[$iterm getNet] ne [$bterm getNet]} {
+      $iterm disconnect
+      $iterm connect [$bterm getNet]
+      incr moved_diodes
+    }
+  }
+  puts "port diodes moved back onto their ports: $moved_diodes"
+}
+
 # USEFUL SKEW
 # A level may clock some registers later than the tree does, by one buffer
 # between each leaf net and those of its sinks (late_clock_pins). With

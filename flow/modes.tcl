@@ -2,6 +2,9 @@
 if {![info exists hold_scenes_per_corner]} {
   set hold_scenes_per_corner 0
 }
+if {[info exists falling_clock_arrival] && $falling_clock_arrival} {
+  source $flow_dir/falling_arrival.tcl
+}
 
 # BOTH MODES
 # The functional constraints become mode func, and the shift constraints a

@@ -76,16 +76,16 @@ rcf_slice-2.0,timed_endpoints,19505
 rcf_slice-2.0,wire_length_um,1.05767e+06
 rcf_slice-2.1,bench_cycles,12663
 rcf_slice-2.1,bench_pin_compares_per_cycle,32
-rcf_slice-2.1,cell_area_um2,341521
+rcf_slice-2.1,cell_area_um2,341938
 rcf_slice-2.1,core_area_um2,1.23121e+06
 rcf_slice-2.1,die_area_um2,1.25083e+06
 rcf_slice-2.1,excepted_endpoints,42
 rcf_slice-2.1,exceptions,3
-rcf_slice-2.1,hold_slack_ns,0.085446
+rcf_slice-2.1,hold_slack_ns,0.098273
 rcf_slice-2.1,max_delays_ns,7
 rcf_slice-2.1,period_ns,7.5
-rcf_slice-2.1,power_mw,10.262
-rcf_slice-2.1,setup_slack_ns,0.241502
+rcf_slice-2.1,power_mw,10.2678
+rcf_slice-2.1,setup_slack_ns,0.251683
 rcf_slice-2.1,synth_cells,16953
 rcf_slice-2.1,timed_endpoints,19544
-rcf_slice-2.1,wire_length_um,1.08732e+06
+rcf_slice-2.1,wire_length_um,1.08711e+06

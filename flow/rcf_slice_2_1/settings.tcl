@@ -20,6 +20,16 @@ set spare_pitch {200.0 190.0}
 # clock slew at the typical corner against 150 ps; in 2.0 four passed.
 set late_clock_fanout 4
 
+# The tree builder put the rclk pin's diode behind the root buffer, so the
+# pin reached only that buffer's 0.31 um2 of gate, and the top's wires into
+# the south slices' rclk pins broke the antenna ratio at 506 against 200.
+set port_diodes_on_ports 1
+
 # REPAIR BEHIND THE TREE
+# The repairs take the rclk_rst_n budget from the falling edge's mean
+# arrival, as the sign-off does. Without it they timed that reset 0.8 ns
+# early, and the slice with its port diodes on the ports failed recovery
+# into the elastic buffer's write pointer by 0.059 ns at the slow corner.
+set falling_clock_arrival 1
 
 # REPAIR ON THE ROUTE
