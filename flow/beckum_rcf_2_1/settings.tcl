@@ -33,8 +33,12 @@ set spare_cells_outside {sg13g2_inv_1 2 sg13g2_buf_2 1 sg13g2_nand2_1 1 sg13g2_n
 # 1.345 ns before tclk's mean arrival in shift at the slow corner (1.949
 # against 3.294 ns), and with the cell on rclk0 alone the rclk1 ones 1.313
 # ns before it, over the sign-off's 1.2 ns for port registers. In func the
-# rclk1 sinks kept 1.75 ns of setup into the slices' rclk_rst_n.
-set root_sink_extra_cells {u_rclk0_mux.u_cell sg13g2_dlygate4sd2_1 u_rclk1_mux.u_cell sg13g2_dlygate4sd2_1}
+# rclk1 sinks kept 1.75 ns of setup into the slices' rclk_rst_n. With the
+# slices' port diodes on their pins the top's tree came out 0.27 ns later
+# and the rclk0 synchronizers stood 1.233 ns before the mean (2.246 against
+# 3.479 ns), so both cells are the longer delay gate, about 0.28 ns more at
+# the slow corner; the synchronizers had 1.69 ns of setup into the slices.
+set root_sink_extra_cells {u_rclk0_mux.u_cell sg13g2_dlygate4sd3_1 u_rclk1_mux.u_cell sg13g2_dlygate4sd3_1}
 
 # The 2.1 slice's cclk registers are reached 1.04 ns after its pin on
 # average at the slow corner (0.95 to 1.35 ns, the project's timing figures
