@@ -17,12 +17,16 @@ GROUPS = [
     ("sram", "SRAMs"),
     ("hold", "Hold cells"),
     ("repair", "Repair buffers"),
+    ("spare", "Spare cells"),
     ("leakage", "Leakage"),
 ]
 
 REPAIR_PREFIXES = ("rebuffer", "load_slew", "fanout", "max_cap", "input", "output", "split", "remap",
                    "scan_out_buffer")
 PHYSICAL_CELLS = re.compile(r"sg13g2_(fill|decap|antenna|tap)")
+# Spare cells have their inputs tied, a spare flip-flop its clock too, so
+# they draw leakage only and belong to no unit or clock domain.
+SPARE_CELLS = re.compile(r"spare_\d+_\d+_")
 QUIET_DENSITY = 0.0
 HOLDING_PER_CYCLE = 0.02
 
@@ -305,7 +309,9 @@ def analyse(run, clock_ports, slice_run=None, instances=None):
             fail(f"{name}: cell {master} of {instance} is in no Liberty file")
         if instance not in netlist.cell_of and not PHYSICAL_CELLS.match(master):
             fail(f"{name}: {instance} is not in the netlist")
-        if master.startswith("RM_"):
+        if SPARE_CELLS.match(instance):
+            group[instance] = "spare"
+        elif master.startswith("RM_"):
             group[instance] = "sram"
         elif master == "rcf_slice":
             group[instance] = "slices"
@@ -378,6 +384,9 @@ def analyse(run, clock_ports, slice_run=None, instances=None):
     # A slice has no clock mux.
     if counts["clock_muxes"] == 0:
         group_names.remove(("clock_muxes", "Clock muxes"))
+    # Releases before 2.1 have no spare cells.
+    if counts["spare"] == 0:
+        group_names.remove(("spare", "Spare cells"))
     for key, label in group_names:
         if counts[key] == 0:
             fail(f"{name}: group '{label}' is empty")
@@ -396,6 +405,8 @@ def analyse(run, clock_ports, slice_run=None, instances=None):
             fixed_units[instance] = "Clock tree"
         elif kind == "slices":
             fixed_units[instance] = fixed_domains[instance] = "Slices"
+        elif kind == "spare":
+            fixed_units[instance] = fixed_domains[instance] = "Spare cells"
         elif instance.startswith("u_") or kind in ("register", "clock_gates"):
             fixed_units[instance] = unit_of(instance, own)
         elif instance in netlist.cell_of:
