@@ -41,7 +41,17 @@ hold, which the sign-off equals. Utilization is the project's check
      - +0.242, +0.085
      - 0.40%
      - 52.66%
-     - ``SIGNOFF PASS rcf_slice-2.1`` with ``--record``, 10.262 mW. This is the released slice.
+     - ``SIGNOFF PASS rcf_slice-2.1`` with ``--record``, 10.262 mW. Its ``rclk`` pin reached only the tree's first buffer, which failed the top's antenna check (below).
+   * - slice 3, the port diodes back on the ports after the tree (``port_diodes_on_ports``)
+     - -0.059 (recovery; +0.186 on cclk), +0.094
+     - 0.36%
+     - 52.14%
+     - The ``rclk`` pin's abstract carries 2.02 um2 of diode, but the whole sign-off failed recovery at the slow corner: ``rclk_rst_n`` into the elastic buffer's write pointer and Gray code, -0.059 ns on 6 endpoints. The route repair's own first reading of that path was +0.46 ns (below, section The rclk_rst_n budget in the repairs).
+   * - slice 4, the repairs take ``rclk``'s mean arrival from its falling edge (``falling_clock_arrival``)
+     - +0.252, +0.098
+     - 0.37%
+     - 52.24%
+     - Recovery +0.522 ns. ``SIGNOFF PASS rcf_slice-2.1`` with ``--record``, 10.268 mW. This is the released slice.
    * - top 1, 2.0 settings with spare cells and the output hold margin of DR41
      - +0.750, +0.123
      - 1,718 cells, 21,617 um2
@@ -86,7 +96,22 @@ hold, which the sign-off equals. Utilization is the project's check
      - +0.042, +0.111
      - 1,258 cells, 15,464 um2
      - 54.79%
-     - The sign-off's clock checks pass, and every other check that ran passed but one: two ``rclk1`` nets into slices 2 and 3 have an antenna ratio of 506 on Metal4, against 200 (below). This is the 2.1 top as it stands.
+     - The sign-off's clock checks pass, and every other check that ran passed but one: two ``rclk1`` nets into slices 2 and 3 have an antenna ratio of 506 on Metal4, against 200 (below).
+   * - top 9, on slice 4
+     - +0.265, +0.120
+     - not counted
+     - 54.81%
+     - ``--only clocks,antenna``: antenna passes. The top's tree came out 0.27 ns later (``tclk``'s mean at 3.479 ns against 3.206 ns in ``shift`` at the slow corner), and the ``rclk0`` synchronizers stood 1.233 ns before it, over the 1.2 ns bar.
+   * - top 10, the longer delay gate (``sg13g2_dlygate4sd3_1``) behind both rclk muxes
+     - +0.205, +0.117
+     - 1,249 cells, 15,588 um2
+     - 54.80%
+     - ``--only clocks,antenna`` passed (0.888 ns of 1.2). The whole sign-off with ``--record``: ``SIGNOFF PASS beckum_rcf-2.1``, 30 checks, 54.258 mW. This is the released top.
+
+The synchronizers' setup into the slices' ``rclk_rst_n`` kept 1.69 ns at
+the slow corner on top 9, so the extra 0.28 ns of the longer gate costs
+that path nothing that matters; the worst ``rclk0`` setup path is the
+responses' input into slice 0 (+0.205 ns on top 10).
 
 The gate runs of the scan stitch (``scan_gate_runs``) removed the record
 queue hops but failed flat ``shift`` setup into the slices' elastic buffers
@@ -132,7 +157,10 @@ Older releases
 The stages of the older levels read the changed scripts, with their
 settings off. The 2.0 slice's tree stage and the 2.0 top's placement,
 stitch, tree and global route stages, rerun from the clean 2.0 build,
-gave databases byte for byte equal to it (sha256).
+gave databases byte for byte equal to it (sha256). After the port diode
+and falling-edge arrival settings went in, the 2.0 slice's and the 2.0
+top's tree stages, rerun from the clean 2.0 build, again gave equal
+databases.
 
 Antenna at the slices' rclk pins
 --------------------------------
@@ -161,21 +189,60 @@ legalizer it landed 770 um away and the ratio stayed at 506, and held on
 the site beside the pin it overlapped the strip fill and failed the
 placement check. Both were taken out.
 
-The cause is in the slice: its port diodes must stay on the port nets once
-the tree is built. A trial slice that put each port diode back on its port
-after the tree gave the ``rclk`` pin 2.02 um2 of diode in its abstract, but
-its whole sign-off failed recovery at the slow corner: ``rclk_rst_n`` into
-the elastic buffer's write pointer, -0.059 ns on 6 endpoints, where the
-released slice has +0.376 ns; the cause was not traced. The trial was
-stopped there and is not in the flow. This stays open.
+The cause is in the slice: its port diodes must stay on the port nets
+once the tree is built. ``port_diodes_on_ports`` (slice 3 on) moves each
+port diode back onto its port's net right after the tree is built, and
+the 2.1 slice's abstract then gives the ``rclk`` and ``cclk`` pins 2.02 um2
+of diode each. Slice 3 failed recovery on ``rclk_rst_n`` (next section);
+slice 4 passed its whole sign-off. On it, top 9 passed the antenna check,
+``PASS antenna 1 of 1 items passed`` in ``--only clocks,antenna``, but
+failed the clock check's port skew in ``shift``, which top 10 closed
+(builds table above). The whole sign-off of top 10 passed antenna and
+every other check.
+
+The rclk_rst_n budget in the repairs
+------------------------------------
+
+Slice 3's recovery miss:
+
+.. code-block:: text
+
+   Startpoint: rclk_rst_n (input port clocked by rclk)
+   Endpoint: u_elastic_buffer.write_gray[0]$_DFF_NN0_
+     3.0913 ^ input external delay
+     4.0780 ^ u_elastic_buffer.write_gray[0]$_DFF_NN0_/RESET_B (sg13g2_sdfrbpq_1)
+     4.0192   data required time
+    -0.0588   slack (VIOLATED)
+
+Seven buffers stood between the pin and the register, where slice 2 had
+three. The route repair's first reading of the same path was +0.46 ns,
+0.52 ns better than final timing on the same wires. The slice's
+constraints give ``rclk_rst_n`` its budget from ``rclk``'s mean register
+arrival as a number (``mean_clock_arrival``), since every ``rclk`` register
+is on the falling edge. The sign-off's timer reads that mean from the
+falling edge, 0.811 ns at the slow corner. The router's copy of the same
+procedure counts rising-edge registers only, so in every layout stage it
+returned 0.0, and the repairs timed the reset's arrival 0.8 ns early for
+recovery and 0.8 ns late for removal. Slices 1 and 2, and the 2.0 and 1.0
+slices, met the path with enough margin that this was not seen.
+
+``falling_clock_arrival`` (``flow/falling_arrival.tcl``, 2.1 slice only)
+wraps that procedure in the layout stages: where it finds no rising-edge
+register behind the tree, the wrapper gives the mean falling-edge arrival
+at the latest functional corner. On slice 3's routed database the route
+repair stage's own timing then read the path at -0.06 ns, as final timing
+does. Slice 4 was built with it from the tree stage on, and its recovery
+is +0.522 ns.
 
 Power
 -----
 
-The slice's whole sign-off gives 10.262 mW (goal 12.95 mW, 2.0: 14.386
-mW). Its clock power fell from 3.17 to 2.47 mW and its sequential power
-from 10.79 to 7.34 mW. The top's power check passed in the stopped run of
-top 8: its own cells draw 13.38 mW (2.0: 13.57 mW) and each slice counts
-with its own 10.26 mW, 54.4 mW for the block against the goal of 64.0 mW
-(2.0: 71.11 mW). That run did not reach the goals check or write its
-figures, so the block's figure is read from its power table.
+The slice's whole sign-off gives 10.268 mW (goal 12.95 mW, 2.0: 14.386
+mW; slice 2 gave 10.262 mW). Its clock power fell from 3.17 to 2.47 mW and
+its sequential power from 10.79 to 7.34 mW. The top's whole sign-off gives
+54.258 mW for the block (goal 64.0 mW, 2.0: 71.11 mW), of which the four
+slices take 41.07 mW at the 10.27 mW of the slice's own run, the log SRAMs
+0.01 mW and the top's own standard cells 13.17 mW (clock 3.78, sequential
+7.71, combinational 1.69 mW).
+The breakdown by group, unit and domain beside 2.0's is in *Power of
+release 2.1*.
