@@ -221,13 +221,13 @@ The solver sees each slice at the top as its abstract. The top's check therefore
    * - Metal1
      - 0.123
      - 0.223
-     - 0.155
-     - 0.280
+     - 0.159
+     - 0.243
    * - Via1, Via2, Via3, Via4
      - 0.066
      - 0.136
-     - 0.054
-     - 0.138
+     - 0.053
+     - 0.134
    * - Metal2
      - 
      - 0.021
@@ -242,17 +242,17 @@ The solver sees each slice at the top as its abstract. The top's check therefore
      - 0.0001
      - 0.0004
      - 0.0001
-     - 0.0005
+     - 0.0003
    * - TopVia1
      - 0.019
      - 0.039
      - 0.015
-     - 0.039
+     - 0.038
    * - TopMetal1
      - 0.0000
      - 0.0034
      - 0.0000
-     - 0.0032
+     - 0.0028
    * - TopVia2
      - 
      - 0.0022
@@ -264,7 +264,7 @@ The solver sees each slice at the top as its abstract. The top's check therefore
      - 
      - 0.0000
 
-The 2.1 figures come from ``make current-density-2.1`` on the 2.1 slice's whole sign-off and on the IR-drop step of the 2.1 top's sign-off run, which stopped at its antenna failure (*Release 2.1 implementation*).
+The 2.1 figures come from ``make current-density-2.1`` on the whole sign-offs ``rcf_slice-2.1`` and ``beckum_rcf-2.1`` of the released 2.1 layouts on the development build (*Release 2.1 implementation*, slice 4 and top 10).
 
 No layer of either level comes within a factor of four of its limit. Metal3 appears only as via metal and carries no segment of its own.
 
@@ -911,7 +911,7 @@ The chip must therefore time the block with the 2.0 models and constraints, keep
 Release 2.1
 -----------
 
-Release 2.1 is a lower-power implementation of both levels with the function, pins, pin order, outlines and periods of 2.0, so the chip takes it where 2.0 sits, with its own models and constraints (*Release 2.1 implementation*). The 2.1 top is not signed off yet: two ``rclk`` nets into slices 2 and 3 break the antenna rule (README, Open items).
+Release 2.1 is a lower-power implementation of both levels with the function, pins, pin order, outlines and periods of 2.0, so the chip takes it where 2.0 sits, with its own models and constraints (*Release 2.1 implementation*). Both 2.1 levels are signed off (``SIGNOFF PASS rcf_slice-2.1`` and ``beckum_rcf-2.1``).
 
 What stays as in 2.0:
 
@@ -929,7 +929,7 @@ What changes:
      - 2.1
    * - Power on the testbench's workload, typical corner
      - 14.39 mW a slice, 71.11 mW for the block
-     - 10.26 mW a slice (whole sign-off), 54.4 mW for the block (the power table of a sign-off run that stopped at its antenna failure)
+     - 10.27 mW a slice and 54.26 mW for the block (whole sign-offs; *Power of release 2.1*)
    * - Clock gates
      - 8 a slice, 32 at the top
      - 21 a slice, 37 at the top; the compactor map, chain masks and register bridge bus registers are clocked only when written, and every gate opens on ``scan_en``
@@ -939,6 +939,9 @@ What changes:
    * - Timing models
      - 
      - the same 685 arcs at the top and 236 at the slice, with new values (section Timing models across releases)
+   * - Antenna values of the slice's clock pins in its abstract
+     - no diode area on ``rclk`` or ``cclk``: each pin's diode sat behind its tree's first buffer, and the pins reached 1.45 and 1.93 um2 of gate
+     - ``rclk`` and ``cclk`` carry ``ANTENNADIFFAREA 2.0154``: the slice's port diodes stay on the pins after its tree is built, so a top's long wire into them is protected
 
 A metal-only change can now use the spare groups: each is a set of cells in one place with its own tie cells, named ``spare_G_I_cell``, and ``scripts/spare_cells.tcl`` lists them from any layout of the level. ``make handoff`` builds the 2.1 views into ``build/handoff/rcf_slice_2_1/`` and ``build/handoff/beckum_rcf_2_1/`` under the same file names as those of earlier releases, and checks each one as it checks theirs. On the layouts described here every view check passed, both boundary checks included.
 
@@ -1092,28 +1095,32 @@ Release 2.1
      - 2.0
      - 2.1
    * - top
+     - ``pf_fail`` clock to output, falling, largest change over the table (bit 18, at 2.50 ns clock transition and 0.065 pF)
+     - 4.096 ns
+     - 5.499 ns
+   * - top
+     - ``host_req_ready`` clock to output, falling (1.26 ns clock transition, 0.023 pF)
+     - 6.040 ns
+     - 4.657 ns
+   * - top
+     - ``exp_data`` setup to ``c2clk`` (largest, bit 119)
+     - -1.690 ns
+     - -0.418 ns
+   * - top
      - ``core_rst_n`` setup to ``cclk``
-     - -1.014 ns
-     - +1.332 ns
+     - -0.991 ns
+     - -0.053 ns
    * - top
-     - ``exp_data`` setup to ``c2clk`` (largest, bit 22)
-     - -1.689 ns
-     - -0.378 ns
-   * - top
-     - ``pf_fail`` clock to output, largest change over the table
-     - 
-     - 1.112 ns later
-   * - top
-     - ``host_req_ready`` clock to output at no load
-     - 5.602 ns
-     - 4.362 ns
+     - ``rclk0`` minimum period
+     - 5.438 ns
+     - 6.531 ns
    * - slice
      - ``reg_rvalid`` and ``reg_rdata`` output transition at 0.6 pF
      - 1.879 ns
-     - 3.738 ns, with the pin's maximum capacitance down from 0.6 to 0.3 pF
+     - 3.739 ns, with the pin's maximum capacitance down from 0.6 to 0.3 pF
    * - slice
      - ``scan_en`` setup to the falling ``rclk`` edge
      - 1.473 ns
-     - 2.551 ns
+     - 2.803 ns
 
-The top meets its constraints with these models, so each change stays within the board's budget at the port. The models carry no power: the block's power is in section Release 2.1.
+The 2.1 top's clock tree is later than 2.0's (``cclk`` insertion 3.79 against 3.44 ns at the slow corner), which moves its clock-to-output arcs later and its setup arcs toward zero. The top meets its constraints with these models, so each change stays within the board's budget at the port. The models carry no power: the block's power is in section Release 2.1.
