@@ -190,7 +190,7 @@ The state of each finding comes from what was run. A bench run is a test of the 
      - The proposed enable of the register bridge's bus registers, ``inband_valid[t] || host_issue[t]``, reads ``host_issue``, which decodes ``held_target``, an ``hclk`` register of the host link. On the 2.0 top that cone reaches ``bus_write[0]`` in 5.155 ns at the slow corner, timed only by the 7.0 ns bound of the ``hclk`` to ``cclk`` crossing, so the gate's enable would be a crossing path and the gate would open in states that the crossing's qualifier does not cover.
      - serious
      - The gate of target ``t`` opens on ``inband_valid[t]`` or on the bridge's pending state, both ``cclk`` registers. ``held_target`` stays only as the data select inside the gated registers, so a host access clocks all five targets for one or two cycles.
-     - passed (2.1 RTL: each bus register gate opens on ``inband_valid[t] || bus_state == BUS_PENDING``; all twelve 1.1 bench runs on the 2.1 sources, ``bus`` among them, in ``make bench-2.1``; ``make prove-2.1-gates``; both synthesized 2.1 levels equal to their RTL in ``make equiv-2.1``); crossings 10 of 10 and slack 48 of 48 passed in the 2.1 top's sign-off run, which stopped at its antenna failure (*Release 2.1 implementation*)
+     - passed (2.1 RTL: each bus register gate opens on ``inband_valid[t] || bus_state == BUS_PENDING``; all twelve 1.1 bench runs on the 2.1 sources, ``bus`` among them, in ``make bench-2.1``; ``make prove-2.1-gates``; both synthesized 2.1 levels equal to their RTL in ``make equiv-2.1``); crossings 10 of 10 and slack 48 of 48 passed in the 2.1 top's whole sign-off, ``SIGNOFF PASS beckum_rcf-2.1`` (*Release 2.1 implementation*, top 10)
    * - DR36
      - No run of the locked testbench has a mask commit and a pattern start with a mask pending in the same cycle, nor an in-band write to one target beside a host access to another. An enable that is wrong only in those cycles, such as ``pattern_first && mask_pending && !commit``, would pass every check.
      - minor
@@ -205,7 +205,7 @@ The state of each finding comes from what was run. A bench run is a test of the 
      - The 2.0 slice's ``cclk`` skew is 0.440 ns against 0.5 ns. Its earliest registers are chain map entries (0.973 ns) and its latest the bitmap's read data registers behind their delay cell (1.414 ns), so a gate that moves a group of registers can use up the last 60 ps.
      - minor
      - None before a build. Gating the map entries moves the early end later, which should help.
-     - measured: ``cclk`` skew 0.446 ns and port skew 0.302 ns in the 2.1 slice's whole sign-off (``rcf_slice-2.1``, ``SIGNOFF PASS``); the read data registers' delay cells now drive four clock pins at most, since one driving eight broke the clock slew limit on the first 2.1 slice (*Release 2.1 implementation*)
+     - measured: ``cclk`` port skew 0.309 ns in the released 2.1 slice's whole sign-off (``rcf_slice-2.1``, ``SIGNOFF PASS``) and register skew 0.424 ns in the project's clock tree check; the read data registers' delay cells now drive four clock pins at most, since one driving eight broke the clock slew limit on the first 2.1 slice (*Release 2.1 implementation*)
    * - DR39
      - Release 2.0 was signed off configuration by configuration. The one ``make signoff`` call from an empty build carried ``--record`` beside ``--release``, the sign-off refused all five configurations, and the call exited 2.
      - serious
@@ -220,14 +220,14 @@ The state of each finding comes from what was run. A bench run is a test of the 
      - Flat ``func`` hold at the fast corner was +0.017 ns at ``pf_fail[9]``, because flat timing counts the output budget from a slice register near the block's mean ``cclk`` arrival. That register is 0.065 ns later than the top's own reference and shares 0.046 ns less clock path with the launching register, and neither level's run can see it, since the slices are macros at the top and the path is not in a slice.
      - serious
      - The 2.1 top's repairs hold ``pf_fail`` and the scan outputs to 0.13 ns more hold (``output_hold_margin``), the largest gap between the top alone and flat timing at any output, mode and corner of 2.0. Final timing and the sign-off keep the constraints as written.
-     - measured: the route repair rerun on a copy of the 2.0 top took flat hold at the fast corner from +0.017 to +0.084 ns in ``func`` and from +0.037 to +0.084 ns in ``shift``, for 30 hold cells (*Flat output hold across the 2.0 levels*); flat hold across the 2.1 levels +0.086 ns at the fast corner in both modes, the slice's own worst path (``make checks-2.1``, *Release 2.1 implementation*)
+     - measured: the route repair rerun on a copy of the 2.0 top took flat hold at the fast corner from +0.017 to +0.084 ns in ``func`` and from +0.037 to +0.084 ns in ``shift``, for 30 hold cells (*Flat output hold across the 2.0 levels*); flat hold across the released 2.1 levels +0.098 ns at the fast corner in both modes, the slice's own worst path (``make checks-2.1``, *Release 2.1 implementation*)
    * - DR42
      - The 2.0 top holds 1,539 hold cells, 6.66% of its cell area against 4.61% in 1.1, and they draw power on every toggle.
      - serious
      - The extra 660 cells over 1.0 came from the global route's estimates (DR40): 399 more at the global route and 299 at the route repair, for ``c2clk`` and ``hclk`` paths into ``cclk`` and ``shift`` port paths that the extraction does not need. The 2.1 top estimates from the extraction rules and keeps 0.05 ns of hold margin before the route, where the route repair keeps 0.08 ns on extracted wires. The scan stitch's hops between the record queue's gated subtrees remain the largest class, since keeping each gate's registers in one run failed flat setup (*Top hold cells of release 2.1*).
-     - measured: 1,258 hold cells, 5.23% of the 2.1 top's cell area (``make checks-2.1``); a rerun of the 2.0 top with the estimates alone took 1,179 (*Top hold repair of release 2.0*)
+     - measured: 1,249 hold cells, 5.27% of the released 2.1 top's cell area (``make checks-2.1``); a rerun of the 2.0 top with the estimates alone took 1,179 (*Top hold repair of release 2.0*)
    * - DR43
      - The 2.0 top stands at 54.92% utilization against the one-point check at 55%, and spare cells take about one point more.
      - serious
-     - Spares and any upsizing in 2.1 are paid for with area recovered at the same level. The slice's clock gating removes enable logic (synthesis 4,606 um2 smaller) for its 5,755 um2 of spares. At the top the spares outside the elbow hold a smaller mix (6,895 um2 in all), and the hold cells (19,797 to 15,464 um2) and the setup slack given to smaller cells at the global route (repair buffers 27,363 to 22,509 um2) pay for them.
-     - measured: utilization 52.21% for the 2.1 slice and 54.79% for the 2.1 top (``make checks-2.1``, *Release 2.1 implementation*)
+     - Spares and any upsizing in 2.1 are paid for with area recovered at the same level. The slice's clock gating removes enable logic (synthesis 4,606 um2 smaller) for its 5,755 um2 of spares. At the top the spares outside the elbow hold a smaller mix (6,895 um2 in all), and the hold cells (19,797 to 15,588 um2) and the setup slack given to smaller cells at the global route (repair buffers 27,363 to 22,509 um2) pay for them.
+     - measured: utilization 52.24% for the released 2.1 slice and 54.80% for the released 2.1 top (``make checks-2.1``, *Release 2.1 implementation*)

@@ -380,3 +380,43 @@ fill. Each record below the table gives the causes and the report lines.
      - not run
      - 295,655
      - *Release 2.1 implementation*; ``runs/release-2.1-signoff-excerpt.txt``
+   * - release 2.1 slice 3, port diodes back on the ports after the tree, not released
+     - slice 2.1
+     - final timing stage
+     - -0.059 (recovery, ``rclk_rst_n``, ``func`` slow); +0.186 on ``cclk``
+     - -0.346
+     - +0.094
+     - 15 edges over the adjusted capacity, none over the full
+     -
+     - 340,599
+     - *Release 2.1 implementation*, section The rclk_rst_n budget in the repairs
+   * - release 2.1 slice 4, the repairs read ``rclk``'s mean arrival from its falling edge
+     - slice 2.1
+     - sign-off (``--record``), ``SIGNOFF PASS``
+     - +0.252
+     - 0
+     - +0.098
+     - 15 edges over the adjusted capacity, none over the full
+     - 0
+     - 341,938
+     - *Release 2.1 implementation*; ``runs/release-2.1-signoff-excerpt.txt``
+   * - release 2.1 top 9, on slice 4, not released
+     - top 2.1
+     - sign-off ``--only clocks,antenna``: antenna passed, clocks failed (``rclk0`` synchronizers 1.233 ns before ``tclk``'s mean in ``shift``)
+     - +0.265
+     - 0
+     - +0.120
+     - 250 edges over the adjusted capacity, none over the full
+     -
+     - 295,883
+     - *Release 2.1 implementation*
+   * - release 2.1 top 10, the longer delay gate behind both ``rclk`` muxes
+     - top 2.1
+     - sign-off (``--record``), ``SIGNOFF PASS``
+     - +0.205; +0.143 flat ``func``, +1.276 flat ``shift``
+     - 0
+     - +0.117; +0.098 flat
+     - 250 edges over the adjusted capacity, none over the full
+     - 0
+     - 295,760
+     - *Release 2.1 implementation*; ``runs/release-2.1-signoff-excerpt.txt``
