@@ -136,20 +136,31 @@ Flat timing of top 5 missed ``shift`` setup at the slow corner:
      -0.792   slack (VIOLATED)
 
 Top 4, without the power recovery, missed by 0.527 ns on the same path, so
-the recovery was not its cause. The top's own timing, through the slice's
-model, read the path as met, and its repairs left weak buffers driving
-0.2 pF on the way to slice 3: 4.9 ns from the port to the slice pin. The
-2.1 slice's model gives ``scan_en`` 2.55 ns of setup to the falling
-``rclk`` edge at the slow corner (1.47 ns in 2.0); why the top's own timing
-still met the path is not found. Top 2
-passed by +0.17 ns with nothing in the flow holding it there. The elastic buffer's write side
+the recovery was not its cause. The top's own timing did not time the path
+at all. The slice's timing views that the top's flow and its sign-off read
+are written from the slice's functional constraints, which hold
+``scan_en`` at 0, so they carry no arc on ``scan_en``: on top 10, final
+timing reports no path to ``u_slice3/scan_en`` in ``shift``, and the view
+``build/rcf_slice_2_1/rcf_slice_slow.lib`` has no timing group on that pin,
+where the hand-off view, written without that case analysis, has four
+(setup and hold to the rising ``cclk`` and the falling ``rclk`` edge; 2.80
+ns of setup to the falling edge at the slow corner). The 2.0 views are
+written the same way. The top's repairs therefore left weak buffers
+driving 0.2 pF on the way to slice 3: 4.9 ns from the port to the slice
+pin, and top 2 passed by +0.17 ns with nothing in the flow holding it
+there. The elastic buffer's write side
 captures on the falling edge, so in ``shift`` it has half a ``tclk`` period
 from the port's input delay. The slice takes up to 3.05 ns from its pin, so
 the slice pins must see ``scan_en`` 17.7 ns after the edge at the latest.
 The top's repairs now bound the path at 17.0 ns in ``shift``
 (``slice_scan_enable_delay``), while final timing and the sign-off read
-the constraints as written. Top 6 meets the bound and flat ``shift`` setup
-passes with +1.631 ns (top 8: +1.583 ns).
+the constraints as written, and flat timing, the project's check across
+both levels, times it. Top 6 meets the bound and flat ``shift`` setup
+passes with +1.631 ns (top 10: +1.276 ns). Writing the views that the top
+reads without the case analysis, as the hand-off views are, would let the
+top's own timing and its sign-off see the path; it changes the 2.1 top's
+timing views, so it needs the top built and signed off again, and is left
+for the next implementation.
 
 Older releases
 --------------
