@@ -53,13 +53,13 @@ proc shift_skew_budget {} {
 
 # SCAN ENABLE INTO THE SLICES
 # In shift the slices' falling-edge registers capture scan_en half a tclk
-# period after its launch. The top's own timing, through the slices'
-# models, read that path as met where flat timing missed it, so the top's
-# repairs left the scan_en tree into the slices slow. A top may bound it in
-# its repairs (slice_scan_enable_delay, the latest arrival at the slice
-# pins from the tclk edge, the port's input delay included). Final timing
-# and the sign-off read the constraints as written, and flat timing checks
-# the whole path.
+# period after its launch. Slice views written with scan_en held at 0 have
+# no arc on that pin, so the top's own timing had no path there where flat
+# timing missed it, and the top's repairs left the scan_en tree into the
+# slices slow. A top may bound it in its repairs (slice_scan_enable_delay,
+# the latest arrival at the slice pins from the tclk edge, the port's input
+# delay included). Final timing and the sign-off read the constraints as
+# written, and flat timing checks the whole path.
 proc bound_slice_scan_enable {} {
   if {![info exists ::slice_scan_enable_delay]} {
     return
