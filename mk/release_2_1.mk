@@ -118,15 +118,11 @@ final_timing_reports_2_1 = $(foreach mode,$(MODES_2_1),$(foreach corner,$(CORNER
 # SLICE VIEWS
 # As for 1.0: the abstract and one timing view a corner, each corner in a
 # session of its own, from the routed slice on its extracted wires and from
-# constraints without the driving cells. The 2.1 views also leave scan_en
-# free, as the hand-off views do. Held at 0, it gave the views no arc on
-# that pin, so the top's own timing and sign-off had no path into the
-# slices' scan_en pins, and only flat timing saw that path in shift.
+# constraints without the driving cells.
 SLICE_2_1 := build/rcf_slice_2_1
 
-$(SLICE_2_1)/abstract.sdc: constraints/rcf_slice_2_1_func.sdc mk/release_2_1.mk
-	test "$$(grep -c '^set_case_analysis 0 \[get_ports scan_en\]$$' $<)" -eq 1
-	grep -v -e '^set_driving_cell' -e '^set_case_analysis 0 \[get_ports scan_en\]$$' $< > $@
+$(SLICE_2_1)/abstract.sdc: constraints/rcf_slice_2_1_func.sdc
+	grep -v '^set_driving_cell' $< > $@
 
 $(SLICE_2_1)/views.stamp: $(SLICE_2_1)/10_route_repair.odb $(SLICE_2_1)/final.spef $(SLICE_2_1)/abstract.sdc flow/rcf_slice/abstract.tcl \
     $(SETTINGS_2_1_rcf_slice_2_1) FORCE

@@ -46,19 +46,19 @@ beckum_rcf-2.0,timed_endpoints,22668
 beckum_rcf-2.0,wire_length_um,1.56179e+06
 beckum_rcf-2.1,bench_cycles,12663
 beckum_rcf-2.1,bench_pin_compares_per_cycle,32
-beckum_rcf-2.1,cell_area_um2,297228
+beckum_rcf-2.1,cell_area_um2,295760
 beckum_rcf-2.1,core_area_um2,1.08487e+07
 beckum_rcf-2.1,die_area_um2,1.76698e+07
 beckum_rcf-2.1,excepted_endpoints,444
 beckum_rcf-2.1,exceptions,11
-beckum_rcf-2.1,hold_slack_ns,0.123198
+beckum_rcf-2.1,hold_slack_ns,0.116747
 beckum_rcf-2.1,max_delays_ns,7
 beckum_rcf-2.1,period_ns,7.5
-beckum_rcf-2.1,power_mw,54.2621
-beckum_rcf-2.1,setup_slack_ns,0.536766
+beckum_rcf-2.1,power_mw,54.2579
+beckum_rcf-2.1,setup_slack_ns,0.204915
 beckum_rcf-2.1,synth_cells,7368
-beckum_rcf-2.1,timed_endpoints,22687
-beckum_rcf-2.1,wire_length_um,1.58338e+06
+beckum_rcf-2.1,timed_endpoints,22683
+beckum_rcf-2.1,wire_length_um,1.57169e+06
 rcf_slice,bench_cycles,12097
 rcf_slice,bench_pin_compares_per_cycle,32
 rcf_slice,cell_area_um2,341764
