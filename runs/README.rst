@@ -420,3 +420,13 @@ fill. Each record below the table gives the causes and the report lines.
      - 0
      - 295,760
      - *Release 2.1 implementation*; ``runs/release-2.1-signoff-excerpt.txt``
+   * - release 2.1 top 11, on slice views written with ``scan_en`` free, not released
+     - top 2.1
+     - sign-off (``--record``), ``SIGNOFF PASS``; project clock tree check failed (``cclk`` 0.871 ns across the block)
+     - +0.537; +0.244 flat ``func``, +2.465 flat ``shift``
+     - 0
+     - +0.123; +0.098 flat
+     -
+     - 0
+     - 297,228
+     - *Release 2.1 implementation*, section Flat setup into the slices' scan enables

@@ -107,6 +107,11 @@ hold, which the sign-off equals. Utilization is the project's check
      - 1,249 cells, 15,588 um2
      - 54.80%
      - ``--only clocks,antenna`` passed (0.888 ns of 1.2). The whole sign-off with ``--record``: ``SIGNOFF PASS beckum_rcf-2.1``, 30 checks, 54.258 mW. This is the released top.
+   * - top 11, on slice 4's views written with ``scan_en`` free
+     - +0.537, +0.123
+     - 1,021 cells, 12,316 um2
+     - 54.94%
+     - The top's own timing had the ``scan_en`` paths into the slices, and its repairs rebuffered that tree with ``inv_8`` and ``inv_16`` stages. The whole sign-off with ``--record`` passed (``SIGNOFF PASS``, 54.262 mW), but the project's clock tree check failed: ``cclk`` skew across the block 0.871 ns against 0.8 ns, slice 0's registers 0.45 ns after slices 2 and 3 (below). Not released; its rows in ``runs/signoff.csv`` were replaced by top 10's again.
 
 The synchronizers' setup into the slices' ``rclk_rst_n`` kept 1.69 ns at
 the slow corner on top 9, so the extra 0.28 ns of the longer gate costs
@@ -156,11 +161,24 @@ The top's repairs now bound the path at 17.0 ns in ``shift``
 (``slice_scan_enable_delay``), while final timing and the sign-off read
 the constraints as written, and flat timing, the project's check across
 both levels, times it. Top 6 meets the bound and flat ``shift`` setup
-passes with +1.631 ns (top 10: +1.276 ns). Writing the views that the top
-reads without the case analysis, as the hand-off views are, would let the
-top's own timing and its sign-off see the path; it changes the 2.1 top's
-timing views, so it needs the top built and signed off again, and is left
-for the next implementation.
+passes with +1.631 ns (top 10: +1.276 ns).
+
+Top 11 wrote the 2.1 slice's views without the case analysis, as the
+hand-off views are, so that the top's own timing, its repairs and its
+sign-off timed the path as well. That top passed its whole sign-off and
+every project check but one: the project's clock tree check read
+``cclk`` 0.871 ns apart across the block at the slow corner. The slices'
+mean register arrivals in flat timing were 3.722 ns (slice 0), 3.466,
+3.276 and 3.275 ns (slice 3), where the tree stage had put the four slice
+pins within 0.06 ns of each other. On the extracted route the leaf buffer
+ahead of slice 0's delay chain took 0.650 ns, against 0.248 ns for slice
+3's: its driver, ``clkbuf_2_0__f__00341_`` (``buf_8``), carries 0.49 pF, and
+the tree builder had put slices 0 and 1 on that branch, which differs from
+top 10's tree. The slice pins are balanced only on the tree stage's
+estimates, and nothing after the route holds them. Top 11 was not
+released and the views went back to the case analysis; release 2.1 ships
+top 10. Balancing the slice pins again on the routed top, or after the
+global route, is the step that the views with ``scan_en`` free need.
 
 Older releases
 --------------
