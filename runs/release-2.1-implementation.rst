@@ -227,7 +227,10 @@ slice 4 passed its whole sign-off. On it, top 9 passed the antenna check,
 ``PASS antenna 1 of 1 items passed`` in ``--only clocks,antenna``, but
 failed the clock check's port skew in ``shift``, which top 10 closed
 (builds table above). The whole sign-off of top 10 passed antenna and
-every other check.
+every other check. The stricter antenna deck, which gives no credit for
+diodes (``make antenna-strict-rcf_slice_2_1`` and
+``antenna-strict-beckum_rcf_2_1``), passed on both released layouts: worst
+metal ratio 197.36 on slice 4 and 199.72 on top 10, against 200.
 
 The rclk_rst_n budget in the repairs
 ------------------------------------
