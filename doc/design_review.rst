@@ -210,7 +210,7 @@ The state of each finding comes from what was run. A bench run is a test of the 
      - Release 2.0 was signed off configuration by configuration. The one ``make signoff`` call from an empty build carried ``--record`` beside ``--release``, the sign-off refused all five configurations, and the call exited 2.
      - serious
      - Release 2.1's release run is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout, end to end, with exit 0; records are written in runs of their own before it.
-     - open: the release run of 2.1
+     - passed: ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean clone of commit 12120bd with an empty build folder exited 0 in 2 h 18 min, with ``SIGNOFF PASS`` for all seven configurations, every project check and every hand-off check passing (``runs/release-2.1-signoff-excerpt.txt``, *Release 2.1 implementation*)
    * - DR40
      - The global route's estimates read ``shift`` hold at the fast corner up to 0.36 ns away from the extraction on the 2.0 top, and the route repair absorbed the gap by moving and resizing cells after the detailed route.
      - serious

@@ -430,3 +430,13 @@ fill. Each record below the table gives the causes and the report lines.
      - 0
      - 297,228
      - *Release 2.1 implementation*, section Flat setup into the slices' scan enables
+   * - release run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean clone of 12120bd
+     - all seven configurations
+     - sign-off (``--release``), ``SIGNOFF PASS`` for each; project and hand-off checks of 1.0, 1.1, 2.0 and 2.1 passed; exit 0
+     - +0.829, +0.364, +0.234, +0.160, +0.190, +0.252, +0.205 (in the order of the run)
+     - 0
+     - +0.068, +0.024, +0.059, +0.083, +0.104, +0.098, +0.117
+     -
+     - 0
+     -
+     - *Release 2.1 implementation*, section Release run; ``runs/release-2.1-signoff-excerpt.txt``

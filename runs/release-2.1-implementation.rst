@@ -266,6 +266,26 @@ repair stage's own timing then read the path at -0.06 ns, as final timing
 does. Slice 4 was built with it from the tree stage on, and its recovery
 is +0.522 ns.
 
+Release run
+-----------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran on a clean clone of
+commit 12120bd with an empty build folder, from 04:19 to 06:38 UTC, and
+exited 0. It built 1.0, the 1.1 ECO, 2.0 and 2.1 from their sources, and
+gave ``SIGNOFF PASS`` for all seven configurations, each with its
+``record`` check within 2% of ``runs/signoff.csv`` (17 of 17 items). It read
+the 2.1 power table, which equals *Power of release 2.1*, ran the
+project's checks of every release, and built and checked the hand-off
+views of all four. The lines are in ``runs/release-2.1-signoff-excerpt.txt``.
+Its 1.0, 1.1 and 2.0 databases equal those of the clean 2.0 build made
+before the 2.1 flow changes, and its 2.1 routed databases equal the
+development build's slice 4 and top 10 (sha256).
+
+An earlier start of the same command, on the commit of top 11, was
+stopped once the project's clock tree check had failed on top 11 in the
+development build, and one before it, since the power table script of
+that commit failed on the 2.1 spare flip-flops.
+
 Power
 -----
 
