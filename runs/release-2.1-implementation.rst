@@ -281,10 +281,12 @@ Its 1.0, 1.1 and 2.0 databases equal those of the clean 2.0 build made
 before the 2.1 flow changes, and its 2.1 routed databases equal the
 development build's slice 4 and top 10 (sha256).
 
-An earlier start of the same command, on the commit of top 11, was
-stopped once the project's clock tree check had failed on top 11 in the
-development build, and one before it, since the power table script of
-that commit failed on the 2.1 spare flip-flops.
+Three earlier starts of the same command were stopped during their first
+builds: the first because the power table script of its commit failed on
+the 2.1 spare flip-flops (seen on the development build), the second to
+take in the views with ``scan_en`` free, and the third, on top 11's
+commit, once the project's clock tree check had failed on top 11 in the
+development build.
 
 Power
 -----
