@@ -330,8 +330,8 @@ Each slice and the top have 1024 addresses of 16 bits. Unlisted addresses read 0
    * - 0x000
      - ``ID``
      - RO
-     - 0x5C81
-     - 0x5C in 15:8, ``CANDIDATES`` in 7:4, 1 in 3:0
+     - 0x5C82
+     - 0x5C in 15:8, ``CANDIDATES`` in 7:4, slice revision in 3:0: 1 up to release 2.1 (0x5C81), 2 from release 2.2
    * - 0x001
      - ``CTRL``
      - RW
@@ -342,6 +342,11 @@ Each slice and the top have 1024 addresses of 16 bits. Unlisted addresses read 0
      - RO, W1C
      - 0
      - ``SLIP`` 0, ``CLEAR_REFUSED`` 1, ``CELL_RANGE`` 2 (sticky); ``EB_RUNNING`` 3, ``FILL`` 6:4, ``CLEAR_BUSY`` 7, ``MASK_PENDING`` 8 (live)
+   * - 0x003
+     - ``PIN_FAIL``
+     - RO, W1C
+     - 0
+     - Bit ``p`` (7:0) set when pin ``p`` failed in a compared half (sticky, release 2.2); 15:8 read 0
    * - 0x004 to 0x007
      - ``MASK_STAGE0`` to ``3``
      - RW
@@ -394,8 +399,8 @@ Each slice and the top have 1024 addresses of 16 bits. Unlisted addresses read 0
    * - 0x000
      - ``ID``
      - RO
-     - 0xBEC2
-     - ``BLOCK`` 0xBEC in 15:4, ``REVISION`` in 3:0: 1 in release 1.0 (0xBEC1), 2 in release 1.1
+     - 0xBEC3
+     - ``BLOCK`` 0xBEC in 15:4, ``REVISION`` in 3:0: 1 in release 1.0 (0xBEC1), 2 in releases 1.1 to 2.1 (0xBEC2), 3 from release 2.2
    * - 0x001
      - ``CTRL``
      - RW
@@ -441,6 +446,17 @@ Slice register bus
 ~~~~~~~~~~~~~~~~~~
 
 The top drives each slice's bus on ``cclk``. A request is a one-cycle pulse of ``reg_valid`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``. Writes have no response. A write pulsed in cycle ``k`` holds its new value from the clock edge that ends cycle ``k+1``. A read is answered by a one-cycle pulse of ``reg_rvalid`` with ``reg_rdata``: two cycles after the request, or later for ``BM_DATA0``. At most one read is outstanding on each bus. A pulse of ``reg_cancel`` drops the outstanding read, and no ``reg_rvalid`` follows for it. After a cancelled ``BM_DATA0`` read, ``BM_DATA1`` to ``3`` are undefined until the next ``BM_DATA0`` read.
+
+Pin fail register
+~~~~~~~~~~~~~~~~~
+
+From release 2.2 each slice keeps in ``PIN_FAIL`` which of its pins have failed since their bits were last cleared. Bit ``p`` is set by the fails that raise the slice's ``pf_fail[p]``, before the top's pass/fail enables, so a pin whose ``PF_ENABLE`` bit is 0 still sets its bit. The slice's ``rst_n`` clears the register. Before release 2.2 address 0x003 reads 0 and ignores writes.
+
+In the cycles of the slice register bus:
+
+* A bit reads 1 from the edge that ends a cycle in which ``pf_fail[p]`` is high.
+* A write pulsed in cycle ``k`` clears each bit written with 1 at the edge that ends cycle ``k+1``, as every write takes effect. Bits written with 0 are left as they are.
+* A fail wins over the clear. When ``pf_fail[p]`` is high in cycle ``k+1``, bit ``p`` is still set after that edge.
 
 Timing inside the block
 ~~~~~~~~~~~~~~~~~~~~~~~
