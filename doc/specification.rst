@@ -1185,3 +1185,10 @@ Metal-only fixes
 ~~~~~~~~~~~~~~~~
 
 A fix takes the groups nearest the logic that it changes. For each spare that it uses, the input's via to the tie net is removed and the input is wired to the logic, and the output is wired to its loads. Inputs that the fix does not need stay tied. A spare flop takes its clock from a leaf net of its domain's tree next to the flops that it works with, and its reset from that domain's reset. It stays out of the scan chains, and the fix's record states the flops that the chains lose. The cells and their places do not change, so the sign-off's frozen table keeps the base layers against the released layout, and the fix is timed and checked as a release is.
+
+Spare flops and the scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare flop of release 2.1 is a plain ``sg13g2_dfrbp_1``, without a scan input. A register that a metal-only fix builds from spares is therefore outside the chains, and it is neither loaded nor observed in shift. It can be brought onto a chain only when a spare ``sg13g2_mux2_1`` serves as its scan multiplexer, with ``scan_en`` on the select, the functional data on one input and the previous cell of a chain on the other, and the next cell of that chain rewired to its output. Each group holds one multiplexer, which is also the field bit's load multiplexer, so a field bit on a chain takes the multiplexers of two groups.
+
+A release that changes the base layers should place ``sg13g2_sdfrbp_1`` as the spare flop instead. The kit's LEF gives it 68.95 um2 against 52.62 um2 for ``sg13g2_dfrbp_1`` (18.24 um and 13.92 um wide on the 3.78 um row), and 18.14 um2 for ``sg13g2_mux2_1``. The scan multiplexer is then inside the cell, so a flop joins a chain in metal alone, by wiring ``SCE`` to ``scan_en``, ``SCD`` to the previous cell of a chain and its ``Q`` to the next one, and the group's multiplexer stays free for the load. The cost is 16.33 um2 a flop, 849 um2 for the 52 spare flops of the slice and 882 um2 for the 54 of the top's elbow, under 0.1 point of either level's utilization core. The typical corner's Liberty gives 825 pW of leakage against 567 pW, about 13 nW more for the slice's spares. While unused, ``SCE`` and ``SCD`` are tied low with the other inputs, so the full mix needs 31 tied inputs instead of 27, which its four tie cells still serve at eight inputs each. The reset stays as it is, because ``RESET_B`` is the same active-low asynchronous clear, held asserted by the tie until a fix wires it to its domain's reset. The flow would then have to keep the spares out of the stitch, which now takes every flop with a scan input, and the spare cell check, which refuses a scan flop among the spares, would change with it.
