@@ -450,7 +450,7 @@ def analyse(run, clock_ports, slice_run=None, instances=None):
 
     return {
         "name": name, "power_mw": power_mw, "values": values, "counts": counts, "groups": group_names,
-        "units": unit_values, "domains": domain_values, "holding": holding, "energy": energy,
+        "units": unit_values, "unit_of": units, "domains": domain_values, "holding": holding, "energy": energy,
         "per_toggle": per_toggle, "workload_s": report["figures"]["workload_ns"] * 1e-9,
         "cycle_hz": cycle_hz, "activity": activity, "rows": rows, "group": group, "total_of": total_of,
     }
