@@ -1005,7 +1005,7 @@ Block
 
 Units that keep their function get their 2.0 figure and a few hundredths of a milliwatt for a rebuilt layout. The gated units keep the power of their remaining registers, their gates and their enable logic. ``make power-table-2.1`` breaks the 2.1 sign-offs down the same way, unit by unit against this budget.
 
-On the released 2.1 layouts the slice's whole sign-off gives 10.27 mW, within its budget of 11.40 mW, and the block's 54.26 mW, within 58.63 mW, with the top's own cells and log SRAMs at 13.19 mW (*Power of release 2.1*, from ``make power-table-2.1``). Four units exceed their own line while both totals hold: the top's clock tree (3.73 against 3.56 mW), ``u_record_arbiter`` (2.82 against 2.65 mW), the port buffers to the slices (0.36 against 0.33 mW) and the slice's ``u_regs`` (0.41 against 0.40 mW). The slice's clock tree (2.43 against 2.95 mW) and ``u_chain_map`` (0.41 against 0.85 mW) came in under theirs. Why the record arbiter rose by 0.19 mW over 2.0 was not traced.
+On the released 2.1 layouts the slice's whole sign-off gives 10.27 mW, within its budget of 11.40 mW, and the block's 54.26 mW, within 58.63 mW, with the top's own cells and log SRAMs at 13.19 mW (*Power of release 2.1*, from ``make power-table-2.1``). Four units exceed their own line while both totals hold: the top's clock tree (3.73 against 3.56 mW), ``u_record_arbiter`` (2.82 against 2.65 mW), the port buffers to the slices (0.36 against 0.33 mW) and the slice's ``u_regs`` (0.41 against 0.40 mW). The slice's clock tree (2.43 against 2.95 mW) and ``u_chain_map`` (0.41 against 0.85 mW) came in under theirs. The record arbiter rose by 0.18 mW over 2.0 in its repair buffers, which carry the elbow response registers to its queues, most of them behind four of slice 0's elbow registers that the 2.1 placement put beside slice 0. Its clock pins, clock gates and toggle rates are those of 2.0, so neither the clock gating nor the workload caused it (*Record arbiter power of release 2.1*).
 
 Release 2.1 clock gating
 ------------------------

@@ -440,3 +440,13 @@ fill. Each record below the table gives the causes and the report lines.
      - 0
      -
      - *Release 2.1 implementation*, section Release run; ``runs/release-2.1-signoff-excerpt.txt``
+   * - record arbiter power of 2.1 against 2.0, ``make unit-power-2.1``
+     - top 2.0, top 2.1
+     - whole sign-offs' power, activity and layout, no layout built
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Record arbiter power of release 2.1*
