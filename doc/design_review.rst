@@ -3,7 +3,7 @@ Beckum-RCF design review
 
 The plan was reviewed before any design work, by working concrete cases through it and recomputing its budgets. DR1 to DR14 come from that review. DR15 to DR20 come from a later review of the plan, and the interface note (*Beckum-RCF interface*) settles them. Every fix below is part of the specification or the interface note.
 
-DR21 comes from the top floorplan runs rather than from a review. Its fix changes the block's outline, and with it the notch that the block leaves to the neighbouring pin-electronics timing block (*Beckum-RCF integration notes*, section Outline and pins). DR22 to DR27 come from the closure runs, the top's second whole sign-off and the runs that followed it up to the third pass (*Third pass to sign-off*). DR28 to DR30 come from the review of release 1.0 and the release 1.1 ECO (*Release 1.1 ECO of the top*). DR39 to DR43 come from the review of release 2.0 (*Release 2.0 implementation*). DR35 to DR38 come from the review of the clock gating of release 2.1, held on the proposal before its RTL was written. The review worked every enable against the present load conditions of its registers and found them exact, so its findings concern one enable's clock domain, what the locked testbench exercises, the number of gates and the slice's skew.
+DR21 comes from the top floorplan runs rather than from a review. Its fix changes the block's outline, and with it the notch that the block leaves to the neighbouring pin-electronics timing block (*Beckum-RCF integration notes*, section Outline and pins). DR22 to DR27 come from the closure runs, the top's second whole sign-off and the runs that followed it up to the third pass (*Third pass to sign-off*). DR28 to DR30 come from the review of release 1.0 and the release 1.1 ECO (*Release 1.1 ECO of the top*). DR39 to DR43 come from the review of release 2.0 (*Release 2.0 implementation*). DR35 to DR38 come from the review of the clock gating of release 2.1, held on the proposal before its RTL was written. DR44 to DR47 come from the review of release 2.1 (section Release 2.2). The review worked every enable against the present load conditions of its registers and found them exact, so its findings concern one enable's clock domain, what the locked testbench exercises, the number of gates and the slice's skew.
 
 The state of each finding comes from what was run. A bench run is a test of the top-level testbench with its named checks, as the top's first whole sign-off ran it on the RTL (*Top clock trees and routing*, section Taller slice and sign-off). All eleven bench runs passed there, and again in the top's third-pass whole sign-off, which caught 30 of 30 mutants. The bitmap merge proof was run on the committed RTL for these notes, and its ``prove`` task passed while ``broken`` failed as it must and ``reach`` reached every cover. Layout figures name their run record. A state is "passed" for a run and its checks, "measured" for a figure from a record, and "open" for an item of the sign-off's pending list.
 
@@ -231,3 +231,38 @@ The state of each finding comes from what was run. A bench run is a test of the 
      - serious
      - Spares and any upsizing in 2.1 are paid for with area recovered at the same level. The slice's clock gating removes enable logic (synthesis 4,606 um2 smaller) for its 5,755 um2 of spares. At the top the spares outside the elbow hold a smaller mix (6,895 um2 in all), and the hold cells (19,797 to 15,588 um2) and the setup slack given to smaller cells at the global route (repair buffers 27,363 to 22,509 um2) pay for them.
      - measured: utilization 52.24% for the released 2.1 slice and 54.80% for the released 2.1 top (``make checks-2.1``, *Release 2.1 implementation*)
+
+Release 2.2
+-----------
+
+Release 2.2 adds ``PIN_FAIL`` to each slice and new IDs as a metal-only fix on the spare cells of the routed 2.1 levels. DR44 to DR47 come from the review of release 2.1 that was held before that fix. Their states follow the rules above, except that "open" here marks what the 2.2 runs must still show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - State
+   * - DR44
+     - The slice views that the top reads hold ``scan_en`` at 0 and carry no arc on it, so the 2.1 top's own timing and sign-off have no path into the slices' ``scan_en`` pins. Only flat timing and the repairs' bound cover that path.
+     - serious
+     - The 2.2 top is timed on slice views written with ``scan_en`` free, as the hand-off views are.
+     - open: the 2.2 top's whole sign-off on those views, with flat timing and the clock tree check across the block
+   * - DR45
+     - Every spare flop of 2.1 is a non-scan ``sg13g2_dfrbp_1``, so a register that a metal-only fix builds from spares is off the chains unless a spare ``sg13g2_mux2_1`` serves as its scan multiplexer. The eight ``PIN_FAIL`` bits of each slice are such registers.
+     - minor
+     - The fix's record lists every added flop that stays off the chains. A release that changes the base layers places ``sg13g2_sdfrbp_1`` as the spare flop, which joins a chain in metal alone (specification, section Spare cells).
+     - measured: 68.95 um2 for ``sg13g2_sdfrbp_1`` against 52.62 um2 for ``sg13g2_dfrbp_1`` (kit LEF), 849 um2 more for the slice's 52 spare flops; open: the 2.2 record's list of flops off the chains and the scan shift check on the 2.2 levels
+   * - DR46
+     - The specification counted all 26 spare groups of the slice as in reach because its logic spreads over the whole slice, but the routed 2.1 slice holds almost no logic in its west part.
+     - serious
+     - Each group's distance to the nearest logic cell is measured on the routed levels, and the count in reach is corrected (specification, section Spare cells). A fix takes its groups among those near logic, and the same script measures the wires of the spares that it uses.
+     - measured: 25 of 26 slice groups within 200 um of logic and 18 within 50 um, all 27 elbow groups of the top within 200 um and 24 within 50 um (``make spare-reach-2.1`` on the released 2.1 layouts); the script fails on a level without spares and on an unknown or still tied used spare (``make spare-reach-cases``); open: the 2.2 levels with the list of used spares
+   * - DR47
+     - ``u_record_arbiter`` draws 2.82 mW in the 2.1 top against its budget line of 2.65 mW, and the rise over 2.0 was not traced.
+     - minor
+     - The rise is traced cell by cell in the instance power of the 2.0 and 2.1 whole sign-offs. It is 0.169 mW of repair buffers on the elbow response nets into the record queues, most behind four of slice 0's elbow registers that the 2.1 placement put beside slice 0, and not the clock gating or the workload. A release that changes the base layers can hold those registers in the elbow.
+     - measured: 2.635 to 2.817 mW, clock pins 0.937 and 0.936 mW, repair buffers 0.228 to 0.397 mW (``make unit-power-2.1``, *Record arbiter power of release 2.1*)
