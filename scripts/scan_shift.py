@@ -129,6 +129,30 @@ def clock_parity(netlist, net):
     return net, parity
 
 
+# A flop without a scan input is on a chain when a multiplexer on its D pin
+# selects A1 under the scan enable port, as on spare flops that an ECO
+# stitched in metal.
+def scan_mux(netlist, name):
+    net = netlist.pin_net(name, "D")
+    driver = netlist.drivers.get(net)
+    if driver is None or driver[0] == "assign" or not CLOCK_MUX.fullmatch(netlist.instances[driver[0]][0]):
+        return None
+    select = netlist.pin_net(driver[0], "S")
+    seen = set()
+    while select not in netlist.inputs:
+        source = netlist.drivers.get(select)
+        if source is None or select in seen:
+            return None
+        seen.add(select)
+        if source[0] == "assign":
+            select = source[1]
+        elif PARITY_FREE.fullmatch(netlist.instances[source[0]][0]):
+            select = netlist.pin_net(source[0], "A")
+        else:
+            return None
+    return driver[0] if select == "scan_en" else None
+
+
 def trace_chain(netlist, chain, blocks):
     elements = []
     inversions = 0
@@ -156,6 +180,11 @@ def trace_chain(netlist, chain, blocks):
             port, parity = clock_parity(netlist, netlist.pin_net(name, "CLK"))
             elements.append({"kind": "flop", "name": name, "clock": port, "parity": parity})
             net = netlist.pin_net(name, "SCD")
+        elif "D" in pins and "CLK" in pins and pin in ("Q", "Q_N") and scan_mux(netlist, name):
+            inversions += pin == "Q_N"
+            port, parity = clock_parity(netlist, netlist.pin_net(name, "CLK"))
+            elements.append({"kind": "flop", "name": name, "clock": port, "parity": parity})
+            net = netlist.pin_net(scan_mux(netlist, name), "A1")
         elif LOCKUP.fullmatch(master):
             # A latch open on a high gate is kept as one open on a low gate
             # behind one more inversion.
@@ -197,7 +226,8 @@ def shift_lag(elements):
 
 
 def scan_flop_count(netlist):
-    return sum(1 for _, pins in netlist.instances.values() if "SCD" in pins)
+    return sum(1 for name, (master, pins) in netlist.instances.items()
+               if "SCD" in pins or ("D" in pins and "CLK" in pins and scan_mux(netlist, name)))
 
 
 # PLAN
