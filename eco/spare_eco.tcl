@@ -54,7 +54,11 @@ proc eco_gate {name spare pins} {
     if {$iterm eq "NULL"} {
       error "spare $spare has no pin $pin"
     }
-    $iterm connect [eco_net $name]
+    set net [eco_net $name]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $held
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {

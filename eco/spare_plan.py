@@ -9,6 +9,10 @@ OUTPUTS = {"X", "Y", "Q", "Q_N", "L_LO", "L_HI", "GCLK"}
 CLOCK_GATES = ("sg13g2_slgcp", "sg13g2_lgcp")
 MAX_FANOUT = 8
 
+# A pin of the start layout pulls a gate four times as hard as another new
+# gate does, so that a gate inserted on an existing path sits on it.
+ANCHOR_WEIGHT = 4
+
 
 def fail(message):
     sys.exit(f"spare plan: {message}")
@@ -95,6 +99,7 @@ class Layout:
 def read_change(path):
     gates = []
     moves = []
+    first = []
     for number, line in enumerate(open(path), 1):
         line = line.split("#", 1)[0].strip()
         if not line:
@@ -113,6 +118,8 @@ def read_change(path):
                           "line": number})
         elif words[0] == "net":
             continue
+        elif words[0] == "first":
+            first.extend(words[1:])
         elif words[0] == "move":
             if len(words) != 3 or "/" not in words[1]:
                 fail(f"{path}:{number}: move wants INSTANCE/PIN NET")
@@ -120,7 +127,7 @@ def read_change(path):
             moves.append({"inst": inst, "pin": pin, "net": words[2], "line": number})
         else:
             fail(f"{path}:{number}: unknown line '{words[0]}'")
-    return gates, moves
+    return gates, moves, first
 
 
 def distance(a, b):
@@ -139,7 +146,7 @@ def main():
     args = parser.parse_args()
 
     layout = Layout(args.layout)
-    gates, moves = read_change(args.change)
+    gates, moves, first = read_change(args.change)
     if not gates:
         fail("the change has no gates")
     names = {g["name"] for g in gates}
@@ -211,7 +218,7 @@ def main():
                 if name in fixed:
                     moved[name] = fixed[name]
                     continue
-                points = anchors[name] + [target[n] for n in neighbours[name]]
+                points = ANCHOR_WEIGHT * anchors[name] + [target[n] for n in neighbours[name]]
                 moved[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
             target = moved
 
@@ -231,14 +238,62 @@ def main():
     assignment = {}
     wanted_at = {}
     fixed = {}
+    taken = set()
     settle(fixed)
+
+    # Gates on the timing paths of the start layout, which the change
+    # lists as first, take their spares one by one ahead of the rest, each
+    # the one nearest the existing pins that it joins.
+    for gate in first:
+        if gate not in names:
+            fail(f"first names {gate}, which is not a gate of the change")
+        master = next(g["cell"] for g in gates if g["name"] == gate)
+        free = [s for s in spares.get(master, []) if s not in taken]
+        if not free:
+            fail(f"no spare {master} left for gate {gate}")
+        points = anchors[gate]
+        if points:
+            target[gate] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        length, spare = min((distance(target[gate], layout.place(s)), s) for s in free)
+        if length > args.reach:
+            fail(f"gate {gate} ({master}) has no free spare within {args.reach} um (nearest {length:.0f} um)")
+        assignment[gate] = spare
+        wanted_at[gate] = target[gate]
+        taken.add(spare)
+        fixed[gate] = layout.place(spare)
+        settle(fixed)
+
     for master in masters:
-        wanted = [g["name"] for g in gates if g["cell"] == master]
-        free = spares.get(master, [])
+        wanted = [g["name"] for g in gates if g["cell"] == master and g["name"] not in assignment]
+        free = [s for s in spares.get(master, []) if s not in taken]
+        if any(g["kind"] == "flop" for g in gates if g["cell"] == master):
+            # A register takes a spare flop only in a group whose
+            # multiplexer is still free, one register a group, so that its
+            # scan multiplexer stands beside it.
+            def group(name):
+                return name.split("_")[1]
+            muxes = {group(s) for s in spares.get("sg13g2_mux2_1", []) if s not in taken}
+            free = [s for s in free if group(s) in muxes]
+            by_group = {}
+            pairs = sorted((distance(target[g], layout.place(s)), g, s) for g in wanted for s in free)
+            for length, gate, spare in pairs:
+                if gate in assignment or spare in taken or group(spare) in by_group:
+                    continue
+                if length > args.reach:
+                    fail(f"register {gate} has no spare flop beside a free multiplexer within {args.reach} um")
+                assignment[gate] = spare
+                wanted_at[gate] = target[gate]
+                taken.add(spare)
+                by_group[group(spare)] = gate
+                fixed[gate] = layout.place(spare)
+            missing = [g for g in wanted if g not in assignment]
+            if missing:
+                fail(f"registers {' '.join(missing)} find no group with a free multiplexer")
+            settle(fixed)
+            continue
         if len(free) < len(wanted):
             fail(f"{len(wanted)} gates of {master} and {len(free)} spares")
         pairs = sorted((distance(target[g], layout.place(s)), g, s) for g in wanted for s in free)
-        taken = set()
         for length, gate, spare in pairs:
             if gate in assignment or spare in taken:
                 continue
@@ -300,25 +355,30 @@ def main():
         if gate["kind"] != "flop":
             continue
         where = layout.place(assignment[gate["name"]])
-        clock_of[gate["name"]] = nearest_net(leaves, where, used_nets)
         reset_of[gate["name"]] = nearest_net(resets, where, used_nets)
 
         # SCAN LINK
         # The register goes in front of a scan register on its own leaf:
         # the net into that register's SCD feeds the spare multiplexer, and
-        # the new register's Q takes over the SCD pin.
-        leaf = clock_of[gate["name"]][1]
-        options = []
-        for inst, pin in layout.loads(leaf):
-            if pin != "CLK" or inst in taken_links or not layout.cells[inst][0].startswith("sg13g2_sdf"):
+        # the new register's Q takes over the SCD pin. The nearest leaf
+        # with room and with such a register free is taken.
+        choices = []
+        for leaf in leaves:
+            if used_nets.get(leaf, 0) + len(layout.loads(leaf)) >= MAX_FANOUT:
                 continue
-            enable = layout.pin_net.get((inst, "SCE"))
-            if enable is None or used_nets.get(enable, 0) + len(layout.loads(enable)) >= MAX_FANOUT:
-                continue
-            options.append((distance(where, layout.place(inst)), inst, enable))
-        if not options:
-            fail(f"register {gate['name']} finds no scan register on leaf {leaf}")
-        length, inst, enable = min(options)
+            reach = min(distance(where, layout.place(i)) for i, p in layout.loads(leaf))
+            for inst, pin in layout.loads(leaf):
+                if pin != "CLK" or inst in taken_links or not layout.cells[inst][0].startswith("sg13g2_sdf"):
+                    continue
+                enable = layout.pin_net.get((inst, "SCE"))
+                if enable is None or used_nets.get(enable, 0) + len(layout.loads(enable)) >= MAX_FANOUT:
+                    continue
+                choices.append((reach, distance(where, layout.place(inst)), leaf, inst, enable))
+        if not choices:
+            fail(f"register {gate['name']} finds no leaf with room and a scan register to join")
+        reach, length, leaf, inst, enable = min(choices)
+        clock_of[gate["name"]] = (reach, leaf)
+        used_nets[leaf] = used_nets.get(leaf, 0) + 1
         taken_links.add(inst)
         used_nets[enable] = used_nets.get(enable, 0) + 1
         scan_of[gate["name"]] = (inst, layout.pin_net[(inst, "SCD")], enable, length)
@@ -337,6 +397,21 @@ def main():
                 if owner not in scan_of:
                     fail(f"line {gate['line']}: {owner} is not a register of the change")
                 net = scan_of[owner][1] if kind == "scan_in" else scan_of[owner][2]
+            elif net == "@tie_low":
+                where = layout.place(assignment[gate["name"]])
+                ties = [n for n, (master, x, y) in layout.cells.items() if master == "sg13g2_tielo" and n.startswith("spare_")]
+                options = []
+                for tie in ties:
+                    tie_net = layout.pin_net.get((tie, "L_LO"))
+                    if tie_net is None:
+                        continue
+                    left = [(i, p) for i, p in layout.loads(tie_net) if i not in set(assignment.values())]
+                    if len(left) + used_nets.get(tie_net, 0) < MAX_FANOUT:
+                        options.append((distance(where, layout.place(tie)), tie_net))
+                if not options:
+                    fail(f"line {gate['line']}: no tie cell has room for another input")
+                length, net = min(options)
+                used_nets[net] = used_nets.get(net, 0) + 1
             elif net.startswith("@"):
                 fail(f"line {gate['line']}: unknown placeholder {net}")
             pins[pin] = net

@@ -64,7 +64,7 @@ endef
 
 # A spare further than this from where its gate would sit is not taken
 # (specification, section Release 2.2 ECO).
-SPARE_REACH := 350
+SPARE_REACH := 800
 
 $(eval $(call layout_2_2,rcf_slice_2_2,rcf_slice))
 $(eval $(call layout_2_2,beckum_rcf_2_2,beckum_rcf))

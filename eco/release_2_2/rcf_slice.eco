@@ -11,9 +11,11 @@
 # NETS OF THE 2.1 SLICE
 # net NAME = FUNCTION gives what a 2.1 net carries, in registers' outputs
 # (q) and register fields (field: name, low bit, high bit, value). The net
-# check confirms each one on the 2.1 netlist before the plan is made.
-net _00463_ = q('u_regs.request_read') & ~(q('u_regs.bitmap_waiting') & q('u_bitmap.read_valid')) & ~(q('u_regs.request_low') & field('u_regs.request_addr', 0, 4, 0x14))
-net _00852_ = ~field('u_regs.request_addr', 0, 4, 3)
+# check confirms each one on the 2.1 netlist before the plan is made. The
+# decode terms are those of the address register that arrive first, 1.9
+# to 2.6 ns after the slow corner's edge on the routed 2.1 slice.
+net _00448_ = field('u_regs.request_addr', 0, 2, 3)
+net _00328_ = field('u_regs.request_addr', 3, 4, 0)
 net _01056_ = field('u_regs.request_addr', 0, 4, 0)
 net _00325_ = ~(q('u_regs.request_write') & q('u_regs.request_low'))
 net net12748 = q('u_compare.fail[0]')
@@ -26,97 +28,127 @@ net net12754 = q('u_compare.fail[6]')
 net net12755 = q('u_compare.fail[7]')
 
 # READ AND CLEAR DECODE
-gate read_low_n nand2_1 A=_00463_ B=u_regs.request_low Y=eco_read_low_n
-gate read_low inv_1 A=eco_read_low_n Y=eco_read_low
-gate read_id_n nand2_1 A=eco_read_low B=_01056_ Y=eco_read_id_n
-gate read_pin_fail nor2_1 A=eco_read_low_n B=_00852_ Y=eco_read_pin_fail
-gate clear_pin_fail nor2_1 A=_00325_ B=_00852_ Y=eco_clear_pin_fail
+# A read that reg_rdata takes (request_read, request_low, no bitmap answer
+# waiting and due) and the address 0x003 are decoded from the registers,
+# not from the read select of 2.1, which arrives 2 ns later. Two gates
+# each share the select of read data bits 2 to 7 and the clear, so that no
+# spare drives more than four pins across the slice.
+gate read_low_n nand2_1 A=u_regs.request_read B=u_regs.request_low Y=eco_read_low_n
+gate read_taken a21oi_1 A1=u_regs.bitmap_waiting A2=u_bitmap.read_valid B1=eco_read_low_n Y=eco_read_taken
+gate read_taken_n inv_1 A=eco_read_taken Y=eco_read_taken_n
+gate other_address nand2_1 A=_00448_ B=_00328_ Y=eco_other_address
+gate read_pin_fail_low nor2_1 A=eco_other_address B=eco_read_taken_n Y=eco_read_pin_fail_low
+gate read_pin_fail_high nor2_1 A=eco_other_address B=eco_read_taken_n Y=eco_read_pin_fail_high
+gate read_pin_fail_n inv_1 A=eco_read_pin_fail_high Y=eco_read_pin_fail_n
+gate read_id_n nand2_1 A=eco_read_taken B=_01056_ Y=eco_read_id_n
+gate read_select nand2_1 A=eco_read_pin_fail_n B=eco_read_id_n Y=eco_read_select
+gate clear_pin_fail_low nor2_1 A=eco_other_address B=_00325_ Y=eco_clear_pin_fail_low
+gate clear_pin_fail_high nor2_1 A=eco_other_address B=_00325_ Y=eco_clear_pin_fail_high
 
 # PIN_FAIL
 # Bits 4 to 7 keep their value through the two-term gate with one net on
-# both inputs of its second term.
+# both inputs of its second term, since a group has one gate of each.
 
 # PIN_FAIL[0]
-gate pin_fail_keep_0 a21oi_1 A1=eco_clear_pin_fail A2=u_regs.request_data\[0\] B1=eco_pin_fail_n_0 Y=eco_pin_fail_keep_0
+gate pin_fail_keep_0 a21oi_1 A1=eco_clear_pin_fail_low A2=u_regs.request_data\[0\] B1=eco_pin_fail_n_0 Y=eco_pin_fail_keep_0
 gate pin_fail_next_n_0 nor2_1 A=eco_pin_fail_keep_0 B=net12748 Y=eco_pin_fail_next_n_0
 gate pin_fail_next_0 inv_1 A=eco_pin_fail_next_n_0 Y=eco_pin_fail_next_0
 gate pin_fail_scan_0 mux2_1 A0=eco_pin_fail_next_0 A1=@scan_in:pin_fail_0 S=@scan_enable:pin_fail_0 X=eco_pin_fail_d_0
 flop pin_fail_0 dfrbp_1 D=eco_pin_fail_d_0 CLK=@clock RESET_B=@reset Q=eco_pin_fail_0 Q_N=eco_pin_fail_n_0
 
 # PIN_FAIL[1]
-gate pin_fail_keep_1 a21oi_1 A1=eco_clear_pin_fail A2=u_regs.request_data\[1\] B1=eco_pin_fail_n_1 Y=eco_pin_fail_keep_1
+gate pin_fail_keep_1 a21oi_1 A1=eco_clear_pin_fail_low A2=u_regs.request_data\[1\] B1=eco_pin_fail_n_1 Y=eco_pin_fail_keep_1
 gate pin_fail_next_n_1 nor2_1 A=eco_pin_fail_keep_1 B=net12749 Y=eco_pin_fail_next_n_1
 gate pin_fail_next_1 inv_1 A=eco_pin_fail_next_n_1 Y=eco_pin_fail_next_1
 gate pin_fail_scan_1 mux2_1 A0=eco_pin_fail_next_1 A1=@scan_in:pin_fail_1 S=@scan_enable:pin_fail_1 X=eco_pin_fail_d_1
 flop pin_fail_1 dfrbp_1 D=eco_pin_fail_d_1 CLK=@clock RESET_B=@reset Q=eco_pin_fail_1 Q_N=eco_pin_fail_n_1
 
 # PIN_FAIL[2]
-gate pin_fail_keep_2 a21oi_1 A1=eco_clear_pin_fail A2=u_regs.request_data\[2\] B1=eco_pin_fail_n_2 Y=eco_pin_fail_keep_2
+gate pin_fail_keep_2 a21oi_1 A1=eco_clear_pin_fail_low A2=u_regs.request_data\[2\] B1=eco_pin_fail_n_2 Y=eco_pin_fail_keep_2
 gate pin_fail_next_n_2 nor2_1 A=eco_pin_fail_keep_2 B=net12750 Y=eco_pin_fail_next_n_2
 gate pin_fail_next_2 inv_1 A=eco_pin_fail_next_n_2 Y=eco_pin_fail_next_2
 gate pin_fail_scan_2 mux2_1 A0=eco_pin_fail_next_2 A1=@scan_in:pin_fail_2 S=@scan_enable:pin_fail_2 X=eco_pin_fail_d_2
 flop pin_fail_2 dfrbp_1 D=eco_pin_fail_d_2 CLK=@clock RESET_B=@reset Q=eco_pin_fail_2 Q_N=eco_pin_fail_n_2
 
 # PIN_FAIL[3]
-gate pin_fail_keep_3 a21oi_1 A1=eco_clear_pin_fail A2=u_regs.request_data\[3\] B1=eco_pin_fail_n_3 Y=eco_pin_fail_keep_3
+gate pin_fail_keep_3 a21oi_1 A1=eco_clear_pin_fail_low A2=u_regs.request_data\[3\] B1=eco_pin_fail_n_3 Y=eco_pin_fail_keep_3
 gate pin_fail_next_n_3 nor2_1 A=eco_pin_fail_keep_3 B=net12751 Y=eco_pin_fail_next_n_3
 gate pin_fail_next_3 inv_1 A=eco_pin_fail_next_n_3 Y=eco_pin_fail_next_3
 gate pin_fail_scan_3 mux2_1 A0=eco_pin_fail_next_3 A1=@scan_in:pin_fail_3 S=@scan_enable:pin_fail_3 X=eco_pin_fail_d_3
 flop pin_fail_3 dfrbp_1 D=eco_pin_fail_d_3 CLK=@clock RESET_B=@reset Q=eco_pin_fail_3 Q_N=eco_pin_fail_n_3
 
 # PIN_FAIL[4]
-gate pin_fail_keep_4 a22oi_1 A1=eco_clear_pin_fail A2=u_regs.request_data\[4\] B1=eco_pin_fail_n_4 B2=eco_pin_fail_n_4 Y=eco_pin_fail_keep_4
+gate pin_fail_keep_4 a22oi_1 A1=eco_clear_pin_fail_high A2=u_regs.request_data\[4\] B1=eco_pin_fail_n_4 B2=eco_pin_fail_n_4 Y=eco_pin_fail_keep_4
 gate pin_fail_next_n_4 nor2_1 A=eco_pin_fail_keep_4 B=net12752 Y=eco_pin_fail_next_n_4
 gate pin_fail_next_4 inv_1 A=eco_pin_fail_next_n_4 Y=eco_pin_fail_next_4
 gate pin_fail_scan_4 mux2_1 A0=eco_pin_fail_next_4 A1=@scan_in:pin_fail_4 S=@scan_enable:pin_fail_4 X=eco_pin_fail_d_4
 flop pin_fail_4 dfrbp_1 D=eco_pin_fail_d_4 CLK=@clock RESET_B=@reset Q=eco_pin_fail_4 Q_N=eco_pin_fail_n_4
 
 # PIN_FAIL[5]
-gate pin_fail_keep_5 a22oi_1 A1=eco_clear_pin_fail A2=u_regs.request_data\[5\] B1=eco_pin_fail_n_5 B2=eco_pin_fail_n_5 Y=eco_pin_fail_keep_5
+gate pin_fail_keep_5 a22oi_1 A1=eco_clear_pin_fail_high A2=u_regs.request_data\[5\] B1=eco_pin_fail_n_5 B2=eco_pin_fail_n_5 Y=eco_pin_fail_keep_5
 gate pin_fail_next_n_5 nor2_1 A=eco_pin_fail_keep_5 B=net12753 Y=eco_pin_fail_next_n_5
 gate pin_fail_next_5 inv_1 A=eco_pin_fail_next_n_5 Y=eco_pin_fail_next_5
 gate pin_fail_scan_5 mux2_1 A0=eco_pin_fail_next_5 A1=@scan_in:pin_fail_5 S=@scan_enable:pin_fail_5 X=eco_pin_fail_d_5
 flop pin_fail_5 dfrbp_1 D=eco_pin_fail_d_5 CLK=@clock RESET_B=@reset Q=eco_pin_fail_5 Q_N=eco_pin_fail_n_5
 
 # PIN_FAIL[6]
-gate pin_fail_keep_6 a22oi_1 A1=eco_clear_pin_fail A2=u_regs.request_data\[6\] B1=eco_pin_fail_n_6 B2=eco_pin_fail_n_6 Y=eco_pin_fail_keep_6
+gate pin_fail_keep_6 a22oi_1 A1=eco_clear_pin_fail_high A2=u_regs.request_data\[6\] B1=eco_pin_fail_n_6 B2=eco_pin_fail_n_6 Y=eco_pin_fail_keep_6
 gate pin_fail_next_n_6 nor2_1 A=eco_pin_fail_keep_6 B=net12754 Y=eco_pin_fail_next_n_6
 gate pin_fail_next_6 inv_1 A=eco_pin_fail_next_n_6 Y=eco_pin_fail_next_6
 gate pin_fail_scan_6 mux2_1 A0=eco_pin_fail_next_6 A1=@scan_in:pin_fail_6 S=@scan_enable:pin_fail_6 X=eco_pin_fail_d_6
 flop pin_fail_6 dfrbp_1 D=eco_pin_fail_d_6 CLK=@clock RESET_B=@reset Q=eco_pin_fail_6 Q_N=eco_pin_fail_n_6
 
 # PIN_FAIL[7]
-gate pin_fail_keep_7 a22oi_1 A1=eco_clear_pin_fail A2=u_regs.request_data\[7\] B1=eco_pin_fail_n_7 B2=eco_pin_fail_n_7 Y=eco_pin_fail_keep_7
+gate pin_fail_keep_7 a22oi_1 A1=eco_clear_pin_fail_high A2=u_regs.request_data\[7\] B1=eco_pin_fail_n_7 B2=eco_pin_fail_n_7 Y=eco_pin_fail_keep_7
 gate pin_fail_next_n_7 nor2_1 A=eco_pin_fail_keep_7 B=net12755 Y=eco_pin_fail_next_n_7
 gate pin_fail_next_7 inv_1 A=eco_pin_fail_next_n_7 Y=eco_pin_fail_next_7
 gate pin_fail_scan_7 mux2_1 A0=eco_pin_fail_next_7 A1=@scan_in:pin_fail_7 S=@scan_enable:pin_fail_7 X=eco_pin_fail_d_7
 flop pin_fail_7 dfrbp_1 D=eco_pin_fail_d_7 CLK=@clock RESET_B=@reset Q=eco_pin_fail_7 Q_N=eco_pin_fail_n_7
 
 # READ DATA
-# Bit 0 drops the ID's old 1 and bit 1 takes its new one. Where an
-# and-or-invert gate has both inputs of its second term on one net, it
-# stands in for the smaller one, since a group has one of each.
-gate rdata_n_0 a22oi_1 A1=_01275_ A2=eco_read_id_n B1=eco_read_pin_fail B2=eco_pin_fail_0 Y=eco_rdata_n_0
-gate rdata_0 inv_1 A=eco_rdata_n_0 Y=eco_rdata_0
-gate rdata_n_1 a21oi_1 A1=eco_read_pin_fail A2=eco_pin_fail_1 B1=_01395_ Y=eco_rdata_n_1
-gate rdata_1 nand2_1 A=eco_rdata_n_1 B=eco_read_id_n Y=eco_rdata_1
-gate rdata_n_2 a21oi_1 A1=eco_read_pin_fail A2=eco_pin_fail_2 B1=_01510_ Y=eco_rdata_n_2
-gate rdata_2 inv_1 A=eco_rdata_n_2 Y=eco_rdata_2
-gate rdata_n_3 a21oi_1 A1=eco_read_pin_fail A2=eco_pin_fail_3 B1=_01678_ Y=eco_rdata_n_3
-gate rdata_3 inv_1 A=eco_rdata_n_3 Y=eco_rdata_3
-gate rdata_n_4 a21oi_1 A1=eco_read_pin_fail A2=eco_pin_fail_4 B1=_01796_ Y=eco_rdata_n_4
-gate rdata_4 inv_1 A=eco_rdata_n_4 Y=eco_rdata_4
-gate rdata_n_5 a22oi_1 A1=eco_read_pin_fail A2=eco_pin_fail_5 B1=_01908_ B2=_01908_ Y=eco_rdata_n_5
-gate rdata_5 inv_1 A=eco_rdata_n_5 Y=eco_rdata_5
-gate rdata_n_6 a21oi_1 A1=eco_read_pin_fail A2=eco_pin_fail_6 B1=_02003_ Y=eco_rdata_n_6
-gate rdata_6 inv_1 A=eco_rdata_n_6 Y=eco_rdata_6
-gate rdata_n_7 a22oi_1 A1=eco_read_pin_fail A2=eco_pin_fail_7 B1=_02019_ B2=_02019_ Y=eco_rdata_n_7
-gate rdata_7 inv_1 A=eco_rdata_n_7 Y=eco_rdata_7
-move u_regs.reg_rdata\[0\]$_DFFE_PN0P_/D eco_rdata_0
+# At the address of PIN_FAIL the 2.1 value is 0, and each gate below puts
+# the bit of PIN_FAIL in its place. Where the last gate of a bit's 2.1
+# path has an input with slack, the change goes into that input and keeps
+# off the late one. A NAND gate's input takes Q_N, since all its inputs
+# are 1 there, and an AND-OR gate's OR input takes Q. The other bits take
+# a gate after the 2.1 value, either a multiplexer or an and-or-invert gate
+# with an inverter. These gates sit on 2.1 paths with 1.0 to 1.7 ns of
+# slack at the slow corner, so they take the spares nearest their pins
+# first, the bits with the least slack first.
+first rdata_or_0 rdata_id_0 rdata_5 rdata_1 rdata_gate_4 rdata_gate_6 rdata_n_3 rdata_n_7 rdata_n_2
+#
+# Bit 0 also drops the ID's old 1. Its last gate is an OR-AND-invert gate
+# whose A2 input comes last. A1 is forced high and B1 takes a 1 at the ID,
+# which gives 0, and Q_N of PIN_FAIL[0] at PIN_FAIL, which gives the bit.
+gate read_id inv_1 A=eco_read_id_n Y=eco_read_id
+gate rdata_flag_0 nand2_1 A=eco_read_id_n B=eco_pin_fail_0 Y=eco_rdata_flag_0
+gate rdata_or_0 mux2_1 A0=_01274_ A1=eco_rdata_flag_0 S=eco_read_select X=eco_rdata_or_0
+gate rdata_id_0 mux2_1 A0=_01041_ A1=eco_read_id S=eco_read_id X=eco_rdata_id_0
+move _15424_/B1 eco_rdata_or_0
+move _15424_/A1 eco_rdata_id_0
+#
+# Bit 1 takes its new ID bit of 1 behind the 2.1 value.
+gate rdata_high_1 nand2_1 A=eco_read_id_n B=eco_pin_fail_n_1 Y=eco_rdata_high_1
+gate rdata_1 mux2_1 A0=_01395_ A1=eco_rdata_high_1 S=eco_read_select X=eco_rdata_1
 move u_regs.reg_rdata\[1\]$_DFFE_PN0P_/D eco_rdata_1
+#
+gate rdata_n_2 a21oi_1 A1=eco_read_pin_fail_low A2=eco_pin_fail_2 B1=_01510_ Y=eco_rdata_n_2
+gate rdata_2 inv_1 A=eco_rdata_n_2 Y=eco_rdata_2
 move u_regs.reg_rdata\[2\]$_DFFE_PN0P_/D eco_rdata_2
+#
+gate rdata_n_3 a21oi_1 A1=eco_read_pin_fail_low A2=eco_pin_fail_3 B1=_01678_ Y=eco_rdata_n_3
+gate rdata_3 inv_1 A=eco_rdata_n_3 Y=eco_rdata_3
 move u_regs.reg_rdata\[3\]$_DFFE_PN0P_/D eco_rdata_3
-move u_regs.reg_rdata\[4\]$_DFFE_PN0P_/D eco_rdata_4
+#
+gate rdata_gate_4 mux2_1 A0=_01795_ A1=eco_pin_fail_n_4 S=eco_read_pin_fail_low X=eco_rdata_gate_4
+move _15945_/C eco_rdata_gate_4
+#
+gate rdata_5 mux2_1 A0=_01908_ A1=eco_pin_fail_5 S=eco_read_pin_fail_high X=eco_rdata_5
 move u_regs.reg_rdata\[5\]$_DFFE_PN0P_/D eco_rdata_5
-move u_regs.reg_rdata\[6\]$_DFFE_PN0P_/D eco_rdata_6
+#
+gate rdata_gate_6 mux2_1 A0=_02002_ A1=eco_pin_fail_n_6 S=eco_read_pin_fail_high X=eco_rdata_gate_6
+move _16152_/D eco_rdata_gate_6
+#
+gate rdata_n_7 a22oi_1 A1=eco_read_pin_fail_high A2=eco_pin_fail_7 B1=_02019_ B2=_02019_ Y=eco_rdata_n_7
+gate rdata_7 inv_1 A=eco_rdata_n_7 Y=eco_rdata_7
 move u_regs.reg_rdata\[7\]$_DFFE_PN0P_/D eco_rdata_7
