@@ -32,7 +32,7 @@ build/$(1)/plan.tcl build/$(1)/reports/spare_plan.rpt &: build/$(1)/plan.stamp
 	mkdir -p build/$(1)/reports
 	python3 eco/net_check.py build/$(2)_2_1/final.v eco/release_2_2/$(2).eco
 	python3 eco/spare_plan.py build/$(2)_2_1/final.def eco/release_2_2/$(2).eco build/$(1)/plan.tcl \
-	  --reach $(SPARE_REACH) --report build/$(1)/reports/spare_plan.rpt
+	  --reach $(ECO_SPARE_REACH) --report build/$(1)/reports/spare_plan.rpt
 
 # ECO
 # The router runs on 8 threads whatever THREADS says, as in 2.1.
@@ -64,7 +64,7 @@ endef
 
 # A spare further than this from where its gate would sit is not taken
 # (specification, section Release 2.2 ECO).
-SPARE_REACH := 800
+ECO_SPARE_REACH := 800
 
 $(eval $(call layout_2_2,rcf_slice_2_2,rcf_slice))
 $(eval $(call layout_2_2,beckum_rcf_2_2,beckum_rcf))
@@ -131,3 +131,24 @@ eco-cases-2.2:
 	$(call expect_failure,python3 eco/net_check.py tests/cases/eco_small.v tests/cases/eco_wrong_function.eco,eco_net_check,net check: 3 failures)
 	$(call expect_failure,python3 eco/spare_plan.py tests/cases/eco_small.def tests/cases/eco_missing_net.eco $(CASES)/eco_plan.tcl \
 	  --report $(CASES)/eco_plan.rpt,eco_spare_plan,net u_regs.third is not in the layout)
+
+# SPARE REACH
+# Each used spare's wires to the cells that it joins, on the 2.2 layouts.
+build/rcf_slice_2_2/used_spares.txt build/beckum_rcf_2_2/used_spares.txt: build/%/used_spares.txt: build/%/1_eco.odb
+	awk '{print $$2}' build/$*/1_eco_spares.txt > $@
+
+SPARE_USED_rcf_slice_2_2 := build/rcf_slice_2_2/used_spares.txt
+SPARE_USED_beckum_rcf_2_2 := build/beckum_rcf_2_2/used_spares.txt
+
+.PHONY: spare-reach-2.2
+spare-reach-2.2: build/rcf_slice_2_2/used_spares.txt build/beckum_rcf_2_2/used_spares.txt
+	$(MAKE) --no-print-directory $(SPARE_REACH)/rcf_slice_2_2/report.txt $(SPARE_REACH)/beckum_rcf_2_2/report.txt
+
+# TIMING OF THE USED SPARES
+build/rcf_slice_2_2/reports/eco_paths.rpt build/beckum_rcf_2_2/reports/eco_paths.rpt: build/%/reports/eco_paths.rpt: \
+    build/%/used_spares.txt build/%/final.def build/%/final_slow.spef scripts/eco_paths.tcl
+	LEVEL=$* USED=build/$*/used_spares.txt OUT=$@ THREADS=$(THREADS) $(STA) scripts/eco_paths.tcl > build/$*/eco_paths.log 2>&1 \
+	  || { tail -20 build/$*/eco_paths.log; exit 1; }
+
+.PHONY: eco-paths-2.2
+eco-paths-2.2: build/rcf_slice_2_2/reports/eco_paths.rpt build/beckum_rcf_2_2/reports/eco_paths.rpt
