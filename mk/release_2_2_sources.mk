@@ -42,6 +42,7 @@ equiv-2.2: build/eq/rcf_slice_2_2-synth/pass build/eq/beckum_rcf_2_2-synth/pass
 # a 2.1 stage run again.
 changes-2.2: build/eq/rcf_slice_2_2-changes/points.txt build/eq/beckum_rcf_2_2-changes/points.txt
 
+.PRECIOUS: build/%_2_2/release_2_1.stamp
 build/%_2_2/release_2_1.stamp: FORCE
 	@mkdir -p $(@D)
 	@sha256sum build/$*_2_1/synth.v > $@.new
