@@ -19,10 +19,17 @@ def main():
     args = parser.parse_args()
 
     report = json.load(open(args.report))
+    if report.get("exit_code") not in (0, 2):
+        sys.exit(f"checker ended with exit {report.get('exit_code')}: {report.get('why')}")
     unmatched = report.get("diagnosis", {}).get("unmatched", [])
-    if report.get("exit_code") == 0 or not unmatched:
-        sys.exit("the first job left no register without a partner")
     golden_text = open(args.golden).read()
+
+    # A change without new registers leaves the old netlist as it is.
+    if not unmatched:
+        print("no register without a partner")
+        with open(args.output, "w") as out:
+            out.write(golden_text)
+        return
     golden = registers(golden_text)
     candidate = registers(open(args.candidate).read())
 
