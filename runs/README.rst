@@ -450,3 +450,13 @@ fill. Each record below the table gives the causes and the report lines.
      -
      -
      - *Record arbiter power of release 2.1*
+   * - release 2.2 sources, ``make synth-2.2`` and ``make changes-2.2``, and the function part of both 2.2 sign-offs
+     - slice 2.2, top 2.2
+     - synthesis, proofs against the RTL and 2.1, ``--only lock,design,bench,mutants,coverage,faults`` (``SIGNOFF PARTIAL``, all run checks passed)
+     - +0.135 slice, +1.020 top (cclk, synthesis)
+     -
+     -
+     -
+     -
+     - 568,882 slice, 494,775 top
+     - *Release 2.2 sources and testbench*
