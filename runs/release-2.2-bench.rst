@@ -49,9 +49,11 @@ Results
 Every run passed in Verilator at 7.5 ns on ``build/src_2_2``, built as the
 sign-off builds the bench: the eleven other runs of 1.1, ``pf_enable``
 followed by ``pin_fail``, and ``pin_fail`` alone. ``pin_fail`` and ``bus``
-also passed four-state in the simulator (seed 1). The function part of both
-sign-off configurations was run with ``signoff run
-signoff/LEVEL_2_2.toml -j 4 --only lock,design,bench,mutants,coverage,faults``:
+also passed four-state in the simulator (seed 1), and ``pin_fail``, the
+combined run, ``bus`` and ``basic`` passed in Verilator with seeds 2 to 25.
+The function part of both sign-off configurations was run with ``signoff
+run signoff/LEVEL_2_2.toml -j 4 --only
+lock,design,bench,mutants,coverage,faults``:
 
 .. list-table::
    :header-rows: 1
@@ -161,10 +163,12 @@ placement checks). The synthesized 2.1 netlists kept their dates.
 Not run
 -------
 
-* The 2.2 layouts do not exist yet, so gate-level simulation, the netlist
-  checks, ``frozen``, the layout and timing checks and the goals were not
-  run. The ``[frozen]`` layer list and its clock tree exceptions wait for
-  the change in metal.
+* The 2.2 layouts come from the ECO stages, which were not built here, so
+  gate-level simulation, the netlist checks, ``frozen``, the layout and
+  timing checks and the goals of the 2.2 configurations were not run. The
+  ``[frozen]`` layer list (the kit's ``Metal1`` to ``Metal5`` and ``Via1``
+  to ``Via4``) and its clock tree exceptions are still to be fitted to the
+  change in metal.
 * The other survivors are those of the 2.1 sign-off runs, with the same
   numbers. Slice: 6 (a pointer synchronizer stage without reset), 14 and
   105 (the bitmap's host clear terms), 22 (``shift_q`` stuck at 1 in
