@@ -1421,3 +1421,128 @@ Spare flops and the scan chains
 Every spare flop of release 2.1 is a plain ``sg13g2_dfrbp_1``, without a scan input. A register that a metal-only fix builds from spares is therefore outside the chains, and it is neither loaded nor observed in shift. It can be brought onto a chain only when a spare ``sg13g2_mux2_1`` serves as its scan multiplexer, with ``scan_en`` on the select, the functional data on one input and the previous cell of a chain on the other, and the next cell of that chain rewired to its output. Each group holds one multiplexer, which is also the field bit's load multiplexer, so a field bit on a chain takes the multiplexers of two groups.
 
 A release that changes the base layers should place ``sg13g2_sdfrbp_1`` as the spare flop instead. The kit's LEF gives it 68.95 um2 against 52.62 um2 for ``sg13g2_dfrbp_1`` (18.24 um and 13.92 um wide on the 3.78 um row), and 18.14 um2 for ``sg13g2_mux2_1``. The scan multiplexer is then inside the cell, so a flop joins a chain in metal alone, by wiring ``SCE`` to ``scan_en``, ``SCD`` to the previous cell of a chain and its ``Q`` to the next one, and the group's multiplexer stays free for the load. The cost is 16.33 um2 a flop, 849 um2 for the 52 spare flops of the slice and 882 um2 for the 54 of the top's elbow, under 0.1 point of either level's utilization core. The typical corner's Liberty gives 825 pW of leakage against 567 pW, about 13 nW more for the slice's spares. While unused, ``SCE`` and ``SCD`` are tied low with the other inputs, so the full mix needs 31 tied inputs instead of 27, which its four tie cells still serve at eight inputs each. The reset stays as it is, because ``RESET_B`` is the same active-low asynchronous clear, held asserted by the tie until a fix wires it to its domain's reset. The flow would then have to keep the spares out of the stitch, which now takes every flop with a scan input, and the spare cell check, which refuses a scan flop among the spares, would change with it.
+
+Release 2.2 ECO
+---------------
+
+Release 2.2 adds ``PIN_FAIL`` to each slice and moves both IDs on (*Beckum-RCF interface*). It is made in the metal and via layers of the routed 2.1 levels on their spare cells, so that the 2.1 base masks stay. The RTL change is synthesized and proved as a release is, and the 2.1 and 2.2 netlists are compared register by register for the registers whose next state changed: the eight ``PIN_FAIL`` bits and ``reg_rdata[7:0]`` of the slice, and ``reg_rdata[0]`` of the top. The change itself is written as a gate list of the spare types for each level. The list names the 2.1 nets that it reads, and a net check confirms the function of each one on the 2.1 netlist by random simulation. A plan then gives each gate the nearest free spare of its type, and the ECO stage connects the spares and routes only the nets whose pins changed.
+
+The change in gates
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Slice, 67 spares
+   :header-rows: 1
+
+   * - Function
+     - Gates
+     - Spares
+   * - Read and clear decode
+     - ``request_read`` and ``request_low`` with no bitmap answer due (``nand2``, ``a21oi``, ``inv``), the address 0x003 from the 2.1 nets of ``request_addr[2:0] == 3`` and ``request_addr[4:3] == 0`` (``nand2``), two copies each of the read select and the clear (``nor2``), its complement and the ID read (``inv``, ``nand2``)
+     - 10
+   * - ``PIN_FAIL[p]``, for each bit
+     - keep = Q and not (clear and ``request_data[p]``) (``a21oi``, or ``a22oi`` with its second term on one net), next = keep or ``u_compare.fail[p]`` (``nor2``, ``inv``), scan multiplexer (``mux2``), register (``dfrbp``)
+     - 40
+   * - Read data
+     - the term of bits 0, 4 and 6 inside their last 2.1 gate (``nor2``, ``mux2`` with one input tied low), bits 1 and 5 behind the 2.1 value (``mux2`` with its select on its 1 input, ``nand2`` or ``nor2``), bits 2, 3 and 7 behind it (``a21oi`` or ``a22oi``, ``inv``)
+     - 17
+
+The RTL ORs the value of ``PIN_FAIL`` into the read data at its address, beside the map and counter terms of the other select registers, and each bit does the same to its 2.1 value. The equivalence checks compare next states from any state of those registers, so a gate that put the bit in place of the 2.1 value, which is 0 at that address in every state that the slice reaches, would fail them. Where the last gate of a bit's 2.1 path has an input with slack, the term goes into that input and stays off the late one. Bits 4 and 6 end in a NAND gate, and bit 0 in an OR-AND-invert gate, whose input C, D or B1 is pulled low by the term through a multiplexer with one input on a tie net. The ID's address reaches bit 0 through input B1 of one AND-OR-invert gate of the 2.1 slice, and that input is tied low, which drops the old 1 without a gate. Bit 1 takes the ID read and its ``PIN_FAIL`` term behind its 2.1 value.
+
+The top's change is three gates in one elbow group (``nor2``, ``nor2``, ``inv``): bit 0 of its read data is ORed with a read of ``TOP_ID``, decoded from the 2.1 nets of the bus read and of the address.
+
+Spares, reach and timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each group holds one ``mux2``, one ``a21oi`` and one ``a22oi``, so the gates of one bit cannot share a group. The plan therefore takes the spares for the gates on 2.1 timing paths first, nearest their pins and the bits with the least slack first, then the registers, each beside a group multiplexer that is still free so that its scan multiplexer stands next to it, and then the rest by type, nearest first. The change takes 67 spares in 13 of the slice's 26 groups (7 ``a21oi``, 5 ``a22oi``, 8 ``dfrbp``, 13 ``inv``, 13 ``mux2``, 5 ``nand2``, 16 ``nor2``) and three of one elbow group at the top. The gates on 2.1 paths sit 98 to 224 um from their pins, and a register's gates up to 478 um from the mean of the pins that they join, since the groups east of the read data registers run out of multiplexers. The project's spare reach run on the 2.2 levels gives every used spare's wire to each pin that it joins, and its timing run gives each spare's stage delay and worst setup slack at the slow corner.
+
+.. list-table:: Setup slack of the read data registers, func, slow corner (ns)
+   :header-rows: 1
+
+   * - Bit
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - 2.1
+     - 1.209
+     - 1.000
+     - 1.656
+     - 1.475
+     - 1.405
+     - 1.062
+     - 1.572
+     - 1.550
+   * - 2.2
+     - 0.692
+     - 0.451
+     - 0.696
+     - 0.882
+     - 0.224
+     - 0.345
+     - 0.746
+     - 0.862
+
+The slice's worst ``cclk`` setup path is now bit 4 of the read data, +0.224 ns against 2.1's +0.252 ns, and the worst hold is +0.085 ns at the fast corner, on a ``reg_wdata`` input whose budget follows the tree's mean arrival (2.1: +0.099 ns). The top's own timing equals 2.1's in ``func``, and its read data bit 0 keeps 3.09 ns of setup.
+
+Registers, clocks and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``PIN_FAIL`` register joins the nearest ``cclk`` leaf that no clock gate or delay cell lies behind, that has room under the fanout limit of 8 and that clocks a scan register it can stand in front of. It takes the nearest buffered ``rst_n`` net with room, traced back to the port. A leaf gains one ``sg13g2_dfrbp_1`` clock pin and the wire to it, at most 179 um.
+
+.. list-table:: Registers of ``PIN_FAIL`` (from the ECO plan's report of the 2.2 slice)
+   :header-rows: 1
+
+   * - Bit
+     - Spare
+     - Clock leaf (sinks before)
+     - Reset net
+     - In front of, on its chain
+   * - 0
+     - ``spare_16_1_dfrbp_1``
+     - ``clknet_leaf_92_cclk`` (5)
+     - ``net14493``
+     - ``u_regs.count_index[5]``
+   * - 1
+     - ``spare_9_0_dfrbp_1``
+     - ``clknet_leaf_138_cclk`` (7)
+     - ``net14474``
+     - ``u_elastic_buffer.delay_line[4][0]``
+   * - 2
+     - ``spare_8_0_dfrbp_1``
+     - ``clknet_leaf_93_cclk`` (2)
+     - ``net14248``
+     - ``u_bitmap.write_word2[2]``
+   * - 3
+     - ``spare_23_0_dfrbp_1``
+     - ``clknet_leaf_60_cclk`` (4)
+     - ``net14269``
+     - ``u_compare.fail_map[7]``
+   * - 4
+     - ``spare_25_0_dfrbp_1``
+     - ``clknet_leaf_99_cclk`` (7)
+     - ``net14176``
+     - ``u_compare.fail_rsp[3]``
+   * - 5
+     - ``spare_24_0_dfrbp_1``
+     - ``clknet_leaf_88_cclk`` (4)
+     - ``net15420``
+     - ``u_compare.fail_map[6]``
+   * - 6
+     - ``spare_17_1_dfrbp_1``
+     - ``clknet_leaf_126_cclk`` (7)
+     - ``net14502``
+     - ``u_elastic_buffer.delay_line[1][5]``
+   * - 7
+     - ``spare_22_0_dfrbp_1``
+     - ``clknet_leaf_61_cclk`` (6)
+     - ``net14171``
+     - ``u_chain_map.hit_chains[13]``
+
+Scan
+~~~~
+
+Every ``PIN_FAIL`` register is on a chain. Its group's multiplexer selects, under the ``SCE`` net of the scan register that follows it, between its functional next state and what fed that register's scan input, and the register's Q takes over that scan input. Each register stands in front of a scan register on its own clock leaf, so the shift path into the next register sees the skew of one leaf. The slice's chains grow from 1,391 and 1,390 flops to 1,393 and 1,396, 2,789 scan flops in all, and no flop is left off them.

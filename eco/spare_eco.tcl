@@ -49,12 +49,12 @@ proc eco_gate {name spare pins} {
       }
     }
   }
-  foreach {pin name} $pins {
+  foreach {pin net_name} $pins {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
       error "spare $spare has no pin $pin"
     }
-    set net [eco_net $name]
+    set net [eco_net $net_name]
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
     $iterm connect $net
@@ -79,7 +79,11 @@ proc eco_move {name pin net} {
     error "pin $name/$pin is not connected"
   }
   $iterm disconnect
-  $iterm connect [eco_net $net]
+  set net [eco_net $net]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $held
 }
 
 source $::env(PLAN)

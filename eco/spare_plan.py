@@ -163,8 +163,8 @@ def main():
     for move in moves:
         if (move["inst"], move["pin"]) not in layout.pin_net:
             fail(f"line {move['line']}: pin {move['inst']}/{move['pin']} is not connected in the layout")
-        if not move["net"].startswith("eco_"):
-            fail(f"line {move['line']}: a moved pin goes to a new net")
+        if not move["net"].startswith("eco_") and move["net"] != "@tie_low":
+            fail(f"line {move['line']}: a moved pin goes to a new net or to @tie_low")
     drivers = {}
     for gate in gates:
         for pin, net in gate["pins"].items():
@@ -177,6 +177,8 @@ def main():
             if net.startswith("eco_") and pin not in OUTPUTS and net not in drivers:
                 fail(f"line {gate['line']}: net {net} has no driver")
     for move in moves:
+        if move["net"] == "@tie_low":
+            continue
         if move["net"] not in drivers:
             fail(f"line {move['line']}: net {move['net']} has no driver")
 
@@ -194,7 +196,8 @@ def main():
             if where:
                 anchors[gate["name"]].append(where)
     for move in moves:
-        anchors[drivers[move["net"]]].append(layout.place(move["inst"]))
+        if move["net"] in drivers:
+            anchors[drivers[move["net"]]].append(layout.place(move["inst"]))
     neighbours = {g["name"]: set() for g in gates}
     by_net = {}
     for gate in gates:
@@ -384,6 +387,27 @@ def main():
         scan_of[gate["name"]] = (inst, layout.pin_net[(inst, "SCD")], enable, length)
 
     # NET NAMES OF THE PLACEHOLDERS
+    # A pin tied low takes the nearest spare tie cell with room under the
+    # fanout limit, counting the inputs that the change took off it.
+    taken_spares = set(assignment.values())
+
+    def tie_low(where, line):
+        options = []
+        for tie, (master, x, y) in layout.cells.items():
+            if master != "sg13g2_tielo" or not tie.startswith("spare_"):
+                continue
+            tie_net = layout.pin_net.get((tie, "L_LO"))
+            if tie_net is None:
+                continue
+            left = [i for i, p in layout.loads(tie_net) if i not in taken_spares]
+            if len(left) + used_nets.get(tie_net, 0) < MAX_FANOUT:
+                options.append((distance(where, layout.place(tie)), tie_net))
+        if not options:
+            fail(f"line {line}: no tie cell has room for another input")
+        length, net = min(options)
+        used_nets[net] = used_nets.get(net, 0) + 1
+        return net
+
     resolved = []
     for gate in gates:
         pins = {}
@@ -398,25 +422,13 @@ def main():
                     fail(f"line {gate['line']}: {owner} is not a register of the change")
                 net = scan_of[owner][1] if kind == "scan_in" else scan_of[owner][2]
             elif net == "@tie_low":
-                where = layout.place(assignment[gate["name"]])
-                ties = [n for n, (master, x, y) in layout.cells.items() if master == "sg13g2_tielo" and n.startswith("spare_")]
-                options = []
-                for tie in ties:
-                    tie_net = layout.pin_net.get((tie, "L_LO"))
-                    if tie_net is None:
-                        continue
-                    left = [(i, p) for i, p in layout.loads(tie_net) if i not in set(assignment.values())]
-                    if len(left) + used_nets.get(tie_net, 0) < MAX_FANOUT:
-                        options.append((distance(where, layout.place(tie)), tie_net))
-                if not options:
-                    fail(f"line {gate['line']}: no tie cell has room for another input")
-                length, net = min(options)
-                used_nets[net] = used_nets.get(net, 0) + 1
+                net = tie_low(layout.place(assignment[gate["name"]]), gate["line"])
             elif net.startswith("@"):
                 fail(f"line {gate['line']}: unknown placeholder {net}")
             pins[pin] = net
         resolved.append((gate, pins))
-    all_moves = [(m["inst"], m["pin"], m["net"]) for m in moves]
+    all_moves = [(m["inst"], m["pin"], tie_low(layout.place(m["inst"]), m["line"]) if m["net"] == "@tie_low" else m["net"])
+                 for m in moves]
     for name, (inst, scan_net, enable, length) in scan_of.items():
         flop = next(g for g in gates if g["name"] == name)
         all_moves.append((inst, "SCD", flop["pins"]["Q"]))

@@ -139,12 +139,14 @@ max = 64.0
 # METAL-ONLY CHANGE
 # Release 2.2 is made on the routed 2.1 layout in the metal layers alone,
 # on its spare cells. No cell may be added, removed, moved or resized, and
-# the base layers, pins and clock tree stay as released.
+# the base layers, pins and clock tree stay as released. The frozen layers
+# are those that the change leaves as they are, since it rewires Metal1 to
+# Metal4 and Via1 to Via3 (the mask list of 2.2).
 [frozen]
 start = "build/beckum_rcf_2_1/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
-reason = "the PIN_FAIL register and the new IDs of release 2.2 are wired on the spare cells of the routed 2.1 layout"
+layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the new ID of release 2.2 is wired on the spare cells of the routed 2.1 layout"
 
 [[goal]]
 figure = "cells_added"

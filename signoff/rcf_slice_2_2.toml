@@ -136,12 +136,26 @@ max = 12.95
 # METAL-ONLY CHANGE
 # Release 2.2 is made on the routed 2.1 layout in the metal layers alone,
 # on its spare cells. No cell may be added, removed, moved or resized, and
-# the base layers, pins and clock tree stay as released.
+# the base layers, pins and clock tree stay as released. The frozen layers
+# are those that the change leaves as they are, since it rewires Metal1 to
+# Metal5 and Via1 to Via4 (the mask list of 2.2). Each PIN_FAIL register
+# is a spare flop that joins a cclk leaf of the 2.1 tree, so the tree
+# keeps its cells and places and gains these eight sinks.
 [frozen]
 start = "build/rcf_slice_2_1/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
-reason = "the PIN_FAIL register and the new IDs of release 2.2 are wired on the spare cells of the routed 2.1 layout"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = [
+  "spare_16_1_dfrbp_1",  # PIN_FAIL[0]
+  "spare_9_0_dfrbp_1",  # PIN_FAIL[1]
+  "spare_8_0_dfrbp_1",  # PIN_FAIL[2]
+  "spare_23_0_dfrbp_1",  # PIN_FAIL[3]
+  "spare_25_0_dfrbp_1",  # PIN_FAIL[4]
+  "spare_24_0_dfrbp_1",  # PIN_FAIL[5]
+  "spare_17_1_dfrbp_1",  # PIN_FAIL[6]
+  "spare_22_0_dfrbp_1",  # PIN_FAIL[7]
+]
+reason = "the PIN_FAIL register and the new IDs of release 2.2 are wired on the spare cells of the routed 2.1 layout, and the eight PIN_FAIL registers are spare flops that join cclk leaves of the 2.1 tree as new sinks"
 
 [[goal]]
 figure = "cells_added"

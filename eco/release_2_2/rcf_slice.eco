@@ -31,8 +31,8 @@ net net12755 = q('u_compare.fail[7]')
 # A read that reg_rdata takes (request_read, request_low, no bitmap answer
 # waiting and due) and the address 0x003 are decoded from the registers,
 # not from the read select of 2.1, which arrives 2 ns later. Two gates
-# each share the select of read data bits 2 to 7 and the clear, so that no
-# spare drives more than four pins across the slice.
+# each share the read select and the clear, so that no spare drives more
+# than four pins across the slice.
 gate read_low_n nand2_1 A=u_regs.request_read B=u_regs.request_low Y=eco_read_low_n
 gate read_taken a21oi_1 A1=u_regs.bitmap_waiting A2=u_bitmap.read_valid B1=eco_read_low_n Y=eco_read_taken
 gate read_taken_n inv_1 A=eco_read_taken Y=eco_read_taken_n
@@ -41,7 +41,6 @@ gate read_pin_fail_low nor2_1 A=eco_other_address B=eco_read_taken_n Y=eco_read_
 gate read_pin_fail_high nor2_1 A=eco_other_address B=eco_read_taken_n Y=eco_read_pin_fail_high
 gate read_pin_fail_n inv_1 A=eco_read_pin_fail_high Y=eco_read_pin_fail_n
 gate read_id_n nand2_1 A=eco_read_taken B=_01056_ Y=eco_read_id_n
-gate read_select nand2_1 A=eco_read_pin_fail_n B=eco_read_id_n Y=eco_read_select
 gate clear_pin_fail_low nor2_1 A=eco_other_address B=_00325_ Y=eco_clear_pin_fail_low
 gate clear_pin_fail_high nor2_1 A=eco_other_address B=_00325_ Y=eco_clear_pin_fail_high
 
@@ -106,30 +105,27 @@ gate pin_fail_scan_7 mux2_1 A0=eco_pin_fail_next_7 A1=@scan_in:pin_fail_7 S=@sca
 flop pin_fail_7 dfrbp_1 D=eco_pin_fail_d_7 CLK=@clock RESET_B=@reset Q=eco_pin_fail_7 Q_N=eco_pin_fail_n_7
 
 # READ DATA
-# At the address of PIN_FAIL the 2.1 value is 0, and each gate below puts
-# the bit of PIN_FAIL in its place. Where the last gate of a bit's 2.1
-# path has an input with slack, the change goes into that input and keeps
-# off the late one. A NAND gate's input takes Q_N, since all its inputs
-# are 1 there, and an AND-OR gate's OR input takes Q. The other bits take
-# a gate after the 2.1 value, either a multiplexer or an and-or-invert gate
-# with an inverter. These gates sit on 2.1 paths with 1.0 to 1.7 ns of
-# slack at the slow corner, so they take the spares nearest their pins
-# first, the bits with the least slack first.
-first rdata_or_0 rdata_id_0 rdata_5 rdata_1 rdata_gate_4 rdata_gate_6 rdata_n_3 rdata_n_7 rdata_n_2
+# Each bit takes PIN_FAIL ORed into its 2.1 value at its address, as the
+# RTL's read select does, which holds in every state of the other select
+# registers. Where the last gate of a bit's 2.1 path has an input with
+# slack, the OR goes into that input and keeps off the late one: a NAND or
+# OR-AND-invert gate's input is pulled low by the term. The other bits take
+# a gate behind the 2.1 value. These gates sit on 2.1 paths with 1.0 to
+# 1.7 ns of slack at the slow corner, so they take the spares nearest their
+# pins first, the bits with the least slack first.
+first rdata_gate_0 rdata_5 rdata_1 rdata_gate_4 rdata_gate_6 rdata_n_3 rdata_n_7 rdata_n_2
 #
-# Bit 0 also drops the ID's old 1. Its last gate is an OR-AND-invert gate
-# whose A2 input comes last. A1 is forced high and B1 takes a 1 at the ID,
-# which gives 0, and Q_N of PIN_FAIL[0] at PIN_FAIL, which gives the bit.
-gate read_id inv_1 A=eco_read_id_n Y=eco_read_id
-gate rdata_flag_0 nand2_1 A=eco_read_id_n B=eco_pin_fail_0 Y=eco_rdata_flag_0
-gate rdata_or_0 mux2_1 A0=_01274_ A1=eco_rdata_flag_0 S=eco_read_select X=eco_rdata_or_0
-gate rdata_id_0 mux2_1 A0=_01041_ A1=eco_read_id S=eco_read_id X=eco_rdata_id_0
-move _15424_/B1 eco_rdata_or_0
-move _15424_/A1 eco_rdata_id_0
+# Bit 0 drops the ID's old 1: the ID's address reaches this bit through
+# input B1 of one AND-OR-invert gate, which is tied low instead.
+move _15415_/B1 @tie_low
+gate rdata_term_0 nor2_1 A=eco_read_pin_fail_n B=eco_pin_fail_n_0 Y=eco_rdata_term_0
+gate rdata_gate_0 mux2_1 A0=_01274_ A1=@tie_low S=eco_rdata_term_0 X=eco_rdata_gate_0
+move _15424_/B1 eco_rdata_gate_0
 #
-# Bit 1 takes its new ID bit of 1 behind the 2.1 value.
-gate rdata_high_1 nand2_1 A=eco_read_id_n B=eco_pin_fail_n_1 Y=eco_rdata_high_1
-gate rdata_1 mux2_1 A0=_01395_ A1=eco_rdata_high_1 S=eco_read_select X=eco_rdata_1
+# Bit 1 takes its new ID bit of 1 and PIN_FAIL[1] behind the 2.1 value.
+gate rdata_term_n_1 nand2_1 A=eco_read_pin_fail_low B=eco_pin_fail_1 Y=eco_rdata_term_n_1
+gate rdata_term_1 nand2_1 A=eco_read_id_n B=eco_rdata_term_n_1 Y=eco_rdata_term_1
+gate rdata_1 mux2_1 A0=_01395_ A1=eco_rdata_term_1 S=eco_rdata_term_1 X=eco_rdata_1
 move u_regs.reg_rdata\[1\]$_DFFE_PN0P_/D eco_rdata_1
 #
 gate rdata_n_2 a21oi_1 A1=eco_read_pin_fail_low A2=eco_pin_fail_2 B1=_01510_ Y=eco_rdata_n_2
@@ -140,13 +136,16 @@ gate rdata_n_3 a21oi_1 A1=eco_read_pin_fail_low A2=eco_pin_fail_3 B1=_01678_ Y=e
 gate rdata_3 inv_1 A=eco_rdata_n_3 Y=eco_rdata_3
 move u_regs.reg_rdata\[3\]$_DFFE_PN0P_/D eco_rdata_3
 #
-gate rdata_gate_4 mux2_1 A0=_01795_ A1=eco_pin_fail_n_4 S=eco_read_pin_fail_low X=eco_rdata_gate_4
+gate rdata_term_4 nor2_1 A=eco_read_pin_fail_n B=eco_pin_fail_n_4 Y=eco_rdata_term_4
+gate rdata_gate_4 mux2_1 A0=_01795_ A1=@tie_low S=eco_rdata_term_4 X=eco_rdata_gate_4
 move _15945_/C eco_rdata_gate_4
 #
-gate rdata_5 mux2_1 A0=_01908_ A1=eco_pin_fail_5 S=eco_read_pin_fail_high X=eco_rdata_5
+gate rdata_term_5 nor2_1 A=eco_read_pin_fail_n B=eco_pin_fail_n_5 Y=eco_rdata_term_5
+gate rdata_5 mux2_1 A0=_01908_ A1=eco_rdata_term_5 S=eco_rdata_term_5 X=eco_rdata_5
 move u_regs.reg_rdata\[5\]$_DFFE_PN0P_/D eco_rdata_5
 #
-gate rdata_gate_6 mux2_1 A0=_02002_ A1=eco_pin_fail_n_6 S=eco_read_pin_fail_high X=eco_rdata_gate_6
+gate rdata_term_6 nor2_1 A=eco_read_pin_fail_n B=eco_pin_fail_n_6 Y=eco_rdata_term_6
+gate rdata_gate_6 mux2_1 A0=_02002_ A1=@tie_low S=eco_rdata_term_6 X=eco_rdata_gate_6
 move _16152_/D eco_rdata_gate_6
 #
 gate rdata_n_7 a22oi_1 A1=eco_read_pin_fail_high A2=eco_pin_fail_7 B1=_02019_ B2=_02019_ Y=eco_rdata_n_7
