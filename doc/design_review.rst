@@ -235,7 +235,7 @@ The state of each finding comes from what was run. A bench run is a test of the 
 Release 2.2
 -----------
 
-Release 2.2 adds ``PIN_FAIL`` to each slice and new IDs as a metal-only fix on the spare cells of the routed 2.1 levels. DR44 to DR47 come from the review of release 2.1 that was held before that fix. Their states follow the rules above, except that "open" here marks what the 2.2 runs must still show.
+Release 2.2 adds ``PIN_FAIL`` to each slice and new IDs as a metal-only fix on the spare cells of the routed 2.1 levels. DR44 to DR47 come from the review of release 2.1 that was held before that fix. DR48 to DR53 come from the review of the ECO plan (specification, section Release 2.2 ECO), held on the plan before the RTL was written, and from the plans that the ECO stage tried (*Release 2.2 ECO*). Their states follow the rules above, except that "open" here marks what the 2.2 runs must still show.
 
 .. list-table::
    :header-rows: 1
@@ -266,3 +266,33 @@ Release 2.2 adds ``PIN_FAIL`` to each slice and new IDs as a metal-only fix on t
      - minor
      - The rise is traced cell by cell in the instance power of the 2.0 and 2.1 whole sign-offs. It is 0.169 mW of repair buffers on the elbow response nets into the record queues, most behind four of slice 0's elbow registers that the 2.1 placement put beside slice 0, and not the clock gating or the workload. A release that changes the base layers can hold those registers in the elbow.
      - measured: 2.635 to 2.817 mW, clock pins 0.937 and 0.936 mW, repair buffers 0.228 to 0.397 mW (``make unit-power-2.1``, *Record arbiter power of release 2.1*)
+   * - DR48
+     - A clear written in the cycle where a fail of the same pin is registered could drop that fail, and the software would never see it.
+     - serious
+     - The set wins: the next state is the fail OR the kept value, and the clear only masks the kept value. The interface states the cycle rules.
+     - passed (bench run ``pf_enable`` with ``pin_fail`` after it, which sweeps a clear across a fail of each pin; the sign-off's fault with the clear first fails ``bench`` on both 2.2 levels, *Release 2.2 sources and testbench*)
+   * - DR49
+     - The plan took the read select and the address 0x003 from the 2.1 read decode, which arrives 4.3 to 5.0 ns after the edge at the slow corner, and one spare drove all eight read data bits.
+     - serious
+     - The read and the clear are decoded from the request registers and from 2.1 decode nets that arrive by 2.6 ns, and no spare drives more than four pins.
+     - measured: from -1.427 ns to +0.252 ns of ``cclk`` setup on the 2.2 slice (*Release 2.2 ECO*, plans 2 to 7)
+   * - DR50
+     - A gate behind the 2.1 value of a read data bit, on a spare 100 to 250 um away, costs up to 1.8 ns on paths that had 1.0 to 1.7 ns of slack.
+     - serious
+     - Where the last 2.1 gate of a bit has an input with slack, the term goes into that input. The gates on 2.1 paths take their spares first, nearest their pins.
+     - measured: every read data register keeps +0.261 ns or more (*Release 2.2 ECO*, plan 7)
+   * - DR51
+     - A gate that puts ``PIN_FAIL`` in place of the 2.1 value is right in every state that the slice reaches, but the equivalence checks compare next states from any state of the other select registers.
+     - serious
+     - ``PIN_FAIL`` is ORed into each bit as the RTL does it, and the old ID bit is dropped at the one gate input where the ID's address enters bit 0.
+     - passed (the sign-off's ``equiv`` and ``rtl`` checks of the 2.2 slice, 6 of 6 items each, which failed on four bits before, *Release 2.2 ECO*, plan 5)
+   * - DR52
+     - The spare flops are not scan flops, and the groups near the read data registers hold too few multiplexers for both the read data and the registers' scan multiplexers.
+     - minor
+     - Each register takes a spare flop only in a group whose multiplexer is still free and uses it as its scan multiplexer, in front of a scan register on its own clock leaf. The scan check traces such a flop.
+     - measured: all eight registers on the chains, 1,393 and 1,396 flops (specification, section Release 2.2 ECO); open: the project's scan shift check on the 2.2 levels
+   * - DR53
+     - A new register on a clock leaf adds load to that leaf and can break the fanout limit of 8 or move the domain's skew.
+     - minor
+     - Each register joins an ungated ``cclk`` leaf with room under the limit and with a sink within 120 um, and a buffered ``rst_n`` net with room. A sink 179 um from its leaf broke the clock slew limit (*Release 2.2 ECO*, plan 6).
+     - open: the sign-off's ``clocks`` and ``electrical`` checks of the 2.2 slice, with the eight sinks as the frozen tree's only exceptions

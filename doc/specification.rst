@@ -1477,21 +1477,21 @@ Each group holds one ``mux2``, one ``a21oi`` and one ``a22oi``, so the gates of 
      - 1.572
      - 1.550
    * - 2.2
-     - 0.692
-     - 0.451
-     - 0.696
-     - 0.882
-     - 0.224
-     - 0.345
-     - 0.746
-     - 0.862
+     - 0.666
+     - 0.444
+     - 0.688
+     - 0.868
+     - 0.261
+     - 0.325
+     - 0.722
+     - 0.860
 
-The slice's worst ``cclk`` setup path is now bit 4 of the read data, +0.224 ns against 2.1's +0.252 ns, and the worst hold is +0.085 ns at the fast corner, on a ``reg_wdata`` input whose budget follows the tree's mean arrival (2.1: +0.099 ns). The top's own timing equals 2.1's in ``func``, and its read data bit 0 keeps 3.09 ns of setup.
+The slice's worst ``cclk`` setup path is that of 2.1, +0.252 ns, and hold is unchanged (+0.099 ns at the fast corner). The top's own timing equals 2.1's in ``func``, and its read data bit 0 keeps 3.09 ns of setup.
 
 Registers, clocks and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each ``PIN_FAIL`` register joins the nearest ``cclk`` leaf that no clock gate or delay cell lies behind, that has room under the fanout limit of 8 and that clocks a scan register it can stand in front of. It takes the nearest buffered ``rst_n`` net with room, traced back to the port. A leaf gains one ``sg13g2_dfrbp_1`` clock pin and the wire to it, at most 179 um.
+Each ``PIN_FAIL`` register joins the nearest ``cclk`` leaf that no clock gate or delay cell lies behind, that has room under the fanout limit of 8 and that clocks a scan register it can stand in front of. A leaf gains one ``sg13g2_dfrbp_1`` clock pin and the wire to it, and a sink 179 um from a leaf of six gave every sink of that leaf 172 ps of clock slew at the typical corner, over the limit of 150 ps, so a register joins only a leaf with a sink within 120 um of it. Leaf ``clknet_leaf_60_cclk`` takes two registers. Each register takes the nearest buffered ``rst_n`` net with room, traced back to the port.
 
 .. list-table:: Registers of ``PIN_FAIL`` (from the ECO plan's report of the 2.2 slice)
    :header-rows: 1
@@ -1508,9 +1508,9 @@ Each ``PIN_FAIL`` register joins the nearest ``cclk`` leaf that no clock gate or
      - ``u_regs.count_index[5]``
    * - 1
      - ``spare_9_0_dfrbp_1``
-     - ``clknet_leaf_138_cclk`` (7)
+     - ``clknet_leaf_113_cclk`` (5)
      - ``net14474``
-     - ``u_elastic_buffer.delay_line[4][0]``
+     - ``u_elastic_buffer.delay_line[8][3]``
    * - 2
      - ``spare_8_0_dfrbp_1``
      - ``clknet_leaf_93_cclk`` (2)
@@ -1523,24 +1523,24 @@ Each ``PIN_FAIL`` register joins the nearest ``cclk`` leaf that no clock gate or
      - ``u_compare.fail_map[7]``
    * - 4
      - ``spare_25_0_dfrbp_1``
-     - ``clknet_leaf_99_cclk`` (7)
+     - ``clknet_leaf_104_cclk`` (5)
      - ``net14176``
-     - ``u_compare.fail_rsp[3]``
+     - ``code_q[14]``
    * - 5
      - ``spare_24_0_dfrbp_1``
      - ``clknet_leaf_88_cclk`` (4)
      - ``net15420``
-     - ``u_compare.fail_map[6]``
+     - ``u_compare.fail_map[4]``
    * - 6
      - ``spare_17_1_dfrbp_1``
-     - ``clknet_leaf_126_cclk`` (7)
+     - ``clknet_leaf_139_cclk`` (7)
      - ``net14502``
-     - ``u_elastic_buffer.delay_line[1][5]``
+     - ``u_elastic_buffer.delay_line[5][7]``
    * - 7
      - ``spare_22_0_dfrbp_1``
-     - ``clknet_leaf_61_cclk`` (6)
+     - ``clknet_leaf_60_cclk`` (5)
      - ``net14171``
-     - ``u_chain_map.hit_chains[13]``
+     - ``u_chain_map.hit_chains[51]``
 
 Scan
 ~~~~

@@ -13,6 +13,11 @@ MAX_FANOUT = 8
 # gate does, so that a gate inserted on an existing path sits on it.
 ANCHOR_WEIGHT = 4
 
+# A new register joins a clock leaf with a sink within this distance, um.
+# On a leaf of six sinks, one 179 um away slowed the edge at every sink to
+# 172 ps at the typical corner, over the limit of 150 ps.
+LEAF_REACH = 120.0
+
 
 def fail(message):
     sys.exit(f"spare plan: {message}")
@@ -225,6 +230,87 @@ def main():
                 moved[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
             target = moved
 
+    # CLOCK LEAVES AND RESET NETS
+    # A new register joins the nearest leaf of the clock that no clock gate
+    # or delay cell lies behind and that has room under the fanout limit,
+    # within LEAF_REACH of it, since a far sink slows the whole leaf's
+    # clock edge. Its reset is the nearest reset net of the port's
+    # registers.
+    def ungated_leaf(net):
+        chain, root = layout.upstream(net)
+        if not chain or chain[-1] != ("PIN", args.clock):
+            return False
+        return not any(str(master).startswith(CLOCK_GATES) or "dlygate" in str(master) for inst, master in chain)
+
+    leaves = []
+    resets = []
+    for net, pins in layout.nets.items() if any(g["kind"] == "flop" for g in gates) else []:
+        sinks = [(i, p) for i, p in pins if p == "CLK" and i != "PIN" and layout.cells[i][0].startswith("sg13g2_sdf")]
+        if sinks and len(layout.loads(net)) < MAX_FANOUT and ungated_leaf(net):
+            leaves.append(net)
+        resetters = [(i, p) for i, p in pins if p == "RESET_B" and i != "PIN" and not i.startswith("spare_")]
+        if resetters and len(layout.loads(net)) < MAX_FANOUT:
+            chain, _ = layout.upstream(net)
+            if chain and chain[-1] == ("PIN", args.reset):
+                resets.append(net)
+    registers = [g for g in gates if g["kind"] == "flop"]
+    if registers and not leaves:
+        fail(f"no ungated leaf of {args.clock} has room for another register")
+    if registers and not resets:
+        fail(f"no net of {args.reset} has room for another register")
+
+    leaf_sinks = {leaf: [layout.place(i) for i, p in layout.loads(leaf)] for leaf in leaves}
+
+    def leaf_reach(where, leaf):
+        return min(distance(where, point) for point in leaf_sinks[leaf])
+
+    # SCAN LINK
+    # A register goes in front of a scan register on its own leaf: the net
+    # into that register's SCD feeds the spare multiplexer, and the new
+    # register's Q takes over the SCD pin. The nearest leaf with room and
+    # with such a register free is taken, and a spare flop with none in
+    # reach is passed over.
+    used_nets = {}
+    clock_of = {}
+    reset_of = {}
+
+    # The scan multiplexer's select takes the nearest scan_en net with room,
+    # a net that drives the SCE pins of scan registers.
+    enable_sinks = {}
+    for (inst, pin), net in layout.pin_net.items():
+        if pin == "SCE" and inst != "PIN":
+            enable_sinks.setdefault(net, []).append(layout.place(inst))
+    scan_of = {}
+    taken_links = set()
+
+    def choose_link(where):
+        choices = []
+        for leaf in leaves:
+            if used_nets.get(leaf, 0) + len(layout.loads(leaf)) >= MAX_FANOUT:
+                continue
+            reach = leaf_reach(where, leaf)
+            if reach > LEAF_REACH:
+                continue
+            for inst, pin in layout.loads(leaf):
+                if pin != "CLK" or inst in taken_links or not layout.cells[inst][0].startswith("sg13g2_sdf"):
+                    continue
+                choices.append((reach, distance(where, layout.place(inst)), leaf, inst))
+        if not choices:
+            return None
+        enables = [(min(distance(where, point) for point in enable_sinks[net]), net) for net in enable_sinks
+                   if used_nets.get(net, 0) + len(layout.loads(net)) < MAX_FANOUT]
+        if not enables:
+            return None
+        return min(choices) + (min(enables)[1],)
+
+    def take_link(name, choice):
+        reach, length, leaf, inst, enable = choice
+        clock_of[name] = (reach, leaf)
+        used_nets[leaf] = used_nets.get(leaf, 0) + 1
+        taken_links.add(inst)
+        used_nets[enable] = used_nets.get(enable, 0) + 1
+        scan_of[name] = (inst, layout.pin_net[(inst, "SCD")], enable, length)
+
     # SPARE ASSIGNMENT
     # Registers take their spares first, then multiplexers, two-level
     # gates, the simple gates and inverters. After each type the gates
@@ -284,6 +370,10 @@ def main():
                     continue
                 if length > args.reach:
                     fail(f"register {gate} has no spare flop beside a free multiplexer within {args.reach} um")
+                choice = choose_link(layout.place(spare))
+                if choice is None:
+                    continue
+                take_link(gate, choice)
                 assignment[gate] = spare
                 wanted_at[gate] = target[gate]
                 taken.add(spare)
@@ -308,33 +398,6 @@ def main():
             fixed[gate] = layout.place(spare)
         settle(fixed)
 
-    # CLOCK LEAVES AND RESET NETS
-    # A new register joins the nearest leaf of the clock that no clock gate
-    # or delay cell lies behind and that has room under the fanout limit.
-    # Its reset is the nearest reset net of the port's registers.
-    def ungated_leaf(net):
-        chain, root = layout.upstream(net)
-        if not chain or chain[-1] != ("PIN", args.clock):
-            return False
-        return not any(str(master).startswith(CLOCK_GATES) or "dlygate" in str(master) for inst, master in chain)
-
-    leaves = []
-    resets = []
-    for net, pins in layout.nets.items() if any(g["kind"] == "flop" for g in gates) else []:
-        sinks = [(i, p) for i, p in pins if p == "CLK" and i != "PIN" and layout.cells[i][0].startswith("sg13g2_sdf")]
-        if sinks and len(layout.loads(net)) < MAX_FANOUT and ungated_leaf(net):
-            leaves.append(net)
-        resetters = [(i, p) for i, p in pins if p == "RESET_B" and i != "PIN" and not i.startswith("spare_")]
-        if resetters and len(layout.loads(net)) < MAX_FANOUT:
-            chain, _ = layout.upstream(net)
-            if chain and chain[-1] == ("PIN", args.reset):
-                resets.append(net)
-    registers = [g for g in gates if g["kind"] == "flop"]
-    if registers and not leaves:
-        fail(f"no ungated leaf of {args.clock} has room for another register")
-    if registers and not resets:
-        fail(f"no net of {args.reset} has room for another register")
-
     def nearest_net(candidates, where, used):
         best = None
         for net in candidates:
@@ -349,42 +412,11 @@ def main():
         used[best[1]] = used.get(best[1], 0) + 1
         return best
 
-    used_nets = {}
-    clock_of = {}
-    reset_of = {}
-    scan_of = {}
-    taken_links = set()
     for gate in gates:
         if gate["kind"] != "flop":
             continue
         where = layout.place(assignment[gate["name"]])
         reset_of[gate["name"]] = nearest_net(resets, where, used_nets)
-
-        # SCAN LINK
-        # The register goes in front of a scan register on its own leaf:
-        # the net into that register's SCD feeds the spare multiplexer, and
-        # the new register's Q takes over the SCD pin. The nearest leaf
-        # with room and with such a register free is taken.
-        choices = []
-        for leaf in leaves:
-            if used_nets.get(leaf, 0) + len(layout.loads(leaf)) >= MAX_FANOUT:
-                continue
-            reach = min(distance(where, layout.place(i)) for i, p in layout.loads(leaf))
-            for inst, pin in layout.loads(leaf):
-                if pin != "CLK" or inst in taken_links or not layout.cells[inst][0].startswith("sg13g2_sdf"):
-                    continue
-                enable = layout.pin_net.get((inst, "SCE"))
-                if enable is None or used_nets.get(enable, 0) + len(layout.loads(enable)) >= MAX_FANOUT:
-                    continue
-                choices.append((reach, distance(where, layout.place(inst)), leaf, inst, enable))
-        if not choices:
-            fail(f"register {gate['name']} finds no leaf with room and a scan register to join")
-        reach, length, leaf, inst, enable = min(choices)
-        clock_of[gate["name"]] = (reach, leaf)
-        used_nets[leaf] = used_nets.get(leaf, 0) + 1
-        taken_links.add(inst)
-        used_nets[enable] = used_nets.get(enable, 0) + 1
-        scan_of[gate["name"]] = (inst, layout.pin_net[(inst, "SCD")], enable, length)
 
     # NET NAMES OF THE PLACEHOLDERS
     # A pin tied low takes the nearest spare tie cell with room under the

@@ -10,7 +10,7 @@ GDS as 2.1's rules do.
 
 The top's change, three gates in one elbow group, routed clean at the first
 try: 8 nets, one detailed route call without violations, and the top's own
-timing equal to 2.1's in ``func``. The slice took six plans, each judged on
+timing equal to 2.1's in ``func``. The slice took seven plans, each judged on
 the final timing stage of the ECO'd slice at the slow corner, which the
 2.1 sign-off equals. Each plan routed its touched nets clean in one
 detailed route call, with no antenna violation and no moved cell.
@@ -45,12 +45,16 @@ detailed route call, with no antenna violation and no moved cell.
    * - 6, PIN_FAIL ORed into every bit as the RTL does it, bit 0's ID term tied low at the one gate input where the ID's address enters it
      - +0.224, +0.085
      - ``reg_rdata[4]``
-     - ``equiv`` and ``rtl`` pass (6 of 6 items each). The read data registers keep +0.224 ns or more. This is the released plan.
+     - ``equiv``, ``rtl`` and ``frozen`` passed, but the whole sign-off failed its clock slew check: 7 of 2,789 clock pins had 171.62 ps at the typical corner against 150 ps, on the leaf that ``PIN_FAIL[7]`` joined 179 um from its nearest sink, with six sinks before.
+   * - 7, a register joins only a leaf with a sink within 120 um, and its scan select takes the nearest ``scan_en`` net with room
+     - +0.252, +0.099
+     - 2.1's worst path
+     - The registers sit on leaves 19 to 120 um away, with 2 to 7 sinks before. This is the released plan.
 
-The final timing stage of plan 6 read::
+The final timing stage of plan 7 read::
 
-   setup  cclk                     0.2242
-   hold   cclk                     0.0846   (fast corner)
+   setup  cclk                     0.2517
+   hold   cclk                     0.0987   (fast corner)
 
 and the timing of the read data registers in 2.1 and 2.2, at the slow
 corner in ``func`` (ns):
@@ -112,6 +116,15 @@ corner in ``func`` (ns):
      - +0.345
      - +0.746
      - +0.862
+   * - plan 7
+     - +0.666
+     - +0.444
+     - +0.688
+     - +0.868
+     - +0.261
+     - +0.325
+     - +0.722
+     - +0.860
 
 The plan is not an optimizer. Each group holds one multiplexer and one of
 each and-or-invert gate, and the groups round the read data registers are
