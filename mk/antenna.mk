@@ -8,7 +8,8 @@
 # date while its text is unchanged, so that a new make include does not
 # start the long runs again.
 ANTENNA := build/checks/antenna_strict
-ANTENNA_LEVELS := rcf_slice beckum_rcf beckum_rcf_1_1 rcf_slice_2_0 beckum_rcf_2_0 rcf_slice_2_1 beckum_rcf_2_1
+ANTENNA_LEVELS := rcf_slice beckum_rcf beckum_rcf_1_1 rcf_slice_2_0 beckum_rcf_2_0 rcf_slice_2_1 beckum_rcf_2_1 rcf_slice_2_2 \
+    beckum_rcf_2_2
 ANTENNA_KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DECK := $(ANTENNA)/antenna_strict.drc
 ANTENNA_THREADS ?= 4
@@ -28,6 +29,8 @@ ANTENNA_TOP_rcf_slice_2_0 := rcf_slice
 ANTENNA_TOP_beckum_rcf_2_0 := beckum_rcf
 ANTENNA_TOP_rcf_slice_2_1 := rcf_slice
 ANTENNA_TOP_beckum_rcf_2_1 := beckum_rcf
+ANTENNA_TOP_rcf_slice_2_2 := rcf_slice
+ANTENNA_TOP_beckum_rcf_2_2 := beckum_rcf
 
 $(ANTENNA_DECK): $(ANTENNA_KIT_DECKS)/antenna.drc mk/antenna.mk
 	mkdir -p $(@D)

@@ -20,22 +20,30 @@ check_gds = build/$(1)/$(CHECK_STAGE).gds
 # settings and constraints of their own under the 1.0 module names, and
 # each top holds its own release's slice. The 1.0 top writes the top-wide
 # checks to the folders of its release run, and every other top key to a
-# folder of its own inside them.
-CHECK_SLICES ?= rcf_slice rcf_slice_2_0 rcf_slice_2_1
-CHECK_TOPS ?= beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0 beckum_rcf_2_1
+# folder of its own inside them. Release 2.2 is the 2.1 levels after their
+# change in metal, with settings and constraints of its own.
+CHECK_SLICES ?= rcf_slice rcf_slice_2_0 rcf_slice_2_1 rcf_slice_2_2
+CHECK_TOPS ?= beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0 beckum_rcf_2_1 beckum_rcf_2_2
 CHECK_BASE_beckum_rcf_1_1 := beckum_rcf
 CHECK_MODULE_rcf_slice_2_0 := rcf_slice
 CHECK_MODULE_beckum_rcf_2_0 := beckum_rcf
 CHECK_MODULE_rcf_slice_2_1 := rcf_slice
 CHECK_MODULE_beckum_rcf_2_1 := beckum_rcf
+CHECK_MODULE_rcf_slice_2_2 := rcf_slice
+CHECK_MODULE_beckum_rcf_2_2 := beckum_rcf
 CHECK_SLICE_beckum_rcf := rcf_slice
 CHECK_SLICE_beckum_rcf_1_1 := rcf_slice
 CHECK_SLICE_beckum_rcf_2_0 := rcf_slice_2_0
 CHECK_SLICE_beckum_rcf_2_1 := rcf_slice_2_1
+CHECK_SLICE_beckum_rcf_2_2 := rcf_slice_2_2
 
 # The 2.1 settings source those of 2.0.
 CHECK_SETTINGS_rcf_slice_2_1 := flow/rcf_slice_2_0/settings.tcl
 CHECK_SETTINGS_beckum_rcf_2_1 := flow/beckum_rcf_2_0/settings.tcl
+
+# The 2.2 settings source those of 2.1.
+CHECK_SETTINGS_rcf_slice_2_2 := flow/rcf_slice_2_0/settings.tcl flow/rcf_slice_2_1/settings.tcl
+CHECK_SETTINGS_beckum_rcf_2_2 := flow/beckum_rcf_2_0/settings.tcl flow/beckum_rcf_2_1/settings.tcl
 check_base = $(or $(CHECK_BASE_$(1)),$(1))
 check_module = $(or $(CHECK_MODULE_$(1)),$(call check_base,$(1)))
 check_slice = $(CHECK_SLICE_$(1))
@@ -50,8 +58,9 @@ check_spefs = $(call check_spef,$(1),$(2)) $(if $(call check_has_slices,$(1)),$(
 level_checks = $(foreach check,scan_shift utilization hold_buffers tm2_spacing,$(CHECKS)/$(check)/$(1)/pass)
 top_checks = $(call level_checks,$(1)) $(foreach check,reset_known flat_timing clock_tree,$(call top_folder,$(1),$(check))/pass)
 
-# The 2.1 levels place spare cells, and no earlier level has any.
-CHECK_SPARES ?= rcf_slice_2_1 beckum_rcf_2_1
+# The 2.1 levels place spare cells, and no earlier level has any. The 2.2
+# levels keep them where 2.1 placed them, and wire some.
+CHECK_SPARES ?= rcf_slice_2_1 beckum_rcf_2_1 rcf_slice_2_2 beckum_rcf_2_2
 spare_checks = $(foreach level,$(1),$(CHECKS)/spare_cells/$(level)/pass)
 
 # One target for each release, so that a release run can check each in
@@ -59,15 +68,20 @@ spare_checks = $(foreach level,$(1),$(CHECKS)/spare_cells/$(level)/pass)
 # checks also hold each supply segment of both levels to the process's
 # current-density limits, from the currents of the levels' whole
 # sign-offs, which a release run makes before its checks.
-.PHONY: checks checks-1.0 checks-1.1 checks-2.0 checks-2.1 check-cases
+.PHONY: checks checks-1.0 checks-1.1 checks-2.0 checks-2.1 checks-2.2 check-cases
 checks: $(foreach slice,$(CHECK_SLICES),$(call level_checks,$(slice))) $(foreach top,$(CHECK_TOPS),$(call top_checks,$(top))) \
-    $(call spare_checks,$(CHECK_SPARES)) $(if $(filter final,$(CHECK_STAGE)),current-density-2.0 current-density-2.1)
+    $(call spare_checks,$(CHECK_SPARES)) $(if $(filter final,$(CHECK_STAGE)),current-density-2.0 current-density-2.1 current-density-2.2)
 
 checks-1.0: $(call level_checks,rcf_slice) $(call top_checks,beckum_rcf)
 checks-1.1: $(call top_checks,beckum_rcf_1_1)
 checks-2.0: $(call level_checks,rcf_slice_2_0) $(call top_checks,beckum_rcf_2_0) current-density-2.0
 checks-2.1: $(call level_checks,rcf_slice_2_1) $(call top_checks,beckum_rcf_2_1) $(call spare_checks,rcf_slice_2_1 beckum_rcf_2_1) \
     current-density-2.1
+
+# A change in metal must also keep every base layer of 2.1 and pass the
+# stricter antenna deck, since its new wires reach gates that 2.1 tied.
+checks-2.2: $(call level_checks,rcf_slice_2_2) $(call top_checks,beckum_rcf_2_2) $(call spare_checks,rcf_slice_2_2 beckum_rcf_2_2) \
+    current-density-2.2 mask-list-2.2 antenna-strict-rcf_slice_2_2 antenna-strict-beckum_rcf_2_2 cases-2.2
 
 # CELL MODELS
 # The kit's cell Verilog uses primitives that the simulator does not read,
@@ -104,13 +118,13 @@ define slice_scan_shift_rule
 $(CHECKS)/scan_shift/$(1)/pass: $(call check_netlist,$(1)) $(SCAN_SHIFT_INPUTS)
 	$$(call scan_shift_recipe,$(call check_netlist,$(1)),,)
 endef
-$(foreach slice,rcf_slice rcf_slice_2_0 rcf_slice_2_1,$(eval $(call slice_scan_shift_rule,$(slice))))
+$(foreach slice,rcf_slice rcf_slice_2_0 rcf_slice_2_1 rcf_slice_2_2,$(eval $(call slice_scan_shift_rule,$(slice))))
 
 define top_scan_shift_rule
 $(CHECKS)/scan_shift/$(1)/pass: $(call check_netlists,$(1)) $(SCAN_SHIFT_INPUTS)
 	$$(call scan_shift_recipe,$(call check_netlist,$(1)),$(call check_netlist,$(call check_slice,$(1))),+define+BECKUM_RCF)
 endef
-$(foreach top,beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0 beckum_rcf_2_1,$(eval $(call top_scan_shift_rule,$(top))))
+$(foreach top,beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0 beckum_rcf_2_1 beckum_rcf_2_2,$(eval $(call top_scan_shift_rule,$(top))))
 
 # KNOWN OUTPUTS AFTER RESET
 # Four-state simulation of a top's RTL from an all-unknown start. $(1) is
@@ -133,7 +147,7 @@ $(call top_folder,$(1),reset_known)/pass: $(call design_files,$(1)) $(wildcard $
     tb/cells/sg13g2_mux2_2.v $(CLOCK_GATE_MODEL) tools/checks.mk
 	$$(call reset_known_recipe,$(call design_files,$(1)),$(1))
 endef
-$(foreach top,beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0 beckum_rcf_2_1,$(eval $(call reset_known_rule,$(top))))
+$(foreach top,beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0 beckum_rcf_2_1 beckum_rcf_2_2,$(eval $(call reset_known_rule,$(top))))
 
 # TIMING FIGURES
 # One session for each level, mode and corner, as the sign-off command
@@ -154,7 +168,7 @@ $(CHECKS)/timing/$(1)/$(2)_$(3)/slack.txt: scripts/timing_figures.tcl constraint
 	LEVEL=$(call check_base,$(1)) DESIGN=$(call check_module,$(1)) MODE=$(2) CORNER=$(3) OUT=$$(@D) NETLISTS="$(call check_netlists,$(1))" \
 	  SPEF="$(call check_spefs,$(1),$(3))" $$(PNR) scripts/timing_figures.tcl > $$(@D)/timing.log 2>&1 || { tail -20 $$(@D)/timing.log; exit 1; }
 endef
-$(foreach level,$(LEVELS) beckum_rcf_1_1 rcf_slice_2_0 beckum_rcf_2_0 rcf_slice_2_1 beckum_rcf_2_1,$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+$(foreach level,$(LEVELS) beckum_rcf_1_1 rcf_slice_2_0 beckum_rcf_2_0 rcf_slice_2_1 beckum_rcf_2_1 rcf_slice_2_2 beckum_rcf_2_2,$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
   $(eval $(call timing_rule,$(level),$(mode),$(corner))))))
 
 timing_slacks = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/timing/$(1)/$(mode)_$(corner)/slack.txt))
@@ -175,7 +189,7 @@ $(call top_folder,$(1),clock_tree)/pass: $(CHECKS)/timing/$(call check_slice,$(1
 	  --report $$(@D)/report.txt
 	touch $$@
 endef
-$(foreach top,beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0 beckum_rcf_2_1,$(eval $(call top_timing_rules,$(top))))
+$(foreach top,beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0 beckum_rcf_2_1 beckum_rcf_2_2,$(eval $(call top_timing_rules,$(top))))
 
 # UTILIZATION AND HOLD BUFFERS
 # Both read the level's final layout. The hold table also reads the level's
@@ -185,6 +199,7 @@ LAYOUT_VIEWS_beckum_rcf := build/rcf_slice/rcf_slice.lef
 LAYOUT_VIEWS_beckum_rcf_1_1 := build/rcf_slice/rcf_slice.lef
 LAYOUT_VIEWS_beckum_rcf_2_0 := build/rcf_slice_2_0/rcf_slice.lef
 LAYOUT_VIEWS_beckum_rcf_2_1 := build/rcf_slice_2_1/rcf_slice.lef
+LAYOUT_VIEWS_beckum_rcf_2_2 := build/rcf_slice_2_2/rcf_slice.lef
 
 $(CHECKS)/utilization/%/pass: $$(call check_database,$$*) $$(LAYOUT_VIEWS_$$*) scripts/utilization.tcl flow/$$(call check_base,$$*)/settings.tcl \
     flow/$$(call check_module,$$*)/settings.tcl $$(CHECK_SETTINGS_$$*)
@@ -220,6 +235,23 @@ $(CHECKS)/spare_cells/%/pass: $$(call check_database,$$*) $$(LAYOUT_VIEWS_$$*) s
 	  || { tail -20 $(@D)/spare_cells.log; exit 1; }
 	cat $(@D)/report.txt
 	touch $@
+
+# A level changed in metal is read against the released DEF of its spares:
+# each still on its site, none added, and those that the change wires
+# listed with their nets instead of being held to their ties.
+CHECK_RELEASED_rcf_slice_2_2 := rcf_slice_2_1
+CHECK_RELEASED_beckum_rcf_2_2 := beckum_rcf_2_1
+
+define released_spare_rule
+$(CHECKS)/spare_cells/$(1)/pass: $(call check_database,$(1)) $(call check_database,$(2)) $(LAYOUT_VIEWS_$(1)) scripts/spare_cells.tcl \
+    flow/$(1)/settings.tcl $(CHECK_SETTINGS_$(1))
+	mkdir -p $$(@D)
+	LEVEL=$(1) NAME=$(1) OUT=$$(@D) DATABASE=$(call check_database,$(1)) REFERENCE=$(call check_database,$(2)) $$(PNR) scripts/spare_cells.tcl \
+	  > $$(@D)/spare_cells.log 2>&1 || { tail -20 $$(@D)/spare_cells.log; exit 1; }
+	cat $$(@D)/report.txt
+	touch $$@
+endef
+$(foreach level,rcf_slice_2_2 beckum_rcf_2_2,$(eval $(call released_spare_rule,$(level),$(CHECK_RELEASED_$(level)))))
 
 # BAD INPUTS
 # Each check is run once on an input that it must refuse, and passes here
@@ -261,6 +293,30 @@ check-cases: $(CELL_MODELS) check-cases-beckum_rcf_1_1
 	  $(PNR) scripts/spare_cells.tcl,spare_mix,FAIL: group 0 holds 5 cells that match no mix of beckum_rcf_2_1)
 	$(PYTHON_EXE) tests/cases/tm2_close_straps.py $(CASES)/tm2_close_straps.gds
 	$(call expect_failure,$(PYTHON_EXE) scripts/tm2_spacing.py $(CASES)/tm2_close_straps.gds --report $(CASES)/tm2_spacing.txt,tm2_spacing,FAIL: 4.00 um)
+
+# Release 2.2's cases read the 2.1 slice as built, so they run with the 2.2
+# checks: the mask list's, and a spare moved by a site against the released
+# DEF, which must fail, and one spare input moved from its tie to rst_n,
+# which must pass with that spare listed.
+SPARE_CASES_2_2 := build/checks/spare-cases-2.2
+
+.PHONY: cases-2.2 spare-cases-2.2
+cases-2.2: mask-list-cases spare-cases-2.2
+spare-cases-2.2: CASES := $(SPARE_CASES_2_2)
+spare-cases-2.2: build/rcf_slice_2_1/final.def scripts/spare_cells.tcl flow/rcf_slice_2_1/settings.tcl
+	rm -rf $(SPARE_CASES_2_2)
+	mkdir -p $(SPARE_CASES_2_2)
+	sed 's/^\( *- spare_0_0_dfrbp_1 sg13g2_dfrbp_1 + FIXED ( \)706560 98280 /\1707040 98280 /' $< > $(SPARE_CASES_2_2)/moved_spare.def
+	! cmp -s $< $(SPARE_CASES_2_2)/moved_spare.def
+	$(call expect_failure,LEVEL=rcf_slice_2_1 OUT=$(SPARE_CASES_2_2)/moved DATABASE=$(SPARE_CASES_2_2)/moved_spare.def REFERENCE=$< \
+	  $(PNR) scripts/spare_cells.tcl,spare_moved,FAIL: spare_0_0_dfrbp_1 is sg13g2_dfrbp_1 707040 98280 MX)
+	sed -e 's/^\( *- spare_0_15_tielo_low .*\) ( spare_0_10_inv_1 A )/\1/' \
+	  -e 's/^\( *- rst_n ( PIN rst_n ) ( [^ ]* A )\)/\1 ( spare_0_10_inv_1 A )/' $< > $(SPARE_CASES_2_2)/used_spare.def
+	test "$$(diff $< $(SPARE_CASES_2_2)/used_spare.def | grep -c '^>')" -eq 2
+	LEVEL=rcf_slice_2_1 OUT=$(SPARE_CASES_2_2)/used DATABASE=$(SPARE_CASES_2_2)/used_spare.def REFERENCE=$< \
+	  $(PNR) scripts/spare_cells.tcl > $(SPARE_CASES_2_2)/used.out 2>&1 || { tail -20 $(SPARE_CASES_2_2)/used.out; exit 1; }
+	grep -q '^  used spare_0_10_inv_1 .*A=rst_n' $(SPARE_CASES_2_2)/used/report.txt
+	@echo "spare_used: passed with its spare listed"
 
 $(CASES)/scan_shift/pass: tests/cases/scan_stuck_flop.v $(SCAN_SHIFT_INPUTS)
 	$(call scan_shift_recipe,tests/cases/scan_stuck_flop.v,,)

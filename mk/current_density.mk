@@ -21,15 +21,18 @@ $(eval $(call current_density_rule,2.0,rcf_slice,rcf_slice_2_0,rcf_slice-2.0,))
 $(eval $(call current_density_rule,2.0,beckum_rcf,beckum_rcf_2_0,beckum_rcf-2.0,build/rcf_slice_2_0/rcf_slice.lef))
 $(eval $(call current_density_rule,2.1,rcf_slice,rcf_slice_2_1,rcf_slice-2.1,))
 $(eval $(call current_density_rule,2.1,beckum_rcf,beckum_rcf_2_1,beckum_rcf-2.1,build/rcf_slice_2_1/rcf_slice.lef))
+$(eval $(call current_density_rule,2.2,rcf_slice,rcf_slice_2_2,rcf_slice-2.2,))
+$(eval $(call current_density_rule,2.2,beckum_rcf,beckum_rcf_2_2,beckum_rcf-2.2,build/rcf_slice_2_2/rcf_slice.lef))
 
 # The currents come only from a whole sign-off, which make does not run
 # for them.
 $(CURRENT_DENSITY_RUNS)/%.current.csv:
 	@echo "FAIL: no currents $@, which the level's whole sign-off writes"; exit 1
 
-.PHONY: current-density-2.0 current-density-2.1
+.PHONY: current-density-2.0 current-density-2.1 current-density-2.2
 current-density-2.0: $(CURRENT_DENSITY)/current_density_2.0_rcf_slice.txt $(CURRENT_DENSITY)/current_density_2.0_beckum_rcf.txt
 current-density-2.1: $(CURRENT_DENSITY)/current_density_2.1_rcf_slice.txt $(CURRENT_DENSITY)/current_density_2.1_beckum_rcf.txt
+current-density-2.2: $(CURRENT_DENSITY)/current_density_2.2_rcf_slice.txt $(CURRENT_DENSITY)/current_density_2.2_beckum_rcf.txt
 
 # BAD INPUTS
 # A small grid of the kit's layers with a segment over its limit, a line

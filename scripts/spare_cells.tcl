@@ -108,9 +108,98 @@ dict for {group insts} $groups {
   }
 }
 
+# RELEASED PLACES
+# With REFERENCE, the DEF of the released layout, the level is a change in
+# metal. Every spare of the released layout must still stand on its site
+# with its master and orientation, and no spare may be added.
+set used {}
+if {[info exists ::env(REFERENCE)] && $::env(REFERENCE) ne ""} {
+  set reference $::env(REFERENCE)
+  array set def_orient {N R0 S R180 FN MY FS MX W R90 E R270 FW MXR90 FE MYR90}
+  set released {}
+  set file [open $reference]
+  set in_components 0
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*COMPONENTS\s} $line]} {
+      set in_components 1
+    } elseif {[regexp {^\s*END\s+COMPONENTS} $line]} {
+      break
+    } elseif {$in_components && [regexp {^\s*-\s+(spare_\S+)\s} $line -> inst_name]} {
+      if {![regexp {^\s*-\s+\S+\s+(\S+)\s+\+\s+(FIXED|PLACED|FIRM|LOCKED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)\s*;} \
+          $line -> cell status x y orient]} {
+        lappend failures "line of $inst_name in $reference cannot be read: [string trim $line]"
+        continue
+      }
+      dict set released $inst_name [list $cell $x $y $def_orient($orient)]
+    }
+  }
+  close $file
+  if {[dict size $released] == 0} {
+    lappend failures "no spare cells in $reference"
+  }
+  set placed {}
+  dict for {group insts} $groups {
+    foreach inst $insts {
+      dict set placed [$inst getName] $inst
+    }
+  }
+  dict for {inst_name place} $released {
+    lassign $place cell x y orient
+    if {![dict exists $placed $inst_name]} {
+      lappend failures "$inst_name of [file tail $reference] is gone"
+      continue
+    }
+    set inst [dict get $placed $inst_name]
+    lassign [$inst getLocation] now_x now_y
+    set now [list [[$inst getMaster] getName] $now_x $now_y [$inst getOrient]]
+    if {$now ne $place} {
+      lappend failures "$inst_name is $now, released as $place"
+    }
+  }
+  dict for {inst_name inst} $placed {
+    if {![dict exists $released $inst_name]} {
+      lappend failures "$inst_name is not in [file tail $reference]"
+    }
+  }
+
+  # A spare is used when a pin of its own reaches a net other than a tie
+  # net of its group, or its output has a load.
+  dict for {group insts} $groups {
+    foreach inst $insts {
+      if {[[$inst getMaster] getName] eq $tie_master} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        set net [$iterm getNet]
+        if {[$mterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+          continue
+        }
+        if {[$mterm getIoType] eq "OUTPUT"} {
+          set loaded [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
+        } else {
+          set loaded 1
+          foreach other [$net getITerms] {
+            set driver [$other getInst]
+            if {[[$other getMTerm] getIoType] eq "OUTPUT" && [[$driver getMaster] getName] eq $tie_master
+                && [string match spare_${group}_* [$driver getName]]} {
+              set loaded 0
+            }
+          }
+        }
+        if {$loaded} {
+          dict set used [$inst getName] $inst
+          break
+        }
+      }
+    }
+  }
+}
+
 # EACH SPARE
 # Fixed in place, no scan flop, every input on a tie-low net of its own
-# group and every output without a load.
+# group and every output without a load. A used spare is wired as its fix
+# needs.
 dict for {group insts} $groups {
   foreach inst $insts {
     set inst_name [$inst getName]
@@ -121,7 +210,7 @@ dict for {group insts} $groups {
     if {[$master findMTerm SCD] ne "NULL"} {
       lappend failures "$inst_name is a scan flop"
     }
-    if {[$master getName] eq $tie_master} {
+    if {[$master getName] eq $tie_master || [dict exists $used $inst_name]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -195,10 +284,25 @@ dict for {kind mix} $mixes {
     puts $report [format "  %-26s %8d" $master [llength [lsearch -all -exact $mix $master]]]
   }
 }
+if {[info exists reference]} {
+  set used_groups [lsort -unique [lmap inst_name [dict keys $used] {lindex [split $inst_name _] 1}]]
+  puts $report [format "%-28s %8d" "used groups" [llength $used_groups]]
+  puts $report [format "%-28s %8d" "used cells" [dict size $used]]
+  foreach inst_name [lsort -dictionary [dict keys $used]] {
+    set pins {}
+    foreach iterm [[dict get $used $inst_name] getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        set net [$iterm getNet]
+        lappend pins "[[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "open" : [$net getName]}]"
+      }
+    }
+    puts $report "  used $inst_name [join $pins { }]"
+  }
+}
 foreach failure $failures {
   puts $report "FAIL: $failure"
 }
-puts $report "spare cells of $name from [file tail $database]: [expr {[llength $failures] ? "FAIL" : "PASS"}]"
+puts $report "spare cells of $name from [file tail $database][expr {[info exists reference] ? " against [file tail [file dirname $reference]]/[file tail $reference]" : ""}]: [expr {[llength $failures] ? "FAIL" : "PASS"}]"
 close $report
 set file [open $out_dir/report.txt]
 puts [read $file]
