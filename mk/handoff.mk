@@ -17,28 +17,34 @@ HANDOFF_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 # are named after the module, like those of 1.0. Releases 2.0 and 2.1
 # build both levels anew under the 1.0 modules, with constraints of their
 # own, and each top holds its own release's slice. Their views are named
-# after the modules too. make handoff builds every key of HANDOFF_LEVELS,
-# make handoff-KEY one key and make handoff-RELEASE the keys of one
-# release.
-HANDOFF_KEYS := rcf_slice beckum_rcf beckum_rcf_1_1 rcf_slice_2_0 beckum_rcf_2_0 rcf_slice_2_1 beckum_rcf_2_1
+# after the modules too. Release 2.2 is the 2.1 levels after a change in
+# metal, with constraints and settings of its own, and is handed off as 2.1
+# is. make handoff builds every key of HANDOFF_LEVELS, make handoff-KEY one
+# key and make handoff-RELEASE the keys of one release.
+HANDOFF_KEYS := rcf_slice beckum_rcf beckum_rcf_1_1 rcf_slice_2_0 beckum_rcf_2_0 rcf_slice_2_1 beckum_rcf_2_1 rcf_slice_2_2 beckum_rcf_2_2
 HANDOFF_LEVELS ?= $(HANDOFF_KEYS)
 HANDOFF_TOP_beckum_rcf_1_1 := beckum_rcf
 HANDOFF_TOP_rcf_slice_2_0 := rcf_slice
 HANDOFF_TOP_beckum_rcf_2_0 := beckum_rcf
 HANDOFF_TOP_rcf_slice_2_1 := rcf_slice
 HANDOFF_TOP_beckum_rcf_2_1 := beckum_rcf
+HANDOFF_TOP_rcf_slice_2_2 := rcf_slice
+HANDOFF_TOP_beckum_rcf_2_2 := beckum_rcf
 HANDOFF_RELEASED_beckum_rcf_1_1 := beckum_rcf
 HANDOFF_SDC_rcf_slice_2_0 := rcf_slice_2_0
 HANDOFF_SDC_beckum_rcf_2_0 := beckum_rcf_2_0
 HANDOFF_SDC_rcf_slice_2_1 := rcf_slice_2_1
 HANDOFF_SDC_beckum_rcf_2_1 := beckum_rcf_2_1
+HANDOFF_SDC_rcf_slice_2_2 := rcf_slice_2_2
+HANDOFF_SDC_beckum_rcf_2_2 := beckum_rcf_2_2
 handoff_top = $(or $(HANDOFF_TOP_$(1)),$(1))
 handoff_sdc = $(or $(HANDOFF_SDC_$(1)),$(call handoff_top,$(1)))
 
 # The ECO leaves no database of the router, so its views are written from
 # its routed DEF. The 2.0 and 2.1 levels repair hold once more after the
-# router, so theirs are written from their final DEF too.
-HANDOFF_FROM_DEF := beckum_rcf_1_1 rcf_slice_2_0 beckum_rcf_2_0 rcf_slice_2_1 beckum_rcf_2_1
+# router, so theirs are written from their final DEF too, and so are the
+# 2.2 levels' after their change.
+HANDOFF_FROM_DEF := beckum_rcf_1_1 rcf_slice_2_0 beckum_rcf_2_0 rcf_slice_2_1 beckum_rcf_2_1 rcf_slice_2_2 beckum_rcf_2_2
 
 # The top is timed with the slice's views from its own layout, as in the
 # sign-off. CORNER in a library name stands for each corner in turn.
@@ -56,10 +62,18 @@ HANDOFF_BLOCK_VIEWS_rcf_slice_2_1 :=
 HANDOFF_BLOCK_LIBS_rcf_slice_2_1 :=
 HANDOFF_BLOCK_VIEWS_beckum_rcf_2_1 := build/rcf_slice_2_1/rcf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),build/rcf_slice_2_1/rcf_slice_$(corner).lib)
 HANDOFF_BLOCK_LIBS_beckum_rcf_2_1 := build/rcf_slice_2_1/rcf_slice_CORNER.lib
+HANDOFF_BLOCK_VIEWS_rcf_slice_2_2 :=
+HANDOFF_BLOCK_LIBS_rcf_slice_2_2 :=
+HANDOFF_BLOCK_VIEWS_beckum_rcf_2_2 := build/rcf_slice_2_2/rcf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),build/rcf_slice_2_2/rcf_slice_$(corner).lib)
+HANDOFF_BLOCK_LIBS_beckum_rcf_2_2 := build/rcf_slice_2_2/rcf_slice_CORNER.lib
 
 # The 2.1 settings source those of 2.0.
 HANDOFF_SETTINGS_rcf_slice_2_1 := flow/rcf_slice_2_0/settings.tcl
 HANDOFF_SETTINGS_beckum_rcf_2_1 := flow/beckum_rcf_2_0/settings.tcl
+
+# The 2.2 settings source those of 2.1.
+HANDOFF_SETTINGS_rcf_slice_2_2 := flow/rcf_slice_2_0/settings.tcl flow/rcf_slice_2_1/settings.tcl
+HANDOFF_SETTINGS_beckum_rcf_2_2 := flow/beckum_rcf_2_0/settings.tcl flow/beckum_rcf_2_1/settings.tcl
 
 handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/final_$(corner).spef)
 
@@ -148,6 +162,8 @@ HANDOFF_LAYOUT_rcf_slice_2_0 := rcf_slice_2_0
 HANDOFF_LAYOUT_beckum_rcf_2_0 := beckum_rcf_2_0
 HANDOFF_LAYOUT_rcf_slice_2_1 := rcf_slice_2_1
 HANDOFF_LAYOUT_beckum_rcf_2_1 := beckum_rcf_2_1
+HANDOFF_LAYOUT_rcf_slice_2_2 := rcf_slice_2_2
+HANDOFF_LAYOUT_beckum_rcf_2_2 := beckum_rcf_2_2
 handoff_layout = $(or $(HANDOFF_LAYOUT_$(1)),$(call handoff_top,$(1)))
 
 define handoff_database_rule
@@ -208,6 +224,7 @@ HANDOFF_BOUNDED_beckum_rcf := core_rst_n host_rst_n
 HANDOFF_BOUNDED_beckum_rcf_1_1 := $(HANDOFF_BOUNDED_beckum_rcf)
 HANDOFF_BOUNDED_beckum_rcf_2_0 := $(HANDOFF_BOUNDED_beckum_rcf)
 HANDOFF_BOUNDED_beckum_rcf_2_1 := $(HANDOFF_BOUNDED_beckum_rcf)
+HANDOFF_BOUNDED_beckum_rcf_2_2 := $(HANDOFF_BOUNDED_beckum_rcf)
 TOP_CLOCK_PORTS := cclk c2clk rclk0 rclk1 hclk tclk
 
 define view_check_recipe
@@ -219,19 +236,21 @@ endef
 
 # The slice's model is judged inside each routed top that it is handed off
 # with: that of 1.0 for its own hand-off, and that of 1.1 again for the
-# 1.1 hand-off, into the 1.1 key's folders. The 2.0 and 2.1 slices are
-# each judged inside their own release's top for their own hand-off. The
+# 1.1 hand-off, into the 1.1 key's folders. The 2.0, 2.1 and 2.2 slices
+# are each judged inside their own release's top for their own hand-off. The
 # flat top takes its own parasitics, then the slice's under each instance.
 HANDOFF_SLICE_MODEL_beckum_rcf := $(HANDOFF_WORK)/rcf_slice/model $(HANDOFF_CHECKS)/rcf_slice/model rcf_slice_model
 HANDOFF_SLICE_MODEL_beckum_rcf_1_1 := $(HANDOFF_WORK)/beckum_rcf_1_1/slice_model $(HANDOFF_CHECKS)/beckum_rcf_1_1/slice_model \
     beckum_rcf_1_1_slice_model
 HANDOFF_SLICE_MODEL_beckum_rcf_2_0 := $(HANDOFF_WORK)/rcf_slice_2_0/model $(HANDOFF_CHECKS)/rcf_slice_2_0/model rcf_slice_2_0_model
 HANDOFF_SLICE_MODEL_beckum_rcf_2_1 := $(HANDOFF_WORK)/rcf_slice_2_1/model $(HANDOFF_CHECKS)/rcf_slice_2_1/model rcf_slice_2_1_model
-HANDOFF_TOP_KEYS := beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0 beckum_rcf_2_1
+HANDOFF_SLICE_MODEL_beckum_rcf_2_2 := $(HANDOFF_WORK)/rcf_slice_2_2/model $(HANDOFF_CHECKS)/rcf_slice_2_2/model rcf_slice_2_2_model
+HANDOFF_TOP_KEYS := beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0 beckum_rcf_2_1 beckum_rcf_2_2
 HANDOFF_SLICE_KEY_beckum_rcf := rcf_slice
 HANDOFF_SLICE_KEY_beckum_rcf_1_1 := rcf_slice
 HANDOFF_SLICE_KEY_beckum_rcf_2_0 := rcf_slice_2_0
 HANDOFF_SLICE_KEY_beckum_rcf_2_1 := rcf_slice_2_1
+HANDOFF_SLICE_KEY_beckum_rcf_2_2 := rcf_slice_2_2
 
 handoff_flat_spefs = build/$(1)/final_$(2).spef $(foreach slice,$(HANDOFF_SLICES),$(slice) build/$(3)/final_$(2).spef)
 
@@ -313,6 +332,10 @@ HANDOFF_CLOCKS_rcf_slice_2_1 := $(HANDOFF_CLOCKS_rcf_slice)
 HANDOFF_ARCLESS_rcf_slice_2_1 := $(HANDOFF_ARCLESS_rcf_slice)
 HANDOFF_CLOCKS_beckum_rcf_2_1 := $(HANDOFF_CLOCKS_beckum_rcf)
 HANDOFF_ARCLESS_beckum_rcf_2_1 := $(HANDOFF_ARCLESS_beckum_rcf)
+HANDOFF_CLOCKS_rcf_slice_2_2 := $(HANDOFF_CLOCKS_rcf_slice)
+HANDOFF_ARCLESS_rcf_slice_2_2 := $(HANDOFF_ARCLESS_rcf_slice)
+HANDOFF_CLOCKS_beckum_rcf_2_2 := $(HANDOFF_CLOCKS_beckum_rcf)
+HANDOFF_ARCLESS_beckum_rcf_2_2 := $(HANDOFF_ARCLESS_beckum_rcf)
 
 define handoff_arcs_rule
 $(HANDOFF_CHECKS)/$(1)/arcs.pass: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(corner).lib) build/$(1)/final.v scripts/view_check.py
@@ -346,16 +369,20 @@ endef
 $(foreach key,$(HANDOFF_KEYS),$(if $(HANDOFF_RELEASED_$(key)),\
   $(eval $(call handoff_release_rule,$(key),$(call handoff_top,$(key)),$(HANDOFF_RELEASED_$(key))))))
 
-# RELEASES 2.0 AND 2.1 AGAINST THE RELEASED LEVELS
+# RELEASES 2.0, 2.1 AND 2.2 AGAINST THE RELEASED LEVELS
 # Each is a new layout behind the same boundary. The 2.0 top must keep the
 # pins of the 1.1 top with their layers and shapes, its pin order and its
 # outline, and the 2.0 slice those of the 1.0 slice. Each 2.1 level must
-# keep those of its 2.0 level in the same way. Nothing inside is compared,
-# since the levels are placed and routed anew.
+# keep those of its 2.0 level in the same way, and each 2.2 level those of
+# its 2.1 level. Nothing inside is compared here, since 2.0 and 2.1 are
+# placed and routed anew. The 2.2 layers are compared with 2.1's by the
+# mask list of the 2.2 checks.
 HANDOFF_KEEPS_rcf_slice_2_0 := rcf_slice
 HANDOFF_KEEPS_beckum_rcf_2_0 := beckum_rcf_1_1
 HANDOFF_KEEPS_rcf_slice_2_1 := rcf_slice_2_0
 HANDOFF_KEEPS_beckum_rcf_2_1 := beckum_rcf_2_0
+HANDOFF_KEEPS_rcf_slice_2_2 := rcf_slice_2_1
+HANDOFF_KEEPS_beckum_rcf_2_2 := beckum_rcf_2_1
 
 define handoff_keep_rule
 $(HANDOFF_CHECKS)/$(1)/release.pass: $(HANDOFF)/$(1)/$(2).lef $(HANDOFF)/$(3)/$(2).lef $(HANDOFF_WORK)/$(1)/files.done \
@@ -368,15 +395,39 @@ endef
 $(foreach key,$(HANDOFF_KEYS),$(if $(HANDOFF_KEEPS_$(key)),\
   $(eval $(call handoff_keep_rule,$(key),$(call handoff_top,$(key)),$(HANDOFF_KEEPS_$(key))))))
 
+# MODELS OF 2.2 AGAINST 2.1
+# A change in metal moves the timing of the paths it touches, so each 2.2
+# model is compared with its 2.1 model arc by arc at every port and corner.
+# The comparison reports every change and fails only on a model that it
+# cannot read or compare.
+HANDOFF_COMPARES_rcf_slice_2_2 := rcf_slice_2_1
+HANDOFF_COMPARES_beckum_rcf_2_2 := beckum_rcf_2_1
+
+define handoff_models_rule
+$(HANDOFF_CHECKS)/$(1)/models.pass: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(corner).lib $(HANDOFF)/$(3)/$(2)_$(corner).lib) \
+    scripts/compare_models.py
+	mkdir -p $$(@D)
+	python3 scripts/compare_models.py --name $(1) --cell $(2) --labels 2.1 2.2 --corners $(HANDOFF_CORNERS) \
+	  --reference '$(HANDOFF)/$(3)/$(2)_{corner}.lib' --model '$(HANDOFF)/$(1)/$(2)_{corner}.lib' \
+	  --report $$(@D)/models.txt --tables $$(@D)/models.csv > $$(@D)/models.log 2>&1 || { tail -20 $$(@D)/models.log; exit 1; }
+	tail -1 $$(@D)/models.txt
+	touch $$@
+endef
+$(foreach key,$(HANDOFF_KEYS),$(if $(HANDOFF_COMPARES_$(key)),\
+  $(eval $(call handoff_models_rule,$(key),$(call handoff_top,$(key)),$(HANDOFF_COMPARES_$(key))))))
+
 # TARGETS
 # A 1.1 hand-off needs the 1.0 top's abstract and the slice's views, and a
-# 2.0 or 2.1 hand-off the abstract and pin table of the level that it
-# replaces, which make builds for them whatever HANDOFF_LEVELS holds.
+# hand-off of 2.0 or later the abstract and pin table of the level that it
+# replaces, and for 2.2 its models, which make builds for them whatever
+# HANDOFF_LEVELS holds.
 HANDOFF_MORE_beckum_rcf_1_1 := $(HANDOFF_CHECKS)/beckum_rcf_1_1/slice_model.pass $(HANDOFF_CHECKS)/beckum_rcf_1_1/release.pass
 HANDOFF_MORE_rcf_slice_2_0 := $(HANDOFF_CHECKS)/rcf_slice_2_0/release.pass
 HANDOFF_MORE_beckum_rcf_2_0 := $(HANDOFF_CHECKS)/beckum_rcf_2_0/release.pass
 HANDOFF_MORE_rcf_slice_2_1 := $(HANDOFF_CHECKS)/rcf_slice_2_1/release.pass
 HANDOFF_MORE_beckum_rcf_2_1 := $(HANDOFF_CHECKS)/beckum_rcf_2_1/release.pass
+HANDOFF_MORE_rcf_slice_2_2 := $(HANDOFF_CHECKS)/rcf_slice_2_2/release.pass $(HANDOFF_CHECKS)/rcf_slice_2_2/models.pass
+HANDOFF_MORE_beckum_rcf_2_2 := $(HANDOFF_CHECKS)/beckum_rcf_2_2/release.pass $(HANDOFF_CHECKS)/beckum_rcf_2_2/models.pass
 
 handoff_targets = $(HANDOFF_WORK)/$(1)/files.done $(HANDOFF)/$(1)/$(2).lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(corner).lib) \
@@ -384,12 +435,13 @@ handoff_targets = $(HANDOFF_WORK)/$(1)/files.done $(HANDOFF)/$(1)/$(2).lef \
     $(HANDOFF_CHECKS)/$(1)/gds.pass $(HANDOFF_CHECKS)/$(1)/lef.pass $(HANDOFF_CHECKS)/$(1)/arcs.pass $(HANDOFF_CHECKS)/$(1)/model.pass \
     $(HANDOFF_MORE_$(1))
 
-.PHONY: handoff handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 $(addprefix handoff-,$(HANDOFF_KEYS))
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-2.2 $(addprefix handoff-,$(HANDOFF_KEYS))
 handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 handoff-1.0: handoff-rcf_slice handoff-beckum_rcf
 handoff-1.1: handoff-beckum_rcf_1_1
 handoff-2.0: handoff-rcf_slice_2_0 handoff-beckum_rcf_2_0
 handoff-2.1: handoff-rcf_slice_2_1 handoff-beckum_rcf_2_1
+handoff-2.2: handoff-rcf_slice_2_2 handoff-beckum_rcf_2_2
 $(foreach key,$(HANDOFF_KEYS),$(eval handoff-$(key): $(call handoff_targets,$(key),$(call handoff_top,$(key)))))
 
 # BAD INPUTS

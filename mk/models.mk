@@ -1,9 +1,10 @@
 # TIMING MODELS ACROSS RELEASES
-# The models of releases 1.1 and 2.0 are compared with release 1.0's, and
-# those of 2.1 with 2.0's, arc by arc at every port and corner, into
-# build/checks/models/KEY/. The targets read the hand-off models as they
-# stand and never build them, since a rule on them would rebuild the 1.0
-# layouts by date. A missing model fails the comparison.
+# The models of releases 1.1 and 2.0 are compared with release 1.0's,
+# those of 2.1 with 2.0's and those of 2.2 with 2.1's, arc by arc at every
+# port and corner, into build/checks/models/KEY/. The targets read the
+# hand-off models as they stand and never build them, since a rule on them
+# would rebuild the 1.0 layouts by date. A missing model fails the
+# comparison.
 MODEL_COMPARE := build/checks/models
 MODEL_CORNERS := slow typ fast
 
@@ -21,8 +22,8 @@ python3 scripts/compare_models.py --name $(1) --cell $(2) --labels $(4) $(5) --c
 tail -1 $(MODEL_COMPARE)/$(1)/report.txt
 endef
 
-.PHONY: model-compare model-compare-1.1 model-compare-2.0 model-compare-2.1
-model-compare: model-compare-1.1 model-compare-2.0 model-compare-2.1
+.PHONY: model-compare model-compare-1.1 model-compare-2.0 model-compare-2.1 model-compare-2.2
+model-compare: model-compare-1.1 model-compare-2.0 model-compare-2.1 model-compare-2.2
 
 model-compare-1.1:
 	$(call model_compare,beckum_rcf_1_1,beckum_rcf,beckum_rcf,1.0,1.1)
@@ -34,6 +35,10 @@ model-compare-2.0:
 model-compare-2.1:
 	$(call model_compare,beckum_rcf_2_1,beckum_rcf,beckum_rcf_2_0,2.0,2.1)
 	$(call model_compare,rcf_slice_2_1,rcf_slice,rcf_slice_2_0,2.0,2.1)
+
+model-compare-2.2:
+	$(call model_compare,beckum_rcf_2_2,beckum_rcf,beckum_rcf_2_1,2.1,2.2)
+	$(call model_compare,rcf_slice_2_2,rcf_slice,rcf_slice_2_1,2.1,2.2)
 
 # BAD INPUT
 # A model cut short inside a timing group must stop the comparison.
