@@ -79,20 +79,23 @@ early-beckum_rcf: build/beckum_rcf/synth.v
 	signoff run signoff/beckum_rcf.toml --early build/beckum_rcf/synth.v --out $(RUNS)/beckum_rcf-early
 
 # A release run passes SIGNOFF_FLAGS=--release, under which nothing may be
-# open. The 1.0 levels are built first. The 1.1 top and the levels of 2.0
-# and 2.1 are built inside the recipe, so that a failed ECO or a failed
+# open. The 1.0 levels are built first. The 1.1 top and the levels of 2.0,
+# 2.1 and 2.2 are built inside the recipe, so that a failed ECO or a failed
 # build of a later release leaves its own sign-offs to fail and the rest to
-# run. The configurations are judged in turn, each slice before the tops
-# that hold it, because a top's run reads its slice's report from the
-# folder beside its own. The 2.1 power table is read from the 2.1 runs
+# run. Release 2.2 is changed in metal on the routed 2.1 levels, so it is
+# built after 2.1 and not started when 2.1 failed to build, which would only
+# start 2.1 again. The configurations are judged in turn, each slice before
+# the tops that hold it, because a top's run reads its slice's report from
+# the folder beside its own. The 2.1 power table is read from the 2.1 runs
 # behind them. The project's checks on every layout and the hand-off views
 # of every release follow, one release at a time. The checks and views of
-# 2.0 or 2.1 are not started after a failed build of that release, which
-# would only start it again, and count as failed. Each part runs whatever
-# the one before it found, so that one call gives the whole verdict, and
-# the call fails if any part failed.
+# 2.0, 2.1 or 2.2 are not started after a failed build of that release,
+# which would only start it again, and count as failed. Each part runs
+# whatever the one before it found, so that one call gives the whole
+# verdict, and the call fails if any part failed.
 SIGNOFF_RUNS := rcf_slice:rcf_slice beckum_rcf:beckum_rcf beckum_rcf_1_1:beckum_rcf-1.1 rcf_slice_2_0:rcf_slice-2.0 \
-    beckum_rcf_2_0:beckum_rcf-2.0 rcf_slice_2_1:rcf_slice-2.1 beckum_rcf_2_1:beckum_rcf-2.1
+    beckum_rcf_2_0:beckum_rcf-2.0 rcf_slice_2_1:rcf_slice-2.1 beckum_rcf_2_1:beckum_rcf-2.1 rcf_slice_2_2:rcf_slice-2.2 \
+    beckum_rcf_2_2:beckum_rcf-2.2
 
 signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds $(call final_timing_reports,$(level)))
 	status=0; \
@@ -101,6 +104,13 @@ signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds $(call final_timing_
 	$(MAKE) --no-print-directory release-2.0 || { status=1; built_2_0=0; }; \
 	built_2_1=1; \
 	$(MAKE) --no-print-directory release-2.1 || { status=1; built_2_1=0; }; \
+	built_2_2=0; \
+	if [ $$built_2_1 = 1 ]; then \
+	  built_2_2=1; \
+	  $(MAKE) --no-print-directory release-2.2 || { status=1; built_2_2=0; }; \
+	else \
+	  echo "FAIL: release 2.1 did not build, so release 2.2 was not started"; \
+	fi; \
 	for run in $(SIGNOFF_RUNS); do \
 	  signoff run signoff/$${run%%:*}.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(RUNS)/$${run#*:} || status=1; \
 	done; \
@@ -121,20 +131,28 @@ signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds $(call final_timing_
 	else \
 	  echo "FAIL: release 2.1 did not build, so its checks and hand-off views were not run"; \
 	fi; \
+	if [ $$built_2_2 = 1 ]; then \
+	  $(MAKE) --no-print-directory -k checks-2.2 handoff-2.2 || status=1; \
+	else \
+	  echo "FAIL: release 2.2 did not build, so its checks and hand-off views were not run"; \
+	fi; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Release 2.1 first: its bench, its slice through legal placement with
-# its own checks, the proof of that netlist, and the early runs of both
-# 2.1 levels. Then the same for 2.0 without its bench, and for 1.0. The
-# 2.0 bench is left out to keep the run near 20 minutes, because the 2.1
-# bench runs the same testbench on the 2.0 sources with the 2.1 patches
-# on top, at the same period. The 1.0 bench stays, since only it runs the
-# unpatched sources. make bench-2.0 and make bench-1.1 run the benches
-# left out.
+# The 2.2 bench first, on both 2.2 levels. Release 2.2 changes the routed
+# 2.1 levels in metal, which a clean clone does not have, so its layout is
+# left to make signoff. Then release 2.1: its slice through legal placement
+# with its own checks, the proof of that netlist, and the early runs of
+# both 2.1 levels. Then the same for 2.0, and for 1.0 with its bench. The
+# 2.1 and 2.0 benches are left out to keep the run near 20 minutes,
+# because the 2.2 bench runs the same testbench on the 2.1 sources with
+# the 2.2 patches on top, at the same period, and the 2.1 sources hold the
+# 2.0 patches. The 1.0 bench stays, since only it runs the unpatched
+# sources. make bench-2.1, make bench-2.0 and make bench-1.1 run the
+# benches left out.
 .PHONY: ci
 ci:
-	$(MAKE) RUNS=build/ci bench-2.1
+	$(MAKE) RUNS=build/ci bench-2.2
 	$(MAKE) place-slice-2.1
 	$(MAKE) equiv-placed-2.1
 	$(MAKE) RUNS=build/ci early-2.1
