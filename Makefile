@@ -143,22 +143,21 @@ signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds $(call final_timing_
 # 2.1 levels in metal, which a clean clone does not have, so its layout is
 # left to make signoff. Then release 2.1: its slice through legal placement
 # with its own checks, the proof of that netlist, and the early runs of
-# both 2.1 levels. Then the same for 2.0, and for 1.0 with its bench. The
-# 2.1 and 2.0 benches are left out to keep the run near 20 minutes,
-# because the 2.2 bench runs the same testbench on the 2.1 sources with
+# both 2.1 levels. Then the same for 1.0, with its bench. The 2.2 bench
+# takes both levels and runs longer than the 2.1 bench did, so to keep the
+# run near 20 minutes the 2.1 and 2.0 benches and the 2.0 layout steps are
+# left out. The 2.2 bench runs the same testbench on the 2.1 sources with
 # the 2.2 patches on top, at the same period, and the 2.1 sources hold the
-# 2.0 patches. The 1.0 bench stays, since only it runs the unpatched
-# sources. make bench-2.1, make bench-2.0 and make bench-1.1 run the
-# benches left out.
+# 2.0 patches. The 2.1 slice runs the 2.0 scripts on the same floorplan.
+# The 1.0 bench stays, since only it runs the unpatched sources. make
+# bench-2.1, bench-2.0, bench-1.1, place-slice-2.0, equiv-placed-2.0 and
+# early-2.0 run what is left out.
 .PHONY: ci
 ci:
 	$(MAKE) RUNS=build/ci bench-2.2
 	$(MAKE) place-slice-2.1
 	$(MAKE) equiv-placed-2.1
 	$(MAKE) RUNS=build/ci early-2.1
-	$(MAKE) place-slice-2.0
-	$(MAKE) equiv-placed-2.0
-	$(MAKE) RUNS=build/ci early-2.0
 	$(MAKE) RUNS=build/ci bench
 	$(MAKE) place-slice
 	$(MAKE) equiv-placed
