@@ -296,8 +296,9 @@ check-cases: $(CELL_MODELS) check-cases-beckum_rcf_1_1
 
 # Release 2.2's cases read the 2.1 slice as built, so they run with the 2.2
 # checks: the mask list's, and a spare moved by a site against the released
-# DEF, which must fail, and one spare input moved from its tie to rst_n,
-# which must pass with that spare listed.
+# DEF, which must fail, one spare input moved from its tie to rst_n, which
+# must pass with that spare listed, and a used spare with an input taken off
+# its tie and left open, which must fail.
 SPARE_CASES_2_2 := build/checks/spare-cases-2.2
 
 .PHONY: cases-2.2 spare-cases-2.2
@@ -317,6 +318,11 @@ spare-cases-2.2: build/rcf_slice_2_1/final.def scripts/spare_cells.tcl flow/rcf_
 	  $(PNR) scripts/spare_cells.tcl > $(SPARE_CASES_2_2)/used.out 2>&1 || { tail -20 $(SPARE_CASES_2_2)/used.out; exit 1; }
 	grep -q '^  used spare_0_10_inv_1 .*A=rst_n' $(SPARE_CASES_2_2)/used/report.txt
 	@echo "spare_used: passed with its spare listed"
+	sed -e 's/ ( spare_0_2_mux2_1 S )//' -e 's/^\( *\)( spare_0_2_mux2_1 A0 ) /\1/' \
+	  -e 's/^\( *- rst_n ( PIN rst_n )\)/\1 ( spare_0_2_mux2_1 A0 )/' $(SPARE_CASES_2_2)/used_spare.def > $(SPARE_CASES_2_2)/open_input.def
+	test "$$(diff $(SPARE_CASES_2_2)/used_spare.def $(SPARE_CASES_2_2)/open_input.def | grep -c '^>')" -eq 3
+	$(call expect_failure,LEVEL=rcf_slice_2_1 OUT=$(SPARE_CASES_2_2)/open DATABASE=$(SPARE_CASES_2_2)/open_input.def REFERENCE=$< \
+	  $(PNR) scripts/spare_cells.tcl,spare_open_input,FAIL: spare_0_2_mux2_1/S of a used spare is open)
 
 $(CASES)/scan_shift/pass: tests/cases/scan_stuck_flop.v $(SCAN_SHIFT_INPUTS)
 	$(call scan_shift_recipe,tests/cases/scan_stuck_flop.v,,)

@@ -210,7 +210,16 @@ dict for {group insts} $groups {
     if {[$master findMTerm SCD] ne "NULL"} {
       lappend failures "$inst_name is a scan flop"
     }
-    if {[$master getName] eq $tie_master || [dict exists $used $inst_name]} {
+    if {[dict exists $used $inst_name]} {
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT" && [$iterm getNet] eq "NULL"} {
+          lappend failures "$inst_name/[$mterm getName] of a used spare is open"
+        }
+      }
+      continue
+    }
+    if {[$master getName] eq $tie_master} {
       continue
     }
     foreach iterm [$inst getITerms] {
