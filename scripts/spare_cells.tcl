@@ -163,10 +163,19 @@ if {[info exists ::env(REFERENCE)] && $::env(REFERENCE) ne ""} {
   }
 
   # A spare is used when a pin of its own reaches a net other than a tie
-  # net of its group, or its output has a load.
+  # net of its group, or its output has a load. A tie cell is used when its
+  # net reaches logic, as a constant of the change.
   dict for {group insts} $groups {
     foreach inst $insts {
       if {[[$inst getMaster] getName] eq $tie_master} {
+        set net [[$inst findITerm [lindex $tie_low 1]] getNet]
+        if {$net ne "NULL"} {
+          foreach iterm [$net getITerms] {
+            if {![string match spare_* [[$iterm getInst] getName]]} {
+              dict set used [$inst getName] $inst
+            }
+          }
+        }
         continue
       }
       foreach iterm [$inst getITerms] {
@@ -266,9 +275,11 @@ dict for {group insts} $groups {
       lappend failures "tie net [$net getName] has $loads loads and [llength [$net getBTerms]] ports"
     }
     foreach iterm [$net getITerms] {
-      if {![string match spare_${group}_* [[$iterm getInst] getName]]} {
-        lappend failures "tie net [$net getName] reaches [[$iterm getInst] getName]"
+      set load [[$iterm getInst] getName]
+      if {[string match spare_${group}_* $load] || ([dict exists $used [$inst getName]] && ![string match spare_* $load])} {
+        continue
       }
+      lappend failures "tie net [$net getName] reaches $load"
     }
   }
 }
@@ -303,6 +314,13 @@ if {[info exists reference]} {
       if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
         set net [$iterm getNet]
         lappend pins "[[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "open" : [$net getName]}]"
+        if {$net ne "NULL" && [[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $tie_master]} {
+          foreach load [$net getITerms] {
+            if {![string match spare_* [[$load getInst] getName]]} {
+              lappend pins "to [[$load getInst] getName]/[[$load getMTerm] getName]"
+            }
+          }
+        }
       }
     }
     puts $report "  used $inst_name [join $pins { }]"
