@@ -74,21 +74,24 @@ $(foreach level,rcf_slice_2_2 beckum_rcf_2_2,$(foreach mode,$(MODES_2_2),$(forea
 final_timing_reports_2_2 = $(foreach mode,$(MODES_2_2),$(foreach corner,$(CORNERS_2_2),build/$(1)/reports/final_timing_$(mode)_$(corner).rpt))
 
 # SLICE VIEWS
-# As for 2.1, from the ECO's database, one corner a session. The views
-# leave scan_en free, as the hand-off views do, so that the top's own
-# timing and sign-off have an arc into each slice's scan_en pin.
+# From the ECO's database on its extracted wires, one corner a session, as
+# the 1.0 views were written. The 2.0 and 2.1 views came from placement
+# estimates, which read the long wires of the change up to 2 ns slow and
+# gave the 2.2 slice a minimum cclk period of 8.58 ns. The views leave
+# scan_en free, as the hand-off views do, so that the top's own timing and
+# sign-off have an arc into each slice's scan_en pin.
 $(SLICE_2_2)/abstract.sdc: constraints/rcf_slice_2_2_func.sdc
 	test "$$(grep -c '^set_case_analysis 0 \[get_ports scan_en\]$$' $<)" -eq 1
 	grep -v -e '^set_driving_cell' -e '^set_case_analysis 0 \[get_ports scan_en\]$$' $< > $@
 
-$(SLICE_2_2)/views.stamp: $(SLICE_2_2)/1_eco.odb $(SLICE_2_2)/final.spef $(SLICE_2_2)/abstract.sdc flow/rcf_slice/abstract.tcl \
+$(SLICE_2_2)/views.stamp: $(SLICE_2_2)/1_eco.odb $(SLICE_2_2)/final.spef $(SLICE_2_2)/abstract.sdc flow/rcf_slice/abstract_routed.tcl \
     $(SETTINGS_2_2_rcf_slice_2_2) FORCE
 	$(stamp_recipe)
 
 $(VIEWS_2_2_beckum_rcf_2_2) &: $(SLICE_2_2)/views.stamp
 	for corner in $(CORNERS_2_2); do \
 	  LEVEL=rcf_slice_2_2 CORNERS=$$corner ABSTRACT_FROM=1_eco SDC=$(SLICE_2_2)/abstract.sdc THREADS=$(THREADS) \
-	    $(PNR) flow/rcf_slice/abstract.tcl > $(SLICE_2_2)/abstract_$$corner.log 2>&1 || { tail -20 $(SLICE_2_2)/abstract_$$corner.log; exit 1; }; \
+	    $(PNR) flow/rcf_slice/abstract_routed.tcl > $(SLICE_2_2)/abstract_$$corner.log 2>&1 || { tail -20 $(SLICE_2_2)/abstract_$$corner.log; exit 1; }; \
 	done
 
 # GDS
