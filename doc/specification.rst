@@ -1448,12 +1448,12 @@ The change in gates
 
 The RTL ORs the value of ``PIN_FAIL`` into the read data at its address, beside the map and counter terms of the other select registers, and each bit does the same to its 2.1 value. The equivalence checks compare next states from any state of those registers, so a gate that put the bit in place of the 2.1 value, which is 0 at that address in every state that the slice reaches, would fail them. Where the last gate of a bit's 2.1 path has an input with slack, the term goes into that input and stays off the late one. Bits 4 and 6 end in a NAND gate, and bit 0 in an OR-AND-invert gate, whose input C, D or B1 is pulled low by the term through a multiplexer with one input on a tie net. The ID's address reaches bit 0 through input B1 of one AND-OR-invert gate of the 2.1 slice, and that input is tied low, which drops the old 1 without a gate. Bit 1 takes the ID read and its ``PIN_FAIL`` term behind its 2.1 value.
 
-The top's change is three gates in one elbow group (``nor2``, ``nor2``, ``inv``): bit 0 of its read data is ORed with a read of ``TOP_ID``, decoded from the 2.1 nets of the bus read and of the address.
+The top's change is two ``nand2`` gates in two elbow groups. One decodes a read of ``TOP_ID`` from the 2.1 nets of the bus read and of the address, and the other ORs it into bit 0 of the read data from the complement of that bit's 2.1 next value. The 2.1 inverter that made the next value from its complement is left without a load, so its input is tied low and it becomes a spare.
 
 Spares, reach and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each group holds one ``mux2``, one ``a21oi`` and one ``a22oi``, so the gates of one bit cannot share a group. The plan therefore takes the spares for the gates on 2.1 timing paths first, nearest their pins and the bits with the least slack first, then the registers, each beside a group multiplexer that is still free so that its scan multiplexer stands next to it, and then the rest by type, nearest first. The change takes 67 spares in 13 of the slice's 26 groups (7 ``a21oi``, 5 ``a22oi``, 8 ``dfrbp``, 13 ``inv``, 13 ``mux2``, 5 ``nand2``, 16 ``nor2``) and three of one elbow group at the top. The gates on 2.1 paths sit 98 to 224 um from their pins, and a register's gates up to 478 um from the mean of the pins that they join, since the groups east of the read data registers run out of multiplexers. The project's spare reach run on the 2.2 levels gives every used spare's wire to each pin that it joins, and its timing run gives each spare's stage delay and worst setup slack at the slow corner.
+Each group holds one ``mux2``, one ``a21oi`` and one ``a22oi``, so the gates of one bit cannot share a group. The plan therefore takes the spares for the gates on 2.1 timing paths first, nearest their pins and the bits with the least slack first, then the registers, each beside a group multiplexer that is still free so that its scan multiplexer stands next to it, and then the rest by type, nearest first. The change takes 67 spares in 13 of the slice's 26 groups (7 ``a21oi``, 5 ``a22oi``, 8 ``dfrbp``, 13 ``inv``, 13 ``mux2``, 5 ``nand2``, 16 ``nor2``) and two of two elbow groups at the top. The gates on 2.1 paths sit 98 to 224 um from their pins, and a register's gates up to 478 um from the mean of the pins that they join, since the groups east of the read data registers run out of multiplexers. The project's spare reach run on the 2.2 levels gives every used spare's wire to each pin that it joins, and its timing run gives each spare's stage delay and worst setup slack at the slow corner.
 
 .. list-table:: Setup slack of the read data registers, func, slow corner (ns)
    :header-rows: 1
@@ -1545,4 +1545,4 @@ Each ``PIN_FAIL`` register joins the nearest ``cclk`` leaf that no clock gate or
 Scan
 ~~~~
 
-Every ``PIN_FAIL`` register is on a chain. Its group's multiplexer selects, under the ``SCE`` net of the scan register that follows it, between its functional next state and what fed that register's scan input, and the register's Q takes over that scan input. Each register stands in front of a scan register on its own clock leaf, so the shift path into the next register sees the skew of one leaf. The slice's chains grow from 1,391 and 1,390 flops to 1,393 and 1,396, 2,789 scan flops in all, and no flop is left off them.
+Every ``PIN_FAIL`` register is on a chain. A spare multiplexer selects, under the nearest ``scan_en`` net with room, between its functional next state and what fed the scan input of the scan register that it stands in front of, and the register's Q takes over that scan input. Each register stands in front of a scan register on its own clock leaf, so the shift path into the next register sees the skew of one leaf. The slice's chains grow from 1,391 and 1,390 flops to 1,394 and 1,395, 2,789 scan flops in all, and no flop is left off them (the project's scan shift check of the 2.2 slice).

@@ -460,3 +460,23 @@ fill. Each record below the table gives the causes and the report lines.
      -
      - 568,882 slice, 494,775 top
      - *Release 2.2 sources and testbench*
+   * - release 2.2 slice ECO, plans 1 to 6, ``make slice-2.2``
+     - slice 2.2
+     - ECO stage and final timing; plans 5 and 6 also ``--only equiv,rtl,frozen`` and a whole sign-off
+     - -1.427 to +0.252 (cclk, plan 2 to plan 5)
+     -
+     - +0.085 to +0.099
+     -
+     - 0 (each plan's detailed route)
+     - 341,938
+     - *Release 2.2 ECO*
+   * - release 2.2 slice ECO, plan 7, and the top's ECO, ``make release-2.2``
+     - slice 2.2, top 2.2
+     - sign-off (``--record``), ``make checks-2.2``
+     - +0.252 slice, +0.205 top
+     - 0
+     - +0.099 slice, +0.117 top
+     -
+     - 0
+     - 341,938 slice, 295,760 top
+     - *Release 2.2 ECO*

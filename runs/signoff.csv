@@ -59,6 +59,21 @@ beckum_rcf-2.1,setup_slack_ns,0.204915
 beckum_rcf-2.1,synth_cells,7368
 beckum_rcf-2.1,timed_endpoints,22683
 beckum_rcf-2.1,wire_length_um,1.57169e+06
+beckum_rcf-2.2,bench_cycles,12663
+beckum_rcf-2.2,bench_pin_compares_per_cycle,32
+beckum_rcf-2.2,cell_area_um2,295760
+beckum_rcf-2.2,core_area_um2,1.08487e+07
+beckum_rcf-2.2,die_area_um2,1.76698e+07
+beckum_rcf-2.2,excepted_endpoints,444
+beckum_rcf-2.2,exceptions,11
+beckum_rcf-2.2,hold_slack_ns,0.116778
+beckum_rcf-2.2,max_delays_ns,7
+beckum_rcf-2.2,period_ns,7.5
+beckum_rcf-2.2,power_mw,54.5904
+beckum_rcf-2.2,setup_slack_ns,0.140941
+beckum_rcf-2.2,synth_cells,7462
+beckum_rcf-2.2,timed_endpoints,22687
+beckum_rcf-2.2,wire_length_um,1.57232e+06
 rcf_slice,bench_cycles,12097
 rcf_slice,bench_pin_compares_per_cycle,32
 rcf_slice,cell_area_um2,341764
@@ -104,3 +119,18 @@ rcf_slice-2.1,setup_slack_ns,0.251683
 rcf_slice-2.1,synth_cells,16953
 rcf_slice-2.1,timed_endpoints,19544
 rcf_slice-2.1,wire_length_um,1.08711e+06
+rcf_slice-2.2,bench_cycles,12663
+rcf_slice-2.2,bench_pin_compares_per_cycle,32
+rcf_slice-2.2,cell_area_um2,341938
+rcf_slice-2.2,core_area_um2,1.23121e+06
+rcf_slice-2.2,die_area_um2,1.25083e+06
+rcf_slice-2.2,excepted_endpoints,42
+rcf_slice-2.2,exceptions,3
+rcf_slice-2.2,hold_slack_ns,0.098669
+rcf_slice-2.2,max_delays_ns,7
+rcf_slice-2.2,period_ns,7.5
+rcf_slice-2.2,power_mw,10.3544
+rcf_slice-2.2,setup_slack_ns,0.25171
+rcf_slice-2.2,synth_cells,16858
+rcf_slice-2.2,timed_endpoints,19576
+rcf_slice-2.2,wire_length_um,1.10951e+06

@@ -141,12 +141,12 @@ max = 64.0
 # on its spare cells. No cell may be added, removed, moved or resized, and
 # the base layers, pins and clock tree stay as released. The frozen layers
 # are those that the change leaves as they are, since it rewires Metal1 to
-# Metal4 and Via1 to Via3 (the mask list of 2.2).
+# Metal5 and Via1 to Via4 (the mask list of 2.2).
 [frozen]
 start = "build/beckum_rcf_2_1/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the new ID of release 2.2 is wired on the spare cells of the routed 2.1 layout"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the new ID of release 2.2 is wired on the spare cells of the routed 2.1 layout, and the 2.1 inverter that the change replaces is tied low as a spare"
 
 [[goal]]
 figure = "cells_added"
