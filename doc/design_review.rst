@@ -250,17 +250,17 @@ Release 2.2 adds ``PIN_FAIL`` to each slice and new IDs as a metal-only fix on t
      - The slice views that the top reads hold ``scan_en`` at 0 and carry no arc on it, so the 2.1 top's own timing and sign-off have no path into the slices' ``scan_en`` pins. Only flat timing and the repairs' bound cover that path.
      - serious
      - The 2.2 top is timed on slice views written with ``scan_en`` free, as the hand-off views are.
-     - open: the 2.2 top's whole sign-off on those views, with flat timing and the clock tree check across the block
+     - measured: the 2.2 top's own timing reaches ``u_slice3/scan_en`` with +1.212 ns of setup in ``shift`` at the slow corner, against the falling ``rclk`` edge in the slice's view, and flat timing across both 2.2 levels gives +1.264 ns in ``shift``; the clock tree check across the block keeps ``cclk`` at 0.564 ns against 0.8 ns, since the top's tree is frozen (``make checks-2.2``, *Release 2.2 ECO*)
    * - DR45
      - Every spare flop of 2.1 is a non-scan ``sg13g2_dfrbp_1``, so a register that a metal-only fix builds from spares is off the chains unless a spare ``sg13g2_mux2_1`` serves as its scan multiplexer. The eight ``PIN_FAIL`` bits of each slice are such registers.
      - minor
      - The fix's record lists every added flop that stays off the chains. A release that changes the base layers places ``sg13g2_sdfrbp_1`` as the spare flop, which joins a chain in metal alone (specification, section Spare cells).
-     - measured: 68.95 um2 for ``sg13g2_sdfrbp_1`` against 52.62 um2 for ``sg13g2_dfrbp_1`` (kit LEF), 849 um2 more for the slice's 52 spare flops; open: the 2.2 record's list of flops off the chains and the scan shift check on the 2.2 levels
+     - measured: 68.95 um2 for ``sg13g2_sdfrbp_1`` against 52.62 um2 for ``sg13g2_dfrbp_1`` (kit LEF), 849 um2 more for the slice's 52 spare flops; passed: the project's scan shift check on both 2.2 levels, with all eight ``PIN_FAIL`` registers on the slice's chains and none left off (``make checks-2.2``)
    * - DR46
      - The specification counted all 26 spare groups of the slice as in reach because its logic spreads over the whole slice, but the routed 2.1 slice holds almost no logic in its west part.
      - serious
      - Each group's distance to the nearest logic cell is measured on the routed levels, and the count in reach is corrected (specification, section Spare cells). A fix takes its groups among those near logic, and the same script measures the wires of the spares that it uses.
-     - measured: 25 of 26 slice groups within 200 um of logic and 18 within 50 um, all 27 elbow groups of the top within 200 um and 24 within 50 um (``make spare-reach-2.1`` on the released 2.1 layouts); the script fails on a level without spares and on an unknown or still tied used spare (``make spare-reach-cases``); open: the 2.2 levels with the list of used spares
+     - measured: 25 of 26 slice groups within 200 um of logic and 18 within 50 um, all 27 elbow groups of the top within 200 um and 24 within 50 um (``make spare-reach-2.1`` on the released 2.1 layouts); the script fails on a level without spares and on an unknown or still tied used spare (``make spare-reach-cases``); measured: the 2.2 levels with their used spares (``make spare-reach-2.2``)
    * - DR47
      - ``u_record_arbiter`` draws 2.82 mW in the 2.1 top against its budget line of 2.65 mW, and the rise over 2.0 was not traced.
      - minor
@@ -290,9 +290,9 @@ Release 2.2 adds ``PIN_FAIL`` to each slice and new IDs as a metal-only fix on t
      - The spare flops are not scan flops, and the groups near the read data registers hold too few multiplexers for both the read data and the registers' scan multiplexers.
      - minor
      - Each register takes a spare flop only in a group whose multiplexer is still free and uses it as its scan multiplexer, in front of a scan register on its own clock leaf. The scan check traces such a flop.
-     - measured: all eight registers on the chains, 1,393 and 1,396 flops (specification, section Release 2.2 ECO); open: the project's scan shift check on the 2.2 levels
+     - passed (the project's scan shift check of both 2.2 levels, with the slice's chains at 1,394 and 1,395 flops, ``make checks-2.2``)
    * - DR53
      - A new register on a clock leaf adds load to that leaf and can break the fanout limit of 8 or move the domain's skew.
      - minor
      - Each register joins an ungated ``cclk`` leaf with room under the limit and with a sink within 120 um, and a buffered ``rst_n`` net with room. A sink 179 um from its leaf broke the clock slew limit (*Release 2.2 ECO*, plan 6).
-     - open: the sign-off's ``clocks`` and ``electrical`` checks of the 2.2 slice, with the eight sinks as the frozen tree's only exceptions
+     - passed (the ``clocks``, ``electrical`` and ``frozen`` checks of the 2.2 slice's whole sign-off, with the eight sinks as the frozen tree's only exceptions; the project's clock tree check keeps the slice's ``cclk`` at 0.402 ns against 0.5 ns)
