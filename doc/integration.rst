@@ -945,6 +945,44 @@ What changes:
 
 A metal-only change can now use the spare groups: each is a set of cells in one place with its own tie cells, named ``spare_G_I_cell``, and ``scripts/spare_cells.tcl`` lists them from any layout of the level. ``make handoff`` builds the 2.1 views into ``build/handoff/rcf_slice_2_1/`` and ``build/handoff/beckum_rcf_2_1/`` under the same file names as those of earlier releases, and checks each one as it checks theirs. On the layouts described here every view check passed, both boundary checks included.
 
+Release 2.2
+-----------
+
+Release 2.2 is the routed 2.1 slice and top changed in their metal and via layers on the 2.1 spare cells, so the chip takes it where 2.1 sits and keeps 2.1's base masks (specification, section *Release 2.2 ECO*). Both 2.2 levels are signed off (``SIGNOFF PASS rcf_slice-2.2`` and ``beckum_rcf-2.2``).
+
+What stays as in 2.1:
+
+* Every layer below Metal1, the wells, active, poly, implants and contacts included, and every cell with its place, master and orientation. The project's mask list compares each 2.2 GDS with 2.1's layer by layer over the whole hierarchy and fails on any difference in those layers.
+* The module names, ports, pins, pin order and outlines of both levels, held to 2.1's by a check of each 2.2 abstract (``build/handoff/checks/KEY/release.txt``).
+* The function apart from the items below, the latency of 5 and 6 cycles, the periods (``cclk``, ``rclk0``, ``rclk1`` at 7.5 ns, ``c2clk`` at 15.0 ns) and the constraints: the 2.2 constraint files are 2.1's.
+* The supply grid and the power: 10.35 mW a slice and 54.59 mW for the block on the testbench's workload (2.1: 10.27 and 54.26 mW), within the 2.1 goals.
+
+What changes:
+
+.. list-table:: Release 2.2 against 2.1 at the block's boundary
+   :header-rows: 1
+
+   * - Item
+     - 2.1
+     - 2.2
+   * - Masks
+     - 
+     - eight new masks: Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3 and Via4; Metal1 and the top metals keep their 2.1 masks (``reports/mask_list.rpt`` of each 2.2 level, from ``make mask-list-2.2``)
+   * - Registers
+     - slice address 0x003 reads 0
+     - ``PIN_FAIL`` at slice address 0x003 (*Beckum-RCF interface*)
+   * - ``ID``
+     - slice 0x5C81, top 0xBEC2
+     - slice 0x5C82, top 0xBEC3
+   * - Timing models
+     - 236 arcs a slice corner and 685 at the top
+     - the 2.1 arcs, with the slice's ``pf_fail`` outputs up to 0.449 ns later from ``cclk`` at the slow corner, and four ``scan_en`` arcs more at the top, its setup and hold against the falling edges of ``rclk0`` and ``rclk1``, since the top's own views of the slices now leave ``scan_en`` free
+   * - Scan chains
+     - 
+     - the eight ``PIN_FAIL`` registers of each slice are on its chains, which hold 1,394 and 1,395 flops (1,391 and 1,390 in 2.1)
+
+The 2.2 top is timed on slice views written from the routed slice's extracted wires, where 2.0 and 2.1 used placement estimates. Its worst ``func`` setup path at the slow corner, into ``rclk0`` at a slice pin, reads +0.141 ns on them against +0.205 ns in 2.1, and flat timing across both 2.2 levels, which reads no view, gives +0.121 ns in ``func``. ``make handoff`` builds the 2.2 views into ``build/handoff/rcf_slice_2_2/`` and ``build/handoff/beckum_rcf_2_2/`` under the same file names as those of earlier releases, and checks each one as it checks theirs.
+
 Timing models across releases
 -----------------------------
 

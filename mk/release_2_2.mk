@@ -115,7 +115,9 @@ $(TOP_2_2)/final.gds: $(TOP_2_2)/gds.stamp
 .PHONY: slice-2.2 top-2.2 release-2.2
 slice-2.2: $(SLICE_2_2)/final.gds $(SLICE_2_2)/final.spef $(call final_timing_reports_2_2,rcf_slice_2_2) $(VIEWS_2_2_beckum_rcf_2_2)
 top-2.2: $(TOP_2_2)/final.gds $(TOP_2_2)/final.spef $(call final_timing_reports_2_2,beckum_rcf_2_2)
-release-2.2: slice-2.2 top-2.2
+# The sign-off of each 2.2 level also reads the 2.2 sources and their
+# synthesized netlist, which the change in metal itself does not need.
+release-2.2: sources-2.2 synth-2.2 slice-2.2 top-2.2
 
 # PICTURES
 doc/images/rcf_slice_2_2.png: $(SLICE_2_2)/final.def flow/picture.tcl
