@@ -473,10 +473,20 @@ fill. Each record below the table gives the causes and the report lines.
    * - release 2.2 slice ECO, plan 7, and the top's ECO, ``make release-2.2``
      - slice 2.2, top 2.2
      - sign-off (``--record``), ``make checks-2.2``
-     - +0.252 slice, +0.205 top
+     - +0.252 slice, +0.141 top
      - 0
      - +0.099 slice, +0.117 top
      -
      - 0
      - 341,938 slice, 295,760 top
      - *Release 2.2 ECO*
+   * - release run of nine configurations, clean clone of d2404c4, then both 2.2 sign-offs with ``--release`` at 39e517f on the same build
+     - all levels
+     - sign-off (``--release``), checks and hand-off of every release
+     - +0.252 slice 2.2, +0.141 top 2.2
+     - 0
+     - +0.099 slice 2.2, +0.117 top 2.2
+     -
+     - 0
+     -
+     - README, section Status; ``runs/release-2.2-signoff-excerpt.txt``
