@@ -948,7 +948,7 @@ A metal-only change can now use the spare groups: each is a set of cells in one 
 Release 2.2
 -----------
 
-Release 2.2 is the routed 2.1 slice and top changed in their metal and via layers on the 2.1 spare cells, so the chip takes it where 2.1 sits and keeps 2.1's base masks (specification, section *Release 2.2 ECO*). Both 2.2 levels pass their sign-offs with ``--release`` on the clean build of the release run (``SIGNOFF PASS rcf_slice-2.2`` and ``beckum_rcf-2.2``); the release run of all nine configurations has not yet passed in one call (README, section Status).
+Release 2.2 is the routed 2.1 slice and top changed in their metal and via layers on the 2.1 spare cells, so the chip takes it where 2.1 sits and keeps 2.1's base masks (specification, section *Release 2.2 ECO*). Release 2.2 is released at commit de70dfb: its release run of all nine configurations on a clean checkout gave ``SIGNOFF PASS`` for each, ``rcf_slice-2.2`` and ``beckum_rcf-2.2`` included, and passed every project check and hand-off view check (README, section Status).
 
 What stays as in 2.1:
 

@@ -490,3 +490,13 @@ fill. Each record below the table gives the causes and the report lines.
      - 0
      -
      - README, section Status; ``runs/release-2.2-signoff-excerpt.txt``
+   * - release run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean clone of de70dfb
+     - all nine configurations
+     - sign-off (``--release``), ``SIGNOFF PASS`` for each; project and hand-off checks of 1.0 to 2.2 passed; exit 0 in 3 h 32 min; databases and DEF equal the previous release run's
+     - +0.829, +0.364, +0.234, +0.160, +0.190, +0.252, +0.205, +0.252, +0.141 (in the order of the run)
+     - 0
+     - +0.068, +0.024, +0.059, +0.083, +0.104, +0.098, +0.117, +0.099, +0.117
+     -
+     - 0
+     -
+     - README, section Status; ``runs/release-2.2-signoff-excerpt.txt``
