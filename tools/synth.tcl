@@ -2,13 +2,19 @@ lassign $argv top file_list sdc out_dir threads blackboxes
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $threads
 
+# The level's SRAM master: the 512x32 unless the make include names another.
+set sram RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[info exists ::env(SYNTH_SRAM)] && $::env(SYNTH_SRAM) ne ""} {
+  set sram $::env(SYNTH_SRAM)
+}
+
 # LIBRARIES
 # The first Liberty file sets the units, so the SRAM's slow view comes last.
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/$sram.lef
 
 # CELL CHOICE
 # Scan flops are swapped in after the floorplan and clock gates come only
@@ -78,7 +84,7 @@ foreach clock [all_clocks] {
     set worst($clock) [expr {min($worst($clock), [get_property $pin slack_max])}]
   }
 }
-foreach macro [get_cells -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"] {
+foreach macro [get_cells -filter "ref_name == $sram"] {
   foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
     set port_name [get_property $pin name]
     set clock_pin [get_pins [get_full_name $macro]/[string index $port_name 0]_CLK]

@@ -12,11 +12,14 @@ SYNTH_BLACKBOXES_beckum_rcf := rcf_slice
 SYNTH_BLACKBOXES_rcf_slice_2_0 :=
 SYNTH_BLACKBOXES_beckum_rcf_2_0 := rcf_slice
 
+# A level whose SRAMs are not the 512x32 names its master in SYNTH_SRAM_level,
+# and its slow Liberty view in SRAM_LIB_SLOW_level for the equivalence proof.
+
 build/%/synth.v: build/%/synth.stamp
 	@mkdir -p $(@D)
 	printf '%s\n' $(call design_files,$*) > build/$*/rtl.f
 	rm -rf build/$*/stages
-	$(GATESYN) tools/synth.tcl $(call design_top,$*) build/$*/rtl.f constraints/$*_func.sdc build/$* $(THREADS) "$(SYNTH_BLACKBOXES_$*)" > build/$*/synth.log 2>&1 || { tail -20 build/$*/synth.log; exit 1; }
+	SYNTH_SRAM=$(SYNTH_SRAM_$*) $(GATESYN) tools/synth.tcl $(call design_top,$*) build/$*/rtl.f constraints/$*_func.sdc build/$* $(THREADS) "$(SYNTH_BLACKBOXES_$*)" > build/$*/synth.log 2>&1 || { tail -20 build/$*/synth.log; exit 1; }
 	grep -h "FLOW-040" build/$*/synth.log
 	cat build/$*/synth_count.txt
 
@@ -35,7 +38,7 @@ mkdir -p $(@D)/in
 cp -r build/$(1)/stages $(@D)/in/stages
 sed -z -e 's/\([(,][[:space:]]*\)scan_out[[:space:]]*,/\1/' -e 's/,\([[:space:]]*\)scan_out\([[:space:]]*)\)/\2/' $(2) \
     | sed -e 's/^\([[:space:]]*\)output\(.*[[:space:]]\)scan_out[[:space:]]*;/\1wire\2scan_out;/' > $(@D)/in/netlist.v
-$(GATESYN) ref --top $(call design_top,$(1)) --lib $(LIB_SLOW) --lib $(SRAM_LIB_SLOW) $(addprefix --blackbox ,$(SYNTH_BLACKBOXES_$(1))) \
+$(GATESYN) ref --top $(call design_top,$(1)) --lib $(LIB_SLOW) --lib $(or $(SRAM_LIB_SLOW_$(1)),$(SRAM_LIB_SLOW)) $(addprefix --blackbox ,$(SYNTH_BLACKBOXES_$(1))) \
     --remove-port scan_out --findings $(@D)/in/findings.txt -o $(@D)/in/ref.v \
     $(call design_files,$(1)) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
 printf '%s\n' \
@@ -44,7 +47,7 @@ printf '%s\n' \
     "  - ['in/netlist.v', 'in/ref.v.boxes']" \
     "verilog_design1_top: '$(call design_top,$(1))'" \
     "verilog_design2_top: '$(call design_top,$(1))'" \
-    "liberty_files: ['$(LIB_SLOW)', '$(SRAM_LIB_SLOW)']" \
+    "liberty_files: ['$(LIB_SLOW)', '$(or $(SRAM_LIB_SLOW_$(1)),$(SRAM_LIB_SLOW))']" \
     "mode: replace" \
     "golden_x: free" \
     "coarse_cells: true" \
