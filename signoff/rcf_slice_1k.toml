@@ -1,0 +1,113 @@
+name = "rcf_slice_1k"
+include = "signoff/rcf_slice_1k.limits.toml"
+design = "designs/rcf_slice_1k.json"
+
+[files]
+synth = "build/rcf_slice_1k/synth.v"
+def = "build/rcf_slice_1k/final.def"
+gds = "build/rcf_slice_1k/final.gds"
+
+# The layout reads the kit's own LEF views, whose TopMetal1 via rule and
+# TopMetal2 spacing table the flow platform's copies lack.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rcf_slice_1k_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rcf_slice_1k_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# INTERFACE SPLIT
+# At 8.474 ns each registered cclk pin path has 8.22 ns after uncertainty.
+# The top takes 5.0 ns of an input and 6.0 ns of an output, and 6.8 ns of
+# reg_rvalid, which steers the top's read multiplexer. The rclk reset takes
+# 2.7 ns of its half period at the top.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "exp_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "pat_active"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "reg_rvalid"
+modes = ["func"]
+output_ns = [0.0, 6.8]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "pf_fail*"
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "fail_rsp*"
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "rclk_rst_n"
+modes = ["func"]
+input_ns = [0.0, 2.7]
+
+[[timing.port]]
+name = "rsp*"
+modes = ["func"]
+input_ns = [1.0, 3.0]
+against = "pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic_buffer.write_gray*"]
+reason = "Gray-coded write pointer of the elastic buffer, of which one bit changes at a time"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic_buffer.entry*"]
+reason = "buffer entries are read only after the synchronized write pointer has passed them"
