@@ -79,25 +79,35 @@ early-beckum_rcf: build/beckum_rcf/synth.v
 	signoff run signoff/beckum_rcf.toml --early build/beckum_rcf/synth.v --out $(RUNS)/beckum_rcf-early
 
 # A release run passes SIGNOFF_FLAGS=--release, under which nothing may be
-# open. The 1.0 levels are built first. The 1.1 top and the levels of 2.0,
-# 2.1 and 2.2 are built inside the recipe, so that a failed ECO or a failed
-# build of a later release leaves its own sign-offs to fail and the rest to
-# run. Release 2.2 is changed in metal on the routed 2.1 levels, so it is
-# built after 2.1 and not started when 2.1 failed to build, which would only
-# start 2.1 again. The configurations are judged in turn, each slice before
-# the tops that hold it, because a top's run reads its slice's report from
-# the folder beside its own. The 2.1 power table is read from the 2.1 runs
-# behind them. The project's checks on every layout and the hand-off views
-# of every release follow, one release at a time. The checks and views of
-# 2.0, 2.1 or 2.2 are not started after a failed build of that release,
-# which would only start it again, and count as failed. Each part runs
-# whatever the one before it found, so that one call gives the whole
-# verdict, and the call fails if any part failed.
+# open. It runs in two lanes side by side, because one after the other they
+# would take over five hours: the releases 1.0 to 2.2 in one, the 1K
+# derivative in the other. Every layout stage keeps its pinned thread count,
+# so a lane builds the same databases whatever runs beside it. A failed lane
+# does not stop the other, and the call fails if either failed.
+#
+# In the first lane the 1.0 levels are built first. The 1.1 top and the
+# levels of 2.0, 2.1 and 2.2 are built inside the recipe, so that a failed
+# ECO or a failed build of a later release leaves its own sign-offs to fail
+# and the rest to run. Release 2.2 is changed in metal on the routed 2.1
+# levels, so it is built after 2.1 and not started when 2.1 failed to build,
+# which would only start 2.1 again. The configurations are judged in turn,
+# each slice before the tops that hold it, because a top's run reads its
+# slice's report from the folder beside its own. The 2.1 power table is read
+# from the 2.1 runs behind them. The project's checks on every layout and
+# the hand-off views of every release follow, one release at a time. The
+# checks and views of 2.0, 2.1 or 2.2 are not started after a failed build
+# of that release, which would only start it again, and count as failed.
+# Each part runs whatever the one before it found, so that one call gives
+# the whole verdict.
 SIGNOFF_RUNS := rcf_slice:rcf_slice beckum_rcf:beckum_rcf beckum_rcf_1_1:beckum_rcf-1.1 rcf_slice_2_0:rcf_slice-2.0 \
     beckum_rcf_2_0:beckum_rcf-2.0 rcf_slice_2_1:rcf_slice-2.1 beckum_rcf_2_1:beckum_rcf-2.1 rcf_slice_2_2:rcf_slice-2.2 \
     beckum_rcf_2_2:beckum_rcf-2.2
 
-signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds $(call final_timing_reports,$(level)))
+.PHONY: signoff-releases signoff-1k
+signoff:
+	$(MAKE) --no-print-directory -k -j2 signoff-releases signoff-1k
+
+signoff-releases: $(foreach level,$(LEVELS),build/$(level)/final.gds $(call final_timing_reports,$(level)))
 	status=0; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	built_2_0=1; \
@@ -135,6 +145,25 @@ signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds $(call final_timing_
 	  $(MAKE) --no-print-directory -k checks-2.2 handoff-2.2 || status=1; \
 	else \
 	  echo "FAIL: release 2.2 did not build, so its checks and hand-off views were not run"; \
+	fi; \
+	exit $$status
+
+# The second lane builds both 1K levels, signs off the slice and then the
+# top, and runs their checks and hand-off views, which are not started
+# after a failed build.
+SIGNOFF_RUNS_1K := rcf_slice_1k beckum_rcf_1k
+
+signoff-1k:
+	status=0; \
+	built_1k=1; \
+	$(MAKE) --no-print-directory release-1k || { status=1; built_1k=0; }; \
+	for run in $(SIGNOFF_RUNS_1K); do \
+	  signoff run signoff/$$run.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(RUNS)/$$run || status=1; \
+	done; \
+	if [ $$built_1k = 1 ]; then \
+	  $(MAKE) --no-print-directory -k checks-1k handoff-1k || status=1; \
+	else \
+	  echo "FAIL: release 3.0 did not build, so its checks and hand-off views were not run"; \
 	fi; \
 	exit $$status
 
