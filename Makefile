@@ -104,8 +104,13 @@ SIGNOFF_RUNS := rcf_slice:rcf_slice beckum_rcf:beckum_rcf beckum_rcf_1_1:beckum_
     beckum_rcf_2_2:beckum_rcf-2.2
 
 .PHONY: signoff-releases signoff-1k
+# Files that checks of both lanes read are made before the lanes start, so
+# that the two never write one file at once.
 signoff:
-	$(MAKE) --no-print-directory -k -j2 signoff-releases signoff-1k
+	status=0; \
+	$(MAKE) --no-print-directory $(CELL_MODELS) || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-releases signoff-1k || status=1; \
+	exit $$status
 
 signoff-releases: $(foreach level,$(LEVELS),build/$(level)/final.gds $(call final_timing_reports,$(level)))
 	status=0; \
