@@ -1546,3 +1546,356 @@ Scan
 ~~~~
 
 Every ``PIN_FAIL`` register is on a chain. A spare multiplexer selects, under the nearest ``scan_en`` net with room, between its functional next state and what fed the scan input of the scan register that it stands in front of, and the register's Q takes over that scan input. Each register stands in front of a scan register on its own clock leaf, so the shift path into the next register sees the skew of one leaf. The slice's chains grow from 1,391 and 1,390 flops to 1,394 and 1,395, 2,789 scan flops in all, and no flop is left off them (the project's scan shift check of the 2.2 slice).
+
+Release 3.0, Beckum-RCF 1K
+--------------------------
+
+Beckum-RCF 1K is release 2.2 with every memory doubled in depth. Each slice keeps a bitmap of 1,024 cell positions and the top a fail log of 1,024 records, so all ten SRAMs become ``RM_IHPSG13_2P_1024x32_c2_bm_bist``. Both levels are implemented anew at 8.474 ns (118 MHz), on base layers and outlines of their own, with the configurations ``rcf_slice_1k`` (placed four times) and ``beckum_rcf_1k``. The function is otherwise that of 2.2, ``PF_ENABLE``, ``PIN_FAIL`` and the 2.1 clock gating included. ``CANDIDATES`` stays at 8, and the top keeps the ports and pin order of 2.2. The RTL is the 2.2 sources with ``patches/release_3_0_deep_memories.patch`` applied last.
+
+Two limits are locked for 1K: a die area of at most 1,750,000 um2 for the slice and a bounding box of at most 19,800,000 um2 for the top. The utilization targets stay at 52% for the slice and 54% for the top, by the project's check (standard cells and SRAMs over the core, less the slice outlines at the top), within one point.
+
+Figures here come from the first synthesis of both 1K levels (``make synth-1k``), from the kit's Liberty and LEF views through ``scripts/sram_budget.py`` and ``scripts/spare_sizing.py`` (run record *Plan figures of release 3.0*), and from the released 2.1 and 2.2 layouts. Everything that depends on the 1K layouts is left to their runs.
+
+Units
+~~~~~
+
+.. list-table:: Changes of release 3.0 against 2.2
+   :header-rows: 1
+
+   * - Unit
+     - 2.2
+     - 1K
+   * - ``rcf_slice_pkg``
+     - ``WORDS`` 512, ``WORD_BITS`` 9, ``CELL_BITS`` 10, ``ID_VALUE`` 0x5C82
+     - ``WORDS`` 1024, ``WORD_BITS`` 10, ``CELL_BITS`` 11 (bit 10 marks a position beyond the bitmap), ``ID_VALUE`` {8'h5D, 4'(``CANDIDATES``), 4'h0} = 0x5D80
+   * - ``rcf_slice``, cell position
+     - 10 bits, stops at 512
+     - 11 bits, stops at 1024. A hit at a position with bit 10 set is counted and raises ``cell_range`` instead of entering the bitmap
+   * - ``rcf_bitmap``
+     - words, sweep position and forwarding compares of 9 bits, over two ``rcf_sram_2p_512x32``
+     - all of 10 bits, over two ``rcf_sram_2p_1024x32``. The sweep after a core reset and a clear of all words end at word 1023, so each takes 1,024 free cycles
+   * - ``rcf_slice_regs``
+     - ``bm_addr`` 9 bits, ``BM_CLEAR`` word in 8:0
+     - ``bm_addr`` 10 bits, read back as {6'b0, ``bm_addr``}; ``BM_CLEAR`` word in 9:0, all words with bit 15
+   * - ``rcf_sram_2p_1024x32``
+     - 
+     - new wrapper of ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` with 10-bit addresses, port A writing and port B reading, ``DLY`` tied high and the BIST ports tied off; it replaces ``rcf_sram_2p_512x32``
+   * - ``rcf_pkg``
+     - ``LOG_ADDR_BITS`` 9
+     - ``LOG_ADDR_BITS`` 10
+   * - ``rcf_fail_log``
+     - 512 records; write and read pointers, their Gray codes and the three-stage pointer synchronizers of 10 bits; ``level`` 0 to 512
+     - 1,024 records; pointers, Gray codes and synchronizers of 11 bits; ``level`` 0 to 1024 in 11 bits. The log is full, and the arbiter drops a record and raises ``LOG_OVERFLOW``, only after 1,024 unread records
+   * - ``rcf_top_regs``
+     - ``LOG_LEVEL`` in 9:0, ``ID`` 0xBEC3
+     - ``LOG_LEVEL`` in 10:0, ``ID`` 0xBED0
+
+The record arbiter, the record format (``CELL`` keeps 16 bits) and every other unit are unchanged. The cell position counts one word a shift half and never wraps, so a pattern longer than 1,024 shift halves keeps setting ``CELL_RANGE`` and never writes over word 0.
+
+The pointer synchronizers widen by one bit each. The extra bit is a Gray code bit like the others, so the 1K constraints' crossing bound of 7.97 ns between ``cclk`` and ``hclk`` and the Gray code argument behind it hold unchanged.
+
+Slice floorplan
+~~~~~~~~~~~~~~~
+
+The slice keeps 1.0's layout: the two SRAMs side by side along the south edge, mirrored about the x axis with their pin edges facing north into the logic, the elastic buffer and the response pins in the gap between them, and the 97 interface pins on the east edge. The width stays at 1,630.08 um, because it is the pitch of the arms at the top, so the slice grows in depth only.
+
+The depth is derived from the 2.1 slice, the last one built from RTL.
+
+* The 2.1 synthesis gave 568,753 um2 with two 512x32 SRAMs (301,300 um2), which is 267,453 um2 of standard cells. The routed 2.1 slice holds 341,938 um2 of them (the project's utilization check on the released 2.1 slice), 1.279 times as much, for port buffers, the clock tree, repair and hold cells and spares.
+* The 1K synthesis gives 796,524 um2 with two 1024x32 SRAMs of 685.49 x 385.37 um (264,167 um2 each, 528,335 um2 both), which is 268,189 um2 of standard cells. At 1.279 the routed slice holds about 342,900 um2, and the larger spare plan below adds 5,200 um2 (10,930 against 5,755 um2), so we plan for 348,100 um2.
+* At 52%, (348,100 + 528,335) / 0.52 = 1,685,450 um2 of core over a core width of 1,620.48 um gives 1,040.1 um. The nearest row count is 275 rows of 3.78 um, a core of 1,039.5 um at 52.0%, and with 3.78 um above and below the die is 1,047.06 um deep.
+
+.. list-table:: 1K slice outline (estimate)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - SRAM, from its LEF
+     - 685.49 x 385.37 um, 264,167 um2 (512x32: 685.49 x 219.77 um)
+   * - die
+     - 1,630.08 x 1,047.06 um (3,396 sites of 0.48 um, 277 rows), 1,706,792 um2
+   * - core
+     - inset 3.78 um at top and bottom and 4.8 um at the sides, 1,620.48 x 1,039.50 um, 1,684,489 um2
+   * - gap between the SRAMs
+     - 249.5 x 385.37 um
+   * - utilization, planned
+     - 52.0%
+   * - die area ceiling
+     - 1,750,000 um2
+
+The ceiling leaves the check's full point of tolerance. A slice that routes at 51% needs 1,718,500 um2 of core, 281 rows and a die of 1,743,762 um2, still under 1,750,000 um2. One row more than planned costs 0.19 points of utilization.
+
+The logic above the SRAMs is 654 um deep against 540 um in 2.1, and the gap between the SRAMs is 165.6 um taller, so the elastic buffer keeps its place at the response pins. The interface pins stay on the east edge, from about 25 um below the north corner downwards as in 1.0, so they move 280 um away from the SRAMs. The read data registers stay at the DOUT pins and the merge band along the pin edges of the SRAMs.
+
+Top outline
+~~~~~~~~~~~
+
+The top keeps 1.0's topology: the L with the notch at its south-west corner, slices 0 and 1 side by side in the west arm (R0), slices 2 and 3 transposed in the south arm (``MXR90``), the 15 um strips along the notch faces, the outer channels of 30 um (west arm, north) and 40 um (south arm, east), 29.76 um between the slices of an arm and 6.72 um of edge space. Each arm thickens by the slice's growth, 279.72 um. The arms' lengths are slice widths and do not change, so the notch's north face stays at 3,297.48 um.
+
+With the top's floorplan rules, a slice depth D and a corner gap g:
+
+* the die is 3,312.54 + D + 30 = 4,389.60 um tall, and the elbow 1,092.12 um, where 1.0's was 812.40 um,
+* the die is 3,296.64 + g + 15 (snapped to the 0.48 um grid) + D + 40 um wide,
+* the utilization core is the L's core less the four slice outlines, 4 x 1,706,792 um2.
+
+The corner gap is again the one free size. The top's standard cells are derived as the slice's are. The 2.1 synthesis gave 494,474 um2 with the two log SRAMs, 193,174 um2 of cells, and the routed 2.1 top holds 295,760 um2 (the project's utilization check, 54.80%), 1.531 times as much. The 1K synthesis gives 722,964 um2, 194,630 um2 of cells, so we plan for 298,000 um2 routed. The spares of the top cost about what 2.1's did (section Spare cells of release 3.0).
+
+.. list-table:: 1K top outline against the corner gap (estimate, 298,000 um2 of cells and 528,335 um2 of log SRAMs)
+   :header-rows: 1
+
+   * - Corner gap (um)
+     - Bounding box (um)
+     - Bounding box (mm2)
+     - Utilization core (um2)
+     - Utilization
+   * - 180, as in 1.0
+     - 4,579.06 x 4,389.60
+     - 20.10
+     - 1,688,566
+     - 48.9%
+   * - 60
+     - 4,459.06 x 4,389.60
+     - 19.57
+     - 1,559,125
+     - 53.0%
+   * - 30, chosen
+     - 4,428.82 x 4,389.60
+     - 19.44
+     - 1,525,714
+     - 54.2%
+   * - 10
+     - 4,409.14 x 4,389.60
+     - 19.35
+     - 1,505,541
+     - 54.9%
+
+Keeping 1.0's 180 um gap with 1,047 um slices would leave the top at 48.9%, five points under target, and a ceiling of 20.7 mm2, as first drafted, would have passed that outline. We close the gap to 30 um, which puts the top at 54.2% in a bounding box of 19.44 mm2. At the locked 19.8 mm2 the gap could reach 112 um, where the top would stand at 51.2%. A top that routes one point low (53%) needs a gap of 60 um and 19.57 mm2, so the ceiling leaves the check's tolerance on this level too.
+
+.. list-table:: 1K top outline (estimate)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die, bounding rectangle
+     - 4,428.82 x 4,389.60 um
+   * - die polygon
+     - (3,326.64, 0), (4,428.82, 0), (4,428.82, 4,389.60), (0, 4,389.60), (0, 3,297.48), (3,326.64, 3,297.48); 8,471,219 um2
+   * - notch, from the south-west corner
+     - 3,326.64 x 3,297.48 um
+   * - elbow
+     - 1,132.18 x 1,092.12 um, from x 3,296.64 and y 3,297.48
+   * - corner gap
+     - 30 um
+   * - slice places (lower left)
+     - slice 0 (6.72, 3,312.54), slice 1 (1,666.56, 3,312.54), slice 2 (3,341.76, 1,667.40), slice 3 (3,341.76, 7.56)
+   * - utilization, planned
+     - 54.2%
+
+Elbow
+~~~~~
+
+The log SRAMs keep their arrangement: unrotated and stacked, the lower one mirrored, with their pin edges facing each other across the 80 um band of log registers. The stack is 685.49 x 850.74 um (1.0: 519.54 um) and stands where 1.0's did, 50 um east of slice 1 and 40 um above the notch, from (3,346.64, 3,337.48) to (4,032.13, 4,188.22). That leaves 195 um north of the stack for the splitter and the configuration decoder (1.0: 246 um) and 390 um east of it for the record arbiter (1.0: 260 um).
+
+Slice 2 now starts 150 um further west, but its interface pins lie 280 um further from its south-west corner, which faces the elbow's south edge. They reach the elbow 130 um further east of the stack than in 1.0, so fewer of them pass under the stack, where 1.0 had 19.
+
+Channels
+~~~~~~~~
+
+The channels keep their widths: 29.76 um between the slices of an arm, 30 um and 40 um outside, 15 um in the strips. A slice bus still has 97 nets. The channel between slices 0 and 1 and the strips are 280 um longer across the arm's depth, and the south outer channel keeps its length, since the arms do not lengthen. Each arm's far slice bus runs the same distance along the outer channel to the elbow as in 1.0, plus the 280 um that the elbow has grown in height or width.
+
+Read path at the slow corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bitmap read sets the speed grade. The macro's clock to ``B_DOUT`` is longer for 1,024 words, and no multicycle path can take it, because the read-modify-write pipeline reads one word in every cycle and forwards every write that is in flight. The budget below is for the read data register (``u_bitmap.memory_data``, an ``sg13g2_sdfrbpq_1`` after the scan swap) at the DOUT pin with nothing between, at the clock slew of 0.097 ns and the DOUT load of 0.0057 pF that the 2.2 slice's sign-off shows at the macro.
+
+.. list-table:: Read path budget, slow corner (ns, from the kit's Liberty)
+   :header-rows: 1
+
+   * - Item
+     - 2.0, 512x32 at 7.5 ns
+     - 1K, 1024x32 at 8.474 ns
+   * - period
+     - 7.500
+     - 8.474
+   * - setup uncertainty
+     - 0.254
+     - 0.254
+   * - setup of the read data register
+     - 0.326
+     - 0.326
+   * - ``B_CLK`` to ``B_DOUT``
+     - 6.603
+     - 7.463
+   * - the same with the 5% late derate
+     - 6.933
+     - 7.836
+   * - left for the DOUT wire and the derate on the unshared clock paths
+     - -0.013
+     - +0.058
+
+The 1K grade stands where 2.0 stood, a few tens of picoseconds either side of zero before any wire. 2.0 closed by clocking the read data registers one ``sg13g2_dlygate4sd1_1`` after their tree leaves (section Clock tree of release 2.0), and 1K does the same. That delay cell gives 0.216 to 0.244 ns at the slow corner with 5 fF on it, 0.205 to 0.232 ns under the 5% early derate of a capture clock, so the read path plans on about +0.26 ns before the wire and the clock paths' derate. The 2.2 slice's read path, built the same way on the 512x32 at 7.5 ns, signed off at +0.252 ns. The registers behind the delay lose the same time on their paths onward, into the merge and the write port, which had 2.2 ns of slack in 2.0 at 7.5 ns and gain 0.974 ns at 8.474 ns.
+
+The fail log reads its SRAMs on ``hclk`` at 10 ns with 0.3 ns of uncertainty, which leaves 10.0 - 0.3 - 0.326 - 7.836 = +1.538 ns, so the top's log needs no late clock.
+
+Macro input hold
+~~~~~~~~~~~~~~~~
+
+The macro's input hold is longest at the slow corner, where the cells that must cover it are slowest too. On ``A_ADDR`` it runs from 0.849 ns at the table's smallest slews to 1.380 ns at a clock slew of 0.595 ns. The 1024x32 has the same input constraints as the 512x32 at every corner.
+
+.. list-table:: Input hold of ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` and the cells that cover it (ns, clock slew 0.097 ns, data slew 0.05 ns, 5 fF loads)
+   :header-rows: 1
+
+   * - Corner
+     - ``A_ADDR``, ``B_ADDR``
+     - ``A_DIN``
+     - ``A_MEN``, ``A_WEN``
+     - ``B_MEN``, ``B_REN``
+     - ``sg13g2_sdfrbpq_1`` clock to Q, least
+     - ``sg13g2_dlygate4sd1_1``
+     - ``sg13g2_dlygate4sd3_1``
+   * - slow
+     - 0.892
+     - 1.024
+     - 0.420
+     - 0.454
+     - 0.337
+     - 0.216 to 0.244
+     - 0.579 to 0.609
+   * - typical
+     - 0.562
+     - 0.608
+     - 0.292
+     - 0.312
+     - 0.223
+     - 0.141 to 0.161
+     - 0.375 to 0.390
+   * - fast
+     - 0.377
+     - 0.377
+     - 0.217
+     - 0.225
+     - 0.156
+     - 0.096 to 0.110
+     - 0.263 to 0.269
+
+A register that drives a macro input straight, with no gate or wire, must be delayed by the hold, plus 0.05 ns of hold uncertainty and the repair's 0.1 ns in hand, less its clock to Q under the 5% early derate. The delay cells count at their least delay, also derated.
+
+.. list-table:: Delay-cell budget of one input net
+   :header-rows: 1
+
+   * - Input
+     - Needed, slow / typical / fast (ns)
+     - Cells
+     - They give, slow / typical / fast (ns)
+   * - ``A_DIN``
+     - 0.854 / 0.546 / 0.379
+     - two ``sg13g2_dlygate4sd3_1`` (32.66 um2)
+     - 1.100 / 0.712 / 0.500
+   * - ``A_ADDR``, ``B_ADDR``
+     - 0.722 / 0.500 / 0.379
+     - two ``sg13g2_dlygate4sd3_1``
+     - 1.100 / 0.712 / 0.500
+   * - ``A_MEN``, ``A_WEN``, ``B_MEN``, ``B_REN``
+     - 0.250 to 0.284 / 0.230 to 0.250 / 0.219 to 0.227
+     - one ``sg13g2_dlygate4sd3_1`` (16.33 um2)
+     - 0.550 / 0.356 / 0.250
+
+An ``sg13g2_dlygate4sd3_1`` with an ``sg13g2_dlygate4sd1_1`` would cover the addresses at the slow corner (0.755 ns) but not at the typical corner (0.490 against 0.500 ns), and two ``sg13g2_dlygate4sd1_1`` would cover the enables except at the fast corner. This is why hold is repaired and checked at all three corners together.
+
+Counted per net, a slice has 84 data and address nets into its SRAMs (``A_DIN`` 64, ``A_ADDR`` 10 and ``B_ADDR`` 10, each shared by both macros where they are the same) and two enable nets, so the bound is 170 delay cells and 2,776 um2, 0.8% of the slice's planned standard cells. The top's log has 60 data nets (four bits of the high macro are tied), 20 address nets and two enables, 162 cells and 2,645 um2. Most nets need less, because the merge gates ahead of ``A_DIN`` and the read multiplexer ahead of ``B_ADDR`` already delay them. The routed 2.1 slice held 112 hold cells in all (1,381 um2). Both bounds stay far under the 8% of standard-cell area that hold cells may take.
+
+Clock skew at the macros moves these figures. A macro clock later than the registers that launch into it adds its lateness to the hold above. An earlier one relieves that hold, costs setup at its inputs (whose setup is negative, -0.637 ns on ``A_ADDR`` and -0.847 ns on ``A_DIN`` at the slow corner) and shortens the hold margin at the read data registers, which the macro's clock to ``B_DOUT`` of about 2.7 ns at the fast corner covers many times over. The 1K levels keep the macros on ordinary leaves and put the delay on the read data registers, and the tree's skew at every macro is timed for hold in both modes at all three corners.
+
+Clock tree of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both 1K levels build their trees as 2.1 does, with 2.1's settings as their base:
+
+* the read data registers of each bitmap SRAM behind ``sg13g2_dlygate4sd1_1`` cells after their tree leaves, at most four clock pins a delay cell (``late_clock_fanout``), since one driving eight broke the clock slew limit of the first 2.1 slice,
+* the slice's port diodes kept on its clock ports after the tree is built,
+* at the top, the ``rclk`` reset synchronizers and lockup latches hung on a ``sg13g2_dlygate4sd3_1`` behind each ``rclk`` mux, the ``tclk`` trunk on ``sg13g2_buf_8`` and the slices' ``cclk`` pins delayed to the top's mean arrival,
+* every clock gate of 2.1 in place, with ``scan_en`` as its test enable.
+
+.. list-table:: Clock targets of release 3.0, slow corner
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - skew, each domain within a slice
+     - 0.5 ns
+   * - skew, ``cclk`` across the block, slices included
+     - 0.8 ns
+   * - insertion from a slice clock pin
+     - 2.7 ns
+   * - insertion from a block clock port
+     - 5.1 ns
+   * - ``shift`` skew between a slice's ``rclk`` and ``cclk`` pins
+     - 2.0 ns
+   * - port registers against their domain's mean arrival
+     - 300 ps in ``func``, 1.2 ns in ``shift``
+
+The delay cells make the read data registers the latest ``cclk`` sinks of the slice, so they set the late end of its 0.5 ns skew, as in 2.1 (0.424 ns). The top's tree balances a slice pin by the slice's mean latency, not by its latest path. The arms are 280 um deeper, which lengthens the top's ``cclk`` branches to the far slices and its ``rclk`` strips by about that much, within the 5.1 ns of insertion that 2.1 met with 3.79 ns.
+
+Scan chains of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are those of 2.2: two a slice and eight in all, chain 2s and 2s+1 through slice s and then through a share of the top's registers, with ``scan_en`` on a buffer tree of its own and the top timed on slice views with ``scan_en`` free. Scan flops are swapped in after the floorplan and stitched by location after the first global placement. A lockup latch stands wherever a chain passes between two trees on the same edge, transparent low behind a rising-edge tree and transparent high behind a falling-edge one. The floorplan check fails a chain that breaks that rule, and the scan shift check shifts through every chain.
+
+The synthesized levels hold 2,799 registers a slice and 3,121 at the top, about 14,300 in all and 1,790 a chain. The chain lengths come from the project's scan shift check on the 1K layouts.
+
+The spare flops of 1K are scan flops (section Spare cells of release 3.0). The stitch must leave them out, so that no chain runs through a spare before a fix wires it, and the spare cell check must take ``sg13g2_sdfrbp_1`` as the spare flop.
+
+Spare cells of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1K changes the base layers, so its spare flop is ``sg13g2_sdfrbp_1`` (section Spare flops and the scan chains). A register built from a spare then joins a chain in metal alone, and the group's multiplexer stays free for the fix.
+
+The mix and its places follow what the 2.2 metal change needed. Its 67 gates took 13 groups of the 2.1 slice, 12 of them east of x = 900 um, round the register bus's read data registers. Each group held one multiplexer, which both the read data gates and the registers' scan multiplexers wanted, so two ``PIN_FAIL`` registers took groups 470 and 478 um from their logic. The 1K plan is sized so that the 2.2 change finds a spare of its type within 200 um for every gate.
+
+.. list-table:: Groups of the 1K slice
+   :header-rows: 1
+
+   * - Mix
+     - Where
+     - Cells
+     - Ties
+     - Area (um2)
+   * - full
+     - every tile west of x = 1,000 um
+     - 2 ``sdfrbp_1``, 1 ``mux2_1``, 1 ``a22oi_1``, 1 ``a21oi_1``, 2 ``nand2_1``, 2 ``nor2_1``, 2 ``inv_1``, 1 ``buf_2``
+     - 4 ``tielo`` for 31 inputs
+     - 254.0
+   * - register
+     - every tile east of x = 1,000 um, the three columns at the interface pins
+     - 3 ``sdfrbp_1``, 2 ``mux2_1``, 2 ``a22oi_1``, 2 ``a21oi_1``, 2 ``nand2_1``, 4 ``nor2_1``, 3 ``inv_1``, 1 ``buf_2``
+     - 7 ``tielo`` for 51 inputs
+     - 402.8
+
+The pitch is 200 x 175 um. On the 1K core that makes tiles of 202.56 x 173.25 um, so no row is more than 187.9 um from a group, where a 190 um setting would round to five rows of 207.9 um and 205.2 um. Of the 48 tiles, the 12 over the SRAMs stay empty, which leaves 24 groups of the full mix and 12 of the register mix: 696 cells and 10,930 um2, 0.65 points of the slice's core.
+
+We sized the mix with the 2.2 change itself. Its 59 gates, less the eight scan multiplexers that ``sg13g2_sdfrbp_1`` makes unnecessary, were matched type by type to the groups within 200 um of their target places in the ECO's spare plan report (run record *Plan figures of release 3.0*):
+
+.. list-table:: The 2.2 slice change on candidate spare plans (estimate)
+   :header-rows: 1
+
+   * - Plan
+     - Groups, cells, area
+     - Gates without a spare within 200 um
+   * - 2.1 mix with ``dfrbp_1``, 2.1 slice, as released
+     - 26, 416, 5,755 um2
+     - 12 of 67
+   * - full mix with ``sdfrbp_1`` everywhere, 2.1 slice
+     - 26, 416, 6,604 um2
+     - 11 of 59
+   * - full and register mix, 2.1 slice
+     - 26, 506, 7,943 um2
+     - none
+   * - full and register mix, 1K slice, targets moved 280 um north with the interface pins
+     - 36, 696, 10,930 um2
+     - none
+
+The register mix needs its third flop and its four ``nor2_1``. Without the flop two ``PIN_FAIL`` registers find no spare in reach, and with one ``nor2_1`` fewer a register's next-state gate and a read data gate find none.
+
+The top keeps 2.1's pattern. The elbow's groups take the full mix with ``sg13g2_sdfrbp_1`` and a second ``sg13g2_mux2_1``, near the top's register read data, and the groups in the channels the outside mix. The 1K elbow has room for fewer groups than 2.1's, since the taller log SRAMs cover more of its tiles, so the top's spares cost about 2.1's 6,895 um2. The 2.2 top change, two ``nand2_1`` gates, needs one group in reach.
+
+The estimate places the 2.2 targets on a floorplan that they were not placed on. The spare plan is judged on the placed 1K levels: the gate lists of the 2.2 change, with their 2.1 nets replaced by the 1K nets of the same function, are mapped by ``eco/spare_plan.py`` with a reach of 200 um onto each level's spares, without routing, and every gate must find a spare.
