@@ -132,5 +132,9 @@ shared by the read data gates and the eight registers with their scan
 multiplexers, so two registers took groups 470 and 478 um from the mean of
 their pins.
 
+The Metal1 of the change is only the bottom enclosures of its Via1 cuts,
+each inside the Metal1 pin of its cell, so the routes name Metal1 while
+its mask stays that of 2.1 (*Metal1 in the 2.2 change*).
+
 Not run here: the whole sign-off and the project's checks of the 2.2
 levels, which *Release 2.2 sign-off* records.
