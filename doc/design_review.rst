@@ -3,7 +3,7 @@ Beckum-RCF design review
 
 The plan was reviewed before any design work, by working concrete cases through it and recomputing its budgets. DR1 to DR14 come from that review. DR15 to DR20 come from a later review of the plan, and the interface note (*Beckum-RCF interface*) settles them. Every fix below is part of the specification or the interface note.
 
-DR21 comes from the top floorplan runs rather than from a review. Its fix changes the block's outline, and with it the notch that the block leaves to the neighbouring pin-electronics timing block (*Beckum-RCF integration notes*, section Outline and pins). DR22 to DR27 come from the closure runs, the top's second whole sign-off and the runs that followed it up to the third pass (*Third pass to sign-off*). DR28 to DR30 come from the review of release 1.0 and the release 1.1 ECO (*Release 1.1 ECO of the top*). DR39 to DR43 come from the review of release 2.0 (*Release 2.0 implementation*). DR35 to DR38 come from the review of the clock gating of release 2.1, held on the proposal before its RTL was written. DR44 to DR47 come from the review of release 2.1 (section Release 2.2). The review worked every enable against the present load conditions of its registers and found them exact, so its findings concern one enable's clock domain, what the locked testbench exercises, the number of gates and the slice's skew.
+DR21 comes from the top floorplan runs rather than from a review. Its fix changes the block's outline, and with it the notch that the block leaves to the neighbouring pin-electronics timing block (*Beckum-RCF integration notes*, section Outline and pins). DR22 to DR27 come from the closure runs, the top's second whole sign-off and the runs that followed it up to the third pass (*Third pass to sign-off*). DR28 to DR30 come from the review of release 1.0 and the release 1.1 ECO (*Release 1.1 ECO of the top*). DR39 to DR43 come from the review of release 2.0 (*Release 2.0 implementation*). DR35 to DR38 come from the review of the clock gating of release 2.1, held on the proposal before its RTL was written. DR44 to DR47 come from the review of release 2.1 (section Release 2.2). DK1 to DK6 come from the review of the 1K plan (section Release 3.0). The review worked every enable against the present load conditions of its registers and found them exact, so its findings concern one enable's clock domain, what the locked testbench exercises, the number of gates and the slice's skew.
 
 The state of each finding comes from what was run. A bench run is a test of the top-level testbench with its named checks, as the top's first whole sign-off ran it on the RTL (*Top clock trees and routing*, section Taller slice and sign-off). All eleven bench runs passed there, and again in the top's third-pass whole sign-off, which caught 30 of 30 mutants. The bitmap merge proof was run on the committed RTL for these notes, and its ``prove`` task passed while ``broken`` failed as it must and ``reach`` reached every cover. Layout figures name their run record. A state is "passed" for a run and its checks, "measured" for a figure from a record, and "open" for an item of the sign-off's pending list.
 
@@ -296,3 +296,48 @@ Release 2.2 adds ``PIN_FAIL`` to each slice and new IDs as a metal-only fix on t
      - minor
      - Each register joins an ungated ``cclk`` leaf with room under the limit and with a sink within 120 um, and a buffered ``rst_n`` net with room. A sink 179 um from its leaf broke the clock slew limit (*Release 2.2 ECO*, plan 6).
      - passed (the ``clocks``, ``electrical`` and ``frozen`` checks of the 2.2 slice's whole sign-off, with the eight sinks as the frozen tree's only exceptions; the project's clock tree check keeps the slice's ``cclk`` at 0.402 ns against 0.5 ns)
+
+Release 3.0
+-----------
+
+Release 3.0, Beckum-RCF 1K, doubles every memory of 2.2 on the 1024x32 SRAM and implements both levels anew at 8.474 ns (specification, section Release 3.0, Beckum-RCF 1K). The plan was reviewed before its RTL, by working its outline and its SRAM budgets through the first synthesis and the kit's views. DK1 and DK2 come from that review, and DK3 to DK6 are the findings of the review of release 2.2 that 1K carries. Their states follow the rules above, and "open" marks what a 1K run must still show, which each row names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - State
+   * - DK1
+     - 1.0's floorplan with 1,047 um slices and 1.0's 180 um corner gap gives a top of 4,579 x 4,390 um at 48.9%, five points under the 54% target, and a top ceiling of 20.7 mm2, as first drafted, would have passed it.
+     - serious
+     - The corner gap shrinks to 30 um, which gives 4,428.82 x 4,389.60 um (19.44 mm2) at 54.2% and an elbow of 1,132 x 1,092 um for the taller log SRAMs. Both outlines are derived from the first synthesis and the growth of the 2.1 levels from synthesis to route, and the locked ceilings (1,750,000 um2 for the slice, 19,800,000 um2 for the top's bounding box) still hold a level that routes one point under its target. Channels between slices stay at 29.76 um.
+     - open: the project's utilization check and the sign-offs' die area goals on the 1K slice and top; measured: outline estimates in the specification (*Plan figures of release 3.0*)
+   * - DK2
+     - The 1024x32 takes 7.463 ns from ``B_CLK`` to ``B_DOUT`` at the slow corner, 7.836 ns with the late derate, so the bitmap read at 8.474 ns keeps +0.058 ns before its DOUT wire and the derate on the clock paths. Release 2.0 stood at -0.013 ns on the same sum with the 512x32 at 7.5 ns. No multicycle path can take the read, since the pipeline reads one word a cycle.
+     - serious
+     - The read data registers stay at the DOUT pins and are clocked through ``sg13g2_dlygate4sd1_1`` cells, at most four clock pins each, as in 2.1, which plans on about +0.26 ns. The macros stay on ordinary leaves, so no lateness adds to their input hold, which binds at the slow corner (0.892 ns on the addresses and 1.024 ns on ``A_DIN`` at the real slews). The delay-cell budget covers it at all three corners, and every skew at a macro is timed for hold at all three.
+     - open: the 1K slice's whole sign-off (setup at the slow corner, hold at all three corners in both modes) and the flat timing of the 1K levels; measured: budgets from the kit's Liberty (*Plan figures of release 3.0*)
+   * - DK3
+     - The 2.2 frozen check named Metal1 among the layers with new routes, while the mask list found Metal1 equal to 2.1's.
+     - minor
+     - None needed. The DEF writes each Via1 as a path on Metal1, and every Metal1 shape that the change adds or removes is a Via1 bottom enclosure inside its cell's Metal1 pin (286 added and 218 removed in the slice, 12 and 11 at the top), so the merged Metal1 is unchanged. ``scripts/route_diff.py`` compares two DEF layer by layer for a later metal change.
+     - measured (*Metal1 in the 2.2 change*)
+   * - DK4
+     - Two ``PIN_FAIL`` registers of 2.2 took spares 470 and 478 um from their logic, because each group held one multiplexer and the read data gates took those near the registers.
+     - serious
+     - The 1K spare flop is ``sg13g2_sdfrbp_1``, whose scan multiplexer is inside it, and the groups at the interface pins take a register mix with a third flop, a second multiplexer and more two-input gates, on a 200 x 175 um pitch. Sized on the 2.2 change, every gate finds a spare within 200 um.
+     - open: the 1K spare plan mapping, ``eco/spare_plan.py`` with a reach of 200 um on the placed 1K slice and top; measured: estimate, 59 of 59 gates within 200 um (*Plan figures of release 3.0*)
+   * - DK5
+     - The 2.0 and 2.1 slice views came from placement estimates, and the 2.1 top's sign-off was 0.064 ns optimistic against views written from the extracted slice (+0.205 against +0.141 ns).
+     - serious
+     - The 1K slice's views are written from its extracted wires only. The 1K top's own slack is given beside flat timing's, and any gap over 0.03 ns between them is explained in the top's record.
+     - open: the 1K top's sign-off and the flat timing of the 1K levels
+   * - DK6
+     - Slice mutants 14 (``clear_all`` stuck at 0 in the host operation's load) and 105 (the cancel of a host operation taking a pending clear instead of a pending read) survive in ``rcf_bitmap``, which 1K changes.
+     - minor
+     - Better tests, the design unchanged. The 1K testbench checks that a clear of all words ends ``CLEAR_BUSY`` after exactly 1,024 free cycles, which the extra one-word clear of mutant 14 delays by one. It cancels a bitmap read while hits hold the pipeline and reads another word in each of the first cycles after the hits end, where mutant 105 issues the cancelled read late and answers the new one with the cancelled word.
+     - open: ``make bench-1k`` run ``deep_memories`` and the 1K slice's mutant check
