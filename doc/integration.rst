@@ -983,6 +983,60 @@ What changes:
 
 The 2.2 top is timed on slice views written from the routed slice's extracted wires, where 2.0 and 2.1 used placement estimates. Its worst ``func`` setup path at the slow corner, into ``rclk0`` at a slice pin, reads +0.141 ns on them against +0.205 ns in 2.1, and flat timing across both 2.2 levels, which reads no view, gives +0.121 ns in ``func``. ``make handoff`` builds the 2.2 views into ``build/handoff/rcf_slice_2_2/`` and ``build/handoff/beckum_rcf_2_2/`` under the same file names as those of earlier releases, and checks each one as it checks theirs.
 
+Release 3.0, Beckum-RCF 1K
+--------------------------
+
+Beckum-RCF 1K is a new part, not a replacement of 2.2 in its place. Its bitmaps and fail log are twice as deep, on ten ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` SRAMs, and both levels are built anew at 8.474 ns (118 MHz) on base layers and an outline of their own (specification, section Release 3.0, Beckum-RCF 1K). The figures below are the plan's. Pin places, timing models, the supply figures and the power come from the 1K layouts and their sign-offs, ``rcf_slice_1k`` and ``beckum_rcf_1k``.
+
+What stays as in 2.2:
+
+* The module names ``beckum_rcf`` and ``rcf_slice``, the ports with their widths and directions, and the pin order of the 2.2 top (``flow/beckum_rcf/pins.txt``) on the same edges: expect and pass/fail on the north edge, the host link on the east edge, the responses and arm clocks on the two notch faces.
+* The L topology, with the notch at the south-west corner for the pin-electronics timing block, the notch left whole and the 15 um strips along its faces.
+* The function of 2.2 apart from the depths and the register fields below, ``PF_ENABLE``, ``PIN_FAIL`` and the latency of 5 and 6 cycles included.
+* The board's port budgets (responses 1.0 to 3.0 ns after ``rclk``, expect 7.6 ns, pass/fail 4.2 ns, host link 5.0 ns, ``scan_in`` and ``scan_out`` 0.1 ns in ``func``), the ``shift`` constraints and the minimum reset lengths of 120 ns.
+* One supply at 1.2 V, with TopMetal2 straps 10 um wide at an 87.36 um pair pitch over the whole outline as the block's supply pins, and 8 scan chains on ``tclk``.
+
+What changes:
+
+.. list-table:: Beckum-RCF 1K against release 2.2 at the block's boundary
+   :header-rows: 1
+
+   * - Item
+     - 2.2
+     - 1K
+   * - Outline, bounding rectangle
+     - 4,299.34 x 4,109.88 um
+     - about 4,428.82 x 4,389.60 um, at most 19,800,000 um2
+   * - Notch, from the south-west corner
+     - 3,476.64 x 3,297.48 um, 180 um past the west arm
+     - about 3,326.64 x 3,297.48 um, 30 um past the west arm
+   * - Pin places
+     - 
+     - on the same edges in the same order, moved with the outline: the north edge about 280 um higher, the east edge about 130 um further east, the north notch face unchanged in height and the east notch face 150 um further west. The places come from the 1K layout's pin table
+   * - Memories
+     - ten ``RM_IHPSG13_2P_512x32_c2_bm_bist``, bitmap of 512 words, log of 512 records
+     - ten ``RM_IHPSG13_2P_1024x32_c2_bm_bist``, bitmap of 1,024 words, log of 1,024 records
+   * - Register fields
+     - ``BM_ADDR`` and the ``BM_CLEAR`` word in 8:0, ``LOG_LEVEL`` in 9:0
+     - ``BM_ADDR`` and the ``BM_CLEAR`` word in 9:0, ``LOG_LEVEL`` in 10:0 (*Beckum-RCF interface*, section Release 3.0, Beckum-RCF 1K)
+   * - ``ID``
+     - slice 0x5C82, top 0xBEC3
+     - slice 0x5D80, top 0xBED0
+   * - ``cclk``, ``rclk0``, ``rclk1`` period
+     - 7.5 ns (133 MHz)
+     - 8.474 ns (118 MHz)
+   * - ``c2clk`` period
+     - 15.0 ns
+     - 16.948 ns, ``cclk`` divided by two, edge-aligned
+   * - Reset ports and every crossing, bound without clock latency
+     - 7.0 ns
+     - 7.97 ns
+   * - Power
+     - 54.59 mW on the testbench's workload at 133 MHz, typical corner
+     - from the 1K sign-offs. Every clocked cell toggles 11% less often at 118 MHz, and the ten SRAMs leak 6.4 uW against 3.2 uW (typical Liberty)
+
+The chip must therefore reserve the larger outline and a notch that reaches 30 um past the west arm instead of 180 um, so the pin-electronics block loses 150 um of notch width along its whole height and gains none. The responses still enter across the notch faces and the block's figures still count at its pins. The chip times the block with the 1K models and constraints, keeps the 7.97 ns bound on the reset ports and supplies ``cclk`` and ``c2clk`` at the 1K periods. Software finds the depth in the ``ID`` registers.
+
 Timing models across releases
 -----------------------------
 

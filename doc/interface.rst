@@ -582,3 +582,42 @@ Slice ports
      - 1
      - ``tclk``
      - Scan shift enable
+
+Release 3.0, Beckum-RCF 1K
+--------------------------
+
+Beckum-RCF 1K is release 2.2 with a bitmap of 1,024 cell positions in each slice and a fail log of 1,024 records, on ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` SRAMs, at 118 MHz (``cclk`` at 8.474 ns). The ports, their widths and clocks, the pin order and the expect stream, packets, records and cycle rules are those of 2.2 at both levels. What software and the testbench see differently is listed here, and every section above holds for 1K with these numbers in place of 512.
+
+* Cell positions 0 to 1023 are written into the bitmap. Positions of 1024 and above are counted and set ``CELL_RANGE``, as 512 and above did.
+* A core reset sweeps all 1,024 words in the first 1,024 cycles without a hit after the reset ends, 8.7 us at 118 MHz, and a clear of all words takes 1,024 such cycles. As before, only the clear sets ``CLEAR_BUSY``, and a word not yet swept reads as empty.
+* The fail log holds 1,024 records. A record that finds it full, with 1,024 records unread, is dropped, counted in ``DROP_COUNT`` and sets ``LOG_OVERFLOW``.
+
+.. list-table:: Registers that change in 1K
+   :header-rows: 1
+
+   * - Target, address
+     - Name
+     - 2.2
+     - 1K
+   * - slice, 0x000
+     - ``ID``
+     - 0x5C82
+     - 0x5D80: 0x5D in 15:8 marks the 1K slice, ``CANDIDATES`` in 7:4, revision 0 in 3:0
+   * - slice, 0x010
+     - ``BM_ADDR``
+     - word address in 8:0, 15:9 read 0
+     - word address in 9:0, 15:10 read 0
+   * - slice, 0x011
+     - ``BM_CLEAR``
+     - clears word 8:0, or all words if bit 15 is set
+     - clears word 9:0, or all words if bit 15 is set; bits 14:10 are ignored
+   * - top, 0x000
+     - ``ID``
+     - 0xBEC3
+     - 0xBED0: ``BLOCK`` 0xBED in 15:4 marks Beckum-RCF 1K, ``REVISION`` 0 in 3:0
+   * - top, 0x006
+     - ``LOG_LEVEL``
+     - records in the log, 0 to 512, in 9:0
+     - records in the log, 0 to 1024, in 10:0; 15:11 read 0
+
+Software that takes the depth from the ``ID`` registers finds 512 words and records where ``BLOCK`` reads 0xBEC and 1,024 where it reads 0xBED. A 2.2 driver that writes a word address of 512 or more into ``BM_ADDR`` reached word ``n - 512`` before and reaches word ``n`` now. Every other register, field, reset value and access is as in 2.2.
