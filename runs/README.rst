@@ -500,3 +500,23 @@ fill. Each record below the table gives the causes and the report lines.
      - 0
      -
      - README, section Status; ``runs/release-2.2-signoff-excerpt.txt``
+   * - Metal1 of the 2.2 change, ``scripts/route_diff.py`` on the released 2.1 and 2.2 DEF and GDS
+     - slice 2.2, top 2.2
+     - DEF and GDS comparison, no layout built
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Metal1 in the 2.2 change*
+   * - plan figures of 1K, ``make synth-1k``, ``scripts/sram_budget.py`` and ``scripts/spare_sizing.py``
+     - slice 1K, top 1K
+     - synthesis, Liberty and spare sizing, no layout built
+     - +0.217 slice, +1.463 top (synthesis)
+     - 0
+     -
+     -
+     -
+     - 796,524 slice, 722,964 top, with the SRAMs
+     - *Plan figures of release 3.0*
