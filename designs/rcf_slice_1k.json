@@ -67,15 +67,15 @@
       "+test=workload",
       "+test=basic",
       "+test=align",
-      "+test=underrun",
+      "+test=underrun +then=host_reset",
       "+test=mask",
       "+test=bitmap",
       "+test=core_reset",
-      "+test=host_reset",
       "+test=resets",
       "+test=log",
       "+test=bus",
-      "+test=pf_enable +then=pin_fail"
+      "+test=pf_enable +then=pin_fail",
+      "+test=deep_memories"
     ]
   },
   "spec": "doc/interface.rst",

@@ -6,7 +6,7 @@
 # keep the modules' names, rcf_slice and beckum_rcf; the build folders,
 # constraints and configurations carry the derivative's names.
 SRC_1K := build/src_1k
-RELEASE_1K_PATCHES := patches/release_3_0_deep_memories.patch $(wildcard patches/release_3_0_bench.patch)
+RELEASE_1K_PATCHES := patches/release_3_0_deep_memories.patch patches/release_3_0_bench.patch
 SRC_1K_PATCHES := $(SRC_2_2_PATCHES) $(RELEASE_1K_PATCHES)
 SRC_1K_FILES := $(sort $(addprefix $(SRC_1K)/,$(wildcard rtl/*.sv tb/*.sv tb/cells/*.v)) \
     $(filter $(SRC_1K)/%,$(call design_files,rcf_slice_1k) $(call design_files,beckum_rcf_1k)))
