@@ -107,3 +107,10 @@ input_ns = [0.0, 0.1]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.1]
+
+# Cell position 512 and above must reach the upper half of the 1K bitmap.
+# The bad input keeps 9 bits of a hit's word, which writes position 512
+# onto word 0, and the deep_memories run must catch it.
+[[fault]]
+patch = "tests/cases/bitmap_word_9_bits.patch"
+fails = "bench"

@@ -111,3 +111,10 @@ reason = "Gray-coded write pointer of the elastic buffer, of which one bit chang
 scheme = "qualified"
 from = ["u_elastic_buffer.entry*"]
 reason = "buffer entries are read only after the synchronized write pointer has passed them"
+
+# Cell position 512 and above must reach the upper half of the 1K bitmap.
+# The bad input keeps 9 bits of a hit's word, which writes position 512
+# onto word 0, and the deep_memories run must catch it.
+[[fault]]
+patch = "tests/cases/bitmap_word_9_bits.patch"
+fails = "bench"
