@@ -520,3 +520,13 @@ fill. Each record below the table gives the causes and the report lines.
      -
      - 796,524 slice, 722,964 top, with the SRAMs
      - *Plan figures of release 3.0*
+   * - release 3.0 testbench, ``make bench-1k THREADS=4`` twice, the second after the reset sweep's stale words
+     - slice 1K, top 1K
+     - ``--only lock,design,bench,mutants,coverage`` (``SIGNOFF PARTIAL``, all run checks passed); mutants 28 of 30 and 19 of 20 slice, 30 of 30 and 18 of 20 top
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Release 3.0 testbench*
