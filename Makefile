@@ -173,22 +173,21 @@ signoff-1k:
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# The 2.2 bench first, on both 2.2 levels. Release 2.2 changes the routed
-# 2.1 levels in metal, which a clean clone does not have, so its layout is
-# left to make signoff. Then release 2.1: its slice through legal placement
-# with its own checks, the proof of that netlist, and the early runs of
-# both 2.1 levels. Then the same for 1.0, with its bench. The 2.2 bench
-# takes both levels and runs longer than the 2.1 bench did, so to keep the
-# run near 20 minutes the 2.1 and 2.0 benches and the 2.0 layout steps are
-# left out. The 2.2 bench runs the same testbench on the 2.1 sources with
-# the 2.2 patches on top, at the same period, and the 2.1 sources hold the
-# 2.0 patches. The 2.1 slice runs the 2.0 scripts on the same floorplan.
-# The 1.0 bench stays, since only it runs the unpatched sources. make
-# bench-2.1, bench-2.0, bench-1.1, place-slice-2.0, equiv-placed-2.0 and
-# early-2.0 run what is left out.
+# The 1K bench first, on both 1K levels: it runs every run of the 2.2 bench
+# on the 1K sources, and deep_memories besides. Then release 2.1: its slice
+# through legal placement with its own checks, the proof of that netlist,
+# and the early runs of both 2.1 levels. Then the same for 1.0, with its
+# bench. To keep the run near 20 minutes the 2.2, 2.1 and 2.0 benches, the
+# 1K and 2.0 layout steps are left out, since the 1K bench takes a few
+# minutes more than the 2.2 bench did. The 2.2 bench runs the same
+# testbench as the 1K bench without the 1K patches, and the 2.1 slice runs
+# the 2.0 scripts on the same floorplan. The 1.0 bench stays, since only it
+# runs the unpatched sources. make bench-2.2, bench-2.1, bench-2.0,
+# bench-1.1, place-slice-1k, place-slice-2.0, equiv-placed-2.0 and early-2.0
+# run what is left out.
 .PHONY: ci
 ci:
-	$(MAKE) RUNS=build/ci bench-2.2
+	$(MAKE) RUNS=build/ci bench-1k
 	$(MAKE) place-slice-2.1
 	$(MAKE) equiv-placed-2.1
 	$(MAKE) RUNS=build/ci early-2.1
