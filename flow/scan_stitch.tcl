@@ -42,7 +42,7 @@ proc clock_tree {net} {
 set trees {}
 foreach inst [$block getInsts] {
   set scan_in [$inst findITerm SCD]
-  if {$scan_in eq "NULL"} {
+  if {$scan_in eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set tree [clock_tree [[$inst findITerm CLK] getNet]]

@@ -10,6 +10,12 @@ set tie_master [$db findMaster [lindex $tie_low 0]]
 set tie_pin [lindex $tie_low 1]
 set tie_fanout 8
 
+# A level may give its groups scan flops (spare_scan_flops), which the
+# scan stitch then leaves out by their spare names.
+if {![info exists spare_scan_flops]} {
+  set spare_scan_flops 0
+}
+
 proc spare_group {db mix tie_master tie_fanout} {
   set masters {}
   foreach {name count} $mix {
@@ -17,7 +23,7 @@ proc spare_group {db mix tie_master tie_fanout} {
     if {$master eq "NULL"} {
       error "spare cell master $name is not in the library"
     }
-    if {[$master findMTerm SCD] ne "NULL"} {
+    if {[$master findMTerm SCD] ne "NULL" && !$::spare_scan_flops} {
       error "spare cell master $name is a scan flop, which the scan stitch would take"
     }
     for {set copy 0} {$copy < $count} {incr copy} {
@@ -175,6 +181,24 @@ proc spare_spot {free width tile center} {
   return [list $row $x $free]
 }
 
+# KEEPOUT
+# A level may leave tiles without a group where its placement puts no logic
+# within reach (spare_keepout, boxes in um that hold the tile's centre).
+proc spare_keepout_holds {center} {
+  if {![info exists ::spare_keepout]} {
+    return 0
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $center x y
+  foreach box $::spare_keepout {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 * $dbu && $x <= $x1 * $dbu && $y >= $y0 * $dbu && $y <= $y1 * $dbu} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # GRID OF GROUPS
 # The core is cut into tiles close to the pitch, and each tile whose rows
 # hold a whole group gets one at its centre. A tile that does not is left
@@ -197,6 +221,10 @@ for {set line 0} {$line < $lines} {incr line} {
     set y0 [expr {[$core yMin] + $line * $tile_height}]
     set tile [list $x0 $y0 [expr {$x0 + $tile_width}] [expr {$y0 + $tile_height}]]
     set center [list [expr {$x0 + $tile_width / 2}] [expr {$y0 + $tile_height / 2}]]
+    if {[spare_keepout_holds $center]} {
+      incr empty
+      continue
+    }
     set outside 0
     if {$register_area ne ""} {
       lassign $register_area ax0 ay0 ax1 ay1
