@@ -1,6 +1,12 @@
 source [file join [file dirname [info script]] settings.tcl]
 read_lef $tech_lef
 read_lef $cell_lef
+
+# A level with another SRAM names its LEF view (SRAM_LEF), or the 512x32's
+# is read.
+if {[info exists ::env(SRAM_LEF)]} {
+  set sram_lef $::env(SRAM_LEF)
+}
 read_lef $sram_lef
 foreach lef [split [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]] {
   read_lef $lef

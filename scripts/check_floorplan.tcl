@@ -389,9 +389,16 @@ if {[llength $starts] == 0} {
     lappend starts [list [[$block findBTerm "scan_in\[$chain\]"] getNet] {}]
   }
 }
+# Spare scan flops stay off the chains, tied, until a fix wires them in.
 set scan_flops 0
+set spare_scan_flops 0
 foreach inst $cells {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_scan_flops
+  } else {
     incr scan_flops
   }
 }
@@ -460,6 +467,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 set on_chains [expr [join [concat 0 $lengths] +]]
 puts "scan chains: [join $lengths {, }] flops, $on_chains of $scan_flops scan flops"
+if {$spare_scan_flops} {
+  puts "spare scan flops off the chains: $spare_scan_flops"
+}
 if {$on_chains != $scan_flops} {
   fail "the chains hold $on_chains of $scan_flops scan flops"
 }
