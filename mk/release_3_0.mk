@@ -181,7 +181,8 @@ bench-1k: sources-1k
 # ones are committed for the documents, so they are drawn small.
 #   $(1) DEF, $(2) block abstracts, $(3) width, $(4) log
 define picture_1k
-QT_QPA_PLATFORM=offscreen DEF=$(1) BLOCK_LEFS="$(2)" WIDTH=$(3) IMAGE=$@ openroad -no_init -exit flow/picture.tcl > $(4) 2>&1 \
+QT_QPA_PLATFORM=offscreen DEF=$(1) SRAM_LEF=$(GDS_KIT)/sg13g2_sram/lef/$(SRAM_1K).lef BLOCK_LEFS="$(2)" WIDTH=$(3) IMAGE=$@ \
+  openroad -no_init -exit flow/picture.tcl > $(4) 2>&1 \
   || { tail -20 $(4); exit 1; }
 endef
 
@@ -211,3 +212,25 @@ doc/images/beckum_rcf_1k.png: $(TOP_1K)/final.def $(SLICE_1K)/rcf_slice.lef flow
 .PHONY: pictures-1k
 pictures-1k: $(foreach level,$(SLICE_1K) $(TOP_1K),$(level)/place.png $(level)/global_route.png) doc/images/rcf_slice_1k.png \
     doc/images/beckum_rcf_1k.png
+
+# SRAM PATHS
+# The read data setup of every DOUT pin and the worst hold into each SRAM
+# input of the 1K slice, at each mode and corner, on the placed slice with
+# its tree and on the routed one.
+SRAM_PATH_STAGES_1K := 7_clock_tree final
+sram_path_reports_1k = $(foreach stage,$(SRAM_PATH_STAGES_1K),$(foreach mode,$(MODES_1K),$(foreach corner,$(CORNERS_1K),\
+  $(SLICE_1K)/reports/sram_paths_$(stage)_$(mode)_$(corner).rpt)))
+
+$(SLICE_1K)/reports/sram_paths_7_clock_tree_%.rpt: $(SLICE_1K)/7_clock_tree.odb flow/rcf_slice_1k/sram_paths.tcl
+	LEVEL=rcf_slice_1k STAGE=7_clock_tree MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(PNR) flow/rcf_slice_1k/sram_paths.tcl > $(SLICE_1K)/sram_paths_7_clock_tree_$*.log 2>&1 \
+	  || { tail -20 $(SLICE_1K)/sram_paths_7_clock_tree_$*.log; exit 1; }
+
+$(SLICE_1K)/reports/sram_paths_final_%.rpt: $(SLICE_1K)/final.def $(SLICE_1K)/final.spef flow/rcf_slice_1k/sram_paths.tcl
+	LEVEL=rcf_slice_1k STAGE=final MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(STA) flow/rcf_slice_1k/sram_paths.tcl > $(SLICE_1K)/sram_paths_final_$*.log 2>&1 \
+	  || { tail -20 $(SLICE_1K)/sram_paths_final_$*.log; exit 1; }
+
+.PHONY: sram-paths-1k
+sram-paths-1k: $(sram_path_reports_1k)
+	grep -h "^read data pins\|^SRAM inputs" $^
