@@ -112,9 +112,9 @@ $(VIEWS_1K_beckum_rcf_1k) &: $(SLICE_1K)/views.stamp
 # GDS
 # The same merge as 1.0's, with the 1024x32 SRAM's views. The top takes the
 # 1K slice's own GDS and abstract.
-GDS_LEFS_1K := $(GDS_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(GDS_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+GDS_LEFS_1K = $(GDS_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(GDS_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
     $(GDS_KIT)/sg13g2_sram/lef/$(SRAM_1K).lef
-GDS_CELLS_1K := $(GDS_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(GDS_KIT)/sg13g2_sram/gds/$(SRAM_1K).gds
+GDS_CELLS_1K = $(GDS_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(GDS_KIT)/sg13g2_sram/gds/$(SRAM_1K).gds
 
 $(SLICE_1K)/gds.stamp: $(SLICE_1K)/final.def flow/merge_gds.py FORCE
 	$(stamp_recipe)
@@ -233,4 +233,4 @@ $(SLICE_1K)/reports/sram_paths_final_%.rpt: $(SLICE_1K)/final.def $(SLICE_1K)/fi
 
 .PHONY: sram-paths-1k
 sram-paths-1k: $(sram_path_reports_1k)
-	grep -h "^read data pins\|^SRAM inputs" $^
+	grep "^read data pins\|^SRAM inputs" $^

@@ -29,6 +29,9 @@ set dbu [$block getDbUnitsPerMicron]
 set tie_master [lindex $tie_low 0]
 set tie_fanout 8
 set failures {}
+if {![info exists spare_scan_flops]} {
+  set spare_scan_flops 0
+}
 
 # GROUPS
 # A spare is named spare_GROUP_INDEX_CELL by the flow.
@@ -206,8 +209,8 @@ if {[info exists ::env(REFERENCE)] && $::env(REFERENCE) ne ""} {
 }
 
 # EACH SPARE
-# Fixed in place, no scan flop, every input on a tie-low net of its own
-# group and every output without a load. A used spare is wired as its fix
+# Fixed in place, no scan flop unless the level's mix has them, every input
+# on a tie-low net of its own group and every output without a load. A used spare is wired as its fix
 # needs.
 dict for {group insts} $groups {
   foreach inst $insts {
@@ -216,7 +219,7 @@ dict for {group insts} $groups {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
       lappend failures "$inst_name is [$inst getPlacementStatus], not fixed"
     }
-    if {[$master findMTerm SCD] ne "NULL"} {
+    if {[$master findMTerm SCD] ne "NULL" && !$spare_scan_flops} {
       lappend failures "$inst_name is a scan flop"
     }
     if {[dict exists $used $inst_name]} {
