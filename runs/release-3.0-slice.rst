@@ -177,7 +177,9 @@ multiplexers instead of 13, and none for scan. A group is 13 cells and
 five tie cells for their 34 inputs. The stitch leaves the spares out by
 their names, and the floorplan and spare cell checks count spare scan
 flops apart (``spare_scan_flops``). A copy of the routed DEF with one spare
-flop's ``SCD`` moved onto a chain net fails the spare cell check.
+flop's ``SCD`` moved onto a chain net fails the spare cell check, and a copy
+of the placed database with a spare flop spliced into chain 0 fails the
+floorplan check (``the chains hold 2800 of 2799 scan flops``).
 
 The first placement put groups in all 34 tiles that hold one, and three of
 them lay 290, 306 and 493 um from the nearest logic cell (the project's
