@@ -48,6 +48,14 @@ proc spare_group {db mix tie_master tie_fanout} {
 set full_masters [spare_group $db $spare_cells $tie_master $tie_fanout]
 set outside_masters $full_masters
 
+# A slice may give the tiles whose centre lies at or east of
+# spare_register_from (um) a larger mix of its own (spare_cells_register),
+# for the register bus's read data at the interface pins.
+set register_masters {}
+if {[info exists spare_cells_register]} {
+  set register_masters [spare_group $db $spare_cells_register $tie_master $tie_fanout]
+}
+
 # REGISTER AREA
 # With a second mix, only tiles that reach into the elbow take the full
 # one. The elbow lies east of the west arm's slices and north of the south
@@ -212,6 +220,7 @@ set tile_height [expr {([$core yMax] - [$core yMin]) / $lines}]
 
 set groups 0
 set outside_groups 0
+set register_groups 0
 set empty 0
 set spare_count 0
 set spare_area 0.0
@@ -231,6 +240,10 @@ for {set line 0} {$line < $lines} {incr line} {
       set outside [expr {[lindex $tile 2] <= $ax0 || [lindex $tile 3] <= $ay0 || $x0 >= $ax1 || $y0 >= $ay1}]
     }
     set group_masters [expr {$outside ? $outside_masters : $full_masters}]
+    set register_group [expr {$register_masters ne "" && [lindex $center 0] >= $spare_register_from * $dbu}]
+    if {$register_group} {
+      set group_masters $register_masters
+    }
 
     # A group is tried on a copy of the tile's free spans and kept only if
     # whole.
@@ -305,11 +318,16 @@ for {set line 0} {$line < $lines} {incr line} {
       $net setDoNotTouch 1
     }
     incr outside_groups $outside
+    incr register_groups $register_group
     incr groups
   }
 }
 set grid [format "a %d x %d grid of %.2f x %.2f um" $columns $lines [expr {$tile_width / double($dbu)}] [expr {$tile_height / double($dbu)}]]
-if {$register_area eq ""} {
+if {$register_masters ne ""} {
+  puts [format "spare cells: %d groups of %d cells and %d of %d cells from x %.2f um on %s, %d tiles empty, %d cells, %.1f um2" \
+    [expr {$groups - $register_groups}] [llength $full_masters] $register_groups [llength $register_masters] \
+    $spare_register_from $grid $empty $spare_count $spare_area]
+} elseif {$register_area eq ""} {
   puts [format "spare cells: %d groups of %d cells on %s, %d tiles empty, %d cells, %.1f um2" \
     $groups [llength $full_masters] $grid $empty $spare_count $spare_area]
 } else {

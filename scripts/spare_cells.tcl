@@ -53,7 +53,7 @@ if {[dict size $groups] == 0} {
 # A group holds the cells of one of the level's mixes and one tie cell for
 # every eight of their inputs.
 set mixes {}
-foreach {kind setting} {full spare_cells outside spare_cells_outside} {
+foreach {kind setting} {full spare_cells outside spare_cells_outside register spare_cells_register} {
   if {![info exists $setting]} {
     continue
   }

@@ -14,26 +14,30 @@ set block_lefs [list $sram_lef]
 
 # FLOORPLAN
 # The width stays, since the top's arm pitch depends on it. The routed 2.1
-# slice's cells took 341,938 um2 against 267,453 um2 in its synthesis, 1.279
-# times as much. The 1K synthesis has 268,189 um2 of cells beside 528,335
-# um2 of SRAM, so about 871,200 um2 routed, which at 52% needs a core of
-# 1,675,300 um2, 1,033.8 um over the 1,620.48 um width. That is 274 rows,
-# and one more is kept for the larger spare flops and the hold cells of the
-# SRAM inputs.
+# slice's cells took 1.279 times the area of its synthesis, so the 1K
+# synthesis's 268,189 um2 of cells come to about 342,900 um2, and 348,100
+# um2 with the larger spare plan. Beside 528,335 um2 of SRAM that needs
+# 1,685,450 um2 of core at 52%, 1,040.1 um over the 1,620.48 um width.
 set die_height 1047.06                 ;# 277 rows, 275 in the core
 set pin_start(east) 1021.44            ;# 304 pitches, 25.62 um below the north corner
 
 # PLACEMENT
 # Spare flops are scan flops, so a register built from them in metal joins
-# a chain through its own scan input and leaves the group's multiplexers
-# free. In the 2.2 change the read data gates took the one multiplexer of
-# each group round the register read data, and two registers found theirs
-# 470 and 478 um away, so a group now holds two.
-set spare_cells {sg13g2_sdfrbp_1 2 sg13g2_mux2_1 2 sg13g2_a22oi_1 1 sg13g2_a21oi_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_buf_2 1}
+# a chain through its own scan input and leaves the group's multiplexer
+# free. The 2.2 change took its groups round the register bus's read data,
+# east of x = 1,000 um, where the read data gates and the registers' scan
+# multiplexers both wanted the one multiplexer of each group, and two
+# registers found theirs 470 and 478 um away. The three tile columns there
+# take a larger mix. A pitch of 175 um up cuts the core into six lines, so
+# no row lies more than 188 um from a group.
+set spare_cells {sg13g2_sdfrbp_1 2 sg13g2_mux2_1 1 sg13g2_a22oi_1 1 sg13g2_a21oi_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_buf_2 1}
+set spare_cells_register {sg13g2_sdfrbp_1 3 sg13g2_mux2_1 2 sg13g2_a22oi_1 2 sg13g2_a21oi_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 4 sg13g2_inv_1 3 sg13g2_buf_2 1}
+set spare_register_from 1000.0
+set spare_pitch {200.0 175.0}
 set spare_scan_flops 1
 
 # The placer leaves the north-west corner empty, since the interface pins
 # are on the east edge and the SRAM pins face the logic from the south. On
-# the first 1K placement three groups there lay 290 to 493 um from the
-# nearest logic cell, so their tiles stay empty.
-set spare_keepout {{0 620 210 1047.06} {210 830 410 1047.06}}
+# the first placement with this grid four groups there lay 213 to 500 um
+# from the nearest logic cell, so their tiles stay empty.
+set spare_keepout {{0 520 210 1047.06} {210 870 410 1047.06}}
