@@ -225,9 +225,19 @@ def shift_lag(elements):
     return math.floor(time - 0.25) + 1
 
 
+# A spare scan flop waits off the chains, its scan input on a tie cell,
+# until a fix wires it in.
+def idle_spare(netlist, name):
+    if not name.startswith("spare_"):
+        return False
+    driver = netlist.drivers.get(netlist.pin_net(name, "SCD"))
+    return driver is not None and driver[0] != "assign" and netlist.instances[driver[0]][0] == "sg13g2_tielo"
+
+
 def scan_flop_count(netlist):
     return sum(1 for name, (master, pins) in netlist.instances.items()
-               if "SCD" in pins or ("D" in pins and "CLK" in pins and scan_mux(netlist, name)))
+               if ("SCD" in pins and not idle_spare(netlist, name))
+               or ("D" in pins and "CLK" in pins and scan_mux(netlist, name)))
 
 
 # PLAN
