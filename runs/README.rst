@@ -530,17 +530,7 @@ fill. Each record below the table gives the causes and the report lines.
      -
      -
      - *Release 3.0 testbench*
-   * - release 3.0 slice, first placement, ``make build/rcf_slice_1k/8_global_route.odb``
-     - slice 1K
-     - global route
-     - +0.45 (asynchronous), +0.48 (cclk)
-     - 0
-     - +0.10
-     - 0 (8 edges over the adjusted capacity)
-     -
-     - 343,000
-     - *Release 3.0 slice*
-   * - release 3.0 slice, spare tiles kept out of the empty north-west, ``make slice-1k``
+   * - release 3.0 slice, slices 1 and 2: a 200 x 190 um spare grid of one mix, three north-west tiles kept out, ``make slice-1k``
      - slice 1K
      - sign-off, 25 checks passed; bench, coverage, mutants, gatesim and record failed on the 2.2 testbench
      - +0.370 (cclk, read data)
@@ -549,4 +539,14 @@ fill. Each record below the table gives the causes and the report lines.
      - 0 (6 edges over the adjusted capacity)
      - 0
      - 343,894
+     - *Release 3.0 slice*
+   * - release 3.0 slice, slices 3 and 4: the planned spare grid and mixes, four north-west tiles kept out, ``make slice-1k``
+     - slice 1K
+     - sign-off, 25 checks passed; bench, coverage, mutants, gatesim and record failed on the 2.2 testbench; ``make scan-shift-1k`` passed
+     - +0.325 (asynchronous), +0.330 (cclk, read data)
+     - 0
+     - +0.077
+     - 0 (9 edges over the adjusted capacity)
+     - 0
+     - 346,389
      - *Release 3.0 slice*

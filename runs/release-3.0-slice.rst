@@ -7,22 +7,50 @@ bitmap memories of the slice on the ``RM_IHPSG13_2P_1024x32_c2_bm_bist``,
 implemented anew at 8.474 ns with the stage scripts of 2.1 and the
 settings of ``flow/rcf_slice_1k/``, which start from those of 2.1. ``make
 slice-1k THREADS=4`` builds it from the first 1K synthesis (16,870 cells,
-796,524 um2 with the two SRAMs).
+796,524 um2 with the two SRAMs) in about five minutes, the router on 8
+threads.
+
+Each build below decided something. Slack is that of the final timing
+stage, setup at the slow corner and hold the worst over modes and
+corners. Utilization is the project's check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Setup, hold (ns)
+     - Hold cells
+     - Utilization
+     - What it showed
+   * - slice 1, 200 x 190 um spare grid, one mix with two multiplexers
+     - placed only
+     -
+     - 51.6% placed
+     - 34 groups, three of them 290 to 493 um from any logic cell in the north-west corner, which the placer leaves empty.
+   * - slice 2, those three tiles kept out (``spare_keepout``)
+     - +0.370, +0.081
+     - 99 cells, 0.36%
+     - 51.78%
+     - Every layout check of the whole sign-off passed. The specification's spare plan for 1K then gave another grid and a second mix.
+   * - slice 3, the planned grid of 200 x 175 um, the full mix west of x = 1,000 um and the register mix east of it
+     - placed only
+     -
+     - 51.6% placed
+     - 36 groups, 696 cells, 10,930 um2 as planned, but four groups lay 213 to 500 um from any logic cell, again in the north-west corner.
+   * - slice 4, those four tiles kept out
+     - +0.330, +0.077
+     - 121 cells, 0.44%
+     - 51.93%
+     - 32 groups, all within 180 um of logic. This is the slice whose views the top reads.
 
 Floorplan
 ---------
 
 The width stays at 1,630.08 um, because the top's arm pitch depends on it,
 and the SRAMs keep their places on the south edge, mirrored so that their
-pins face north. Only the height follows the deeper memories.
-
-The routed 2.1 slice has 341,938 um2 of standard cells against 267,453 um2
-of cells in its synthesis (568,753 um2 less two 512x32), which is 1.279
-times as much. The 1K synthesis has 268,189 um2 of cells beside 528,335
-um2 of SRAM, so we expected about 342,900 um2 of cells after routing and
-871,200 um2 in all. At 52% that needs a core of 1,675,300 um2, 1,033.8 um
-over the core width of 1,620.48 um, or 274 rows. We kept one more row for
-the larger spare flops and the SRAM inputs' hold cells.
+pins face north. Only the height follows the deeper memories. We built the
+outline that the plan derives from the routed 2.1 slice's cell growth
+(1.279 times its synthesis) and never changed it.
 
 .. list-table::
    :header-rows: 1
@@ -37,19 +65,20 @@ the larger spare flops and the SRAM inputs' hold cells.
      - 249.5 x 385.37 um
    * - east pins
      - from 1,021.44 um down (304 pin pitches of 3.36 um), 25.62 um below the north corner, pin order and table of 1.0
-   * - utilization, placed
-     - 51.58% (project's utilization script on ``6_detail_place.odb``)
-   * - utilization, routed
-     - 51.78% (project's utilization check on ``final.def``)
+   * - utilization, slice 4 placed
+     - 51.65% (project's utilization script on ``6_detail_place.odb``)
+   * - utilization, slice 4 routed
+     - 51.93% (project's utilization check on ``final.def``)
 
-The height was not changed during the runs. The floorplan check passes on
-the placed slice (``make place-slice-1k``) with 12.2% density in the SRAM
-gap, against 75%.
+The routed slice holds 346,389 um2 of standard cells, where the plan
+counted on 348,100 um2. The floorplan check passes on the placed slice
+(``make place-slice-1k``) with 11.2% density in the SRAM gap, against
+75%.
 
 Cells by stage
 --------------
 
-.. list-table::
+.. list-table:: Slice 4
    :header-rows: 1
 
    * - Stage
@@ -69,57 +98,57 @@ Cells by stage
      - 313,733
      - 2,799 scan flops for plain ones
    * - global placement
-     - 18,086
-     - 322,395
-     - 558 spare cells
+     - 18,160
+     - 323,647
+     - 632 spare cells
    * - detailed placement
-     - 20,110
-     - 340,490
-     - port buffers, electrical repair, port diodes
+     - 20,168
+     - 341,648
+     - port buffers, electrical repair
    * - clock tree
-     - 20,342
-     - 342,078
-     - tree, 23 late clock cells, repair, 98 hold cells
+     - 20,590
+     - 345,146
+     - 29 late clock cells, repair, 108 hold cells
    * - global route
-     - 20,591
-     - 343,880
-     - repair on routed estimates
+     - 20,810
+     - 346,389
+     - repair on routed estimates, 13 hold cells
    * - route repair
-     - 20,593
-     - 343,894
-     - 2 hold cells
+     - 20,810
+     - 346,389
+     - nothing
 
 The counts leave out fill, taps and diodes, as the utilization script does.
 
 Read data and SRAM inputs
 -------------------------
 
-The 1024x32's clock to DOUT is 7.47 ns at the slow corner, 7.84 ns with the
-5% derate, where the 512x32 took 6.95 ns. The read data registers sit at the
-DOUT pins and are clocked after the SRAM through a delay cell behind their
-leaves, as in 2.1 (``late_clock_pins``, ``sg13g2_dlygate4sd1_1``, at most
-four clock pins a cell). The clock tree stage put in 23 such cells for the
-64 registers. No path of the read data has an exception.
+The 1024x32's clock to DOUT is 7.46 ns at the slow corner, 7.84 ns with the
+5% derate, against 6.60 ns for the 512x32. The read data registers sit at
+the DOUT pins and are clocked after the SRAM through a delay cell behind
+their leaves, as in 2.1 (``late_clock_pins``, ``sg13g2_dlygate4sd1_1``, at
+most four clock pins a cell). The clock tree stage put in 29 such cells
+for the 64 registers. No path of the read data has an exception.
 
-The worst DOUT path of the routed slice, final timing at the slow corner:
+The worst DOUT path of slice 4, final timing at the slow corner:
 
 .. code-block:: text
 
-   Startpoint: u_bitmap.u_sram_high.u_macro
-   Endpoint: u_bitmap.memory_data[53]$_DFF_PN0_
-      0.905    0.905   clock network delay (propagated)
-      7.844    8.749 ^ u_bitmap.u_sram_high.u_macro/B_DOUT[21]
-      1.184    9.658   clock network delay (propagated)
-     -0.254    9.404   clock uncertainty
-     -0.319    9.119   library setup time
-      0.370   slack (MET)
+   Startpoint: u_bitmap.u_sram_low.u_macro
+   Endpoint: u_bitmap.memory_data[28]$_DFF_PN0_
+      0.934    0.934   clock network delay (propagated)
+      7.831    8.764 ^ u_bitmap.u_sram_low.u_macro/B_DOUT[28]
+      1.161    9.635   clock network delay (propagated)
+     -0.254    9.381   clock uncertainty
+      0.036    9.418   clock reconvergence pessimism
+     -0.323    9.095   library setup time
+      0.330   slack (MET)
 
-The registers are clocked 0.28 ns after the SRAM. A later clock on these
-registers delays their own launch, which only widens the hold of the
-paths that start there, and the macro inputs that the SRAMs time against
-their own clock pins are launched by registers on the normal leaves.
-``make sram-paths-1k`` reports every DOUT pin and each SRAM input class at
-each mode and corner.
+The register is clocked 0.23 ns after the SRAM. The SRAMs stay on
+ordinary leaves, so the later clock widens the hold of the paths that
+start at the read data registers and leaves the macro inputs as the tree
+builds them. ``make sram-paths-1k`` reports every DOUT pin and each SRAM
+input class at each mode and corner.
 
 .. list-table:: Read data setup over the 64 DOUT pins, func, slow corner (ns)
    :header-rows: 1
@@ -128,16 +157,20 @@ each mode and corner.
      - Worst
      - Median
      - Best
-   * - placed, after the clock tree (estimates)
-     - +0.328
-     - +0.401
-     - +0.479
-   * - routed (extracted)
+   * - slice 4 placed, after the clock tree (estimates)
+     - +0.272
+     - +0.409
+     - +0.483
+   * - slice 4 routed (extracted)
+     - +0.330 (``u_sram_low`` ``B_DOUT[28]``)
+     - +0.493
+     - +0.547
+   * - slice 2 routed (extracted)
      - +0.370
      - +0.452
      - +0.522
 
-.. list-table:: Worst hold into an SRAM input, func and shift alike (ns)
+.. list-table:: Worst hold into an SRAM input, slice 4, func and shift alike (ns)
    :header-rows: 1
 
    * - Slice
@@ -145,74 +178,90 @@ each mode and corner.
      - Typical
      - Fast
    * - placed, after the clock tree (estimates)
-     - +0.324
-     - +0.187
-     - +0.099
+     - +0.351
+     - +0.202
+     - +0.102
    * - routed (extracted)
-     - +0.309 (``A_DIN``)
-     - +0.155 (``A_DIN``)
-     - +0.081 (``A_DIN``)
+     - +0.315 (``A_DIN``)
+     - +0.156 (``A_DIN``)
+     - +0.077 (``A_DIN``)
 
-On the routed slice the address inputs keep +0.424 (``A_ADDR``) and +0.526
-ns (``B_ADDR``) at the slow corner, where the macro's own hold time is
-largest, and +0.098 and +0.164 ns at the fast corner.
+On the routed slice 4 the address inputs keep +0.521 (``A_ADDR``) and
++0.633 ns (``B_ADDR``) at the slow corner, where the macro's own hold
+time is largest, and +0.177 and +0.225 ns at the fast corner. The
+enables keep at least +0.644 ns at the slow corner and +0.181 ns at the
+fast one.
 
 Spare cells
 -----------
 
 Release 2.2 was made in metal on the 2.1 spares, and two of its registers
 took groups 470 and 478 um from the mean of their pins (*Release 2.2
-ECO*). Each 2.1 group held one multiplexer, and the read data gates round
-the register read data took those of the nearby groups before the
-registers' scan multiplexers could. The 1K groups therefore hold scan flops
+ECO*). The spare flops of 1K are therefore scan flops
 (``sg13g2_sdfrbp_1``), which join a chain in metal through their own scan
-input, and two multiplexers:
+input, and the three tile columns east of x = 1,000 um, round the register
+bus's read data, take the larger register mix of the specification
+(section Spare cells of release 3.0). Slice 1 tried one mix with two
+multiplexers everywhere before that plan was written.
 
 .. code-block:: tcl
 
-   set spare_cells {sg13g2_sdfrbp_1 2 sg13g2_mux2_1 2 sg13g2_a22oi_1 1 sg13g2_a21oi_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_buf_2 1}
+   set spare_cells {sg13g2_sdfrbp_1 2 sg13g2_mux2_1 1 sg13g2_a22oi_1 1 sg13g2_a21oi_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_buf_2 1}
+   set spare_cells_register {sg13g2_sdfrbp_1 3 sg13g2_mux2_1 2 sg13g2_a22oi_1 2 sg13g2_a21oi_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 4 sg13g2_inv_1 3 sg13g2_buf_2 1}
+   set spare_register_from 1000.0
+   set spare_pitch {200.0 175.0}
 
-The 2.2 change would have needed 59 spares of this mix instead of 67, five
-multiplexers instead of 13, and none for scan. A group is 13 cells and
-five tie cells for their 34 inputs. The stitch leaves the spares out by
-their names, and the floorplan and spare cell checks count spare scan
-flops apart (``spare_scan_flops``). A copy of the routed DEF with one spare
-flop's ``SCD`` moved onto a chain net fails the spare cell check, and a copy
-of the placed database with a spare flop spliced into chain 0 fails the
-floorplan check (``the chains hold 2800 of 2799 scan flops``).
+The stitch leaves the spares out by their names, and the floorplan and
+spare cell checks count spare scan flops apart (``spare_scan_flops``). A
+copy of the routed DEF of slice 2 with one spare flop's ``SCD`` moved onto
+a chain net fails the spare cell check, and a copy of its placed database
+with a spare flop spliced into chain 0 fails the floorplan check (``the
+chains hold 2800 of 2799 scan flops``).
 
-The first placement put groups in all 34 tiles that hold one, and three of
-them lay 290, 306 and 493 um from the nearest logic cell (the project's
-spare reach script on ``6_detail_place.odb``), in the north-west corner,
-which the placer leaves empty: the interface pins are east and the SRAM
-pins face the logic from the south. ``spare_keepout`` leaves those tiles
-empty.
+On the first placement of the planned grid (slice 3) four groups lay far
+from any logic, in the north-west corner, which the placer leaves empty:
+the interface pins are east and the SRAM pins face the logic from the
+south.
 
-.. list-table::
+.. code-block:: text
+
+   group  cells   x_um   y_um  nearest_um
+      12     16  106.1  608.6       212.9
+      20     16  106.1  782.5       355.0
+      28     16  106.1  956.3       499.8
+      29     16  308.6  956.3       297.3
+
+``spare_keepout`` leaves those tiles empty. The plan's sizing estimate,
+``scripts/spare_sizing.py`` with the kept-out tiles added as blocked, still
+finds a spare within 200 um for each of the 59 gates of the 2.2 change
+(longest 199.1 um), since that change lies east and north of the
+corner.
+
+.. list-table:: Spare groups, project's spare reach script
    :header-rows: 1
 
    * - Figure
-     - First placement
-     - Routed slice
+     - Slice 3, placed
+     - Slice 4, routed
    * - groups
-     - 34
-     - 31 (9 tiles empty: 6 over the SRAMs, 3 kept out)
+     - 36 (24 full, 12 register)
+     - 32 (20 full, 12 register), 16 tiles empty (12 over the SRAMs, 4 kept out)
    * - spare cells, area
-     - 612, 9,500 um2
-     - 558, 8,662 um2
+     - 696, 10,930 um2
+     - 632, 9,914 um2 (0.59 points of the core)
    * - groups within 200 um of logic
-     - 31 of 34
-     - 31 of 31
+     - 32 of 36
+     - 32 of 32
    * - within 100, 50 and 20 um
-     - 27, 24, 18
-     - 28, 24, 18
+     - 30, 25, 19
+     - 28, 25, 18
    * - farthest group from logic
-     - 493 um
-     - 147 um
+     - 500 um
+     - 180 um
 
-Six groups of the second grid line lie in the rows between the SRAMs'
-north edges and the tiles' tops, beside the read data registers, and two
-in the gap between the SRAMs.
+The project's spare cell check passes on the routed slice 4: 20 groups of
+the full mix (16 cells, 5,080 um2) and 12 of the register mix (26 cells,
+4,834 um2).
 
 Scan
 ----
@@ -220,14 +269,17 @@ Scan
 Every one of the 2,799 registers is a scan flop. The slice has two
 chains, of 1,400 and 1,399 flops, and no lockup latch, since all ``cclk``
 flops share one tree root and the falling-edge ``rclk`` flops are spliced
-in across an edge. The 62 spare scan flops are off the chains (floorplan
-check of the placed slice).
+in across an edge. The 76 spare scan flops are off the chains (floorplan
+check of the placed slice 4). The project's scan shift check on the routed
+netlist (``make scan-shift-1k``) shifts a pattern through both chains and
+reads none of the 256 compared bits of either chain wrong.
 
 Clock tree
 ----------
 
-The tree has 494 buffers and inverters for 2,805 sinks. Arrivals at the
-register clock pins of the routed slice, slow corner, ``func``:
+The tree of slice 4 has 516 buffers and inverters for 2,805 sinks.
+Arrivals at the register clock pins of the routed slice, slow corner,
+``func`` (the project's timing figures on ``final.def``):
 
 .. list-table::
    :header-rows: 1
@@ -238,20 +290,20 @@ register clock pins of the routed slice, slow corner, ``func``:
      - Skew (ns)
    * - ``cclk``, without the read data registers
      - 2,583
-     - 1.057 to 1.222
-     - 0.165
+     - 1.092 to 1.313
+     - 0.221
    * - ``cclk``, read data registers
      - 64
-     - 1.298 to 1.429
-     - 0.131
+     - 1.284 to 1.487
+     - 0.203
    * - ``cclk``, all
      - 2,647
-     - 1.057 to 1.429
-     - 0.372
+     - 1.092 to 1.487
+     - 0.395
    * - ``rclk``
      - 152
-     - 0.785 to 0.793
-     - 0.008
+     - 0.626 to 0.640
+     - 0.015
 
 Every domain stays within the 0.5 ns target, with the read data registers'
 useful skew included.
@@ -259,7 +311,7 @@ useful skew included.
 Timing and hold cells
 ---------------------
 
-.. list-table:: Routed slice, final timing stage (ns)
+.. list-table:: Routed slice 4, final timing stage (ns)
    :header-rows: 1
 
    * - Mode
@@ -268,66 +320,65 @@ Timing and hold cells
      - Hold
    * - ``func``
      - slow
-     - +0.3700 (``cclk``, read data), +0.5273 (asynchronous)
-     - +0.3088
+     - +0.3248 (asynchronous), +0.3300 (``cclk``, read data)
+     - +0.3153
    * - ``func``
      - typical
-     - +0.8084 (asynchronous)
-     - +0.1550
+     - +0.6850 (asynchronous)
+     - +0.1558
    * - ``func``
      - fast
-     - +0.9577 (asynchronous)
-     - +0.0814
+     - +0.8758 (asynchronous)
+     - +0.0766
    * - ``shift``
      - slow
-     - +10.9663
-     - +0.3088
+     - +11.0658
+     - +0.3150
    * - ``shift``
      - typical
-     - +12.0435
-     - +0.1550
+     - +12.0868
+     - +0.1557
    * - ``shift``
      - fast
-     - +12.6450
-     - +0.0814
+     - +12.6815
+     - +0.0766
 
-The worst setup at each stage, slow corner:
+The worst setup path is the ``rclk_rst_n`` recovery into the elastic
+buffer's write pointer, which takes 0.71 ns from the pin, 400 um up the
+gap, against the 1.283 ns that the slice keeps of that budget.
 
-.. list-table::
+.. list-table:: Slice 4 at each stage (ns)
    :header-rows: 1
 
    * - Stage
-     - Setup (ns)
-     - Hold (ns)
+     - Setup, slow
+     - Hold, fast
    * - detailed placement, ideal clocks
-     - -1.45 (``rst_n`` recovery into the read data registers through a chain of slew buffers)
-     - -0.41
+     - -1.67 (``rst_n`` recovery through a chain of slew buffers, before any timing repair)
+     - -0.42
    * - clock tree
-     - +0.31 (asynchronous), +0.34 (``cclk``)
-     - +0.10 (fast)
+     - +0.22 (asynchronous), +0.27 (``cclk``)
+     - +0.10
    * - global route
-     - +0.45 (asynchronous), +0.48 (``cclk``)
-     - +0.10 (fast)
+     - +0.46 (asynchronous), +0.42 (``cclk``)
+     - +0.10
    * - final timing
-     - +0.370 (``cclk``)
-     - +0.081 (fast)
+     - +0.325 (asynchronous), +0.330 (``cclk``)
+     - +0.077
 
-The ``rst_n`` miss at placement is that of estimates before any timing
-repair. The repair behind the tree rebuffered it. The global route
-overflowed on no edge: 6 gcell edges went over the adjusted capacity with
-free tracks left. The detailed route and the route repair left no marker
-and no antenna violation.
-
-The hold buffer check counts 99 hold cells, 1,250 um2, 0.36% of 343,894
-um2 of standard cells.
+The global route left 9 gcell edges over the adjusted capacity, each with
+free tracks, and no overflow. The detailed route and the route repair
+left no marker and no antenna violation. The hold buffer check counts 121
+hold cells, 1,513 um2, 0.44% of 346,389 um2 of standard cells.
 
 Sign-off
 --------
 
-The whole sign-off of the routed slice, ``signoff run
-signoff/rcf_slice_1k.toml -j 8``, took about 21 minutes and ended ``SIGNOFF FAIL
-rcf_slice_1k (not signed off): 25 passed; failed: bench, coverage,
-mutants, gatesim, record``. Every layout check passed:
+The whole sign-off, ``signoff run signoff/rcf_slice_1k.toml -j 8``, ran on
+slice 2 and on slice 4, about 21 and 20 minutes each, and ended the same
+way both times: ``SIGNOFF FAIL rcf_slice_1k (not signed off): 25 passed;
+failed: bench, coverage, mutants, gatesim, record``. Every layout check
+passed on slice 4:
 
 .. code-block:: text
 
@@ -341,11 +392,33 @@ mutants, gatesim, record``. Every layout check passed:
    PASS  drc          3 of 3 items passed
    PASS  goals        1 of 1 items passed
 
-Its figures: setup +0.370 ns and hold +0.081 ns (``func``, fast corner),
-IR drop 0.138% (1.66 mV), 9.40 mW on the testbench's workload, clock slew
-126 ps at the typical corner, port registers within 0.327 ns of their
-domain's mean, no router or DRC marker, die area 1,706,792 um2 against the
-goal of 1,750,000 um2.
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Slice 2
+     - Slice 4
+   * - setup, hold (ns)
+     - +0.370, +0.081
+     - +0.325, +0.077
+   * - IR drop
+     - 0.138% (1.66 mV)
+     - 0.142% (1.71 mV)
+   * - power on the testbench's workload
+     - 9.40 mW
+     - 9.44 mW
+   * - clock slew at the typical corner
+     - 126 ps
+     - 120 ps
+   * - port registers from their domain's mean, worst over modes and corners
+     - 0.327 ns
+     - 0.538 ns (``tclk`` in ``shift``, limit 1.2 ns)
+   * - ``cclk`` registers from their mean in ``func``, slow corner (limit 0.5 ns with macros)
+     - not read
+     - 0.252 ns (``u_bitmap.memory_data[5]``)
+   * - router and DRC markers
+     - 0
+     - 0
 
 The failures share one cause, which lies outside the layout. The
 testbench of the 1K sources still expects the IDs and bitmap depth of
@@ -373,3 +446,8 @@ levels do not set. The 2.1 slice's global placement and scan stitch and
 the 2.1 top's scan stitch, run on copies of the released build's
 databases, gave databases byte for byte equal to it (sha256), and the
 floorplan check of the placed 2.1 slice printed what it printed before.
+
+Not run
+-------
+
+The hand-off views' checks and the project's checks that read a top.
