@@ -24,11 +24,11 @@ set pin_start(east) 1021.44            ;# 304 pitches, 25.62 um below the north 
 # PLACEMENT
 # Spare flops are scan flops, so a register built from them in metal joins
 # a chain through its own scan input and leaves the group's multiplexer
-# free. The 2.2 change took its groups round the register bus's read data,
-# east of x = 1,000 um, where the read data gates and the registers' scan
-# multiplexers both wanted the one multiplexer of each group, and two
-# registers found theirs 470 and 478 um away. The three tile columns there
-# take a larger mix. A pitch of 175 um up cuts the core into six lines, so
+# free. The 2.2 change took 12 of its 13 groups east of x = 900 um, round
+# the register bus's read data, where the read data gates and the
+# registers' scan multiplexers both wanted the one multiplexer of each
+# group, and two registers found theirs 470 and 478 um away. The three tile
+# columns east of x = 1,000 um take a larger mix. A pitch of 175 um up cuts the core into six lines, so
 # no row lies more than 188 um from a group.
 set spare_cells {sg13g2_sdfrbp_1 2 sg13g2_mux2_1 1 sg13g2_a22oi_1 1 sg13g2_a21oi_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_buf_2 1}
 set spare_cells_register {sg13g2_sdfrbp_1 3 sg13g2_mux2_1 2 sg13g2_a22oi_1 2 sg13g2_a21oi_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 4 sg13g2_inv_1 3 sg13g2_buf_2 1}

@@ -79,7 +79,7 @@ foreach sram $srams {
 }
 
 # MACRO INPUTS
-# Each timed input pin's earliest path into the SRAM, worst first within
+# Each timed input pin's earliest path into the SRAM, and the worst of
 # each pin name.
 set hold {}
 foreach sram $srams {
