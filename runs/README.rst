@@ -542,7 +542,7 @@ fill. Each record below the table gives the causes and the report lines.
      - *Release 3.0 slice*
    * - release 3.0 slice, slices 3 and 4: the planned spare grid and mixes, four north-west tiles kept out, ``make slice-1k``
      - slice 1K
-     - sign-off, 25 checks passed; bench, coverage, mutants, gatesim and record failed on the 2.2 testbench; ``make scan-shift-1k`` passed
+     - sign-off with ``--record`` on the 1K testbench, ``SIGNOFF PASS`` (30 checks); ``make scan-shift-1k`` passed
      - +0.325 (asynchronous), +0.330 (cclk, read data)
      - 0
      - +0.077

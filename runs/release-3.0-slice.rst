@@ -41,7 +41,7 @@ corners. Utilization is the project's check.
      - +0.330, +0.077
      - 121 cells, 0.44%
      - 51.93%
-     - 32 groups, all within 180 um of logic. This is the slice whose views the top reads.
+     - 32 groups, all within 180 um of logic. ``SIGNOFF PASS`` on the 1K testbench. This is the slice whose views the top reads.
 
 Floorplan
 ---------
@@ -374,23 +374,36 @@ hold cells, 1,513 um2, 0.44% of 346,389 um2 of standard cells.
 Sign-off
 --------
 
-The whole sign-off, ``signoff run signoff/rcf_slice_1k.toml -j 8``, ran on
-slice 2 and on slice 4, about 21 and 20 minutes each, and ended the same
-way both times: ``SIGNOFF FAIL rcf_slice_1k (not signed off): 25 passed;
-failed: bench, coverage, mutants, gatesim, record``. Every layout check
-passed on slice 4:
+``signoff run signoff/rcf_slice_1k.toml -j 8 --record`` on slice 4, after
+the 1K testbench (*Release 3.0 testbench*) had come in, took 21 minutes
+and gave ``SIGNOFF PASS rcf_slice_1k: 30 passed; not applicable: frozen,
+rebuilt, levels, record``. It wrote the level's 15 figures into
+``runs/signoff.csv``.
 
 .. code-block:: text
 
    PASS  equiv        6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
    PASS  antenna      1 of 1 items passed
    PASS  electrical   19 of 19 items passed
    PASS  slack        42 of 42 items passed
    PASS  clocks       13 of 13 items passed
    PASS  lvs          10 of 10 items passed
+   PASS  bench        16 of 16 items passed
    PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
    PASS  drc          3 of 3 items passed
    PASS  goals        1 of 1 items passed
+   PASS  faults       1 of 1 items passed
+
+The same command without ``--record`` had run twice before, on slice 2
+and on slice 4, while the 1K sources still carried the 2.2 testbench. Both
+runs passed every layout check and failed bench, coverage, mutants,
+gatesim and record: the testbench expected the 2.2 IDs and bitmap depth
+(``register 0:000 read 5d80 expected 5c82``), and the gate-level runs
+failed the same seven tests as the RTL run. Slice 4's layout was not
+changed between its two runs.
 
 .. list-table:: Sign-off figures
    :header-rows: 1
@@ -416,26 +429,19 @@ passed on slice 4:
    * - ``cclk`` registers from their mean in ``func``, slow corner (limit 0.5 ns with macros)
      - not read
      - 0.252 ns (``u_bitmap.memory_data[5]``)
+   * - mutants caught, all and control
+     - not run
+     - 28 of 30, 19 of 20
+   * - line and branch coverage
+     - not run
+     - 100%, 99.30%
    * - router and DRC markers
      - 0
      - 0
 
-The failures share one cause, which lies outside the layout. The
-testbench of the 1K sources still expects the IDs and bitmap depth of
-2.2, and seven of its sixteen runs fail on the RTL as on both netlists:
-
-.. code-block:: text
-
-   fail run/test=basic: BENCH FAIL, after: 531.3 ns ERROR slice_id:
-     register 0:000 read 5d80 expected 5c82 (mask ffff)
-   fail run/test=bitmap: BENCH FAIL, after: 224461.3 ns ERROR cell_range_status:
-     register 0:002 read 0048 expected 0004 (mask 0107)
-
-Coverage and mutants stop on the same run, and the record check finds no
-row for the level in ``runs/signoff.csv``, which a signed-off run with
-``--record`` would add. The gate-level runs fail the same seven tests on
-the synthesized and on the routed netlist, and pass the other five on
-both.
+A second ``make slice-1k`` after a comment in the 1K settings changed gave
+``final.def``, ``final.gds``, the placed database and the views byte for
+byte again (sha256).
 
 Older releases
 --------------
