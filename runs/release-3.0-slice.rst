@@ -38,7 +38,7 @@ corners. Utilization is the project's check.
      - 51.6% placed
      - 36 groups, 696 cells, 10,930 um2 as planned, but four groups lay 213 to 500 um from any logic cell, again in the north-west corner.
    * - slice 4, those four tiles kept out
-     - +0.330, +0.077
+     - +0.325, +0.077
      - 121 cells, 0.44%
      - 51.93%
      - 32 groups, all within 180 um of logic. ``SIGNOFF PASS`` on the 1K testbench. This is the slice whose views the top reads.
