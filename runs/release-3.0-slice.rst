@@ -439,6 +439,9 @@ changed between its two runs.
      - 0
      - 0
 
+``make equiv-placed-1k`` proves the placed netlist of slice 4 equal to the
+RTL with ``scan_en`` held at 0 (verdict ``EQUIVALENT``, exit 0).
+
 A second ``make slice-1k`` after a comment in the 1K settings changed gave
 ``final.def``, ``final.gds``, the placed database and the views byte for
 byte again (sha256).
