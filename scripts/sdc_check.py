@@ -66,6 +66,8 @@ def static_misses(path, instances):
 def read_back(arguments):
     environment = dict(os.environ, LEVEL=arguments.level, NETLIST=" ".join(arguments.netlist),
                        BLOCK_LIBS=" ".join(arguments.block_lib), SDC=arguments.sdc)
+    if arguments.sram:
+        environment["SRAM_MASTER"] = arguments.sram
     script = Path(__file__).with_name("sdc_readback.tcl")
     try:
         run = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(script)], env=environment,
@@ -87,6 +89,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--netlist", nargs="+", required=True)
     parser.add_argument("--block-lib", nargs="*", default=[])
+    parser.add_argument("--sram", help="SRAM master of the level, if not the 512x32")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 

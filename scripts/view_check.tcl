@@ -5,9 +5,15 @@ set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_suffix [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
 set sram_suffix [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
 
+# The level's SRAM master is the 512x32 unless SRAM_MASTER names another.
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[info exists ::env(SRAM_MASTER)] && $::env(SRAM_MASTER) ne ""} {
+  set sram_master $::env(SRAM_MASTER)
+}
+
 # LIBRARIES AND NETLISTS
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $cell_suffix $corner].lib
-read_liberty $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_[dict get $sram_suffix $corner].lib
+read_liberty $kit_dir/sg13g2_sram/lib/${sram_master}_[dict get $sram_suffix $corner].lib
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
