@@ -140,16 +140,17 @@ release-1k: slice-1k top-1k
 
 # PLACEMENT CHECKS
 # Legal places, constraints, supplies, and the floorplan and scan targets
-# against the 1K limits of each level.
+# against the 1K limits of each level, whose die area goal bounds the new
+# outline.
 $(SLICE_1K)/place.pass: $(SLICE_1K)/6_detail_place.odb flow/check_place.tcl $(SETTINGS_1K_rcf_slice_1k)
 	$(call run_stage,rcf_slice_1k,flow/check_place.tcl,check_place)
 	touch $@
 
 define floorplan_check_1k
 build/$(1)/floorplan.pass: build/$(1)/6_detail_place.odb scripts/check_floorplan.tcl signoff/$(1).limits.toml $$(SETTINGS_1K_$(1))
-	LEVEL=$(1) STAGE=6_detail_place $$(PNR) scripts/check_floorplan.tcl > build/$(1)/check_floorplan.log 2>&1 \
+	LEVEL=$(1) STAGE=6_detail_place LEVEL_LIMITS=signoff/$(1).limits.toml $$(PNR) scripts/check_floorplan.tcl > build/$(1)/check_floorplan.log 2>&1 \
 	  || { tail -20 build/$(1)/check_floorplan.log; exit 1; }
-	grep -h "utilization\|density\|scan chains" build/$(1)/check_floorplan.log
+	grep -h "utilization\|density\|die area\|scan chains" build/$(1)/check_floorplan.log
 	touch $$@
 endef
 $(eval $(call floorplan_check_1k,rcf_slice_1k))

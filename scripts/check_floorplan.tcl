@@ -481,7 +481,11 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
 # The flow's top routing layer and the supply pins' layer are the ones that
 # the limits give, no pin lies above the top routing layer, and TopMetal
 # straps wider than 5 um keep 5 um from their neighbours over 50 um.
-set file [open signoff/$design.limits.toml]
+set limits_file signoff/$design.limits.toml
+if {[info exists ::env(LEVEL_LIMITS)]} {
+  set limits_file $::env(LEVEL_LIMITS)
+}
+set file [open $limits_file]
 set limits [read $file]
 close $file
 regexp {\[routing\][^\[]*top_layer\s*=\s*"([^"]+)"} $limits -> limit_layer
@@ -541,6 +545,22 @@ foreach layer_name {TopMetal1 TopMetal2} {
       if {$gap_y > 0 && $gap_y < $wide && min($ax2, $bx2) - max($ax1, $bx1) > $run} {
         fail [format "%s straps at y %.2f and %.2f um are %.2f um apart" $layer_name [microns $ay1] [microns $by1] [microns $gap_y]]
       }
+    }
+  }
+}
+
+# OUTLINE
+# A level on an outline of its own names its limits, and its die is held
+# to their die area goal. The goal bounds the die's bounding box, which
+# for the L of the top is more than the die itself.
+if {[info exists ::env(LEVEL_LIMITS)]} {
+  if {![regexp {\[\[goal\]\]\s*figure\s*=\s*"die_area_um2"\s*max\s*=\s*([0-9.]+)} $limits -> die_limit]} {
+    fail "$limits_file gives no die area goal"
+  } else {
+    set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+    puts [format "die area %.0f um2 (at most %.0f um2 in %s)" $die_area $die_limit $limits_file]
+    if {$die_area > $die_limit} {
+      fail [format "die area %.0f um2 is over the goal of %.0f um2" $die_area $die_limit]
     }
   }
 }
