@@ -148,7 +148,15 @@ def main():
     parser.add_argument("--clock", default="cclk")
     parser.add_argument("--reset", default="rst_n")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--placed", action="store_true",
+                        help="the layout has no clock tree yet, so clock, reset and scan enable nets take any fanout")
     args = parser.parse_args()
+
+    # A placed layout drives each clock, reset and scan enable from one net
+    # or a few, whose leaves the tree and repairs make later. A register of
+    # the change then joins the net that its nearest sink is on.
+    def has_room(net, used=0):
+        return args.placed or used + len(layout.loads(net)) < MAX_FANOUT
 
     layout = Layout(args.layout)
     gates, moves, first = read_change(args.change)
@@ -246,10 +254,10 @@ def main():
     resets = []
     for net, pins in layout.nets.items() if any(g["kind"] == "flop" for g in gates) else []:
         sinks = [(i, p) for i, p in pins if p == "CLK" and i != "PIN" and layout.cells[i][0].startswith("sg13g2_sdf")]
-        if sinks and len(layout.loads(net)) < MAX_FANOUT and ungated_leaf(net):
+        if sinks and has_room(net) and ungated_leaf(net):
             leaves.append(net)
         resetters = [(i, p) for i, p in pins if p == "RESET_B" and i != "PIN" and not i.startswith("spare_")]
-        if resetters and len(layout.loads(net)) < MAX_FANOUT:
+        if resetters and has_room(net):
             chain, _ = layout.upstream(net)
             if chain and chain[-1] == ("PIN", args.reset):
                 resets.append(net)
@@ -286,7 +294,7 @@ def main():
     def choose_link(where):
         choices = []
         for leaf in leaves:
-            if used_nets.get(leaf, 0) + len(layout.loads(leaf)) >= MAX_FANOUT:
+            if not has_room(leaf, used_nets.get(leaf, 0)):
                 continue
             reach = leaf_reach(where, leaf)
             if reach > LEAF_REACH:
@@ -298,7 +306,7 @@ def main():
         if not choices:
             return None
         enables = [(min(distance(where, point) for point in enable_sinks[net]), net) for net in enable_sinks
-                   if used_nets.get(net, 0) + len(layout.loads(net)) < MAX_FANOUT]
+                   if has_room(net, used_nets.get(net, 0))]
         if not enables:
             return None
         return min(choices) + (min(enables)[1],)
@@ -321,7 +329,7 @@ def main():
     for inst, (master, x, y) in layout.cells.items():
         if inst.startswith("spare_"):
             spares.setdefault(master, []).append(inst)
-    order = ["sg13g2_dfrbp_1", "sg13g2_mux2_1", "sg13g2_a22oi_1", "sg13g2_a21oi_1", "sg13g2_nor2_1", "sg13g2_nand2_1",
+    order = ["sg13g2_dfrbp_1", "sg13g2_sdfrbp_1", "sg13g2_mux2_1", "sg13g2_a22oi_1", "sg13g2_a21oi_1", "sg13g2_nor2_1", "sg13g2_nand2_1",
              "sg13g2_inv_1", "sg13g2_buf_2"]
     masters = sorted({g["cell"] for g in gates}, key=lambda m: (order.index(m) if m in order else len(order), m))
     assignment = {}
@@ -358,18 +366,20 @@ def main():
         if any(g["kind"] == "flop" for g in gates if g["cell"] == master):
             # A register takes a spare flop only in a group whose
             # multiplexer is still free, one register a group, so that its
-            # scan multiplexer stands beside it.
+            # scan multiplexer stands beside it. A scan flop needs none.
             def group(name):
                 return name.split("_")[1]
-            muxes = {group(s) for s in spares.get("sg13g2_mux2_1", []) if s not in taken}
-            free = [s for s in free if group(s) in muxes]
+            if "SCD" not in next(g["pins"] for g in gates if g["cell"] == master):
+                muxes = {group(s) for s in spares.get("sg13g2_mux2_1", []) if s not in taken}
+                free = [s for s in free if group(s) in muxes]
             by_group = {}
             pairs = sorted((distance(target[g], layout.place(s)), g, s) for g in wanted for s in free)
             for length, gate, spare in pairs:
                 if gate in assignment or spare in taken or group(spare) in by_group:
                     continue
                 if length > args.reach:
-                    fail(f"register {gate} has no spare flop beside a free multiplexer within {args.reach} um")
+                    beside = "" if "SCD" in next(g["pins"] for g in gates if g["name"] == gate) else " beside a free multiplexer"
+                    fail(f"register {gate} has no spare flop{beside} within {args.reach} um")
                 choice = choose_link(layout.place(spare))
                 if choice is None:
                     continue
@@ -401,7 +411,7 @@ def main():
     def nearest_net(candidates, where, used):
         best = None
         for net in candidates:
-            if used.get(net, 0) + len(layout.loads(net)) >= MAX_FANOUT:
+            if not has_room(net, used.get(net, 0)):
                 continue
             points = [layout.place(i) for i, p in layout.loads(net)]
             length = min(distance(where, p) for p in points)

@@ -555,6 +555,7 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--tables", help="CSV of every compared table")
+    parser.add_argument("--fail-lost", action="store_true", help="fail on a pin or arc of the reference that the model lacks")
     arguments = parser.parse_args()
 
     lines = [f"{arguments.name}: cell {arguments.cell}, {arguments.labels[1]} against {arguments.labels[0]}",
@@ -585,6 +586,15 @@ def main():
                         writer.writerow([result["corner"], group, *key, table["kind"], f"{table['old']:.5f}", f"{table['new']:.5f}",
                                          f"{table['change']:+.5f}", point_text(table),
                                          "interpolated" if table["interpolated"] else "same", table["extrapolated"]])
+
+    # A model of a new implementation must keep every arc of the one that it
+    # replaces, while a change of value is only reported.
+    if arguments.fail_lost:
+        for result in results:
+            failures += [f"{result['corner']}: pin {pin} of {arguments.labels[0]} is missing from {arguments.labels[1]}"
+                         for pin, side in result["pins_only"] if side == "reference"]
+            failures += [f"{result['corner']}: arc {describe(key)} of {arguments.labels[0]} is missing from {arguments.labels[1]}"
+                         for _, key in result["only_reference"]]
 
     lines += [f"FAIL: {failure}" for failure in failures]
     compared = sum(len(result["arcs"]) for result in results)
