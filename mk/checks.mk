@@ -92,6 +92,13 @@ CLOCK_GATE_MODEL := tb/cells/sg13g2_slgcp_1.v
 SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
+# A level whose SRAMs are not the 512x32 names its master in
+# CHECK_SRAM_level. Its simulations then take that master's model in
+# SRAM_MODELS, and its timing sessions the master's Liberty views.
+check_sram_models = $(if $(CHECK_SRAM_$(1)),$(KIT)/sg13g2_sram/verilog/$(CHECK_SRAM_$(1)).v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v,$(SRAM_MODELS))
+check_sram_master = $(if $(CHECK_SRAM_$(1)),SRAM_MASTER=$(CHECK_SRAM_$(1)) )
+
 $(CELL_MODELS): $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 	mkdir -p $(@D)
 	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > $(@D)/yosys.log 2>&1 || { tail -20 $(@D)/yosys.log; exit 1; }
@@ -165,7 +172,7 @@ define timing_rule
 $(CHECKS)/timing/$(1)/$(2)_$(3)/slack.txt: scripts/timing_figures.tcl constraints/$(call check_base,$(1))_$(2).sdc $(call check_netlists,$(1)) \
     $(call check_spefs,$(1),$(3))
 	mkdir -p $$(@D)
-	LEVEL=$(call check_base,$(1)) DESIGN=$(call check_module,$(1)) MODE=$(2) CORNER=$(3) OUT=$$(@D) NETLISTS="$(call check_netlists,$(1))" \
+	$(call check_sram_master,$(1))LEVEL=$(call check_base,$(1)) DESIGN=$(call check_module,$(1)) MODE=$(2) CORNER=$(3) OUT=$$(@D) NETLISTS="$(call check_netlists,$(1))" \
 	  SPEF="$(call check_spefs,$(1),$(3))" $$(PNR) scripts/timing_figures.tcl > $$(@D)/timing.log 2>&1 || { tail -20 $$(@D)/timing.log; exit 1; }
 endef
 $(foreach level,$(LEVELS) beckum_rcf_1_1 rcf_slice_2_0 beckum_rcf_2_0 rcf_slice_2_1 beckum_rcf_2_1 rcf_slice_2_2 beckum_rcf_2_2,$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\

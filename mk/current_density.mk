@@ -8,12 +8,13 @@ CURRENT_DENSITY_RUNS := build/signoff-runs
 CURRENT_DENSITY_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
     $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
-# $(1) release, $(2) level, $(3) build key, $(4) sign-off run, $(5) slice LEF of a top
+# $(1) release, $(2) level, $(3) build key, $(4) sign-off run, $(5) slice LEF
+# of a top, $(6) the kit's LEF views where the SRAM is not the 512x32
 define current_density_rule
 $(CURRENT_DENSITY)/current_density_$(1)_$(2).txt: build/$(3)/final.def $(CURRENT_DENSITY_RUNS)/$(4)/ir/VDD.current.csv $(CURRENT_DENSITY_RUNS)/$(4)/ir/VSS.current.csv \
-    $(CURRENT_DENSITY_LEFS) $(5) scripts/current_density.py
+    $(or $(6),$(CURRENT_DENSITY_LEFS)) $(5) scripts/current_density.py
 	mkdir -p $$(@D)
-	python3 scripts/current_density.py --name $(4) --def build/$(3)/final.def $(addprefix --lef ,$(CURRENT_DENSITY_LEFS) $(5)) \
+	python3 scripts/current_density.py --name $(4) --def build/$(3)/final.def $(addprefix --lef ,$(or $(6),$(CURRENT_DENSITY_LEFS)) $(5)) \
 	  --current VDD=$(CURRENT_DENSITY_RUNS)/$(4)/ir/VDD.current.csv --current VSS=$(CURRENT_DENSITY_RUNS)/$(4)/ir/VSS.current.csv --report $$@
 endef
 
