@@ -19,9 +19,12 @@ HANDOFF_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 # own, and each top holds its own release's slice. Their views are named
 # after the modules too. Release 2.2 is the 2.1 levels after a change in
 # metal, with constraints and settings of its own, and is handed off as 2.1
-# is. make handoff builds every key of HANDOFF_LEVELS, make handoff-KEY one
-# key and make handoff-RELEASE the keys of one release.
-HANDOFF_KEYS := rcf_slice beckum_rcf beckum_rcf_1_1 rcf_slice_2_0 beckum_rcf_2_0 rcf_slice_2_1 beckum_rcf_2_1 rcf_slice_2_2 beckum_rcf_2_2
+# is. Release 3.0 (1K) builds both levels anew under the 1.0 modules, on
+# outlines of its own and with the 1024x32, and is handed off as 2.1 is.
+# make handoff builds every key of HANDOFF_LEVELS, make handoff-KEY one key
+# and make handoff-RELEASE the keys of one release.
+HANDOFF_KEYS := rcf_slice beckum_rcf beckum_rcf_1_1 rcf_slice_2_0 beckum_rcf_2_0 rcf_slice_2_1 beckum_rcf_2_1 rcf_slice_2_2 beckum_rcf_2_2 \
+    rcf_slice_1k beckum_rcf_1k
 HANDOFF_LEVELS ?= $(HANDOFF_KEYS)
 HANDOFF_TOP_beckum_rcf_1_1 := beckum_rcf
 HANDOFF_TOP_rcf_slice_2_0 := rcf_slice
@@ -30,6 +33,8 @@ HANDOFF_TOP_rcf_slice_2_1 := rcf_slice
 HANDOFF_TOP_beckum_rcf_2_1 := beckum_rcf
 HANDOFF_TOP_rcf_slice_2_2 := rcf_slice
 HANDOFF_TOP_beckum_rcf_2_2 := beckum_rcf
+HANDOFF_TOP_rcf_slice_1k := rcf_slice
+HANDOFF_TOP_beckum_rcf_1k := beckum_rcf
 HANDOFF_RELEASED_beckum_rcf_1_1 := beckum_rcf
 HANDOFF_SDC_rcf_slice_2_0 := rcf_slice_2_0
 HANDOFF_SDC_beckum_rcf_2_0 := beckum_rcf_2_0
@@ -37,14 +42,17 @@ HANDOFF_SDC_rcf_slice_2_1 := rcf_slice_2_1
 HANDOFF_SDC_beckum_rcf_2_1 := beckum_rcf_2_1
 HANDOFF_SDC_rcf_slice_2_2 := rcf_slice_2_2
 HANDOFF_SDC_beckum_rcf_2_2 := beckum_rcf_2_2
+HANDOFF_SDC_rcf_slice_1k := rcf_slice_1k
+HANDOFF_SDC_beckum_rcf_1k := beckum_rcf_1k
 handoff_top = $(or $(HANDOFF_TOP_$(1)),$(1))
 handoff_sdc = $(or $(HANDOFF_SDC_$(1)),$(call handoff_top,$(1)))
 
 # The ECO leaves no database of the router, so its views are written from
 # its routed DEF. The 2.0 and 2.1 levels repair hold once more after the
 # router, so theirs are written from their final DEF too, and so are the
-# 2.2 levels' after their change.
-HANDOFF_FROM_DEF := beckum_rcf_1_1 rcf_slice_2_0 beckum_rcf_2_0 rcf_slice_2_1 beckum_rcf_2_1 rcf_slice_2_2 beckum_rcf_2_2
+# 2.2 levels' after their change, and the 1K levels', which repair hold
+# after the router as 2.1 does.
+HANDOFF_FROM_DEF := beckum_rcf_1_1 rcf_slice_2_0 beckum_rcf_2_0 rcf_slice_2_1 beckum_rcf_2_1 rcf_slice_2_2 beckum_rcf_2_2 rcf_slice_1k beckum_rcf_1k
 
 # The top is timed with the slice's views from its own layout, as in the
 # sign-off. CORNER in a library name stands for each corner in turn.
@@ -66,6 +74,10 @@ HANDOFF_BLOCK_VIEWS_rcf_slice_2_2 :=
 HANDOFF_BLOCK_LIBS_rcf_slice_2_2 :=
 HANDOFF_BLOCK_VIEWS_beckum_rcf_2_2 := build/rcf_slice_2_2/rcf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),build/rcf_slice_2_2/rcf_slice_$(corner).lib)
 HANDOFF_BLOCK_LIBS_beckum_rcf_2_2 := build/rcf_slice_2_2/rcf_slice_CORNER.lib
+HANDOFF_BLOCK_VIEWS_rcf_slice_1k :=
+HANDOFF_BLOCK_LIBS_rcf_slice_1k :=
+HANDOFF_BLOCK_VIEWS_beckum_rcf_1k := build/rcf_slice_1k/rcf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),build/rcf_slice_1k/rcf_slice_$(corner).lib)
+HANDOFF_BLOCK_LIBS_beckum_rcf_1k := build/rcf_slice_1k/rcf_slice_CORNER.lib
 
 # The 2.1 settings source those of 2.0.
 HANDOFF_SETTINGS_rcf_slice_2_1 := flow/rcf_slice_2_0/settings.tcl
@@ -74,6 +86,16 @@ HANDOFF_SETTINGS_beckum_rcf_2_1 := flow/beckum_rcf_2_0/settings.tcl
 # The 2.2 settings source those of 2.1.
 HANDOFF_SETTINGS_rcf_slice_2_2 := flow/rcf_slice_2_0/settings.tcl flow/rcf_slice_2_1/settings.tcl
 HANDOFF_SETTINGS_beckum_rcf_2_2 := flow/beckum_rcf_2_0/settings.tcl flow/beckum_rcf_2_1/settings.tcl
+
+# The 1K settings source those of 2.1 too, and the 1K levels time their
+# views with the 1024x32. The session scripts that do not read a level's
+# settings take the SRAM from SRAM_MASTER.
+HANDOFF_SETTINGS_rcf_slice_1k := flow/rcf_slice_2_0/settings.tcl flow/rcf_slice_2_1/settings.tcl
+HANDOFF_SETTINGS_beckum_rcf_1k := flow/beckum_rcf_2_0/settings.tcl flow/beckum_rcf_2_1/settings.tcl
+HANDOFF_SRAM_rcf_slice_1k := RM_IHPSG13_2P_1024x32_c2_bm_bist
+HANDOFF_SRAM_beckum_rcf_1k := RM_IHPSG13_2P_1024x32_c2_bm_bist
+handoff_sram_master = $(if $(HANDOFF_SRAM_$(1)),SRAM_MASTER=$(HANDOFF_SRAM_$(1)) )
+handoff_sram_option = $(if $(HANDOFF_SRAM_$(1)),--sram $(HANDOFF_SRAM_$(1)) )
 
 handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/final_$(corner).spef)
 
@@ -112,7 +134,7 @@ define handoff_sdc_rule
 $(HANDOFF)/$(1)/$(4)_$(2)_$(3).sdc: constraints/$(5)_$(2).sdc scripts/standalone_sdc.tcl build/$(1)/final.v \
     build/$(1)/final_$(3).spef $(HANDOFF_BLOCK_VIEWS_$(1))
 	mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
-	LEVEL=$(5) DESIGN=$(4) MODE=$(2) CORNER=$(3) OUT=$$@ BUILD=build/$(1) BLOCK_LIBS="$(HANDOFF_BLOCK_LIBS_$(1))" \
+	$(call handoff_sram_master,$(1))LEVEL=$(5) DESIGN=$(4) MODE=$(2) CORNER=$(3) OUT=$$@ BUILD=build/$(1) BLOCK_LIBS="$(HANDOFF_BLOCK_LIBS_$(1))" \
 	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/standalone_sdc.tcl > $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log; exit 1; }
 	grep -q "^constraints of $(5) in mode $(2) at the $(3) corner written" $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log \
@@ -120,7 +142,7 @@ $(HANDOFF)/$(1)/$(4)_$(2)_$(3).sdc: constraints/$(5)_$(2).sdc scripts/standalone
 
 $(HANDOFF_CHECKS)/$(1)/sdc_$(2)_$(3).pass: $(HANDOFF)/$(1)/$(4)_$(2)_$(3).sdc scripts/sdc_check.py scripts/sdc_readback.tcl build/$(1)/final.v
 	mkdir -p $$(@D)
-	python3 scripts/sdc_check.py --sdc $$< --level $(4) --netlist build/$(1)/final.v \
+	python3 scripts/sdc_check.py $(call handoff_sram_option,$(1))--sdc $$< --level $(4) --netlist build/$(1)/final.v \
 	  $(if $(HANDOFF_BLOCK_LIBS_$(1)),--block-lib $(subst CORNER,slow,$(HANDOFF_BLOCK_LIBS_$(1)))) --report $$(@D)/sdc_$(2)_$(3).txt
 	touch $$@
 endef
@@ -164,6 +186,8 @@ HANDOFF_LAYOUT_rcf_slice_2_1 := rcf_slice_2_1
 HANDOFF_LAYOUT_beckum_rcf_2_1 := beckum_rcf_2_1
 HANDOFF_LAYOUT_rcf_slice_2_2 := rcf_slice_2_2
 HANDOFF_LAYOUT_beckum_rcf_2_2 := beckum_rcf_2_2
+HANDOFF_LAYOUT_rcf_slice_1k := rcf_slice_1k
+HANDOFF_LAYOUT_beckum_rcf_1k := beckum_rcf_1k
 handoff_layout = $(or $(HANDOFF_LAYOUT_$(1)),$(call handoff_top,$(1)))
 
 define handoff_database_rule
@@ -225,11 +249,12 @@ HANDOFF_BOUNDED_beckum_rcf_1_1 := $(HANDOFF_BOUNDED_beckum_rcf)
 HANDOFF_BOUNDED_beckum_rcf_2_0 := $(HANDOFF_BOUNDED_beckum_rcf)
 HANDOFF_BOUNDED_beckum_rcf_2_1 := $(HANDOFF_BOUNDED_beckum_rcf)
 HANDOFF_BOUNDED_beckum_rcf_2_2 := $(HANDOFF_BOUNDED_beckum_rcf)
+HANDOFF_BOUNDED_beckum_rcf_1k := $(HANDOFF_BOUNDED_beckum_rcf)
 TOP_CLOCK_PORTS := cclk c2clk rclk0 rclk1 hclk tclk
 
 define view_check_recipe
 mkdir -p $(@D)
-SIDE=$(1) CORNER=$(2) OUT=$@ LIBS="$(3)" NETLISTS="$(4)" TOP=$(5) SPEF="$(6)" SDC=$(7) CLOCK_PORTS="$(8)" \
+$(10)SIDE=$(1) CORNER=$(2) OUT=$@ LIBS="$(3)" NETLISTS="$(4)" TOP=$(5) SPEF="$(6)" SDC=$(7) CLOCK_PORTS="$(8)" \
   BLOCKS="$(9)" BLOCK_CLOCKS="cclk rclk" $(PNR) scripts/view_check.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 ! grep -i "not found\|matches nothing" $(basename $@).log
 endef
@@ -245,23 +270,25 @@ HANDOFF_SLICE_MODEL_beckum_rcf_1_1 := $(HANDOFF_WORK)/beckum_rcf_1_1/slice_model
 HANDOFF_SLICE_MODEL_beckum_rcf_2_0 := $(HANDOFF_WORK)/rcf_slice_2_0/model $(HANDOFF_CHECKS)/rcf_slice_2_0/model rcf_slice_2_0_model
 HANDOFF_SLICE_MODEL_beckum_rcf_2_1 := $(HANDOFF_WORK)/rcf_slice_2_1/model $(HANDOFF_CHECKS)/rcf_slice_2_1/model rcf_slice_2_1_model
 HANDOFF_SLICE_MODEL_beckum_rcf_2_2 := $(HANDOFF_WORK)/rcf_slice_2_2/model $(HANDOFF_CHECKS)/rcf_slice_2_2/model rcf_slice_2_2_model
-HANDOFF_TOP_KEYS := beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0 beckum_rcf_2_1 beckum_rcf_2_2
+HANDOFF_SLICE_MODEL_beckum_rcf_1k := $(HANDOFF_WORK)/rcf_slice_1k/model $(HANDOFF_CHECKS)/rcf_slice_1k/model rcf_slice_1k_model
+HANDOFF_TOP_KEYS := beckum_rcf beckum_rcf_1_1 beckum_rcf_2_0 beckum_rcf_2_1 beckum_rcf_2_2 beckum_rcf_1k
 HANDOFF_SLICE_KEY_beckum_rcf := rcf_slice
 HANDOFF_SLICE_KEY_beckum_rcf_1_1 := rcf_slice
 HANDOFF_SLICE_KEY_beckum_rcf_2_0 := rcf_slice_2_0
 HANDOFF_SLICE_KEY_beckum_rcf_2_1 := rcf_slice_2_1
 HANDOFF_SLICE_KEY_beckum_rcf_2_2 := rcf_slice_2_2
+HANDOFF_SLICE_KEY_beckum_rcf_1k := rcf_slice_1k
 
 handoff_flat_spefs = build/$(1)/final_$(2).spef $(foreach slice,$(HANDOFF_SLICES),$(slice) build/$(3)/final_$(2).spef)
 
 define slice_check_rule
 $(4)/$(2)_$(3)_hier.txt: $(HANDOFF)/$(6)/rcf_slice_$(3).lib build/$(1)/final.v \
     build/$(1)/final_$(3).spef $(HANDOFF)/$(1)/$(5)_$(2)_$(3).sdc scripts/view_check.tcl
-	$$(call view_check_recipe,hier,$(3),$(HANDOFF)/$(6)/rcf_slice_$(3).lib,build/$(1)/final.v,$(5),build/$(1)/final_$(3).spef,$(HANDOFF)/$(1)/$(5)_$(2)_$(3).sdc,,$(HANDOFF_SLICES))
+	$$(call view_check_recipe,hier,$(3),$(HANDOFF)/$(6)/rcf_slice_$(3).lib,build/$(1)/final.v,$(5),build/$(1)/final_$(3).spef,$(HANDOFF)/$(1)/$(5)_$(2)_$(3).sdc,,$(HANDOFF_SLICES),$(call handoff_sram_master,$(1)))
 
 $(4)/$(2)_$(3)_flat.txt: build/$(6)/final.v build/$(1)/final.v build/$(6)/final_$(3).spef \
     build/$(1)/final_$(3).spef $(HANDOFF)/$(1)/$(5)_$(2)_$(3).sdc scripts/view_check.tcl
-	$$(call view_check_recipe,flat,$(3),,build/$(6)/final.v build/$(1)/final.v,$(5),$(call handoff_flat_spefs,$(1),$(3),$(6)),$(HANDOFF)/$(1)/$(5)_$(2)_$(3).sdc,,$(HANDOFF_SLICES))
+	$$(call view_check_recipe,flat,$(3),,build/$(6)/final.v build/$(1)/final.v,$(5),$(call handoff_flat_spefs,$(1),$(3),$(6)),$(HANDOFF)/$(1)/$(5)_$(2)_$(3).sdc,,$(HANDOFF_SLICES),$(call handoff_sram_master,$(1)))
 endef
 $(foreach key,$(HANDOFF_TOP_KEYS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call slice_check_rule,$(key),$(mode),$(corner),$(word 1,$(HANDOFF_SLICE_MODEL_$(key))),$(call handoff_top,$(key)),$(HANDOFF_SLICE_KEY_$(key)))))))
@@ -274,11 +301,11 @@ $(HANDOFF_WORK)/$(1)/ports_$(2).sdc: $(HANDOFF)/$(1)/$(3)_func_$(2).sdc
 
 $(HANDOFF_WORK)/$(1)/model/func_$(2)_model.txt: $(HANDOFF)/$(1)/$(3)_$(2).lib $(HANDOFF_WORK)/$(1)/model.v \
     $(HANDOFF_WORK)/$(1)/ports_$(2).sdc scripts/view_check.tcl
-	$$(call view_check_recipe,model,$(2),$(HANDOFF)/$(1)/$(3)_$(2).lib,$(HANDOFF_WORK)/$(1)/model.v,$(3)_model,,$(HANDOFF_WORK)/$(1)/ports_$(2).sdc,$(TOP_CLOCK_PORTS),)
+	$$(call view_check_recipe,model,$(2),$(HANDOFF)/$(1)/$(3)_$(2).lib,$(HANDOFF_WORK)/$(1)/model.v,$(3)_model,,$(HANDOFF_WORK)/$(1)/ports_$(2).sdc,$(TOP_CLOCK_PORTS),,$(call handoff_sram_master,$(1)))
 
 $(HANDOFF_WORK)/$(1)/model/func_$(2)_layout.txt: build/$(4)/rcf_slice_$(2).lib build/$(1)/final.v \
     build/$(1)/final_$(2).spef $(HANDOFF_WORK)/$(1)/ports_$(2).sdc scripts/view_check.tcl
-	$$(call view_check_recipe,layout,$(2),build/$(4)/rcf_slice_$(2).lib,build/$(1)/final.v,$(3),build/$(1)/final_$(2).spef,$(HANDOFF_WORK)/$(1)/ports_$(2).sdc,$(TOP_CLOCK_PORTS),)
+	$$(call view_check_recipe,layout,$(2),build/$(4)/rcf_slice_$(2).lib,build/$(1)/final.v,$(3),build/$(1)/final_$(2).spef,$(HANDOFF_WORK)/$(1)/ports_$(2).sdc,$(TOP_CLOCK_PORTS),,$(call handoff_sram_master,$(1)))
 endef
 
 define top_model_rule
@@ -336,6 +363,10 @@ HANDOFF_CLOCKS_rcf_slice_2_2 := $(HANDOFF_CLOCKS_rcf_slice)
 HANDOFF_ARCLESS_rcf_slice_2_2 := $(HANDOFF_ARCLESS_rcf_slice)
 HANDOFF_CLOCKS_beckum_rcf_2_2 := $(HANDOFF_CLOCKS_beckum_rcf)
 HANDOFF_ARCLESS_beckum_rcf_2_2 := $(HANDOFF_ARCLESS_beckum_rcf)
+HANDOFF_CLOCKS_rcf_slice_1k := $(HANDOFF_CLOCKS_rcf_slice)
+HANDOFF_ARCLESS_rcf_slice_1k := $(HANDOFF_ARCLESS_rcf_slice)
+HANDOFF_CLOCKS_beckum_rcf_1k := $(HANDOFF_CLOCKS_beckum_rcf)
+HANDOFF_ARCLESS_beckum_rcf_1k := $(HANDOFF_ARCLESS_beckum_rcf)
 
 define handoff_arcs_rule
 $(HANDOFF_CHECKS)/$(1)/arcs.pass: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(corner).lib) build/$(1)/final.v scripts/view_check.py
@@ -395,21 +426,34 @@ endef
 $(foreach key,$(HANDOFF_KEYS),$(if $(HANDOFF_KEEPS_$(key)),\
   $(eval $(call handoff_keep_rule,$(key),$(call handoff_top,$(key)),$(HANDOFF_KEEPS_$(key))))))
 
-# MODELS OF 2.2 AGAINST 2.1
+# MODELS OF 2.2 AGAINST 2.1 AND OF THE 1K TOP AGAINST 2.2
 # A change in metal moves the timing of the paths it touches, so each 2.2
 # model is compared with its 2.1 model arc by arc at every port and corner.
 # The comparison reports every change and fails only on a model that it
-# cannot read or compare.
+# cannot read or compare. The 1K top's model is compared with the 2.2
+# top's in the same way, and it also fails on an arc of 2.2 that it lacks,
+# since the 1K top replaces 2.2 behind the same ports.
 HANDOFF_COMPARES_rcf_slice_2_2 := rcf_slice_2_1
 HANDOFF_COMPARES_beckum_rcf_2_2 := beckum_rcf_2_1
+HANDOFF_COMPARES_beckum_rcf_1k := beckum_rcf_2_2
+HANDOFF_COMPARE_LABELS_rcf_slice_2_2 := 2.1 2.2
+HANDOFF_COMPARE_LABELS_beckum_rcf_2_2 := 2.1 2.2
+HANDOFF_COMPARE_LABELS_beckum_rcf_1k := 2.2 1K
+HANDOFF_COMPARE_LOST_beckum_rcf_1k := --fail-lost
+
+# The 2.2 models are read as they stand and not built here, because the
+# other lane of a release run builds them beside the 1K lane. A missing
+# model fails the comparison.
+HANDOFF_COMPARE_AS_BUILT_beckum_rcf_1k := 1
 
 define handoff_models_rule
-$(HANDOFF_CHECKS)/$(1)/models.pass: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(corner).lib $(HANDOFF)/$(3)/$(2)_$(corner).lib) \
+$(HANDOFF_CHECKS)/$(1)/models.pass: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(corner).lib \
+    $(if $(HANDOFF_COMPARE_AS_BUILT_$(1)),,$(HANDOFF)/$(3)/$(2)_$(corner).lib)) \
     scripts/compare_models.py
 	mkdir -p $$(@D)
-	python3 scripts/compare_models.py --name $(1) --cell $(2) --labels 2.1 2.2 --corners $(HANDOFF_CORNERS) \
+	python3 scripts/compare_models.py --name $(1) --cell $(2) --labels $(HANDOFF_COMPARE_LABELS_$(1)) --corners $(HANDOFF_CORNERS) \
 	  --reference '$(HANDOFF)/$(3)/$(2)_{corner}.lib' --model '$(HANDOFF)/$(1)/$(2)_{corner}.lib' \
-	  --report $$(@D)/models.txt --tables $$(@D)/models.csv > $$(@D)/models.log 2>&1 || { tail -20 $$(@D)/models.log; exit 1; }
+	  $(if $(HANDOFF_COMPARE_LOST_$(1)),$(HANDOFF_COMPARE_LOST_$(1)) )--report $$(@D)/models.txt --tables $$(@D)/models.csv > $$(@D)/models.log 2>&1 || { tail -20 $$(@D)/models.log; exit 1; }
 	tail -1 $$(@D)/models.txt
 	touch $$@
 endef
@@ -420,7 +464,8 @@ $(foreach key,$(HANDOFF_KEYS),$(if $(HANDOFF_COMPARES_$(key)),\
 # A 1.1 hand-off needs the 1.0 top's abstract and the slice's views, and a
 # hand-off of 2.0 or later the abstract and pin table of the level that it
 # replaces, and for 2.2 its models, which make builds for them whatever
-# HANDOFF_LEVELS holds.
+# HANDOFF_LEVELS holds. The 1K levels lie on outlines of their own and are
+# not held to an earlier abstract.
 HANDOFF_MORE_beckum_rcf_1_1 := $(HANDOFF_CHECKS)/beckum_rcf_1_1/slice_model.pass $(HANDOFF_CHECKS)/beckum_rcf_1_1/release.pass
 HANDOFF_MORE_rcf_slice_2_0 := $(HANDOFF_CHECKS)/rcf_slice_2_0/release.pass
 HANDOFF_MORE_beckum_rcf_2_0 := $(HANDOFF_CHECKS)/beckum_rcf_2_0/release.pass
@@ -428,6 +473,7 @@ HANDOFF_MORE_rcf_slice_2_1 := $(HANDOFF_CHECKS)/rcf_slice_2_1/release.pass
 HANDOFF_MORE_beckum_rcf_2_1 := $(HANDOFF_CHECKS)/beckum_rcf_2_1/release.pass
 HANDOFF_MORE_rcf_slice_2_2 := $(HANDOFF_CHECKS)/rcf_slice_2_2/release.pass $(HANDOFF_CHECKS)/rcf_slice_2_2/models.pass
 HANDOFF_MORE_beckum_rcf_2_2 := $(HANDOFF_CHECKS)/beckum_rcf_2_2/release.pass $(HANDOFF_CHECKS)/beckum_rcf_2_2/models.pass
+HANDOFF_MORE_beckum_rcf_1k := $(HANDOFF_CHECKS)/beckum_rcf_1k/models.pass
 
 handoff_targets = $(HANDOFF_WORK)/$(1)/files.done $(HANDOFF)/$(1)/$(2).lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(corner).lib) \
@@ -435,13 +481,14 @@ handoff_targets = $(HANDOFF_WORK)/$(1)/files.done $(HANDOFF)/$(1)/$(2).lef \
     $(HANDOFF_CHECKS)/$(1)/gds.pass $(HANDOFF_CHECKS)/$(1)/lef.pass $(HANDOFF_CHECKS)/$(1)/arcs.pass $(HANDOFF_CHECKS)/$(1)/model.pass \
     $(HANDOFF_MORE_$(1))
 
-.PHONY: handoff handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-2.2 $(addprefix handoff-,$(HANDOFF_KEYS))
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-2.2 handoff-1k $(addprefix handoff-,$(HANDOFF_KEYS))
 handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 handoff-1.0: handoff-rcf_slice handoff-beckum_rcf
 handoff-1.1: handoff-beckum_rcf_1_1
 handoff-2.0: handoff-rcf_slice_2_0 handoff-beckum_rcf_2_0
 handoff-2.1: handoff-rcf_slice_2_1 handoff-beckum_rcf_2_1
 handoff-2.2: handoff-rcf_slice_2_2 handoff-beckum_rcf_2_2
+handoff-1k: handoff-rcf_slice_1k handoff-beckum_rcf_1k
 $(foreach key,$(HANDOFF_KEYS),$(eval handoff-$(key): $(call handoff_targets,$(key),$(call handoff_top,$(key)))))
 
 # BAD INPUTS
