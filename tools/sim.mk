@@ -3,16 +3,21 @@
 # four-state simulator (make sim) and in Verilator as the sign-off command
 # builds it (make sim-verilator). A run passes only when its last line is
 # BENCH PASS, not counting the summary lines that Verilator adds after it.
-SIM_DIR := build/sim
+# SIM_LEVEL=beckum_rcf_1k runs the 1K top's testbench, with its own SRAM
+# model, into a folder of its own. The 1.0 top keeps build/sim.
+SIM_LEVEL ?= beckum_rcf
+SIM_SRAM_beckum_rcf_1k := RM_IHPSG13_2P_1024x32_c2_bm_bist
+SIM_SRAM_MASTER := $(or $(SIM_SRAM_$(SIM_LEVEL)),RM_IHPSG13_2P_512x32_c2_bm_bist)
+SIM_DIR := build/sim$(if $(filter-out beckum_rcf,$(SIM_LEVEL)),_$(SIM_LEVEL))
 SIM_SRAM := $(KIT)/sg13g2_sram/verilog
 SIM_CELLS := tb/cells/sg13g2_slgcp_1.v tb/cells/sg13g2_mux2_2.v
-SIM_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace("+", "").replace("=", "-").replace(" ", "_") for a in json.load(open("$(DESIGNS)/beckum_rcf.json"))["bench"]["plusargs"]))')
-sim_plusargs = $(shell python3 -c 'import json, sys; print({a.replace("+", "").replace("=", "-").replace(" ", "_"): a for a in json.load(open("$(DESIGNS)/beckum_rcf.json"))["bench"]["plusargs"]}[sys.argv[1]])' $(1))
+SIM_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace("+", "").replace("=", "-").replace(" ", "_") for a in json.load(open("$(DESIGNS)/$(SIM_LEVEL).json"))["bench"]["plusargs"]))')
+sim_plusargs = $(shell python3 -c 'import json, sys; print({a.replace("+", "").replace("=", "-").replace(" ", "_"): a for a in json.load(open("$(DESIGNS)/$(SIM_LEVEL).json"))["bench"]["plusargs"]}[sys.argv[1]])' $(1))
 SIM_PERIOD := 8.474
 
-$(SIM_DIR)/files.f: $(DESIGNS)/beckum_rcf.json FORCE
+$(SIM_DIR)/files.f: $(DESIGNS)/$(SIM_LEVEL).json FORCE
 	@mkdir -p $(@D)
-	python3 -c 'import json; d = json.load(open("$(DESIGNS)/beckum_rcf.json")); print("\n".join(d["files"] + "$(SIM_CELLS)".split() + ["$(SIM_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v", "$(SIM_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"] + d["bench"]["files"]))' > $@.new
+	python3 -c 'import json; d = json.load(open("$(DESIGNS)/$(SIM_LEVEL).json")); print("\n".join(d["files"] + "$(SIM_CELLS)".split() + ["$(SIM_SRAM)/$(SIM_SRAM_MASTER).v", "$(SIM_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"] + d["bench"]["files"]))' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 define check_bench_log
