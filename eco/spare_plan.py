@@ -148,6 +148,7 @@ def main():
     parser.add_argument("--clock", default="cclk")
     parser.add_argument("--reset", default="rst_n")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--most", type=float, help="largest distance from a gate to the spare that it took, um")
     parser.add_argument("--placed", action="store_true",
                         help="the layout has no clock tree yet, so clock, reset and scan enable nets take any fanout")
     args = parser.parse_args()
@@ -508,6 +509,17 @@ def main():
         groups = sorted({re.match(r"spare_(\d+)_", assignment[g["name"]]).group(1) for g in gates}, key=int)
         report.write(f"groups used: {len(groups)} ({' '.join(groups)})\n")
     print(f"spare plan: {len(gates)} gates on spares, {len(all_moves)} pins moved, {len(clock_of)} registers")
+
+    # With --most, the plan searches as far as --reach, so that the report
+    # gives every gate, and then fails each gate farther from its spare.
+    if args.most is not None:
+        far = [(gate["name"], gate["cell"], assignment[gate["name"]],
+                distance(wanted_at[gate["name"]], layout.place(assignment[gate["name"]]))) for gate in gates]
+        far = [item for item in far if item[3] > args.most]
+        for name, cell, spare, length in far:
+            print(f"FAIL: gate {name} ({cell}) is {length:.1f} um from its spare {spare}")
+        if far:
+            fail(f"{len(far)} of {len(gates)} gates are more than {args.most:.0f} um from their spares")
 
 
 if __name__ == "__main__":

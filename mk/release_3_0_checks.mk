@@ -104,11 +104,9 @@ $(SPARE_PLAN_1K)/$(1)/spare_plan.rpt: $(call spare_plan_1k_def,$(1)) $(call spar
 	python3 eco/name_map.py apply --before build/$(2)_2_1/final.def --layout $(call spare_plan_1k_def,$(1)) \
 	  --change eco/release_2_2/$(2).eco --map eco/release_3_0/$(2).map --out $$(@D)/change.eco
 	python3 eco/net_check.py $(call spare_plan_1k_netlist,$(1)) $$(@D)/change.eco
-	python3 eco/spare_plan.py $(call spare_plan_1k_def,$(1)) $$(@D)/change.eco $$(@D)/plan.tcl --reach $(SPARE_PLAN_1K_SEARCH) \
-	  $(if $(SPARE_PLAN_1K_PLACED),--placed )--report $$@.part
-	cat $$@.part
-	awk 'NR == 1 {next} /^$$$$/ {exit} {gates++} $$$$NF > $(SPARE_PLAN_1K_REACH) {print "FAIL: gate " $$$$1 " (" $$$$2 ") is " $$$$NF " um from " $$$$3; far++} \
-	  END {print gates " gates, " far + 0 " over $(SPARE_PLAN_1K_REACH) um from their spare"; exit (far > 0 || gates == 0)}' $$@.part
+	status=0; python3 eco/spare_plan.py $(call spare_plan_1k_def,$(1)) $$(@D)/change.eco $$(@D)/plan.tcl --reach $(SPARE_PLAN_1K_SEARCH) \
+	  --most $(SPARE_PLAN_1K_REACH) $(if $(SPARE_PLAN_1K_PLACED),--placed )--report $$@.part || status=$$$$?; \
+	  cat $$@.part 2>/dev/null; exit $$$$status
 	mv $$@.part $$@
 endef
 $(eval $(call spare_plan_rule_1k,rcf_slice_1k,rcf_slice))
@@ -133,31 +131,40 @@ spare-reach-1k: $(SPARE_REACH)/rcf_slice_1k/report.txt $(SPARE_REACH)/beckum_rcf
 # Those that need no layout run in check-cases: a gate with its only spare
 # 397 um away, and a name map that claims a function which the net does not
 # carry. Those that read a 1K layout or view run with the 1K checks: the
-# placed slice against a die area goal smaller than its outline, and the
-# 1K top's slow model with the first arc of pf_fail[0] taken out, which the
-# comparison with the 2.2 model must refuse. Both read only what the 1K
-# lane of a release run builds.
+# placed slice against a die area goal smaller than its outline, the
+# routed slice with one spare scan flop's scan enable taken off its tie
+# and put on scan_en, and the 1K top's slow model with the first arc of
+# pf_fail[0] taken out, which the comparison with the 2.2 model must
+# refuse. They read only what the 1K lane of a release run builds.
 CASES_1K := build/checks/cases-1k
 CASES_1K_MODEL ?= $(HANDOFF)/beckum_rcf_1k/beckum_rcf_slow.lib
+CASES_1K_DEF := build/rcf_slice_1k/final.def
 
 .PHONY: eco-cases-1k
 check-cases: eco-cases-1k
 eco-cases-1k:
 	mkdir -p $(CASES)
 	$(call expect_failure,python3 eco/spare_plan.py tests/cases/eco_far_spare.def tests/cases/eco_far_spare.eco $(CASES)/eco_far_plan.tcl \
-	  --reach $(SPARE_PLAN_1K_REACH) --report $(CASES)/eco_far_plan.rpt,eco_far_spare,gate extra (sg13g2_nor2_1) has no free spare within 200.0 um)
+	  --reach $(SPARE_PLAN_1K_SEARCH) --most $(SPARE_PLAN_1K_REACH) \
+	  --report $(CASES)/eco_far_plan.rpt,eco_far_spare,FAIL: gate extra (sg13g2_nor2_1) is 396.7 um from its spare spare_0_0_nor2_1)
 	$(call expect_failure,python3 eco/name_map.py apply --before tests/cases/eco_small.def --layout tests/cases/eco_small.def \
 	  --change tests/cases/eco_missing_net.eco --map tests/cases/eco_wrong.map \
 	  --out $(CASES)/eco_wrong_map.eco,eco_wrong_map,does not carry the same function of u_regs.third)
 
 cases-1k: CASES := $(CASES_1K)
-cases-1k: build/rcf_slice_1k/6_detail_place.odb scripts/check_floorplan.tcl $(CASES_1K_MODEL) scripts/compare_models.py tests/cases/drop_arc.py
+cases-1k: build/rcf_slice_1k/6_detail_place.odb $(CASES_1K_DEF) scripts/check_floorplan.tcl scripts/spare_cells.tcl $(CASES_1K_MODEL) \
+    scripts/compare_models.py tests/cases/drop_arc.py
 	rm -rf $(CASES_1K)
 	mkdir -p $(CASES_1K)
 	sed 's/^max = 1750000$$/max = 1000000/' signoff/rcf_slice_1k.limits.toml > $(CASES_1K)/small_die.limits.toml
 	! cmp -s signoff/rcf_slice_1k.limits.toml $(CASES_1K)/small_die.limits.toml
 	$(call expect_failure,LEVEL=rcf_slice_1k STAGE=6_detail_place LEVEL_LIMITS=$(CASES_1K)/small_die.limits.toml \
 	  $(PNR) scripts/check_floorplan.tcl,floorplan_die_area,FAIL: die area [0-9]* um2 is over the goal of 1000000 um2)
+	spare=$$(grep -m 1 -o 'spare_[0-9]*_[0-9]*_sdfrbp_1 SCE' $(CASES_1K_DEF) | cut -d ' ' -f 1); test -n "$$spare"; \
+	  sed -e "s/ ( $$spare SCE )//" -e "s/^\(    - scan_en ( PIN scan_en )\)/\1 ( $$spare SCE )/" $(CASES_1K_DEF) > $(CASES_1K)/enabled_spare.def
+	test "$$(diff $(CASES_1K_DEF) $(CASES_1K)/enabled_spare.def | grep -c '^>')" -eq 2
+	$(call expect_failure,LEVEL=rcf_slice_1k OUT=$(CASES_1K)/enabled_spare DATABASE=$(CASES_1K)/enabled_spare.def \
+	  $(PNR) scripts/spare_cells.tcl,spare_scan_enable,SCE is on net scan_en$(comma) not on a tie-low net of group)
 	python3 tests/cases/drop_arc.py $(CASES_1K_MODEL) 'pf_fail[0]' $(CASES_1K)/lost_arc_slow.lib
 	$(call expect_failure,python3 scripts/compare_models.py --name lost_arc --cell beckum_rcf --labels 1K lost --corners slow \
 	  --reference $(CASES_1K_MODEL) --model $(CASES_1K)/lost_arc_slow.lib --fail-lost \
