@@ -550,3 +550,23 @@ fill. Each record below the table gives the causes and the report lines.
      - 0
      - 346,389
      - *Release 3.0 slice*
+   * - checks of 1K, ``make checks-1k`` and ``make spare-plan-1k`` on copies of the first placed and routed 1K layouts
+     - slice 1K, top 1K
+     - project checks, hand-off views, spare plan
+     - +0.370 top, flat (``func``, slow)
+     - 0
+     - +0.081 slice, +0.082 top, flat (fast)
+     -
+     -
+     - 343,894 slice, 298,511 top
+     - *Checks of release 3.0*
+   * - checks and hand-off of 2.2 again on a copy of the 2.2 release build, with the 1K changes to the shared scripts
+     - slice 2.2, top 2.2
+     - ``make checks-2.2 handoff-2.2``
+     - +0.121 top, flat (``func``, slow)
+     - 0
+     - +0.099 (fast)
+     -
+     -
+     -
+     - *Checks of release 3.0*, section Releases 1.0 to 2.2
