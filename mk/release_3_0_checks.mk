@@ -82,8 +82,9 @@ checks-1k: $(checks_1k) $(if $(filter final,$(CHECK_STAGE)),current-density-1k a
 # change's names are carried over by a committed name map, which the plan
 # checks again on the layout it reads. SPARE_PLAN_1K_STAGE picks the DEF of
 # a stage (place or final), and SPARE_PLAN_1K_DEF_level any other DEF, with
-# its netlist beside it. On a placed DEF the registers of the change join
-# the clock, reset and scan enable nets as they stand, before their trees.
+# its netlist beside it, so the plan runs on every call. On a placed DEF
+# the registers of the change join the clock, reset and scan enable nets
+# as they stand, before their trees.
 SPARE_PLAN_1K := build/spare_plan_1k
 SPARE_PLAN_1K_STAGE ?= $(CHECK_STAGE)
 SPARE_PLAN_1K_PLACED ?= $(filter place,$(SPARE_PLAN_1K_STAGE))
@@ -98,7 +99,7 @@ SPARE_PLAN_1K_REACH := 200
 #   $(1) 1K level, $(2) 1.0 level
 define spare_plan_rule_1k
 $(SPARE_PLAN_1K)/$(1)/spare_plan.rpt: $(call spare_plan_1k_def,$(1)) $(call spare_plan_1k_netlist,$(1)) build/$(2)_2_1/final.def \
-    eco/release_2_2/$(2).eco eco/release_3_0/$(2).map eco/name_map.py eco/net_check.py eco/spare_plan.py
+    eco/release_2_2/$(2).eco eco/release_3_0/$(2).map eco/name_map.py eco/net_check.py eco/spare_plan.py FORCE
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	python3 eco/name_map.py apply --before build/$(2)_2_1/final.def --layout $(call spare_plan_1k_def,$(1)) \
