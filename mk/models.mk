@@ -1,7 +1,7 @@
 # TIMING MODELS ACROSS RELEASES
 # The models of releases 1.1 and 2.0 are compared with release 1.0's,
-# those of 2.1 with 2.0's and those of 2.2 with 2.1's, arc by arc at every
-# port and corner, into build/checks/models/KEY/. The targets read the
+# those of 2.1 with 2.0's, those of 2.2 with 2.1's and those of 1K with
+# 2.2's, arc by arc at every port and corner, into build/checks/models/KEY/. The targets read the
 # hand-off models as they stand and never build them, since a rule on them
 # would rebuild the 1.0 layouts by date. A missing model fails the
 # comparison.
@@ -22,8 +22,8 @@ python3 scripts/compare_models.py --name $(1) --cell $(2) --labels $(4) $(5) --c
 tail -1 $(MODEL_COMPARE)/$(1)/report.txt
 endef
 
-.PHONY: model-compare model-compare-1.1 model-compare-2.0 model-compare-2.1 model-compare-2.2
-model-compare: model-compare-1.1 model-compare-2.0 model-compare-2.1 model-compare-2.2
+.PHONY: model-compare model-compare-1.1 model-compare-2.0 model-compare-2.1 model-compare-2.2 model-compare-1k
+model-compare: model-compare-1.1 model-compare-2.0 model-compare-2.1 model-compare-2.2 model-compare-1k
 
 model-compare-1.1:
 	$(call model_compare,beckum_rcf_1_1,beckum_rcf,beckum_rcf,1.0,1.1)
@@ -39,6 +39,10 @@ model-compare-2.1:
 model-compare-2.2:
 	$(call model_compare,beckum_rcf_2_2,beckum_rcf,beckum_rcf_2_1,2.1,2.2)
 	$(call model_compare,rcf_slice_2_2,rcf_slice,rcf_slice_2_1,2.1,2.2)
+
+model-compare-1k:
+	$(call model_compare,beckum_rcf_1k,beckum_rcf,beckum_rcf_2_2,2.2,1K)
+	$(call model_compare,rcf_slice_1k,rcf_slice,rcf_slice_2_2,2.2,1K)
 
 # BAD INPUT
 # A model cut short inside a timing group must stop the comparison.
