@@ -367,16 +367,18 @@ def main():
         if any(g["kind"] == "flop" for g in gates if g["cell"] == master):
             # A register takes a spare flop only in a group whose
             # multiplexer is still free, one register a group, so that its
-            # scan multiplexer stands beside it. A scan flop needs none.
+            # scan multiplexer stands beside it. A scan flop needs none, and
+            # a group's scan flops may all be taken.
             def group(name):
                 return name.split("_")[1]
-            if "SCD" not in next(g["pins"] for g in gates if g["cell"] == master):
+            needs_mux = "SCD" not in next(g["pins"] for g in gates if g["cell"] == master)
+            if needs_mux:
                 muxes = {group(s) for s in spares.get("sg13g2_mux2_1", []) if s not in taken}
                 free = [s for s in free if group(s) in muxes]
             by_group = {}
             pairs = sorted((distance(target[g], layout.place(s)), g, s) for g in wanted for s in free)
             for length, gate, spare in pairs:
-                if gate in assignment or spare in taken or group(spare) in by_group:
+                if gate in assignment or spare in taken or (needs_mux and group(spare) in by_group):
                     continue
                 if length > args.reach:
                     beside = "" if "SCD" in next(g["pins"] for g in gates if g["name"] == gate) else " beside a free multiplexer"
