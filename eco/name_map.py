@@ -202,8 +202,15 @@ def propose(arguments):
     for net in sorted(after.nets):
         index.setdefault(after.signature(net), []).append(net)
 
+    # A register's output net is named by the placer's buffers, which differ
+    # from one placement to the next, so such a net is given as the
+    # register's output pin, whose name holds.
     def best(candidates):
-        return sorted(candidates, key=lambda net: (not is_origin(after, net), net))[0]
+        net = sorted(candidates, key=lambda net: (not is_origin(after, net), net))[0]
+        inst, pin = after.driver.get(net, (None, None))
+        if inst is not None and REGISTER.match(after.cells[inst][0]):
+            return f"{inst}/{pin}"
+        return net
 
     def behind_register(inst):
         outputs = [n for p, n in before.cells[inst][1].items() if p in OUTPUTS]
@@ -264,7 +271,7 @@ def propose(arguments):
                 break
         if target is None or after.pin_net(*target) is None:
             fail(f"net {net} has no counterpart in {arguments.after}")
-        entries.append((net, after.pin_net(*target), f"net at {target[0]}/{target[1]}"))
+        entries.append((net, f"{target[0]}/{target[1]}", "net at the register input"))
 
     # A register of the change whose cell has no spare in the later layout
     # takes the scan flop of the same function where that has spares.
@@ -282,7 +289,8 @@ def propose(arguments):
     lines = [f"# Written by eco/name_map.py from {arguments.before} ({digest(arguments.before)}) and",
              f"# {arguments.after} ({digest(arguments.after)}) for {arguments.change}.",
              "# Each line gives a name of the change, its name in the later netlist and how it",
-             "# was found. A name that is not listed keeps its name and function."]
+             "# was found. A net given as INSTANCE/PIN is the net on that pin. A name that is",
+             "# not listed keeps its name and function."]
     lines += [f"{old:<{width}} {new} {how}" for old, new, how in entries]
     Path(arguments.map).write_text("\n".join(lines) + "\n")
     print(f"name map: {len(entries)} names of {len(nets)} nets and {len(pins)} pins written to {arguments.map}")
@@ -333,6 +341,7 @@ def apply(arguments):
     # Each entry must still hold on the layout: a function found again, a
     # net still on its register's input, a pin still there.
     spare_masters = {master for name, (master, pins) in layout.cells.items() if name.startswith("spare_")}
+    resolved = {}
     for old, (new, how) in entries.items():
         if new == "-":
             continue
@@ -345,6 +354,12 @@ def apply(arguments):
             if layout.pin_net(inst, pin) is None:
                 fail(f"pin {new} for {old} is not in {arguments.layout}")
             continue
+        if "/" in new:
+            inst, _, pin = new.rpartition("/")
+            if layout.pin_net(inst, pin) is None:
+                fail(f"pin {new} for net {old} is not connected in {arguments.layout}")
+            resolved[old] = layout.pin_net(inst, pin)
+            new = resolved[old]
         if new not in layout.nets:
             fail(f"net {new} for {old} is not in {arguments.layout}")
         if how in ("same function", "complement"):
@@ -353,11 +368,7 @@ def apply(arguments):
                 wanted = complement(wanted)
             if layout.signature(new) != wanted:
                 fail(f"net {new} in {arguments.layout} does not carry the {how} of {old}")
-        elif how.startswith("net at "):
-            inst, _, pin = how[len("net at "):].rpartition("/")
-            if layout.pin_net(inst, pin) != new:
-                fail(f"net {new} for {old} is not on {inst}/{pin} in {arguments.layout}")
-        else:
+        elif how != "net at the register input":
             fail(f"{old}: unknown way '{how}'")
     for name in nets + pins:
         if name in entries:
@@ -368,7 +379,7 @@ def apply(arguments):
             fail(f"{name} is in neither {arguments.layout} nor {arguments.map}")
 
     def rename(name):
-        return entries[name][0] if name in entries else name
+        return resolved.get(name, entries[name][0] if name in entries else name)
 
     out = [f"# {arguments.change} with the names of {arguments.map}"]
     dropped = 0
