@@ -550,9 +550,9 @@ fill. Each record below the table gives the causes and the report lines.
      - 0
      - 346,389
      - *Release 3.0 slice*
-   * - checks of 1K, ``make checks-1k`` and ``make spare-plan-1k`` on copies of the first placed and routed 1K layouts
+   * - checks of 1K, ``make checks-1k``, ``make handoff-1k`` and ``make spare-plan-1k`` on copies of the first placed and routed 1K layouts and of the slice on the planned spare grid
      - slice 1K, top 1K
-     - project checks, hand-off views, spare plan
+     - project checks and hand-off views passed; spare plan failed, 2 of 59 slice gates over 200 um on the planned grid
      - +0.370 top, flat (``func``, slow)
      - 0
      - +0.081 slice, +0.082 top, flat (fast)

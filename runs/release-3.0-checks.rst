@@ -51,9 +51,36 @@ file of the copied folders, so that make would not rebuild them.
      - 1K top, uncommitted
      - the top's checks, the spare plan and spare reach, the strict
        antenna deck, ``make handoff-1k`` with the routed slice
+   * - ``rcf_slice_1k`` on the planned spare grid (``build/rcf_slice_1k_s4``)
+     - 19:33 placed, 19:38 routed
+     - 1K slice at commit 493053d
+     - the spare plan, placed and routed (``SPARE_PLAN_1K_DEF_rcf_slice_1k``)
 
 Results
 -------
+
+``make -k checks-1k`` on the first three layouts ran every check. Three of
+them need what the 1K layout changes add to the shared checks and what
+the 1K sign-offs write, and with both in place the whole target exited 0
+(1 min 47 s for the parts left to run):
+
+* The 1K slice and top place spare scan flops, which the 1K stitch leaves
+  off the chains. Scan shift, the spare cell check and the floorplan
+  check take them as idle spares in the 1K layout changes to
+  ``scripts/scan_shift.py``, ``scripts/spare_cells.tcl`` and
+  ``scripts/check_floorplan.tcl`` (commits bb40d30, 493053d and 0fd3b63
+  of the 1K slice), which are not yet on the main line. Without them the
+  floorplan check fails with ``the chains hold 2799 of 2861 scan flops``
+  (slice) and ``3121 of 3175`` (top), and scan shift and the spare cell
+  check fail likewise. The rows below come from runs with those three
+  files as they stand at commit e91e9a3, in the working tree.
+* The supply current density reads the currents of each level's whole
+  sign-off, and no 1K sign-off has run. We ran the sign-off's ``power``
+  and ``ir`` steps alone (``--only power,ir``, 6 min 24 s for the slice,
+  3 min 10 s for the top, ``-D slice_run`` pointing the top at the
+  slice's run) into ``build/signoff-ir/`` and gave that folder to the
+  rule (``CURRENT_DENSITY_RUNS=build/signoff-ir``). Without currents the
+  rule fails with ``FAIL: no currents``.
 
 .. list-table:: ``make checks-1k`` on the copied layouts
    :header-rows: 1
@@ -91,26 +118,15 @@ Results
      - 1,706,792 against 1,750,000 um2
      - 19,440,748 against 19,800,000 um2 (bounding box)
    * - Floorplan, chains
-     - FAIL, 2,799 of 2,861 scan flops on the chains
-     - FAIL, 3,121 of 3,175
+     - PASS, 2,799 of 2,799 scan flops on chains of 1,400 and 1,399
+     - PASS, 3,121 of 3,121 on eight chains
    * - Strict antenna deck, worst metal ratio (bar 200)
      - PASS, 197.94
      - PASS, 199.34
-   * - Supply current density
-     - not run
-     - not run
+   * - Supply current density, worst share of the limit
+     - PASS, 0.135 (Metal1)
+     - PASS, 0.169 (Metal1)
 
-The floorplan check counts the spare scan flops, which the 1K stitch
-leaves out of the chains, as scan flops that no chain holds: 62 on the
-slice and 54 at the top. The 1K layout changes leave spare scan flops out
-of that count (commit 0fd3b63 for the slice), and the floorplan check
-passes the placed slice with them. They are not yet on the main line, so
-``checks-1k`` fails its floorplan check until they are. Scan shift leaves
-a spare scan flop whose scan enable is tied low out of its own count.
-
-The supply current density reads the currents of each level's whole
-sign-off, and no 1K sign-off has run yet. ``make checks-1k`` then fails
-with ``FAIL: no currents build/signoff-runs/rcf_slice_1k/ir/VDD.current.csv``.
 
 Hand-off views
 --------------
@@ -154,6 +170,13 @@ The response inputs' capacitance moves by up to 0.116 pF either way
 (``rsp1[8]`` from 0.117 to 0.232 pF, ``rsp0[12]`` from 0.221 to
 0.111 pF).
 
+``make model-compare-1k`` gives the same comparison for the top and
+compares the slice's models with 2.2's: 708 arcs over three corners, none
+lost or added. At the slow corner the slice's ``cclk`` minimum period
+rises from 7.379 to 8.104 ns, under the 8.474 ns of 1K, and the rise
+transition of ``scan_out[1]`` and ``reg_rdata[15]`` at 0.6 pF from 1.90
+to 3.76 ns, so those outputs' drivers are weaker than 2.2's.
+
 Spares
 ------
 
@@ -166,10 +189,13 @@ A net or a gate input with neither is carried to the input of the register
 that it reaches, and a tie-low move whose register input another line
 takes is dropped. A register whose cell has no spare becomes the 1K spare
 scan flop, and its scan multiplexer is folded into the flop's scan pins.
-We read every entry of both maps against the netlists before committing
-them. The slice's map came from the placed slice and held unchanged on the
-routed one. The top's came from its synthesis and held on the routed top.
-The plan checks each entry again on the layout it reads.
+A register's output and a register input are given as the register's pin,
+since the placer names the buffered nets anew in every placement. We read
+every entry of both maps against the netlists before committing them. The
+slice's map came from the routed slice of the planned grid and holds on
+both placements and both routed slices, and the top's came from the
+routed top and holds on it and on the top's synthesis. The plan checks
+each entry again on the layout it reads.
 
 The 1K synthesis has the complements of two 2.1 decode nets (``_00328_``
 and ``_00325_``), so the plan places their gates but does not prove the
@@ -188,10 +214,15 @@ read data registers' inputs, and the 2.1 ID term of bit 0 is dropped.
      - 67
      - 16
      - 560.8 um
-   * - 1K slice, placed and routed
+   * - 1K slice, one mix in 31 groups, placed / routed
      - 59
-     - 17
-     - 488.2 um (``pin_fail_next_n_7``)
+     - 16 / 16
+     - 483.1 / 482.7 um (``pin_fail_next_n_4``)
+   * - 1K slice, the planned grid of 32 groups, placed / routed
+     - 59
+     - 2 / 2
+     - 247.9 / 239.3 um (``rdata_gate_6``), and ``pin_fail_1`` 223.7 /
+       224.2 um
    * - 2.1 top, the released 2.2 plan
      - 2
      - 0
@@ -201,22 +232,32 @@ read data registers' inputs, and the 2.1 ID term of bit 0 is dropped.
      - 0
      - 86.5 um
 
-The slice fails the plan: the 1K slice at 4dc9e52 holds one mix in all 31
-groups, and the read data and ``PIN_FAIL`` gates crowd groups 15 to 30.
-The plan is read with ``SPARE_PLAN_1K_STAGE=place`` on the placed slice,
-so that the next mix can be judged before it is routed. ``make
-spare-reach-1k`` finds 24 of the slice's 31 groups within 50 um of logic
-and all within 200 um, and 42 of the top's 50 within 200 um.
+Both slices fail the plan. On the planned grid the register mix east of
+x = 1,000 um takes the ``PIN_FAIL`` registers and their gates, and two
+gates are left, a ``mux2_1`` of the read data of bit 6 and the register
+of ``PIN_FAIL[1]``, whose nearest free spares stand 224 to 248 um away.
+The estimate of the specification found every gate within reach on a
+2.1 placement moved 280 um north, so the 1K placement of the read data
+logic decides the last two. The plan first kept each register of the
+change in a group of its own, so that a plain spare flop had its group's
+multiplexer for its scan input. A scan flop needs none, so the plan now
+takes any free scan flop, and five registers that had stood 269 to 458 um
+from their spares on the planned grid came within reach.
+
+``make spare-reach-1k`` finds 24 of the first slice's 31 groups within
+50 um of logic and all within 200 um, and 42 of the top's 50 within
+200 um.
 
 Releases 1.0 to 2.2
 -------------------
 
 The changes to shared scripts and make rules leave releases 1.0 to 2.2
-as they were. ``make -n -B`` of every target of those releases (their
-checks, hand-off views, model comparisons, builds, benches and antenna
-runs) printed the same 2,366 lines on the main line and on this branch,
-626 of them tool commands. The 2.2 checks and views were then run again
-on a copy of the 2.2 release build with this branch's scripts:
+as they were. ``make -n -B -k`` of every target of those releases (their
+checks, hand-off views, model comparisons, builds, benches, early
+sign-offs and antenna runs) printed the same 2,342 lines at main b420fbb
+and with these changes on top, 690 of them tool commands. ``make
+check-cases`` passed in 2 min 24 s. The 2.2 checks and views were then run
+again on a copy of the 2.2 release build with these scripts:
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +272,10 @@ on a copy of the 2.2 release build with this branch's scripts:
      - equal but the run time (7.0 and 6.9 s, 17.6 and 17.7 s)
    * - Spare plan of both levels
      - plan and report equal
+   * - ``make handoff-2.2``: views, constraints, models rebuilt from the
+       layouts, every view check and the models against 2.1
+     - the 49 files of each level's views and checks equal, and every
+       model slack table
 
 Bad inputs
 ----------
@@ -247,13 +292,13 @@ on ``scan_en``, and the 1K top's slow model without one arc of
 Open
 ----
 
-* The floorplan check fails both 1K levels on their spare scan flops until
-  the 1K layout changes to that check reach the main line.
-* The supply current density of both 1K levels waits for their whole
-  sign-offs.
-* The 1K slice's spare mix at 4dc9e52 leaves 17 of the 2.2 change's 59
-  gates more than 200 um from a spare. The plan is to be run again on the
-  next placed slice.
-* The top's name map comes from its synthesis and held on the first
-  routed top. A map that no longer holds fails the plan, and ``make
-  name-maps-1k`` then proposes a new one for review.
+* Scan shift, the spare cell check and the floorplan check fail both 1K
+  levels on their spare scan flops until the 1K layout changes to those
+  scripts reach the main line.
+* The supply current density of both 1K levels was judged on currents of
+  the sign-off's power and IR steps alone. It must run again on the
+  whole sign-offs of the release run.
+* On the planned grid two gates of the 2.2 change find no spare within
+  200 um, so ``make spare-plan-1k`` fails.
+* A name map that no longer holds on a new 1K synthesis fails the plan,
+  and ``make name-maps-1k`` then proposes a new one for review.
