@@ -123,10 +123,11 @@ name-maps-1k: $(call spare_plan_1k_def,rcf_slice_1k) $(call spare_plan_1k_def,be
 	  --after $(call spare_plan_1k_def,$(level)_1k) --change eco/release_2_2/$(level).eco --map eco/release_3_0/$(level).map;)
 
 # Each 1K spare group's distance to the logic round it, on the same DEF.
+# The folder is named in a make include read after this one.
 SPARE_REACH_DATABASE_rcf_slice_1k = $(call spare_plan_1k_def,rcf_slice_1k)
 SPARE_REACH_DATABASE_beckum_rcf_1k = $(call spare_plan_1k_def,beckum_rcf_1k)
 
-spare-reach-1k: $(SPARE_REACH)/rcf_slice_1k/report.txt $(SPARE_REACH)/beckum_rcf_1k/report.txt
+spare-reach-1k: $$(SPARE_REACH)/rcf_slice_1k/report.txt $$(SPARE_REACH)/beckum_rcf_1k/report.txt
 
 # BAD INPUTS
 # Those that need no layout run in check-cases: a gate with its only spare
