@@ -54,7 +54,14 @@ file of the copied folders, so that make would not rebuild them.
    * - ``rcf_slice_1k`` on the planned spare grid (``build/rcf_slice_1k_s4``)
      - 19:33 placed, 19:38 routed
      - 1K slice at commit 493053d
-     - the spare plan, placed and routed (``SPARE_PLAN_1K_DEF_rcf_slice_1k``)
+     - the spare plan, placed and routed (``SPARE_PLAN_1K_DEF_rcf_slice_1k``),
+       spare reach
+   * - ``beckum_rcf_1k`` routed again, on the same slice views, with a spare
+       keepout beside slice 3
+     - 20:05
+     - 1K top at commit c0b4275
+     - ``make -k checks-1k handoff-1k spare-plan-1k spare-reach-1k``, 20 min
+       54 s
 
 Results
 -------
@@ -128,19 +135,55 @@ the 1K sign-offs write, and with both in place the whole target exited 0
      - PASS, 0.169 (Metal1)
 
 
+The second routed top passes every check of ``make checks-1k`` and
+``make handoff-1k`` in the same conditions. Its figures where they moved:
+
+.. list-table:: ``beckum_rcf_1k``, first and second routed top
+   :header-rows: 1
+
+   * - Check
+     - First
+     - Second
+   * - Flat setup, ``func`` and ``shift`` at the slow corner
+     - +0.370, +0.935 ns
+     - +0.278, +0.229 ns
+   * - ``cclk`` skew and insertion across the block
+     - 0.453, 3.732 ns
+     - 0.525, 3.269 ns
+   * - Hold buffers
+     - 1,515 cells, 5.51%
+     - 1,172 cells, 4.75%
+   * - Utilization
+     - 54.19%
+     - 54.14%
+   * - Spare cells, groups within 200 um of logic
+     - 50 groups, 42 within reach
+     - 42 groups, 576 cells, 8,170.2 um2, all within reach
+   * - Strict antenna deck, worst metal ratio
+     - 199.34
+     - 199.98 (``Ant.b_Metal5``)
+   * - Supply current density, worst share
+     - 0.169 (Metal1)
+     - 0.157 (Metal1)
+
+The second top's worst strict antenna ratio stands 0.02 under the bar of
+200, on a Metal5 net at (4040.88, 3694.15) um.
+
 Hand-off views
 --------------
 
-``make handoff-1k`` took 4 min 39 s with ``THREADS=4`` and passed. Both
+``make handoff-1k`` took 4 min 39 s with ``THREADS=4`` on the first top
+and passed, and passed again on the second. Both
 levels' GDS, abstracts, constraints of both modes at three corners and
 arcs of every port pass their checks. The slice's models, timed inside the
 routed 1K top, and the top's models, timed against the top's own layout,
 pass with the tolerance of the earlier releases (30 ps).
 
-The top's models against 2.2's (``build/handoff/checks/beckum_rcf_1k/``)
-pair 2,067 arcs over the three corners, 689 a corner, with no arc and no
-pin lost or added. The largest changes at the slow corner are those a new
-implementation at 8.474 ns brings:
+The first top's models against 2.2's
+(``build/handoff/checks/beckum_rcf_1k/``) pair 2,067 arcs over the three
+corners, 689 a corner, with no arc and no pin lost or added, and so do the
+second top's. The largest changes of the first at the slow corner are
+these:
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +208,10 @@ implementation at 8.474 ns brings:
      - 5.497
      - 7.457
      - +1.960
+
+On the second top the largest change is the setup of ``core_rst_n`` to
+``rclk1``, from 1.802 to 4.738 ns (+2.936 ns), beside the ``scan_en``
+setups to ``rclk0``, ``rclk1`` and ``c2clk`` (+2.49 to +2.79 ns).
 
 The response inputs' capacitance moves by up to 0.116 pF either way
 (``rsp1[8]`` from 0.117 to 0.232 pF, ``rsp0[12]`` from 0.221 to
@@ -227,10 +274,10 @@ read data registers' inputs, and the 2.1 ID term of bit 0 is dropped.
      - 2
      - 0
      - 93.3 um
-   * - 1K top, routed
+   * - 1K top, first and second routed
      - 2
      - 0
-     - 86.5 um
+     - 86.5 and 53.1 um
 
 Both slices fail the plan. On the planned grid the register mix east of
 x = 1,000 um takes the ``PIN_FAIL`` registers and their gates, and two
@@ -245,8 +292,8 @@ takes any free scan flop, and five registers that had stood 269 to 458 um
 from their spares on the planned grid came within reach.
 
 ``make spare-reach-1k`` finds 24 of the first slice's 31 groups within
-50 um of logic and all within 200 um, and 42 of the top's 50 within
-200 um.
+50 um of logic and all within 200 um, 25 of the planned grid's 32 within
+50 um and all within 200 um, and 42 of the top's 50 within 200 um.
 
 Releases 1.0 to 2.2
 -------------------
