@@ -238,12 +238,8 @@ sram-paths-1k: $(sram_path_reports_1k)
 
 # SCAN SHIFT
 # The project's scan shift check of the routed 1K slice, with the 1024x32's
-# model.
-$(CHECKS)/scan_shift/rcf_slice_1k/pass: SRAM_MODELS = $(KIT)/sg13g2_sram/verilog/$(SRAM_1K).v \
-  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-$(CHECKS)/scan_shift/rcf_slice_1k/pass: $(SLICE_1K)/final.v $(SCAN_SHIFT_INPUTS)
-	$(call scan_shift_recipe,$(SLICE_1K)/final.v,,)
-
+# model. Its rule is that of the 1K checks, which reads the layout of
+# CHECK_STAGE.
 .PHONY: scan-shift-1k
 scan-shift-1k: $(CHECKS)/scan_shift/rcf_slice_1k/pass
 	cat $(CHECKS)/scan_shift/rcf_slice_1k/report.txt
