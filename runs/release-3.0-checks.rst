@@ -38,7 +38,7 @@ file of the copied folders, so that make would not rebuild them.
      - What ran
    * - ``rcf_slice_1k``, placed (``place.def``, ``6_detail_place.odb``)
      - 18:58
-     - 1K slice at commit 4dc9e52
+     - 1K slice at commit b09c8f6
      - ``CHECK_STAGE=place``: scan shift, utilization, spare cells,
        floorplan; the spare plan with ``SPARE_PLAN_1K_STAGE=place``
    * - ``rcf_slice_1k``, routed (``final.def``, views)
@@ -56,6 +56,12 @@ file of the copied folders, so that make would not rebuild them.
      - 1K slice at commit 493053d
      - the spare plan, placed and routed (``SPARE_PLAN_1K_DEF_rcf_slice_1k``),
        spare reach
+   * - ``rcf_slice_1k`` on the planned spare grid, rebuilt, byte for byte
+       the same DEF
+     - 20:33
+     - main at f181b96, nothing outside the commit
+     - the slice's checks, ``make cases-1k``, the spare plan and spare
+       reach, 9 min 11 s
    * - ``beckum_rcf_1k`` routed again, on the same slice views, with a spare
        keepout beside slice 3
      - 20:05
@@ -75,8 +81,8 @@ the 1K sign-offs write, and with both in place the whole target exited 0
   off the chains. Scan shift, the spare cell check and the floorplan
   check take them as idle spares in the 1K layout changes to
   ``scripts/scan_shift.py``, ``scripts/spare_cells.tcl`` and
-  ``scripts/check_floorplan.tcl`` (commits bb40d30, 493053d and 0fd3b63
-  of the 1K slice), which are not yet on the main line. Without them the
+  ``scripts/check_floorplan.tcl`` (commits bb40d30, 21c7ccf and 5e68e79
+  of the 1K slice, on the main line since f181b96). Without them the
   floorplan check fails with ``the chains hold 2799 of 2861 scan flops``
   (slice) and ``3121 of 3175`` (top), and scan shift and the spare cell
   check fail likewise. The rows below come from runs with those three
@@ -134,6 +140,15 @@ the 1K sign-offs write, and with both in place the whole target exited 0
      - PASS, 0.135 (Metal1)
      - PASS, 0.169 (Metal1)
 
+
+The slice of the planned grid, read with the settings and scripts of
+main at f181b96 alone, which now hold the 1K slice's changes to the three
+checks, passes every check of its level. Scan shift shifts 2,799 flops
+through both chains, utilization is 51.93%, 121 hold buffers take 0.44%,
+the spare cell check passes 32 groups of 632 cells (9,913.9 um2) in both
+mixes, the floorplan check finds 2,799 of 2,799 flops on the chains and a
+die of 1,706,792 um2, the strict antenna deck's worst ratio is 198.44, and
+all three cases of ``make cases-1k`` fail as they must.
 
 The second routed top passes every check of ``make checks-1k`` and
 ``make handoff-1k`` in the same conditions. Its figures where they moved:
@@ -339,9 +354,8 @@ on ``scan_en``, and the 1K top's slow model without one arc of
 Open
 ----
 
-* Scan shift, the spare cell check and the floorplan check fail both 1K
-  levels on their spare scan flops until the 1K layout changes to those
-  scripts reach the main line.
+* The 1K top's settings are not yet on the main line, so its checks and
+  views ran with them uncommitted in the working tree.
 * The supply current density of both 1K levels was judged on currents of
   the sign-off's power and IR steps alone. It must run again on the
   whole sign-offs of the release run.
