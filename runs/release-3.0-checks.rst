@@ -316,8 +316,9 @@ Releases 1.0 to 2.2
 The changes to shared scripts and make rules leave releases 1.0 to 2.2
 as they were. ``make -n -B -k`` of every target of those releases (their
 checks, hand-off views, model comparisons, builds, benches, early
-sign-offs and antenna runs) printed the same 2,342 lines at main b420fbb
-and with these changes on top, 690 of them tool commands. ``make
+sign-offs and antenna runs) printed the same 2,342 lines at main b420fbb,
+and again at f181b96, as with these changes on top, 690 of them tool
+commands. ``make
 check-cases`` passed in 2 min 24 s. The 2.2 checks and views were then run
 again on a copy of the 2.2 release build with these scripts:
 
