@@ -100,6 +100,25 @@ foreach blockage [$block getBlockages] {
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# A level may keep its spares off supply straps on the layers that it names
+# (spare_strap_layers), as the legalizer keeps every other cell off them.
+# On the 1K top the Metal2 straps of the south response strip cross the
+# channel west of the log SRAMs.
+if {[info exists spare_strap_layers]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] in $spare_strap_layers} {
+          lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+}
+
 set free {}
 foreach row [$block getRows] {
   if {[string match STRIP_* [$row getName]]} {
