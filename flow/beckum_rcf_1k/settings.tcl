@@ -1,0 +1,51 @@
+source [file join [file dirname [info script]] .. beckum_rcf_2_1 settings.tcl]
+
+# NAMES
+# The 1K top keeps the module, pin table and pin order of 2.2, which are
+# those of 1.0, on an outline of its own. The build folder and the
+# constraints carry the level's name.
+set design beckum_rcf
+set floorplan_folder beckum_rcf
+
+# VIEWS
+# Every SRAM is the 1024x32. The block list is built from the SRAM's LEF,
+# so it is set again behind it.
+set sram_master RM_IHPSG13_2P_1024x32_c2_bm_bist
+set sram_lef $kit_dir/sg13g2_sram/lef/$sram_master.lef
+set block_lefs [list $sram_lef build/rcf_slice_1k/rcf_slice.lef]
+set block_libs(slow) build/rcf_slice_1k/rcf_slice_slow.lib
+set block_libs(typ) build/rcf_slice_1k/rcf_slice_typ.lib
+set block_libs(fast) build/rcf_slice_1k/rcf_slice_fast.lib
+
+# FLOORPLAN
+# The 1K slice keeps its width, so the arms keep their pitch, and both arms
+# and the elbow grow by the slice's extra height. The two taller log SRAMs
+# take most of that growth in the elbow, so the corner gap comes back to
+# 30 um; at 180 um the top would stand near 49%.
+set corner_gap 30.0
+
+# CLOCK TREE
+# The 1K slice's cclk registers are reached 1.15 ns after its pin on
+# average at the slow corner (1.06 to 1.43 ns, the project's timing figures
+# of its first routed layout), 0.1 ns later than the 2.1 slice's.
+set slice_cclk_latency 1.15
+
+# SCAN ENABLE INTO THE SLICES
+# The 1K slice's views time scan_en, which must reach the pin 1.64 ns
+# before the falling rclk edge at the slow corner, where 2.1's hand-off
+# view asked 2.80 ns. With that edge at 20 ns, tclk at the slice pins
+# about 1.6 ns after it, as on the 2.1 top, and 1.2 ns of uncertainty, the
+# pins must see scan_en by 18.7 ns, and the repairs aim at 18.0 ns.
+set slice_scan_enable_delay 18.0
+
+# PLACEMENT
+# The spare flop is the scan flop, so that a register that a fix wires in
+# joins its chain through its own scan input and needs no spare
+# multiplexer. The 2.2 change at the top took two nand2 cells and a tie
+# cell, which every group of the 2.1 mix in the elbow holds.
+set spare_cells {sg13g2_sdfrbp_1 2 sg13g2_mux2_1 1 sg13g2_a22oi_1 1 sg13g2_a21oi_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_buf_2 1}
+set spare_scan_flops 1
+
+# The Metal2 straps of the south response strip now run through the
+# channel west of the log SRAMs, where spares must not stand on them.
+set spare_strap_layers {Metal2}
