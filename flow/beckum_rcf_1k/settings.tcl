@@ -33,9 +33,10 @@ set slice_cclk_latency 1.15
 # SCAN ENABLE INTO THE SLICES
 # The 1K slice's views time scan_en, which must reach the pin 1.64 ns
 # before the falling rclk edge at the slow corner, where 2.1's hand-off
-# view asked 2.80 ns. With that edge at 20 ns, tclk at the slice pins
-# about 1.6 ns after it, as on the 2.1 top, and 1.2 ns of uncertainty, the
-# pins must see scan_en by 18.7 ns, and the repairs aim at 18.0 ns.
+# view asked 2.80 ns. On the first routed 1K top tclk reached the slices'
+# rclk pins 2.10 ns after its edge at the earliest in shift, so with that
+# edge at 20 ns and 1.2 ns of uncertainty the pins must see scan_en by
+# 19.26 ns. The repairs aim at 18.0 ns, which leaves room for a later tree.
 set slice_scan_enable_delay 18.0
 
 # PLACEMENT
@@ -49,3 +50,8 @@ set spare_scan_flops 1
 # The Metal2 straps of the south response strip now run through the
 # channel west of the log SRAMs, where spares must not stand on them.
 set spare_strap_layers {Metal2}
+
+# On the first routed 1K top the groups beside slice 3 in the south outer
+# channel stood 202 to 1,533 um from the nearest logic, so those tiles take
+# none.
+set spare_keepout {{4380.0 0.0 4430.0 1530.0}}
