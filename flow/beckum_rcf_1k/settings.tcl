@@ -53,5 +53,5 @@ set spare_strap_layers {Metal2}
 
 # On the first routed 1K top the groups beside slice 3 in the south outer
 # channel stood 202 to 1,533 um from the nearest logic, so those tiles take
-# none.
-set spare_keepout {{4380.0 0.0 4430.0 1530.0}}
+# none. The box holds the tile centres, which lie over the slice.
+set spare_keepout {{4230.0 0.0 4430.0 1530.0}}
