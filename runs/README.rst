@@ -570,3 +570,33 @@ fill. Each record below the table gives the causes and the report lines.
      -
      -
      - *Checks of release 3.0*, section Releases 1.0 to 2.2
+   * - 1K top on a stand-in slice abstract (the 2.2 abstract drawn 1,047.06 um tall) and on the 1K slice's provisional views
+     - top 1K
+     - final timing on the stand-in, global route on the provisional views
+     - +0.485 stand-in; -0.18 ``func``, -1.66 ``shift`` provisional (into slice pins, ideal-clock views)
+     - 0 stand-in
+     - +0.124 stand-in
+     - 88 stand-in, 12 provisional
+     - 0 (router)
+     -
+     - *Release 3.0 top*
+   * - 1K top on the 1K slice's routed views, routed 1
+     - top 1K
+     - final timing, project checks, sign-off ``--only slack,electrical,clocks,sdc,constrained,exceptions`` (all passed)
+     - +0.509
+     - 0
+     - +0.123
+     - 78
+     - 0 (router)
+     - 298,511
+     - *Release 3.0 top*
+   * - 1K top, routed 3, the spare tiles beside slice 3 left empty
+     - top 1K
+     - final timing, project checks, sign-off of timing and layout (below)
+     - +0.227 (flat +0.240)
+     - 0
+     - +0.104 (flat +0.082)
+     - 115
+     - 0 (router)
+     - 298,792
+     - *Release 3.0 top*

@@ -1,0 +1,274 @@
+Release 3.0 top
+===============
+
+The 1K top is the 2.2 top's function with both log SRAMs on the
+RM_IHPSG13_2P_1024x32_c2_bm_bist, built anew at 8.474 ns around four 1K
+slices. It keeps the notched L of release 1.0, the 2.2 pin table and pin
+order, and the 2.1 stage scripts. ``make top-1k`` runs them with
+``flow/beckum_rcf_1k/settings.tcl``, which sources the 2.1 top's settings
+and changes only what the taller slice, the taller log SRAMs and the spare
+flops need. No floorplan script of its own was needed: the 1.0 script
+places everything from the slice's LEF and the settings.
+
+Every run below started from the first 1K synthesis (7,526 cells) and ran
+the stages with 4 threads, the router with 8. Slack is the stage's own
+report, worst over modes and corners; final timing is one mode and corner
+a session on the extracted route. Overflow is the sum of the global
+route's congestion report.
+
+Outline
+-------
+
+The 1K slice keeps its 1,630.08 um width and is 1,047.06 um tall (279.72
+um more than the 2.1 slice), so both arms keep their pitch and thicken by
+that much. The 2.1 corner gap of 180 um would have added 161,800 um2 of
+core to the elbow and put the routed layout's cells and SRAMs at 49.0%
+of the core outside the slices. A gap of 30 um gives the two taller log
+SRAMs an elbow of 1,132.18 x 1,092.12 um, and the routed top measures
+54.19% (run routed 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1K top
+     - 2.1 top
+   * - Die bounding box (um)
+     - 4,428.82 x 4,389.60 (19.44 mm2)
+     - 4,299.34 x 4,109.88
+   * - Notch corner (um)
+     - 3,326.64, 3,297.48
+     - 3,476.64, 3,297.48
+   * - Elbow (um)
+     - 1,132.18 x 1,092.12
+     - 1,002.70 x 812.40
+   * - Log SRAMs, lower and upper origin (um)
+     - 3,347.04, 3,337.74 and 3,347.04, 3,803.11
+     - 
+   * - Corner gap, log channels west and south, band (um)
+     - 30, 50, 40, 80
+     - 180, 50, 40, 80
+
+The die stays under the 19.8 mm2 ceiling of the limits.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slice views
+     - Stage reached
+     - Setup, hold (ns)
+     - Overflow
+     - Utilization
+     - What it showed
+   * - stand-in
+     - the 2.2 abstract drawn 1,047.06 um tall with its east pins moved up 278.88 um, and the 2.2 Liberty
+     - final timing
+     - +0.485, +0.124
+     - 88
+     - 52.7% placed
+     - The placement check failed 32 spares of four groups (below). With them kept off the straps, the layout routed with no router marker. The pins of the stand-in equal those of the provisional abstract.
+   * - provisional
+     - the 1K slice's placed abstract and Liberty (ideal clocks)
+     - global route
+     - -0.18 (``func``), -1.66 (``shift``), +0.10
+     - 12
+     - 52.6% placed
+     - The floorplan routes. Both misses ran into slice pins, whose ideal-clock views carry no clock latency.
+   * - routed 1
+     - the 1K slice's routed views, from its extracted route
+     - final timing, project checks, sign-off timing
+     - +0.509, +0.123
+     - 78
+     - 54.19%
+     - Every check that ran passed. Eight spare groups stood more than 200 um from any logic.
+   * - routed 2
+     - as routed 1
+     - final timing, project checks
+     - +0.509, +0.123
+     - 78
+     - 54.19%
+     - A keepout box for the spare tiles beside slice 3 held their groups but not the tiles' centres, which lie over the slice, so it took nothing out. The final DEF equals routed 1's byte for byte.
+   * - routed 3
+     - as routed 1
+     - final timing, project checks, sign-off timing
+     - +0.227, +0.104
+     - 115
+     - 54.21%
+     - The spare tiles beside slice 3 left empty. This is the layout that the figures below describe.
+
+The overflow of every run lies at the north end of the channel between
+slices 0 and 1, where slice 0's bus leaves the channel for the west outer
+channel, and near the north-east corner of the upper log SRAM. The 2.1
+top had 359 there and routed clean.
+
+Spares on the strip straps
+--------------------------
+
+The first placement stopped in the detailed placement stage:
+
+.. code-block:: text
+
+   [WARNING DPL-0010] Blocked layers check failed (32).
+   [ERROR DPL-0033] detailed placement checks failed during check placement.
+
+All 32 cells belong to groups 25, 29, 36 and 40 and stand between x =
+3,323.52 and 3,341.76 um, in the 50 um channel between slice 1 and the log
+SRAMs. The grid's two Metal2 straps of the south response strip run the
+whole core height at x = 3,330.5 and 3,339.3 um. With a corner gap of 180
+um they crossed the elbow east of that channel. The spare groups are placed
+by hand before the placer runs, so nothing kept them off the straps. The
+spare script now treats supply straps on the layers that a level names
+(``spare_strap_layers``, Metal2 here) as obstacles. The 2.1 top's global
+placement and scan stitch, rerun with the changed scripts, equal the
+released databases byte for byte.
+
+Clock tree
+----------
+
+The 1K slice's ``cclk`` registers are reached 1.148 ns after its pin on
+average at the slow corner (1.057 to 1.429 ns over 2,647 registers, the
+project's timing figures of its routed layout), so ``slice_cclk_latency``
+is 1.15 ns. The tree stage then delayed the four slice pins to 2.470 to
+2.540 ns against a target of 2.518 ns. Flat across both levels, ``cclk``
+reaches its 13,315 registers from 3.278 to 3.732 ns at the slow corner,
+0.453 ns apart, where release 2.1's top 11 on views with ``scan_en`` free
+stood 0.871 ns apart.
+
+The 1K slice's views time ``scan_en``: 1.64 ns of setup to the falling
+``rclk`` edge at the slow corner. In ``shift`` the routed top brings
+``tclk`` to the slices' ``rclk`` pins from 2.10 ns (slice 1) to 3.17 ns
+(slice 2), so the pins must see ``scan_en`` by 19.26 ns, and the repairs
+aim at 18.0 ns (``slice_scan_enable_delay``).
+
+Results
+-------
+
+The figures of routed 3, the layout that ``make top-1k`` now builds. Final
+timing is the level's own, on the slices' routed views. Flat timing is the
+project's check across both levels, with the 1K slice's netlist and
+parasitics under each instance (``make flat-timing-1k``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Final setup (ns)
+     - Final hold (ns)
+     - Flat setup (ns)
+     - Flat hold (ns)
+   * - ``func`` slow
+     - +0.227 (``hclk``)
+     - +0.350
+     - +0.240
+     - +0.309
+   * - ``func`` typical
+     - +0.956
+     - +0.220
+     - +0.959
+     - +0.155
+   * - ``func`` fast
+     - +1.000
+     - +0.125
+     - +1.002
+     - +0.082
+   * - ``shift`` slow
+     - +0.440
+     - +0.350
+     - +0.512
+     - +0.309
+   * - ``shift`` typical
+     - +3.758
+     - +0.220
+     - +3.779
+     - +0.155
+   * - ``shift`` fast
+     - +5.610
+     - +0.104
+     - +5.587
+     - +0.082
+
+The worst setup path is ``host_rsp_ready`` into the host link's response
+register, through the hold cells that ``shift`` needs on that input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed 3
+     - Bar
+   * - ``cclk`` skew across the block, slices included (slow corner)
+     - 0.504 ns (3.238 to 3.741 ns over 13,315 registers)
+     - 0.8 ns
+   * - Insertion from the port, from a slice pin
+     - 3.741 ns, 1.429 ns
+     - 5.1 ns, 2.7 ns
+   * - Slice ``cclk`` pins after the tree stage (target)
+     - 2.296 to 2.384 ns (2.337 ns)
+     -
+   * - Utilization (project's check)
+     - 54.21%
+     - 54% within one point
+   * - Standard cells
+     - 13,346 cells, 298,792 um2
+     -
+   * - Hold cells
+     - 1,377 cells, 17,338 um2, 5.80%
+     - under 8%
+   * - Spare groups
+     - 27 full, 15 outside the elbow, 522 cells, 7,484.4 um2; all 42 within 200 um of logic
+     - 200 um
+   * - Router markers, antenna after the route
+     - 0, 0
+     - 0
+   * - Global route overflow
+     - 115
+     -
+
+The tree stage inserted 616 hold cells, the global route stage 552 and
+the route repair 209, 1,377 in all. The scan
+chains hold 390 or 391 flops each (3,121 in all), and the 54 spare scan
+flops stay off them.
+
+Sign-off
+--------
+
+The sign-off command ran on routed 3 with ``--only
+slack,electrical,clocks,sdc,constrained,exceptions,placement,macros,grid,routing,antenna,corners,parasitics``
+and every one of those checks passed:
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  slack        48 of 48 items passed
+           note: timed by the project's Liberty views as given, not flat: rcf_slice
+   PASS  clocks       16 of 16 items passed
+   figures: die_area_um2=1.9441e+07 core_area_um2=1.2157e+07 cell_area_um2=2.9879e+05 wire_length_um=1.5783e+06 period_ns=8.474 setup_slack_ns=0.22674 hold_slack_ns=0.10405 timed_endpoints=22793 exceptions=11 excepted_endpoints=448 max_delays_ns=7.97
+
+Its port skew is 0.780 ns against the 1.2 ns that ``shift`` allows port
+registers. The TopMetal2 spacing check passes (100 wide shapes, no pair
+closer than 5 um).
+
+What failed or was not checked
+------------------------------
+
+* DECKS_RESULT
+* The function checks (bench, mutants, coverage, gate-level simulation),
+  equivalence, power, IR drop and ``levels``, which needs the 1K slice's
+  own whole sign-off, have not run on the 1K top.
+* The project's scan shift and spare cell checks have no 1K rules yet. Both
+  were run by hand with the commands of the 2.x rules (the scan shift
+  simulation with the 1024x32's model). On routed 3 both pass: 14,317 scan
+  flops on 8 chains, each shifting correctly, and 42 spare groups of 522
+  cells. Each fails on a copy of the placed top with a spare's scan enable
+  moved to ``scan_en``.
+* The overflow at the north end of the channel between slices 0 and 1 was
+  routed without markers, but the channel was not widened and no other
+  layer adjustment was tried.
