@@ -7,8 +7,8 @@ slices. It keeps the notched L of release 1.0, the 2.2 pin table and pin
 order, and the 2.1 stage scripts. ``make top-1k`` runs them with
 ``flow/beckum_rcf_1k/settings.tcl``, which sources the 2.1 top's settings
 and changes only what the taller slice, the taller log SRAMs and the spare
-flops need. No floorplan script of its own was needed: the 1.0 script
-places everything from the slice's LEF and the settings.
+flops need. No floorplan script of its own was needed, since the 1.0
+script places everything from the slice's LEF and the settings.
 
 Every run below started from the first 1K synthesis (7,526 cells) and ran
 the stages with 4 threads, the router with 8. Slack is the stage's own
@@ -22,10 +22,9 @@ Outline
 The 1K slice keeps its 1,630.08 um width and is 1,047.06 um tall (279.72
 um more than the 2.1 slice), so both arms keep their pitch and thicken by
 that much. The 2.1 corner gap of 180 um would have added 161,800 um2 of
-core to the elbow and put the routed layout's cells and SRAMs at 49.0%
-of the core outside the slices. A gap of 30 um gives the two taller log
-SRAMs an elbow of 1,132.18 x 1,092.12 um, and the routed top measures
-54.19% (run routed 1).
+core to the elbow and put the cells and SRAMs of routed 1 at 49.0% of
+the core outside the slices. A gap of 30 um gives the two taller log SRAMs
+an elbow of 1,132.18 x 1,092.12 um, and routed 3 measures 54.21%.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +43,7 @@ SRAMs an elbow of 1,132.18 x 1,092.12 um, and the routed top measures
      - 1,002.70 x 812.40
    * - Log SRAMs, lower and upper origin (um)
      - 3,347.04, 3,337.74 and 3,347.04, 3,803.11
-     - 
+     - 3,347.04, 3,337.74 and 3,347.04, 3,637.51
    * - Corner gap, log channels west and south, band (um)
      - 30, 50, 40, 80
      - 180, 50, 40, 80
@@ -77,7 +76,7 @@ Runs
      - -0.18 (``func``), -1.66 (``shift``), +0.10
      - 12
      - 52.6% placed
-     - The floorplan routes. Both misses ran into slice pins, whose ideal-clock views carry no clock latency.
+     - The floorplan routes. Both misses end at slice pins (the core reset into slice 3's ``rst_n``, and ``scan_en`` under the 2.1 bound of 17.0 ns), whose ideal-clock views carry no clock latency.
    * - routed 1
      - the 1K slice's routed views, from its extracted route
      - final timing, project checks, sign-off timing
@@ -100,10 +99,11 @@ Runs
      - 54.21%
      - The spare tiles beside slice 3 left empty. This is the layout that the figures below describe.
 
-The overflow of every run lies at the north end of the channel between
-slices 0 and 1, where slice 0's bus leaves the channel for the west outer
-channel, and near the north-east corner of the upper log SRAM. The 2.1
-top had 359 there and routed clean.
+Most of the overflow of every run lies at the north end of the channel
+between slices 0 and 1, where slice 0's bus leaves the channel for the
+west outer channel, and the rest near the north-east corner of the upper
+log SRAM. The 2.1 top's global route had 359, most of it in the elbow, and
+routed clean.
 
 Spares on the strip straps
 --------------------------
@@ -119,9 +119,9 @@ All 32 cells belong to groups 25, 29, 36 and 40 and stand between x =
 3,323.52 and 3,341.76 um, in the 50 um channel between slice 1 and the log
 SRAMs. The grid's two Metal2 straps of the south response strip run the
 whole core height at x = 3,330.5 and 3,339.3 um. With a corner gap of 180
-um they crossed the elbow east of that channel. The spare groups are placed
-by hand before the placer runs, so nothing kept them off the straps. The
-spare script now treats supply straps on the layers that a level names
+um they crossed the elbow east of that channel. The spare script places
+its groups before the placer runs, so nothing kept them off the straps. It
+now treats supply straps on the layers that a level names
 (``spare_strap_layers``, Metal2 here) as obstacles. The 2.1 top's global
 placement and scan stitch, rerun with the changed scripts, equal the
 released databases byte for byte.
@@ -132,22 +132,25 @@ Clock tree
 The 1K slice's ``cclk`` registers are reached 1.148 ns after its pin on
 average at the slow corner (1.057 to 1.429 ns over 2,647 registers, the
 project's timing figures of its routed layout), so ``slice_cclk_latency``
-is 1.15 ns. The tree stage then delayed the four slice pins to 2.470 to
-2.540 ns against a target of 2.518 ns. Flat across both levels, ``cclk``
-reaches its 13,315 registers from 3.278 to 3.732 ns at the slow corner,
-0.453 ns apart, where release 2.1's top 11 on views with ``scan_en`` free
-stood 0.871 ns apart.
+is 1.15 ns. The tree stage of routed 1 then delayed the four slice pins
+to 2.470 to 2.540 ns against a target of 2.518 ns. Flat across both
+levels, ``cclk`` reached its 13,315 registers from 3.278 to 3.732 ns at
+the slow corner, 0.453 ns apart, where release 2.1's top 11 on views with
+``scan_en`` free stood 0.871 ns apart. Routed 3 stands 0.504 ns apart.
 
-The 1K slice's views time ``scan_en``: 1.64 ns of setup to the falling
-``rclk`` edge at the slow corner. In ``shift`` the routed top brings
+The 1K slice's views time ``scan_en`` with 1.64 ns of setup to the
+falling ``rclk`` edge at the slow corner. In ``shift`` routed 1 brought
 ``tclk`` to the slices' ``rclk`` pins from 2.10 ns (slice 1) to 3.17 ns
-(slice 2), so the pins must see ``scan_en`` by 19.26 ns, and the repairs
-aim at 18.0 ns (``slice_scan_enable_delay``).
+(slice 2) in flat timing, so the pins must see ``scan_en`` by 19.26 ns,
+and the repairs aim at 18.0 ns (``slice_scan_enable_delay``). Final timing
+of routed 1 brought ``scan_en`` to slice 0's pin at 16.42 ns, against a
+required time of 19.15 ns there.
 
 Results
 -------
 
-The figures of routed 3, the layout that ``make top-1k`` now builds. Final
+These are the figures of routed 3, the layout that ``make top-1k`` now
+builds. Final
 timing is the level's own, on the slices' routed views. Flat timing is the
 project's check across both levels, with the 1K slice's netlist and
 parasitics under each instance (``make flat-timing-1k``).
