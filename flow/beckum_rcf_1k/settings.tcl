@@ -41,10 +41,11 @@ set slice_scan_enable_delay 18.0
 
 # PLACEMENT
 # The spare flop is the scan flop, so that a register that a fix wires in
-# joins its chain through its own scan input and needs no spare
-# multiplexer. The 2.2 change at the top took two nand2 cells and a tie
-# cell, which every group of the 2.1 mix in the elbow holds.
-set spare_cells {sg13g2_sdfrbp_1 2 sg13g2_mux2_1 1 sg13g2_a22oi_1 1 sg13g2_a21oi_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_buf_2 1}
+# joins its chain through its own scan input. The elbow's groups take a
+# second multiplexer, which the read data gates and the registers' scan
+# multiplexers of the 2.2 slice change both wanted. The 2.2 change at the
+# top took two nand2 cells and a tie cell, which every group holds.
+set spare_cells {sg13g2_sdfrbp_1 2 sg13g2_mux2_1 2 sg13g2_a22oi_1 1 sg13g2_a21oi_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_buf_2 1}
 set spare_scan_flops 1
 
 # The Metal2 straps of the south response strip now run through the
