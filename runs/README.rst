@@ -590,13 +590,13 @@ fill. Each record below the table gives the causes and the report lines.
      - 0 (router)
      - 298,511
      - *Release 3.0 top*
-   * - 1K top, routed 3, the spare tiles beside slice 3 left empty
+   * - 1K top, routed 3 and 4, the spare tiles beside slice 3 left empty and the elbow's groups with a second multiplexer
      - top 1K
-     - final timing, project checks, sign-off of timing and layout (below)
-     - +0.227 (flat +0.240)
+     - final timing, project checks, sign-off ``--only`` of the timing checks and of placement, macros, grid, routing and antenna (all passed)
+     - +0.165 (flat +0.229)
      - 0
-     - +0.104 (flat +0.082)
-     - 115
+     - +0.096 (flat +0.082)
+     - 62
      - 0 (router)
-     - 298,792
+     - 297,721
      - *Release 3.0 top*

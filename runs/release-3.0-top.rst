@@ -24,7 +24,7 @@ um more than the 2.1 slice), so both arms keep their pitch and thicken by
 that much. The 2.1 corner gap of 180 um would have added 161,800 um2 of
 core to the elbow and put the cells and SRAMs of routed 1 at 49.0% of
 the core outside the slices. A gap of 30 um gives the two taller log SRAMs
-an elbow of 1,132.18 x 1,092.12 um, and routed 3 measures 54.21%.
+an elbow of 1,132.18 x 1,092.12 um, and routed 4 measures 54.14%.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +97,14 @@ Runs
      - +0.227, +0.104
      - 115
      - 54.21%
-     - The spare tiles beside slice 3 left empty. This is the layout that the figures below describe.
+     - The spare tiles beside slice 3 left empty, 42 groups all within 200 um of logic.
+   * - routed 4
+     - as routed 1
+     - final timing, project checks, sign-off timing and layout
+     - +0.165, +0.096
+     - 62
+     - 54.14%
+     - The elbow's groups with a second ``sg13g2_mux2_1``, as the specification's spare plan gives them. This is the layout that the figures below describe.
 
 Most of the overflow of every run lies at the north end of the channel
 between slices 0 and 1, where slice 0's bus leaves the channel for the
@@ -136,7 +143,7 @@ is 1.15 ns. The tree stage of routed 1 then delayed the four slice pins
 to 2.470 to 2.540 ns against a target of 2.518 ns. Flat across both
 levels, ``cclk`` reached its 13,315 registers from 3.278 to 3.732 ns at
 the slow corner, 0.453 ns apart, where release 2.1's top 11 on views with
-``scan_en`` free stood 0.871 ns apart. Routed 3 stands 0.504 ns apart.
+``scan_en`` free stood 0.871 ns apart. Routed 4 stands 0.525 ns apart.
 
 The 1K slice's views time ``scan_en`` with 1.64 ns of setup to the
 falling ``rclk`` edge at the slow corner. In ``shift`` routed 1 brought
@@ -149,11 +156,10 @@ required time of 19.15 ns there.
 Results
 -------
 
-These are the figures of routed 3, the layout that ``make top-1k`` now
-builds. Final
-timing is the level's own, on the slices' routed views. Flat timing is the
-project's check across both levels, with the 1K slice's netlist and
-parasitics under each instance (``make flat-timing-1k``).
+These are the figures of routed 4, the layout that ``make top-1k`` now
+builds. Final timing is the level's own, on the slices' routed views. Flat
+timing is the project's check across both levels, with the 1K slice's
+netlist and parasitics under each instance (``make flat-timing-1k``).
 
 .. list-table::
    :header-rows: 1
@@ -164,84 +170,80 @@ parasitics under each instance (``make flat-timing-1k``).
      - Flat setup (ns)
      - Flat hold (ns)
    * - ``func`` slow
-     - +0.227 (``hclk``)
-     - +0.350
-     - +0.240
+     - +0.264 (``c2clk``)
+     - +0.356
+     - +0.278
      - +0.309
    * - ``func`` typical
-     - +0.956
-     - +0.220
-     - +0.959
+     - +0.870
+     - +0.212
+     - +0.872
      - +0.155
    * - ``func`` fast
-     - +1.000
-     - +0.125
-     - +1.002
+     - +0.946
+     - +0.123
+     - +0.948
      - +0.082
    * - ``shift`` slow
-     - +0.440
-     - +0.350
-     - +0.512
-     - +0.309
+     - +0.165
+     - +0.207
+     - +0.229
+     - +0.179
    * - ``shift`` typical
-     - +3.758
-     - +0.220
-     - +3.779
+     - +3.575
+     - +0.160
+     - +3.598
      - +0.155
    * - ``shift`` fast
-     - +5.610
-     - +0.104
-     - +5.587
+     - +5.455
+     - +0.096
+     - +5.455
      - +0.082
-
-The worst setup path is ``host_rsp_ready`` into the host link's response
-register, through the hold cells that ``shift`` needs on that input.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Routed 3
+     - Routed 4
      - Bar
    * - ``cclk`` skew across the block, slices included (slow corner)
-     - 0.504 ns (3.238 to 3.741 ns over 13,315 registers)
+     - 0.525 ns (2.744 to 3.269 ns over 13,315 registers)
      - 0.8 ns
    * - Insertion from the port, from a slice pin
-     - 3.741 ns, 1.429 ns
+     - 3.269 ns, 1.429 ns
      - 5.1 ns, 2.7 ns
    * - Slice ``cclk`` pins after the tree stage (target)
-     - 2.296 to 2.384 ns (2.337 ns)
+     - 1.990 to 2.037 ns (2.030 ns)
      -
    * - Utilization (project's check)
-     - 54.21%
+     - 54.14%
      - 54% within one point
    * - Standard cells
-     - 13,346 cells, 298,792 um2
+     - 13,309 cells, 297,721 um2
      -
    * - Hold cells
-     - 1,377 cells, 17,338 um2, 5.80%
+     - 1,172 cells, 14,129 um2, 4.75%
      - under 8%
    * - Spare groups
-     - 27 full, 15 outside the elbow, 522 cells, 7,484.4 um2; all 42 within 200 um of logic
+     - 27 full of 18 cells, 15 outside the elbow of 6, 576 cells, 8,170.2 um2; all 42 within 200 um of logic
      - 200 um
    * - Router markers, antenna after the route
      - 0, 0
      - 0
    * - Global route overflow
-     - 115
+     - 62
      -
 
-The tree stage inserted 616 hold cells, the global route stage 552 and
-the route repair 209, 1,377 in all. The scan
-chains hold 390 or 391 flops each (3,121 in all), and the 54 spare scan
-flops stay off them.
+The tree stage inserted 522 hold cells, the global route stage 384 and the
+route repair 266, 1,172 in all. The scan chains hold 390 or 391 flops each
+(3,121 in all), and the 54 spare scan flops stay off them.
 
 Sign-off
 --------
 
-The sign-off command ran on routed 3 with ``--only
+The sign-off command ran on routed 4 with ``--only
 slack,electrical,clocks,sdc,constrained,exceptions,placement,macros,grid,routing,antenna,corners,parasitics``
-and every one of those checks passed:
+and every one of those checks passed (routed 1 and 3 passed the same):
 
 .. code-block:: text
 
@@ -253,9 +255,9 @@ and every one of those checks passed:
    PASS  slack        48 of 48 items passed
            note: timed by the project's Liberty views as given, not flat: rcf_slice
    PASS  clocks       16 of 16 items passed
-   figures: die_area_um2=1.9441e+07 core_area_um2=1.2157e+07 cell_area_um2=2.9879e+05 wire_length_um=1.5783e+06 period_ns=8.474 setup_slack_ns=0.22674 hold_slack_ns=0.10405 timed_endpoints=22793 exceptions=11 excepted_endpoints=448 max_delays_ns=7.97
+   figures: die_area_um2=1.9441e+07 core_area_um2=1.2157e+07 cell_area_um2=2.9772e+05 wire_length_um=1.5749e+06 period_ns=8.474 setup_slack_ns=0.16524 hold_slack_ns=0.095897 timed_endpoints=22793 exceptions=11 excepted_endpoints=448 max_delays_ns=7.97
 
-Its port skew is 0.780 ns against the 1.2 ns that ``shift`` allows port
+Its port skew is 0.560 ns against the 1.2 ns that ``shift`` allows port
 registers. The TopMetal2 spacing check passes (100 wide shapes, no pair
 closer than 5 um).
 
@@ -268,8 +270,8 @@ What failed or was not checked
   own whole sign-off, have not run on the 1K top.
 * The project's scan shift and spare cell checks have no 1K rules yet. Both
   were run by hand with the commands of the 2.x rules (the scan shift
-  simulation with the 1024x32's model). On routed 3 both pass: 14,317 scan
-  flops on 8 chains, each shifting correctly, and 42 spare groups of 522
+  simulation with the 1024x32's model). On routed 4 both pass: 14,317 scan
+  flops on 8 chains, each shifting correctly, and 42 spare groups of 576
   cells. Each fails on a copy of the placed top with a spare's scan enable
   moved to ``scan_en``.
 * The overflow at the north end of the channel between slices 0 and 1 was
