@@ -44,7 +44,7 @@ set slice_scan_enable_delay 18.0
 # joins its chain through its own scan input. The elbow's groups take a
 # second multiplexer, which the read data gates and the registers' scan
 # multiplexers of the 2.2 slice change both wanted. The 2.2 change at the
-# top took two nand2 cells and a tie cell, which every group holds.
+# top took two nand2 cells and a tie cell, which every elbow group holds.
 set spare_cells {sg13g2_sdfrbp_1 2 sg13g2_mux2_1 2 sg13g2_a22oi_1 1 sg13g2_a21oi_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_buf_2 1}
 set spare_scan_flops 1
 
