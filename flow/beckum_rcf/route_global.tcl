@@ -20,6 +20,72 @@ report_stage 8_global_route_first
 
 source $flow_dir/beckum_rcf/strips.tcl
 
+# SLICE CLOCK PINS ON THE ROUTE
+# The tree stage balances the slices' cclk pins on placement estimates. A
+# level may balance them again here (slice_cclk_route_balance), by taking
+# out or adding delay buffers at each pin until the pin meets the mean of
+# the top's own cclk registers less slice_cclk_latency. On one 1K top the
+# 1.65 mm wire to slice 0's leaf buffer put that slice 0.4 ns behind the
+# others on the extracted route, and cclk spread over 0.95 ns across the
+# block.
+proc pin_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc own_cclk_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock cclk -clock_pins] {
+    set arrival [pin_arrival $pin]
+    if {![string match u_slice* [get_full_name $pin]] && [string is double -strict $arrival]} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no top cclk register has an arrival"
+  }
+  return [expr {$total / $count}]
+}
+
+if {[info exists slice_cclk_route_balance] && $slice_cclk_route_balance} {
+  set_mode func
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set target [expr {[own_cclk_mean] - $slice_cclk_latency}]
+  foreach slice [get_cells -filter "ref_name == $slice_master" *] {
+    set name [get_full_name $slice]
+    set pin [get_pins $name/cclk]
+    set before [pin_arrival $pin]
+    set removed 0
+    set added 0
+    for {set step 0} {$step < $balance_max_buffers} {incr step} {
+      set arrival [pin_arrival $pin]
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+      if {$arrival > $target + $balance_step / 2.0 && [string match slice_delay* [get_full_name $driver]]} {
+        global_route -start_incremental
+        remove_buffers [list $driver]
+        global_route -end_incremental
+        incr removed
+      } elseif {$arrival < $target - $balance_step / 2.0 && $removed == 0} {
+        set box [[[ord::get_db_block] findInst $name] findITerm cclk]
+        set box [$box getBBox]
+        global_route -start_incremental
+        insert_buffer -buffer_cell $balance_buffer -load_pins $pin \
+          -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+          -buffer_name slice_delay -net_name slice_delay
+        detailed_placement
+        global_route -end_incremental
+        incr added
+      } else {
+        break
+      }
+      route_estimates
+    }
+    puts [format "%s/cclk on the route: %.3f ns, %d delay buffers out, %d in, now %.3f ns, target %.3f ns" \
+      $name $before $removed $added [pin_arrival $pin] $target]
+  }
+}
+
 # REPAIR ON ROUTED ESTIMATES
 # The router's extraction differed from the sign-off's by up to 0.15 ns on
 # a long path, so setup is repaired with that much in hand, and hold keeps
