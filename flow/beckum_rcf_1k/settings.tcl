@@ -25,18 +25,19 @@ set block_libs(fast) build/rcf_slice_1k/rcf_slice_fast.lib
 set corner_gap 30.0
 
 # CLOCK TREE
-# The 1K slice's cclk registers are reached 1.15 ns after its pin on
-# average at the slow corner (1.06 to 1.43 ns, the project's timing figures
-# of its first routed layout), 0.1 ns later than the 2.1 slice's.
-set slice_cclk_latency 1.15
+# The 1K slice's cclk registers are reached 1.22 ns after its pin on
+# average at the slow corner (1.09 to 1.49 ns, the project's timing figures
+# of its routed layout with the planned spare grid), 0.18 ns later than the
+# 2.1 slice's.
+set slice_cclk_latency 1.22
 
 # SCAN ENABLE INTO THE SLICES
-# The 1K slice's views time scan_en, which must reach the pin 1.64 ns
+# The 1K slice's views time scan_en, which must reach the pin 1.53 ns
 # before the falling rclk edge at the slow corner, where 2.1's hand-off
 # view asked 2.80 ns. On the first routed 1K top tclk reached the slices'
 # rclk pins 2.10 ns after its edge at the earliest in shift, so with that
 # edge at 20 ns and 1.2 ns of uncertainty the pins must see scan_en by
-# 19.26 ns. The repairs aim at 18.0 ns, which leaves room for a later tree.
+# 19.37 ns. The repairs aim at 18.0 ns, which leaves room for a later tree.
 set slice_scan_enable_delay 18.0
 
 # PLACEMENT
@@ -56,3 +57,7 @@ set spare_strap_layers {Metal2}
 # channel stood 202 to 1,533 um from the nearest logic, so those tiles take
 # none. The box holds the tile centres, which lie over the slice.
 set spare_keepout {{4230.0 0.0 4430.0 1530.0}}
+
+# GLOBAL ROUTE
+# The slices' cclk pins are balanced again on the global route's estimates.
+set slice_cclk_route_balance 1
