@@ -24,7 +24,7 @@ um more than the 2.1 slice), so both arms keep their pitch and thicken by
 that much. The 2.1 corner gap of 180 um would have added 161,800 um2 of
 core to the elbow and put the cells and SRAMs of routed 1 at 49.0% of
 the core outside the slices. A gap of 30 um gives the two taller log SRAMs
-an elbow of 1,132.18 x 1,092.12 um, and routed 4 measures 54.14%.
+an elbow of 1,132.18 x 1,092.12 um, and routed 6 measures 54.25%.
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +104,21 @@ Runs
      - +0.165, +0.096
      - 62
      - 54.14%
-     - The elbow's groups with a second ``sg13g2_mux2_1``, as the specification's spare plan gives them. This is the layout that the figures below describe.
+     - The elbow's groups with a second ``sg13g2_mux2_1``, as the specification's spare plan gives them.
+   * - routed 5
+     - the 1K slice's final views, rebuilt with its planned spare grid (same abstract, new Liberty)
+     - final timing, project checks
+     - +0.125, +0.119; ``cclk`` 0.950 ns apart
+     - 135
+     - 54.23%
+     - The clock tree check failed (below). The slice's ``cclk`` registers now sit 1.22 ns behind its pin.
+   * - routed 6
+     - as routed 5
+     - final timing, project checks, sign-off timing and layout
+     - +0.194, +0.122
+     - 135
+     - 54.25%
+     - The slice pins balanced again at the global route. This is the layout that the figures below describe.
 
 Most of the overflow of every run lies at the north end of the channel
 between slices 0 and 1, where slice 0's bus leaves the channel for the
@@ -136,27 +150,91 @@ released databases byte for byte.
 Clock tree
 ----------
 
-The 1K slice's ``cclk`` registers are reached 1.148 ns after its pin on
-average at the slow corner (1.057 to 1.429 ns over 2,647 registers, the
-project's timing figures of its routed layout), so ``slice_cclk_latency``
-is 1.15 ns. The tree stage of routed 1 then delayed the four slice pins
-to 2.470 to 2.540 ns against a target of 2.518 ns. Flat across both
-levels, ``cclk`` reached its 13,315 registers from 3.278 to 3.732 ns at
-the slow corner, 0.453 ns apart, where release 2.1's top 11 on views with
-``scan_en`` free stood 0.871 ns apart. Routed 4 stands 0.525 ns apart.
+The slice views of routed 1 to 4 put the 1K slice's ``cclk`` registers
+1.148 ns behind its pin on average at the slow corner, and the final views
+of routed 5 and 6 put them 1.222 ns behind it (1.092 to 1.487 ns over
+2,647 registers, the project's timing figures of the routed slice), so
+``slice_cclk_latency`` is 1.22 ns. The tree stage delays each slice pin
+until it meets the mean arrival of the top's own ``cclk`` registers less
+that latency, on placement estimates.
 
-The 1K slice's views time ``scan_en`` with 1.64 ns of setup to the
-falling ``rclk`` edge at the slow corner. In ``shift`` routed 1 brought
-``tclk`` to the slices' ``rclk`` pins from 2.10 ns (slice 1) to 3.17 ns
-(slice 2) in flat timing, so the pins must see ``scan_en`` by 19.26 ns,
-and the repairs aim at 18.0 ns (``slice_scan_enable_delay``). Final timing
-of routed 1 brought ``scan_en`` to slice 0's pin at 16.42 ns, against a
-required time of 19.15 ns there.
+Routed 5 failed the project's clock tree check:
+
+.. code-block:: text
+
+   block  cclk       13315     3.182   4.132  0.950    0.8              5.1
+   FAIL: block cclk: skew 0.950 ns between u_passfail_out.elbow_rsp[29]$_DFF_PP0_/CLK and u_slice0/u_bitmap.memory_data[5]$_DFF_PN0_/CLK
+
+Slice 0's registers came out 3.867 ns late on average, against 3.45 to
+3.50 ns for the other three slices and 3.362 ns for the top's own. The
+tree stage had put the four pins within 0.08 ns of each other. On the
+extracted route slice 0's branch ends in a ``sg13g2_buf_2`` leaf buffer at
+(1,657, 4,351) um, 1.65 mm from its ``sg13g2_buf_8`` driver at the elbow,
+and that wire took 0.71 ns, where the placement estimate gave far less.
+This is the cause that release 2.1 found on its top 11, where nothing
+after the route held the slice pins.
+
+The global route stage now balances the slice pins again on its own
+estimates from the extraction rules (``slice_cclk_route_balance``), by
+taking ``slice_delay`` buffers out of a late pin's chain or adding one to
+an early pin's. On routed 6:
+
+.. code-block:: text
+
+   u_slice0/cclk on the route: 2.416 ns, 2 delay buffers out, 0 in, now 2.201 ns, target 2.204 ns
+   u_slice1/cclk on the route: 2.317 ns, 1 delay buffers out, 0 in, now 2.216 ns, target 2.204 ns
+   u_slice2/cclk on the route: 2.217 ns, 0 delay buffers out, 0 in, now 2.217 ns, target 2.204 ns
+   u_slice3/cclk on the route: 2.233 ns, 0 delay buffers out, 0 in, now 2.233 ns, target 2.204 ns
+
+.. list-table:: Mean ``cclk`` register arrival at the slow corner, flat (ns)
+   :header-rows: 1
+
+   * - Run
+     - Top
+     - Slice 0
+     - Slice 1
+     - Slice 2
+     - Slice 3
+     - Block skew
+   * - routed 4
+     - 2.904
+     - 2.988
+     - 2.872
+     - 2.978
+     - 2.834
+     - 0.525
+   * - routed 5
+     - 3.362
+     - 3.867
+     - 3.503
+     - 3.450
+     - 3.467
+     - 0.950
+   * - routed 6
+     - 3.385
+     - 3.676
+     - 3.397
+     - 3.444
+     - 3.465
+     - 0.741
+
+The global route's estimate of slice 0's long wire is still about 0.2 ns
+short of the extraction, so slice 0 stays the latest and the block's skew
+keeps only 0.059 ns of the 0.8 ns bar.
+
+The 1K slice's views time ``scan_en`` with 1.53 ns of setup to the falling
+``rclk`` edge at the slow corner (1.64 ns in the views of routed 1 to 4).
+In ``shift`` routed 1 brought ``tclk`` to the slices' ``rclk`` pins from
+2.10 ns (slice 1) to 3.17 ns (slice 2) in flat timing, so the pins must
+see ``scan_en`` by 19.37 ns, and the repairs aim at 18.0 ns
+(``slice_scan_enable_delay``). Final timing of routed 1 brought
+``scan_en`` to slice 0's pin at 16.42 ns, against a required time of
+19.15 ns there.
 
 Results
 -------
 
-These are the figures of routed 4, the layout that ``make top-1k`` now
+These are the figures of routed 6, the layout that ``make top-1k`` now
 builds. Final timing is the level's own, on the slices' routed views. Flat
 timing is the project's check across both levels, with the 1K slice's
 netlist and parasitics under each instance (``make flat-timing-1k``).
@@ -170,94 +248,90 @@ netlist and parasitics under each instance (``make flat-timing-1k``).
      - Flat setup (ns)
      - Flat hold (ns)
    * - ``func`` slow
-     - +0.264 (``c2clk``)
-     - +0.356
-     - +0.278
-     - +0.309
+     - +0.194 (``cclk``)
+     - +0.354
+     - +0.195
+     - +0.316
    * - ``func`` typical
-     - +0.870
-     - +0.212
-     - +0.872
-     - +0.155
+     - +0.779
+     - +0.213
+     - +0.781
+     - +0.156
    * - ``func`` fast
-     - +0.946
-     - +0.123
-     - +0.948
-     - +0.082
+     - +0.893
+     - +0.125
+     - +0.895
+     - +0.077
    * - ``shift`` slow
-     - +0.165
-     - +0.207
-     - +0.229
-     - +0.179
+     - +1.790
+     - +0.354
+     - +1.785
+     - +0.316
    * - ``shift`` typical
-     - +3.575
-     - +0.160
-     - +3.598
-     - +0.155
+     - +4.611
+     - +0.213
+     - +4.579
+     - +0.156
    * - ``shift`` fast
-     - +5.455
-     - +0.096
-     - +5.455
-     - +0.082
+     - +6.169
+     - +0.122
+     - +6.139
+     - +0.077
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Routed 4
+     - Routed 6
      - Bar
    * - ``cclk`` skew across the block, slices included (slow corner)
-     - 0.525 ns (2.744 to 3.269 ns over 13,315 registers)
+     - 0.741 ns (3.200 to 3.941 ns over 13,315 registers)
      - 0.8 ns
    * - Insertion from the port, from a slice pin
-     - 3.269 ns, 1.429 ns
+     - 3.941 ns, 1.487 ns
      - 5.1 ns, 2.7 ns
-   * - Slice ``cclk`` pins after the tree stage (target)
-     - 1.990 to 2.037 ns (2.030 ns)
-     -
    * - Utilization (project's check)
-     - 54.14%
+     - 54.25%
      - 54% within one point
    * - Standard cells
-     - 13,309 cells, 297,721 um2
+     - 13,420 cells, 299,356 um2
      -
    * - Hold cells
-     - 1,172 cells, 14,129 um2, 4.75%
+     - 1,351 cells, 17,494 um2, 5.84%
      - under 8%
    * - Spare groups
-     - 27 full of 18 cells, 15 outside the elbow of 6, 576 cells, 8,170.2 um2; all 42 within 200 um of logic
+     - 27 full of 18 cells, 15 outside the elbow of 6, 576 cells, 8,170.2 um2; all 42 within 100 um of logic
      - 200 um
    * - Router markers, antenna after the route
      - 0, 0
      - 0
    * - Global route overflow
-     - 62
+     - 135
      -
 
-The tree stage inserted 522 hold cells, the global route stage 384 and the
-route repair 266, 1,172 in all. The scan chains hold 390 or 391 flops each
+The tree stage inserted 521 hold cells, the global route stage 695 and the
+route repair 135, 1,351 in all. The scan chains hold 390 or 391 flops each
 (3,121 in all), and the 54 spare scan flops stay off them.
 
 Sign-off
 --------
 
-The sign-off command ran on routed 4 with ``--only
+The sign-off command ran on routed 6 with ``--only
 slack,electrical,clocks,sdc,constrained,exceptions,placement,macros,grid,routing,antenna,corners,parasitics``
-and every one of those checks passed (routed 1 and 3 passed the same):
+and every one of those checks passed, as on routed 1, 3 and 4:
 
 .. code-block:: text
 
-   PASS  placement    3 of 3 items passed
-   PASS  antenna      1 of 1 items passed
-   PASS  grid         7 of 7 items passed
-   PASS  macros       11 of 11 items passed
-   PASS  routing      6 of 6 items passed
-   PASS  slack        48 of 48 items passed
-           note: timed by the project's Liberty views as given, not flat: rcf_slice
-   PASS  clocks       16 of 16 items passed
-   figures: die_area_um2=1.9441e+07 core_area_um2=1.2157e+07 cell_area_um2=2.9772e+05 wire_length_um=1.5749e+06 period_ns=8.474 setup_slack_ns=0.16524 hold_slack_ns=0.095897 timed_endpoints=22793 exceptions=11 excepted_endpoints=448 max_delays_ns=7.97
+   PASS  placement    3 of 3 items passed, 8 s
+   PASS  antenna      1 of 1 items passed, 19 s
+   PASS  grid         7 of 7 items passed, 20 s
+   PASS  macros       11 of 11 items passed, 22 s
+   PASS  slack        48 of 48 items passed, 47 s
+   PASS  routing      6 of 6 items passed, 79 s
+   PASS  clocks       16 of 16 items passed, 113 s
+   figures: die_area_um2=1.9441e+07 core_area_um2=1.2157e+07 cell_area_um2=2.9936e+05 wire_length_um=1.5708e+06 period_ns=8.474 setup_slack_ns=0.19381 hold_slack_ns=0.12168 timed_endpoints=22793 exceptions=11 excepted_endpoints=448 max_delays_ns=7.97
 
-Its port skew is 0.560 ns against the 1.2 ns that ``shift`` allows port
+Its port skew is 0.802 ns against the 1.2 ns that ``shift`` allows port
 registers. The TopMetal2 spacing check passes (100 wide shapes, no pair
 closer than 5 um).
 
@@ -270,7 +344,7 @@ What failed or was not checked
   own whole sign-off, have not run on the 1K top.
 * The project's scan shift and spare cell checks have no 1K rules yet. Both
   were run by hand with the commands of the 2.x rules (the scan shift
-  simulation with the 1024x32's model). On routed 4 both pass: 14,317 scan
+  simulation with the 1024x32's model). On routed 6 both pass: 14,317 scan
   flops on 8 chains, each shifting correctly, and 42 spare groups of 576
   cells. Each fails on a copy of the placed top with a spare's scan enable
   moved to ``scan_en``.
