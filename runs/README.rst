@@ -602,7 +602,7 @@ fill. Each record below the table gives the causes and the report lines.
      - *Release 3.0 top*
    * - 1K top, routed 5 and 6, on the 1K slice's final views; routed 6 with the slice pins balanced again at the global route
      - top 1K
-     - routed 5 final timing and project checks (clock tree check failed, ``cclk`` 0.950 ns apart); routed 6 also sign-off ``--only`` as above (all passed)
+     - routed 5 final timing and project checks (clock tree check failed, ``cclk`` 0.950 ns apart); routed 6 also sign-off ``--only`` as above and ``--only drc,lvs``, and the stricter antenna deck (all passed)
      - +0.194 (flat +0.195)
      - 0
      - +0.122 (flat +0.077)

@@ -235,7 +235,9 @@ Results
 -------
 
 These are the figures of routed 6, the layout that ``make top-1k`` now
-builds. Final timing is the level's own, on the slices' routed views. Flat
+builds. After the spare script gained a slice-only mix, the global
+placement stage ran again and wrote the same database byte for byte, so
+no later stage ran again. Final timing is the level's own, on the slices' routed views. Flat
 timing is the project's check across both levels, with the 1K slice's
 netlist and parasitics under each instance (``make flat-timing-1k``).
 
@@ -309,6 +311,13 @@ netlist and parasitics under each instance (``make flat-timing-1k``).
      - 135
      -
 
+The 2.2 top change put two ``nand2_1`` gates between the register bridge's
+``bus_valid[4]`` and ``bus_write[4]`` registers and ``u_top_regs.reg_rdata[0]``.
+On routed 6 both ``nand2_1`` cells of group 39 lie 79 to 105 um
+(Manhattan) from each of those three registers, so one group in reach
+takes that change again. The gate list of the change was not mapped onto
+the 1K nets with ``eco/spare_plan.py``.
+
 The tree stage inserted 521 hold cells, the global route stage 695 and the
 route repair 135, 1,351 in all. The scan chains hold 390 or 391 flops each
 (3,121 in all), and the 54 spare scan flops stay off them.
@@ -331,6 +340,21 @@ and every one of those checks passed, as on routed 1, 3 and 4:
    PASS  clocks       16 of 16 items passed, 113 s
    figures: die_area_um2=1.9441e+07 core_area_um2=1.2157e+07 cell_area_um2=2.9936e+05 wire_length_um=1.5708e+06 period_ns=8.474 setup_slack_ns=0.19381 hold_slack_ns=0.12168 timed_endpoints=22793 exceptions=11 excepted_endpoints=448 max_delays_ns=7.97
 
+On routed 6 the sign-off's decks also ran (``--only drc,lvs``), with the
+slices as black boxes passed by the 1K slice's own run on the same GDS:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 568 s
+           note: black boxes, not checked inside: rcf_slice (passed in build/signoff-runs/rcf_slice_1k/report.json)
+   PASS  drc          3 of 3 items passed, 933 s
+           note: density was not checked
+
+The stricter antenna deck (the rules of ``mk/antenna.mk`` with the top
+cell given on the command line) passes on routed 6. Its worst metal ratio
+is 198.80 on a net inside a slice and 198.17 on one of the top's own,
+against 200.
+
 Its port skew is 0.802 ns against the 1.2 ns that ``shift`` allows port
 registers. The TopMetal2 spacing check passes (100 wide shapes, no pair
 closer than 5 um).
@@ -338,16 +362,22 @@ closer than 5 um).
 What failed or was not checked
 ------------------------------
 
-* DECKS_RESULT
+* The decks did not check metal density. The antenna deck run has no 1K
+  rule in ``mk/antenna.mk`` yet.
 * The function checks (bench, mutants, coverage, gate-level simulation),
-  equivalence, power, IR drop and ``levels``, which needs the 1K slice's
-  own whole sign-off, have not run on the 1K top.
-* The project's scan shift and spare cell checks have no 1K rules yet. Both
+  equivalence, power, IR drop, ``levels`` and the goals have not run on
+  the 1K top, so it has no whole sign-off yet.
+* The project's scan shift and spare cell checks have no 1K top rules yet. Both
   were run by hand with the commands of the 2.x rules (the scan shift
   simulation with the 1024x32's model). On routed 6 both pass: 14,317 scan
   flops on 8 chains, each shifting correctly, and 42 spare groups of 576
-  cells. Each fails on a copy of the placed top with a spare's scan enable
-  moved to ``scan_en``.
+  cells. The scan shift plan fails on a copy of the placed top with a spare
+  flop's scan input moved to ``scan_en`` (14,317 of 14,318 scan flops on
+  the chains), and the spare cell check on a copy of routed 6 with a spare
+  flop's scan enable moved there.
 * The overflow at the north end of the channel between slices 0 and 1 was
   routed without markers, but the channel was not widened and no other
   layer adjustment was tried.
+* The block's ``cclk`` skew keeps only 0.059 ns of its bar, because the
+  global route still underestimates slice 0's long leaf wire. A stronger
+  or earlier repeater on that branch was not tried.
