@@ -28,10 +28,15 @@ set pin_start(east) 1021.44            ;# 304 pitches, 25.62 um below the north 
 # the register bus's read data, where the read data gates and the
 # registers' scan multiplexers both wanted the one multiplexer of each
 # group, and two registers found theirs 470 and 478 um away. The three tile
-# columns east of x = 1,000 um take a larger mix. A pitch of 175 um up cuts the core into six lines, so
-# no row lies more than 188 um from a group.
+# columns east of x = 1,000 um take a larger mix. A pitch of 175 um up cuts
+# the core into six lines, so no row lies more than 188 um from a group.
+# With three scan flops and two multiplexers a group there, the 2.2 change
+# mapped onto the routed slice still left PIN_FAIL[1] 224 um from its
+# spare, since its eight registers sit within 110 um of each other, and
+# one read data multiplexer 239 um from its own, the fifth of a cluster
+# at x = 1,075 um. Those groups therefore take four of each.
 set spare_cells {sg13g2_sdfrbp_1 2 sg13g2_mux2_1 1 sg13g2_a22oi_1 1 sg13g2_a21oi_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_buf_2 1}
-set spare_cells_register {sg13g2_sdfrbp_1 3 sg13g2_mux2_1 2 sg13g2_a22oi_1 2 sg13g2_a21oi_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 4 sg13g2_inv_1 3 sg13g2_buf_2 1}
+set spare_cells_register {sg13g2_sdfrbp_1 4 sg13g2_mux2_1 4 sg13g2_a22oi_1 2 sg13g2_a21oi_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 4 sg13g2_inv_1 3 sg13g2_buf_2 1}
 set spare_register_from 1000.0
 set spare_pitch {200.0 175.0}
 set spare_scan_flops 1
