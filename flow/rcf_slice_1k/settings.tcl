@@ -46,3 +46,12 @@ set spare_scan_flops 1
 # the first placement with this grid four groups there lay 213 to 500 um
 # from the nearest logic cell, so their tiles stay empty.
 set spare_keepout {{0 520 210 1047.06} {210 870 410 1047.06}}
+
+# CLOCK TREE
+# Leaves take seven sinks, one under the limit that a change in metal holds
+# a leaf to, so that a spare flop wired as a register can join any leaf
+# near it. With eight, the 2.2 change mapped onto the routed slice found
+# only 2 of the 22 leaves within 120 um of the spare flops beside the
+# PIN_FAIL logic with room, and three of its registers took spares 244 to
+# 261 um away.
+set cts_cluster_size 7
