@@ -245,24 +245,7 @@ scan-shift-1k: $(CHECKS)/scan_shift/rcf_slice_1k/pass
 	cat $(CHECKS)/scan_shift/rcf_slice_1k/report.txt
 
 # FLAT TIMING
-# The figures of the project's timing checks for both 1K levels, the top
-# flat with the 1K slice's netlist and parasitics under each instance, as
-# for 2.x, with the 1024x32's Liberty. Flat timing, skew and insertion
-# delay are judged on them by the 2.x rules.
-CHECK_MODULE_rcf_slice_1k := rcf_slice
-CHECK_MODULE_beckum_rcf_1k := beckum_rcf
-CHECK_SLICE_beckum_rcf_1k := rcf_slice_1k
-
-define timing_rule_1k
-$(CHECKS)/timing/$(1)/$(2)_$(3)/slack.txt: scripts/timing_figures.tcl constraints/$(1)_$(2).sdc $(call check_netlists,$(1)) \
-    $(call check_spefs,$(1),$(3))
-	mkdir -p $$(@D)
-	LEVEL=$(1) DESIGN=$(call check_module,$(1)) MODE=$(2) CORNER=$(3) OUT=$$(@D) SRAM_MASTER=$$(SRAM_1K) NETLISTS="$(call check_netlists,$(1))" \
-	  SPEF="$(call check_spefs,$(1),$(3))" $$(PNR) scripts/timing_figures.tcl > $$(@D)/timing.log 2>&1 || { tail -20 $$(@D)/timing.log; exit 1; }
-endef
-$(foreach level,rcf_slice_1k beckum_rcf_1k,$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
-  $(eval $(call timing_rule_1k,$(level),$(mode),$(corner))))))
-$(eval $(call top_timing_rules,beckum_rcf_1k))
-
+# Flat timing, skew and insertion delay of the 1K top, whose rules are
+# those of the 1K checks.
 .PHONY: flat-timing-1k
 flat-timing-1k: $(call top_folder,beckum_rcf_1k,flat_timing)/pass $(call top_folder,beckum_rcf_1k,clock_tree)/pass
