@@ -136,16 +136,16 @@ rcf_slice-2.2,timed_endpoints,19576
 rcf_slice-2.2,wire_length_um,1.10951e+06
 rcf_slice_1k,bench_cycles,12496
 rcf_slice_1k,bench_pin_compares_per_cycle,32
-rcf_slice_1k,cell_area_um2,346389
+rcf_slice_1k,cell_area_um2,347037
 rcf_slice_1k,core_area_um2,1.68449e+06
 rcf_slice_1k,die_area_um2,1.70679e+06
 rcf_slice_1k,excepted_endpoints,42
 rcf_slice_1k,exceptions,3
-rcf_slice_1k,hold_slack_ns,0.076562
+rcf_slice_1k,hold_slack_ns,0.084474
 rcf_slice_1k,max_delays_ns,7.97
 rcf_slice_1k,period_ns,8.474
-rcf_slice_1k,power_mw,9.44056
-rcf_slice_1k,setup_slack_ns,0.324834
+rcf_slice_1k,power_mw,9.57649
+rcf_slice_1k,setup_slack_ns,0.349103
 rcf_slice_1k,synth_cells,16868
 rcf_slice_1k,timed_endpoints,19678
-rcf_slice_1k,wire_length_um,1.07532e+06
+rcf_slice_1k,wire_length_um,1.09617e+06
