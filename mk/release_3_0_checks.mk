@@ -171,3 +171,24 @@ cases-1k: build/rcf_slice_1k/6_detail_place.odb $(CASES_1K_DEF) scripts/check_fl
 	$(call expect_failure,python3 scripts/compare_models.py --name lost_arc --cell beckum_rcf --labels 1K lost --corners slow \
 	  --reference $(CASES_1K_MODEL) --model $(CASES_1K)/lost_arc_slow.lib --fail-lost \
 	  --report $(CASES_1K)/lost_arc.txt,compare_models_lost_arc,FAIL: slow: arc pf_fail\[0\] from .* of 1K is missing from lost)
+
+# TOP AGAINST FLAT
+# The worst path of each group that leaves or enters the 1K top's own
+# logic, timed flat with the slices' netlists and parasitics, to be read
+# beside the top's own final timing on the slices' views. It is a report
+# and judges nothing.
+TOP_FLAT_1K := $(CHECKS)/top_flat/beckum_rcf_1k
+
+define top_flat_rule_1k
+$(TOP_FLAT_1K)/$(1)_$(2)/groups.txt: scripts/flat_top_paths.tcl constraints/beckum_rcf_1k_$(1).sdc \
+    $(call check_netlists,beckum_rcf_1k) $(call check_spefs,beckum_rcf_1k,$(2))
+	mkdir -p $$(@D)
+	LEVEL=beckum_rcf_1k DESIGN=beckum_rcf MODE=$(1) CORNER=$(2) OUT=$$(@D) SRAM_MASTER=$(CHECK_SRAM_beckum_rcf_1k) \
+	  NETLISTS="$(call check_netlists,beckum_rcf_1k)" SPEF="$(call check_spefs,beckum_rcf_1k,$(2))" \
+	  $$(PNR) scripts/flat_top_paths.tcl > $$(@D)/paths.log 2>&1 || { tail -20 $$(@D)/paths.log; exit 1; }
+endef
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call top_flat_rule_1k,$(mode),$(corner)))))
+
+.PHONY: top-flat-1k
+top-flat-1k: $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(TOP_FLAT_1K)/$(mode)_$(corner)/groups.txt))
+	for file in $^; do echo "$$file"; cat $$file; done
