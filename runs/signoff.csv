@@ -74,6 +74,21 @@ beckum_rcf-2.2,setup_slack_ns,0.140941
 beckum_rcf-2.2,synth_cells,7462
 beckum_rcf-2.2,timed_endpoints,22687
 beckum_rcf-2.2,wire_length_um,1.57232e+06
+beckum_rcf_1k,bench_cycles,12496
+beckum_rcf_1k,bench_pin_compares_per_cycle,32
+beckum_rcf_1k,cell_area_um2,295954
+beckum_rcf_1k,core_area_um2,1.21568e+07
+beckum_rcf_1k,die_area_um2,1.94407e+07
+beckum_rcf_1k,excepted_endpoints,448
+beckum_rcf_1k,exceptions,11
+beckum_rcf_1k,hold_slack_ns,0.098345
+beckum_rcf_1k,max_delays_ns,7.97
+beckum_rcf_1k,period_ns,8.474
+beckum_rcf_1k,power_mw,50.1934
+beckum_rcf_1k,setup_slack_ns,0.587748
+beckum_rcf_1k,synth_cells,7520
+beckum_rcf_1k,timed_endpoints,22793
+beckum_rcf_1k,wire_length_um,1.57634e+06
 rcf_slice,bench_cycles,12097
 rcf_slice,bench_pin_compares_per_cycle,32
 rcf_slice,cell_area_um2,341764
