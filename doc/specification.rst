@@ -1814,7 +1814,8 @@ Both 1K levels build their trees as 2.1 does, with 2.1's settings as their base:
 * the read data registers of each bitmap SRAM behind ``sg13g2_dlygate4sd1_1`` cells after their tree leaves, at most four clock pins a delay cell (``late_clock_fanout``), since one driving eight broke the clock slew limit of the first 2.1 slice,
 * the slice's port diodes kept on its clock ports after the tree is built,
 * at the top, the ``rclk`` reset synchronizers and lockup latches hung on a ``sg13g2_dlygate4sd3_1`` behind each ``rclk`` mux, the ``tclk`` trunk on ``sg13g2_buf_8`` and the slices' ``cclk`` pins delayed to the top's mean arrival,
-* every clock gate of 2.1 in place, with ``scan_en`` as its test enable.
+* every clock gate of 2.1 in place, with ``scan_en`` as its test enable,
+* the slice's ``cclk`` leaves of at most seven sinks, so that every leaf can take one more in a change in metal, which holds a leaf to eight.
 
 .. list-table:: Clock targets of release 3.0, slow corner
    :header-rows: 1
@@ -1841,7 +1842,7 @@ Scan chains of release 3.0
 
 The chains are those of 2.2: two a slice and eight in all, chain 2s and 2s+1 through slice s and then through a share of the top's registers, with ``scan_en`` on a buffer tree of its own and the top timed on slice views with ``scan_en`` free. Scan flops are swapped in after the floorplan and stitched by location after the first global placement. A lockup latch stands wherever a chain passes between two trees on the same edge, transparent low behind a rising-edge tree and transparent high behind a falling-edge one. The floorplan check fails a chain that breaks that rule, and the scan shift check shifts through every chain.
 
-The synthesized levels hold 2,799 registers a slice and 3,121 at the top, about 14,300 in all and 1,790 a chain. The chain lengths come from the project's scan shift check on the 1K layouts.
+The synthesized levels hold 2,799 registers a slice and 3,121 at the top, 14,317 in all. On the routed levels (project's scan shift check, run record *Release 3.0 closure*) a slice's chains hold 1,400 and 1,399 flops with no lockup latch, and the block's eight chains 1,789 to 1,791 flops, with five lockup latches at the top. The spare scan flops stand off the chains, their scan inputs tied.
 
 The spare flops of 1K are scan flops (section Spare cells of release 3.0). The stitch must leave them out, so that no chain runs through a spare before a fix wires it, and the spare cell check must take ``sg13g2_sdfrbp_1`` as the spare flop.
 
@@ -1867,9 +1868,9 @@ The mix and its places follow what the 2.2 metal change needed. Its 67 gates too
      - 254.0
    * - register
      - every tile east of x = 1,000 um, the three columns at the interface pins
-     - 3 ``sdfrbp_1``, 2 ``mux2_1``, 2 ``a22oi_1``, 2 ``a21oi_1``, 2 ``nand2_1``, 4 ``nor2_1``, 3 ``inv_1``, 1 ``buf_2``
-     - 7 ``tielo`` for 51 inputs
-     - 402.8
+     - 4 ``sdfrbp_1``, 4 ``mux2_1``, 2 ``a22oi_1``, 2 ``a21oi_1``, 2 ``nand2_1``, 4 ``nor2_1``, 3 ``inv_1``, 1 ``buf_2``
+     - 8 ``tielo``
+     - 515.3
 
 The pitch is 200 x 175 um. On the 1K core that makes tiles of 202.56 x 173.25 um, so no row is more than 187.9 um from a group, where a 190 um setting would round to five rows of 207.9 um and 205.2 um. Of the 48 tiles, the 12 over the SRAMs stay empty, which leaves 24 groups of the full mix and 12 of the register mix: 696 cells and 10,930 um2, 0.65 points of the slice's core.
 
@@ -1898,4 +1899,25 @@ The register mix needs its third flop and its four ``nor2_1``. Without the flop 
 
 The top keeps 2.1's pattern. The elbow's groups take the full mix with ``sg13g2_sdfrbp_1`` and a second ``sg13g2_mux2_1``, near the top's register read data, and the groups in the channels the outside mix. The 1K elbow has room for fewer groups than 2.1's, since the taller log SRAMs cover more of its tiles, so the top's spares cost about 2.1's 6,895 um2. The 2.2 top change, two ``nand2_1`` gates, needs one group in reach.
 
-The estimate places the 2.2 targets on a floorplan that they were not placed on. The spare plan is judged on the placed 1K levels: the gate lists of the 2.2 change, with their 2.1 nets replaced by the 1K nets of the same function, are mapped by ``eco/spare_plan.py`` with a reach of 200 um onto each level's spares, without routing, and every gate must find a spare.
+The estimate places the 2.2 targets on a floorplan that they were not placed on. The spare plan is judged on the 1K levels themselves: the gate lists of the 2.2 change, with their 2.1 nets replaced by the 1K nets of the same function (``eco/release_3_0/``), are mapped by ``eco/spare_plan.py`` onto each level's spares without routing (``make spare-plan-1k``), and every gate must find a spare within 200 um.
+
+On the routed slice that held three scan flops and two multiplexers in a register group, one ``PIN_FAIL`` register and one read data multiplexer found theirs 224 and 239 um away, because the change's eight registers stand within 110 um of one another and five of its multiplexers round x = 1,075 um. The register mix therefore holds four of each, as in the table. A register of the change also joins a ``cclk`` leaf within 120 um of its spare that has fewer than eight sinks, so the slice's leaves are built with seven (section Clock tree of release 3.0). With leaves of eight, three registers found their spares 244 to 261 um away on the routed slice.
+
+.. list-table:: Spares of the routed 1K levels (run record *Release 3.0 closure*)
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - groups, cells, area
+     - 32, 680, 11,264 um2 (20 full, 12 register)
+     - 42, 576, 8,170 um2 (27 in the elbow, 15 outside)
+   * - tiles left empty
+     - the 12 over the SRAMs and four in the north-west corner, 213 to 500 um from any logic on the first placement
+     - the tiles over the slices and beside slice 3
+   * - farthest group from logic
+     - 182 um
+     - 107 um
+   * - 2.2 change, farthest gate from its spare
+     - 194.6 um (59 gates)
+     - 86.5 um (2 gates)
