@@ -315,12 +315,12 @@ Release 3.0, Beckum-RCF 1K, doubles every memory of 2.2 on the 1024x32 SRAM and 
      - 1.0's floorplan with 1,047 um slices and 1.0's 180 um corner gap gives a top of 4,579 x 4,390 um at 48.9%, five points under the 54% target, and a top ceiling of 20.7 mm2, as first drafted, would have passed it.
      - serious
      - The corner gap shrinks to 30 um, which gives 4,428.82 x 4,389.60 um (19.44 mm2) at 54.2% and an elbow of 1,132 x 1,092 um for the taller log SRAMs. Both outlines are derived from the first synthesis and the growth of the 2.1 levels from synthesis to route, and the locked ceilings (1,750,000 um2 for the slice, 19,800,000 um2 for the top's bounding box) still hold a level that routes one point under its target. Channels between slices stay at 29.76 um.
-     - open: the project's utilization check and the sign-offs' die area goals on the 1K slice and top; measured: outline estimates in the specification (*Plan figures of release 3.0*)
+     - closed: the routed slice is 1,630.08 x 1,047.06 um at 51.97% and the top 4,428.82 x 4,389.60 um (19,440,748 um2) at 54.03% by the project's utilization check, and both sign-offs pass their die area goals (*Release 3.0 closure*)
    * - DK2
      - The 1024x32 takes 7.463 ns from ``B_CLK`` to ``B_DOUT`` at the slow corner, 7.836 ns with the late derate, so the bitmap read at 8.474 ns keeps +0.058 ns before its DOUT wire and the derate on the clock paths. Release 2.0 stood at -0.013 ns on the same sum with the 512x32 at 7.5 ns. No multicycle path can take the read, since the pipeline reads one word a cycle.
      - serious
      - The read data registers stay at the DOUT pins and are clocked through ``sg13g2_dlygate4sd1_1`` cells, at most four clock pins each, as in 2.1, which plans on about +0.26 ns. The macros stay on ordinary leaves, so no lateness adds to their input hold, which binds at the slow corner (0.892 ns on the addresses and 1.024 ns on ``A_DIN`` at the real slews). The delay-cell budget covers it at all three corners, and every skew at a macro is timed for hold at all three.
-     - open: the 1K slice's whole sign-off (setup at the slow corner, hold at all three corners in both modes) and the flat timing of the 1K levels; measured: budgets from the kit's Liberty (*Plan figures of release 3.0*)
+     - closed: the routed slice's worst setup is a read data path at +0.349 ns (all 64 DOUT pins, ``make sram-paths-1k``), its SRAM input hold +0.340, +0.168 and +0.085 ns at the slow, typical and fast corners in both modes, and flat timing of the 1K levels passes (*Release 3.0 closure*)
    * - DK3
      - The 2.2 frozen check named Metal1 among the layers with new routes, while the mask list found Metal1 equal to 2.1's.
      - minor
@@ -330,14 +330,14 @@ Release 3.0, Beckum-RCF 1K, doubles every memory of 2.2 on the 1024x32 SRAM and 
      - Two ``PIN_FAIL`` registers of 2.2 took spares 470 and 478 um from their logic, because each group held one multiplexer and the read data gates took those near the registers.
      - serious
      - The 1K spare flop is ``sg13g2_sdfrbp_1``, whose scan multiplexer is inside it, and the groups at the interface pins take a register mix with a third flop, a second multiplexer and more two-input gates, on a 200 x 175 um pitch. Sized on the 2.2 change, every gate finds a spare within 200 um.
-     - open: the 1K spare plan mapping, ``eco/spare_plan.py`` with a reach of 200 um on the placed 1K slice and top; measured: estimate, 59 of 59 gates within 200 um (*Plan figures of release 3.0*)
+     - closed: ``make spare-plan-1k`` maps the 2.2 change onto the routed 1K levels with every gate within 195 um of its spare. It took a fourth flop and multiplexer in the register mix and leaves of seven sinks, after two slice builds left one to three gates 224 to 261 um away (*Release 3.0 closure*)
    * - DK5
      - The 2.0 and 2.1 slice views came from placement estimates, and the 2.1 top's sign-off was 0.064 ns optimistic against views written from the extracted slice (+0.205 against +0.141 ns).
      - serious
      - The 1K slice's views are written from its extracted wires only. The 1K top's own slack is given beside flat timing's, and any gap over 0.03 ns between them is explained in the top's record.
-     - open: the 1K top's sign-off and the flat timing of the 1K levels
+     - closed: the top's own timing on the extracted views agrees with flat timing within 0.004 ns in ``func``. In ``shift`` the view is 0.050 ns pessimistic on ``core_rst_n`` into slice 0, and the shift input hold reads 0.038 ns less flat, from ``tclk``'s mean arrival over the slices' registers (``make top-flat-1k``, *Release 3.0 closure*)
    * - DK6
      - Slice mutants 14 (``clear_all`` stuck at 0 in the host operation's load) and 105 (the cancel of a host operation taking a pending clear instead of a pending read) survive in ``rcf_bitmap``, which 1K changes.
      - minor
      - Better tests, the design unchanged. The 1K testbench checks that a clear of all words ends ``CLEAR_BUSY`` after exactly 1,024 free cycles, which the extra one-word clear of mutant 14 delays by one. It cancels a bitmap read while hits hold the pipeline and reads another word in each of the first cycles after the hits end, where mutant 105 issues the cancelled read late and answers the new one with the cancelled word.
-     - open: ``make bench-1k`` run ``deep_memories`` and the 1K slice's mutant check
+     - closed: ``make bench-1k`` catches both in run ``deep_memories``, and the 1K slice's whole sign-off draws them again and finds them caught (*Release 3.0 testbench*)

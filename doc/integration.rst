@@ -986,7 +986,7 @@ The 2.2 top is timed on slice views written from the routed slice's extracted wi
 Release 3.0, Beckum-RCF 1K
 --------------------------
 
-Beckum-RCF 1K is a new part, not a replacement of 2.2 in its place. Its bitmaps and fail log are twice as deep, on ten ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` SRAMs, and both levels are built anew at 8.474 ns (118 MHz) on base layers and an outline of their own (specification, section Release 3.0, Beckum-RCF 1K). The figures below are the plan's. Pin places, timing models, the supply figures and the power come from the 1K layouts and their sign-offs, ``rcf_slice_1k`` and ``beckum_rcf_1k``.
+Beckum-RCF 1K is a new part, not a replacement of 2.2 in its place. Its bitmaps and fail log are twice as deep, on ten ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` SRAMs, and both levels are built anew at 8.474 ns (118 MHz) on base layers and an outline of their own (specification, section Release 3.0, Beckum-RCF 1K). The figures below are those of the routed 1K levels and their whole sign-offs, ``rcf_slice_1k`` and ``beckum_rcf_1k`` (run record *Release 3.0 closure*). The timing models are those that ``make handoff-1k`` writes.
 
 What stays as in 2.2:
 
@@ -1006,10 +1006,10 @@ What changes:
      - 1K
    * - Outline, bounding rectangle
      - 4,299.34 x 4,109.88 um
-     - about 4,428.82 x 4,389.60 um, at most 19,800,000 um2
+     - 4,428.82 x 4,389.60 um (19,440,748 um2, at most 19,800,000 um2)
    * - Notch, from the south-west corner
      - 3,476.64 x 3,297.48 um, 180 um past the west arm
-     - about 3,326.64 x 3,297.48 um, 30 um past the west arm
+     - 3,326.64 x 3,297.48 um, 30 um past the west arm
    * - Pin places
      - 
      - on the same edges in the same order, moved with the outline: the north edge about 280 um higher, the east edge about 130 um further east, the north notch face unchanged in height and the east notch face 150 um further west. The places come from the 1K layout's pin table
@@ -1033,7 +1033,7 @@ What changes:
      - 7.97 ns
    * - Power
      - 54.59 mW on the testbench's workload at 133 MHz, typical corner
-     - from the 1K sign-offs. Every clocked cell toggles 11% less often at 118 MHz, and the ten SRAMs leak 6.4 uW against 3.2 uW (typical Liberty)
+     - 50.19 mW on the testbench's workload at 118 MHz, typical corner, 9.58 mW of it in each slice. Every clocked cell toggles 11% less often at 118 MHz, and the ten SRAMs leak 6.4 uW against 3.2 uW (typical Liberty)
 
 The chip must therefore reserve the larger outline and a notch that reaches 30 um past the west arm instead of 180 um, so the pin-electronics block loses 150 um of notch width along its whole height and gains none. The responses still enter across the notch faces and the block's figures still count at its pins. The chip times the block with the 1K models and constraints, keeps the 7.97 ns bound on the reset ports and supplies ``cclk`` and ``c2clk`` at the 1K periods. Software finds the depth in the ``ID`` registers.
 

@@ -1556,6 +1556,31 @@ Two limits are locked for 1K: a die area of at most 1,750,000 um2 for the slice 
 
 Figures here come from the first synthesis of both 1K levels (``make synth-1k``), from the kit's Liberty and LEF views through ``scripts/sram_budget.py`` and ``scripts/spare_sizing.py`` (run record *Plan figures of release 3.0*), and from the released 2.1 and 2.2 layouts. Everything that depends on the 1K layouts is left to their runs.
 
+Size
+~~~~
+
+The plan's size is corrected to the first synthesis of both 1K levels (``make synth-1k``) and to the routed levels (run record *Release 3.0 closure*).
+
+.. list-table:: Cells of release 3.0
+   :header-rows: 1
+
+   * - Count
+     - ``rcf_slice`` 1K
+     - ``beckum_rcf`` 1K (own logic)
+     - Block (four slices and the top)
+   * - First synthesis
+     - 16,870 (2,799 registers)
+     - 7,526 (3,121 registers)
+     - 75,006
+   * - Routed, standard cells that the utilization check counts
+     - 20,822
+     - 13,214
+     - 96,502
+   * - Macros
+     - 2 x ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 2 x ``RM_IHPSG13_2P_1024x32_c2_bm_bist``, 4 x ``rcf_slice``
+     - 10 SRAMs
+
 Units
 ~~~~~
 

@@ -610,3 +610,43 @@ fill. Each record below the table gives the causes and the report lines.
      - 0 (router)
      - 299,356
      - *Release 3.0 top*
+   * - release 3.0 slice 5: four scan flops and four multiplexers in each register spare group
+     - slice 1K
+     - routed, ``make spare-plan-1k`` failed (3 of 59 gates 244 to 261 um from their spares, no ``cclk`` leaf with room near them)
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Release 3.0 closure*
+   * - release 3.0 slice 6: ``cclk`` leaves of seven sinks, ``make slice-1k``
+     - slice 1K
+     - sign-off with ``--record``, ``SIGNOFF PASS`` (30 checks); ``make spare-plan-1k`` passed (farthest gate 194.6 um)
+     - +0.349 (read data)
+     - 0
+     - +0.084
+     - 8 edges over capacity
+     - 0
+     - 347,037
+     - *Release 3.0 closure*
+   * - 1K top 7 on slice 6's views, ``make top-1k``
+     - top 1K
+     - sign-off with ``--record``, ``SIGNOFF PASS`` (31 checks)
+     - +0.588 (flat +0.349, in a slice)
+     - 0
+     - +0.098 (flat +0.085)
+     - 47 edges over capacity
+     - 0
+     - 295,954
+     - *Release 3.0 closure*
+   * - checks and hand-off of 1K on slice 6 and top 7, ``make checks-1k handoff-1k spare-plan-1k top-flat-1k``
+     - slice 1K, top 1K
+     - every project check and hand-off view check passed
+     - +0.349 flat
+     - 0
+     - +0.085 flat
+     -
+     -
+     -
+     - *Release 3.0 closure*
