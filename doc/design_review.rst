@@ -300,7 +300,7 @@ Release 2.2 adds ``PIN_FAIL`` to each slice and new IDs as a metal-only fix on t
 Release 3.0
 -----------
 
-Release 3.0, Beckum-RCF 1K, doubles every memory of 2.2 on the 1024x32 SRAM and implements both levels anew at 8.474 ns (specification, section Release 3.0, Beckum-RCF 1K). The plan was reviewed before its RTL, by working its outline and its SRAM budgets through the first synthesis and the kit's views. DK1 and DK2 come from that review, and DK3 to DK6 are the findings of the review of release 2.2 that 1K carries. Their states follow the rules above, and "open" marks what a 1K run must still show, which each row names.
+Release 3.0, Beckum-RCF 1K, doubles every memory of 2.2 on the 1024x32 SRAM and implements both levels anew at 8.474 ns (specification, section Release 3.0, Beckum-RCF 1K). The plan was reviewed by working its outline and its SRAM budgets through the first synthesis and the kit's views, and the layouts were started from its fixes. DK1 and DK2 come from that review, and DK3 to DK6 are the findings of the review of release 2.2 that 1K carries. Their states follow the rules above, and "open" marks what a 1K run must still show, which each row names.
 
 .. list-table::
    :header-rows: 1
