@@ -650,3 +650,13 @@ fill. Each record below the table gives the causes and the report lines.
      -
      -
      - *Release 3.0 closure*
+   * - the 1K lane of the release target, ``make signoff-1k THREADS=8 SIGNOFF_FLAGS=--release`` on the development build (layouts of d4665c0)
+     - slice 1K, top 1K
+     - ``SIGNOFF PASS`` with the release bars, 31 and 32 checks; 1K checks and views passed; exit 0 in 34 min
+     - +0.349 slice, +0.588 top
+     - 0
+     - +0.084 slice, +0.098 top
+     -
+     - 0
+     - 347,037 slice, 295,954 top
+     - ``runs/release-3.0-signoff-excerpt.txt``
