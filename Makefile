@@ -105,11 +105,14 @@ SIGNOFF_RUNS := rcf_slice:rcf_slice beckum_rcf:beckum_rcf beckum_rcf_1_1:beckum_
 
 .PHONY: signoff-releases signoff-1k
 # Files that checks of both lanes read are made before the lanes start, so
-# that the two never write one file at once.
+# that the two never write one file at once. The 1K top's models are
+# compared with the 2.2 top's only after both lanes, because the first lane
+# writes the 2.2 models near its end.
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory $(CELL_MODELS) || status=1; \
+	$(MAKE) --no-print-directory $(CELL_MODELS) $(ANTENNA_DECK) || status=1; \
 	$(MAKE) --no-print-directory -k -j2 signoff-releases signoff-1k || status=1; \
+	$(MAKE) --no-print-directory $(HANDOFF_CHECKS)/beckum_rcf_1k/models.pass || status=1; \
 	exit $$status
 
 signoff-releases: $(foreach level,$(LEVELS),build/$(level)/final.gds $(call final_timing_reports,$(level)))
@@ -155,7 +158,8 @@ signoff-releases: $(foreach level,$(LEVELS),build/$(level)/final.gds $(call fina
 
 # The second lane builds both 1K levels, signs off the slice and then the
 # top, and runs their checks and hand-off views, which are not started
-# after a failed build.
+# after a failed build. The comparison of the 1K top's models with 2.2's is
+# left to the end of the release target.
 SIGNOFF_RUNS_1K := rcf_slice_1k beckum_rcf_1k
 
 signoff-1k:
@@ -166,7 +170,7 @@ signoff-1k:
 	  signoff run signoff/$$run.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(RUNS)/$$run || status=1; \
 	done; \
 	if [ $$built_1k = 1 ]; then \
-	  $(MAKE) --no-print-directory -k checks-1k handoff-1k || status=1; \
+	  $(MAKE) --no-print-directory -k checks-1k handoff-1k HANDOFF_MORE_beckum_rcf_1k= || status=1; \
 	else \
 	  echo "FAIL: release 3.0 did not build, so its checks and hand-off views were not run"; \
 	fi; \
