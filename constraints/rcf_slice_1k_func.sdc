@@ -59,9 +59,11 @@ set_input_delay -clock rclk -min 1.0 [get_ports rsp*]
 # crosses by a Gray write pointer, whose bits must reach the cclk
 # synchronizer within one cclk period so that a sample sees at most one
 # of them change. Entries are read only after the pointer has passed the
-# synchronizer, so they need no more. The bound stays 0.5 ns under the
-# period, for the 0.254 ns uncertainty and the spread of the synchronizer's
-# clock pins, and there is no hold check. Nothing crosses back.
+# synchronizer, and FILL_LEVEL 2 to 4 keeps the next write of an entry a
+# cclk period or more after its read, so they need no more. The bound
+# stays 0.5 ns under the period, for the 0.254 ns uncertainty and the
+# spread of the synchronizer's clock pins, and there is no hold check.
+# Nothing crosses back.
 set_max_delay 7.97 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks cclk]
 set_false_path -hold -from [get_clocks rclk] -to [get_clocks cclk]
 

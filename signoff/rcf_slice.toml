@@ -99,4 +99,4 @@ reason = "Gray-coded write pointer of the elastic buffer, of which one bit chang
 [[crossing]]
 scheme = "qualified"
 from = ["u_elastic_buffer.entry*"]
-reason = "buffer entries are read only after the synchronized write pointer has passed them"
+reason = "an entry is read only after the synchronized write pointer has passed it, two or more cclk periods after its write, and at FILL_LEVEL 2 to 4, the levels that the integration notes give as safe on this release, the next write of the entry comes one cclk period and 2 ns or more after its read with ideal clocks; CTRL here also takes 0, 1 and 5 to 7, which the integration notes rule out"

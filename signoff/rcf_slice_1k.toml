@@ -110,7 +110,7 @@ reason = "Gray-coded write pointer of the elastic buffer, of which one bit chang
 [[crossing]]
 scheme = "qualified"
 from = ["u_elastic_buffer.entry*"]
-reason = "buffer entries are read only after the synchronized write pointer has passed them"
+reason = "an entry is read only after the synchronized write pointer has passed it, two or more cclk periods after its write, and CTRL takes FILL_LEVEL 2 to 4 only, at which the fill at a read stays under the eight entries and the next write of the entry comes one cclk period and 2 ns or more after its read with ideal clocks (bench run fill_phase)"
 
 # Cell position 512 and above must reach the upper half of the 1K bitmap.
 # The bad input keeps 9 bits of a hit's word, which writes position 512

@@ -111,7 +111,7 @@ reason = "Gray-coded write pointer of the elastic buffer, of which one bit chang
 [[crossing]]
 scheme = "qualified"
 from = ["u_elastic_buffer.entry*"]
-reason = "buffer entries are read only after the synchronized write pointer has passed them"
+reason = "an entry is read only after the synchronized write pointer has passed it, two or more cclk periods after its write, and CTRL takes FILL_LEVEL 2 to 4 only, at which the fill at a read stays under the eight entries and the next write of the entry comes one cclk period and 2 ns or more after its read with ideal clocks (bench run fill_phase)"
 
 # SPEED GRADE
 # Release 2.2 keeps the grade of 2.0 and 2.1 and clocks the slice at
