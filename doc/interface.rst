@@ -180,7 +180,7 @@ So the first shift half of a pattern is cell 0, whether ``START`` comes with it 
 Underrun
 ~~~~~~~~
 
-A ``c2clk`` cycle without a transfer while a pattern is active is an underrun. Both halves of that cycle are missing. Comparing stops at once and stays off until the next ``START``; cell positions of later halves in the same pattern are not counted. The block logs one underrun record, sets ``UNDERRUN`` in the top status register, and compares normally again from the next ``START``. An ``END`` after an underrun still ends the pattern. A cycle without a transfer outside a pattern is not an underrun. ``exp_ready`` is high whenever the core is out of reset, so an underrun is always the producer's.
+A ``c2clk`` cycle without a transfer while a pattern is active is an underrun. Both halves of that cycle are missing. Comparing stops at once and stays off until the next ``START``; cell positions of later halves in the same pattern are not counted. The block logs one underrun record, for the first missing cycle of the pattern, and sets ``UNDERRUN`` in the top status register. Later missing cycles of the same pattern log none but set ``UNDERRUN`` again. The block compares normally again from the next ``START``. An ``END`` after an underrun still ends the pattern. A cycle without a transfer outside a pattern is not an underrun. ``exp_ready`` is high whenever the core is out of reset, so an underrun is always the producer's.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -274,7 +274,7 @@ Every request gets one response word, except a read of the fail log, which gets 
    * - register write
      - ``STATUS`` in bits 31:30, zeros below
    * - register read
-     - ``STATUS`` in bits 31:30, register value in bits 15:0
+     - ``STATUS`` in bits 31:30, zeros in 29:16, register value in 15:0
    * - fail log read
      - record bits 31:0, then record bits 63:32; a record of type 0 when the log is empty
    * - fail log write, targets 6 and 7
@@ -285,7 +285,7 @@ Every request gets one response word, except a read of the fail log, which gets 
 Fail records and the log
 ------------------------
 
-A slice produces a fail record for each compared half in which any of its pins failed, when ``RECORD_EN`` is set. The top also produces an underrun record. Records pass through a queue of eight records for each slice and one for underruns, are taken in round-robin order, one each ``cclk`` cycle, into the fail log of 512 records, and are read by the host in the order they entered the log. Records of one slice enter in the order of their halves. A record that finds its queue or the log full is dropped, counted in ``DROP_COUNT``, and sets ``RECORD_DROP`` or ``LOG_OVERFLOW``.
+A slice produces a fail record for each compared half in which any of its pins failed, when ``RECORD_EN`` is set. The top also produces underrun records. ``RECORD_EN`` gates fail records only, and underrun records are logged whatever its value. Records pass through a queue of eight records for each slice and one for underruns, are taken in round-robin order, one each ``cclk`` cycle, into the fail log of 512 records, and are read by the host in the order they entered the log. Records of one slice enter in the order of their halves. A record that finds its queue or the log full is dropped and counted in ``DROP_COUNT``. While the log is full, the arbiter still takes one record a cycle, which is dropped and sets ``LOG_OVERFLOW``. ``RECORD_DROP`` is set only by a record that finds its slice's queue full.
 
 .. list-table:: Fail record
    :header-rows: 1
@@ -293,7 +293,7 @@ A slice produces a fail record for each compared half in which any of its pins f
    * - Bits
      - Field
    * - 63:60
-     - ``TYPE``: 0 none (log empty), 1 fail, 2 underrun
+     - ``TYPE``: 0 none (log empty, every field 0), 1 fail, 2 underrun
    * - 59:58
      - ``SLICE`` (0 for underrun)
    * - 57:56
@@ -301,7 +301,7 @@ A slice produces a fail record for each compared half in which any of its pins f
    * - 55:40
      - ``PATTERN``: pattern number
    * - 39:24
-     - ``CELL``: cell position (for an underrun, the position of the first missing half)
+     - ``CELL``: low 16 bits of the cell position (for an underrun, of the position of the first missing half)
    * - 23:16
      - ``FAIL_MASK``: failing pins of the slice, bit ``p`` for pin ``8s+p`` (0 for an underrun)
    * - 15:0
@@ -310,14 +310,14 @@ A slice produces a fail record for each compared half in which any of its pins f
 Chain mapping, bitmap and counters
 ----------------------------------
 
-For each failing pin of a compared half, each enabled candidate of that pin's compactor map names a chain. The hit vector of the half is the set of named chains, less the chains that the active mask masks (mask bit 1). Each hit chain's fail counter increases by one, saturating at 65535, and the chain's bit is set in the bitmap word of the half's cell position. Cell positions of 512 and above are counted but not written into the bitmap, and set ``CELL_RANGE``. Hits are never lost or delayed by host reads, clears or repeat hits on the same word. ``CANDIDATES`` is 8: map entries 0 to 7 of each pin.
+For each failing pin of a compared half, each enabled candidate of that pin's compactor map names a chain. The hit vector of the half is the set of named chains, less the chains that the active mask masks (mask bit 1). Each hit chain's fail counter increases by one, saturating at 65535, and the chain's bit is set in the bitmap word of the half's cell position. A hit at a cell position of 512 and above is counted but not written into the bitmap, and sets ``CELL_RANGE``. A half without a hit there leaves ``CELL_RANGE`` as it is. Hits are never lost or delayed by host reads, clears or repeat hits on the same word. ``CANDIDATES`` is 8: map entries 0 to 7 of each pin.
 
-The bitmap accumulates over patterns until it is cleared. A core reset clears it: the slice sweeps all 512 words in the 512 cycles after the reset ends, and a word not yet swept reads as empty. The sweep does not set ``CLEAR_BUSY``, and hits during it are kept. Bitmap reads and clears enter the same read-modify-write pipeline as hits, in cycles without a hit, so they are ordered with hits: a read returns every hit of the halves compared before it. A clear (one word, or all 512 words over 512 cycles) and a counter clear are accepted only while no pattern is active and no update of an earlier half is in flight. Otherwise they are refused and set ``CLEAR_REFUSED``. A bitmap read during a pattern waits for a cycle without a hit.
+The bitmap accumulates over patterns until it is cleared. A core reset clears it: the slice sweeps all 512 words in the 512 cycles after the reset ends, and a word not yet swept reads as empty. The sweep does not set ``CLEAR_BUSY``, and hits during it are kept. Bitmap reads and clears enter the same read-modify-write pipeline as hits, in cycles without a hit, so they are ordered with hits: a read returns every hit of the halves compared before it. A clear (one word, or all 512 words over 512 cycles) and a counter clear are accepted only while no pattern is active and no update of an earlier half is in flight. Otherwise they are refused and set ``CLEAR_REFUSED``. A clear while a clear of all words runs is accepted by the same rule, and a further clear of all words starts the sweep again from word 0. During a clear of all words, as during the reset sweep, a word not yet swept reads as empty. A bitmap read during a pattern waits for a cycle without a hit.
 
 Registers
 ---------
 
-Each slice and the top have 1024 addresses of 16 bits. Unlisted addresses read 0 and ignore writes. Sticky status bits are cleared by writing 1 to them.
+Each slice and the top have 1024 addresses of 16 bits. Unlisted addresses read 0 and ignore writes. Bits that a table does not name read 0 (for example bits 3 and 15:8 of the slice's ``CTRL``), and write-only registers read 0. Sticky status bits are cleared by writing 1 to them.
 
 .. list-table:: Slice registers (targets 0 to 3)
    :header-rows: 1
@@ -341,7 +341,7 @@ Each slice and the top have 1024 addresses of 16 bits. Unlisted addresses read 0
      - ``STATUS``
      - RO, W1C
      - 0
-     - ``SLIP`` 0, ``CLEAR_REFUSED`` 1, ``CELL_RANGE`` 2 (sticky); ``EB_RUNNING`` 3, ``FILL`` 6:4, ``CLEAR_BUSY`` 7, ``MASK_PENDING`` 8 (live)
+     - ``SLIP`` 0, ``CLEAR_REFUSED`` 1, ``CELL_RANGE`` 2 (sticky); ``EB_RUNNING`` 3, ``FILL`` 6:4, ``CLEAR_BUSY`` 7, ``MASK_PENDING`` 8 (live). ``CLEAR_BUSY`` is high while an accepted bitmap clear, of one word or of all words, is in progress
    * - 0x003
      - ``PIN_FAIL``
      - RO, W1C
@@ -461,11 +461,13 @@ In the cycles of the slice register bus:
 Timing inside the block
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-These cycle rules join the top and the slices, and set the chain-mask deadline. Cycle ``m`` is the cycle in which a half is in the split register and presented to the slices.
+These cycle rules join the top and the slices. They set the chain-mask deadline and the first half that uses a written setting. Cycle ``m`` is the cycle in which a half is in the split register and presented to the slices.
 
 * The slice expect register loads the half at the end of cycle ``m``. A ``START`` half makes the mask that was pending in cycle ``m+1`` active from the end of that cycle.
 * An in-band packet whose last half is in the split register in cycle ``n`` is pulsed on the slice bus in cycle ``n+3``, so a commit is pending from the end of cycle ``n+4``. It is therefore in time for a ``START`` half in cycle ``m`` exactly when ``m - n >= 4``.
 * The top sets ``MASK_LATE`` for a slice when an in-band commit to it has ``0 <= m - n < 4`` for some ``START`` half ``m``.
+* A top register written in-band holds its new value from cycle ``n+4`` and a slice register from cycle ``n+5``. The half in cycle ``m`` therefore uses the new value of a map entry exactly when ``m - n >= 3`` (the entry is read for the hit vector in cycle ``m+2``), of ``RECORD_EN`` exactly when ``m - n >= 1`` (read as the record is produced in cycle ``m+3``), and of ``RSP_DELAY`` exactly when ``m - n >= 5`` (read in cycle ``m`` to select the response for the compare in cycle ``m+1``).
+* A host write of a map entry, ``RECORD_EN`` or ``RSP_DELAY`` applies from one half on, which the host cannot choose. Every half in the split register before the request is accepted uses the old value, and every half there after the response word is offered uses the new one.
 
 Resets
 ------
@@ -474,12 +476,16 @@ Resets
 
 The fail log and the register bridge span both domains. A reset of either domain alone empties the log and ends any host access in flight. It reaches the other, running domain through a synchronizer, and there first blocks the ports and the register bus and then clears that side. So a reset of one domain never changes a register, a map entry or a counter of the other, and never produces a register access.
 
-The running domain sees the other reset port through two synchronizer stages and a flush register. The flush is therefore set on the third edge of its clock after the port edge, at most 3 cycles later (25.4 ns on ``cclk``, 30 ns on ``hclk``), and that side's registers are cleared on the fourth edge. A first stage that resolves late adds one cycle. The release of the reset takes the same 3 edges. Only ``host_req_ready`` is blocked by the synchronizer itself, so it falls after the second ``hclk`` edge at which ``core_rst_n`` is low.
+The running domain sees the other reset port through two synchronizer stages and a flush register. The flush is therefore set on the third edge of its clock after the port edge, at most 3 cycles later (25.4 ns on ``cclk``, 30 ns on ``hclk``), and that side's registers are cleared on the fourth edge. A first stage that resolves late adds one cycle. The release of the reset takes the same 3 edges. Only ``host_req_ready`` is blocked by the synchronizer itself, one edge before the flush.
 
-* ``core_rst_n`` alone: the log is emptied, a host access in flight is answered with ``STATUS`` aborted, and ``host_req_ready`` stays low until the core is out of reset and the log is empty on both sides. A response already offered stays valid until it transfers. Records being written during the reset are lost.
-* ``host_rst_n`` alone: the log is emptied, an outstanding slice read is cancelled with ``reg_cancel``, and its data never answers a later request. Patterns, compares, counters and the bitmap go on unchanged. Records produced while the reset reaches ``cclk`` are lost and not counted as dropped.
+* ``core_rst_n`` alone: the log is emptied, and ``host_req_ready`` stays low until the core is out of reset and the log is empty on both sides. A response offered by the fourth ``hclk`` edge after ``core_rst_n`` falls (the fifth when a first stage resolves late) can carry ``STATUS`` done, and every later response of a register access in flight is aborted. A response already offered stays valid until it transfers. Records being written during the reset are lost.
+* ``host_rst_n`` alone: the log and the record queues are emptied, an outstanding slice read is cancelled with ``reg_cancel``, and its data never answers a later request. A host write in flight when ``host_rst_n`` falls is performed whole or not at all. Patterns, compares, counters and the bitmap go on unchanged. Records produced from the fall of ``host_rst_n`` until its release has reached ``cclk`` are lost, and only those that found their queue or the log full count in ``DROP_COUNT``.
 
-While the logic behind it is in reset, a port accepts nothing: ``exp_ready`` is low while the core is in reset, ``host_req_ready`` is low while either domain is in reset or being cleared, and ``host_rsp_valid`` is low while the host link is in reset.
+While the logic behind it is in reset, a port accepts nothing:
+
+* ``exp_ready`` is low while the core is in reset.
+* ``host_req_ready`` is low from the second ``hclk`` edge at which ``core_rst_n`` is low, while the host link is in reset, and while either side is being cleared.
+* ``host_rsp_valid`` is low while the host link is in reset.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -588,8 +594,8 @@ Release 3.0, Beckum-RCF 1K
 
 Beckum-RCF 1K is release 2.2 with a bitmap of 1,024 cell positions in each slice and a fail log of 1,024 records, on ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` SRAMs, at 118 MHz (``cclk`` at 8.474 ns). The ports, their widths and clocks, the pin order and the expect stream, packets, records and cycle rules are those of 2.2 at both levels. What software and the testbench see differently is listed here, and every section above holds for 1K with these numbers in place of 512.
 
-* Cell positions 0 to 1023 are written into the bitmap. Positions of 1024 and above are counted and set ``CELL_RANGE``, as 512 and above did.
-* A core reset sweeps all 1,024 words in the first 1,024 cycles without a hit after the reset ends, 8.7 us at 118 MHz, and a clear of all words takes 1,024 such cycles. As before, only the clear sets ``CLEAR_BUSY``, and a word not yet swept reads as empty.
+* Hits at cell positions 0 to 1023 are written into the bitmap. A hit at a position of 1024 and above is counted, not written, and sets ``CELL_RANGE``, as one at 512 and above did. A half without a hit there leaves ``CELL_RANGE`` as it is.
+* A core reset sweeps all 1,024 words in the first 1,024 cycles without a hit after the reset ends, 8.7 us at 118 MHz, and a clear of all words takes 1,024 such cycles. As before, ``CLEAR_BUSY`` is high while an accepted clear of one word or of all words is in progress, the reset sweep does not set it, and a word not yet swept reads as empty.
 * The fail log holds 1,024 records. A record that finds it full, with 1,024 records unread, is dropped, counted in ``DROP_COUNT`` and sets ``LOG_OVERFLOW``.
 
 .. list-table:: Registers that change in 1K

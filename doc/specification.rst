@@ -1615,7 +1615,7 @@ Units
      - ``LOG_LEVEL`` in 9:0, ``ID`` 0xBEC3
      - ``LOG_LEVEL`` in 10:0, ``ID`` 0xBED0
 
-The record arbiter, the record format (``CELL`` keeps 16 bits) and every other unit are unchanged. The cell position counts one word a shift half and never wraps, so a pattern longer than 1,024 shift halves keeps setting ``CELL_RANGE`` and never writes over word 0.
+The record arbiter, the record format (``CELL`` keeps 16 bits) and every other unit are unchanged. The cell position counts one word a shift half and never wraps, so in a pattern longer than 1,024 shift halves every hit at 1,024 and above sets ``CELL_RANGE`` and none writes over word 0. A half without a hit there leaves ``CELL_RANGE`` as it is.
 
 The pointer synchronizers widen by one bit each. The extra bit is a Gray code bit like the others, so the 1K constraints' crossing bound of 7.97 ns between ``cclk`` and ``hclk`` and the Gray code argument behind it hold unchanged.
 
