@@ -159,6 +159,7 @@ doc/images/rcf_slice.png: build/rcf_slice/final.def flow/picture.tcl
 SLICE_ABSTRACT_FROM ?= 9_detail_route
 
 build/rcf_slice/abstract.sdc: $(SLICE_SDC)
+	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 define abstract_recipe

@@ -111,6 +111,7 @@ final_timing_reports_2_0 = $(foreach mode,$(MODES_2_0),$(foreach corner,$(CORNER
 SLICE_2_0 := build/rcf_slice_2_0
 
 $(SLICE_2_0)/abstract.sdc: constraints/rcf_slice_2_0_func.sdc
+	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 $(SLICE_2_0)/views.stamp: $(SLICE_2_0)/10_route_repair.odb $(SLICE_2_0)/final.spef $(SLICE_2_0)/abstract.sdc flow/rcf_slice/abstract.tcl \

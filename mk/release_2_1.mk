@@ -122,6 +122,7 @@ final_timing_reports_2_1 = $(foreach mode,$(MODES_2_1),$(foreach corner,$(CORNER
 SLICE_2_1 := build/rcf_slice_2_1
 
 $(SLICE_2_1)/abstract.sdc: constraints/rcf_slice_2_1_func.sdc
+	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 $(SLICE_2_1)/views.stamp: $(SLICE_2_1)/10_route_repair.odb $(SLICE_2_1)/final.spef $(SLICE_2_1)/abstract.sdc flow/rcf_slice/abstract.tcl \

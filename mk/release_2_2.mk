@@ -81,6 +81,7 @@ final_timing_reports_2_2 = $(foreach mode,$(MODES_2_2),$(foreach corner,$(CORNER
 # scan_en free, as the hand-off views do, so that the top's own timing and
 # sign-off have an arc into each slice's scan_en pin.
 $(SLICE_2_2)/abstract.sdc: constraints/rcf_slice_2_2_func.sdc
+	mkdir -p $(@D)
 	test "$$(grep -c '^set_case_analysis 0 \[get_ports scan_en\]$$' $<)" -eq 1
 	grep -v -e '^set_driving_cell' -e '^set_case_analysis 0 \[get_ports scan_en\]$$' $< > $@
 

@@ -96,6 +96,7 @@ final_timing_reports_1k = $(foreach mode,$(MODES_1K),$(foreach corner,$(CORNERS_
 SLICE_1K_VIEWS_FROM := 10_route_repair
 
 $(SLICE_1K)/abstract.sdc: constraints/rcf_slice_1k_func.sdc
+	mkdir -p $(@D)
 	test "$$(grep -c '^set_case_analysis 0 \[get_ports scan_en\]$$' $<)" -eq 1
 	grep -v -e '^set_driving_cell' -e '^set_case_analysis 0 \[get_ports scan_en\]$$' $< > $@
 
