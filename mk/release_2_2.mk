@@ -12,6 +12,10 @@ VIEWS_2_2_rcf_slice_2_2 :=
 VIEWS_2_2_beckum_rcf_2_2 := $(SLICE_2_2)/rcf_slice.lef $(SLICE_2_2)/rcf_slice_slow.lib $(SLICE_2_2)/rcf_slice_typ.lib \
     $(SLICE_2_2)/rcf_slice_fast.lib
 
+# GATE LISTS
+CHANGES_2_2_rcf_slice := eco/release_2_2/rcf_slice.eco eco/release_2_2/rcf_slice_fill_level.eco
+CHANGES_2_2_beckum_rcf := eco/release_2_2/beckum_rcf.eco
+
 #   $(1) level, $(2) 1.0 level
 define layout_2_2
 SETTINGS_2_2_$(1) := $(FLOW_COMMON) flow/$(2)/settings.tcl flow/$(2)_2_0/settings.tcl flow/$(2)_2_1/settings.tcl \
@@ -25,13 +29,16 @@ build/$(1)/0_start.odb: build/$(1)/0_start.stamp
 	cp build/$(2)_2_1/10_route_repair.odb $$@
 
 # PLAN
-build/$(1)/plan.stamp: build/$(2)_2_1/final.def build/$(2)_2_1/final.v eco/release_2_2/$(2).eco eco/spare_plan.py eco/net_check.py FORCE
+# The gate lists of a level are planned together, so that the change is
+# laid out once.
+build/$(1)/plan.stamp: build/$(2)_2_1/final.def build/$(2)_2_1/final.v $(CHANGES_2_2_$(2)) eco/spare_plan.py eco/net_check.py FORCE
 	$$(stamp_recipe)
 
 build/$(1)/plan.tcl build/$(1)/reports/spare_plan.rpt &: build/$(1)/plan.stamp
 	mkdir -p build/$(1)/reports
-	python3 eco/net_check.py build/$(2)_2_1/final.v eco/release_2_2/$(2).eco
-	python3 eco/spare_plan.py build/$(2)_2_1/final.def eco/release_2_2/$(2).eco build/$(1)/plan.tcl \
+	cat $(CHANGES_2_2_$(2)) > build/$(1)/change.eco
+	python3 eco/net_check.py build/$(2)_2_1/final.v build/$(1)/change.eco
+	python3 eco/spare_plan.py build/$(2)_2_1/final.def build/$(1)/change.eco build/$(1)/plan.tcl \
 	  --reach $(ECO_SPARE_REACH) --report build/$(1)/reports/spare_plan.rpt
 
 # ECO
