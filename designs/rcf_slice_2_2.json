@@ -66,7 +66,7 @@
     "plusargs": [
       "+test=workload",
       "+test=basic",
-      "+test=align",
+      "+test=align +then=fill_phase",
       "+test=underrun",
       "+test=mask",
       "+test=bitmap",

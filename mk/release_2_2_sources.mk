@@ -4,7 +4,8 @@
 # with the 2.2 patches applied last: the RTL in one patch and the testbench
 # in another, since tb/ and the 1.1 testbench patch stay as they are.
 SRC_2_2 := build/src_2_2
-RELEASE_2_2_PATCHES := patches/release_2_2_pin_fail.patch patches/release_2_2_bench.patch patches/release_2_2_fill_level.patch
+RELEASE_2_2_PATCHES := patches/release_2_2_pin_fail.patch patches/release_2_2_bench.patch patches/release_2_2_fill_level.patch \
+    patches/release_2_2_fill_level_bench.patch
 SRC_2_2_PATCHES := eco/rtl.patch eco/tb.patch $(RELEASE_2_0_PATCHES) $(RELEASE_2_1_PATCHES) $(RELEASE_2_2_PATCHES)
 SRC_2_2_FILES := $(sort $(addprefix $(SRC_2_2)/,$(wildcard rtl/*.sv tb/*.sv tb/cells/*.v)) \
     $(filter $(SRC_2_2)/%,$(call design_files,rcf_slice_2_2) $(call design_files,beckum_rcf_2_2)))
