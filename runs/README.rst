@@ -660,3 +660,13 @@ fill. Each record below the table gives the causes and the report lines.
      - 0
      - 347,037 slice, 295,954 top
      - ``runs/release-3.0-signoff-excerpt.txt``
+   * - FILL_LEVEL against ``rclk`` phase, ``make bench-2.2 THREADS=4`` and ``make bench-1k THREADS=4`` with the ``fill_phase`` run, and the run alone on 2.2 without the FILL_LEVEL patch, 2.1 and 1.0
+     - slice 2.2, top 2.2, slice 1K, top 1K
+     - ``--only lock,design,bench,mutants,coverage`` (``SIGNOFF PARTIAL``, all run checks passed); ``fill_phase`` failed before the mend at levels 5 to 7
+     -
+     -
+     -
+     -
+     -
+     -
+     - *FILL_LEVEL against rclk phase*
