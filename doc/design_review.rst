@@ -3,7 +3,7 @@ Beckum-RCF design review
 
 The plan was reviewed before any design work, by working concrete cases through it and recomputing its budgets. DR1 to DR14 come from that review. DR15 to DR20 come from a later review of the plan, and the interface note (*Beckum-RCF interface*) settles them. Every fix below is part of the specification or the interface note.
 
-DR21 comes from the top floorplan runs rather than from a review. Its fix changes the block's outline, and with it the notch that the block leaves to the neighbouring pin-electronics timing block (*Beckum-RCF integration notes*, section Outline and pins). DR22 to DR27 come from the closure runs, the top's second whole sign-off and the runs that followed it up to the third pass (*Third pass to sign-off*). DR28 to DR30 come from the review of release 1.0 and the release 1.1 ECO (*Release 1.1 ECO of the top*). DR39 to DR43 come from the review of release 2.0 (*Release 2.0 implementation*). DR35 to DR38 come from the review of the clock gating of release 2.1, held on the proposal before its RTL was written. DR44 to DR47 come from the review of release 2.1 (section Release 2.2). DK1 to DK6 come from the review of the 1K plan (section Release 3.0). The review worked every enable against the present load conditions of its registers and found them exact, so its findings concern one enable's clock domain, what the locked testbench exercises, the number of gates and the slice's skew.
+DR21 comes from the top floorplan runs rather than from a review. Its fix changes the block's outline, and with it the notch that the block leaves to the neighbouring pin-electronics timing block (*Beckum-RCF integration notes*, section Outline and pins). DR22 to DR27 come from the closure runs, the top's second whole sign-off and the runs that followed it up to the third pass (*Third pass to sign-off*). DR28 to DR30 come from the review of release 1.0 and the release 1.1 ECO (*Release 1.1 ECO of the top*). DR39 to DR43 come from the review of release 2.0 (*Release 2.0 implementation*). DR35 to DR38 come from the review of the clock gating of release 2.1, held on the proposal before its RTL was written. DR44 to DR47 come from the review of release 2.1 (section Release 2.2). DK1 to DK6 come from the review of the 1K plan (section Release 3.0). DR54 comes from a check of the elastic buffer's fill against its depth at every level that ``CTRL`` took (section Elastic buffer levels). The review worked every enable against the present load conditions of its registers and found them exact, so its findings concern one enable's clock domain, what the locked testbench exercises, the number of gates and the slice's skew.
 
 The state of each finding comes from what was run. A bench run is a test of the top-level testbench with its named checks, as the top's first whole sign-off ran it on the RTL (*Top clock trees and routing*, section Taller slice and sign-off). All eleven bench runs passed there, and again in the top's third-pass whole sign-off, which caught 30 of 30 mutants. The bitmap merge proof was run on the committed RTL for these notes, and its ``prove`` task passed while ``broken`` failed as it must and ``reach`` reached every cover. Layout figures name their run record. A state is "passed" for a run and its checks, "measured" for a figure from a record, and "open" for an item of the sign-off's pending list.
 
@@ -341,3 +341,23 @@ Release 3.0, Beckum-RCF 1K, doubles every memory of 2.2 on the 1024x32 SRAM and 
      - minor
      - Better tests, the design unchanged. The 1K testbench checks that a clear of all words ends ``CLEAR_BUSY`` after exactly 1,024 free cycles, which the extra one-word clear of mutant 14 delays by one. It cancels a bitmap read while hits hold the pipeline and reads another word in each of the first cycles after the hits end, where mutant 105 issues the cancelled read late and answers the new one with the cancelled word.
      - closed: ``make bench-1k`` catches both in run ``deep_memories``, and the 1K slice's whole sign-off draws them again and finds them caught (*Release 3.0 testbench*)
+
+Elastic buffer levels
+---------------------
+
+The fix is made in the 2.2 slice's metal and in the 1K sources, and both 1K levels are built again on it (specification, section Elastic buffer levels; *FILL_LEVEL layouts*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - State
+   * - DR54
+     - ``CTRL`` took any ``FILL_LEVEL`` while the interface gave 2 to 6. The read side sees the write pointer two or three ``rclk`` edges late, so at 6 the fill at a read reached the eight entries, and at some ``rclk`` phases the next falling edge rewrote the entry a fraction of a nanosecond after its read, with ``SLIP`` and ``FILL`` normal. The crossing waiver's reason did not hold there, and zero-delay simulation passed.
+     - serious
+     - ``CTRL`` takes 2 to 4 in 2.2 and 1K, and a write outside that range sets its nearer end. The fill at a read is then seven entries at most. Releases 1.0 to 2.1 keep their layouts, and their integration notes give 2 to 4 as the safe levels.
+     - passed (bench run ``fill_phase``, which fails on the 2.2 sources without the fix at levels 5 to 7, in ``make bench-2.2`` and ``make bench-1k``, *FILL_LEVEL against rclk phase*)

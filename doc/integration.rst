@@ -313,6 +313,47 @@ In ``shift`` the top brings ``tclk`` to each slice's ``cclk`` and ``rclk`` pins 
 
 All clocks must run while a reset is asserted, because each reset is released through synchronizers. A core reset needs ``cclk``, ``c2clk``, ``rclk0``, ``rclk1`` and ``hclk``, and a host reset needs ``hclk`` and ``cclk``.
 
+Elastic buffer levels
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 and Beckum-RCF 1K take ``FILL_LEVEL`` 2 to 4 and take a write outside that range as its nearer end (*Beckum-RCF interface*, section Responses and alignment). Releases 1.0, 1.1, 2.0 and 2.1 keep their layouts and take any value of the field, so on them software must write 2 to 4 only. At 5 a first synchronizer stage that samples late fills all eight entries, at 6 an entry can be written again as it is read, and at 7 it is written again before it is read. Software can tell the layouts apart by writing 7 and reading it back, which gives 4 on 2.2 and 1K and 7 on the earlier releases.
+
+The bench run ``fill_phase`` gives these smallest margins over the ``rclk`` phase, in 0.25 ns steps with ideal clocks, on the sources of 2.1 and 1.0 (run record *FILL_LEVEL against rclk phase*). Releases 2.0 and 1.1 have the buffer and the ``CTRL`` field of 2.1 and 1.0 at the same periods, and the run was not made on their sources. A level passes when every read finds its entry written two periods or more before it and not written again within one period and 2 ns after it.
+
+.. list-table:: Smallest margins of the elastic buffer, written before the read / written again after it (ns)
+   :header-rows: 1
+
+   * - ``FILL_LEVEL``
+     - 2.1, 7.5 ns
+     - 1.0, 8.474 ns
+     - Safe
+   * - 2
+     - 22.750 / 30.000
+     - 25.659 / 33.909
+     - yes
+   * - 3
+     - 30.250 / 22.500
+     - 34.133 / 25.435
+     - yes
+   * - 4
+     - 37.750 / 15.000
+     - 42.607 / 16.961
+     - yes
+   * - 5
+     - 45.250 / 7.500
+     - 51.081 / 8.487
+     - no, one period or less after a read at phases of 0 to 1.75 ns
+   * - 6
+     - 52.750 / 0.000
+     - 59.555 / 0.013
+     - no
+   * - 7
+     - 0.250 / 52.500
+     - 0.237 / 59.331
+     - no
+
+The 2.2 and 1K sources give the 2.1 and 1.0 figures at levels 2 to 4. Levels 0 and 1 pass in simulation, where the read side starts on a synchronized fill of one or more, but they are outside the interface's range and are not a safe setting.
+
 Resets
 ------
 

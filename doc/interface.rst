@@ -223,7 +223,7 @@ A core reset sets both registers to 0xFFFF. A host reset alone leaves them uncha
 Responses and alignment
 -----------------------
 
-Each slice captures its 16 response bits on the falling edge of its arm's ``rclk`` into an eight-entry elastic buffer. Reading starts once the synchronized fill reaches ``FILL_LEVEL`` (4 after reset) and then takes one entry each ``cclk`` cycle. A programmable delay of ``RSP_DELAY`` cycles (0 to 15) follows the buffer. The compare of a half uses the response that leaves the delay in the same cycle as the half's expect codes reach the compare stage.
+Each slice captures its 16 response bits on the falling edge of its arm's ``rclk`` into an eight-entry elastic buffer. Reading starts once the synchronized fill reaches ``FILL_LEVEL`` and then takes one entry each ``cclk`` cycle. ``CTRL`` takes ``FILL_LEVEL`` 2 to 4 (4 after reset). A write of 0 or 1 sets 2, a write of 5 to 7 sets 4, and ``CTRL`` reads back the level taken. The synchronized write pointer lags by two or three ``rclk`` edges, so at a read the buffer holds the level plus 2 or 3 entries, at most seven of its eight. Releases 1.0 to 2.1 take any level (integration notes, section Elastic buffer levels). A programmable delay of ``RSP_DELAY`` cycles (0 to 15) follows the buffer. The compare of a half uses the response that leaves the delay in the same cycle as the half's expect codes reach the compare stage.
 
 After every core reset, the fill at which reading starts, and so the delay through the buffer, is known only to within one cycle, and the two slices of an arm can differ. The fill status cannot resolve this, because reading always starts at the set level. Alignment is therefore found from data:
 
@@ -231,9 +231,9 @@ After every core reset, the fill at which reading starts, and so the delay throu
 #. For each ``RSP_DELAY`` value from 0 to 15, run a training pattern in which the device under test drives a known, non-repeating sequence and the expects are that sequence, and count the fails of each slice (``pf_fail`` or the fail counters).
 #. Set each slice's ``RSP_DELAY`` to the value with no fails.
 
-The step must be repeated after every core reset. While reading, the fill is checked each cycle against ``FILL_LEVEL`` plus or minus one; a fill outside that range sets ``SLIP``.
+The step must be repeated after every core reset. While reading, the fill is checked each cycle against ``FILL_LEVEL`` plus or minus one (1 to 3 at level 2, 3 to 5 at level 4), and a fill outside that range sets ``SLIP``.
 
-A write of 1 to bit 8 of ``CTRL`` restarts the read side. Reading stops and the entries not yet read are dropped. The fill is then counted again from the synchronized write pointer, and reading starts once it reaches the ``FILL_LEVEL`` written with the restart. Until then the buffer gives a response with every comparator bit low, which passes through the delay like any other. For a restart pulsed on the slice bus in cycle ``k``, this response reaches the compare stage in cycles ``k+4+RSP_DELAY`` to ``k+3+RSP_DELAY+FILL_LEVEL``, with the ``RSP_DELAY`` written with the restart. The last of these cycles can come one cycle earlier or later, because the write pointer crosses from ``rclk``. ``EB_RUNNING`` is low and the fill is not checked while reading is stopped.
+A write of 1 to bit 8 of ``CTRL`` restarts the read side. Reading stops and the entries not yet read are dropped. The fill is then counted again from the synchronized write pointer, and reading starts once it reaches the level that ``CTRL`` took from the write with the restart. Until then the buffer gives a response with every comparator bit low, which passes through the delay like any other. For a restart pulsed on the slice bus in cycle ``k``, this response reaches the compare stage in cycles ``k+4+RSP_DELAY`` to ``k+3+RSP_DELAY+FILL_LEVEL``, two to four cycles, with the ``RSP_DELAY`` and ``FILL_LEVEL`` taken with the restart. The last of these cycles can come one cycle earlier or later, because the write pointer crosses from ``rclk``. ``EB_RUNNING`` is low and the fill is not checked while reading is stopped.
 
 A compared half that reaches the compare stage in these cycles is judged like any other, and nothing marks it:
 
@@ -336,7 +336,7 @@ Each slice and the top have 1024 addresses of 16 bits. Unlisted addresses read 0
      - ``CTRL``
      - RW
      - 0x0004
-     - ``FILL_LEVEL`` in 2:0 (2 to 6), ``RSP_DELAY`` in 7:4; writing 1 to bit 8 restarts the buffer's read side at the new level
+     - ``FILL_LEVEL`` in 2:0 (2 to 4, a write under 2 sets 2 and one over 4 sets 4), ``RSP_DELAY`` in 7:4; writing 1 to bit 8 restarts the buffer's read side at the new level
    * - 0x002
      - ``STATUS``
      - RO, W1C

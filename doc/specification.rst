@@ -97,7 +97,7 @@ Units
    * - Unit
      - Function
    * - ``rcf_elastic_buffer``
-     - Eight entries of 16 bits, written on ``rclk`` and read on ``cclk``, Gray-coded pointers. Reading starts at ``FILL_LEVEL`` and the fill is then checked against that level plus or minus one. The response delay of 0 to 15 cycles follows it.
+     - Eight entries of 16 bits, written on ``rclk`` and read on ``cclk``, Gray-coded pointers. Reading starts at ``FILL_LEVEL`` (2 to 4) and the fill is then checked against that level plus or minus one. The response delay of 0 to 15 cycles follows it.
    * - ``rcf_compare``
      - Code against comparator bits for 8 pins, registered fail flags.
    * - ``rcf_chain_map``
@@ -193,6 +193,18 @@ Response capture
 Responses are valid from 1.0 to 3.0 ns after the rising ``rclk`` edge at the block pin and are captured on the falling edge. These budgets are timed from the ``rclk`` pin, so the capture window depends on the insertion delay L from the ``rclk`` pin to the capture registers. Data is stable from 3.0 to 9.47 ns after the rising edge, and the capture edge is at 4.237 ns + L. Setup then has about L + 0.5 ns at the slow corner and hold about 5.1 ns - L at the fast corner (estimate, from the cell Liberty), so any L between 0 and about 5 ns works.
 
 Inside the slice every ``rclk`` register is reached 0.559 to 0.568 ns after the slice's ``rclk`` pin at the slow corner (*Third pass to sign-off*, project's clock tree check). The routed top meets setup on ``rclk0`` with 0.398 ns and on ``rclk1`` with 0.794 ns at the slow corner, and hold everywhere (*Third pass to sign-off*, final timing stage).
+
+Elastic buffer levels
+~~~~~~~~~~~~~~~~~~~~~
+
+The read side compares ``FILL_LEVEL`` with a write pointer that has passed two synchronizer stages, so the pointer that it sees is two ``rclk`` writes old, or three when the first stage samples just before a change. When reading starts at level L the buffer therefore holds L + 2 or L + 3 entries, and it keeps that fill while the phase holds. With ideal clocks and the falling ``rclk`` edge d after a ``cclk`` edge (0 <= d < T):
+
+* the entry read was written (L + 2)T - d before the read, at least (L + 1)T;
+* the next write into it comes (6 - L)T + d after the read, and a period less after a late first stage, which happens only where d is close to T.
+
+At level 4 the entry was written five periods or more before the read and is written again two periods or more after it, or one period less the first stage's sampling window after a late sample. That period covers the path through the read multiplexer, the registers' hold and the skew within each tree, since d is taken at the registers. At level 5 a late first stage would fill all eight entries, and at 6 the next write follows the read by d, which is a race at some phases. ``CTRL`` therefore takes 2 to 4, and takes a write outside that range as its nearest end. At level 2 the entry read was written three periods or more before.
+
+The bench run ``fill_phase`` checks this margin. For every level that ``CTRL`` takes it sweeps both arms' ``rclk`` phases over the ``cclk`` period in 0.25 ns steps, and at every read that its probe patterns see from the ports it checks that the entry was written two periods or more before the read and is not written again within one period and 2 ns after it. The period in the second bar stands for a late first stage, which a zero-delay simulation never shows.
 
 Resets
 ------
@@ -1425,12 +1437,12 @@ A release that changes the base layers should place ``sg13g2_sdfrbp_1`` as the s
 Release 2.2 ECO
 ---------------
 
-Release 2.2 adds ``PIN_FAIL`` to each slice and moves both IDs on (*Beckum-RCF interface*). It is made in the metal and via layers of the routed 2.1 levels on their spare cells, so that the 2.1 base masks stay. The RTL change is synthesized and proved as a release is, and the 2.1 and 2.2 netlists are compared register by register for the registers whose next state changed: the eight ``PIN_FAIL`` bits and ``reg_rdata[7:0]`` of the slice, and ``reg_rdata[0]`` of the top. The change itself is written as a gate list of the spare types for each level. The list names the 2.1 nets that it reads, and a net check confirms the function of each one on the 2.1 netlist by random simulation. A plan then gives each gate the nearest free spare of its type, and the ECO stage connects the spares and routes only the nets whose pins changed.
+Release 2.2 adds ``PIN_FAIL`` to each slice, moves both IDs on and limits the slice's ``FILL_LEVEL`` to 2 to 4 (*Beckum-RCF interface*, and section Elastic buffer levels above). It is made in the metal and via layers of the routed 2.1 levels on their spare cells, so that the 2.1 base masks stay. The RTL change is synthesized and proved as a release is, and the 2.1 and 2.2 netlists are compared register by register for the registers whose next state changed: the eight ``PIN_FAIL`` bits, ``reg_rdata[7:0]`` and ``fill_level[1:0]`` of the slice, and ``reg_rdata[0]`` of the top. The change itself is written as a gate list of the spare types for each level. The list names the 2.1 nets that it reads, and a net check confirms the function of each one on the 2.1 netlist by random simulation. A plan then gives each gate the nearest free spare of its type, and the ECO stage connects the spares and routes only the nets whose pins changed.
 
 The change in gates
 ~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Slice, 67 spares
+.. list-table:: Slice, 70 spares
    :header-rows: 1
 
    * - Function
@@ -1445,6 +1457,9 @@ The change in gates
    * - Read data
      - the term of bits 0, 4 and 6 inside their last 2.1 gate (``nor2``, ``mux2`` with one input tied low), bits 1 and 5 behind the 2.1 value (``mux2`` with its select on its 1 input, ``nand2`` or ``nor2``), bits 2, 3 and 7 behind it (``a21oi`` or ``a22oi``, ``inv``)
      - 17
+   * - ``FILL_LEVEL`` 2 to 4
+     - bit 1 from the complement of data bit 2 (``nand2`` with both inputs on one net) into the 2.1 ``a22oi`` of that bit, bit 0 from data bits 0 and 1 with bit 2 low (``nand2``, ``a22oi`` with each term on one net) into the 2.1 ``mux2`` of that bit
+     - 3
 
 The RTL ORs the value of ``PIN_FAIL`` into the read data at its address, beside the map and counter terms of the other select registers, and each bit does the same to its 2.1 value. The equivalence checks compare next states from any state of those registers, so a gate that put the bit in place of the 2.1 value, which is 0 at that address in every state that the slice reaches, would fail them. Where the last gate of a bit's 2.1 path has an input with slack, the term goes into that input and stays off the late one. Bits 4 and 6 end in a NAND gate, and bit 0 in an OR-AND-invert gate, whose input C, D or B1 is pulled low by the term through a multiplexer with one input on a tie net. The ID's address reaches bit 0 through input B1 of one AND-OR-invert gate of the 2.1 slice, and that input is tied low, which drops the old 1 without a gate. Bit 1 takes the ID read and its ``PIN_FAIL`` term behind its 2.1 value.
 
@@ -1453,7 +1468,7 @@ The top's change is two ``nand2`` gates in two elbow groups. One decodes a read 
 Spares, reach and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each group holds one ``mux2``, one ``a21oi`` and one ``a22oi``, so the gates of one bit cannot share a group. The plan therefore takes the spares for the gates on 2.1 timing paths first, nearest their pins and the bits with the least slack first, then the registers, each beside a group multiplexer that is still free so that its scan multiplexer stands next to it, and then the rest by type, nearest first. The change takes 67 spares in 13 of the slice's 26 groups (7 ``a21oi``, 5 ``a22oi``, 8 ``dfrbp``, 13 ``inv``, 13 ``mux2``, 5 ``nand2``, 16 ``nor2``) and two of two elbow groups at the top. The gates on 2.1 paths sit 98 to 224 um from their pins, and a register's gates up to 478 um from the mean of the pins that they join, since the groups east of the read data registers run out of multiplexers. The project's spare reach run on the 2.2 levels gives every used spare's wire to each pin that it joins, and its timing run gives each spare's stage delay and worst setup slack at the slow corner.
+Each group holds one ``mux2``, one ``a21oi`` and one ``a22oi``, so the gates of one bit cannot share a group. The plan therefore takes the spares for the gates on 2.1 timing paths first, nearest their pins and the bits with the least slack first, then the registers, each beside a group multiplexer that is still free so that its scan multiplexer stands next to it, and then the rest by type, nearest first. The change takes 70 spares in 13 of the slice's 26 groups (7 ``a21oi``, 6 ``a22oi``, 8 ``dfrbp``, 13 ``inv``, 13 ``mux2``, 7 ``nand2``, 16 ``nor2``) and two of two elbow groups at the top. The ``FILL_LEVEL`` gates are of the types that the rest of the change leaves most of, and are planned with it, so that every other gate takes the spare that it takes alone. They stand 91 to 227 um from their pins. The gates on 2.1 paths sit 98 to 224 um from their pins, and a register's gates up to 478 um from the mean of the pins that they join, since the groups east of the read data registers run out of multiplexers. The project's spare reach run on the 2.2 levels gives every used spare's wire to each pin that it joins, and its timing run gives each spare's stage delay and worst setup slack at the slow corner.
 
 .. list-table:: Setup slack of the read data registers, func, slow corner (ns)
    :header-rows: 1
