@@ -250,7 +250,7 @@ Release 2.2 adds ``PIN_FAIL`` to each slice and new IDs as a metal-only fix on t
      - The slice views that the top reads hold ``scan_en`` at 0 and carry no arc on it, so the 2.1 top's own timing and sign-off have no path into the slices' ``scan_en`` pins. Only flat timing and the repairs' bound cover that path.
      - serious
      - The 2.2 top is timed on slice views written with ``scan_en`` free, as the hand-off views are.
-     - measured: the 2.2 top's own timing reaches ``u_slice3/scan_en`` with +1.212 ns of setup in ``shift`` at the slow corner, against the falling ``rclk`` edge in the slice's view, and flat timing across both 2.2 levels gives +1.264 ns in ``shift``; the clock tree check across the block keeps ``cclk`` at 0.564 ns against 0.8 ns, since the top's tree is frozen (``make checks-2.2``, *Release 2.2 ECO*)
+     - measured: the 2.2 top's own timing reaches ``u_slice3/scan_en`` with +1.219 ns of setup in ``shift`` at the slow corner, against the falling ``rclk`` edge in the slice's view, and flat timing across both 2.2 levels gives +1.270 ns in ``shift``; the clock tree check across the block keeps ``cclk`` at 0.564 ns against 0.8 ns, since the top's tree is frozen (``make checks-2.2``, *Release 2.2 ECO*)
    * - DR45
      - Every spare flop of 2.1 is a non-scan ``sg13g2_dfrbp_1``, so a register that a metal-only fix builds from spares is off the chains unless a spare ``sg13g2_mux2_1`` serves as its scan multiplexer. The eight ``PIN_FAIL`` bits of each slice are such registers.
      - minor
@@ -315,12 +315,12 @@ Release 3.0, Beckum-RCF 1K, doubles every memory of 2.2 on the 1024x32 SRAM and 
      - 1.0's floorplan with 1,047 um slices and 1.0's 180 um corner gap gives a top of 4,579 x 4,390 um at 48.9%, five points under the 54% target, and a top ceiling of 20.7 mm2, as first drafted, would have passed it.
      - serious
      - The corner gap shrinks to 30 um, which gives 4,428.82 x 4,389.60 um (19.44 mm2) at 54.2% and an elbow of 1,132 x 1,092 um for the taller log SRAMs. Both outlines are derived from the first synthesis and the growth of the 2.1 levels from synthesis to route, and the locked ceilings (1,750,000 um2 for the slice, 19,800,000 um2 for the top's bounding box) still hold a level that routes one point under its target. Channels between slices stay at 29.76 um.
-     - closed: the routed slice is 1,630.08 x 1,047.06 um at 51.97% and the top 4,428.82 x 4,389.60 um (19,440,748 um2) at 54.03% by the project's utilization check, and both sign-offs pass their die area goals (*Release 3.0 closure*)
+     - closed: the routed slice is 1,630.08 x 1,047.06 um at 52.04% and the top 4,428.82 x 4,389.60 um (19,440,748 um2) at 54.20% by the project's utilization check, and both sign-offs pass their die area goals (*FILL_LEVEL layouts*)
    * - DK2
      - The 1024x32 takes 7.463 ns from ``B_CLK`` to ``B_DOUT`` at the slow corner, 7.836 ns with the late derate, so the bitmap read at 8.474 ns keeps +0.058 ns before its DOUT wire and the derate on the clock paths. Release 2.0 stood at -0.013 ns on the same sum with the 512x32 at 7.5 ns. No multicycle path can take the read, since the pipeline reads one word a cycle.
      - serious
      - The read data registers stay at the DOUT pins and are clocked through ``sg13g2_dlygate4sd1_1`` cells, at most four clock pins each, as in 2.1, which plans on about +0.26 ns. The macros stay on ordinary leaves, so no lateness adds to their input hold, which binds at the slow corner (0.892 ns on the addresses and 1.024 ns on ``A_DIN`` at the real slews). The delay-cell budget covers it at all three corners, and every skew at a macro is timed for hold at all three.
-     - closed: the routed slice's worst setup is a read data path at +0.349 ns (all 64 DOUT pins, ``make sram-paths-1k``), its SRAM input hold +0.340, +0.168 and +0.085 ns at the slow, typical and fast corners in both modes, and flat timing of the 1K levels passes (*Release 3.0 closure*)
+     - closed: the routed slice's worst setup is a read data path at +0.195 ns (all 64 DOUT pins, ``make sram-paths-1k``), its SRAM input hold +0.354, +0.188 and +0.098 ns at the slow, typical and fast corners in both modes, and flat timing of the 1K levels passes (*FILL_LEVEL layouts*)
    * - DK3
      - The 2.2 frozen check named Metal1 among the layers with new routes, while the mask list found Metal1 equal to 2.1's.
      - minor
@@ -335,7 +335,7 @@ Release 3.0, Beckum-RCF 1K, doubles every memory of 2.2 on the 1024x32 SRAM and 
      - The 2.0 and 2.1 slice views came from placement estimates, and the 2.1 top's sign-off was 0.064 ns optimistic against views written from the extracted slice (+0.205 against +0.141 ns).
      - serious
      - The 1K slice's views are written from its extracted wires only. The 1K top's own slack is given beside flat timing's, and any gap over 0.03 ns between them is explained in the top's record.
-     - closed: the top's own timing on the extracted views agrees with flat timing within 0.004 ns in ``func``. In ``shift`` the view is 0.050 ns pessimistic on ``core_rst_n`` into slice 0, and the shift input hold reads 0.038 ns less flat, from ``tclk``'s mean arrival over the slices' registers (``make top-flat-1k``, *Release 3.0 closure*)
+     - closed: the top's own timing on the extracted views agrees with flat timing within 0.011 ns in ``func``. In ``shift`` the view is 0.035 ns pessimistic on ``core_rst_n`` into slice 0, and hold equals flat timing's (``make top-flat-1k``, *FILL_LEVEL layouts*)
    * - DK6
      - Slice mutants 14 (``clear_all`` stuck at 0 in the host operation's load) and 105 (the cancel of a host operation taking a pending clear instead of a pending read) survive in ``rcf_bitmap``, which 1K changes.
      - minor

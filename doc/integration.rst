@@ -1022,7 +1022,7 @@ What changes:
      - 
      - the eight ``PIN_FAIL`` registers of each slice are on its chains, which hold 1,394 and 1,395 flops (1,391 and 1,390 in 2.1)
 
-The 2.2 top is timed on slice views written from the routed slice's extracted wires, where 2.0 and 2.1 used placement estimates. Its worst ``func`` setup path at the slow corner, into ``rclk0`` at a slice pin, reads +0.141 ns on them against +0.205 ns in 2.1, and flat timing across both 2.2 levels, which reads no view, gives +0.121 ns in ``func``. ``make handoff`` builds the 2.2 views into ``build/handoff/rcf_slice_2_2/`` and ``build/handoff/beckum_rcf_2_2/`` under the same file names as those of earlier releases, and checks each one as it checks theirs.
+The 2.2 top is timed on slice views written from the routed slice's extracted wires, where 2.0 and 2.1 used placement estimates. Its worst ``func`` setup path at the slow corner, into ``rclk0`` at a slice pin, reads +0.141 ns on them against +0.205 ns in 2.1, and flat timing across both 2.2 levels, which reads no view, gives +0.126 ns in ``func``. ``make handoff`` builds the 2.2 views into ``build/handoff/rcf_slice_2_2/`` and ``build/handoff/beckum_rcf_2_2/`` under the same file names as those of earlier releases, and checks each one as it checks theirs.
 
 Release 3.0, Beckum-RCF 1K
 --------------------------
@@ -1074,7 +1074,7 @@ What changes:
      - 7.97 ns
    * - Power
      - 54.59 mW on the testbench's workload at 133 MHz, typical corner
-     - 50.19 mW on the testbench's workload at 118 MHz, typical corner, 9.58 mW of it in each slice. Every clocked cell toggles 11% less often at 118 MHz, and the ten SRAMs leak 6.4 uW against 3.2 uW (typical Liberty)
+     - 51.28 mW on the testbench's workload at 118 MHz, typical corner, 9.84 mW of it in each slice. Every clocked cell toggles 11% less often at 118 MHz, and the ten SRAMs leak 6.4 uW against 3.2 uW (typical Liberty)
 
 The chip must therefore reserve the larger outline and a notch that reaches 30 um past the west arm instead of 180 um, so the pin-electronics block loses 150 um of notch width along its whole height and gains none. The responses still enter across the notch faces and the block's figures still count at its pins. The chip times the block with the 1K models and constraints, keeps the 7.97 ns bound on the reset ports and supplies ``cclk`` and ``c2clk`` at the 1K periods. Software finds the depth in the ``ID`` registers.
 

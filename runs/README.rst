@@ -670,3 +670,23 @@ fill. Each record below the table gives the causes and the report lines.
      -
      -
      - *FILL_LEVEL against rclk phase*
+   * - FILL_LEVEL gates on the routed 2.1 slice with the ``PIN_FAIL`` change, first gate list (inverter, NAND, NOR)
+     - slice 2.2
+     - ECO and final timing; plan moved two ``PIN_FAIL`` gates to other spares
+     - +0.094 (``PIN_FAIL[7]`` through a NOR 653 um from its pins)
+     - 0
+     - +0.099
+     -
+     - 0
+     -
+     - *FILL_LEVEL layouts*
+   * - FILL_LEVEL gates from NAND and ``a22oi`` spares on 2.2, and both 1K levels built again on the FILL_LEVEL sources; whole sign-offs with ``--record``
+     - slice 2.2, top 2.2, slice 1K, top 1K
+     - ``SIGNOFF PASS``, 31, 32, 30 and 31 checks; ``make checks-2.2``, ``make checks-1k``, ``make spare-plan-1k`` and the 2.2 and 1K views passed
+     - +0.252 slice 2.2, +0.141 top 2.2, +0.195 slice 1K, +0.354 top 1K
+     - 0
+     - +0.099, +0.117, +0.085, +0.121
+     -
+     - 0
+     - 341,938, 295,760, 348,245, 298,530
+     - *FILL_LEVEL layouts*

@@ -69,26 +69,26 @@ beckum_rcf-2.2,exceptions,11
 beckum_rcf-2.2,hold_slack_ns,0.116778
 beckum_rcf-2.2,max_delays_ns,7
 beckum_rcf-2.2,period_ns,7.5
-beckum_rcf-2.2,power_mw,54.5904
-beckum_rcf-2.2,setup_slack_ns,0.140941
+beckum_rcf-2.2,power_mw,54.591
+beckum_rcf-2.2,setup_slack_ns,0.141011
 beckum_rcf-2.2,synth_cells,7462
 beckum_rcf-2.2,timed_endpoints,22687
 beckum_rcf-2.2,wire_length_um,1.57232e+06
 beckum_rcf_1k,bench_cycles,12496
 beckum_rcf_1k,bench_pin_compares_per_cycle,32
-beckum_rcf_1k,cell_area_um2,295954
+beckum_rcf_1k,cell_area_um2,298530
 beckum_rcf_1k,core_area_um2,1.21568e+07
 beckum_rcf_1k,die_area_um2,1.94407e+07
 beckum_rcf_1k,excepted_endpoints,448
 beckum_rcf_1k,exceptions,11
-beckum_rcf_1k,hold_slack_ns,0.098345
+beckum_rcf_1k,hold_slack_ns,0.121293
 beckum_rcf_1k,max_delays_ns,7.97
 beckum_rcf_1k,period_ns,8.474
-beckum_rcf_1k,power_mw,50.1934
-beckum_rcf_1k,setup_slack_ns,0.587748
+beckum_rcf_1k,power_mw,51.2831
+beckum_rcf_1k,setup_slack_ns,0.354155
 beckum_rcf_1k,synth_cells,7520
 beckum_rcf_1k,timed_endpoints,22793
-beckum_rcf_1k,wire_length_um,1.57634e+06
+beckum_rcf_1k,wire_length_um,1.56715e+06
 rcf_slice,bench_cycles,12097
 rcf_slice,bench_pin_compares_per_cycle,32
 rcf_slice,cell_area_um2,341764
@@ -141,26 +141,26 @@ rcf_slice-2.2,core_area_um2,1.23121e+06
 rcf_slice-2.2,die_area_um2,1.25083e+06
 rcf_slice-2.2,excepted_endpoints,42
 rcf_slice-2.2,exceptions,3
-rcf_slice-2.2,hold_slack_ns,0.098669
+rcf_slice-2.2,hold_slack_ns,0.098674
 rcf_slice-2.2,max_delays_ns,7
 rcf_slice-2.2,period_ns,7.5
-rcf_slice-2.2,power_mw,10.3544
+rcf_slice-2.2,power_mw,10.3546
 rcf_slice-2.2,setup_slack_ns,0.25171
-rcf_slice-2.2,synth_cells,16858
+rcf_slice-2.2,synth_cells,16816
 rcf_slice-2.2,timed_endpoints,19576
-rcf_slice-2.2,wire_length_um,1.10951e+06
+rcf_slice-2.2,wire_length_um,1.11043e+06
 rcf_slice_1k,bench_cycles,12496
 rcf_slice_1k,bench_pin_compares_per_cycle,32
-rcf_slice_1k,cell_area_um2,347037
+rcf_slice_1k,cell_area_um2,348245
 rcf_slice_1k,core_area_um2,1.68449e+06
 rcf_slice_1k,die_area_um2,1.70679e+06
 rcf_slice_1k,excepted_endpoints,42
 rcf_slice_1k,exceptions,3
-rcf_slice_1k,hold_slack_ns,0.084474
+rcf_slice_1k,hold_slack_ns,0.084709
 rcf_slice_1k,max_delays_ns,7.97
 rcf_slice_1k,period_ns,8.474
-rcf_slice_1k,power_mw,9.57649
-rcf_slice_1k,setup_slack_ns,0.349103
-rcf_slice_1k,synth_cells,16868
+rcf_slice_1k,power_mw,9.83937
+rcf_slice_1k,setup_slack_ns,0.194673
+rcf_slice_1k,synth_cells,16885
 rcf_slice_1k,timed_endpoints,19678
-rcf_slice_1k,wire_length_um,1.09617e+06
+rcf_slice_1k,wire_length_um,1.10618e+06
