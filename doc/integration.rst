@@ -316,7 +316,7 @@ All clocks must run while a reset is asserted, because each reset is released th
 Elastic buffer levels
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.2 and Beckum-RCF 1K take ``FILL_LEVEL`` 2 to 4 and take a write outside that range as its nearer end (*Beckum-RCF interface*, section Responses and alignment). Releases 1.0, 1.1, 2.0 and 2.1 keep their layouts and take any value of the field, so on them software must write 2 to 4 only. At 5 a first synchronizer stage that samples late fills all eight entries, at 6 an entry can be written again as it is read, and at 7 it is written again before it is read. Software can tell the layouts apart by writing 7 and reading it back, which gives 4 on 2.2 and 1K and 7 on the earlier releases.
+Release 2.2 and Beckum-RCF 1K take ``FILL_LEVEL`` 2 to 4 and take a write outside that range as its nearer end (*Beckum-RCF interface*, section Responses and alignment). Releases 1.0, 1.1, 2.0 and 2.1 keep their layouts and take any value of the field, as do the 2.2 layouts handed off at commit de70dfb, so on them software must write 2 to 4 only. At 5 a first synchronizer stage that samples late fills all eight entries, at 6 an entry can be written again as it is read, and at 7 it is written again before it is read. Software can tell the layouts apart by writing 7 and reading it back, which gives 4 where the range is made and 7 where it is not, since the 2.2 IDs are the same on both 2.2 layouts.
 
 The bench run ``fill_phase`` gives these smallest margins over the ``rclk`` phase, in 0.25 ns steps with ideal clocks, on the sources of 2.1 and 1.0 (run record *FILL_LEVEL against rclk phase*). Releases 2.0 and 1.1 have the buffer and the ``CTRL`` field of 2.1 and 1.0 at the same periods, and the run was not made on their sources. A level passes when every read finds its entry written two periods or more before it and not written again within one period and 2 ns after it.
 

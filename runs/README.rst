@@ -690,3 +690,23 @@ fill. Each record below the table gives the causes and the report lines.
      - 0
      - 341,938, 295,760, 348,245, 298,530
      - *FILL_LEVEL layouts*
+   * - release run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean clone of 196ec35, stopped after 16 min
+     - all eleven configurations
+     - failed: with two jobs the 1K, 2.0 and 2.1 ``abstract.sdc`` rules ran before their level's folder existed, so those slices' views and the tops that read them were not built; each rule now makes its folder
+     -
+     -
+     -
+     -
+     -
+     -
+     - this table
+   * - release run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean clone of e5f9e45, 1 h 52 min
+     - all eleven configurations
+     - ``SIGNOFF PASS`` for all eleven with the release bars; every project check and hand-off view of the six releases passed
+     - +0.252 slice 2.2, +0.141 top 2.2, +0.195 slice 1K, +0.354 top 1K
+     - 0
+     - +0.099, +0.117, +0.085, +0.121
+     -
+     - 0
+     - final DEF of all levels equal to the development build's
+     - ``runs/release-3.0-signoff-excerpt.txt``
